@@ -1,0 +1,536 @@
+Mobara-MFP specification
+========================
+
+Mobara-MFP is one memory fabric port of a stitched multi-reticle training
+accelerator. It takes one memory request per core cycle from a compute tile,
+maps its address to a physical SRAM bank on a neighboring reticle while
+steering around banks that failed wafer test, and sends it over a four-lane
+forwarded-clock link across the reticle stitch. Responses come back over four
+receive lanes in any order and leave the port in request order.
+
+The block is one flat level, ``mfp``, implemented in ASAP7 at 1.5 GHz with
+15 SRAM macros. The ports, opcodes, status codes and configuration packets are
+given in the interface document. This document gives the function, the link
+protocol, the clocking and reset behaviour, and the budgets from which the
+floorplan and constraints are derived.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (func)
+     - registers
+   * - ``core_clk``
+     - reticle clock tree
+     - 666.67 ps
+     - request, tracker, link layer and response logic, all 15 macros, the
+       write side of the transmit lane FIFOs, the read side of the receive
+       lane FIFOs
+   * - ``link_clk``
+     - link PLL outside the block
+     - 833.33 ps
+     - transmit read control, lane output registers, forwarded-clock gates
+   * - ``rx0_clk`` to ``rx3_clk``
+     - forwarded by the neighbor
+     - 833.33 ps
+     - lane capture registers and the write side of that lane's FIFO
+   * - ``tx0_clk`` to ``tx3_clk``
+     - generated on the output ports, inverted ``link_clk``
+     - 833.33 ps
+     - none
+
+The six input clocks are asynchronous to one another. The receive lane clocks
+come from the same reference as ``link_clk`` with unknown phase. Every crossing
+is a Gray-pointer FIFO or a two-flop synchronizer (``sync_2ff``).
+
+The modes are ``func`` and ``shift``. In ``shift`` every input clock runs at
+10 ns, ``scan_en`` is 1 and the sixteen scan chains shift. Capture uses the
+functional clocks with ``scan_en`` at 0.
+
+Request path
+------------
+
+A request is accepted on the cycle in which ``req_valid`` and ``req_ready``
+are both high. Reads are accepted one per core cycle. After a write,
+``req_ready`` is low for one cycle, because a write sends two flits.
+
+The request pipeline has six stages. Edge 0 is the core clock edge that
+accepts the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - S1
+     - ``req_ingress``
+     - input register and skid buffer, opcode decode, admission
+   * - S2
+     - ``bank_map``
+     - address hash, registered as the remap macro address
+   * - S3
+     - ``bank_map``
+     - remap read, bank compare and spare steer, exactly one cycle
+   * - S4
+     - ``tracker``, ``link_tx``
+     - tracker allocation, metadata write, flit build and the payload share of
+       the CRC
+   * - S5
+     - ``link_tx``
+     - header fields, header and seed shares of the CRC, lane FIFO write
+   * - S6
+     - ``link_tx``
+     - a write's data flit: lane FIFO write
+
+A request with no contention is written to the transmit lane FIFO at edge 5
+(a write's data flit at edge 6). The request leaves S1 only when every
+resource that it can need downstream is reserved, so S2 to S6 never stall.
+
+Admission
+~~~~~~~~~
+
+The request in S1 advances at the next edge only if all of these hold:
+
+* the core domain is out of reset and the remap sweep has finished;
+* the tracker has a free entry beyond those reserved by S2 and S3;
+* for a read or write, the link is up, no replay or control flit is waiting,
+  and the link transmitter has room for two more flits beyond its
+  reservations: replay buffer slots, transmit FIFO entries under the queue
+  limit, and far-end credits above the control reserve (see Link transmit);
+* for a configuration read, the local results queue has a free slot beyond
+  those reserved;
+* for a swap, the tracker is empty and S2 to S4 hold nothing;
+* the request before it was not a write admitted at the previous edge.
+
+The transmit queue limit (``TX_QUEUE_LIMIT``, 10 flits) bounds the transmit
+FIFO's occupancy with flits in flight. The acknowledgement and credit counts
+that a flit carries are filled at its FIFO write, so the limit also bounds how
+old they are when they reach the far end.
+
+Address hash
+~~~~~~~~~~~~
+
+The address is a byte address of a 32-byte line. The logical bank is the XOR
+fold
+
+``lbank = a[12:5] ^ a[20:13] ^ a[28:21] ^ a[36:29] ^ a[44:37] ^ {5'b0, a[47:45]}``
+
+Remap and spare steer
+~~~~~~~~~~~~~~~~~~~~~
+
+The active remap copy holds one 34-bit entry per logical bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 33
+     - valid
+   * - 32
+     - failed
+   * - 31:28
+     - reticle
+   * - 27:16
+     - bank
+   * - 15:12
+     - spare reticle
+   * - 11:0
+     - spare bank
+
+Sixteen failed-bank registers hold ``{valid, reticle[3:0], bank[11:0]}``. The
+primary target ``{reticle, bank}`` is failed when the entry's failed bit is
+set or any valid failed-bank register equals it. The outcome is:
+
+#. entry not valid: answered locally with status ``no valid map``;
+#. primary not failed: sent to the primary target;
+#. primary failed and the spare target equal to no valid failed-bank register:
+   sent to the spare target;
+#. primary and spare both failed: answered locally with ``no valid map``.
+
+A request answered locally takes a tracker entry and is answered in order,
+without a flit.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration packets are requests (interface document, Configuration). A
+configuration write reaches the shadow macro or a failed-bank register in S3,
+so the next request in S3 sees it. A configuration read reads the addressed
+copy in S3 and pushes its 34-bit answer into ``local_results`` in S4.
+
+A swap is held in S1 until every earlier request has retired and S2 to S4 are
+empty. In S3 it flips the active copy, and every later request reads the new
+copy. It is answered with status ``ok``.
+
+After a core reset both copies are swept to zero entries (not valid) in 256
+core cycles, with ``req_ready`` low. Until the first swap every request that
+needs a map is answered with ``no valid map``.
+
+Tracker and response path
+-------------------------
+
+The tracker is a 512-entry ring. Entries are allocated in S4 in request order
+at the tail and retired in order at the head. Each entry has in flops a
+completion bit, a 2-bit status, an awaiting bit (a far response is due) and a
+9-bit data location. The metadata macros hold the tag and the entry type
+(far read, far write, local with data, local without data), written through
+the mask, two entries per row.
+
+Response data
+~~~~~~~~~~~~~
+
+The eight ``fakeram_256x64`` macros form two single-port banks of 256 rows by
+256 bits. Only far read responses are written. A response is written to a free
+row of the bank that retirement does not read in that cycle, the lowest free
+row first, and the row is kept in the entry's location field. If that bank is
+full, the row goes to the other bank and the write wins over the retirement
+read, which then waits one cycle. A row is freed when its entry is read at
+retirement. The two banks hold 512 rows, and at most 511 can be in use while a
+response is written, so a write always finds a row.
+
+Writing to the bank that retirement leaves free holds 0.8 reads per cycle for
+every response order, including orders that return all even entries of a group
+before all odd ones.
+
+Response pipeline
+~~~~~~~~~~~~~~~~~
+
+Edge P is the edge at which the four receive FIFO heads are popped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - work
+   * - P
+     - pop of the four lane heads into the receive register
+   * - P+1
+     - CRC syndrome of the data and header shares registered
+   * - P+2
+     - seed share added, check and decode, data macro write, completion and
+       status set; the head check sees this write as well as the bitmap
+   * - P+3
+     - data and metadata macro read of the head entry
+   * - P+4
+     - retire buffer (two entries) loaded
+   * - P+5
+     - response register loaded; ``rsp_valid`` is high after P+5
+
+With ``rsp_ready`` high and the response at the head, ``rsp_valid`` rises no
+later than seven core cycles after the pop. A retirement reads its data one
+cycle after the data's write. Data is not bypassed around the macro.
+
+Retirement issues at most one entry per cycle. It issues the head entry when
+its completion bit is set (or it is completed in this cycle) and the retire
+buffer has a free slot counting the read in flight. A slot freed in a cycle
+counts as free in that cycle. Local answers with data take the head of
+``local_results``. Responses carry zero data unless the status is ``ok`` and
+the request was a read or a configuration read.
+
+A far response whose index is not awaiting (an old session, a duplicate) is
+dropped.
+
+Link protocol
+-------------
+
+Flits
+~~~~~
+
+A flit is 288 bits, sent in one link cycle on all four lanes: 256 payload
+bits and 32 control bits. Lane N carries ``payload[64N+63:64N]`` on
+``txN_data`` and control byte N on ``txN_ctrl``.
+
+Bit 0 of each control byte is the word-valid bit. The other 28 control bits
+form ``F = {crc[11:0], header[15:0]}``, and bits 7:1 of control byte N carry
+``F[7N+6:7N]``. An idle word has all 72 bits zero and is never written to a
+receive FIFO.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - kind
+   * - 10:2
+     - tracker index
+   * - 11
+     - status: far-side error (responses), zero in requests
+   * - 13:12
+     - acknowledgement count, low two bits
+   * - 15:14
+     - credit count, low two bits
+
+.. list-table:: Kinds
+   :header-rows: 1
+
+   * - kind
+     - port to neighbor
+     - neighbor to port
+   * - 0
+     - link control
+     - link control
+   * - 1
+     - read request
+     - read response
+   * - 2
+     - write header
+     - write response
+   * - 3
+     - write data
+     - not used
+
+Kinds 1 to 3 are sequenced. A request payload holds the address in bits 47:0,
+the physical reticle in 51:48, the physical bank in 63:52 and, in a write
+header, the byte mask in 95:64. The other bits are zero. A write data flit
+carries the write data. A read response carries the read data, and a write
+response a zero payload.
+
+CRC
+~~~
+
+The CRC is 12 bits with polynomial x^12 + x^11 + x^3 + x^2 + x + 1 (0x80F),
+no reflection and no final XOR. The message is ``{payload[255:0],
+header[15:0]}``, most significant bit first. The register starts at
+``12'hFFF ^ {4'h0, seq[7:0]}`` for a sequenced flit and ``12'hEFF`` for a
+control flit, so a flit counted under a wrong sequence number fails.
+
+The CRC is linear, so it is computed as the XOR of three shares: the payload
+share (payload followed by sixteen zero bits, from a zero start), the header
+share (zero payload followed by the header, from a zero start), and the seed
+share (272 zero bits from the start value). The transmitter computes the
+payload share in S4 and the others in S5. The receiver computes the first two
+at P+1 and adds the seed share at P+2.
+
+Control flits
+~~~~~~~~~~~~~
+
+Control flits are not sequenced, take no replay buffer slot, and carry full
+values in the payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload bits
+     - field
+   * - 3:0
+     - type: 1 training, 2 NAK, 3 replay start, 4 refresh
+   * - 15:8
+     - acknowledgement count (E)
+   * - 23:16
+     - credit count (the receive FIFO pop count)
+   * - 31:24
+     - sequence number (NAK: the expected one, replay start: the first
+       replayed)
+   * - 32
+     - new session (training)
+   * - 33
+     - seen (training)
+   * - 64N+39:64N+36
+     - training index, in every lane word of a training flit
+   * - 64N+63:64N+40
+     - training marker ``24'h5AC396``, in every lane word of a training flit
+
+The header of a control flit has kind 0, index and status zero, and the
+current low bits of both counts. Training flits carry zero counts, and their
+counts are ignored.
+
+Sequence numbers and acknowledgements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sequence numbers are 8 bits. The transmitter assigns them in order (next
+number ``N``) and keeps each sequenced flit in the replay buffer slot of its
+number until it is acknowledged. ``A`` is the oldest unacknowledged number, and
+at most 255 flits are unacknowledged.
+
+The receiver keeps ``E``, the next number to accept, and ``R``, the number
+under which the next sequenced flit is checked. A sequenced flit whose CRC
+passes under ``R`` is accepted when ``R == E`` (then ``E`` advances) and
+dropped as a duplicate otherwise. ``R`` advances on every good sequenced flit.
+While a NAK is pending, or before the first replay start after training,
+sequenced flits are dropped and ``R`` does not move.
+
+The acknowledgement count is ``E``. Its low two bits go in every header. On a
+good flit the transmitter advances ``A`` by ``(ack - A[1:0]) mod 4``, never
+past ``N``. A full value from a control flit sets ``A`` when it lies between
+``A`` and ``N``. The counts are filled when the flit is written to the lane
+FIFO and are never stored for replay. An advance of four or more between two
+flits is taken as less than it is, so the counts can only under-count.
+
+Credits
+~~~~~~~
+
+The transmitter holds one credit per free entry of each far receive FIFO
+(``C``). Every non-training flit takes one credit. The receiver counts every
+non-training flit that it pops (``P``, 8 bits) and clears ``P`` on every good
+training flit. On a good flit the transmitter adds ``(credit - V[1:0]) mod 4``
+to ``C`` and to its view ``V`` of ``P``. A full value adds ``(P - V) mod 256``.
+
+A sequenced flit is written only while ``C`` is at least 2, and a control flit
+while ``C`` is at least 1. The last credit is the control reserve. Because
+every receiver pops its FIFO whenever all four lanes hold a word, a port whose
+credits are exhausted can always send a refresh, and both ends cannot wait on
+each other.
+
+When the link comes up, ``C`` is set to the far FIFO depth less one and ``V``
+to zero. The one entry left out covers a training flit that can still stand in
+the far FIFO, because training flits are written at most once in 24 core
+cycles (19.2 link cycles) and are never counted.
+
+Refresh
+~~~~~~~
+
+A refresh flit is written when ``E`` or ``P`` differs by three or more from the
+value last sent, or differs at all and no flit has been written for 16 core
+cycles. In steady traffic every flit carries the counts, so no refresh is
+needed.
+
+NAK and replay
+~~~~~~~~~~~~~~
+
+A flit whose CRC fails, of any kind, makes the receiver send a NAK carrying
+``E`` and enter the NAK-pending state, unless it is in that state already.
+While a NAK is pending, the NAK is sent again every 128 core cycles. After
+three repeats with no replay start the link retrains.
+
+A NAK with sequence number ``S`` acknowledges every flit before ``S`` and
+starts a replay. The transmitter holds new requests, lets S2 to S6 drain, sends
+a replay start carrying ``S`` and the full counts, and then sends every flit
+from ``S`` to ``N - 1`` from the replay buffer with fresh counts and CRC. The
+payload share of the CRC is kept in the replay buffer beside the payload. A
+replay start sets ``R`` to ``S`` and ends the NAK-pending state.
+
+A replay from ``A`` also starts when flits are unacknowledged and ``A`` has not
+moved for 1024 core cycles, which covers a lost last flit, and after every
+training, before any new flit.
+
+Training
+~~~~~~~~
+
+The link state in the core domain is DOWN, TRAIN or UP.
+
+* DOWN holds while the core domain, the link domain or any receive lane is in
+  reset, or any lane FIFO reset handshake is incomplete. Then TRAIN follows.
+* UP moves to TRAIN when a link-side reset is seen, when a good training flit
+  with seen clear arrives, when some receive lanes hold words while another
+  stays empty for 32 core cycles, or after three NAK repeats.
+
+In TRAIN the port writes a training flit every 24 core cycles, with the
+training index advanced each time. Seen is set once a good training flit has
+arrived in this TRAIN. The port goes UP when seen is set, it has sent a
+training flit with seen set, and it has received a good training flit with
+seen set or a good non-training flit. A good non-training flit that ends TRAIN
+is then handled as in UP.
+
+In UP a training flit with seen set is ignored, apart from clearing ``P``.
+
+Lane alignment is the deskew. In TRAIN the receiver discards, lane by lane,
+every head word that lacks the training marker. When all four heads hold the
+marker it pops them together if their indices are equal, and otherwise pops
+only the lanes whose index is behind another lane's by 1 to 7 (mod 16). In UP
+the four heads are popped together whenever all four lanes hold a word.
+
+New session
+~~~~~~~~~~~
+
+From a core reset until the link first comes up, every training flit that the
+port sends has the new-session bit set. A port that receives a good training
+flit with new session set while in TRAIN, or that leaves UP for it, clears
+``E``, ``R``, ``N`` and ``A``, empties its replay buffer, and completes every
+tracker entry that awaits a far response with status ``far-side error``. The
+neighbor drops every response of the old session. Every accepted request is
+therefore answered unless this port's own core is reset.
+
+Reset behaviour
+---------------
+
+Each clock domain has its own active-low reset input, synchronized by a
+two-flop chain in its domain and then used synchronously. Each domain's
+synchronized reset is passed to every domain that it shares a FIFO with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 20 ns
+     - empties the tracker, replay buffer, credits and results queue, drops
+       every outstanding request, clears both remap copies (256-cycle sweep)
+       and the failed-bank registers, and trains the link with the new-session
+       bit; ``req_ready`` and ``rsp_valid`` are low
+   * - ``link_rst_n``
+     - 20 ns
+     - clears the transmit lane FIFOs, sends idle words while asserted, takes
+       the link down and retrains it; requests stay outstanding and are
+       replayed
+   * - ``rxN_rst_n``
+     - 20 ns
+     - clears lane N's receive FIFO and capture registers, takes the link down
+       and retrains it; the neighbor replays what was lost
+
+The forwarded clocks run whenever ``link_clk`` runs, reset included.
+
+Each lane FIFO has a reset handshake. A side whose domain enters reset stops
+and holds its pointer. The other side sees the synchronized reset, stops too,
+and returns its own stop flag. A side clears its pointer only while its own
+stop flag and the synchronized stop flag of the other side are both up, and
+resumes only when its own reset has ended and the other side's stop flag, seen
+through the synchronizer, has fallen. The round trip is four synchronizer
+delays of at most three cycles each of the slowest clock involved (833 ps),
+about 10 ns, and each reset's minimum of 20 ns covers it twice.
+
+Lane FIFOs
+----------
+
+``LANE_FIFO_DEPTH`` sets all eight lane FIFOs (20, between 10 and 22). The
+pointers count the 2 x depth states in the middle of the Gray sequence of the
+next power of two, codes ``2^k/2 - depth`` to ``2^k/2 + depth - 1`` (depth 20:
+12 to 51), so every step, the wrap included, changes one bit. Storage is
+addressed by the pointer less that offset, modulo the depth.
+
+The four transmit lane FIFOs share one write pointer in ``core_clk`` and one
+read control (``lane_tx_control``) in ``link_clk``, so all four lanes go from
+idle to a flit on the same link cycle. Each receive lane FIFO is written in
+its own lane clock when the word-valid bit is set, and read in ``core_clk``.
+
+Budgets
+-------
+
+Stage timing
+~~~~~~~~~~~~
+
+Each one-cycle stage counts the 5% derate, 20 ps of setup uncertainty, the
+register setup and the local skew. At 666.67 ps the remap stage has 218 ps of
+macro clock-to-output with its 10% derate, about 240 ps, leaving about 370 ps,
+and (370 - 40) / 1.05, about 310 ps, for the sixteen 16-bit compares and the
+steer mux with 40 ps of local skew. The remap macros and the steer registers
+sit on one clock branch. The compare, steer, CRC and head-check cones are
+mapped in SLVT. They are under a tenth of the cells, so the SLVT share stays
+well below 35%.
+
+Credit round trip and FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In steady reads both directions carry one useful flit per link cycle. A
+neighbor credit returns over: the lane capture and FIFO write (2 lane cycles),
+the write pointer synchronizer and pop (about 3 core cycles, 2.4 link cycles),
+the transmit queue of at most 10 flits, the transmit pointer synchronizer and
+output register (about 3 link cycles) and the far capture (1). That is about
+18 link cycles, which ``LANE_FIFO_DEPTH - 1`` credits less the control reserve
+must cover. A depth below 20 lowers the read rate to about
+0.8 x (depth - 2) / 18 per core cycle.
+
+Lane strip
+~~~~~~~~~~
+
+The eight lane FIFOs hold 8 x depth x 72 storage flops, about 5,400 um2 of
+cells with their read multiplexers, under 140 um of lane pins. A strip 60 to
+65 um deep holds them at about 65% density.

@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. A second reading of the plan added rows 17 to 19.
+Each row gives the failing case, its severity, the change made, and the test
+or run that covers it. Bench runs are named by their ``+test`` plusarg, and
+the protocol models by their file in ``models/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Each transmit lane FIFO synchronized its own write pointer. A
+       ``link_clk`` edge inside the spread between the four synchronizers lets
+       lanes 0 and 1 send a flit one cycle before lanes 2 and 3, so the far end
+       joins halves of two flits, fails the CRC and replays, and the offset
+       lasts until the FIFOs run empty.
+     - serious
+     - One read control in ``link_clk`` (``lane_tx_control``) with one
+       synchronized write pointer, one empty flag and one read pointer for all
+       four lanes.
+     - bench ``phases`` (lane starts from idle on every core and link phase,
+       no CRC error without injection); gate-level run with random
+       synchronizer delays
+   * - 2
+     - Writing response data at stage 3 and reading at stage 5 put the entry
+       written during the head's read at head+2, in the same bank, and writes
+       win, so steady in-order reads took 8 or 9 cycles against the 7-cycle
+       bound.
+     - serious
+     - The head check also sees the entry written in the same cycle, so the
+       read follows the write by one cycle.
+     - bench ``workload`` (7-cycle bound asserted); ``models/pipeline.m``
+   * - 3
+     - A configuration read's 34-bit answer had no storage: it met a priority
+       data write, did not fit the 32-bit metadata, and the metadata write
+       port is taken by allocation. Far-side error status had no place either.
+     - serious
+     - ``local_results``, an in-order queue of four 34-bit answers selected at
+       retirement, with ingress holding a configuration read while it is full.
+       A 2-bit status per entry in flops.
+     - bench ``config`` (configuration reads among reads and far-side errors)
+   * - 4
+     - After a core reset of one end only, the counts restart at 0 while the
+       far end's NAK and replay start carry old numbers, so stale replay slots
+       are resent (an old write executes again) or old responses land on new
+       entries.
+     - serious
+     - Training after a core reset carries a new-session bit. Both ends clear
+       their sequence state and replay buffers, and the far end drops the old
+       session's responses.
+     - ``models/link.m`` (core reset of either end); bench ``resets_alone``
+       (core reset in mid-traffic, a request in the first cycle after it)
+   * - 5
+     - A full-value refresh overtaking a replay, followed by replayed headers
+       carrying increments, counts twice: 506 acknowledgements for 502 flits,
+       or 23 credits for a 20-entry FIFO.
+     - serious
+     - Counts are cumulative, filled at the lane FIFO write and never stored
+       for replay, so every good flit updates them and aliasing only
+       under-counts. A replay start carries full values. The CRC is seeded with
+       the sequence number.
+     - ``models/link.m`` (one error per flit); bench ``crc_errors`` (credits
+       never above the far depth)
+   * - 6
+     - Gray pointers over a depth that is not a power of two change several
+       bits at the wrap (depth 20: code 39 to 0 changes three), so a sampling
+       edge between them reads a wrong occupancy and sends stale flits. A reset
+       of one side does the same.
+     - serious
+     - Pointers count 2 x depth codes in the middle of the next power-of-two
+       Gray sequence (depth 20: 12 to 51). A reset handshake on every FIFO,
+       covered by each reset's minimum length.
+     - exhaustive one-bit check of every pointer step at depths 10, 20 and 22;
+       bench ``resets_alone`` and ``resets_together`` (minimum length, each
+       cycle of a transfer)
+   * - 7
+     - Stopping the forwarded clock in link reset defeats the neighbor's
+       receive-lane reset: at a joint power-on reset the clock stops after two
+       or three cycles and unknown pointers reach ``rsp_valid``.
+     - serious
+     - The forwarded clocks run whenever ``link_clk`` runs, reset included.
+       Lanes send idle words in reset.
+     - four-state reset simulation of all resets together; bench
+       ``resets_together``
+   * - 8
+     - The sizing rule could set the depth below 18 and fail the read-rate
+       goal of 799, and rounding 0.6666 and 0.8333 ns to 1 ps caps a perfect
+       design at 798.6.
+     - serious
+     - Below 18 the read-rate goal follows 0.8 x depth / 18. The bench
+       derives the link periods as exactly 1.25 times the core period on a
+       1 fs time step.
+     - bench ``workload`` (``FIGURE reads_per_kcycle``)
+   * - 9
+     - Flop clock-to-output plus the port buffer (about 150 ps) against a gate
+       and an inverter (about 73 ps) puts data about 84 ps after the forwarded
+       clock edge at SS, outside the window of -42 to +25 ps.
+     - serious
+     - The forwarded clock copies the data path: the same leaf, an inverter,
+       the same output buffer and 10 fF load, and a delay element matched to
+       clock-to-output.
+     - per-lane transmit skew table at both corners from the routed layout;
+       sign-off port timing of ``txN_data`` and ``txN_ctrl``
+   * - 10
+     - Stage budgets left out derate and skew. The remap compare and steer
+       needs about 335 ps in LVT against about 310 ps, and the 288-bit CRC 380
+       to 430 ps.
+     - serious
+     - Budgets restated with derate and skew. Compare, steer, CRC and
+       head-check cones in SLVT, the remap macros and steer registers on one
+       clock branch, the CRC split into a payload share a stage early and the
+       header and seed shares at send time.
+     - placed timing at SS within 5% of the period; SLVT share script
+   * - 11
+     - A 40 um lane strip would be 97% full with the lane FIFOs (about
+       5,400 um2 under 140 um of lane pins).
+     - serious
+     - A strip of 60 to 65 um, with ``link_tx`` and ``link_rx`` beside it, not
+       between it and the macros.
+     - floorplan check script; placed density map of the strip
+   * - 12
+     - Each receive lane decides alone whether to write a word, but the
+       control bits had no per-lane valid bit, so idle words would fill the
+       FIFOs and break the credit count.
+     - serious
+     - A word-valid bit in each lane's control byte. The CRC is 12 bits so
+       the 16-bit header keeps its counts.
+     - bench ``credits`` (idle gaps of every length; the neighbor fails on an
+       idle word written)
+   * - 13
+     - After a core reset a swap of a partly written shadow copy activates
+       random macro contents, so unwritten entries route to random banks with
+       status ok.
+     - minor
+     - Both copies are swept to invalid entries after a core reset while
+       ``req_ready`` is low.
+     - bench ``config`` (swap of a partly written copy, unwritten entries
+       answer no valid map)
+   * - 14
+     - A write's data flit reached the FIFO in cycle 7.
+     - minor
+     - Header in cycle 5, data flit in cycle 6.
+     - bench ``workload`` and ``mixed`` (6-cycle bound on both flits)
+   * - 15
+     - The draft limits gave periods 0.07 and 0.03 ps short, 25 ps of setup
+       uncertainty on ``core_clk`` in shift mode, and a 4 fF load on the
+       forwarded clocks.
+     - minor
+     - Periods of 0.66667 and 0.83333 ns, a shift entry for ``core_clk``,
+       10 fF on ``txN_clk``.
+     - ``signoff validate`` and the sdc check
+   * - 16
+     - The planned size of 160,000 cells is twice the estimate of 80,000.
+     - not adopted
+     - Kept as a ceiling. The sizing rule tracks the estimate, and the
+       machine's sign-off limit of about 110,000 cells bounds it in practice.
+     - cell count at every synthesis in the run table
+   * - 17
+     - A bit error clears one lane's word-valid bit on an idle link. The other
+       three lanes store their words, nothing is popped, and the next flit is
+       joined with the wrong lane word. Every later flit, replays included, is
+       joined the same way, and training followed only a reset, so the link
+       hung.
+     - serious
+     - UP moves to TRAIN when some lanes hold words while another stays empty
+       for 32 core cycles, and after three NAK repeats with no replay start.
+       Training realigns the lanes on the training index.
+     - bench ``lane_loss`` (on an idle link and under traffic)
+   * - 18
+     - The neighbor's core alone resets with reads outstanding and already
+       acknowledged. Its new session clears the sequence state at both ends,
+       but this port's tracker still awaits the lost answers, retires nothing,
+       fills to 512 and never drains a swap.
+     - serious
+     - On the neighbor's new session every entry that awaits a far response
+       is completed with ``far-side error``.
+     - ``models/link.m`` (core reset of the neighbor); bench ``far_reset``
+   * - 19
+     - Banking response data by entry parity: the even entries of a group of
+       64 return before the odd ones, and retirement, which could only read the
+       head or the next entry, reads about 19 entries in the 40 cycles of the
+       odd burst, giving about 0.68 reads per cycle.
+     - serious
+     - Each response is written to a free row of the bank that retirement is
+       not reading, and the entry keeps its row.
+     - bench ``even_odd`` (``FIGURE even_odd_reads_per_kcycle``);
+       ``models/pipeline.m``

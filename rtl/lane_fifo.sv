@@ -1,0 +1,111 @@
+module lane_fifo #(
+  parameter int DEPTH = mfp_pkg::LANE_FIFO_DEPTH,
+  parameter bit SHARED_POINTERS = 1'b0
+) (
+  input  logic                     write_clk,
+  input  logic                     write_rst,
+  input  logic                     read_clk,
+  input  logic                     read_rst,
+  input  logic                     scan_en,
+  input  logic                     push,
+  input  logic [71:0]              write_data,
+  input  logic [$clog2(DEPTH)-1:0] shared_write_address,
+  output logic                     write_stopped,
+  input  logic                     pop,
+  input  logic [$clog2(DEPTH)-1:0] shared_read_address,
+  output logic                     not_empty,
+  output logic [71:0]              head,
+  output logic                     read_stopped
+);
+
+  localparam int POINTER_WIDTH = $clog2(2 * DEPTH);
+  localparam int ADDRESS_WIDTH = $clog2(DEPTH);
+
+  logic                     write;
+  logic [ADDRESS_WIDTH-1:0] write_address;
+  logic [ADDRESS_WIDTH-1:0] read_address;
+
+  // In shared mode the transmit write pointer and lane_tx_control drive the
+  // addresses, and push is already the accepted write.
+  if (SHARED_POINTERS) begin : g_shared
+    assign write = push;
+    assign write_address = shared_write_address;
+    assign read_address = shared_read_address;
+    assign write_stopped = 1'b0;
+    assign not_empty = 1'b0;
+    assign read_stopped = 1'b0;
+  end else begin : g_own
+    logic [POINTER_WIDTH-1:0] write_gray;
+    logic [POINTER_WIDTH-1:0] read_gray;
+    logic                     write_stop;
+    logic                     read_stop;
+
+    lane_fifo_pointer #(
+      .DEPTH      (DEPTH),
+      .WRITE_SIDE (1'b1)
+    ) u_write_pointer (
+      .clk          (write_clk),
+      .rst          (write_rst),
+      .partner_rst  (read_rst),
+      .partner_stop (read_stop),
+      .partner_gray (read_gray),
+      .request      (push),
+      .advance      (write),
+      .ready        (),
+      .address      (write_address),
+      .gray         (write_gray),
+      .level        (),
+      .stop         (write_stop),
+      .stopped      (write_stopped)
+    );
+
+    lane_fifo_pointer #(
+      .DEPTH      (DEPTH),
+      .WRITE_SIDE (1'b0)
+    ) u_read_pointer (
+      .clk          (read_clk),
+      .rst          (read_rst),
+      .partner_rst  (write_rst),
+      .partner_stop (write_stop),
+      .partner_gray (write_gray),
+      .request      (pop),
+      .advance      (),
+      .ready        (not_empty),
+      .address      (read_address),
+      .gray         (read_gray),
+      .level        (),
+      .stop         (read_stop),
+      .stopped      (read_stopped)
+    );
+  end
+
+  // storage, one clock gate per entry
+  logic [71:0] selected [DEPTH];
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    logic [71:0] word;
+
+    clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write & (write_address == ADDRESS_WIDTH'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= write_data;
+    end
+
+    assign selected[e] = (read_address == ADDRESS_WIDTH'(e)) ? word : '0;
+  end
+
+  // and-or read multiplexer, all zero for an address past the last entry
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head = head | selected[e];
+    end
+  end
+
+endmodule

@@ -1,0 +1,84 @@
+TOP := mfp
+BUILD := build/$(TOP)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64 fakeram_256x64
+FUNC_SDC := constraints/func.sdc
+
+include tools/tools.mk
+
+export TOP PLATFORM_DIR SIGNOFF_DIR MACROS THREADS FUNC_SDC
+export BUILD_DIR := $(BUILD)
+
+# RTL as design.json lists it, else the packages first and every other module
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/mfp_pkg.sv rtl/link_pkg.sv $(filter-out rtl/mfp_pkg.sv rtl/link_pkg.sv,$(wildcard rtl/*.sv))
+endif
+
+FLOW_COMMON := flow/settings.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/report.tcl
+MEASURE = /usr/bin/time -v -o $(1)/time.txt
+
+.PHONY: all synth floorplan place cts check picture clean FORCE
+all: place
+
+# A stage is redone when the content of its inputs changes: each stamp holds
+# a hash of the inputs and the commands, and is rewritten only when it differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS) $(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth/stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(RTL_FILES))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/stamp
+	printf '%s\n' $(RTL_FILES) > $(@D)/files.f
+	$(call MEASURE,$(@D)) $(call synthesize,$(@D)/files.f,$(FUNC_SDC),$(@D)) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	grep -E 'FLOW-040|^cells|^registers|^area' $(@D)/log
+
+$(BUILD)/floorplan/stamp: $(BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$(BUILD)/synth/$(TOP).v $(FUNC_SDC) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS))
+
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/stamp
+	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/floorplan.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	grep -E '^(floorplan|macros|pins|scan):' $(@D)/log
+
+$(BUILD)/place/stamp: $(BUILD)/floorplan/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/floorplan/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(PLACE_SCRIPTS))
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/stamp
+	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/place.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	cat $(@D)/reports/summary.txt
+
+$(BUILD)/cts/stamp: $(BUILD)/place/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/place/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(CTS_SCRIPTS))
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/stamp
+	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/cts.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	cat $(@D)/reports/summary.txt
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+
+flow/pin_order.txt: flow/pin_order.py
+	python3 flow/pin_order.py $@
+
+check: $(BUILD)/place/$(TOP).odb
+	python3 flow/check_floorplan.py $(BUILD)/place/$(TOP).def
+
+picture: $(BUILD)/place/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$(BUILD)/place/$(TOP).png \
+	  openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,110 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $build/synth/$top.v
+link_design $top
+read_sdc $func_sdc
+
+# outline from the synthesized area at the starting utilization and aspect
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+source flow/macros.tcl
+source flow/pins.tcl
+source flow/scan_swap.tcl
+
+# lane registers and FIFOs stay in the strip under the lane pins
+set lane_insts {}
+foreach inst [$block getInsts] {
+  foreach pattern $lane_strip_cells {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend lane_insts $inst
+      break
+    }
+  }
+}
+if {[llength $lane_insts] > 0} {
+  set lane_x0 1e12
+  set lane_x1 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(tx|rx)[0-3]_(data|ctrl|clk)} [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set lane_x0 [expr {min($lane_x0, [$box xMin])}]
+      set lane_x1 [expr {max($lane_x1, [$box xMax])}]
+    }
+  }
+  set core [$block getCoreArea]
+  set strip_top [expr {[$core yMin] + round($lane_strip_depth * $dbu)}]
+  set region [odb::dbRegion_create $block lane_strip]
+  odb::dbBox_create $region $lane_x0 [$core yMin] $lane_x1 $strip_top
+  set group [odb::dbGroup_create $region lane_strip]
+  foreach inst $lane_insts {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d lane cells in the strip %.2f to %.2f um, %.2f um deep" \
+    [llength $lane_insts] [expr {$lane_x0 / double($dbu)}] [expr {$lane_x1 / double($dbu)}] $lane_strip_depth]
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# taps in the macro channels would stand under their blockages, and no cell
+# there needs one
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && \
+        [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "floorplan: $removed taps removed from the macro channels"
+
+source flow/pdn.tcl
+
+write_db $build/floorplan/$top.odb
+write_def $build/floorplan/$top.def

@@ -1,0 +1,144 @@
+# macros along the north edge, west to east, in their own orientation or
+# mirrored; their pins are on one side edge on M4, so each pin edge faces a
+# routing channel that is sized by the pins facing it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+set replay [concat [macros_of $block fakeram_256x128] [macros_of $block fakeram7_256x32]]
+set remap [macros_of $block fakeram7_256x34]
+set metadata [macros_of $block fakeregfile_128x64]
+set response [macros_of $block fakeram_256x64]
+foreach {unit count} [list replay 3 remap 2 metadata 2 response 8] {
+  if {[llength [set $unit]] != $count} {
+    error "macros: $count $unit macros expected, [llength [set $unit]] found"
+  }
+}
+
+# vertical tracks per micron on the layers that a channel offers
+set tracks_per_um 0.0
+foreach layer {M3 M5 M7} {
+  set pitch [[[ord::get_db_tech] findLayer $layer] getPitchX]
+  set tracks_per_um [expr {$tracks_per_um + $dbu / double($pitch)}]
+}
+
+proc signal_pins {block name} {
+  set count 0
+  foreach mterm [[[$block findInst $name] getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc channel_width {block names} {
+  global tracks_per_um macro_channel_fill
+  set pins 0
+  foreach name $names {
+    incr pins [signal_pins $block $name]
+  }
+  set width [expr {$pins / ($tracks_per_um * $macro_channel_fill)}]
+  return [expr {0.054 * ceil($width / 0.054)}]
+}
+
+proc macro_width {block name} {
+  global dbu
+  return [expr {[[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
+}
+
+# a pair faces one channel (west macro mirrored), a single macro faces east
+set units [list \
+  [list [lindex $replay 0] [lindex $replay 1]] \
+  [list [lindex $replay 2]] \
+  [list [lindex $remap 0] [lindex $remap 1]] \
+  [list [lindex $metadata 0] [lindex $metadata 1]] \
+  [list [lindex $response 0] [lindex $response 1]] \
+  [list [lindex $response 2] [lindex $response 3]] \
+  [list [lindex $response 4] [lindex $response 5]] \
+  [list [lindex $response 6] [lindex $response 7]]]
+
+set unit_width {}
+foreach unit $units {
+  set width [channel_width $block $unit]
+  foreach name $unit {
+    set width [expr {$width + [macro_width $block $name]}]
+  }
+  lappend unit_width $width
+}
+
+# replay and remap from the west edge over the request pins, the response
+# data from the east edge, the metadata between them near the middle
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set west_end $core_x0
+foreach width [lrange $unit_width 0 2] {
+  set west_end [expr {$west_end + $width + $macro_back_gap}]
+}
+set east_start $core_x1
+foreach width [lrange $unit_width 4 7] {
+  set east_start [expr {$east_start - $width - $macro_back_gap}]
+}
+set metadata_width [lindex $unit_width 3]
+set metadata_x [expr {($core_x0 + $core_x1 - $metadata_width) / 2}]
+set metadata_x [expr {max($metadata_x, $west_end + 2 * $macro_halo)}]
+set metadata_x [expr {min($metadata_x, $east_start - 2 * $macro_halo - $metadata_width)}]
+if {$metadata_x < $west_end + $macro_halo} {
+  error [format "macros: the row needs %.2f um more than the core's width" \
+    [expr {$west_end + $macro_halo - $metadata_x}]]
+}
+set unit_x [list $core_x0]
+foreach width [lrange $unit_width 0 1] {
+  lappend unit_x [expr {[lindex $unit_x end] + $width + $macro_back_gap}]
+}
+lappend unit_x $metadata_x
+set x [expr {$east_start + $macro_back_gap}]
+foreach width [lrange $unit_width 4 7] {
+  lappend unit_x $x
+  set x [expr {$x + $width + $macro_back_gap}]
+}
+
+# place each unit, and keep cells out of its channel and the gap after it
+set blockages {}
+foreach unit $units x $unit_x width $unit_width {
+  set left [lindex $unit 0]
+  set left_height [expr {[[[$block findInst $left] getMaster] getHeight] / double($dbu)}]
+  place_macro -macro_name $left -orientation MY -exact \
+    -location [list $x [expr {$core_y1 - $left_height}]]
+  set bottom [expr {$core_y1 - $left_height}]
+  if {[llength $unit] == 2} {
+    set right [lindex $unit 1]
+    set right_width [macro_width $block $right]
+    set right_height [expr {[[[$block findInst $right] getMaster] getHeight] / double($dbu)}]
+    set right_x [expr {$x + $width - $right_width}]
+    place_macro -macro_name $right -orientation R0 -exact \
+      -location [list $right_x [expr {$core_y1 - $right_height}]]
+    set bottom [expr {max($bottom, $core_y1 - $right_height)}]
+  }
+  lappend blockages [list [expr {$x + [macro_width $block $left]}] $bottom \
+    [expr {$x + $width + $macro_back_gap}] $core_y1]
+}
+foreach box $blockages {
+  lassign $box x0 y0 x1 y1
+  set x1 [expr {min($x1, $core_x1)}]
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($y0 - $macro_halo) * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+puts [format "macros: west group to %.2f um, metadata at %.2f um, response data from %.2f um" \
+  $west_end $metadata_x $east_start]

@@ -1,0 +1,64 @@
+set top mfp
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set build $::env(BUILD_DIR)
+
+# kit
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64 fakeram_256x64}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+foreach macro $macro_masters {
+  lappend slow_libs $platform/lib/NLDM/$macro.lib
+}
+set func_sdc $::env(FUNC_SDC)
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# floorplan
+set core_utilization 0.62
+set core_aspect 2.5
+set core_margin 1.08
+set tap_distance 25
+
+# pins: the south edge, alternating between two vertical layers
+set pin_layers {M5 M7}
+set pin_length 0.2
+
+# macros: a channel's vertical tracks on M3, M5 and M7 carry this share of
+# the pins that face it, and the rest leave over the macros on M5 and M7
+set macro_channel_fill 0.6
+set macro_back_gap 1.08
+set macro_halo 2.16
+
+# lane strip along the south edge
+set lane_strip_depth 62.1
+set lane_strip_cells {*lane_tx* *lane_rx* *lane_fifo*}
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+
+# placement
+set place_density 0.70
+set max_fanout 24
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# clock trees
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_cluster_size 20
+set hold_margin 10

@@ -1,0 +1,153 @@
+module req_ingress
+  import mfp_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [3:0]   req_opcode,
+  input  logic [9:0]   req_tag,
+  input  logic [47:0]  req_addr,
+  input  logic [31:0]  req_mask,
+  input  logic [255:0] req_wdata,
+  input  logic         sweep_busy,
+  input  logic [9:0]   free_entries,
+  input  logic         tracker_empty,
+  input  logic [2:0]   results_count,
+  input  logic         link_budget_ok,
+  output logic [1:0]   admit_flits,
+  output logic         s1_advance,
+  output logic         s1_read,
+  output logic         s1_write,
+  output logic         s1_config_write,
+  output logic         s1_config_read,
+  output logic         s1_swap,
+  output logic [9:0]   s1_tag,
+  output logic [47:0]  s1_addr,
+  output logic [31:0]  s1_mask,
+  output logic [255:0] s1_wdata
+);
+
+  logic         accept;
+  logic         s1_valid;
+  logic         s1_free;
+  logic         s1_load;
+  logic         s1_clk;
+  logic         skid_valid;
+  logic         skid_load;
+  logic         skid_next;
+  logic         skid_clk;
+  logic [3:0]   skid_opcode;
+  logic [9:0]   skid_tag;
+  logic [47:0]  skid_addr;
+  logic [31:0]  skid_mask;
+  logic [255:0] skid_wdata;
+  logic [3:0]   next_opcode;
+  logic [2:0]   request_stages;
+  logic [2:0]   config_read_stages;
+  logic [1:0]   pending_requests;
+  logic [1:0]   pending_config_reads;
+  logic         write_admitted;
+  logic         entry_free;
+  logic         results_free;
+  logic         link_ok;
+  logic         config_read_ok;
+  logic         swap_ok;
+
+  assign accept = req_valid && req_ready;
+  assign s1_free = !s1_valid || s1_advance;
+  assign s1_load = s1_free && (skid_valid || accept);
+  assign skid_load = accept && !s1_free;
+  assign skid_next = skid_load || (skid_valid && !s1_free);
+
+  // skid buffer
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_opcode <= req_opcode;
+    skid_tag <= req_tag;
+    skid_addr <= req_addr;
+    skid_mask <= req_mask;
+    skid_wdata <= req_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= skid_next;
+  end
+
+  // ready falls for one cycle after every accepted write
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_ready <= 1'b0;
+    else
+      req_ready <= !sweep_busy && !skid_next && !(accept && req_opcode == OP_WRITE);
+  end
+
+  // input register with decode
+  assign next_opcode = skid_valid ? skid_opcode : req_opcode;
+
+  clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s1_load),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_read <= next_opcode == OP_READ;
+    s1_write <= next_opcode == OP_WRITE;
+    s1_config_write <= next_opcode == OP_CONFIG_WRITE;
+    s1_config_read <= next_opcode == OP_CONFIG_READ;
+    s1_swap <= next_opcode == OP_SWAP;
+    s1_tag <= skid_valid ? skid_tag : req_tag;
+    s1_addr <= skid_valid ? skid_addr : req_addr;
+    s1_mask <= skid_valid ? skid_mask : req_mask;
+    s1_wdata <= skid_valid ? skid_wdata : req_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s1_valid <= 1'b0;
+    else if (s1_free)
+      s1_valid <= skid_valid || accept;
+  end
+
+  // reservations held by S2 to S4
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_stages <= '0;
+      config_read_stages <= '0;
+      write_admitted <= 1'b0;
+    end else begin
+      request_stages <= {request_stages[1:0], s1_advance};
+      config_read_stages <= {config_read_stages[1:0], s1_advance && s1_config_read};
+      write_admitted <= s1_advance && s1_write;
+    end
+  end
+
+  assign pending_requests = 2'(request_stages[0]) + 2'(request_stages[1]) + 2'(request_stages[2]);
+  assign pending_config_reads = 2'(config_read_stages[0]) + 2'(config_read_stages[1]) + 2'(config_read_stages[2]);
+
+  // admission
+  assign entry_free = free_entries > {8'd0, pending_requests};
+  assign results_free = {1'b0, results_count} + {2'd0, pending_config_reads} < 4'(LOCAL_RESULTS_DEPTH);
+  assign link_ok = !(s1_read || s1_write) || link_budget_ok;
+  assign config_read_ok = !s1_config_read || results_free;
+  assign swap_ok = !s1_swap || (tracker_empty && request_stages == 3'd0);
+  assign s1_advance = s1_valid && entry_free && link_ok && config_read_ok && swap_ok && !write_admitted;
+  assign admit_flits = {s1_advance && s1_write, s1_advance && s1_read};
+
+  // checks
+  skid_free_on_accept: assert property (@(posedge clk) disable iff (rst) accept |-> !skid_valid);
+  no_request_in_sweep: assert property (@(posedge clk) disable iff (rst) sweep_busy |-> !accept);
+
+endmodule

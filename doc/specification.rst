@@ -187,8 +187,8 @@ Response data
 
 The eight ``fakeram_256x64`` macros form two single-port banks of 256 rows by
 256 bits. Only far read responses are written. A response is written to a free
-row of the bank that retirement does not read in that cycle, the lowest free
-row first, and the row is kept in the entry's location field. If that bank is
+row of the bank that retirement does not read in that cycle (with no read,
+the bank with more free rows), the lowest free row first, and the row is kept in the entry's location field. If that bank is
 full, the row goes to the other bank and the write wins over the retirement
 read, which then waits one cycle. A row is freed when its entry is read at
 retirement. The two banks hold 512 rows, and at most 511 can be in use while a
@@ -223,13 +223,18 @@ Edge P is the edge at which the four receive FIFO heads are popped.
      - response register loaded; ``rsp_valid`` is high after P+5
 
 With ``rsp_ready`` high and the response at the head, ``rsp_valid`` rises no
-later than seven core cycles after the pop. A retirement reads its data one
+later than seven core cycles after the pop, unless the bank that retirement
+leaves free is full, when the write takes the other bank and the head read
+waits one cycle. A retirement reads its data one
 cycle after the data's write. Data is not bypassed around the macro.
 
 Retirement issues at most one entry per cycle. It issues the head entry when
-its completion bit is set (or it is completed in this cycle) and the retire
-buffer has a free slot counting the read in flight. A slot freed in a cycle
-counts as free in that cycle. Local answers with data take the head of
+its completion bit is set (or it is completed in this cycle) and one of the
+four places between the read and the port (the two retire buffer slots and
+the response register with its skid slot) is free, counting every read in
+flight. A place freed by a transfer at the port in a cycle counts as free in
+that cycle. Counting the retire buffer alone would hold retirement to two
+entries in three cycles, below the read rate. Local answers with data take the head of
 ``local_results``. Responses carry zero data unless the status is ``ok`` and
 the request was a read or a configuration read.
 
@@ -324,22 +329,31 @@ values in the payload.
    * - 15:8
      - acknowledgement count (E)
    * - 23:16
-     - credit count (the receive FIFO pop count)
+     - credit count (the receive FIFO pop count P)
    * - 31:24
      - sequence number (NAK: the expected one, replay start: the first
        replayed)
+   * - 25:24
+     - echo: the far end's training round last received (training, in
+       place of the sequence number)
    * - 32
      - new session (training)
    * - 33
      - seen (training)
+   * - 35:34
+     - training round (training)
    * - 64N+39:64N+36
      - training index, in every lane word of a training flit
    * - 64N+63:64N+40
      - training marker ``24'h5AC396``, in every lane word of a training flit
 
 The header of a control flit has kind 0, index and status zero, and the
-current low bits of both counts. Training flits carry zero counts, and their
-counts are ignored.
+current low bits of both counts. Training flits carry zero counts in the
+header and the payload, and their counts are ignored.
+
+A popped flit is a training flit when two or more of its lane words carry the
+marker, whether its CRC passes or not, so that one error never changes how a
+flit is counted.
 
 Sequence numbers and acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,7 +368,7 @@ under which the next sequenced flit is checked. A sequenced flit whose CRC
 passes under ``R`` is accepted when ``R == E`` (then ``E`` advances) and
 dropped as a duplicate otherwise. ``R`` advances on every good sequenced flit.
 While a NAK is pending, or before the first replay start after training,
-sequenced flits are dropped and ``R`` does not move.
+sequenced flits are dropped unchecked and ``R`` does not move.
 
 The acknowledgement count is ``E``. Its low two bits go in every header. On a
 good flit the transmitter advances ``A`` by ``(ack - A[1:0]) mod 4``, never
@@ -368,15 +382,18 @@ Credits
 
 The transmitter holds one credit per free entry of each far receive FIFO
 (``C``). Every non-training flit takes one credit. The receiver counts every
-non-training flit that it pops (``P``, 8 bits) and clears ``P`` on every good
-training flit. On a good flit the transmitter adds ``(credit - V[1:0]) mod 4``
-to ``C`` and to its view ``V`` of ``P``. A full value adds ``(P - V) mod 256``.
+non-training flit that it pops, good or bad (``P``, 8 bits), and clears ``P``
+on every good training flit. On a good flit the transmitter adds
+``(credit - V[1:0]) mod 4`` to ``C`` and to its view ``V`` of ``P``. A full
+value adds ``(P - V) mod 256``.
 
-A sequenced flit is written only while ``C`` is at least 2, and a control flit
-while ``C`` is at least 1. The last credit is the control reserve. Because
-every receiver pops its FIFO whenever all four lanes hold a word, a port whose
-credits are exhausted can always send a refresh, and both ends cannot wait on
-each other.
+A sequenced flit is written only while ``C`` is at least 2. A control flit is
+written while ``C`` is at least 2, or with the last credit only when it reports
+pops that the far end has not yet counted (``P`` differs from the far end's
+view, below). Otherwise both ends could spend their last credits on flits that
+report nothing and wait on each other for good. A port in UP whose ``C`` stays
+below 2 for 1024 core cycles retrains, which recovers a credit report lost to
+an error.
 
 When the link comes up, ``C`` is set to the far FIFO depth less one and ``V``
 to zero. The one entry left out covers a training flit that can still stand in
@@ -386,18 +403,26 @@ cycles (19.2 link cycles) and are never counted.
 Refresh
 ~~~~~~~
 
-A refresh flit is written when ``E`` or ``P`` differs by three or more from the
-value last sent, or differs at all and no flit has been written for 16 core
-cycles. In steady traffic every flit carries the counts, so no refresh is
+Each port keeps the values of ``E`` and ``P`` that the far end can have
+rebuilt: they advance by the low-bit difference of every header sent and take
+the full value of every control flit sent. A refresh flit is written when
+``E`` or ``P`` is three or more ahead of that view, or, after 16 core cycles
+with no flit written, when ``E`` is ahead at all or ``P`` is ahead by the pop
+of any flit other than a good refresh flit. Comparing with the rebuilt view,
+not with the last value sent, catches counts that the two header bits aliased.
+The pop of a refresh reaches the far end on the next flit but never calls for
+a refresh in return, so an idle link goes quiet. The protocol model checks the
+more eager rule of a refresh whenever a count is ahead. In steady traffic every flit carries the counts, so no refresh is
 needed.
 
 NAK and replay
 ~~~~~~~~~~~~~~
 
-A flit whose CRC fails, of any kind, makes the receiver send a NAK carrying
-``E`` and enter the NAK-pending state, unless it is in that state already.
-While a NAK is pending, the NAK is sent again every 128 core cycles. After
-three repeats with no replay start the link retrains.
+In UP, a flit whose CRC fails, of any kind, makes the receiver send a NAK
+carrying ``E`` and enter the NAK-pending state, unless it is in that state
+already. Flits that fail in TRAIN are dropped. While a NAK is pending, the NAK
+is sent again every 128 core cycles. After three repeats with no replay start
+the link retrains.
 
 A NAK with sequence number ``S`` acknowledges every flit before ``S`` and
 starts a replay. The transmitter holds new requests, lets S2 to S6 drain, sends
@@ -413,22 +438,30 @@ training, before any new flit.
 Training
 ~~~~~~~~
 
-The link state in the core domain is DOWN, TRAIN or UP.
+The link state in the core domain is DOWN, TRAIN or UP. Each entry to TRAIN
+advances the port's 2-bit training round, and every training flit carries the
+round, the round last received from the far end (the echo) and the seen bit.
 
 * DOWN holds while the core domain, the link domain or any receive lane is in
   reset, or any lane FIFO reset handshake is incomplete. Then TRAIN follows.
 * UP moves to TRAIN when a link-side reset is seen, when a good training flit
-  with seen clear arrives, when some receive lanes hold words while another
-  stays empty for 32 core cycles, or after three NAK repeats.
+  arrives whose round differs from the far round that this UP began with,
+  when some receive lanes hold words while another stays empty for 32 core
+  cycles, after three NAK repeats, or when ``C`` stays below 2 for 1024 core
+  cycles.
 
 In TRAIN the port writes a training flit every 24 core cycles, with the
 training index advanced each time. Seen is set once a good training flit has
-arrived in this TRAIN. The port goes UP when seen is set, it has sent a
-training flit with seen set, and it has received a good training flit with
-seen set or a good non-training flit. A good non-training flit that ends TRAIN
-is then handled as in UP.
+arrived in this TRAIN (the training flit that ended UP counts). The port goes
+UP when it has sent a training flit with seen set and receives a good training
+flit with seen set whose echo equals its own current round. A non-training
+flit never ends TRAIN, because flits of an earlier round can still be in
+flight.
 
-In UP a training flit with seen set is ignored, apart from clearing ``P``.
+In UP, a good training flit of the far round that this UP began with is
+ignored, apart from clearing ``P``, unless its echo differs from the port's
+own round. The far end has then missed the port's last training flit, and the
+port answers with one training flit.
 
 Lane alignment is the deskew. In TRAIN the receiver discards, lane by lane,
 every head word that lacks the training marker. When all four heads hold the
@@ -444,8 +477,47 @@ port sends has the new-session bit set. A port that receives a good training
 flit with new session set while in TRAIN, or that leaves UP for it, clears
 ``E``, ``R``, ``N`` and ``A``, empties its replay buffer, and completes every
 tracker entry that awaits a far response with status ``far-side error``. The
-neighbor drops every response of the old session. Every accepted request is
-therefore answered unless this port's own core is reset.
+clear is repeated for every such flit while in TRAIN, which changes nothing
+after the first. The neighbor drops every response of the old session. Every
+accepted request is therefore answered unless this port's own core is reset.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The rules above were checked in Murphi (``make model``) before the link RTL
+was written. The link model joins two ports by two ordered queues at the
+smallest sizes that still show wrap and aliasing: a far FIFO depth of 3,
+sequence numbers modulo 4, 1-bit header counts and 2-bit pop counts. It runs
+five cases: two requests answered in any order without faults, and one request
+with one corrupted flit, one lost lane word, one link-side reset, or one core
+reset of either end. It checks that every request is answered once with its
+own data, credits never exceed the far depth, no FIFO overflows, no count runs
+ahead of the truth, no state meets a flit it does not expect, and every state
+can still reach one where requests are answered with both ends UP.
+
+The model leaves out: more than one lane (a lost lane word is a receiver that
+stays one word behind until training), writes, far-side error status, the
+transmit queue limit and the drain of the request stages, the timers (each
+expires only with the lanes empty), reset lengths and handshakes, and faults
+combined with colliding requests (two requests with one fault did not finish
+in 74 million states). The two-lane variant was not built.
+
+The model found the round and echo rule (a port that retrained alone came up
+on stale flits and counted credits twice), the rebuilt-view refresh rule (an
+aliased count was never refreshed and the link deadlocked), the last-credit
+rule and the credit timeout (both ends waited on each other), and the rule
+that classes a flit as training by its markers (a damaged training flit was
+counted as a credit).
+
+The pipeline model runs a 4-entry ring with two banks of two rows, the
+two-entry retire buffer and a two-entry results queue. It checks in-order
+retirement, the data of every entry, that no row is used twice or lost, no
+deadlock, and the 7-cycle bound. With no read in a cycle it writes to bank 0,
+where the RTL takes the bank with more free rows, so that choice is not
+covered by the model. It found that the bound cannot hold when the
+bank that retirement leaves free is full: the write then takes the bank being
+read and the head read waits one cycle. The bound is stated with that
+exception in the response pipeline.
 
 Reset behaviour
 ---------------

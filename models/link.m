@@ -1,0 +1,736 @@
+-- 2-bit sequence and pop counts and 1-bit header counts stand in for 8 and 2 bits
+const
+  IDS: 1;
+  DEPTH: 3;
+  SEQ_MOD: 4;
+  HDR_MOD: 2;
+  POP_MOD: 4;
+  FAULTS: 1;
+  FAULT_CLASS: 0;
+  ROUNDS: 4;
+
+type
+  port: 0..1;
+  ident: 0..IDS-1;
+  seqnum: 0..SEQ_MOD-1;
+  popcount: 0..POP_MOD-1;
+  hdrcount: 0..HDR_MOD-1;
+  credit: 0..DEPTH;
+  roundnum: 0..ROUNDS-1;
+  fifoindex: 0..DEPTH;
+  slot: 0..DEPTH-1;
+  linkstate: enum { DOWN, TRAIN, UP };
+  flitkind: enum { TRAINING, NAK, REPLAY_START, REFRESH, SEQUENCED };
+  damage: enum { INTACT, CRC_FAIL, LANE_LOST };
+  phase: enum { FREE, SENT, AT_FAR };
+
+  flit: record
+    kind: flitkind;
+    hurt: damage;
+    ack_low: hdrcount;
+    credit_low: hdrcount;
+    seq: seqnum;
+    id: ident;
+    gen: boolean;
+    number: seqnum;
+    ack_full: seqnum;
+    credit_full: popcount;
+    new_session: boolean;
+    seen: boolean;
+    round: roundnum;
+    echo: roundnum;
+  end;
+
+  payload: record
+    id: ident;
+    gen: boolean;
+  end;
+
+  -- one direction, lanes and far receive FIFO together
+  channel: record
+    entry: array [slot] of flit;
+    length: fifoindex;
+  end;
+
+  node: record
+    state: linkstate;
+    seen: boolean;
+    sent_seen: boolean;
+    got_seen: boolean;
+    echo_due: boolean;
+    round: roundnum;
+    far_round: roundnum;
+    new_session: boolean;
+    next: seqnum;
+    oldest: seqnum;
+    replay_buffer: array [seqnum] of payload;
+    credits: credit;
+    pop_view: popcount;
+    sent_ack: seqnum;
+    sent_pop: popcount;
+    nak_due: boolean;
+    start_due: boolean;
+    start_number: seqnum;
+    replaying: boolean;
+    replay_next: seqnum;
+    expected: seqnum;
+    check_number: seqnum;
+    nak_pending: boolean;
+    nak_repeats: 0..3;
+    start_wait: boolean;
+    pops: popcount;
+    skewed: boolean;
+  end;
+
+var
+  link: array [port] of node;
+  wire: array [port] of channel;
+  request: array [ident] of phase;
+  request_gen: array [ident] of boolean;
+  far_pending: array [ident] of boolean;
+  far_gen: array [ident] of boolean;
+  orphaned: boolean;
+  faults_left: 0..FAULTS;
+
+function other(p: port): port;
+begin
+  return 1 - p;
+end;
+
+function window(base: seqnum; top: seqnum): seqnum;
+begin
+  return (top - base + SEQ_MOD) % SEQ_MOD;
+end;
+
+-- the timers run far longer than a round trip, so they expire only with the lanes empty
+function lanes_quiet(): boolean;
+begin
+  return wire[0].length = 0 & wire[1].length = 0;
+end;
+
+function pending_flit(p: port): boolean;
+begin
+  return link[p].nak_due | link[p].start_due | link[p].replaying;
+end;
+
+function training_in_flight(p: port): boolean;
+begin
+  for i: slot do
+    if i < wire[p].length & wire[p].entry[i].kind = TRAINING then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- a round number is reused only after every flit that echoes it has left the lanes
+function round_in_flight(p: port): boolean;
+var q: port;
+begin
+  q := other(p);
+  for i: slot do
+    if i < wire[q].length & wire[q].entry[i].kind = TRAINING & wire[q].entry[i].seen then
+      if wire[q].entry[i].echo = (link[p].round + 1) % ROUNDS then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- the last credit goes only on a flit that returns credit, or both ends can spend it at once and wait
+function control_credit(p: port): boolean;
+begin
+  return link[p].credits >= 2 | link[p].credits = 1 & link[p].pops != link[p].sent_pop;
+end;
+
+procedure clear_replay(p: port);
+begin
+  for s: seqnum do
+    undefine link[p].replay_buffer[s];
+  endfor;
+end;
+
+procedure drop_control(p: port);
+begin
+  link[p].nak_due := false;
+  link[p].start_due := false;
+  undefine link[p].start_number;
+  link[p].replaying := false;
+  undefine link[p].replay_next;
+  link[p].nak_pending := false;
+  link[p].nak_repeats := 0;
+end;
+
+procedure enter_train(p: port);
+begin
+  link[p].state := TRAIN;
+  link[p].round := (link[p].round + 1) % ROUNDS;
+  undefine link[p].far_round;
+  link[p].seen := false;
+  link[p].sent_seen := false;
+  link[p].got_seen := false;
+  link[p].echo_due := false;
+  link[p].skewed := false;
+  link[p].credits := 0;
+  link[p].pop_view := 0;
+  link[p].sent_ack := 0;
+  link[p].sent_pop := 0;
+  drop_control(p);
+  link[p].start_wait := true;
+  undefine link[p].check_number;
+end;
+
+-- new session
+procedure restart_session(p: port);
+begin
+  link[p].next := 0;
+  link[p].oldest := 0;
+  link[p].expected := 0;
+  link[p].check_number := 0;
+  clear_replay(p);
+  drop_control(p);
+  if p = 0 then
+    for i: ident do
+      request[i] := FREE;
+    endfor;
+  else
+    for i: ident do
+      far_pending[i] := false;
+      undefine far_gen[i];
+    endfor;
+    orphaned := false;
+  endif;
+end;
+
+procedure go_up(p: port);
+begin
+  link[p].state := UP;
+  link[p].new_session := false;
+  link[p].credits := DEPTH - 1;
+  link[p].pop_view := 0;
+  link[p].start_due := true;
+  link[p].start_number := link[p].oldest;
+  link[p].start_wait := true;
+end;
+
+-- a reset drops the oldest flits (the receive FIFO) or the newest (the transmit FIFO)
+procedure drop_oldest(p: port; n: fifoindex);
+begin
+  for i: slot do
+    if i + n < DEPTH then
+      wire[p].entry[i] := wire[p].entry[i + n];
+    else
+      undefine wire[p].entry[i];
+    endif;
+  endfor;
+  wire[p].length := wire[p].length - n;
+end;
+
+procedure drop_newest(p: port; n: fifoindex);
+begin
+  for i: slot do
+    if i >= wire[p].length - n then
+      undefine wire[p].entry[i];
+    endif;
+  endfor;
+  wire[p].length := wire[p].length - n;
+end;
+
+-- counts are filled at the lane FIFO write, never stored for replay
+procedure send(p: port; var f: flit);
+begin
+  assert wire[p].length < DEPTH "receive FIFO overflow";
+  if f.kind != TRAINING then
+    assert link[p].credits >= 1 "flit sent without a credit";
+    link[p].credits := link[p].credits - 1;
+    f.ack_low := link[p].expected % HDR_MOD;
+    f.credit_low := link[p].pops % HDR_MOD;
+    -- track what the far end can take from the low bits, so an aliased advance is refreshed
+    if f.kind = SEQUENCED then
+      link[p].sent_ack := (link[p].sent_ack
+        + (link[p].expected - link[p].sent_ack + SEQ_MOD) % HDR_MOD) % SEQ_MOD;
+      link[p].sent_pop := (link[p].sent_pop
+        + (link[p].pops - link[p].sent_pop + POP_MOD) % HDR_MOD) % POP_MOD;
+    else
+      link[p].sent_ack := link[p].expected;
+      link[p].sent_pop := link[p].pops;
+    endif;
+  endif;
+  f.hurt := INTACT;
+  wire[p].entry[wire[p].length] := f;
+  wire[p].length := wire[p].length + 1;
+end;
+
+procedure take_ack(p: port; value: seqnum; full: boolean);
+var step: seqnum;
+begin
+  if full then
+    assert window(link[p].oldest, value) <= window(link[p].oldest, link[p].next)
+      "acknowledgement past the last flit sent";
+    link[p].oldest := value;
+  else
+    step := (value - link[p].oldest % HDR_MOD + HDR_MOD) % HDR_MOD;
+    if step > window(link[p].oldest, link[p].next) then
+      step := window(link[p].oldest, link[p].next);
+    endif;
+    link[p].oldest := (link[p].oldest + step) % SEQ_MOD;
+  endif;
+end;
+
+procedure take_credit(p: port; step: popcount);
+begin
+  assert link[p].credits + step <= DEPTH - 1 "credits above the far FIFO depth less one";
+  link[p].credits := link[p].credits + step;
+  link[p].pop_view := (link[p].pop_view + step) % POP_MOD;
+end;
+
+procedure take_counts(p: port; f: flit);
+begin
+  take_ack(p, f.ack_low, false);
+  take_credit(p, (f.credit_low - link[p].pop_view % HDR_MOD + HDR_MOD) % HDR_MOD);
+  if f.kind = NAK | f.kind = REPLAY_START | f.kind = REFRESH then
+    take_ack(p, f.ack_full, true);
+    take_credit(p, (f.credit_full - link[p].pop_view + POP_MOD) % POP_MOD);
+  endif;
+end;
+
+procedure deliver(p: port; f: flit);
+begin
+  if p = 1 then
+    -- the neighbor accepts a request
+    if request[f.id] = SENT & request_gen[f.id] = f.gen then
+      assert !far_pending[f.id] "request delivered twice";
+      request[f.id] := AT_FAR;
+      far_pending[f.id] := true;
+      far_gen[f.id] := f.gen;
+    else
+      assert orphaned "request delivered that was not sent";
+    endif;
+  else
+    assert request[f.id] = AT_FAR "answer to a request that is not awaiting";
+    assert request_gen[f.id] = f.gen "answer with the wrong data";
+    request[f.id] := FREE;
+  endif;
+end;
+
+procedure bad_flit(p: port);
+begin
+  if link[p].state = UP & !link[p].nak_pending then
+    link[p].nak_pending := true;
+    link[p].nak_repeats := 0;
+    link[p].nak_due := true;
+  endif;
+end;
+
+procedure good_training(p: port; f: flit);
+begin
+  link[p].pops := 0;
+  link[p].sent_pop := 0;
+  if link[p].state = UP & f.round != link[p].far_round then
+    enter_train(p);
+    if f.new_session then
+      restart_session(p);
+    endif;
+  endif;
+  -- the far end may have missed our last training flit, so answer it once
+  if link[p].state = UP & f.seen & f.echo != link[p].round then
+    link[p].echo_due := true;
+  endif;
+  if link[p].state = TRAIN then
+    if f.new_session then
+      restart_session(p);
+    endif;
+    link[p].seen := true;
+    link[p].far_round := f.round;
+    if f.seen & f.echo = link[p].round then
+      link[p].got_seen := true;
+    endif;
+    if link[p].sent_seen & link[p].got_seen then
+      go_up(p);
+    endif;
+  endif;
+end;
+
+procedure good_sequenced(p: port; f: flit);
+begin
+  link[p].check_number := (link[p].check_number + 1) % SEQ_MOD;
+  if f.seq = link[p].expected then
+    link[p].expected := (link[p].expected + 1) % SEQ_MOD;
+    deliver(p, f);
+  endif;
+end;
+
+-- q is the sender, the FIFO is at the other port
+procedure receive(q: port; f: flit);
+var p: port;
+begin
+  p := other(q);
+  if link[p].state = DOWN then
+    return;
+  endif;
+
+  -- a lost lane word leaves the lanes one word apart until training
+  if f.hurt = LANE_LOST then
+    if link[p].state != UP then
+      return;
+    endif;
+    link[p].skewed := true;
+  endif;
+
+  -- a flit is training when two or more lane words carry the marker, so one error never changes its class
+  if f.kind != TRAINING then
+    link[p].pops := (link[p].pops + 1) % POP_MOD;
+  endif;
+
+  if f.hurt != INTACT | link[p].skewed then
+    bad_flit(p);
+    return;
+  endif;
+
+  if f.kind = TRAINING then
+    good_training(p, f);
+    return;
+  endif;
+
+  -- only a training flit that echoes this round ends TRAIN, since flits of an older round can still be in flight
+  if link[p].state = TRAIN then
+    return;
+  endif;
+
+  -- sequenced flits go unchecked until the replay start
+  if f.kind = SEQUENCED then
+    if link[p].nak_pending | link[p].start_wait then
+      return;
+    endif;
+    if f.seq != link[p].check_number then
+      bad_flit(p);
+      return;
+    endif;
+  endif;
+
+  take_counts(p, f);
+  switch f.kind
+  case NAK:
+    link[p].oldest := f.number;
+    link[p].start_due := true;
+    link[p].start_number := f.number;
+    link[p].replaying := false;
+    undefine link[p].replay_next;
+  case REPLAY_START:
+    link[p].check_number := f.number;
+    link[p].nak_pending := false;
+    link[p].nak_repeats := 0;
+    link[p].start_wait := false;
+  case SEQUENCED:
+    good_sequenced(p, f);
+  else
+  endswitch;
+end;
+
+procedure core_reset(p: port);
+begin
+  link[p].state := DOWN;
+  link[p].new_session := true;
+  if isundefined(link[p].round) then
+    link[p].round := 0;
+  endif;
+  link[p].pops := 0;
+  link[p].skewed := false;
+  link[p].credits := 0;
+  link[p].pop_view := 0;
+  link[p].sent_ack := 0;
+  link[p].sent_pop := 0;
+  link[p].seen := false;
+  link[p].sent_seen := false;
+  link[p].got_seen := false;
+  link[p].echo_due := false;
+  link[p].start_wait := true;
+  restart_session(p);
+  undefine link[p].check_number;
+  if p = 0 then
+    orphaned := true;
+  endif;
+  drop_oldest(other(p), wire[other(p)].length);
+end;
+
+startstate
+begin
+  undefine link;
+  undefine wire;
+  for p: port do
+    wire[p].length := 0;
+  endfor;
+  for p: port do
+    core_reset(p);
+  endfor;
+  orphaned := false;
+  faults_left := FAULTS;
+  for i: ident do
+    request[i] := FREE;
+    request_gen[i] := false;
+  endfor;
+end;
+
+ruleset p: port do
+
+  -- training
+  rule "leave down"
+    link[p].state = DOWN & !round_in_flight(p)
+  ==>
+  begin
+    enter_train(p);
+  end;
+
+  rule "send training"
+    (link[p].state = TRAIN | link[p].state = UP & link[p].echo_due) & !training_in_flight(p)
+  ==>
+  var f: flit;
+  begin
+    undefine f;
+    f.kind := TRAINING;
+    f.new_session := link[p].new_session;
+    f.seen := link[p].seen;
+    f.round := link[p].round;
+    if link[p].seen then
+      f.echo := link[p].far_round;
+    endif;
+    send(p, f);
+    link[p].echo_due := false;
+    if link[p].state = TRAIN & link[p].seen then
+      link[p].sent_seen := true;
+      if link[p].got_seen then
+        go_up(p);
+      endif;
+    endif;
+  end;
+
+  -- control flits
+  rule "send NAK"
+    link[p].state = UP & link[p].nak_due & control_credit(p)
+  ==>
+  var f: flit;
+  begin
+    undefine f;
+    f.kind := NAK;
+    f.number := link[p].expected;
+    f.ack_full := link[p].expected;
+    f.credit_full := link[p].pops;
+    send(p, f);
+    link[p].nak_due := false;
+  end;
+
+  rule "NAK timer"
+    link[p].state = UP & link[p].nak_pending & !link[p].nak_due & lanes_quiet()
+  ==>
+  begin
+    if link[p].nak_repeats = 3 then
+      enter_train(p);
+    else
+      link[p].nak_repeats := link[p].nak_repeats + 1;
+      link[p].nak_due := true;
+    endif;
+  end;
+
+  rule "send replay start"
+    link[p].state = UP & link[p].start_due & control_credit(p)
+  ==>
+  var f: flit;
+  begin
+    undefine f;
+    f.kind := REPLAY_START;
+    f.number := link[p].start_number;
+    f.ack_full := link[p].expected;
+    f.credit_full := link[p].pops;
+    send(p, f);
+    link[p].start_due := false;
+    if link[p].start_number != link[p].next then
+      link[p].replaying := true;
+      link[p].replay_next := link[p].start_number;
+    endif;
+    undefine link[p].start_number;
+  end;
+
+  rule "replay flit"
+    link[p].state = UP & link[p].replaying & !link[p].start_due & link[p].credits >= 2
+  ==>
+  var f: flit;
+  begin
+    undefine f;
+    f.kind := SEQUENCED;
+    f.seq := link[p].replay_next;
+    f.id := link[p].replay_buffer[f.seq].id;
+    f.gen := link[p].replay_buffer[f.seq].gen;
+    send(p, f);
+    link[p].replay_next := (link[p].replay_next + 1) % SEQ_MOD;
+    if link[p].replay_next = link[p].next then
+      link[p].replaying := false;
+      undefine link[p].replay_next;
+    endif;
+  end;
+
+  rule "ack timeout"
+    link[p].state = UP & !pending_flit(p) & link[p].oldest != link[p].next & lanes_quiet()
+  ==>
+  begin
+    link[p].start_due := true;
+    link[p].start_number := link[p].oldest;
+  end;
+
+  rule "send refresh"
+    link[p].state = UP & control_credit(p)
+    & (link[p].expected != link[p].sent_ack | link[p].pops != link[p].sent_pop)
+  ==>
+  var f: flit;
+  begin
+    undefine f;
+    f.kind := REFRESH;
+    f.ack_full := link[p].expected;
+    f.credit_full := link[p].pops;
+    send(p, f);
+  end;
+
+  -- receive FIFO
+  rule "pop receive FIFO"
+    wire[p].length > 0
+  ==>
+  var f: flit;
+  begin
+    f := wire[p].entry[0];
+    for i: slot do
+      if i + 1 < DEPTH then
+        wire[p].entry[i] := wire[p].entry[i + 1];
+      else
+        undefine wire[p].entry[i];
+      endif;
+    endfor;
+    wire[p].length := wire[p].length - 1;
+    receive(p, f);
+  end;
+
+  -- a lost credit report is recovered by training
+  rule "credit timeout"
+    link[p].state = UP & link[p].credits < 2 & lanes_quiet() & faults_left < FAULTS
+  ==>
+  begin
+    enter_train(p);
+  end;
+
+  rule "skewed lanes retrain"
+    link[p].state = UP & link[p].skewed
+  ==>
+  begin
+    enter_train(p);
+  end;
+
+  -- one error per flit, one class of fault per run
+  ruleset i: slot do
+    rule "corrupt flit"
+      FAULT_CLASS = 0 & faults_left > 0 & i < wire[p].length & wire[p].entry[i].hurt = INTACT
+    ==>
+    begin
+      wire[p].entry[i].hurt := CRC_FAIL;
+      faults_left := faults_left - 1;
+    end;
+
+    rule "lose lane word"
+      FAULT_CLASS = 1 & faults_left > 0 & i < wire[p].length & wire[p].entry[i].hurt = INTACT
+    ==>
+    begin
+      wire[p].entry[i].hurt := LANE_LOST;
+      faults_left := faults_left - 1;
+    end;
+  endruleset;
+
+  -- resets
+  ruleset n: fifoindex do
+    rule "transmit link reset"
+      FAULT_CLASS = 2 & faults_left > 0 & link[p].state != DOWN & n <= wire[p].length
+    ==>
+    begin
+      faults_left := faults_left - 1;
+      link[p].state := DOWN;
+      drop_newest(p, n);
+    end;
+
+    rule "receive lane reset"
+      FAULT_CLASS = 2 & faults_left > 0 & link[p].state != DOWN & n <= wire[other(p)].length
+    ==>
+    begin
+      faults_left := faults_left - 1;
+      link[p].state := DOWN;
+      drop_oldest(other(p), n);
+    end;
+  endruleset;
+
+  ruleset n: fifoindex do
+    rule "core reset"
+      FAULT_CLASS = 3 & faults_left > 0 & n <= wire[p].length
+    ==>
+    begin
+      faults_left := faults_left - 1;
+      core_reset(p);
+      drop_newest(p, n);
+    end;
+  endruleset;
+
+endruleset;
+
+-- traffic
+ruleset i: ident do
+  rule "send request"
+    link[0].state = UP & !pending_flit(0) & link[0].credits >= 2
+    & request[i] = FREE & window(link[0].oldest, link[0].next) < SEQ_MOD - 1
+  ==>
+  var f: flit;
+  begin
+    request_gen[i] := !request_gen[i];
+    request[i] := SENT;
+    link[0].replay_buffer[link[0].next].id := i;
+    link[0].replay_buffer[link[0].next].gen := request_gen[i];
+    undefine f;
+    f.kind := SEQUENCED;
+    f.seq := link[0].next;
+    f.id := i;
+    f.gen := request_gen[i];
+    send(0, f);
+    link[0].next := (link[0].next + 1) % SEQ_MOD;
+  end;
+
+  rule "send answer"
+    link[1].state = UP & !pending_flit(1) & link[1].credits >= 2
+    & far_pending[i] & window(link[1].oldest, link[1].next) < SEQ_MOD - 1
+  ==>
+  var f: flit;
+  begin
+    link[1].replay_buffer[link[1].next].id := i;
+    link[1].replay_buffer[link[1].next].gen := far_gen[i];
+    undefine f;
+    f.kind := SEQUENCED;
+    f.seq := link[1].next;
+    f.id := i;
+    f.gen := far_gen[i];
+    send(1, f);
+    link[1].next := (link[1].next + 1) % SEQ_MOD;
+    far_pending[i] := false;
+    undefine far_gen[i];
+  end;
+endruleset;
+
+-- safety
+invariant "credits within the far FIFO depth"
+  forall p: port do link[p].credits <= DEPTH - 1 endforall;
+
+invariant "replay window within the sequence space"
+  forall p: port do window(link[p].oldest, link[p].next) <= SEQ_MOD - 1 endforall;
+
+-- progress
+liveness "every request answered on a trained link"
+  link[0].state = UP & link[1].state = UP
+  & forall i: ident do request[i] = FREE endforall;
+
+liveness "requester can send"
+  link[0].state = UP & !pending_flit(0) & link[0].credits >= 2;
+
+liveness "responder can send"
+  link[1].state = UP & !pending_flit(1) & link[1].credits >= 2;

@@ -1,0 +1,145 @@
+{
+  "top": "mfp",
+  "files": [
+    "rtl/mfp_pkg.sv",
+    "rtl/link_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x34.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/lane_fifo_pointer.sv",
+    "rtl/lane_fifo.sv",
+    "rtl/lane_tx_control.sv",
+    "rtl/lane_tx.sv",
+    "rtl/clock_forward.sv",
+    "rtl/lane_rx.sv",
+    "rtl/req_ingress.sv",
+    "rtl/bank_map.sv",
+    "rtl/tracker.sv",
+    "rtl/row_finder.sv",
+    "rtl/rob_data.sv",
+    "rtl/local_results.sv",
+    "rtl/link_tx.sv",
+    "rtl/link_rx.sv",
+    "rtl/rsp_egress.sv",
+    "rtl/mfp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.66667,
+      "target_ns": 0.66667
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
+    },
+    {
+      "port": "rx0_clk",
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
+    },
+    {
+      "port": "rx1_clk",
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
+    },
+    {
+      "port": "rx2_clk",
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
+    },
+    {
+      "port": "rx3_clk",
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_mfp",
+    "files": [
+      "tb/tb_pkg.sv",
+      "tb/neighbor_link.sv",
+      "tb/tb_mfp.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/directed_config.hex",
+      "tests/cases/directed_config_expect.hex"
+    ],
+    "timescale": "1ns/1fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=even_odd",
+      "+test=mixed",
+      "+test=config",
+      "+test=crc_errors",
+      "+test=credits",
+      "+test=lane_loss",
+      "+test=far_reset",
+      "+test=resets_alone",
+      "+test=resets_together",
+      "+test=phases"
+    ],
+    "seconds": 40
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mfp_model.py",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1034 @@
+`timescale 1ns/1fs
+
+module neighbor_link
+  import tb_pkg::*;
+(
+  input  logic             far_role,
+  input  logic             core_clk,
+  input  logic             rst_n,
+  input  logic             capture_on,
+  input  logic [3:0]       in_clk,
+  input  logic [3:0][63:0] in_data,
+  input  logic [3:0][7:0]  in_ctrl,
+  input  logic [3:0]       out_clk,
+  output wire  [3:0][63:0] out_data,
+  output wire  [3:0][7:0]  out_ctrl
+);
+
+  localparam int DEPTH = mfp_pkg::LANE_FIFO_DEPTH;
+  localparam int DOWN = 0;
+  localparam int TRAIN = 1;
+  localparam int UP = 2;
+
+  // test knobs
+  int answer_mode = 0;
+  int answer_latency = 4;
+  int latency_low = 2;
+  int latency_high = 40;
+  bit pop_hold = 0;
+  bit answer_hold = 0;
+  bit gap_sweep = 0;
+  bit tear_check = 1;
+  int transmit_queue_limit = 3;
+  int out_inject_permille = 0;
+  int in_inject_permille = 0;
+  int inject_kinds = 3'b011;
+  int out_inject_next = 0;
+  int out_inject_lane = 0;
+  int in_inject_next = 0;
+  int in_inject_lane = 0;
+  int unsigned in_inject_at = 0;
+  longint unsigned inject_seed = 1;
+  string name = "neighbor";
+
+  // observations for the tests
+  int state = DOWN;
+  int unsigned crc_errors = 0;
+  int unsigned naks_sent = 0;
+  int unsigned naks_received = 0;
+  int unsigned replay_starts_received = 0;
+  int unsigned trainings = 0;
+  int unsigned sessions = 0;
+  int unsigned out_injected = 0;
+  int unsigned in_injected = 0;
+  int unsigned flits_received = 0;
+  int unsigned flits_sent = 0;
+  int unsigned max_fifo_level = 0;
+  realtime last_in_inject = -1.0;
+  realtime last_out_inject = -1.0;
+  bit peer_up_seen = 0;
+  event response_driven;
+
+  // peer checks that depend on the bench's resets
+  bit expect_new_session = 1;
+  realtime new_session_unsure_until = 0;
+  realtime peer_nontraining_time = 0;
+  realtime peer_training_time = -1.0e9;
+  realtime good_training_driven = -1.0e9;
+  int peer_training_index = -1;
+  int unsigned in_injected_at_training = 0;
+
+  // receive FIFOs
+  lane_word_t rx_fifo [4][$];
+  realtime rx_time [4][$];
+  int unsigned rx_number [4][$];
+  int unsigned rx_writes [4];
+  int unsigned rx_sync1 [4];
+  int unsigned rx_sync2 [4];
+  int unsigned rx_reads [4];
+  int unsigned in_words [4];
+  bit last_valid [4];
+  realtime last_capture [4];
+
+  // link state
+  logic [7:0] expected_seq;
+  logic [7:0] check_seq;
+  logic [7:0] next_seq;
+  logic [7:0] oldest_seq;
+  logic [7:0] pops;
+  logic [7:0] sent_ack;
+  logic [7:0] sent_pops;
+  int credits;
+  int unsigned pop_view;
+  bit seen;
+  bit aligned;
+  bit sent_seen;
+  bit got_seen;
+  bit new_session_out;
+  bit nak_pending;
+  bit await_replay_start;
+  bit nak_due;
+  bit start_due;
+  logic [7:0] start_seq;
+  bit replaying;
+  logic [7:0] replay_next;
+  logic [3:0] training_index;
+  int training_timer;
+  int nak_timer;
+  int nak_repeats;
+  int oldest_idle;
+  int idle_cycles;
+  int empty_cycles;
+  int gap_cycles;
+  int gap_length;
+  longint unsigned cycle;
+
+  // replay buffer and what was accepted, by sequence number
+  OutFlit replay_buffer [256];
+  bit accepted_valid [256];
+  logic [1:0] accepted_kind [256];
+  logic [8:0] accepted_index [256];
+  logic [255:0] accepted_payload [256];
+  bit good_driven [256];
+
+  // transmit side
+  OutFlit transmit_queue [$];
+  LaneDrive lane_queue [4][$];
+  int unsigned driven_words [4];
+  lane_word_t lane0_out;
+
+  // far banks
+  logic [255:0] far_memory [logic [63:0]];
+  Answer answers_waiting [$];
+  Answer answers_ready [$];
+  Answer group [$];
+  longint unsigned group_last_cycle;
+  Txn pending_write;
+  logic [8:0] pending_write_index;
+
+  // near role in the loopback, requests to send and answers awaited
+  OutFlit near_requests [$];
+  bit near_awaiting [512];
+  logic [1:0] near_expect_kind [512];
+  logic [255:0] near_expect_data [512];
+  bit near_expect_error [512];
+  int unsigned near_answered = 0;
+
+  function automatic string who();
+    return name;
+  endfunction
+
+  function automatic int unsigned visible(input int lane);
+    return (rx_sync2[lane] > rx_reads[lane]) ? rx_sync2[lane] - rx_reads[lane] : 0;
+  endfunction
+
+  function automatic int unsigned window(input logic [7:0] from, input logic [7:0] to);
+    return int'(8'(to - from));
+  endfunction
+
+  // reset and session state
+  function automatic void clear_session();
+    expected_seq = 0;
+    check_seq = 0;
+    next_seq = 0;
+    oldest_seq = 0;
+    replaying = 0;
+    replay_next = 0;
+    start_due = 0;
+    for (int i = 0; i < 256; i++) begin
+      replay_buffer[i] = null;
+      accepted_valid[i] = 0;
+      good_driven[i] = 0;
+    end
+    answers_waiting.delete();
+    answers_ready.delete();
+    group.delete();
+    pending_write = null;
+    for (int i = 0; i < 512; i++) near_awaiting[i] = 0;
+    if (far_role && board != null) board.purge_dropped();
+    sessions++;
+  endfunction
+
+  function automatic void enter_train(input string reason);
+    if (state == UP) note($sformatf("%s: link leaves UP (%s)", who(), reason));
+    state = TRAIN;
+    trainings++;
+    seen = 0;
+    aligned = 0;
+    sent_seen = 0;
+    got_seen = 0;
+    nak_pending = 0;
+    nak_due = 0;
+    await_replay_start = 1;
+    start_due = 0;
+    replaying = 0;
+    training_timer = 0;
+    empty_cycles = 0;
+  endfunction
+
+  function automatic void go_up();
+    state = UP;
+    new_session_out = 0;
+    credits = DEPTH - 1;
+    pop_view = 0;
+    start_due = 1;
+    start_seq = oldest_seq;
+    replaying = 0;
+    oldest_idle = 0;
+    note($sformatf("%s: link UP", who()));
+  endfunction
+
+  function automatic void reset_all();
+    state = DOWN;
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_fifo[lane].delete();
+      rx_time[lane].delete();
+      rx_number[lane].delete();
+      rx_writes[lane] = 0;
+      rx_sync1[lane] = 0;
+      rx_sync2[lane] = 0;
+      rx_reads[lane] = 0;
+    end
+    pops = 0;
+    sent_ack = 0;
+    sent_pops = 0;
+    credits = 0;
+    pop_view = 0;
+    seen = 0;
+    aligned = 0;
+    sent_seen = 0;
+    got_seen = 0;
+    new_session_out = 1;
+    nak_pending = 0;
+    await_replay_start = 1;
+    nak_due = 0;
+    start_due = 0;
+    start_seq = 0;
+    training_index = 0;
+    training_timer = 0;
+    nak_timer = 0;
+    nak_repeats = 0;
+    oldest_idle = 0;
+    idle_cycles = 0;
+    empty_cycles = 0;
+    gap_cycles = 0;
+    gap_length = 0;
+    transmit_queue.delete();
+    near_requests.delete();
+    clear_session();
+  endfunction
+
+  initial begin
+    cycle = 0;
+    group_last_cycle = 0;
+    pending_write_index = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      in_words[lane] = 0;
+      last_valid[lane] = 0;
+      last_capture[lane] = 0;
+      driven_words[lane] = 0;
+    end
+    lane0_out = '0;
+    reset_all();
+    sessions = 0;
+  end
+
+  function automatic void arm_in_inject(input int kind, input int lane);
+    in_inject_at = in_words[0];
+    in_inject_lane = lane;
+    in_inject_next = kind;
+  endfunction
+
+  // injection schedule, a pure function of the word count so that every lane agrees
+  function automatic int unsigned mix(input longint unsigned value);
+    longint unsigned z;
+    z = value + 64'h9E3779B97F4A7C15;
+    z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+    return int'(z ^ (z >> 31));
+  endfunction
+
+  function automatic int pick_kind(input int unsigned hash);
+    int kinds [$];
+    if (inject_kinds[0]) kinds.push_back(1);
+    if (inject_kinds[1]) kinds.push_back(2);
+    if (inject_kinds[2]) kinds.push_back(3);
+    if (kinds.size() == 0) return 0;
+    return kinds[hash % kinds.size()];
+  endfunction
+
+  // lane capture, on the rising edge of the forwarded clock
+  for (genvar lane = 0; lane < 4; lane++) begin : g_capture
+    always @(posedge in_clk[lane]) begin
+      lane_word_t word;
+      int unsigned hash;
+      int kind;
+      int target_lane;
+      bit write;
+      word = {in_ctrl[lane], in_data[lane]};
+      last_valid[lane] = word[64];
+      last_capture[lane] = $realtime;
+      if (capture_on && rst_n) begin
+        if (!word[64]) begin
+          if (word != '0) fail($sformatf("%s: idle word on lane %0d is not all zero: %h", who(), lane, word));
+        end else begin
+          write = 1;
+          kind = 0;
+          target_lane = 0;
+          hash = mix(longint'(in_words[lane]) ^ (inject_seed << 20));
+          if (in_inject_next != 0 && in_words[lane] == in_inject_at) begin
+            kind = in_inject_next;
+            target_lane = in_inject_lane;
+          end else if (in_inject_permille > 0 && (hash % 1000) < in_inject_permille) begin
+            kind = pick_kind(hash >> 10);
+            target_lane = (hash >> 16) % 4;
+          end
+          if (kind == 1 && lane == target_lane) begin
+            int bit_index;
+            bit_index = (hash >> 18) % 71;
+            if (bit_index >= 64) bit_index = bit_index + 1;
+            word[bit_index] = ~word[bit_index];
+          end
+          if (kind == 2) write = 0;
+          if (kind == 3 && lane == target_lane) write = 0;
+          if (kind != 0 && lane == 0) begin
+            in_injected++;
+            last_in_inject = $realtime;
+          end
+          in_words[lane]++;
+          if (write) begin
+            if (rx_fifo[lane].size() >= DEPTH)
+              fail($sformatf("%s: receive FIFO %0d overflows (depth %0d)", who(), lane, DEPTH));
+            else begin
+              rx_fifo[lane].push_back(word);
+              rx_time[lane].push_back($realtime);
+              rx_number[lane].push_back(in_words[lane] - 1);
+              rx_writes[lane]++;
+              if (rx_fifo[lane].size() > max_fifo_level) max_fifo_level = rx_fifo[lane].size();
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // all four lanes must go from idle to a flit on the same link cycle
+  always @(posedge in_clk[0]) begin
+    #0.001;
+    if (tear_check && capture_on && rst_n) begin
+      for (int lane = 1; lane < 4; lane++) begin
+        if (last_valid[lane] != last_valid[0])
+          fail($sformatf("%s: lane %0d word-valid %0d while lane 0 has %0d in one link cycle",
+                         who(), lane, last_valid[lane], last_valid[0]));
+      end
+    end
+  end
+
+  // acknowledgement and credit counts from the far end
+  function automatic logic [7:0] delivered_limit();
+    logic [7:0] limit;
+    limit = oldest_seq;
+    while (limit != next_seq && good_driven[limit]) limit = limit + 1;
+    return limit;
+  endfunction
+
+  function automatic void take_ack(input logic [7:0] value, input bit full);
+    logic [7:0] advanced;
+    int unsigned step;
+    if (full) begin
+      if (window(oldest_seq, value) > window(oldest_seq, next_seq)) return;
+      advanced = value;
+    end else begin
+      step = int'(2'(value[1:0] - oldest_seq[1:0]));
+      if (step > window(oldest_seq, next_seq)) step = window(oldest_seq, next_seq);
+      advanced = oldest_seq + 8'(step);
+    end
+    if (window(oldest_seq, advanced) > window(oldest_seq, delivered_limit()))
+      fail($sformatf("%s: acknowledgement %0d is ahead of the flits delivered (oldest %0d, delivered to %0d)",
+                     who(), advanced, oldest_seq, delivered_limit()));
+    if (advanced != oldest_seq) oldest_idle = 0;
+    oldest_seq = advanced;
+  endfunction
+
+  function automatic int unsigned credit_limit();
+    int unsigned limit;
+    limit = driven_words[0];
+    for (int lane = 1; lane < 4; lane++) if (driven_words[lane] < limit) limit = driven_words[lane];
+    return limit;
+  endfunction
+
+  function automatic void take_credit(input int unsigned step);
+    credits += step;
+    pop_view += step;
+    if (pop_view > credit_limit())
+      fail($sformatf("%s: credit count %0d is ahead of the flits sent since training (%0d)",
+                     who(), pop_view, credit_limit()));
+    if (credits > DEPTH - 1)
+      fail($sformatf("%s: credits %0d exceed the far FIFO depth less one", who(), credits));
+  endfunction
+
+  function automatic void take_counts(input logic [15:0] header, input logic [255:0] payload, input bit full);
+    if (full) begin
+      take_ack(payload[15:8], 1);
+      take_credit(int'(8'(payload[23:16] - pop_view[7:0])));
+    end else begin
+      take_ack({6'b0, header[13:12]}, 0);
+      take_credit(int'(2'(header[15:14] - pop_view[1:0])));
+    end
+  endfunction
+
+  // far banks
+  function automatic void bank_answer(input Txn t, input logic [1:0] kind, input logic [8:0] index,
+                                      input bit error, input logic [255:0] data);
+    Answer answer;
+    answer = new();
+    answer.txn = t;
+    answer.kind = kind;
+    answer.index = index;
+    answer.error = error;
+    answer.data = data;
+    case (answer_mode)
+      1: answer.ready_cycle = cycle + random_range(latency_low, latency_high);
+      default: answer.ready_cycle = cycle + answer_latency;
+    endcase
+    answers_waiting.push_back(answer);
+  endfunction
+
+  function automatic void release_answers();
+    if (answer_mode == 1) begin
+      for (int i = 0; i < answers_waiting.size(); i++) begin
+        if (answers_waiting[i].ready_cycle <= cycle) begin
+          answers_ready.push_back(answers_waiting[i]);
+          answers_waiting.delete(i);
+          i--;
+        end
+      end
+    end else if (answer_mode == 2) begin
+      while (answers_waiting.size() > 0 && answers_waiting[0].ready_cycle <= cycle) begin
+        group.push_back(answers_waiting.pop_front());
+        group_last_cycle = cycle;
+      end
+      if (group.size() >= 64 || (group.size() > 0 && cycle - group_last_cycle > 200)) begin
+        for (int parity = 0; parity < 2; parity++)
+          foreach (group[i]) if (group[i].index[0] == parity) answers_ready.push_back(group[i]);
+        group.delete();
+      end
+    end else begin
+      while (answers_waiting.size() > 0 && answers_waiting[0].ready_cycle <= cycle)
+        answers_ready.push_back(answers_waiting.pop_front());
+    end
+  endfunction
+
+  function automatic logic [255:0] far_read(input logic [3:0] reticle, input logic [11:0] bank,
+                                            input logic [47:0] addr);
+    logic [63:0] key;
+    key = line_key(reticle, bank, addr);
+    if (far_memory.exists(key)) return far_memory[key];
+    return initial_line(reticle, bank, addr);
+  endfunction
+
+  function automatic void far_request(input logic [15:0] header, input logic [255:0] payload,
+                                      input realtime captured, input int unsigned number);
+    Txn t;
+    logic [1:0] kind;
+    logic [8:0] index;
+    kind = header[1:0];
+    index = header[10:2];
+    if (header[11]) fail($sformatf("%s: request flit with the status bit set", who()));
+    if (kind == 2'd3) begin
+      if (pending_write == null) begin
+        fail($sformatf("%s: write data flit without a write header", who()));
+        return;
+      end
+      t = pending_write;
+      pending_write = null;
+      for (int i = 0; i < 32; i++)
+        if (t.mask[i] && payload[8*i +: 8] != t.wdata[8*i +: 8])
+          fail($sformatf("%s: tag %0d write data byte %0d is %h, expected %h", who(), t.tag, i,
+                         payload[8*i +: 8], t.wdata[8*i +: 8]));
+      t.data_time = captured;
+      if (t.addr[47:46] != 2'b11)
+        far_memory[line_key(t.reticle, t.bank, t.addr)] =
+          merge_bytes(far_read(t.reticle, t.bank, t.addr), payload, t.mask);
+      bank_answer(t, 2'd2, pending_write_index, t.addr[47:46] == 2'b11, '0);
+      return;
+    end
+    if (pending_write != null) fail($sformatf("%s: write header not followed by its data flit", who()));
+    pending_write = null;
+    t = board.next_far(kind, payload);
+    if (t == null) begin
+      fail($sformatf("%s: request flit kind %0d addr %h that the port was not given", who(), kind, payload[47:0]));
+      return;
+    end
+    if (!board.request_matches(t, kind, payload) ||
+        (kind == 2'd1 && payload[255:64] != 0) ||
+        (kind == 2'd2 && (payload[95:64] != t.mask || payload[255:96] != 0))) begin
+      fail($sformatf("%s: request flit kind %0d addr %h reticle %0d bank %0d mask %h, expected tag %0d opcode %0d addr %h reticle %0d bank %0d mask %h",
+                     who(), kind, payload[47:0], payload[51:48], payload[63:52], payload[95:64],
+                     t.tag, t.opcode, t.addr, t.reticle, t.bank, t.mask));
+      return;
+    end
+    t.index = index;
+    t.at_far = 1;
+    t.header_time = captured;
+    t.header_number = number;
+    if (kind == 2'd2) begin
+      pending_write = t;
+      pending_write_index = index;
+    end else begin
+      bit error;
+      error = t.addr[47:46] == 2'b11;
+      bank_answer(t, 2'd1, index, error, error ? '0 : far_read(t.reticle, t.bank, t.addr));
+    end
+  endfunction
+
+  // answers to the loopback's requests
+  function automatic void near_response(input logic [15:0] header, input logic [255:0] payload);
+    logic [8:0] index;
+    index = header[10:2];
+    if (!near_awaiting[index]) begin
+      fail($sformatf("%s: answer for index %0d that awaits none", who(), index));
+      return;
+    end
+    if (header[1:0] != near_expect_kind[index] || header[11] != near_expect_error[index] ||
+        payload != near_expect_data[index])
+      fail($sformatf("%s: answer for index %0d kind %0d error %0d data %h, expected kind %0d error %0d data %h",
+                     who(), index, header[1:0], header[11], payload, near_expect_kind[index],
+                     near_expect_error[index], near_expect_data[index]));
+    near_awaiting[index] = 0;
+    near_answered++;
+  endfunction
+
+  function automatic void near_issue(input logic [1:0] kind, input logic [8:0] index, input logic [255:0] payload,
+                                     input logic [1:0] answer_kind, input bit answer_error,
+                                     input logic [255:0] answer_data);
+    OutFlit request;
+    request = new();
+    request.header = {5'b0, 1'b0, index, kind};
+    request.payload = payload;
+    near_requests.push_back(request);
+    if (kind != 2'd2) begin
+      near_awaiting[index] = 1;
+      near_expect_kind[index] = answer_kind;
+      near_expect_error[index] = answer_error;
+      near_expect_data[index] = answer_data;
+    end
+  endfunction
+
+  function automatic void accept(input logic [15:0] header, input logic [255:0] payload,
+                                 input realtime captured, input int unsigned number);
+    accepted_valid[expected_seq] = 1;
+    accepted_kind[expected_seq] = header[1:0];
+    accepted_index[expected_seq] = header[10:2];
+    accepted_payload[expected_seq] = payload;
+    if (far_role) far_request(header, payload, captured, number);
+    else near_response(header, payload);
+  endfunction
+
+  // training flits from the far end
+  function automatic void check_training(input lane_word_t words [4], input logic [15:0] header,
+                                         input logic [255:0] payload, input realtime captured);
+    bit session;
+    bit seen_bit;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!has_marker(words[lane])) fail($sformatf("%s: training flit without the marker on lane %0d", who(), lane));
+      if (words[lane][39:36] != words[0][39:36])
+        fail($sformatf("%s: training flit with unequal lane indices", who()));
+    end
+    if (header != 16'h0000) fail($sformatf("%s: training flit header %h, expected zero counts", who(), header));
+    if (payload[31:8] != 0) fail($sformatf("%s: training flit with nonzero counts %h", who(), payload[31:8]));
+    session = payload[32];
+    seen_bit = payload[33];
+    if ($realtime > new_session_unsure_until && session != expect_new_session)
+      fail($sformatf("%s: training flit new-session bit %0d, expected %0d", who(), session, expect_new_session));
+    if (seen_bit && good_training_driven < peer_nontraining_time - 20.0 * link_period)
+      fail($sformatf("%s: training flit with seen set before any of ours arrived in this training", who()));
+    if (captured - peer_training_time < 24.0 * core_period - 1.5 * link_period)
+      fail($sformatf("%s: training flits %0.3f ns apart, less than 24 core cycles", who(),
+                     captured - peer_training_time));
+    if (peer_training_index >= 0 && captured - peer_training_time < 26.0 * core_period &&
+        in_injected == in_injected_at_training && words[0][39:36] != 4'(peer_training_index + 1))
+      fail($sformatf("%s: training index %0d after %0d", who(), words[0][39:36], peer_training_index));
+    peer_training_time = captured;
+    peer_training_index = words[0][39:36];
+    in_injected_at_training = in_injected;
+  endfunction
+
+  function automatic void good_training(input lane_word_t words [4], input logic [15:0] header,
+                                        input logic [255:0] payload, input realtime captured);
+    bit session;
+    bit seen_bit;
+    check_training(words, header, payload, captured);
+    session = payload[32];
+    seen_bit = payload[33];
+    pops = 0;
+    if (state == UP) begin
+      if (seen_bit) return;
+      enter_train("training flit with seen clear");
+      if (session) clear_session();
+      seen = 1;
+      aligned = 1;
+      return;
+    end
+    seen = 1;
+    aligned = 1;
+    if (session) clear_session();
+    if (seen_bit) got_seen = 1;
+    if (seen && sent_seen && got_seen) go_up();
+  endfunction
+
+  function automatic void start_nak();
+    if (state != UP || nak_pending) return;
+    nak_pending = 1;
+    nak_due = 1;
+    nak_timer = 0;
+    nak_repeats = 0;
+  endfunction
+
+  // one flit popped from the four lane heads
+  function automatic void receive(input lane_word_t words [4], input realtime captured, input realtime lane0_captured,
+                                  input int unsigned number);
+    logic [255:0] payload;
+    logic [27:0] field;
+    logic [15:0] header;
+    logic [11:0] crc;
+    logic [1:0] kind;
+    int markers;
+    bit training;
+    for (int lane = 0; lane < 4; lane++) begin
+      payload[64*lane +: 64] = words[lane][63:0];
+      field[7*lane +: 7] = words[lane][71:65];
+    end
+    header = field[15:0];
+    crc = field[27:16];
+    kind = header[1:0];
+    markers = 0;
+    for (int lane = 0; lane < 4; lane++) markers += has_marker(words[lane]);
+    training = markers >= 2;
+    if (!training) pops = pops + 1;
+    flits_received++;
+
+    if (crc != crc12(payload, header, crc_start(kind != 0, check_seq))) begin
+      crc_errors++;
+      if (last_in_inject < 0)
+        fail($sformatf("%s: CRC error on a flit (kind %0d, checked under %0d) with no error injected",
+                       who(), kind, check_seq));
+      start_nak();
+      return;
+    end
+
+    if (kind == 0 && payload[3:0] == 4'd1) begin
+      good_training(words, header, payload, captured);
+      return;
+    end
+    if (state == TRAIN) begin
+      if (!(seen && sent_seen)) return;
+      go_up();
+    end
+    if (state != UP) return;
+
+    peer_nontraining_time = captured;
+    if (kind == 0) begin
+      case (payload[3:0])
+        4'd2: begin
+          naks_received++;
+          if (payload[31:24] != payload[15:8])
+            fail($sformatf("%s: NAK for %0d carries acknowledgement %0d", who(), payload[31:24], payload[15:8]));
+          take_counts(header, payload, 1);
+          if (window(oldest_seq, payload[31:24]) <= window(oldest_seq, next_seq)) oldest_seq = payload[31:24];
+          start_due = 1;
+          start_seq = oldest_seq;
+          replaying = 0;
+        end
+        4'd3: begin
+          replay_starts_received++;
+          take_counts(header, payload, 1);
+          if (window(payload[31:24], expected_seq) >= 128)
+            fail($sformatf("%s: replay start at %0d, ahead of the next expected %0d", who(), payload[31:24], expected_seq));
+          check_seq = payload[31:24];
+          nak_pending = 0;
+          nak_due = 0;
+          await_replay_start = 0;
+          if (lane0_captured > last_in_inject) last_in_inject = -1.0;
+          peer_up_seen = 1;
+          if ($realtime > new_session_unsure_until) expect_new_session = 0;
+        end
+        4'd4: take_counts(header, payload, 1);
+        default: fail($sformatf("%s: control flit of unknown type %0d", who(), payload[3:0]));
+      endcase
+      return;
+    end
+
+    take_counts(header, payload, 0);
+    if (nak_pending) return;
+    if (await_replay_start) begin
+      fail($sformatf("%s: sequenced flit before the replay start that follows training", who()));
+      return;
+    end
+    if (check_seq == expected_seq) begin
+      accept(header, payload, captured, number);
+      expected_seq = expected_seq + 1;
+    end else if (!accepted_valid[check_seq] || accepted_kind[check_seq] != kind ||
+                 accepted_index[check_seq] != header[10:2] || accepted_payload[check_seq] != payload) begin
+      fail($sformatf("%s: replayed flit %0d differs from the one accepted", who(), check_seq));
+    end
+    check_seq = check_seq + 1;
+  endfunction
+
+  // deskew drops words without the marker, then lines up the training indices
+  function automatic void deskew();
+    bit all_marked;
+    lane_word_t heads [4];
+    realtime captured;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (visible(lane) > 0 && !has_marker(rx_fifo[lane][0])) begin
+        void'(rx_fifo[lane].pop_front());
+        void'(rx_time[lane].pop_front());
+        void'(rx_number[lane].pop_front());
+        rx_reads[lane]++;
+        return;
+      end
+    end
+    all_marked = 1;
+    for (int lane = 0; lane < 4; lane++) if (visible(lane) == 0) all_marked = 0;
+    if (!all_marked) return;
+    for (int lane = 0; lane < 4; lane++) heads[lane] = rx_fifo[lane][0];
+    if (heads[0][39:36] == heads[1][39:36] && heads[0][39:36] == heads[2][39:36] &&
+        heads[0][39:36] == heads[3][39:36]) begin
+      pop_flit();
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      bit behind;
+      behind = 0;
+      for (int other = 0; other < 4; other++) begin
+        logic [3:0] lead;
+        lead = heads[other][39:36] - heads[lane][39:36];
+        if (lead >= 1 && lead <= 7) behind = 1;
+      end
+      if (behind) begin
+        void'(rx_fifo[lane].pop_front());
+        void'(rx_time[lane].pop_front());
+        void'(rx_number[lane].pop_front());
+        rx_reads[lane]++;
+      end
+    end
+  endfunction
+
+  function automatic void pop_flit();
+    lane_word_t words [4];
+    realtime captured;
+    realtime lane0_captured;
+    int unsigned number;
+    captured = 0;
+    lane0_captured = rx_time[0][0];
+    number = rx_number[0][0];
+    for (int lane = 0; lane < 4; lane++) begin
+      words[lane] = rx_fifo[lane].pop_front();
+      if (rx_time[lane][0] > captured) captured = rx_time[lane][0];
+      void'(rx_time[lane].pop_front());
+      void'(rx_number[lane].pop_front());
+      rx_reads[lane]++;
+    end
+    receive(words, captured, lane0_captured, number);
+  endfunction
+
+  function automatic void receive_step();
+    int holding;
+    holding = 0;
+    for (int lane = 0; lane < 4; lane++) if (visible(lane) > 0) holding++;
+    if (state == UP && holding > 0 && holding < 4) begin
+      empty_cycles++;
+      if (empty_cycles >= 32) begin
+        enter_train("a lane stayed empty");
+        return;
+      end
+    end else begin
+      empty_cycles = 0;
+    end
+    if (pop_hold || state == DOWN) return;
+    if (state == TRAIN && !aligned) deskew();
+    else if (holding == 4) pop_flit();
+  endfunction
+
+  // transmit side
+  function automatic void write_flit(input logic [1:0] kind, input logic [8:0] index, input bit status,
+                                     input logic [255:0] payload, input bit training, input Txn t,
+                                     input bit sequenced, input logic [7:0] sequence_number);
+    OutFlit flit;
+    flit = new();
+    flit.header = training ? 16'h0000 : {pops[1:0], expected_seq[1:0], status, index, kind};
+    flit.payload = payload;
+    flit.crc = crc12(payload, flit.header, crc_start(sequenced, sequence_number));
+    flit.written = $realtime;
+    flit.training = training;
+    flit.sequenced = sequenced;
+    flit.sequence_number = sequence_number;
+    flit.txn = t;
+    transmit_queue.push_back(flit);
+    idle_cycles = 0;
+    flits_sent++;
+    if (!training) begin
+      credits--;
+      sent_ack = expected_seq;
+      sent_pops = pops;
+    end
+  endfunction
+
+  function automatic logic [255:0] control_payload(input logic [3:0] kind, input logic [7:0] sequence_number);
+    logic [255:0] payload;
+    payload = '0;
+    payload[3:0] = kind;
+    payload[15:8] = expected_seq;
+    payload[23:16] = pops;
+    payload[31:24] = sequence_number;
+    return payload;
+  endfunction
+
+  function automatic void send_sequenced(input OutFlit stored);
+    write_flit(stored.header[1:0], stored.header[10:2], stored.header[11], stored.payload, 0, stored.txn, 1,
+               stored.sequence_number);
+  endfunction
+
+  function automatic bit new_flit_ready();
+    if (far_role) return !answer_hold && answers_ready.size() > 0;
+    return near_requests.size() > 0;
+  endfunction
+
+  function automatic void send_new();
+    OutFlit stored;
+    stored = new();
+    if (far_role) begin
+      Answer answer;
+      answer = answers_ready.pop_front();
+      stored.header = {5'b0, answer.error, answer.index, answer.kind};
+      stored.payload = answer.error ? '0 : answer.data;
+      stored.txn = answer.txn;
+    end else begin
+      OutFlit request;
+      request = near_requests.pop_front();
+      stored.header = request.header;
+      stored.payload = request.payload;
+    end
+    stored.sequence_number = next_seq;
+    replay_buffer[next_seq] = stored;
+    good_driven[next_seq] = 0;
+    send_sequenced(stored);
+    next_seq = next_seq + 1;
+  endfunction
+
+  function automatic void transmit_step();
+    logic [255:0] payload;
+    bit counts_far;
+    bit counts_stale;
+    idle_cycles++;
+    if (nak_pending) begin
+      nak_timer++;
+      if (nak_timer >= 128) begin
+        if (nak_repeats >= 3) begin
+          enter_train("three NAK repeats");
+        end else begin
+          nak_repeats++;
+          nak_due = 1;
+          nak_timer = 0;
+        end
+      end
+    end
+    if (state == UP && oldest_seq != next_seq && !start_due && !replaying) begin
+      oldest_idle++;
+      if (oldest_idle >= 1024) begin
+        start_due = 1;
+        start_seq = oldest_seq;
+        oldest_idle = 0;
+      end
+    end else if (oldest_seq == next_seq) begin
+      oldest_idle = 0;
+    end
+    if (training_timer > 0) training_timer--;
+    if (gap_cycles > 0) gap_cycles--;
+    if (transmit_queue.size() >= transmit_queue_limit) return;
+
+    if (state == TRAIN) begin
+      if (training_timer == 0) begin
+        payload = '0;
+        payload[3:0] = 4'd1;
+        payload[32] = new_session_out;
+        payload[33] = seen;
+        for (int lane = 0; lane < 4; lane++) begin
+          payload[64*lane + 36 +: 4] = training_index;
+          payload[64*lane + 40 +: 24] = MARKER;
+        end
+        write_flit(2'd0, 9'd0, 1'b0, payload, 1, null, 0, 8'd0);
+        training_index = training_index + 1;
+        training_timer = 24;
+        if (seen) begin
+          sent_seen = 1;
+          if (got_seen) go_up();
+        end
+      end
+      return;
+    end
+    if (state != UP) return;
+
+    counts_far = window(sent_ack, expected_seq) >= 3 || window(sent_pops, pops) >= 3;
+    counts_stale = (sent_ack != expected_seq || sent_pops != pops) && idle_cycles >= 16;
+    if (nak_due && credits >= 1) begin
+      write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd2, expected_seq), 0, null, 0, 8'd0);
+      nak_due = 0;
+      naks_sent++;
+    end else if (start_due && credits >= 1) begin
+      write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd3, start_seq), 0, null, 0, 8'd0);
+      start_due = 0;
+      replay_next = start_seq;
+      replaying = start_seq != next_seq;
+      oldest_idle = 0;
+    end else if (counts_far && credits >= 1) begin
+      write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd4, 8'd0), 0, null, 0, 8'd0);
+    end else if (replaying) begin
+      if (credits >= 2) begin
+        send_sequenced(replay_buffer[replay_next]);
+        replay_next = replay_next + 1;
+        if (replay_next == next_seq) replaying = 0;
+      end
+    end else if (new_flit_ready() && gap_cycles == 0 && credits >= 2 && window(oldest_seq, next_seq) < 255) begin
+      send_new();
+      if (gap_sweep) begin
+        gap_cycles = gap_length;
+        gap_length = (gap_length + 1) % 41;
+      end
+    end else if (counts_stale && credits >= 1) begin
+      write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd4, 8'd0), 0, null, 0, 8'd0);
+    end
+  endfunction
+
+  // core clock of the far end
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_all();
+    end else begin
+      cycle++;
+      for (int lane = 0; lane < 4; lane++) begin
+        rx_sync2[lane] = rx_sync1[lane];
+        rx_sync1[lane] = rx_writes[lane];
+      end
+      if (state == DOWN) enter_train("reset");
+      release_answers();
+      receive_step();
+      transmit_step();
+    end
+  end
+
+  // data changes on the falling edge of each lane clock
+  function automatic void lane_done(input LaneDrive drive);
+    drive.lanes_done++;
+    if (drive.lanes_done < 4) return;
+    if (!drive.good || drive.flit == null) return;
+    if (drive.flit.training) good_training_driven = $realtime;
+    if (drive.flit.sequenced) good_driven[drive.flit.sequence_number] = 1;
+    if (drive.flit.txn != null) begin
+      drive.flit.txn.rsp_driven = 1;
+      drive.flit.txn.rsp_capture = $realtime + link_period / 2.0;
+      -> response_driven;
+    end
+  endfunction
+
+  always @(negedge out_clk[0]) begin
+    LaneDrive drive;
+    OutFlit flit;
+    int kind;
+    int target_lane;
+    int unsigned hash;
+    drive = new();
+    flit = null;
+    if (transmit_queue.size() > 0 && $realtime - transmit_queue[0].written >= 1.5 * link_period)
+      flit = transmit_queue.pop_front();
+    if (flit != null) begin
+      drive.flit = flit;
+      drive.good = 1;
+      for (int lane = 0; lane < 4; lane++) drive.word[lane] = lane_word(flit.payload, flit.header, flit.crc, lane);
+      kind = 0;
+      target_lane = 0;
+      hash = mix(longint'(flits_sent) ^ (inject_seed << 24) ^ longint'(cycle));
+      if (out_inject_next != 0) begin
+        kind = out_inject_next;
+        target_lane = out_inject_lane;
+        out_inject_next = 0;
+      end else if (out_inject_permille > 0 && (hash % 1000) < out_inject_permille) begin
+        kind = pick_kind(hash >> 10);
+        target_lane = (hash >> 16) % 4;
+      end
+      if (kind == 1) begin
+        int bit_index;
+        bit_index = (hash >> 18) % 71;
+        if (bit_index >= 64) bit_index = bit_index + 1;
+        drive.word[target_lane][bit_index] = ~drive.word[target_lane][bit_index];
+      end
+      if (kind == 2) for (int lane = 0; lane < 4; lane++) drive.word[lane] = '0;
+      if (kind == 3) drive.word[target_lane] = '0;
+      // a lost lane word can pass unseen when the next word on that lane is
+      // the same, so the flit still counts as delivered for the acknowledgement bound
+      if (kind != 0) begin
+        drive.good = kind == 3;
+        out_injected++;
+        last_out_inject = $realtime;
+      end
+      if (flit.training) begin
+        for (int lane = 0; lane < 4; lane++) driven_words[lane] = 0;
+      end else begin
+        for (int lane = 0; lane < 4; lane++) if (drive.word[lane][64]) driven_words[lane]++;
+      end
+    end
+    lane0_out = drive.word[0];
+    for (int lane = 1; lane < 4; lane++) lane_queue[lane].push_back(drive);
+    lane_done(drive);
+  end
+
+  assign {out_ctrl[0], out_data[0]} = lane0_out;
+
+  for (genvar lane = 1; lane < 4; lane++) begin : g_drive
+    lane_word_t word_out;
+    initial word_out = '0;
+    always @(negedge out_clk[lane]) begin
+      LaneDrive drive;
+      if (lane_queue[lane].size() > 0) begin
+        drive = lane_queue[lane].pop_front();
+        word_out = drive.word[lane];
+        lane_done(drive);
+      end else begin
+        word_out = '0;
+      end
+    end
+    assign {out_ctrl[lane], out_data[lane]} = word_out;
+  end
+
+endmodule

@@ -91,6 +91,13 @@ A request with no contention is written to the transmit lane FIFO at edge 5
 (a write's data flit at edge 6). The request leaves S1 only when every
 resource that it can need downstream is reserved, so S2 to S6 never stall.
 
+A flit written into an empty transmit FIFO at a core edge is on the lane pins
+after the fourth ``link_clk`` edge that follows, at the latest: two
+synchronizer stages for the write pointer, one more edge when the first stage
+resolves late, and the output register. A word captured at an ``rxN_clk`` edge
+is written to its FIFO at the next lane edge and is seen as present after the
+third ``core_clk`` edge after that write, at the latest.
+
 Admission
 ~~~~~~~~~
 
@@ -445,7 +452,9 @@ round, the round last received from the far end (the echo) and the seen bit.
 * DOWN holds while the core domain, the link domain or any receive lane is in
   reset, or any lane FIFO reset handshake is incomplete. Then TRAIN follows.
 * UP moves to TRAIN when a link-side reset is seen, when a good training flit
-  arrives whose round differs from the far round that this UP began with,
+  arrives whose round differs from the far round that this UP began with or
+  whose new-session bit is set (a core reset restarts the far end's round, so
+  its new round can equal the old one),
   when some receive lanes hold words while another stays empty for 32 core
   cycles, after three NAK repeats, or when ``C`` stays below 2 for 1024 core
   cycles.

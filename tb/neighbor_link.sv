@@ -57,6 +57,9 @@ module neighbor_link
   realtime last_in_inject = -1.0;
   realtime last_out_inject = -1.0;
   bit peer_up_seen = 0;
+  int unsigned credit_timeouts = 0;
+  int unsigned echo_answers_sent = 0;
+  int unsigned last_credit_flits = 0;
   event response_driven;
 
   // peer checks that depend on the bench's resets
@@ -68,10 +71,25 @@ module neighbor_link
   int peer_training_index = -1;
   int unsigned in_injected_at_training = 0;
 
+  // the far end's training rounds and the credits it can hold
+  int peer_round = -1;
+  realtime peer_round_start = 0;
+  bit peer_round_seen = 0;
+  bit peer_training = 0;
+  int unsigned peer_echo_owed = 0;
+  realtime driven_round_time [4];
+  realtime driven_echo_time [4];
+  int unsigned peer_written = 0;
+  int unsigned credit_epoch = 0;
+  int unsigned credit_base = 0;
+  int unsigned reported_pops = 0;
+  bit view_exact = 0;
+  realtime limit_time [$];
+  int unsigned limit_value [$];
+
   // receive FIFOs
   lane_word_t rx_fifo [4][$];
-  realtime rx_time [4][$];
-  int unsigned rx_number [4][$];
+  word_info_t rx_info [4][$];
   int unsigned rx_writes [4];
   int unsigned rx_sync1 [4];
   int unsigned rx_sync2 [4];
@@ -86,14 +104,18 @@ module neighbor_link
   logic [7:0] next_seq;
   logic [7:0] oldest_seq;
   logic [7:0] pops;
+  int unsigned pops_total;
   logic [7:0] sent_ack;
   logic [7:0] sent_pops;
   int credits;
   int unsigned pop_view;
+  logic [1:0] round;
+  logic [1:0] far_round;
   bit seen;
-  bit aligned;
   bit sent_seen;
   bit got_seen;
+  bit echo_due;
+  bit pop_report_due;
   bit new_session_out;
   bit nak_pending;
   bit await_replay_start;
@@ -107,6 +129,7 @@ module neighbor_link
   int nak_timer;
   int nak_repeats;
   int oldest_idle;
+  int credit_low_cycles;
   int idle_cycles;
   int empty_cycles;
   int gap_cycles;
@@ -183,17 +206,26 @@ module neighbor_link
     if (state == UP) note($sformatf("%s: link leaves UP (%s)", who(), reason));
     state = TRAIN;
     trainings++;
+    round = round + 1;
     seen = 0;
-    aligned = 0;
     sent_seen = 0;
     got_seen = 0;
+    echo_due = 0;
+    credits = 0;
+    pop_view = 0;
+    sent_ack = 0;
+    sent_pops = 0;
+    pop_report_due = 0;
     nak_pending = 0;
     nak_due = 0;
+    nak_repeats = 0;
     await_replay_start = 1;
     start_due = 0;
     replaying = 0;
     training_timer = 0;
     empty_cycles = 0;
+    credit_low_cycles = 0;
+    view_exact = 0;
   endfunction
 
   function automatic void go_up();
@@ -205,29 +237,47 @@ module neighbor_link
     start_seq = oldest_seq;
     replaying = 0;
     oldest_idle = 0;
-    note($sformatf("%s: link UP", who()));
+    credit_low_cycles = 0;
+    // the far end's pop count stays zero while we train, so flits dropped in
+    // TRAIN never leave its rebuilt view apart from ours
+    view_exact = 1;
+    note($sformatf("%s: link UP in round %0d", who(), round));
+  endfunction
+
+  // the far end clears its pop count on every good training flit
+  function automatic void new_credit_epoch(input int unsigned base);
+    credit_epoch++;
+    credit_base = base;
+    reported_pops = 0;
+  endfunction
+
+  function automatic void drop_head(input int lane);
+    void'(rx_fifo[lane].pop_front());
+    void'(rx_info[lane].pop_front());
+    rx_reads[lane]++;
   endfunction
 
   function automatic void reset_all();
     state = DOWN;
     for (int lane = 0; lane < 4; lane++) begin
       rx_fifo[lane].delete();
-      rx_time[lane].delete();
-      rx_number[lane].delete();
+      rx_info[lane].delete();
       rx_writes[lane] = 0;
       rx_sync1[lane] = 0;
       rx_sync2[lane] = 0;
       rx_reads[lane] = 0;
     end
     pops = 0;
+    pops_total = 0;
     sent_ack = 0;
     sent_pops = 0;
     credits = 0;
     pop_view = 0;
     seen = 0;
-    aligned = 0;
     sent_seen = 0;
     got_seen = 0;
+    echo_due = 0;
+    pop_report_due = 0;
     new_session_out = 1;
     nak_pending = 0;
     await_replay_start = 1;
@@ -239,12 +289,15 @@ module neighbor_link
     nak_timer = 0;
     nak_repeats = 0;
     oldest_idle = 0;
+    credit_low_cycles = 0;
     idle_cycles = 0;
     empty_cycles = 0;
     gap_cycles = 0;
     gap_length = 0;
     transmit_queue.delete();
     near_requests.delete();
+    view_exact = 0;
+    if (credit_base != peer_written) new_credit_epoch(peer_written);
     clear_session();
   endfunction
 
@@ -259,6 +312,12 @@ module neighbor_link
       driven_words[lane] = 0;
     end
     lane0_out = '0;
+    for (int r = 0; r < 4; r++) begin
+      driven_round_time[r] = -1.0e9;
+      driven_echo_time[r] = -1.0e9;
+    end
+    round = 0;
+    far_round = 0;
     reset_all();
     sessions = 0;
   end
@@ -295,9 +354,12 @@ module neighbor_link
       int kind;
       int target_lane;
       bit write;
+      bit raw_marker;
       word = {in_ctrl[lane], in_data[lane]};
+      raw_marker = has_marker(word);
       last_valid[lane] = word[64];
       last_capture[lane] = $realtime;
+      if (lane == 0 && capture_on && word[64] && !raw_marker) peer_written++;
       if (capture_on && rst_n) begin
         if (!word[64]) begin
           if (word != '0) fail($sformatf("%s: idle word on lane %0d is not all zero: %h", who(), lane, word));
@@ -324,15 +386,23 @@ module neighbor_link
           if (kind != 0 && lane == 0) begin
             in_injected++;
             last_in_inject = $realtime;
+            view_exact = 0;
           end
           in_words[lane]++;
           if (write) begin
             if (rx_fifo[lane].size() >= DEPTH)
               fail($sformatf("%s: receive FIFO %0d overflows (depth %0d)", who(), lane, DEPTH));
             else begin
+              word_info_t info;
+              info.captured = $realtime;
+              info.number = in_words[lane] - 1;
+              info.training = raw_marker;
+              info.written = peer_written;
+              info.epoch = credit_epoch;
+              info.reported = reported_pops;
+              info.driven = limit_at($realtime - 2.0 * link_period);
               rx_fifo[lane].push_back(word);
-              rx_time[lane].push_back($realtime);
-              rx_number[lane].push_back(in_words[lane] - 1);
+              rx_info[lane].push_back(info);
               rx_writes[lane]++;
               if (rx_fifo[lane].size() > max_fifo_level) max_fifo_level = rx_fifo[lane].size();
             end
@@ -380,6 +450,8 @@ module neighbor_link
     oldest_seq = advanced;
   endfunction
 
+  // whole flits on every lane since our last training flit, by time, so that a
+  // count from the far end is held to what it could have popped
   function automatic int unsigned credit_limit();
     int unsigned limit;
     limit = driven_words[0];
@@ -387,23 +459,38 @@ module neighbor_link
     return limit;
   endfunction
 
-  function automatic void take_credit(input int unsigned step);
+  function automatic void note_limit();
+    limit_time.push_back($realtime);
+    limit_value.push_back(credit_limit());
+    while (limit_time.size() > 2 && limit_time[1] < $realtime - 200.0) begin
+      void'(limit_time.pop_front());
+      void'(limit_value.pop_front());
+    end
+  endfunction
+
+  function automatic int unsigned limit_at(input realtime moment);
+    for (int i = limit_time.size() - 1; i >= 0; i--) if (limit_time[i] <= moment) return limit_value[i];
+    return 0;
+  endfunction
+
+  function automatic void take_credit(input int unsigned step, input int unsigned driven);
     credits += step;
     pop_view += step;
-    if (pop_view > credit_limit())
-      fail($sformatf("%s: credit count %0d is ahead of the flits sent since training (%0d)",
-                     who(), pop_view, credit_limit()));
+    if (pop_view > driven)
+      fail($sformatf("%s: credit count %0d is ahead of the %0d flits driven since training two link cycles before its capture",
+                     who(), pop_view, driven));
     if (credits > DEPTH - 1)
       fail($sformatf("%s: credits %0d exceed the far FIFO depth less one", who(), credits));
   endfunction
 
-  function automatic void take_counts(input logic [15:0] header, input logic [255:0] payload, input bit full);
+  function automatic void take_counts(input logic [15:0] header, input logic [255:0] payload, input bit full,
+                                      input int unsigned driven);
     if (full) begin
       take_ack(payload[15:8], 1);
-      take_credit(int'(8'(payload[23:16] - pop_view[7:0])));
+      take_credit(int'(8'(payload[23:16] - pop_view[7:0])), driven);
     end else begin
       take_ack({6'b0, header[13:12]}, 0);
-      take_credit(int'(2'(header[15:14] - pop_view[1:0])));
+      take_credit(int'(2'(header[15:14] - pop_view[1:0])), driven);
     end
   endfunction
 
@@ -472,6 +559,9 @@ module neighbor_link
       end
       t = pending_write;
       pending_write = null;
+      if (index != pending_write_index)
+        fail($sformatf("%s: tag %0d write data flit carries index %0d, its header %0d", who(), t.tag, index,
+                       pending_write_index));
       for (int i = 0; i < 32; i++)
         if (t.mask[i] && payload[8*i +: 8] != t.wdata[8*i +: 8])
           fail($sformatf("%s: tag %0d write data byte %0d is %h, expected %h", who(), t.tag, i,
@@ -560,17 +650,44 @@ module neighbor_link
                                          input logic [255:0] payload, input realtime captured);
     bit session;
     bit seen_bit;
+    logic [1:0] flit_round;
+    logic [1:0] echo;
     for (int lane = 0; lane < 4; lane++) begin
       if (!has_marker(words[lane])) fail($sformatf("%s: training flit without the marker on lane %0d", who(), lane));
       if (words[lane][39:36] != words[0][39:36])
         fail($sformatf("%s: training flit with unequal lane indices", who()));
     end
     if (header != 16'h0000) fail($sformatf("%s: training flit header %h, expected zero counts", who(), header));
-    if (payload[31:8] != 0) fail($sformatf("%s: training flit with nonzero counts %h", who(), payload[31:8]));
+    if (payload[23:8] != 0 || payload[31:26] != 0)
+      fail($sformatf("%s: training flit with nonzero counts %h", who(), payload[31:8]));
     session = payload[32];
     seen_bit = payload[33];
+    flit_round = payload[35:34];
+    echo = payload[25:24];
     if ($realtime > new_session_unsure_until && session != expect_new_session)
       fail($sformatf("%s: training flit new-session bit %0d, expected %0d", who(), session, expect_new_session));
+
+    // rounds of the far end
+    if (peer_round != int'(flit_round)) begin
+      peer_round = flit_round;
+      peer_round_start = captured;
+      peer_round_seen = 0;
+      peer_training = 1;
+      peer_echo_owed = 0;
+    end else if (!peer_training) begin
+      if (peer_echo_owed == 0)
+        fail($sformatf("%s: training flit of round %0d after the far end came up in that round, answering no training flit of ours",
+                       who(), flit_round));
+      else
+        peer_echo_owed--;
+    end
+    if (seen_bit) begin
+      if (driven_round_time[echo] < peer_round_start - 60.0 * core_period)
+        fail($sformatf("%s: training flit with seen set echoes round %0d, which was not sent in this training",
+                       who(), echo));
+      peer_round_seen = 1;
+    end
+
     if (seen_bit && good_training_driven < peer_nontraining_time - 20.0 * link_period)
       fail($sformatf("%s: training flit with seen set before any of ours arrived in this training", who()));
     if (captured - peer_training_time < 24.0 * core_period - 1.5 * link_period)
@@ -584,27 +701,62 @@ module neighbor_link
     in_injected_at_training = in_injected;
   endfunction
 
+  // the first other flit after a round shows that the far end came up in it
+  function automatic void check_peer_up(input realtime captured);
+    if (!peer_training) return;
+    peer_training = 0;
+    if (!peer_round_seen)
+      fail($sformatf("%s: far end came up in round %0d without sending seen", who(), peer_round));
+    else if (driven_echo_time[peer_round] <= peer_round_start ||
+             driven_echo_time[peer_round] > captured - 2.0 * link_period)
+      fail($sformatf("%s: far end came up in round %0d before a training flit of ours with seen set echoed that round",
+                     who(), peer_round));
+  endfunction
+
+  // the far end's credits since our pop count was last cleared; true when
+  // the flit took its last credit
+  function automatic bit check_peer_credit(input word_info_t info);
+    int used;
+    int allowed;
+    used = int'(info.written) - int'(credit_base);
+    allowed = DEPTH - 1 + ((info.epoch == credit_epoch) ? int'(info.reported) : 0);
+    if (used > allowed)
+      fail($sformatf("%s: far end wrote %0d flits against %0d credits (%0d pops reported to it)",
+                     who(), used, allowed, allowed - (DEPTH - 1)));
+    return used == allowed;
+  endfunction
+
   function automatic void good_training(input lane_word_t words [4], input logic [15:0] header,
-                                        input logic [255:0] payload, input realtime captured);
+                                        input logic [255:0] payload, input realtime captured,
+                                        input word_info_t info);
     bit session;
     bit seen_bit;
+    logic [1:0] flit_round;
+    logic [1:0] echo;
     check_training(words, header, payload, captured);
     session = payload[32];
     seen_bit = payload[33];
+    flit_round = payload[35:34];
+    echo = payload[25:24];
     pops = 0;
-    if (state == UP) begin
-      if (seen_bit) return;
-      enter_train("training flit with seen clear");
+    pops_total = 0;
+    sent_pops = 0;
+    pop_report_due = 0;
+    new_credit_epoch(info.written);
+    if (state == UP && flit_round != far_round) begin
+      enter_train($sformatf("training flit of round %0d, UP began with %0d", flit_round, far_round));
       if (session) clear_session();
-      seen = 1;
-      aligned = 1;
+    end
+    if (state == UP) begin
+      view_exact = 0;
+      if (seen_bit && echo != round) echo_due = 1;
       return;
     end
-    seen = 1;
-    aligned = 1;
     if (session) clear_session();
-    if (seen_bit) got_seen = 1;
-    if (seen && sent_seen && got_seen) go_up();
+    seen = 1;
+    far_round = flit_round;
+    if (seen_bit && echo == round) got_seen = 1;
+    if (sent_seen && got_seen) go_up();
   endfunction
 
   function automatic void start_nak();
@@ -616,15 +768,14 @@ module neighbor_link
   endfunction
 
   // one flit popped from the four lane heads
-  function automatic void receive(input lane_word_t words [4], input realtime captured, input realtime lane0_captured,
-                                  input int unsigned number);
+  function automatic void receive(input lane_word_t words [4], input realtime captured, input word_info_t info);
     logic [255:0] payload;
     logic [27:0] field;
     logic [15:0] header;
     logic [11:0] crc;
     logic [1:0] kind;
     int markers;
-    bit training;
+    bit last_credit;
     for (int lane = 0; lane < 4; lane++) begin
       payload[64*lane +: 64] = words[lane][63:0];
       field[7*lane +: 7] = words[lane][71:65];
@@ -634,37 +785,71 @@ module neighbor_link
     kind = header[1:0];
     markers = 0;
     for (int lane = 0; lane < 4; lane++) markers += has_marker(words[lane]);
-    training = markers >= 2;
-    if (!training) pops = pops + 1;
     flits_received++;
 
+    // two marked lane words make a training flit, whatever its CRC
+    if (markers >= 2) begin
+      if (crc != crc12(payload, header, crc_start(0, 8'd0))) begin
+        crc_errors++;
+        if (last_in_inject < 0)
+          fail($sformatf("%s: CRC error on a training flit with no error injected", who()));
+        start_nak();
+        return;
+      end
+      if (kind != 2'd0 || payload[3:0] != 4'd1)
+        fail($sformatf("%s: flit with training markers has kind %0d type %0d", who(), kind, payload[3:0]));
+      else
+        good_training(words, header, payload, captured, info);
+      return;
+    end
+
+    pops = pops + 1;
+    pops_total++;
+    last_credit = check_peer_credit(info);
+    if (state != UP) return;
+
+    // sequenced flits go unchecked while a NAK is pending or before the replay start
+    if (kind != 2'd0 && (nak_pending || await_replay_start)) begin
+      if (peer_training && last_in_inject < 0) begin
+        fail($sformatf("%s: far end sent a sequenced flit (kind %0d) before its replay start in round %0d",
+                       who(), kind, peer_round));
+        check_peer_up(info.captured);
+      end
+      pop_report_due = 1;
+      view_exact = 0;
+      return;
+    end
     if (crc != crc12(payload, header, crc_start(kind != 0, check_seq))) begin
       crc_errors++;
       if (last_in_inject < 0)
         fail($sformatf("%s: CRC error on a flit (kind %0d, checked under %0d) with no error injected",
                        who(), kind, check_seq));
+      pop_report_due = 1;
+      view_exact = 0;
       start_nak();
       return;
     end
-
-    if (kind == 0 && payload[3:0] == 4'd1) begin
-      good_training(words, header, payload, captured);
-      return;
-    end
-    if (state == TRAIN) begin
-      if (!(seen && sent_seen)) return;
-      go_up();
-    end
-    if (state != UP) return;
-
+    if (kind != 2'd0 || payload[3:0] != 4'd4) pop_report_due = 1;
     peer_nontraining_time = captured;
+    check_peer_up(info.captured);
+
+    // the last credit goes only on a control flit with pops that we have not counted
+    if (last_credit && view_exact) begin
+      last_credit_flits++;
+      if (kind != 2'd0)
+        fail($sformatf("%s: far end sent a sequenced flit (kind %0d) with its last credit", who(), kind));
+      else if (payload[23:16] == pop_view[7:0])
+        fail($sformatf("%s: far end spent its last credit on a control flit (type %0d) that reports no new pops (%0d)",
+                       who(), payload[3:0], payload[23:16]));
+    end
+
     if (kind == 0) begin
       case (payload[3:0])
         4'd2: begin
           naks_received++;
           if (payload[31:24] != payload[15:8])
             fail($sformatf("%s: NAK for %0d carries acknowledgement %0d", who(), payload[31:24], payload[15:8]));
-          take_counts(header, payload, 1);
+          take_counts(header, payload, 1, info.driven);
           if (window(oldest_seq, payload[31:24]) <= window(oldest_seq, next_seq)) oldest_seq = payload[31:24];
           start_due = 1;
           start_seq = oldest_seq;
@@ -672,31 +857,27 @@ module neighbor_link
         end
         4'd3: begin
           replay_starts_received++;
-          take_counts(header, payload, 1);
+          take_counts(header, payload, 1, info.driven);
           if (window(payload[31:24], expected_seq) >= 128)
             fail($sformatf("%s: replay start at %0d, ahead of the next expected %0d", who(), payload[31:24], expected_seq));
           check_seq = payload[31:24];
           nak_pending = 0;
           nak_due = 0;
+          nak_repeats = 0;
           await_replay_start = 0;
-          if (lane0_captured > last_in_inject) last_in_inject = -1.0;
+          if (info.captured > last_in_inject) last_in_inject = -1.0;
           peer_up_seen = 1;
           if ($realtime > new_session_unsure_until) expect_new_session = 0;
         end
-        4'd4: take_counts(header, payload, 1);
+        4'd4: take_counts(header, payload, 1, info.driven);
         default: fail($sformatf("%s: control flit of unknown type %0d", who(), payload[3:0]));
       endcase
       return;
     end
 
-    take_counts(header, payload, 0);
-    if (nak_pending) return;
-    if (await_replay_start) begin
-      fail($sformatf("%s: sequenced flit before the replay start that follows training", who()));
-      return;
-    end
+    take_counts(header, payload, 0, info.driven);
     if (check_seq == expected_seq) begin
-      accept(header, payload, captured, number);
+      accept(header, payload, captured, info.number);
       expected_seq = expected_seq + 1;
     end else if (!accepted_valid[check_seq] || accepted_kind[check_seq] != kind ||
                  accepted_index[check_seq] != header[10:2] || accepted_payload[check_seq] != payload) begin
@@ -705,17 +886,19 @@ module neighbor_link
     check_seq = check_seq + 1;
   endfunction
 
+  // in TRAIN a head word without the marker is dropped lane by lane
+  function automatic void discard_head(input int lane);
+    if (lane == 0 && !rx_info[0][0].training) void'(check_peer_credit(rx_info[0][0]));
+    drop_head(lane);
+  endfunction
+
   // deskew drops words without the marker, then lines up the training indices
   function automatic void deskew();
     bit all_marked;
     lane_word_t heads [4];
-    realtime captured;
     for (int lane = 0; lane < 4; lane++) begin
       if (visible(lane) > 0 && !has_marker(rx_fifo[lane][0])) begin
-        void'(rx_fifo[lane].pop_front());
-        void'(rx_time[lane].pop_front());
-        void'(rx_number[lane].pop_front());
-        rx_reads[lane]++;
+        discard_head(lane);
         return;
       end
     end
@@ -736,31 +919,22 @@ module neighbor_link
         lead = heads[other][39:36] - heads[lane][39:36];
         if (lead >= 1 && lead <= 7) behind = 1;
       end
-      if (behind) begin
-        void'(rx_fifo[lane].pop_front());
-        void'(rx_time[lane].pop_front());
-        void'(rx_number[lane].pop_front());
-        rx_reads[lane]++;
-      end
+      if (behind) discard_head(lane);
     end
   endfunction
 
   function automatic void pop_flit();
     lane_word_t words [4];
     realtime captured;
-    realtime lane0_captured;
-    int unsigned number;
+    word_info_t info;
     captured = 0;
-    lane0_captured = rx_time[0][0];
-    number = rx_number[0][0];
+    info = rx_info[0][0];
     for (int lane = 0; lane < 4; lane++) begin
-      words[lane] = rx_fifo[lane].pop_front();
-      if (rx_time[lane][0] > captured) captured = rx_time[lane][0];
-      void'(rx_time[lane].pop_front());
-      void'(rx_number[lane].pop_front());
-      rx_reads[lane]++;
+      words[lane] = rx_fifo[lane][0];
+      if (rx_info[lane][0].captured > captured) captured = rx_info[lane][0].captured;
+      drop_head(lane);
     end
-    receive(words, captured, lane0_captured, number);
+    receive(words, captured, info);
   endfunction
 
   function automatic void receive_step();
@@ -777,7 +951,7 @@ module neighbor_link
       empty_cycles = 0;
     end
     if (pop_hold || state == DOWN) return;
-    if (state == TRAIN && !aligned) deskew();
+    if (state == TRAIN) deskew();
     else if (holding == 4) pop_flit();
   endfunction
 
@@ -794,15 +968,50 @@ module neighbor_link
     flit.training = training;
     flit.sequenced = sequenced;
     flit.sequence_number = sequence_number;
+    flit.pops = pops_total;
+    flit.pop_epoch = credit_epoch;
+    flit.seen = payload[33];
+    flit.round = payload[35:34];
+    flit.echo = payload[25:24];
     flit.txn = t;
     transmit_queue.push_back(flit);
     idle_cycles = 0;
     flits_sent++;
+
+    // the counts that the far end can rebuild from what was sent
     if (!training) begin
       credits--;
-      sent_ack = expected_seq;
-      sent_pops = pops;
+      if (sequenced) begin
+        sent_ack = sent_ack + 8'(2'(expected_seq[1:0] - sent_ack[1:0]));
+        sent_pops = sent_pops + 8'(2'(pops[1:0] - sent_pops[1:0]));
+      end else begin
+        sent_ack = expected_seq;
+        sent_pops = pops;
+      end
+      if (sent_pops == pops) pop_report_due = 0;
     end
+  endfunction
+
+  // the last credit goes only on a flit that reports pops the far end has not counted
+  function automatic bit control_credit();
+    return credits >= 2 || (credits == 1 && pops != sent_pops);
+  endfunction
+
+  function automatic void write_training();
+    logic [255:0] payload;
+    payload = '0;
+    payload[3:0] = 4'd1;
+    payload[25:24] = seen ? far_round : 2'd0;
+    payload[32] = new_session_out;
+    payload[33] = seen;
+    payload[35:34] = round;
+    for (int lane = 0; lane < 4; lane++) begin
+      payload[64*lane + 36 +: 4] = training_index;
+      payload[64*lane + 40 +: 24] = MARKER;
+    end
+    write_flit(2'd0, 9'd0, 1'b0, payload, 1, null, 0, 8'd0);
+    training_index = training_index + 1;
+    training_timer = 24;
   endfunction
 
   function automatic logic [255:0] control_payload(input logic [3:0] kind, input logic [7:0] sequence_number);
@@ -848,7 +1057,6 @@ module neighbor_link
   endfunction
 
   function automatic void transmit_step();
-    logic [255:0] payload;
     bit counts_far;
     bit counts_stale;
     idle_cycles++;
@@ -874,23 +1082,22 @@ module neighbor_link
     end else if (oldest_seq == next_seq) begin
       oldest_idle = 0;
     end
+    if (state == UP && credits < 2) begin
+      credit_low_cycles++;
+      if (credit_low_cycles >= 1024) begin
+        credit_timeouts++;
+        enter_train("credits below 2 for 1024 core cycles");
+      end
+    end else begin
+      credit_low_cycles = 0;
+    end
     if (training_timer > 0) training_timer--;
     if (gap_cycles > 0) gap_cycles--;
     if (transmit_queue.size() >= transmit_queue_limit) return;
 
     if (state == TRAIN) begin
       if (training_timer == 0) begin
-        payload = '0;
-        payload[3:0] = 4'd1;
-        payload[32] = new_session_out;
-        payload[33] = seen;
-        for (int lane = 0; lane < 4; lane++) begin
-          payload[64*lane + 36 +: 4] = training_index;
-          payload[64*lane + 40 +: 24] = MARKER;
-        end
-        write_flit(2'd0, 9'd0, 1'b0, payload, 1, null, 0, 8'd0);
-        training_index = training_index + 1;
-        training_timer = 24;
+        write_training();
         if (seen) begin
           sent_seen = 1;
           if (got_seen) go_up();
@@ -900,19 +1107,28 @@ module neighbor_link
     end
     if (state != UP) return;
 
+    // one training flit in answer to a far end that missed our round
+    if (echo_due && training_timer == 0) begin
+      write_training();
+      echo_due = 0;
+      echo_answers_sent++;
+      view_exact = 0;
+      return;
+    end
+
     counts_far = window(sent_ack, expected_seq) >= 3 || window(sent_pops, pops) >= 3;
-    counts_stale = (sent_ack != expected_seq || sent_pops != pops) && idle_cycles >= 16;
-    if (nak_due && credits >= 1) begin
+    counts_stale = idle_cycles >= 16 && (sent_ack != expected_seq || (sent_pops != pops && pop_report_due));
+    if (nak_due && control_credit()) begin
       write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd2, expected_seq), 0, null, 0, 8'd0);
       nak_due = 0;
       naks_sent++;
-    end else if (start_due && credits >= 1) begin
+    end else if (start_due && control_credit()) begin
       write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd3, start_seq), 0, null, 0, 8'd0);
       start_due = 0;
       replay_next = start_seq;
       replaying = start_seq != next_seq;
       oldest_idle = 0;
-    end else if (counts_far && credits >= 1) begin
+    end else if (counts_far && control_credit()) begin
       write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd4, 8'd0), 0, null, 0, 8'd0);
     end else if (replaying) begin
       if (credits >= 2) begin
@@ -926,7 +1142,7 @@ module neighbor_link
         gap_cycles = gap_length;
         gap_length = (gap_length + 1) % 41;
       end
-    end else if (counts_stale && credits >= 1) begin
+    end else if (counts_stale && control_credit()) begin
       write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd4, 8'd0), 0, null, 0, 8'd0);
     end
   endfunction
@@ -952,8 +1168,19 @@ module neighbor_link
   function automatic void lane_done(input LaneDrive drive);
     drive.lanes_done++;
     if (drive.lanes_done < 4) return;
-    if (!drive.good || drive.flit == null) return;
+    if (drive.flit == null) return;
+    note_limit();
+    if (!drive.good) return;
     if (drive.flit.training) good_training_driven = $realtime;
+    if (drive.flit.training && drive.clean) begin
+      driven_round_time[drive.flit.round] = $realtime;
+      if (drive.flit.seen) begin
+        driven_echo_time[drive.flit.echo] = $realtime;
+        if (int'(drive.flit.echo) != peer_round) peer_echo_owed++;
+      end
+    end
+    if (!drive.flit.training && drive.flit.pop_epoch == credit_epoch && drive.flit.pops > reported_pops)
+      reported_pops = drive.flit.pops;
     if (drive.flit.sequenced) good_driven[drive.flit.sequence_number] = 1;
     if (drive.flit.txn != null) begin
       drive.flit.txn.rsp_driven = 1;
@@ -997,6 +1224,7 @@ module neighbor_link
       if (kind == 3) drive.word[target_lane] = '0;
       // a lost lane word can pass unseen when the next word on that lane is
       // the same, so the flit still counts as delivered for the acknowledgement bound
+      drive.clean = kind == 0;
       if (kind != 0) begin
         drive.good = kind == 3;
         out_injected++;
@@ -1004,6 +1232,7 @@ module neighbor_link
       end
       if (flit.training) begin
         for (int lane = 0; lane < 4; lane++) driven_words[lane] = 0;
+        note_limit();
       end else begin
         for (int lane = 0; lane < 4; lane++) if (drive.word[lane][64]) driven_words[lane]++;
       end

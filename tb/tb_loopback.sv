@@ -233,6 +233,22 @@ module tb_loopback;
     join
     drain();
     note($sformatf("loopback: deepest FIFO %0d and %0d", near_end.max_fifo_level, far_end.max_fifo_level));
+    note($sformatf("loopback: last-credit flits checked %0d and %0d, echo answers %0d and %0d, credit timeouts %0d and %0d",
+                   far_end.last_credit_flits, near_end.last_credit_flits, near_end.echo_answers_sent,
+                   far_end.echo_answers_sent, near_end.credit_timeouts, far_end.credit_timeouts));
+
+    // an idle link goes quiet
+    begin
+      int unsigned near_flits;
+      int unsigned far_flits;
+      repeat (300) @(posedge near_clk);
+      near_flits = near_end.flits_sent;
+      far_flits = far_end.flits_sent;
+      repeat (500) @(posedge near_clk);
+      if (near_end.flits_sent != near_flits || far_end.flits_sent != far_flits)
+        fail($sformatf("loopback: idle link not quiet, %0d and %0d flits in 500 core cycles after 300 idle",
+                       near_end.flits_sent - near_flits, far_end.flits_sent - far_flits));
+    end
 
     if (board.far_queue.size() != 0) fail($sformatf("loopback: %0d requests not seen at the far end", board.far_queue.size()));
     note($sformatf("loopback: %0d requests answered", near_end.near_answered));

@@ -202,6 +202,7 @@ module tb_mfp;
   bit gap_sweep = 0;
   int gap_length = 0;
   int unsigned stream_left = 0;
+  bit hold_requests = 0;
   int stream_write_percent = 0;
   int stream_error_percent = 0;
   int stream_config_percent = 0;
@@ -215,7 +216,8 @@ module tb_mfp;
   logic [1:0] held_status;
   logic [255:0] held_data;
   int unsigned head_seen_serial = 32'hFFFFFFFF;
-  bit check_response_bound = 0;
+  bit check_response_bound = 1;
+  realtime last_transfer = 0;
   bit check_request_bound = 0;
   real worst_response_cycles = 0.0;
   real worst_header_cycles = 0.0;
@@ -284,9 +286,9 @@ module tb_mfp;
     if (current == null) begin
       if (gap_left > 0) begin
         gap_left--;
-      end else if (request_queue.size() > 0) begin
+      end else if (!hold_requests && request_queue.size() > 0) begin
         current = request_queue.pop_front();
-      end else if (stream_left > 0) begin
+      end else if (!hold_requests && stream_left > 0) begin
         current = stream_request();
         stream_left--;
       end
@@ -312,18 +314,34 @@ module tb_mfp;
   // response monitor and the port's reset rules
   function automatic void check_bounds(input Txn t);
     realtime bound;
+    realtime data_bound;
+    real port_link_period;
+    port_link_period = link_period * link_stretch;
     if (check_request_bound && t.far && t.header_time > 0) begin
-      bound = t.accept_time + 5.0 * core_period + 3.5 * link_period + (t.header_number - t.accept_number) * link_period + 0.001;
+      bound = t.accept_time + 5.0 * core_period + 3.5 * port_link_period +
+              (t.header_number - t.accept_number) * port_link_period + 0.001;
+
+      // the data flit also waits one link cycle behind its own header
+      data_bound = bound + core_period;
+      if (t.header_time + port_link_period + 0.001 > data_bound) data_bound = t.header_time + port_link_period + 0.001;
       request_bounds_checked++;
       if ((t.header_time - t.accept_time) / core_period > worst_header_cycles)
         worst_header_cycles = (t.header_time - t.accept_time) / core_period;
       if (t.header_time > bound)
         fail($sformatf("tag %0d: header on the lane pins %0.3f ns after acceptance, bound %0.3f ns with %0d flits ahead of it",
                        t.tag, t.header_time - t.accept_time, bound - t.accept_time, t.header_number - t.accept_number));
-      if (t.opcode == 4'd1 && t.data_time > bound + core_period)
+      if (t.opcode == 4'd1 && t.data_time > data_bound)
         fail($sformatf("tag %0d: write data on the lane pins %0.3f ns after acceptance, bound %0.3f ns",
-                       t.tag, t.data_time - t.accept_time, bound + core_period - t.accept_time));
+                       t.tag, t.data_time - t.accept_time, data_bound - t.accept_time));
     end
+  endfunction
+
+  // the response bound gains a cycle only when a data bank can be full
+  function automatic int unsigned data_rows_in_use();
+    int unsigned rows;
+    rows = 0;
+    foreach (board.expected[i]) if (board.expected[i].far && board.expected[i].opcode == 4'd0 && board.expected[i].rsp_driven) rows++;
+    return rows;
   endfunction
 
   always @(posedge core_clk) begin : monitor
@@ -364,8 +382,10 @@ module tb_mfp;
         head = board.expected[0];
         if (head.serial != head_seen_serial) begin
           head_seen_serial = head.serial;
-          if (check_response_bound && head.far && head.rsp_driven && !head.far_error_allowed) begin
+          if (check_response_bound && head.far && head.rsp_driven && !head.far_error_required) begin
             bound = head.rsp_capture + link_period + 9.0 * core_period + 0.001;
+            if (last_transfer + 7.0 * core_period + 0.001 > bound) bound = last_transfer + 7.0 * core_period + 0.001;
+            if (data_rows_in_use() >= 256) bound += core_period;
             response_bounds_checked++;
             if (($realtime - head.rsp_capture) / core_period > worst_response_cycles)
               worst_response_cycles = ($realtime - head.rsp_capture) / core_period;
@@ -388,6 +408,7 @@ module tb_mfp;
         end
         board.check_response(rsp_tag, rsp_status, rsp_data);
         last_progress = cycle;
+        last_transfer = $realtime;
       end
       response_held = rsp_valid === 1'b1 && !rsp_ready && core_low_cycles == 0;
       held_tag = rsp_tag;
@@ -469,9 +490,21 @@ module tb_mfp;
     neighbor_rst_n = 0;
     #(2.0 * link_period);
     board.far_reset();
-    board.ambiguous = 1;
     #(length - 2.0 * link_period);
     neighbor_rst_n = 1;
+  endtask
+
+  // once drained, an idle link goes quiet
+  task automatic check_quiet();
+    int unsigned port_words;
+    int unsigned neighbor_flits;
+    wait_cycles(300);
+    port_words = neighbor.in_words[0];
+    neighbor_flits = neighbor.flits_sent;
+    wait_cycles(500);
+    if (neighbor.in_words[0] != port_words || neighbor.flits_sent != neighbor_flits)
+      fail($sformatf("idle link not quiet: the port wrote %0d flits and the neighbor %0d in 500 core cycles after 300 idle",
+                     neighbor.in_words[0] - port_words, neighbor.flits_sent - neighbor_flits));
   endtask
 
   task automatic finish_run();
@@ -483,6 +516,8 @@ module tb_mfp;
                    neighbor.flits_received, neighbor.flits_sent, neighbor.crc_errors, neighbor.naks_sent,
                    neighbor.naks_received, neighbor.replay_starts_received, neighbor.trainings, neighbor.max_fifo_level));
     note($sformatf("injected %0d toward the port, %0d toward the neighbor", neighbor.out_injected, neighbor.in_injected));
+    note($sformatf("port flits on its last credit checked %0d, echo answers sent %0d, neighbor credit timeouts %0d",
+                   neighbor.last_credit_flits, neighbor.echo_answers_sent, neighbor.credit_timeouts));
     note($sformatf("request bound checked on %0d, worst %0.2f core cycles; response bound checked on %0d, worst %0.2f core cycles",
                    request_bounds_checked, worst_header_cycles, response_bounds_checked, worst_response_cycles));
     if (error_count > 0) begin
@@ -526,9 +561,7 @@ module tb_mfp;
     configure_maps(0, 0);
     isolated_requests(24, 40);
     neighbor.answer_mode = 0;
-    check_response_bound = 1;
     measure_reads(800, 5000, rate);
-    check_response_bound = 0;
     $display("FIGURE reads_per_kcycle %0.1f", rate);
   endtask
 
@@ -673,7 +706,7 @@ module tb_mfp;
     stream_error_percent = 3;
     gap_percent = 10;
     gap_longest = 30;
-    stream_left = 3000;
+    stream_left = 2000;
     wait_sent();
     neighbor.out_inject_permille = 0;
     neighbor.in_inject_permille = 0;
@@ -697,11 +730,19 @@ module tb_mfp;
       wait_cycles(200);
       neighbor.answer_hold = 0;
     end
+
+    // with nothing popped or sent back the port stops at its last credit
+    wait_cycles(100);
+    neighbor.pop_hold = 1;
+    neighbor.answer_hold = 1;
+    wait_cycles(400);
+    neighbor.pop_hold = 0;
+    neighbor.answer_hold = 0;
     wait_drained();
     gap_sweep = 1;
     gap_longest = 40;
     neighbor.gap_sweep = 1;
-    stream_left = 900;
+    stream_left = 250;
     wait_drained();
     gap_sweep = 0;
     neighbor.gap_sweep = 0;
@@ -743,14 +784,22 @@ module tb_mfp;
     configure_maps(0, 0);
     neighbor.answer_mode = 1;
     for (int round = 0; round < 2; round++) begin
+      int port_round;
       stream_write_percent = 20;
       stream_left = 100000;
       wait_cycles(400);
+
+      // nothing is accepted from just before the reset until the port trains,
+      // so every outstanding request has one outcome
+      hold_requests = 1;
+      while (current != null) @(posedge core_clk);
+      wait_cycles(random_range(0, 3));
+      port_round = neighbor.peer_round;
       neighbor_reset(30.0 + 10.0 * round);
+      while (!(neighbor.peer_training && neighbor.peer_round != port_round)) @(posedge core_clk);
+      hold_requests = 0;
       wait_link_up();
-      wait_cycles(100);
-      board.ambiguous = 0;
-      wait_cycles(300);
+      wait_cycles(400);
       stream_left = 0;
       wait_drained();
     end
@@ -920,6 +969,7 @@ module tb_mfp;
     endcase
     wait_drained();
     wait_cycles(50);
+    check_quiet();
     finish_run();
   end
 

@@ -153,7 +153,6 @@ package tb_pkg;
     bit data_unknown;
     bit may_vanish;
     bit dropped;
-    bit far_error_allowed;
     bit far_error_required;
     bit at_far;
     bit rsp_driven;
@@ -180,7 +179,6 @@ package tb_pkg;
       data_unknown = 0;
       may_vanish = 0;
       dropped = 0;
-      far_error_allowed = 0;
       far_error_required = 0;
       at_far = 0;
       rsp_driven = 0;
@@ -299,7 +297,6 @@ package tb_pkg;
     int unsigned dropped = 0;
     int unsigned far_errors_seen = 0;
     int unsigned serial = 0;
-    bit ambiguous = 0;
 
     function new();
       model = new();
@@ -309,11 +306,6 @@ package tb_pkg;
       t.serial = serial++;
       t.accept_time = when;
       model.predict(t);
-      if (t.far && ambiguous) begin
-        t.far_error_allowed = 1;
-        t.may_vanish = 1;
-        model.mark_unknown(t);
-      end
       expected.push_back(t);
       if (t.far) far_queue.push_back(t);
       accepted++;
@@ -334,15 +326,16 @@ package tb_pkg;
       model.core_reset();
     endfunction
 
-    // after the neighbor's core reset whatever it held is answered far-side error
+    // the neighbor's core reset: a far request whose answer was not on the
+    // lanes is answered far-side error, and never reaches the new session
     function void far_reset();
       foreach (expected[i]) begin
         Txn t;
         t = expected[i];
         if (t.far && !t.rsp_driven) begin
-          if (t.at_far) t.far_error_required = 1;
-          else t.far_error_allowed = 1;
+          t.far_error_required = 1;
           t.may_vanish = 1;
+          t.dropped = 1;
           model.mark_unknown(t);
         end
       end
@@ -383,7 +376,7 @@ package tb_pkg;
                        tag, t.tag, t.serial, t.opcode, t.addr));
         return;
       end
-      if (t.far_error_required || (t.far_error_allowed && status == 2'd1)) begin
+      if (t.far_error_required) begin
         if (status != 2'd1)
           fail($sformatf("tag %0d: status %0d, expected far-side error after the neighbor's reset", tag, status));
         else if (data != 0)
@@ -413,6 +406,11 @@ package tb_pkg;
     bit training;
     bit sequenced;
     logic [7:0] sequence_number;
+    int unsigned pops;
+    int unsigned pop_epoch;
+    bit seen;
+    logic [1:0] round;
+    logic [1:0] echo;
     Txn txn;
 
     function new();
@@ -423,6 +421,11 @@ package tb_pkg;
       training = 0;
       sequenced = 0;
       sequence_number = 0;
+      pops = 0;
+      pop_epoch = 0;
+      seen = 0;
+      round = 0;
+      echo = 0;
       txn = null;
     endfunction
   endclass
@@ -433,14 +436,27 @@ package tb_pkg;
     lane_word_t word [4];
     int lanes_done;
     bit good;
+    bit clean;
 
     function new();
       flit = null;
       lanes_done = 0;
       good = 0;
+      clean = 0;
       for (int i = 0; i < 4; i++) word[i] = '0;
     endfunction
   endclass
+
+  // a lane word in a receive FIFO, with what the credit check needs
+  typedef struct {
+    realtime captured;
+    int unsigned number;
+    bit training;
+    int unsigned written;
+    int unsigned epoch;
+    int unsigned reported;
+    int unsigned driven;
+  } word_info_t;
 
   // a far bank's answer, waiting for its turn on the link
   class Answer;

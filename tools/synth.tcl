@@ -34,15 +34,20 @@ foreach line [split [string trim [read [open $file_list]]] \n] {
 read_rtl -top $env(TOP) {*}$sources
 read_sdc -read_dir $env(SIGNOFF_DIR) $sdc_file
 
-# clock gates stay, also where their enable is constant
+# clock gates stay, also where their enable is constant, and so do the
+# forwarded clocks' inverter and delay buffer
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
-if {[llength $gates] > 0} {
-  set_dont_touch $gates
+set forward [get_cells -hierarchical -quiet {*u_clock_forward.u_invert *u_clock_forward.u_delay}]
+if {[llength $gates] == 0 || [llength $forward] != 8} {
+  error "synth: [llength $gates] clock gates and [llength $forward] forwarded-clock cells found"
 }
+set_dont_touch $gates
+set_dont_touch $forward
 
 synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
 write_netlist $out_dir/$env(TOP).v

@@ -18,12 +18,12 @@ RTL_FILES := rtl/mfp_pkg.sv rtl/link_pkg.sv $(filter-out rtl/mfp_pkg.sv rtl/link
 endif
 
 FLOW_COMMON := flow/settings.tcl
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/report.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/join_regions.tcl flow/scan_stitch.tcl flow/report.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/join_regions.tcl flow/report.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts check picture clean FORCE
+.PHONY: all synth floorplan place cts check picture ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds
@@ -77,6 +77,46 @@ check: $(BUILD)/place/$(TOP).odb
 picture: $(BUILD)/place/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$(BUILD)/place/$(TOP).png \
 	  openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# every landing: sign-off's source checks, the flow through placement, the
+# early sign-off of the placed layout and the floorplan check, which must also
+# refuse a turned macro and a pin out of order
+CI_STEPS := ci-sources ci-place ci-early ci-floorplan ci-turned-macro ci-moved-pin
+PLACED := $(BUILD)/place/$(TOP).def
+
+ci:
+	@rm -f $(BUILD)/ci.txt; mkdir -p $(BUILD)
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> $(BUILD)/ci.txt; \
+	  else echo "$$step FAILED" >> $(BUILD)/ci.txt; fi; \
+	done
+	@cat $(BUILD)/ci.txt
+	@echo "$$(grep -c ' passed$$' $(BUILD)/ci.txt) passed, $$(grep -c ' FAILED$$' $(BUILD)/ci.txt) failed"
+	@! grep -q ' FAILED$$' $(BUILD)/ci.txt
+
+ci-sources:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci
+
+ci-place: place
+
+ci-early: $(PLACED)
+	signoff run signoff/$(TOP).toml --early $(PLACED) --out build/signoff_early
+
+ci-floorplan: check
+
+ci-turned-macro: $(PLACED)
+	sed -E '0,/(fakeram_256x64 \+ FIXED \( [0-9]+ [0-9]+ \)) (N|FN)/s//\1 E/' $(PLACED) > $(BUILD)/place/turned_macro.def
+	! python3 flow/check_floorplan.py $(BUILD)/place/turned_macro.def > $(BUILD)/place/turned_macro.txt
+	grep -q 'is turned' $(BUILD)/place/turned_macro.txt
+
+ci-moved-pin: $(PLACED)
+	awk '/^PINS/ {p = 1} /^END PINS/ {p = 0} p && /scan_in\[1\] / {moved = 1} \
+	  moved && /FIXED/ {sub(/FIXED \( [0-9]+/, "FIXED ( 200000"); moved = 0} {print}' $(PLACED) > $(BUILD)/place/moved_pin.def
+	! python3 flow/check_floorplan.py $(BUILD)/place/moved_pin.def > $(BUILD)/place/moved_pin.txt
+	grep -q 'pin scan_in\[2\] .* is not east of scan_in\[1\]' $(BUILD)/place/moved_pin.txt
+
+$(PLACED): $(BUILD)/place/$(TOP).odb
 
 clean:
 	rm -rf $(BUILD)

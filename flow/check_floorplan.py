@@ -80,7 +80,7 @@ class Design:
                 int(place.group(1)) / self.units if place else None,
                 int(place.group(2)) / self.units if place else None)
         self.blockages = [[int(v) / self.units for v in box] for box in
-                          re.findall(r"PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                          re.findall(r"PLACEMENT (?:\+ SOFT )?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                                      part.get("BLOCKAGES", ""))]
         self.regions = {}
         for name, *box in re.findall(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", part.get("REGIONS", "")):
@@ -156,9 +156,10 @@ def check(design, sizes, settings, order):
         if gap < 2.0:
             fail(f"the pins of macro {name} face a gap of {gap:.2f} um")
 
-    # keep-outs: no cell under a placement blockage
+    # keep-outs: no cell under a placement blockage; the taps stay in the
+    # macro channels, where the rows would otherwise have none
     for name, (master, x, y, orient, status) in design.components.items():
-        if master.startswith("fake") or x is None or master not in sizes:
+        if master.startswith("fake") or master == TAP or x is None or master not in sizes:
             continue
         width, height = sizes[master]
         for box in design.blockages:
@@ -175,6 +176,43 @@ def check(design, sizes, settings, order):
     strip = design.regions.get("lane_strip")
     if strip is None:
         fail("no lane strip region")
+    else:
+        if abs(strip[1] - core[1]) > 0.01 or abs(strip[3] - strip[1] - depth) > 0.01:
+            fail(f"the lane strip {strip} does not stand {depth} um deep on the south edge")
+
+    # lane cells in the strip, and the link engines beside it, below the macros
+    def macro_floor(x0, x1):
+        return min((y for name, (master, x, y, orient, status) in design.components.items()
+                    if master.startswith("fake") and x < x1 and x + sizes[master][0] > x0), default=core[3])
+
+    beside = {"u_link_tx.": ("link_tx", "west"), "u_link_rx.": ("link_rx", "east")}
+    for prefix, (region, side) in beside.items():
+        box = design.regions.get(region)
+        if box is None:
+            fail(f"no {region} region")
+            continue
+        if strip is not None:
+            edge = box[2] if side == "west" else box[0]
+            if abs(edge - (strip[0] if side == "west" else strip[2])) > 0.01:
+                fail(f"the {region} region {box} does not abut the {side} edge of the lane strip")
+        if box[3] > macro_floor(box[0], box[2]) + 0.01 - float(settings["macro_halo"]):
+            fail(f"the {region} region {box} reaches into the macros' halo")
+    homes = [(("g_tx_lane", "g_rx_lane", "u_lane_tx_control.", "u_tx_write_pointer."), strip, "the lane strip")]
+    homes += [((prefix,), design.regions.get(region), region) for prefix, (region, side) in beside.items()]
+    for prefixes, box, where in homes:
+        if box is None:
+            continue
+        outside = []
+        for name, (master, x, y, orient, status) in design.components.items():
+            # tie cells stand at the macro pins that they hold
+            if name.startswith(prefixes) and x is not None and master in sizes and \
+                    not master.startswith(("fake", "TIE")):
+                width, height = sizes[master]
+                if not (box[0] - 1e-3 <= x and x + width <= box[2] + 1e-3 and
+                        box[1] - 1e-3 <= y and y + height <= box[3] + 1e-3):
+                    outside.append(name)
+        if outside:
+            fail(f"{len(outside)} cells, such as {outside[0]}, lie outside {where}")
 
     # pins: the south edge, in the spine's order, on the pin layers
     layers = settings["pin_layers"].strip("{}").split()
@@ -248,7 +286,7 @@ def check(design, sizes, settings, order):
             for inst, pin in design.nets.get(net, []):
                 if inst == "PIN" or pin == "SI":
                     found.append((inst, pin))
-                elif pin == "A" and design.components[inst][0].startswith(("BUF", "INV", "HB")):
+                elif pin == "A" and design.components[inst][0].startswith(("BUF", "INV", "HB", "CKINV")):
                     output = design.net_of.get((inst, "Y"))
                     if output and output != net:
                         stack.append(output)
@@ -295,8 +333,8 @@ def check(design, sizes, settings, order):
         for inst, pin in design.nets.get(net, []):
             if pin == "SE" and not inverted:
                 enabled.add(inst)
-            elif inst != "PIN" and pin == "A" and design.components[inst][0].startswith(("BUF", "HB", "INV")):
-                flip = design.components[inst][0].startswith("INV")
+            elif inst != "PIN" and pin == "A" and design.components[inst][0].startswith(("BUF", "HB", "INV", "CKINV")):
+                flip = design.components[inst][0].startswith(("INV", "CKINV"))
                 stack.append((design.net_of.get((inst, "Y")), inverted ^ flip))
     if flops - enabled:
         fail(f"{len(flops - enabled)} scan flops have no scan enable")

@@ -14,7 +14,12 @@ foreach lib $slow_libs {
 read_db $build/place/$top.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
+source flow/join_regions.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the database keeps no dont-use list, so the hold repair would take delay
+# cells at the transmit ports
+set_dont_use $dont_use_cells
 
 # the kit's clock wire estimate is M2's, and the trees run on M5 and up
 set_wire_rc -clock -layer M5
@@ -28,6 +33,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
+puts "cts: [join_regions [ord::get_db_block]] new cells join the regions"
 detailed_placement
 check_placement
 

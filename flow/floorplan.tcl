@@ -49,60 +49,10 @@ source flow/macros.tcl
 source flow/pins.tcl
 source flow/scan_swap.tcl
 
-# lane registers and FIFOs stay in the strip under the lane pins
-set lane_insts {}
-foreach inst [$block getInsts] {
-  foreach pattern $lane_strip_cells {
-    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      lappend lane_insts $inst
-      break
-    }
-  }
-}
-if {[llength $lane_insts] > 0} {
-  set lane_x0 1e12
-  set lane_x1 0
-  foreach bterm [$block getBTerms] {
-    if {[regexp {^(tx|rx)[0-3]_(data|ctrl|clk)} [$bterm getName]]} {
-      set box [$bterm getBBox]
-      set lane_x0 [expr {min($lane_x0, [$box xMin])}]
-      set lane_x1 [expr {max($lane_x1, [$box xMax])}]
-    }
-  }
-  set core [$block getCoreArea]
-  set strip_top [expr {[$core yMin] + round($lane_strip_depth * $dbu)}]
-  set region [odb::dbRegion_create $block lane_strip]
-  odb::dbBox_create $region $lane_x0 [$core yMin] $lane_x1 $strip_top
-  set group [odb::dbGroup_create $region lane_strip]
-  foreach inst $lane_insts {
-    $group addInst $inst
-  }
-  puts [format "floorplan: %d lane cells in the strip %.2f to %.2f um, %.2f um deep" \
-    [llength $lane_insts] [expr {$lane_x0 / double($dbu)}] [expr {$lane_x1 / double($dbu)}] $lane_strip_depth]
-}
+source flow/regions.tcl
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# taps in the macro channels would stand under their blockages, and no cell
-# there needs one
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tap_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && \
-        [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
-    }
-  }
-}
-puts "floorplan: $removed taps removed from the macro channels"
 
 source flow/pdn.tcl
 

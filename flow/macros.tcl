@@ -135,10 +135,60 @@ foreach box $blockages {
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($y0 - $macro_halo) * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
+# Rows are cut out of the channels: no cell may stand there, and a row left
+# in a channel has no tap within the tap distance.
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area yMax] <= [$box yMin] || [$area yMin] >= [$box yMax]} {
+      continue
+    }
+    set left {}
+    foreach span $spans {
+      lassign $span a b
+      if {[$area xMax] <= $a || [$area xMin] >= $b} {
+        lappend left $span
+        continue
+      }
+      if {[$area xMin] > $a} {
+        lappend left [list $a [$area xMin]]
+      }
+      if {[$area xMax] < $b} {
+        lappend left [list [$area xMax] $b]
+      }
+    }
+    set spans $left
+  }
+  if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$box xMin] [$box xMax]]} {
+    continue
+  }
+  set site [$row getSite]
+  set width [$site getWidth]
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  incr cut
+  set part 0
+  foreach span $spans {
+    lassign $span a b
+    set first [expr {$width * int(ceil(($a - [$core xMin]) / double($width))) + [$core xMin]}]
+    set count [expr {int(($b - $first) / $width)}]
+    if {$count >= 10} {
+      odb::dbRow_create $block ${name}_$part $site $first $y $orient HORIZONTAL $count $width
+      incr part
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
 }
+puts "macros: $cut rows cut at the channels"
 puts [format "macros: west group to %.2f um, metadata at %.2f um, response data from %.2f um" \
   $west_end $metadata_x $east_start]

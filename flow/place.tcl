@@ -14,8 +14,16 @@ foreach lib $slow_libs {
 read_db $build/floorplan/$top.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
+source flow/join_regions.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*}
+set_dont_use $dont_use_cells
+
+# the forwarded clocks' inverter and delay buffer copy the data path's cells
+set forward [get_cells *u_clock_forward.u_*]
+if {[llength $forward] != 12} {
+  error "place: [llength $forward] forwarded-clock cells found, not 12"
+}
+set_dont_touch $forward
 
 # first placement, for the scan chains' order
 global_placement -density $place_density
@@ -29,6 +37,14 @@ estimate_parasitics -placement
 buffer_ports
 set_max_fanout $max_fanout [current_design]
 repair_design
+puts "place: [join_regions [ord::get_db_block]] new cells join the regions"
+detailed_placement
+
+# setup repair on the legal placement, so that the placed timing is that of
+# the netlist the clock tree starts from
+estimate_parasitics -placement
+repair_timing -setup
+puts "place: [join_regions [ord::get_db_block]] new cells join the regions"
 detailed_placement
 check_placement
 

@@ -44,7 +44,12 @@ set macro_halo 2.16
 
 # lane strip along the south edge
 set lane_strip_depth 62.1
-set lane_strip_cells {*lane_tx* *lane_rx* *lane_fifo*}
+set lane_strip_cells {g_tx_lane* g_rx_lane* u_lane_tx_control* u_tx_write_pointer*}
+
+# link engines beside the strip
+set link_tx_cells {u_link_tx.*}
+set link_rx_cells {u_link_rx.*}
+set link_fence_density 0.6
 
 # power grid
 set rail_width 0.018
@@ -52,6 +57,9 @@ set rail_pitch 0.54
 
 # placement
 set place_density 0.70
+
+# cells that no repair may use, in every stage after synthesis
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*}
 set max_fanout 24
 
 # routing

@@ -220,14 +220,21 @@ Edge P is the edge at which the four receive FIFO heads are popped.
    * - P+1
      - CRC syndrome of the data and header shares registered
    * - P+2
-     - seed share added, check and decode, data macro write, completion and
-       status set; the head check sees this write as well as the bitmap
+     - seed share added, check and decode; the response (index, kind,
+       status, data) registered at the tracker and the data macros
    * - P+3
-     - data and metadata macro read of the head entry
+     - data macro write, completion and status set; the head check sees this
+       write as well as the bitmap
    * - P+4
-     - retire buffer (two entries) loaded
+     - data and metadata macro read of the head entry
    * - P+5
-     - response register loaded; ``rsp_valid`` is high after P+5
+     - retire buffer (two entries) loaded
+   * - P+6
+     - response register loaded; ``rsp_valid`` is high after P+6
+
+The response is registered at the tracker before it is used, because the
+check at P+2 fans out to 512 tracker entries and eight macros, which does not
+fit in one cycle after the CRC compare.
 
 With ``rsp_ready`` high and the response at the head, ``rsp_valid`` rises no
 later than seven core cycles after the pop, unless the bank that retirement
@@ -571,7 +578,11 @@ about 10 ns, and each reset's minimum of 20 ns covers it twice.
 Lane FIFOs
 ----------
 
-``LANE_FIFO_DEPTH`` sets all eight lane FIFOs (20, between 10 and 22). The
+``LANE_FIFO_DEPTH`` sets all eight lane FIFOs. It is 22, the top of its legal
+range of 10 to 22, because the first synthesis at 20 gave about 73,000 placed
+cells against the planned 80,000, and every step adds about 1,170. At 22 the
+design places about 75,500 cells, and the planned size is corrected to that
+figure rather than the function. The
 pointers count the 2 x depth states in the middle of the Gray sequence of the
 next power of two, codes ``2^k/2 - depth`` to ``2^k/2 + depth - 1`` (depth 20:
 12 to 51), so every step, the wrap included, changes one bit. Storage is

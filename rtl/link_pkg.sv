@@ -59,6 +59,10 @@ package link_pkg;
   localparam int CONTROL_NEW_SESSION_BIT = 32;
   localparam int CONTROL_SEEN_BIT = 33;
 
+  localparam int CONTROL_ECHO_LSB = 24;
+  localparam int CONTROL_ROUND_LSB = 34;
+  localparam int TRAINING_ROUND_WIDTH = 2;
+
   localparam logic [3:0] CONTROL_TRAINING = 4'd1;
   localparam logic [3:0] CONTROL_NAK = 4'd2;
   localparam logic [3:0] CONTROL_REPLAY_START = 4'd3;
@@ -70,6 +74,23 @@ package link_pkg;
   localparam int TRAINING_MARKER_LSB = 40;
   localparam int TRAINING_MARKER_WIDTH = 24;
   localparam logic [23:0] TRAINING_MARKER = 24'h5AC396;
+
+  // link states in the core domain
+  localparam logic [1:0] LINK_DOWN = 2'd0;
+  localparam logic [1:0] LINK_TRAIN = 2'd1;
+  localparam logic [1:0] LINK_UP = 2'd2;
+
+  // timers, in core cycles
+  localparam int TRAINING_INTERVAL = 24;
+  localparam int NAK_REPEAT_CYCLES = 128;
+  localparam int NAK_REPEATS = 3;
+  localparam int ACK_TIMEOUT_CYCLES = 1024;
+  localparam int CREDIT_TIMEOUT_CYCLES = 1024;
+  localparam int LANE_EMPTY_CYCLES = 32;
+  localparam int REFRESH_IDLE_CYCLES = 16;
+
+  // a count this far ahead of the far end's rebuilt view calls for a refresh at once
+  localparam int REFRESH_AHEAD = 3;
 
   // crc
   localparam logic [11:0] CRC_POLYNOMIAL = 12'h80F;
@@ -140,6 +161,43 @@ package link_pkg;
 
   function automatic logic [11:0] crc_start(input logic sequenced, input logic [7:0] sequence_number);
     return sequenced ? CRC_SEQUENCED_START ^ {4'h0, sequence_number} : CRC_CONTROL_START;
+  endfunction
+
+  // control flit payloads
+  function automatic logic [PAYLOAD_WIDTH-1:0] control_payload(
+    input logic [3:0] control_type,
+    input logic [7:0] ack_count,
+    input logic [7:0] credit_count,
+    input logic [7:0] sequence_number
+  );
+    logic [PAYLOAD_WIDTH-1:0] payload;
+    payload = '0;
+    payload[CONTROL_TYPE_LSB +: CONTROL_TYPE_WIDTH] = control_type;
+    payload[CONTROL_ACK_LSB +: CONTROL_COUNT_WIDTH] = ack_count;
+    payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH] = credit_count;
+    payload[CONTROL_SEQUENCE_LSB +: CONTROL_COUNT_WIDTH] = sequence_number;
+    return payload;
+  endfunction
+
+  function automatic logic [PAYLOAD_WIDTH-1:0] training_payload(
+    input logic [3:0] training_index,
+    input logic [1:0] round,
+    input logic [1:0] echo,
+    input logic       seen,
+    input logic       new_session
+  );
+    logic [PAYLOAD_WIDTH-1:0] payload;
+    payload = '0;
+    payload[CONTROL_TYPE_LSB +: CONTROL_TYPE_WIDTH] = CONTROL_TRAINING;
+    payload[CONTROL_ECHO_LSB +: TRAINING_ROUND_WIDTH] = echo;
+    payload[CONTROL_NEW_SESSION_BIT] = new_session;
+    payload[CONTROL_SEEN_BIT] = seen;
+    payload[CONTROL_ROUND_LSB +: TRAINING_ROUND_WIDTH] = round;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      payload[LANE_DATA_WIDTH*lane + TRAINING_INDEX_LSB +: TRAINING_INDEX_WIDTH] = training_index;
+      payload[LANE_DATA_WIDTH*lane + TRAINING_MARKER_LSB +: TRAINING_MARKER_WIDTH] = TRAINING_MARKER;
+    end
+    return payload;
   endfunction
 
   // lane N word = {control byte N, payload[64N+63:64N]} at [72N+71:72N]

@@ -449,7 +449,117 @@ module mfp
   end
 
   // link engines
-  // LINK_ENGINES_BEGIN
-  // LINK_ENGINES_END
+  logic [1:0] link_state;
+  logic       link_restart;
+  logic       link_start;
+  logic [1:0] training_round;
+  logic [1:0] training_echo;
+  logic       training_seen;
+  logic       training_new_session;
+  logic       echo_due;
+  logic       training_sent;
+  logic       training_sent_seen;
+  logic       nak_due;
+  logic       nak_sent;
+  logic       credit_timeout;
+  logic [7:0] expected;
+  logic [7:0] pops;
+  logic       pop_clear;
+  logic       pop_other;
+  logic       count_valid;
+  logic [1:0] count_ack;
+  logic [1:0] count_credit;
+  logic       count_full;
+  logic [7:0] full_ack;
+  logic [7:0] full_credit;
+  logic       nak_valid;
+
+  link_tx u_link_tx (
+    .clk                  (core_clk),
+    .rst                  (core_rst),
+    .scan_en              (scan_en),
+    .admit_flits          (admit_flits),
+    .link_budget_ok       (link_budget_ok),
+    .s3_valid             (s3_valid),
+    .s3_kind              (s3_kind),
+    .s3_rw                (s3_rw),
+    .s3_write             (s3_write),
+    .s3_addr              (s3_addr),
+    .s3_mask              (s3_mask),
+    .s3_wdata             (s3_wdata),
+    .s3_reticle           (s3_reticle),
+    .s3_bank              (s3_bank),
+    .alloc_index          (alloc_index),
+    .tx_push              (tx_push),
+    .tx_flit              (tx_flit),
+    .tx_advance           (tx_advance),
+    .tx_level             (tx_level),
+    .link_state           (link_state),
+    .link_restart         (link_restart),
+    .link_start           (link_start),
+    .new_session          (rx_new_session),
+    .training_round       (training_round),
+    .training_echo        (training_echo),
+    .training_seen        (training_seen),
+    .training_new_session (training_new_session),
+    .echo_due             (echo_due),
+    .training_sent        (training_sent),
+    .training_sent_seen   (training_sent_seen),
+    .nak_due              (nak_due),
+    .nak_sent             (nak_sent),
+    .credit_timeout       (credit_timeout),
+    .expected             (expected),
+    .pops                 (pops),
+    .pop_clear            (pop_clear),
+    .pop_other            (pop_other),
+    .count_valid          (count_valid),
+    .count_ack            (count_ack),
+    .count_credit         (count_credit),
+    .count_full           (count_full),
+    .full_ack             (full_ack),
+    .full_credit          (full_credit),
+    .nak_valid            (nak_valid)
+  );
+
+  link_rx u_link_rx (
+    .clk                  (core_clk),
+    .rst                  (core_rst),
+    .scan_en              (scan_en),
+    .rx_not_empty         (rx_not_empty),
+    .rx_head              (rx_head),
+    .rx_pop               (rx_pop),
+    .rx_stopped           (rx_stopped),
+    .tx_stopped           (tx_stopped),
+    .rx_rsp_valid         (rx_rsp_valid),
+    .rx_rsp_write         (rx_rsp_write),
+    .rx_rsp_index         (rx_rsp_index),
+    .rx_rsp_error         (rx_rsp_error),
+    .rx_rsp_data          (rx_rsp_data),
+    .rx_new_session       (rx_new_session),
+    .link_state           (link_state),
+    .link_restart         (link_restart),
+    .link_start           (link_start),
+    .training_round       (training_round),
+    .training_echo        (training_echo),
+    .training_seen        (training_seen),
+    .training_new_session (training_new_session),
+    .echo_due             (echo_due),
+    .training_sent        (training_sent),
+    .training_sent_seen   (training_sent_seen),
+    .nak_due              (nak_due),
+    .nak_sent             (nak_sent),
+    .credit_timeout       (credit_timeout),
+    .expected             (expected),
+    .pops                 (pops),
+    .pop_clear            (pop_clear),
+    .pop_other            (pop_other),
+    .count_valid          (count_valid),
+    .count_ack            (count_ack),
+    .count_credit         (count_credit),
+    .count_full           (count_full),
+    .full_ack             (full_ack),
+    .full_credit          (full_credit),
+    .nak_valid            (nak_valid)
+  );
 
 endmodule

@@ -1,7 +1,7 @@
 package mfp_pkg;
 
   // sizes
-  localparam int LANE_FIFO_DEPTH = 20;
+  localparam int LANE_FIFO_DEPTH = 22;
   localparam int TX_QUEUE_LIMIT = 10;
   localparam int TRACKER_ENTRIES = 512;
   localparam int LOCAL_RESULTS_DEPTH = 4;

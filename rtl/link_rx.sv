@@ -1,0 +1,470 @@
+module link_rx
+  import mfp_pkg::*;
+  import link_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic [3:0]   rx_not_empty,
+  input  logic [71:0]  rx_head [4],
+  output logic [3:0]   rx_pop,
+  input  logic [3:0]   rx_stopped,
+  input  logic         tx_stopped,
+
+  output logic         rx_rsp_valid,
+  output logic         rx_rsp_write,
+  output logic [8:0]   rx_rsp_index,
+  output logic         rx_rsp_error,
+  output logic [255:0] rx_rsp_data,
+  output logic         rx_new_session,
+
+  output logic [1:0]   link_state,
+  output logic         link_restart,
+  output logic         link_start,
+  output logic [1:0]   training_round,
+  output logic [1:0]   training_echo,
+  output logic         training_seen,
+  output logic         training_new_session,
+  output logic         echo_due,
+  input  logic         training_sent,
+  input  logic         training_sent_seen,
+  output logic         nak_due,
+  input  logic         nak_sent,
+  input  logic         credit_timeout,
+  output logic [7:0]   expected,
+  output logic [7:0]   pops,
+  output logic         pop_clear,
+  output logic         pop_other,
+  output logic         count_valid,
+  output logic [1:0]   count_ack,
+  output logic [1:0]   count_credit,
+  output logic         count_full,
+  output logic [7:0]   full_ack,
+  output logic [7:0]   full_credit,
+  output logic         nak_valid
+);
+
+  localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
+
+  // link state
+  logic [1:0] round;
+  logic [1:0] far_round;
+  logic       seen;
+  logic       sent_seen;
+  logic       got_seen;
+  logic       new_session_out;
+  logic       nak_pending;
+  logic [1:0] nak_repeats;
+  logic [6:0] nak_timer;
+  logic       start_wait;
+  logic [4:0] empty_timer;
+
+  // lane heads
+  logic [3:0] marked;
+  logic [3:0] head_index [4];
+  logic [3:0] behind;
+  logic       all_words;
+  logic       all_marked;
+  logic       indices_equal;
+  logic       flit_pop;
+
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_head
+    assign marked[lane] = rx_head[lane][TRAINING_MARKER_LSB +: TRAINING_MARKER_WIDTH] == TRAINING_MARKER;
+    assign head_index[lane] = rx_head[lane][TRAINING_INDEX_LSB +: TRAINING_INDEX_WIDTH];
+  end
+
+  // a lane is behind when another lane's index leads it by 1 to 7
+  always_comb begin
+    behind = '0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      for (int other = 0; other < LANE_COUNT; other++) begin
+        logic [3:0] lead;
+        lead = head_index[other] - head_index[lane];
+        if (lead >= 4'd1 && lead <= 4'd7)
+          behind[lane] = 1'b1;
+      end
+    end
+  end
+
+  assign all_words = &rx_not_empty;
+  assign all_marked = all_words && &marked;
+  assign indices_equal = head_index[0] == head_index[1] && head_index[0] == head_index[2] && head_index[0] == head_index[3];
+
+  // training aligns the lanes by discarding unmarked heads and popping lanes that are behind
+  always_comb begin
+    flit_pop = 1'b0;
+    rx_pop = '0;
+    if (link_state == LINK_UP) begin
+      flit_pop = all_words;
+      rx_pop = {LANE_COUNT{all_words}};
+    end else if (link_state == LINK_TRAIN) begin
+      if (all_marked) begin
+        flit_pop = indices_equal;
+        rx_pop = indices_equal ? 4'hF : behind;
+      end else begin
+        rx_pop = rx_not_empty & ~marked;
+      end
+    end
+  end
+
+  // P: receive register
+  logic                  receive_valid;
+  logic                  receive_clk;
+  logic [FLIT_WIDTH-1:0] receive_words;
+
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (flit_pop),
+    .test_enable (scan_en),
+    .gated_clk   (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk) begin
+    receive_words <= {rx_head[3], rx_head[2], rx_head[1], rx_head[0]};
+  end
+
+  // P+1: syndrome of the payload and header shares, and the flit class
+  logic [255:0] receive_payload;
+  logic [27:0]  receive_field;
+  logic [3:0]   receive_marked;
+  logic         receive_training;
+  logic [11:0]  receive_syndrome;
+  logic         check_valid;
+  logic         check_response;
+  logic         check_clk;
+  logic         check_training;
+  logic [15:0]  check_header;
+  logic [255:0] check_payload;
+  logic [11:0]  check_syndrome;
+
+  assign receive_payload = flit_payload(receive_words);
+  assign receive_field = flit_field(receive_words);
+
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_class
+    assign receive_marked[lane] = receive_payload[LANE_DATA_WIDTH*lane + TRAINING_MARKER_LSB +: TRAINING_MARKER_WIDTH] == TRAINING_MARKER;
+  end
+
+  // two marked words make a training flit, so that one error never changes the class
+  assign receive_training = (receive_marked[0] && (receive_marked[1] || receive_marked[2] || receive_marked[3]))
+                         || (receive_marked[1] && (receive_marked[2] || receive_marked[3]))
+                         || (receive_marked[2] && receive_marked[3]);
+  assign receive_syndrome = crc_payload_share(receive_payload) ^ crc_header_share(receive_field[FIELD_HEADER_LSB +: HEADER_WIDTH]) ^ receive_field[FIELD_CRC_LSB +: CRC_WIDTH];
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (receive_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_training <= receive_training;
+    check_header <= receive_field[FIELD_HEADER_LSB +: HEADER_WIDTH];
+    check_payload <= receive_payload;
+    check_syndrome <= receive_syndrome;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      receive_valid <= 1'b0;
+      check_valid <= 1'b0;
+      check_response <= 1'b0;
+    end else begin
+      receive_valid <= flit_pop;
+      check_valid <= receive_valid;
+      check_response <= receive_valid && !receive_training
+                     && (receive_field[1:0] == KIND_READ_RESPONSE || receive_field[1:0] == KIND_WRITE_RESPONSE);
+    end
+  end
+
+  // P+2: seed share, check and decode
+  logic [7:0]  check_sequence;
+  logic [11:0] sequence_seed;
+  logic        accept_ready;
+  logic [1:0]  kind;
+  logic        control_ok;
+  logic        sequenced_ok;
+  logic [3:0]  control_type;
+  logic [1:0]  flit_round;
+  logic [1:0]  flit_echo;
+  logic        flit_seen;
+  logic        flit_session;
+  logic        good_training;
+  logic        good_control;
+  logic        sequenced;
+  logic        sequenced_checked;
+  logic        good_sequenced;
+  logic        bad_flit;
+
+  assign kind = check_header[HEADER_KIND_LSB +: HEADER_KIND_WIDTH];
+  assign control_ok = check_syndrome == CONTROL_SEED_SHARE;
+  assign sequenced_ok = check_syndrome == sequence_seed;
+  assign control_type = check_payload[CONTROL_TYPE_LSB +: CONTROL_TYPE_WIDTH];
+  assign flit_round = check_payload[CONTROL_ROUND_LSB +: TRAINING_ROUND_WIDTH];
+  assign flit_echo = check_payload[CONTROL_ECHO_LSB +: TRAINING_ROUND_WIDTH];
+  assign flit_seen = check_payload[CONTROL_SEEN_BIT];
+  assign flit_session = check_payload[CONTROL_NEW_SESSION_BIT];
+
+  assign good_training = check_valid && check_training && kind == KIND_CONTROL && control_type == CONTROL_TRAINING && control_ok;
+  assign good_control = check_valid && !check_training && kind == KIND_CONTROL && control_ok;
+  assign sequenced = check_valid && !check_training && kind != KIND_CONTROL;
+  assign sequenced_checked = sequenced && !nak_pending && !start_wait;
+  assign good_sequenced = sequenced_checked && sequenced_ok;
+  assign bad_flit = check_valid && !good_training && !good_control && !good_sequenced && !(sequenced && !sequenced_checked);
+
+  // the response compare stays a few gates after the registered syndrome, for the tracker and data banks
+  assign rx_rsp_valid = check_response && accept_ready && sequenced_ok;
+  assign rx_rsp_write = kind == KIND_WRITE_RESPONSE;
+  assign rx_rsp_index = check_header[HEADER_INDEX_LSB +: HEADER_INDEX_WIDTH];
+  assign rx_rsp_error = check_header[HEADER_STATUS_BIT];
+  assign rx_rsp_data = check_payload;
+
+  logic [1:0] state_next;
+  logic [1:0] round_next;
+  logic [1:0] far_round_next;
+  logic       seen_next;
+  logic       sent_seen_next;
+  logic       got_seen_next;
+  logic       echo_due_next;
+  logic       new_session_out_next;
+  logic [7:0] expected_next;
+  logic [7:0] check_sequence_next;
+  logic [7:0] pops_next;
+  logic       nak_pending_next;
+  logic       nak_due_next;
+  logic [1:0] nak_repeats_next;
+  logic [6:0] nak_timer_next;
+  logic       start_wait_next;
+  logic [4:0] empty_timer_next;
+  logic       retrain;
+  logic       leave_up;
+  logic       go_up;
+  logic       stopped;
+  logic       restart_session;
+
+  assign stopped = tx_stopped || (|rx_stopped);
+  assign leave_up = link_state == LINK_UP && good_training && flit_round != far_round;
+
+  always_comb begin
+    state_next = link_state;
+    round_next = round;
+    far_round_next = far_round;
+    seen_next = seen;
+    sent_seen_next = sent_seen;
+    got_seen_next = got_seen;
+    echo_due_next = echo_due;
+    new_session_out_next = new_session_out;
+    expected_next = expected;
+    check_sequence_next = check_sequence;
+    pops_next = pops;
+    nak_pending_next = nak_pending;
+    nak_due_next = nak_due;
+    nak_repeats_next = nak_repeats;
+    nak_timer_next = nak_timer;
+    start_wait_next = start_wait;
+    empty_timer_next = empty_timer;
+    retrain = 1'b0;
+    go_up = 1'b0;
+    restart_session = 1'b0;
+    pop_clear = 1'b0;
+    pop_other = 1'b0;
+
+    // pop count for the far end's credits
+    if (link_state != LINK_DOWN && check_valid && !check_training) begin
+      pops_next = pops + 8'd1;
+      pop_other = !(good_control && control_type == CONTROL_REFRESH);
+    end
+    if (link_state != LINK_DOWN && good_training) begin
+      pops_next = 8'd0;
+      pop_clear = 1'b1;
+    end
+
+    if (link_state == LINK_UP) begin
+      // NAK repeats
+      if (nak_sent) begin
+        nak_due_next = 1'b0;
+        nak_timer_next = 7'd0;
+      end else if (nak_pending && !nak_due) begin
+        nak_timer_next = nak_timer + 7'd1;
+        if (nak_timer == 7'(NAK_REPEAT_CYCLES - 1)) begin
+          if (nak_repeats == 2'(NAK_REPEATS))
+            retrain = 1'b1;
+          nak_repeats_next = nak_repeats + 2'd1;
+          nak_due_next = 1'b1;
+        end
+      end
+
+      // lanes holding words while another stays empty
+      if (|rx_not_empty && !all_words) begin
+        empty_timer_next = empty_timer + 5'd1;
+        if (empty_timer == 5'(LANE_EMPTY_CYCLES - 1))
+          retrain = 1'b1;
+      end else begin
+        empty_timer_next = 5'd0;
+      end
+
+      if (credit_timeout)
+        retrain = 1'b1;
+
+      // flits
+      if (good_control && control_type == CONTROL_REPLAY_START) begin
+        check_sequence_next = check_payload[CONTROL_SEQUENCE_LSB +: CONTROL_COUNT_WIDTH];
+        nak_pending_next = 1'b0;
+        nak_due_next = 1'b0;
+        nak_repeats_next = 2'd0;
+        start_wait_next = 1'b0;
+      end
+      if (good_sequenced) begin
+        check_sequence_next = check_sequence + 8'd1;
+        if (check_sequence == expected)
+          expected_next = expected + 8'd1;
+      end
+      if (bad_flit && !nak_pending) begin
+        nak_pending_next = 1'b1;
+        nak_due_next = 1'b1;
+        nak_repeats_next = 2'd0;
+        nak_timer_next = 7'd0;
+      end
+      if (good_training && !leave_up && flit_seen && flit_echo != round)
+        echo_due_next = 1'b1;
+      if (training_sent)
+        echo_due_next = 1'b0;
+      if (leave_up)
+        retrain = 1'b1;
+    end
+
+    // entry to TRAIN advances the round
+    if (retrain || (link_state == LINK_DOWN && !stopped)) begin
+      state_next = LINK_TRAIN;
+      round_next = round + 2'd1;
+      seen_next = 1'b0;
+      sent_seen_next = 1'b0;
+      got_seen_next = 1'b0;
+      echo_due_next = 1'b0;
+      nak_pending_next = 1'b0;
+      nak_due_next = 1'b0;
+      nak_repeats_next = 2'd0;
+      nak_timer_next = 7'd0;
+      start_wait_next = 1'b1;
+      empty_timer_next = 5'd0;
+    end
+
+    // training flits, including the one that ended UP
+    if (good_training && (link_state == LINK_TRAIN || leave_up)) begin
+      restart_session = flit_session;
+      seen_next = 1'b1;
+      far_round_next = flit_round;
+      if (flit_seen && flit_echo == round_next)
+        got_seen_next = 1'b1;
+    end
+    if (link_state == LINK_TRAIN && training_sent && training_sent_seen)
+      sent_seen_next = 1'b1;
+    if (link_state == LINK_TRAIN && sent_seen_next && got_seen_next) begin
+      go_up = 1'b1;
+      state_next = LINK_UP;
+      new_session_out_next = 1'b0;
+    end
+
+    // new session
+    if (restart_session) begin
+      expected_next = 8'd0;
+      check_sequence_next = 8'd0;
+      nak_pending_next = 1'b0;
+      nak_due_next = 1'b0;
+      nak_repeats_next = 2'd0;
+      nak_timer_next = 7'd0;
+    end
+
+    // any reset or incomplete FIFO handshake holds the link down
+    if (stopped) begin
+      state_next = LINK_DOWN;
+      go_up = 1'b0;
+      seen_next = 1'b0;
+      sent_seen_next = 1'b0;
+      got_seen_next = 1'b0;
+      echo_due_next = 1'b0;
+      nak_pending_next = 1'b0;
+      nak_due_next = 1'b0;
+      nak_repeats_next = 2'd0;
+      nak_timer_next = 7'd0;
+      start_wait_next = 1'b1;
+      empty_timer_next = 5'd0;
+    end
+  end
+
+  assign rx_new_session = restart_session;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_state <= LINK_DOWN;
+      far_round <= 2'd0;
+      seen <= 1'b0;
+      sent_seen <= 1'b0;
+      got_seen <= 1'b0;
+      echo_due <= 1'b0;
+      new_session_out <= 1'b1;
+      expected <= 8'd0;
+      check_sequence <= 8'd0;
+      sequence_seed <= crc_seed_share(CRC_SEQUENCED_START);
+      accept_ready <= 1'b0;
+      pops <= 8'd0;
+      nak_pending <= 1'b0;
+      nak_due <= 1'b0;
+      nak_repeats <= 2'd0;
+      nak_timer <= 7'd0;
+      start_wait <= 1'b1;
+      empty_timer <= 5'd0;
+      link_restart <= 1'b0;
+      link_start <= 1'b0;
+    end else begin
+      link_state <= state_next;
+      far_round <= far_round_next;
+      seen <= seen_next;
+      sent_seen <= sent_seen_next;
+      got_seen <= got_seen_next;
+      echo_due <= echo_due_next;
+      new_session_out <= new_session_out_next;
+      expected <= expected_next;
+      check_sequence <= check_sequence_next;
+      sequence_seed <= crc_seed_share(crc_start(1'b1, check_sequence_next));
+      accept_ready <= state_next == LINK_UP && !nak_pending_next && !start_wait_next && check_sequence_next == expected_next;
+      pops <= pops_next;
+      nak_pending <= nak_pending_next;
+      nak_due <= nak_due_next;
+      nak_repeats <= nak_repeats_next;
+      nak_timer <= nak_timer_next;
+      start_wait <= start_wait_next;
+      empty_timer <= empty_timer_next;
+      link_restart <= state_next != link_state && state_next != LINK_UP;
+      link_start <= go_up;
+    end
+  end
+
+  // The round is kept through a core reset, so that the far end sees a new
+  // round after it and leaves UP. A round repeated after the reset would be
+  // taken for the one that its UP began with.
+  always_ff @(posedge clk) begin
+    round <= round_next;
+  end
+
+  // counts for the transmitter, in the cycle of the check to keep the credit loop short
+  assign count_valid = link_state == LINK_UP && good_sequenced;
+  assign count_full = link_state == LINK_UP && good_control
+                   && (control_type == CONTROL_NAK || control_type == CONTROL_REPLAY_START || control_type == CONTROL_REFRESH);
+  assign nak_valid = link_state == LINK_UP && good_control && control_type == CONTROL_NAK;
+  assign count_ack = check_header[HEADER_ACK_LSB +: HEADER_ACK_WIDTH];
+  assign count_credit = check_header[HEADER_CREDIT_LSB +: HEADER_CREDIT_WIDTH];
+  assign full_ack = check_payload[CONTROL_ACK_LSB +: CONTROL_COUNT_WIDTH];
+  assign full_credit = check_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
+
+  assign training_round = round;
+  assign training_echo = far_round;
+  assign training_seen = seen;
+  assign training_new_session = new_session_out;
+
+  // checks
+  response_alone: assert property (@(posedge clk) disable iff (rst) rx_new_session |-> !rx_rsp_valid);
+  response_accepted: assert property (@(posedge clk) disable iff (rst) rx_rsp_valid |-> good_sequenced && check_sequence == expected);
+
+endmodule

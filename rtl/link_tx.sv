@@ -1,0 +1,541 @@
+module link_tx
+  import mfp_pkg::*;
+  import link_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+
+  input  logic [1:0]                           admit_flits,
+  output logic                                 link_budget_ok,
+  input  logic                                 s3_valid,
+  input  logic [1:0]                           s3_kind,
+  input  logic                                 s3_rw,
+  input  logic                                 s3_write,
+  input  logic [47:0]                          s3_addr,
+  input  logic [31:0]                          s3_mask,
+  input  logic [255:0]                         s3_wdata,
+  input  logic [3:0]                           s3_reticle,
+  input  logic [11:0]                          s3_bank,
+  input  logic [8:0]                           alloc_index,
+
+  output logic                                 tx_push,
+  output logic [FLIT_WIDTH-1:0]                tx_flit,
+  input  logic                                 tx_advance,
+  input  logic [$clog2(LANE_FIFO_DEPTH+1)-1:0] tx_level,
+
+  input  logic [1:0]                           link_state,
+  input  logic                                 link_restart,
+  input  logic                                 link_start,
+  input  logic                                 new_session,
+  input  logic [1:0]                           training_round,
+  input  logic [1:0]                           training_echo,
+  input  logic                                 training_seen,
+  input  logic                                 training_new_session,
+  input  logic                                 echo_due,
+  output logic                                 training_sent,
+  output logic                                 training_sent_seen,
+  input  logic                                 nak_due,
+  output logic                                 nak_sent,
+  output logic                                 credit_timeout,
+  input  logic [7:0]                           expected,
+  input  logic [7:0]                           pops,
+  input  logic                                 pop_clear,
+  input  logic                                 pop_other,
+  input  logic                                 count_valid,
+  input  logic [1:0]                           count_ack,
+  input  logic [1:0]                           count_credit,
+  input  logic                                 count_full,
+  input  logic [7:0]                           full_ack,
+  input  logic [7:0]                           full_credit,
+  input  logic                                 nak_valid
+);
+
+  localparam int CREDIT_WIDTH = 6;
+  localparam logic [CREDIT_WIDTH-1:0] CREDITS_AT_UP = CREDIT_WIDTH'(LANE_FIFO_DEPTH - 1);
+  localparam int RESERVE_WIDTH = 5;
+  localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
+
+  logic up;
+
+  assign up = link_state == LINK_UP;
+
+  // S4: flit build and payload share
+  logic         s4_send;
+  logic         s4_local;
+  logic [255:0] s4_payload;
+  logic         s5_clk;
+  logic         data_clk;
+  logic         s5_valid;
+  logic         s5_write;
+  logic [8:0]   s5_index;
+  logic [95:0]  s5_fields;
+  logic [11:0]  s5_share;
+  logic         s6_valid;
+  logic [255:0] data_payload;
+  logic [11:0]  data_share;
+
+  assign s4_send = s3_valid && s3_rw && !s3_kind[1];
+  assign s4_local = s3_valid && s3_rw && s3_kind[1];
+
+  always_comb begin
+    s4_payload = '0;
+    s4_payload[REQUEST_ADDRESS_LSB +: REQUEST_ADDRESS_WIDTH] = s3_addr;
+    s4_payload[REQUEST_RETICLE_LSB +: REQUEST_RETICLE_WIDTH] = s3_reticle;
+    s4_payload[REQUEST_BANK_LSB +: REQUEST_BANK_WIDTH] = s3_bank;
+    if (s3_write)
+      s4_payload[REQUEST_MASK_LSB +: REQUEST_MASK_WIDTH] = s3_mask;
+  end
+
+  clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_send),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_write <= s3_write;
+    s5_index <= alloc_index;
+    s5_fields <= s4_payload[95:0];
+    s5_share <= crc_payload_share(s4_payload);
+  end
+
+  // a write's data is held through S6, since no request reaches S4 in the cycle after a write
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (s4_send && s3_write),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_payload <= s3_wdata;
+    data_share <= crc_payload_share(s3_wdata);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_send;
+      s6_valid <= s5_valid && s5_write && !new_session;
+    end
+  end
+
+  // link-side state
+  logic [7:0]              next_sequence;
+  logic [7:0]              oldest;
+  logic [CREDIT_WIDTH-1:0] credits;
+  logic [7:0]              credit_view;
+  logic [7:0]              ack_view;
+  logic [7:0]              pop_view;
+  logic                    other_pop_pending;
+  logic [RESERVE_WIDTH-1:0] reserved;
+  logic                    start_due;
+  logic [7:0]              start_sequence;
+  logic                    replaying;
+  logic [7:0]              replay_next;
+  logic                    replay_data_valid;
+  logic [7:0]              replay_data_sequence;
+  logic [4:0]              training_timer;
+  logic [3:0]              training_index;
+  logic [4:0]              idle_cycles;
+  logic [9:0]              ack_timer;
+  logic [9:0]              credit_timer;
+
+  // what the pipeline writes this cycle
+  logic         pipe_write;
+  logic         pipe_push;
+  logic [1:0]   pipe_kind;
+  logic [255:0] pipe_payload;
+  logic [11:0]  pipe_share;
+
+  assign pipe_write = (s5_valid || s6_valid) && !new_session;
+  assign pipe_push = pipe_write && up;
+  assign pipe_kind = s6_valid ? KIND_WRITE_DATA : (s5_write ? KIND_WRITE_HEADER : KIND_READ_REQUEST);
+  assign pipe_payload = s6_valid ? data_payload : {160'd0, s5_fields};
+  assign pipe_share = s6_valid ? data_share : s5_share;
+
+  // reservations, counted from admission until the flit is written or the request turns local
+  logic [RESERVE_WIDTH-1:0] admitted;
+  logic [RESERVE_WIDTH-1:0] released;
+  logic [RESERVE_WIDTH-1:0] reserved_next;
+  logic [RESERVE_WIDTH-1:0] reserved_bound;
+
+  assign admitted = RESERVE_WIDTH'(admit_flits[0]) + (admit_flits[1] ? RESERVE_WIDTH'(2) : '0);
+  assign released = RESERVE_WIDTH'(s5_valid || s6_valid) + (s4_local ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0);
+  assign reserved_next = reserved + admitted - released;
+
+  // Flits outside the pipeline count the two that the budget may admit in
+  // this cycle, which keeps the admission decision off their path.
+  assign reserved_bound = reserved + (link_budget_ok ? RESERVE_WIDTH'(2) : '0);
+
+  // room and credits for a flit outside the pipeline
+  logic [CREDIT_WIDTH:0] credit_need;
+  logic                  room;
+  logic                  control_credit;
+  logic                  pops_unreported;
+
+  assign room = ({1'b0, tx_level} + 7'(reserved_bound) + 7'd1) <= 7'(TX_QUEUE_LIMIT);
+  assign credit_need = (CREDIT_WIDTH + 1)'(reserved_bound) + (CREDIT_WIDTH + 1)'(2);
+  assign pops_unreported = pops != pop_view;
+
+  // The last credit goes only on a flit that reports pops, or both ends can
+  // spend their last credits on flits that return none and wait for good.
+  assign control_credit = {1'b0, credits} >= credit_need || (reserved_bound == '0 && credits == CREDIT_WIDTH'(1) && pops_unreported);
+
+  // refresh rule against the far end's rebuilt view
+  logic [7:0] ack_ahead;
+  logic [7:0] pop_ahead;
+  logic       refresh_now;
+  logic       refresh_idle;
+
+  assign ack_ahead = expected - ack_view;
+  assign pop_ahead = pops - pop_view;
+  assign refresh_now = ack_ahead >= 8'(REFRESH_AHEAD) || pop_ahead >= 8'(REFRESH_AHEAD);
+  assign refresh_idle = idle_cycles >= 5'(REFRESH_IDLE_CYCLES) && (ack_ahead != 8'd0 || (pop_ahead != 8'd0 && other_pop_pending));
+
+  // flit choice for a cycle that the pipeline leaves free
+  logic port_free;
+  logic training_want;
+  logic training_go;
+  logic nak_go;
+  logic start_go;
+  logic refresh_go;
+  logic replay_go;
+  logic replay_read;
+  logic control_go;
+  logic sequenced_go;
+
+  assign port_free = !pipe_push && room;
+  assign training_want = (link_state == LINK_TRAIN || (up && echo_due)) && training_timer == 5'd0;
+  assign training_go = port_free && training_want;
+  assign nak_go = port_free && !training_want && up && nak_due && control_credit;
+  assign start_go = port_free && !training_want && !nak_go && up && start_due && reserved_bound == '0 && control_credit;
+  assign replay_go = port_free && !training_want && !nak_go && !start_due && up && replaying && replay_data_valid && !refresh_now && credits >= CREDIT_WIDTH'(2);
+  assign refresh_go = port_free && !training_want && !nak_go && !start_go && !replay_go && up && (refresh_now || refresh_idle) && control_credit;
+  assign control_go = nak_go || start_go || refresh_go;
+  assign sequenced_go = pipe_push || replay_go;
+
+  // replay buffer: payload, header fields without counts and payload share, by sequence number
+  logic [127:0] replay_low_rdata;
+  logic [127:0] replay_high_rdata;
+  logic [31:0]  replay_side_rdata;
+  logic         replay_enable;
+  logic [7:0]   replay_address;
+  logic [31:0]  replay_side_wdata;
+
+  assign replay_read = up && replaying && !start_due && replay_next != next_sequence && (!replay_data_valid || replay_go);
+  assign replay_enable = pipe_write || replay_read;
+  assign replay_address = pipe_write ? next_sequence : replay_next;
+  assign replay_side_wdata = {8'd0, pipe_share, 1'b0, s5_index, pipe_kind};
+
+  sram_256x128 u_replay_low (
+    .clk   (clk),
+    .ce    (replay_enable),
+    .we    (pipe_write),
+    .addr  (replay_address),
+    .wdata (pipe_payload[127:0]),
+    .rdata (replay_low_rdata)
+  );
+
+  sram_256x128 u_replay_high (
+    .clk   (clk),
+    .ce    (replay_enable),
+    .we    (pipe_write),
+    .addr  (replay_address),
+    .wdata (pipe_payload[255:128]),
+    .rdata (replay_high_rdata)
+  );
+
+  sram_256x32 u_replay_side (
+    .clk   (clk),
+    .ce    (replay_enable),
+    .we    (pipe_write),
+    .addr  (replay_address),
+    .wdata (replay_side_wdata),
+    .rdata (replay_side_rdata)
+  );
+
+  // flit to the transmit FIFO
+  logic [3:0]   control_type;
+  logic [7:0]   control_sequence;
+  logic [255:0] control_words;
+  logic [255:0] send_payload;
+  logic [15:0]  flit_header;
+  logic [11:0]  flit_share;
+  logic [11:0]  flit_seed;
+  logic [7:0]   flit_sequence;
+  logic [11:0]  flit_crc;
+  logic [11:0]  sequenced_fields;
+
+  always_comb begin
+    control_type = CONTROL_REFRESH;
+    control_sequence = 8'd0;
+    if (nak_go) begin
+      control_type = CONTROL_NAK;
+      control_sequence = expected;
+    end else if (start_go) begin
+      control_type = CONTROL_REPLAY_START;
+      control_sequence = start_sequence;
+    end
+  end
+
+  assign control_words = training_go ? training_payload(training_index, training_round, training_echo, training_seen, training_new_session)
+                                     : control_payload(control_type, expected, pops, control_sequence);
+  assign sequenced_fields = replay_go ? replay_side_rdata[11:0] : {1'b0, s5_index, pipe_kind};
+  assign flit_sequence = replay_go ? replay_data_sequence : next_sequence;
+
+  always_comb begin
+    send_payload = control_words;
+    flit_header = {pops[1:0], expected[1:0], 12'd0};
+    flit_share = crc_payload_share(control_words);
+    flit_seed = CONTROL_SEED_SHARE;
+    if (sequenced_go) begin
+      send_payload = replay_go ? {replay_high_rdata, replay_low_rdata} : pipe_payload;
+      flit_header = {pops[1:0], expected[1:0], sequenced_fields};
+      flit_share = replay_go ? replay_side_rdata[23:12] : pipe_share;
+      flit_seed = crc_seed_share(crc_start(1'b1, flit_sequence));
+    end else if (training_go) begin
+      flit_header = 16'd0;
+    end
+  end
+
+  assign flit_crc = flit_share ^ crc_header_share(flit_header) ^ flit_seed;
+  assign tx_push = sequenced_go || control_go || training_go;
+  assign tx_flit = flit_words(send_payload, flit_crc, flit_header);
+  assign training_sent = training_go;
+  assign training_sent_seen = training_seen;
+  assign nak_sent = nak_go;
+
+  // acknowledgements
+  logic [7:0] unacknowledged;
+  logic [1:0] ack_step;
+  logic [7:0] ack_advance;
+  logic [7:0] oldest_next;
+  logic [7:0] next_sequence_next;
+  logic       counts_apply;
+
+  assign counts_apply = up && !link_restart && !link_start;
+  assign unacknowledged = next_sequence - oldest;
+  assign ack_step = count_ack - oldest[1:0];
+  assign ack_advance = ({6'd0, ack_step} > unacknowledged) ? unacknowledged : {6'd0, ack_step};
+
+  always_comb begin
+    oldest_next = oldest;
+    if (counts_apply && count_valid)
+      oldest_next = oldest + ack_advance;
+    if (counts_apply && count_full && (full_ack - oldest) <= unacknowledged)
+      oldest_next = full_ack;
+    next_sequence_next = next_sequence + 8'(pipe_write);
+    if (new_session) begin
+      oldest_next = 8'd0;
+      next_sequence_next = 8'd0;
+    end
+  end
+
+  // credits and the view of the far end's pop count
+  logic [1:0]              credit_step;
+  logic [7:0]              full_step;
+  logic [CREDIT_WIDTH+8:0] credit_sum;
+  logic [CREDIT_WIDTH-1:0] credits_next;
+  logic [7:0]              credit_view_next;
+
+  assign credit_step = count_credit - credit_view[1:0];
+  assign full_step = full_credit - credit_view;
+
+  always_comb begin
+    credit_sum = (CREDIT_WIDTH + 9)'(credits) - (CREDIT_WIDTH + 9)'(sequenced_go || control_go);
+    credit_view_next = credit_view;
+    if (counts_apply && count_valid) begin
+      credit_sum = credit_sum + (CREDIT_WIDTH + 9)'(credit_step);
+      credit_view_next = credit_view + {6'd0, credit_step};
+    end
+    if (counts_apply && count_full) begin
+      credit_sum = credit_sum + (CREDIT_WIDTH + 9)'(full_step);
+      credit_view_next = full_credit;
+    end
+    credits_next = (credit_sum > (CREDIT_WIDTH + 9)'(CREDITS_AT_UP)) ? CREDITS_AT_UP : credit_sum[CREDIT_WIDTH-1:0];
+    if (link_start) begin
+      credits_next = CREDITS_AT_UP;
+      credit_view_next = 8'd0;
+    end
+    if (link_restart || !(up || link_start)) begin
+      credits_next = '0;
+      credit_view_next = 8'd0;
+    end
+  end
+
+  // the far end's rebuilt view of E and P
+  logic [7:0] ack_view_next;
+  logic [7:0] pop_view_next;
+  logic [1:0] ack_view_step;
+  logic [1:0] pop_view_step;
+
+  assign ack_view_step = expected[1:0] - ack_view[1:0];
+  assign pop_view_step = pops[1:0] - pop_view[1:0];
+
+  always_comb begin
+    ack_view_next = ack_view;
+    pop_view_next = pop_view;
+    if (sequenced_go) begin
+      ack_view_next = ack_view + {6'd0, ack_view_step};
+      pop_view_next = pop_view + {6'd0, pop_view_step};
+    end
+    if (control_go) begin
+      ack_view_next = expected;
+      pop_view_next = pops;
+    end
+    if (pop_clear)
+      pop_view_next = 8'd0;
+    if (link_restart) begin
+      ack_view_next = 8'd0;
+      pop_view_next = 8'd0;
+    end
+  end
+
+  // replay control
+  logic       start_due_next;
+  logic [7:0] start_sequence_next;
+  logic       replaying_next;
+  logic       ack_timeout;
+
+  assign ack_timeout = ack_timer == 10'(ACK_TIMEOUT_CYCLES - 1);
+
+  always_comb begin
+    start_due_next = start_due;
+    start_sequence_next = start_sequence;
+    replaying_next = replaying;
+    if (start_go) begin
+      start_due_next = 1'b0;
+      replaying_next = start_sequence != next_sequence;
+    end
+    if (replay_go && replay_data_sequence + 8'd1 == next_sequence)
+      replaying_next = 1'b0;
+    if ((counts_apply && nak_valid) || ack_timeout || link_start) begin
+      start_due_next = 1'b1;
+      start_sequence_next = oldest_next;
+      replaying_next = 1'b0;
+    end
+    if (new_session || link_restart) begin
+      start_due_next = 1'b0;
+      replaying_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_sequence <= 8'd0;
+      oldest <= 8'd0;
+      credits <= '0;
+      credit_view <= 8'd0;
+      ack_view <= 8'd0;
+      pop_view <= 8'd0;
+      other_pop_pending <= 1'b0;
+      reserved <= '0;
+      start_due <= 1'b0;
+      start_sequence <= 8'd0;
+      replaying <= 1'b0;
+      replay_next <= 8'd0;
+      replay_data_valid <= 1'b0;
+      replay_data_sequence <= 8'd0;
+    end else begin
+      next_sequence <= next_sequence_next;
+      oldest <= oldest_next;
+      credits <= credits_next;
+      credit_view <= credit_view_next;
+      ack_view <= ack_view_next;
+      pop_view <= pop_view_next;
+      if (pop_other)
+        other_pop_pending <= 1'b1;
+      else if (pop_view_next == pops || link_restart)
+        other_pop_pending <= 1'b0;
+      reserved <= reserved_next;
+      start_due <= start_due_next;
+      start_sequence <= start_sequence_next;
+      replaying <= replaying_next;
+      if (start_go)
+        replay_next <= start_sequence;
+      else if (replay_read)
+        replay_next <= replay_next + 8'd1;
+      if (replay_read)
+        replay_data_sequence <= replay_next;
+      if (!replaying_next || start_due_next)
+        replay_data_valid <= 1'b0;
+      else if (replay_read)
+        replay_data_valid <= 1'b1;
+      else if (replay_go)
+        replay_data_valid <= 1'b0;
+    end
+  end
+
+  // timers
+  logic oldest_moved;
+
+  assign oldest_moved = oldest_next != oldest;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      training_timer <= 5'd0;
+      training_index <= 4'd0;
+      idle_cycles <= 5'd0;
+      ack_timer <= 10'd0;
+      credit_timer <= 10'd0;
+      credit_timeout <= 1'b0;
+    end else begin
+      if (training_go) begin
+        training_timer <= 5'(TRAINING_INTERVAL - 1);
+        training_index <= training_index + 4'd1;
+      end else if (training_timer != 5'd0) begin
+        training_timer <= training_timer - 5'd1;
+      end
+      if (tx_push)
+        idle_cycles <= 5'd0;
+      else if (idle_cycles < 5'(REFRESH_IDLE_CYCLES))
+        idle_cycles <= idle_cycles + 5'd1;
+      if (!up || oldest_moved || oldest == next_sequence || start_due || replaying || ack_timeout)
+        ack_timer <= 10'd0;
+      else
+        ack_timer <= ack_timer + 10'd1;
+      credit_timeout <= 1'b0;
+      if (!up || credits >= CREDIT_WIDTH'(2) || link_restart) begin
+        credit_timer <= 10'd0;
+      end else if (credit_timer == 10'(CREDIT_TIMEOUT_CYCLES - 1)) begin
+        credit_timer <= 10'd0;
+        credit_timeout <= 1'b1;
+      end else begin
+        credit_timer <= credit_timer + 10'd1;
+      end
+    end
+  end
+
+  // budget for two more flits at the next edge, held low while a control flit or replay waits
+  logic [7:0] window_next;
+  logic       level_fits;
+  logic       window_fits;
+  logic       credits_fit;
+  logic       control_waits;
+
+  assign window_next = next_sequence_next - oldest_next;
+  assign level_fits = ({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd2) <= 7'(TX_QUEUE_LIMIT);
+  assign window_fits = (9'(window_next) + 9'(reserved_next) + 9'd2) <= 9'd255;
+  assign credits_fit = {1'b0, credits_next} >= (CREDIT_WIDTH + 1)'(reserved_next) + (CREDIT_WIDTH + 1)'(3);
+  assign control_waits = start_due_next || replaying_next || nak_due || (echo_due && training_timer <= 5'd1) || refresh_now || refresh_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      link_budget_ok <= 1'b0;
+    else
+      link_budget_ok <= up && !link_restart && !new_session && !control_waits && level_fits && window_fits && credits_fit;
+  end
+
+  // checks
+  pipe_stages_apart: assert property (@(posedge clk) disable iff (rst) !(s5_valid && s6_valid));
+  pipe_has_credit: assert property (@(posedge clk) disable iff (rst) pipe_push |-> credits >= CREDIT_WIDTH'(2));
+  pipe_has_room: assert property (@(posedge clk) disable iff (rst) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));
+  reservations_cover: assert property (@(posedge clk) disable iff (rst) reserved + admitted >= released);
+  credits_within_depth: assert property (@(posedge clk) disable iff (rst) credit_sum <= (CREDIT_WIDTH + 9)'(CREDITS_AT_UP) || !counts_apply);
+
+endmodule

@@ -119,7 +119,7 @@
       "+test=resets_together",
       "+test=phases"
     ],
-    "seconds": 40
+    "seconds": 34
   },
   "spec": "doc/specification.rst",
   "model": "model/mfp_model.py",

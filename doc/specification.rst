@@ -476,8 +476,12 @@ flight.
 
 In UP, a good training flit of the far round that this UP began with is
 ignored, apart from clearing ``P``, unless its echo differs from the port's
-own round. The far end has then missed the port's last training flit, and the
-port answers with one training flit.
+own round, or the port's last training flit did not echo that far round. The
+far end has then missed, or never been sent, a training flit that echoes its
+round, and the port answers with one training flit. The second case arises
+when a late new-session flit sends a port back to TRAIN: the far end
+retrains into a new round, and the port can come up on the far end's flit
+before any of its own flits has echoed that new round.
 
 Lane alignment is the deskew. In TRAIN the receiver discards, lane by lane,
 every head word that lacks the training marker. When all four heads hold the

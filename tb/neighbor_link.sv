@@ -64,6 +64,7 @@ module neighbor_link
 
   // peer checks that depend on the bench's resets
   bit expect_new_session = 1;
+  bit peer_seen_in_session = 0;
   realtime new_session_unsure_until = 0;
   realtime peer_nontraining_time = 0;
   realtime peer_training_time = -1.0e9;
@@ -222,7 +223,6 @@ module neighbor_link
     await_replay_start = 1;
     start_due = 0;
     replaying = 0;
-    training_timer = 0;
     empty_cycles = 0;
     credit_low_cycles = 0;
     view_exact = 0;
@@ -259,6 +259,8 @@ module neighbor_link
 
   function automatic void reset_all();
     state = DOWN;
+    round = 0;
+    far_round = 0;
     for (int lane = 0; lane < 4; lane++) begin
       rx_fifo[lane].delete();
       rx_info[lane].delete();
@@ -316,8 +318,6 @@ module neighbor_link
       driven_round_time[r] = -1.0e9;
       driven_echo_time[r] = -1.0e9;
     end
-    round = 0;
-    far_round = 0;
     reset_all();
     sessions = 0;
   end
@@ -360,7 +360,9 @@ module neighbor_link
       last_valid[lane] = word[64];
       last_capture[lane] = $realtime;
       if (lane == 0 && capture_on && word[64] && !raw_marker) peer_written++;
-      if (capture_on && rst_n) begin
+      if (capture_on && rst_n && $isunknown(word)) begin
+        fail($sformatf("%s: lane %0d word unknown: ctrl %b data %h", who(), lane, word[71:64], word[63:0]));
+      end else if (capture_on && rst_n) begin
         if (!word[64]) begin
           if (word != '0) fail($sformatf("%s: idle word on lane %0d is not all zero: %h", who(), lane, word));
         end else begin
@@ -664,11 +666,19 @@ module neighbor_link
     seen_bit = payload[33];
     flit_round = payload[35:34];
     echo = payload[25:24];
-    if ($realtime > new_session_unsure_until && session != expect_new_session)
-      fail($sformatf("%s: training flit new-session bit %0d, expected %0d", who(), session, expect_new_session));
+    // the far end clears its new-session bit once it has come up, which can
+    // happen while a stale new-session flit keeps this end in TRAIN
+    if ($realtime > new_session_unsure_until && session && !expect_new_session)
+      fail($sformatf("%s: training flit with the new-session bit outside a new session", who()));
+    if ($realtime > new_session_unsure_until && !session && expect_new_session) begin
+      if (!peer_seen_in_session)
+        fail($sformatf("%s: new-session bit cleared before the far end could have come up", who()));
+      expect_new_session = 0;
+    end
+    if (session && payload[33]) peer_seen_in_session = 1;
 
-    // rounds of the far end
-    if (peer_round != int'(flit_round)) begin
+    // rounds of the far end, which restart at its core reset
+    if (peer_round != int'(flit_round) || (session && !peer_training)) begin
       peer_round = flit_round;
       peer_round_start = captured;
       peer_round_seen = 0;
@@ -743,10 +753,11 @@ module neighbor_link
     sent_pops = 0;
     pop_report_due = 0;
     new_credit_epoch(info.written);
-    if (state == UP && flit_round != far_round) begin
+    // a far core reset restarts its round, so the new-session bit alone also retrains
+    if (state == UP && session)
+      enter_train($sformatf("training flit of round %0d with the new-session bit", flit_round));
+    else if (state == UP && flit_round != far_round)
       enter_train($sformatf("training flit of round %0d, UP began with %0d", flit_round, far_round));
-      if (session) clear_session();
-    end
     if (state == UP) begin
       view_exact = 0;
       if (seen_bit && echo != round) echo_due = 1;

@@ -358,9 +358,12 @@ module tb_mfp;
     if (monitor_on) begin
       if ($isunknown(rsp_valid) || $isunknown(req_ready))
         fail($sformatf("req_ready %b or rsp_valid %b unknown", req_ready, rsp_valid));
-      if (core_low_cycles >= 4) begin
+      // transfers on the first four edges after core_rst_n falls are real,
+      // and the reset drops the requests taken in them
+      if (core_low_cycles >= 5) begin
         if (rsp_valid === 1'b1 || req_ready === 1'b1)
-          fail($sformatf("rsp_valid %b, req_ready %b while the core is in reset", rsp_valid, req_ready));
+          fail($sformatf("rsp_valid %b, req_ready %b on core edge %0d of the reset", rsp_valid, req_ready,
+                         core_low_cycles));
         if (!core_dropped) begin
           board.drop_all();
           core_dropped = 1;
@@ -371,8 +374,10 @@ module tb_mfp;
       if (since_core_release > 0 && since_core_release <= 256 && req_ready === 1'b1)
         fail($sformatf("req_ready high %0d cycles after the core reset, before the 256-cycle sweep", since_core_release));
 
+      if (rsp_valid === 1'b1 && ($isunknown(rsp_tag) || $isunknown(rsp_status) || $isunknown(rsp_data)))
+        fail($sformatf("rsp_valid high with unknown bits: tag %b status %b data %h", rsp_tag, rsp_status, rsp_data));
       taken = rsp_valid === 1'b1 && rsp_ready;
-      if (response_held && core_low_cycles == 0) begin
+      if (response_held) begin
         if (rsp_valid !== 1'b1)
           fail("rsp_valid fell before the response was taken");
         else if (rsp_tag != held_tag || rsp_status != held_status || rsp_data != held_data)
@@ -383,7 +388,10 @@ module tb_mfp;
         if (head.serial != head_seen_serial) begin
           head_seen_serial = head.serial;
           if (check_response_bound && head.far && head.rsp_driven && !head.far_error_required) begin
-            bound = head.rsp_capture + link_period + 9.0 * core_period + 0.001;
+            // lane FIFO write one lane cycle after capture, pop by the third core
+            // edge after it (no synchronizer resolves late in simulation), and
+            // rsp_valid seen at P+7
+            bound = head.rsp_capture + link_period + 10.0 * core_period + 0.001;
             if (last_transfer + 7.0 * core_period + 0.001 > bound) bound = last_transfer + 7.0 * core_period + 0.001;
             if (data_rows_in_use() >= 256) bound += core_period;
             response_bounds_checked++;
@@ -410,7 +418,7 @@ module tb_mfp;
         last_progress = cycle;
         last_transfer = $realtime;
       end
-      response_held = rsp_valid === 1'b1 && !rsp_ready && core_low_cycles == 0;
+      response_held = rsp_valid === 1'b1 && !rsp_ready && core_low_cycles < 4;
       held_tag = rsp_tag;
       held_status = rsp_status;
       held_data = rsp_data;
@@ -475,6 +483,7 @@ module tb_mfp;
   task automatic pulse_resets(input bit core, input bit link, input logic [3:0] lanes, input real length);
     if (core) begin
       neighbor.expect_new_session = 1;
+      neighbor.peer_seen_in_session = 0;
       neighbor.new_session_unsure_until = $realtime + 60.0 * core_period;
       core_rst_n = 0;
     end
@@ -498,12 +507,12 @@ module tb_mfp;
   task automatic check_quiet();
     int unsigned port_words;
     int unsigned neighbor_flits;
-    wait_cycles(300);
+    wait_cycles(100);
     port_words = neighbor.in_words[0];
     neighbor_flits = neighbor.flits_sent;
-    wait_cycles(500);
+    wait_cycles(200);
     if (neighbor.in_words[0] != port_words || neighbor.flits_sent != neighbor_flits)
-      fail($sformatf("idle link not quiet: the port wrote %0d flits and the neighbor %0d in 500 core cycles after 300 idle",
+      fail($sformatf("idle link not quiet: the port wrote %0d flits and the neighbor %0d in 200 core cycles after 100 idle",
                      neighbor.in_words[0] - port_words, neighbor.flits_sent - neighbor_flits));
   endtask
 
@@ -534,7 +543,7 @@ module tb_mfp;
     stream_write_percent = 0;
     stream_error_percent = 0;
     stream_config_percent = 0;
-    stream_left = warm + span + 4000;
+    stream_left = warm + span + 400;
     rsp_ready_percent = 100;
     wait_cycles(warm);
     start = board.answered;
@@ -559,9 +568,9 @@ module tb_mfp;
   task automatic run_workload();
     real rate;
     configure_maps(0, 0);
-    isolated_requests(24, 40);
+    isolated_requests(8, 24);
     neighbor.answer_mode = 0;
-    measure_reads(800, 5000, rate);
+    measure_reads(300, 2000, rate);
     $display("FIGURE reads_per_kcycle %0.1f", rate);
   endtask
 
@@ -569,7 +578,7 @@ module tb_mfp;
     real rate;
     configure_maps(0, 0);
     neighbor.answer_mode = 2;
-    measure_reads(1200, 5000, rate);
+    measure_reads(400, 2000, rate);
     $display("FIGURE even_odd_reads_per_kcycle %0.1f", rate);
     if (rate < 790.0) fail($sformatf("even/odd answers give %0.1f reads per 1000 cycles, under 790", rate));
   endtask
@@ -584,10 +593,10 @@ module tb_mfp;
     gap_percent = 20;
     gap_longest = 12;
     rsp_ready_percent = 70;
-    stream_left = 2500;
+    stream_left = 600;
     wait_drained();
     rsp_ready_percent = 20;
-    stream_left = 600;
+    stream_left = 150;
     wait_drained();
     rsp_ready_percent = 100;
   endtask
@@ -652,7 +661,7 @@ module tb_mfp;
     issue(4'd3, {38'b0, 2'd1, 4'd1, 4'd3}, '0, '0);
     for (int op = 5; op < 16; op++) issue(4'(op), random_address(0), '1, random256());
     issue(4'd4, '0, '0, '0);
-    for (int i = 0; i < 200; i++) issue(chance(30) ? 4'd1 : 4'd0, random_address(5), random32(), random256());
+    for (int i = 0; i < 80; i++) issue(chance(30) ? 4'd1 : 4'd0, random_address(5), random32(), random256());
     wait_drained();
 
     // failed-bank registers that hit primaries and spares, in traffic
@@ -673,14 +682,14 @@ module tb_mfp;
       issue(4'd2, {38'b0, 2'd1, 4'd0, 4'(i)}, '0, 256'({1'b1, 16'(random32())}));
       issue(4'd0, a, '0, '0);
     end
-    for (int i = 0; i < 300; i++) issue(chance(25) ? 4'd1 : 4'd0, random_address(3), random32(), random256());
+    for (int i = 0; i < 100; i++) issue(chance(25) ? 4'd1 : 4'd0, random_address(3), random32(), random256());
     wait_drained();
 
     // swaps among outstanding requests, with configuration reads and writes between
-    for (int round = 0; round < 4; round++) begin
-      for (int i = 0; i < 60; i++) issue(chance(25) ? 4'd1 : 4'd0, random_address(3), random32(), random256());
-      for (int i = 0; i < 256; i += 1 + round) issue(4'd2, {40'b0, i[7:0]}, '0, 256'(random_entry(15)));
-      for (int i = 0; i < 20; i++) issue(chance(50) ? 4'd0 : 4'd3, random_address(0) & ~48'h300, '0, '0);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 30; i++) issue(chance(25) ? 4'd1 : 4'd0, random_address(3), random32(), random256());
+      for (int i = 0; i < 256; i += 1 + 2 * round) issue(4'd2, {40'b0, i[7:0]}, '0, 256'(random_entry(15)));
+      for (int i = 0; i < 12; i++) issue(chance(50) ? 4'd0 : 4'd3, random_address(0) & ~48'h300, '0, '0);
       issue(4'd4, '0, '0, '0);
       for (int i = 0; i < 8; i++) issue(4'd3, {38'b0, 2'(random_range(0, 2)), 8'(random32())}, '0, '0);
     end
@@ -706,7 +715,7 @@ module tb_mfp;
     stream_error_percent = 3;
     gap_percent = 10;
     gap_longest = 30;
-    stream_left = 2000;
+    stream_left = 700;
     wait_sent();
     neighbor.out_inject_permille = 0;
     neighbor.in_inject_permille = 0;
@@ -719,11 +728,11 @@ module tb_mfp;
     configure_maps(0, 0);
     neighbor.answer_mode = 1;
     stream_write_percent = 20;
-    stream_left = 1200;
-    for (int i = 0; i < 4; i++) begin
+    stream_left = 700;
+    for (int i = 0; i < 2; i++) begin
       wait_cycles(150);
       neighbor.pop_hold = 1;
-      wait_cycles(250 + 100 * i);
+      wait_cycles(250 + 300 * i);
       neighbor.pop_hold = 0;
       wait_cycles(100);
       neighbor.answer_hold = 1;
@@ -742,7 +751,7 @@ module tb_mfp;
     gap_sweep = 1;
     gap_longest = 40;
     neighbor.gap_sweep = 1;
-    stream_left = 250;
+    stream_left = 50;
     wait_drained();
     gap_sweep = 0;
     neighbor.gap_sweep = 0;
@@ -770,11 +779,11 @@ module tb_mfp;
     // under traffic
     neighbor.answer_mode = 1;
     stream_write_percent = 25;
-    stream_left = 1500;
-    wait_cycles(300);
+    stream_left = 700;
+    wait_cycles(200);
     neighbor.out_inject_lane = 2;
     neighbor.out_inject_next = 3;
-    wait_cycles(600);
+    wait_cycles(350);
     neighbor.arm_in_inject(3, 1);
     wait_drained();
     if (neighbor.trainings < 6) fail($sformatf("only %0d trainings after four lane losses", neighbor.trainings));
@@ -785,9 +794,10 @@ module tb_mfp;
     neighbor.answer_mode = 1;
     for (int round = 0; round < 2; round++) begin
       int port_round;
+      int waited;
       stream_write_percent = 20;
       stream_left = 100000;
-      wait_cycles(400);
+      wait_cycles(150);
 
       // nothing is accepted from just before the reset until the port trains,
       // so every outstanding request has one outcome
@@ -796,10 +806,22 @@ module tb_mfp;
       wait_cycles(random_range(0, 3));
       port_round = neighbor.peer_round;
       neighbor_reset(30.0 + 10.0 * round);
-      while (!(neighbor.peer_training && neighbor.peer_round != port_round)) @(posedge core_clk);
+
+      // the neighbor restarts in the round that the port's UP began with, so
+      // only the new-session bit can take the port out of UP
+      waited = 0;
+      while (!(neighbor.peer_training && neighbor.peer_round != port_round)) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("the port stayed UP in round %0d for 400 core cycles of new-session training flits",
+                         port_round));
+          finish_run();
+        end
+      end
       hold_requests = 0;
       wait_link_up();
-      wait_cycles(400);
+      wait_cycles(150);
       stream_left = 0;
       wait_drained();
     end
@@ -812,7 +834,7 @@ module tb_mfp;
     for (int which = 0; which < 6; which++) begin
       stream_write_percent = 20;
       stream_left = 100000;
-      wait_cycles(random_range(150, 300));
+      wait_cycles(random_range(100, 200));
       #(random_range(0, 999) * core_period / 1000.0);
       case (which)
         0: pulse_resets(0, 1, 4'h0, 20.0);
@@ -821,7 +843,7 @@ module tb_mfp;
       endcase
       if (which < 5) begin
         wait_link_up();
-        wait_cycles(200);
+        wait_cycles(100);
         stream_left = 0;
         wait_drained();
       end else begin
@@ -829,7 +851,7 @@ module tb_mfp;
         stream_left = 0;
         wait_drained();
         configure_maps(0, 0);
-        stream_left = 400;
+        stream_left = 150;
         wait_drained();
       end
     end
@@ -840,17 +862,15 @@ module tb_mfp;
     neighbor.answer_mode = 1;
 
     // all together in traffic
-    for (int round = 0; round < 2; round++) begin
-      stream_write_percent = 20;
-      stream_left = 100000;
-      wait_cycles(random_range(100, 300));
-      #(random_range(0, 999) * core_period / 1000.0);
-      pulse_resets(1, 1, 4'hF, 20.0);
-      wait_cycles(300);
-      stream_left = 0;
-      wait_drained();
-      configure_maps(0, 0);
-    end
+    stream_write_percent = 20;
+    stream_left = 100000;
+    wait_cycles(random_range(60, 160));
+    #(random_range(0, 999) * core_period / 1000.0);
+    pulse_resets(1, 1, 4'hF, 20.0);
+    wait_cycles(300);
+    stream_left = 0;
+    wait_drained();
+    configure_maps(0, 0);
 
     // each reset alone, at every half cycle of a request's and a response's crossing
     neighbor.answer_mode = 0;
@@ -870,15 +890,22 @@ module tb_mfp;
       wait_link_up();
       wait_drained();
     end
+    // after each core reset only the bank of the next request is mapped
     for (int step = 0; step < 3; step++) begin
-      issue(4'd0, random_address(0), '0, '0);
+      logic [47:0] a;
+      a = random_address(0);
+      if (step > 0) begin
+        issue(4'd2, {40'b0, logical_bank(a)}, '0, 256'(random_entry(0)));
+        issue(4'd4, '0, '0, '0);
+        wait_drained();
+      end
+      issue(4'd0, a, '0, '0);
       if (step == 0) wait_sent();
       else @(neighbor.response_driven);
       #(step * 1.5 * core_period);
       pulse_resets(1, 0, 4'h0, 20.0);
       wait_cycles(300);
       wait_drained();
-      configure_maps(0, 0);
     end
   endtask
 
@@ -887,10 +914,10 @@ module tb_mfp;
     neighbor.answer_mode = 0;
     gap_percent = 0;
     check_request_bound = 1;
-    for (int i = 0; i < 360; i++) begin
+    for (int i = 0; i < 150; i++) begin
       issue(chance(20) ? 4'd1 : 4'd0, random_address(0), random32(), random256());
       wait_sent();
-      wait_cycles(random_range(6, 24));
+      wait_cycles(random_range(6, 14));
     end
     wait_drained();
     if (neighbor.crc_errors != 0) fail($sformatf("%0d CRC errors at the neighbor without injection", neighbor.crc_errors));

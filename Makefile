@@ -20,7 +20,7 @@ endif
 FLOW_COMMON := flow/settings.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/join_regions.tcl flow/scan_stitch.tcl flow/report.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/join_regions.tcl flow/report.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
 .PHONY: all synth floorplan place cts check picture ci clean FORCE
@@ -61,7 +61,8 @@ $(BUILD)/cts/stamp: $(BUILD)/place/$(TOP).odb FORCE
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/stamp
 	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/cts.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
-	cat $(@D)/reports/summary.txt
+	$(call layout,$(@D)/reports,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/log; exit 1; }
+	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -74,14 +75,19 @@ flow/pin_order.txt: flow/pin_order.py
 check: $(BUILD)/place/$(TOP).odb
 	python3 flow/check_floorplan.py $(BUILD)/place/$(TOP).def
 
+# cells by unit, for each stage that has a layout
+PYTHON_EXE ?= python3
 picture: $(BUILD)/place/$(TOP).odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$(BUILD)/place/$(TOP).png \
-	  openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	for stage in place cts; do \
+	  if [ -f $(BUILD)/$$stage/$(TOP).def ]; then \
+	    $(PYTHON_EXE) flow/picture.py $(BUILD)/$$stage/$(TOP).def $(BUILD)/$$stage/layout.png || exit 1; \
+	  fi; \
+	done
 
 # every landing: sign-off's source checks, the flow through placement, the
 # early sign-off of the placed layout and the floorplan check, which must also
-# refuse a turned macro and a pin out of order
-CI_STEPS := ci-sources ci-place ci-early ci-floorplan ci-turned-macro ci-moved-pin
+# refuse a turned macro, a pin out of order and a tracker cell out of its home
+CI_STEPS := ci-sources ci-place ci-early ci-floorplan ci-turned-macro ci-moved-pin ci-tracker-out
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -115,6 +121,11 @@ ci-moved-pin: $(PLACED)
 	  moved && /FIXED/ {sub(/FIXED \( [0-9]+/, "FIXED ( 200000"); moved = 0} {print}' $(PLACED) > $(BUILD)/place/moved_pin.def
 	! python3 flow/check_floorplan.py $(BUILD)/place/moved_pin.def > $(BUILD)/place/moved_pin.txt
 	grep -q 'pin scan_in\[2\] .* is not east of scan_in\[1\]' $(BUILD)/place/moved_pin.txt
+
+ci-tracker-out: $(PLACED)
+	sed -E '0,/(- u_tracker\.head\\\[0\\\]\S* \S+ \+ PLACED \( )[0-9]+ [0-9]+/s//\12000 2000/' $(PLACED) > $(BUILD)/place/tracker_out.def
+	! python3 flow/check_floorplan.py $(BUILD)/place/tracker_out.def > $(BUILD)/place/tracker_out.txt
+	grep -q 'such as u_tracker.head\[0\].* lie outside tracker' $(BUILD)/place/tracker_out.txt
 
 $(PLACED): $(BUILD)/place/$(TOP).odb
 

@@ -83,8 +83,15 @@ class Design:
                           re.findall(r"PLACEMENT (?:\+ SOFT )?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                                      part.get("BLOCKAGES", ""))]
         self.regions = {}
-        for name, *box in re.findall(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", part.get("REGIONS", "")):
-            self.regions[name] = [int(v) / self.units for v in box]
+        self.region_boxes = {}
+        for entry in part.get("REGIONS", "").split(";"):
+            name = re.search(r"- (\S+)", entry)
+            if not name:
+                continue
+            boxes = [[int(v) / self.units for v in box]
+                     for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)]
+            self.region_boxes[name.group(1)] = boxes
+            self.regions[name.group(1)] = boxes[0]
         self.nets = {}
         self.net_of = {}
         for entry in part["NETS"].split(";\n"):
@@ -199,17 +206,30 @@ def check(design, sizes, settings, order):
             fail(f"the {region} region {box} reaches into the macros' halo")
     homes = [(("g_tx_lane", "g_rx_lane", "u_lane_tx_control.", "u_tx_write_pointer."), strip, "the lane strip")]
     homes += [((prefix,), design.regions.get(region), region) for prefix, (region, side) in beside.items()]
+
+    # the tracker and the response side in their homes, the response side
+    # under its data macros
+    for region, prefixes in (("tracker", ("u_tracker.",)), ("response_side", ("u_rob_data.", "u_local_results."))):
+        if region not in design.regions:
+            fail(f"no {region} region")
+            continue
+        homes.append((prefixes, design.regions[region], region))
+    if "response_side" in design.regions:
+        box = design.regions["response_side"]
+        if box[3] < macro_floor(box[0], box[2]) - float(settings["macro_halo"]) - 0.3:
+            fail(f"the response_side region {box} does not reach up to its data macros")
     for prefixes, box, where in homes:
         if box is None:
             continue
+        boxes = design.region_boxes.get(where, [box])
         outside = []
         for name, (master, x, y, orient, status) in design.components.items():
             # tie cells stand at the macro pins that they hold
             if name.startswith(prefixes) and x is not None and master in sizes and \
                     not master.startswith(("fake", "TIE")):
                 width, height = sizes[master]
-                if not (box[0] - 1e-3 <= x and x + width <= box[2] + 1e-3 and
-                        box[1] - 1e-3 <= y and y + height <= box[3] + 1e-3):
+                if not any(b[0] - 1e-3 <= x and x + width <= b[2] + 1e-3 and
+                           b[1] - 1e-3 <= y and y + height <= b[3] + 1e-3 for b in boxes):
                     outside.append(name)
         if outside:
             fail(f"{len(outside)} cells, such as {outside[0]}, lie outside {where}")

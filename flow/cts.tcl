@@ -15,6 +15,7 @@ read_db $build/place/$top.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 source flow/join_regions.tcl
+source flow/clock_leaves.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the database keeps no dont-use list, so the hold repair would take delay
@@ -24,16 +25,73 @@ set_dont_use $dont_use_cells
 # the kit's clock wire estimate is M2's, and the trees run on M5 and up
 set_wire_rc -clock -layer M5
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The tree builder puts macros on a tree of their own, which clocks them far
+# from their registers, so their clock pins leave the tree until it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin {clk wclk rclk} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend macro_clocks $iterm
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
+
+# The homes of the tracker and the response side guide placement only. Their
+# fences are lifted here, because clock buffers join no group and were kept
+# outside them, which gave the core tree 300 ps of slew at its registers.
+foreach name $guide_regions {
+  set group [$block findGroup $name]
+  set region [$block findRegion $name]
+  if {$group eq "NULL" || $region eq "NULL"} {
+    error "cts: no $name region"
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size
+
+# Each transmit lane hangs on one leaf at its pins. Each receive lane's
+# capture registers get a leaf straight from their clock pin, because the
+# lane's FIFO tree is far longer than the insertion that the pins allow.
+foreach lane {0 1 2 3} {
+  set sinks [clock_pins $block "^g_tx_lane\\\[$lane\\\]\\.u_lane_tx\\.(word\\\[|u_clock_forward\\.u_gate\\.u_icg$)"]
+  one_leaf $block $sinks lane_tx${lane}_clock $lane_leaf_buffer
+  set sinks [clock_pins $block "^g_rx_lane\\\[$lane\\\]\\.u_lane_rx\\.word\\\["]
+  one_leaf $block $sinks lane_rx${lane}_clock $lane_leaf_buffer [[$block findBTerm rx${lane}_clk] getNet]
+}
+
+# the forwarded clock leaves through the same port buffer as its data
+foreach lane {0 1 2 3} {
+  copy_port_buffer $block $lane
+}
+
+# macro clock pins hang on the nearest leaf of the register tree
+foreach iterm $macro_clocks {
+  set leaf [nearest_leaf $block core_clk $iterm]
+  $iterm connect $leaf
+  puts "cts: [[$iterm getInst] getName] on [$leaf getName]"
+}
 set_propagated_clock [all_clocks]
+puts "cts: [join_regions $block] new cells join the regions"
+detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_dont_touch [get_cells {*u_clock_forward.u_* lane_*_clock tx*_clock_port}]
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
-puts "cts: [join_regions [ord::get_db_block]] new cells join the regions"
+puts "cts: [join_regions $block] new cells join the regions"
 detailed_placement
 check_placement
 
@@ -43,5 +101,4 @@ write_def $build/cts/$top.def
 estimate_parasitics -placement
 set stage_reports $build/cts/reports
 source flow/report.tcl
-report_clock_skew > $stage_reports/skew.rpt
-report_clock_latency > $stage_reports/latency.rpt
+source flow/report_clocks.tcl

@@ -104,18 +104,25 @@ proc cell_area {members} {
   return $area
 }
 
-proc fence {block name members x0 y0 x1 y1} {
+proc fence {block name members boxes} {
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set area 0.0
+  set spans {}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    lappend spans [format "%.2f to %.2f by %.2f to %.2f" [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+      [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst [dict values $members] {
     $group addInst $inst
   }
-  set dbu [$block getDbUnitsPerMicron]
-  puts [format "floorplan: %s holds %d cells, %.1f um2, in %.2f to %.2f by %.2f to %.2f um (%.1f%% full)" \
-    $name [dict size $members] [expr {[cell_area $members] / ($dbu * $dbu)}] \
-    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] \
-    [expr {100 * [cell_area $members] / (double($x1 - $x0) * ($y1 - $y0))}]]
+  puts [format "floorplan: %s holds %d cells, %.1f um2, in %s um (%.1f%% full)" \
+    $name [dict size $members] [expr {[cell_area $members] / ($dbu * $dbu)}] [join $spans ", "] \
+    [expr {100 * [cell_area $members] / $area}]]
 }
 
 # the strip spans the lane pins
@@ -128,13 +135,13 @@ foreach bterm [$block getBTerms] {
     set lane_x1 [expr {max($lane_x1, [$box xMax])}]
   }
 }
-set strip_members [grow_members [cells_named $block $lane_strip_cells] 0]
-fence $block lane_strip $strip_members $lane_x0 [$core yMin] $lane_x1 \
-  [expr {[$core yMin] + round($lane_strip_depth * $dbu)}]
+# The read multiplexers of the lane FIFOs drive only strip cells, so the
+# strip also takes every gate whose loads all lie in it. Left out, they sat
+# west of link_tx and crossed its fence twice.
+set strip_top [expr {[$core yMin] + round($lane_strip_depth * $dbu)}]
+set strip_members [grow_members [cells_named $block $lane_strip_cells] 1]
+fence $block lane_strip $strip_members [list [list $lane_x0 [$core yMin] $lane_x1 $strip_top]]
 
-# The link engines stand beside the strip, up to the macro row's halo, and
-# not in the channel between the strip and the macros, which the strip's
-# wires to the rest of the core need.
 proc macro_floor {block x0 x1 halo} {
   set floor [[$block getCoreArea] yMax]
   foreach inst [$block getInsts] {
@@ -149,14 +156,19 @@ proc macro_floor {block x0 x1 halo} {
 }
 set halo [expr {round($macro_halo * $dbu)}]
 set site_step [expr {round(0.054 * $dbu)}]
+set row_step [expr {round(0.270 * $dbu)}]
+
+# The link engines stand beside the strip, no taller than it, so that the
+# band above the strip joins the west of the core to the middle and east.
+# The rows under them, and under the tracker at the east end, stay free for
+# the port registers at the pins.
+set link_y0 [expr {[$core yMin] + round($port_band_depth * $dbu)}]
 foreach {name patterns side} [list link_tx $link_tx_cells west link_rx $link_rx_cells east] {
   set members [grow_members [cells_named $block $patterns] 1]
   if {[dict size $members] == 0} {
     error "floorplan: no cells match $patterns"
   }
-  # width from the area at the fence density, over the height left below the macros
-  set height [expr {[macro_floor $block [expr {$lane_x0 - 40 * $dbu}] [expr {$lane_x1 + 40 * $dbu}] $halo] - [$core yMin]}]
-  set width [expr {int($site_step * ceil([cell_area $members] / $link_fence_density / $height / $site_step))}]
+  set width [expr {int($site_step * ceil([cell_area $members] / $link_fence_density / ($strip_top - $link_y0) / $site_step))}]
   if {$side eq "west"} {
     set x0 [expr {$lane_x0 - $width}]
     set x1 $lane_x0
@@ -164,12 +176,63 @@ foreach {name patterns side} [list link_tx $link_tx_cells west link_rx $link_rx_
     set x0 $lane_x1
     set x1 [expr {$lane_x1 + $width}]
   }
-  set floor [macro_floor $block $x0 $x1 $halo]
-  set width [expr {int($site_step * ceil([cell_area $members] / $link_fence_density / ($floor - [$core yMin]) / $site_step))}]
-  if {$side eq "west"} {
-    set x0 [expr {$lane_x0 - $width}]
-  } else {
-    set x1 [expr {$lane_x1 + $width}]
-  }
-  fence $block $name $members $x0 [$core yMin] $x1 $floor
+  set link_box($name) [list $x0 $link_y0 $x1 $strip_top]
+  fence $block $name $members [list $link_box($name)]
 }
+
+# Homes from the data flow. The response side (rob_data and local_results)
+# stands at the east end right under its data macros, beside the top of
+# link_rx. The tracker takes the east end below it, down to the egress
+# registers at the response pins, the band over the strip, and the room
+# under its metadata macros, between the request path and the response data.
+proc macros_named {block master} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+set east_x0 [lindex $link_box(link_rx) 2]
+set east_floor [macro_floor $block $lane_x0 [$core xMax] $halo]
+set east_floor [expr {$row_step * ($east_floor / $row_step)}]
+set response_members [grow_members [cells_named $block $response_cells] 1]
+set response_height [expr {[cell_area $response_members] / $home_density / ([$core xMax] - $east_x0)}]
+set response_bottom [expr {$east_floor - $row_step * int(ceil($response_height / $row_step))}]
+fence $block response_side $response_members [list [list $east_x0 $response_bottom [$core xMax] $east_floor]]
+
+set metadata_x0 [$core xMax]
+set metadata_x1 [$core xMin]
+foreach box [macros_named $block fakeregfile_128x64] {
+  set metadata_x0 [expr {min($metadata_x0, [$box xMin])}]
+  set metadata_x1 [expr {max($metadata_x1, [$box xMax])}]
+}
+set west_end [$core xMin]
+set response_x0 [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $metadata_x0} {
+      set west_end [expr {max($west_end, [$box xMax])}]
+    }
+    if {[$box xMin] >= $metadata_x1} {
+      set response_x0 [expr {min($response_x0, [$box xMin])}]
+    }
+  }
+}
+set remap_x0 [$core xMax]
+foreach box [macros_named $block fakeram7_256x34] {
+  set remap_x0 [expr {min($remap_x0, [$box xMin])}]
+}
+set tracker_x0 [expr {$site_step * (($west_end + $halo) / $site_step)}]
+set middle_floor [macro_floor $block $metadata_x0 $metadata_x1 $halo]
+set middle_floor [expr {$row_step * ($middle_floor / $row_step)}]
+set core_top [$core yMax]
+set tracker_members [grow_members [cells_named $block $tracker_cells] 1]
+fence $block tracker $tracker_members [list \
+  [list $remap_x0 $strip_top $east_x0 $east_floor] \
+  [list $tracker_x0 $east_floor [expr {$metadata_x0 - $halo}] $core_top] \
+  [list [expr {$metadata_x0 - $halo}] $east_floor [expr {$metadata_x1 + $halo}] $middle_floor] \
+  [list [expr {$metadata_x1 + $halo}] $east_floor [expr {$response_x0 - $halo}] $core_top] \
+  [list $east_x0 $link_y0 [$core xMax] $response_bottom]]

@@ -22,6 +22,18 @@ foreach vt {RVT LVT SLVT} {
 foreach macro $macro_masters {
   lappend slow_libs $platform/lib/NLDM/$macro.lib
 }
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend fast_libs \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+}
+foreach macro $macro_masters {
+  lappend fast_libs $platform/lib/NLDM/$macro.lib
+}
 set func_sdc $::env(FUNC_SDC)
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -50,6 +62,13 @@ set lane_strip_cells {g_tx_lane* g_rx_lane* u_lane_tx_control* u_tx_write_pointe
 set link_tx_cells {u_link_tx.*}
 set link_rx_cells {u_link_rx.*}
 set link_fence_density 0.6
+set port_band_depth 8.1
+
+# homes of the tracker and the response side
+set tracker_cells {u_tracker.*}
+set response_cells {u_rob_data.* u_local_results.*}
+set home_density 0.70
+set guide_regions {tracker response_side}
 
 # power grid
 set rail_width 0.018
@@ -70,3 +89,4 @@ set clock_layers M4-M7
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_cluster_size 20
 set hold_margin 10
+set lane_leaf_buffer BUFx12_ASAP7_75t_R

@@ -1,0 +1,159 @@
+# clock pins of the registers and gates whose names match a pattern
+proc clock_pins {block pattern} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "cts: no clock pins match $pattern"
+  }
+  return $pins
+}
+
+# the forwarded-clock cells are held, and a held cell keeps its nets
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Moves a group of sinks onto one new leaf buffer at their centre, driven
+# from the net that feeds most of their present leaves, so that the group
+# keeps the tree's latency and loses its spread. Leaves left without loads
+# are removed.
+proc one_leaf {block sinks name master_name {root NULL}} {
+  set parents [dict create]
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict incr parents [$net getName]
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  set parent [lindex [lsort -integer -decreasing -stride 2 -index 1 $parents] 0]
+  if {$root ne "NULL"} {
+    set parent [$root getName]
+    dict incr parents $parent 0
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  set leaf [odb::dbNet_create $block $name]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $parent]
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  set old {}
+  foreach iterm $sinks {
+    lappend old [$iterm getNet]
+    reconnect $iterm $leaf
+  }
+  set removed 0
+  foreach net [lsort -unique $old] {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set up [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $up
+    }
+  }
+  puts [format "cts: %s drives %d sinks from %s (%d of them there before), %d leaf buffers removed" \
+    $name [llength $sinks] $parent [dict get $parents $parent] $removed]
+}
+
+# Puts the forwarded clock of a lane behind a port buffer of the same cell
+# as its data bits, and holds those cells, so that both paths stay alike.
+proc copy_port_buffer {block lane} {
+  set masters [dict create]
+  set data_buffers {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^tx${lane}_(data|ctrl)\\\[" [$bterm getName]]} {
+      set driver [net_driver [$bterm getNet]]
+      lappend data_buffers [$driver getInst]
+      dict incr masters [[[$driver getInst] getMaster] getName]
+    }
+  }
+  set master_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $masters] 0]
+  set master [[ord::get_db] findMaster $master_name]
+  foreach inst $data_buffers {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      $inst swapMaster $master
+    }
+    $inst setDoNotTouch 1
+  }
+  set port [$block findBTerm tx${lane}_clk]
+  set port_net [$port getNet]
+  set driver [net_driver $port_net]
+  set inner [odb::dbNet_create $block tx${lane}_clock_forward]
+  $inner setSigType CLOCK
+  reconnect $driver $inner
+  set buffer [odb::dbInst_create $block $master tx${lane}_clock_port]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $port_net
+  set box [$port getBBox]
+  set site [expr {[$block getDbUnitsPerMicron] * 27 / 100}]
+  $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + $site}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts "cts: tx${lane}_clk leaves through $master_name, as its [llength $data_buffers] data bits do"
+}
+
+# the leaf net of a clock whose driver lies nearest to a pin
+proc nearest_leaf {block clock iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set best NULL
+  set best_distance 1e18
+  foreach net [$block getNets] {
+    if {![regexp "^clknet_leaf_.*_${clock}\$" [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no leaf of $clock for [[$iterm getInst] getName]"
+  }
+  return $best
+}

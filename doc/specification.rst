@@ -476,12 +476,17 @@ flight.
 
 In UP, a good training flit of the far round that this UP began with is
 ignored, apart from clearing ``P``, unless its echo differs from the port's
-own round, or the port's last training flit did not echo that far round. The
-far end has then missed, or never been sent, a training flit that echoes its
-round, and the port answers with one training flit. The second case arises
-when a late new-session flit sends a port back to TRAIN: the far end
-retrains into a new round, and the port can come up on the far end's flit
-before any of its own flits has echoed that new round.
+own round. The far end has then missed the port's last training flit, and the
+port answers with one training flit.
+
+In TRAIN, a good training flit whose round differs from the far round last
+received clears the record that a training flit with seen set has been sent,
+so the port must send one that echoes the new far round before it goes UP.
+This covers a late new-session flit that sends a port back to TRAIN: the far
+end then retrains into a new round, and without the rule the port could come
+up on the far end's flit while its own flits echoed the old round, leaving
+the far end in TRAIN for good. After a core reset of one end, the other end
+can therefore train twice, and clear its session twice, before both are up.
 
 Lane alignment is the deskew. In TRAIN the receiver discards, lane by lane,
 every head word that lacks the training marker. When all four heads hold the

@@ -46,6 +46,7 @@ module link_rx
 );
 
   localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
+  localparam logic [11:0] SEQUENCED_SEED_SHARE = crc_seed_share(CRC_SEQUENCED_START);
 
   // link state
   logic [1:0] round;
@@ -91,7 +92,23 @@ module link_rx
   assign all_marked = all_words && &marked;
   assign indices_equal = head_index[0] == head_index[1] && head_index[0] == head_index[2] && head_index[0] == head_index[3];
 
-  // training aligns the lanes by discarding unmarked heads and popping lanes that are behind
+  // Training decides from the heads of the cycle before, to keep the marker
+  // compares off the read pointers. A lane that popped in that cycle has a
+  // new head, so its decision waits one more cycle.
+  logic [3:0] decided_pop;
+  logic       decided_flit;
+  logic [3:0] train_pop;
+  logic       train_flit;
+  logic [3:0] popped;
+
+  always_comb begin
+    decided_flit = all_marked && indices_equal;
+    if (all_marked)
+      decided_pop = indices_equal ? 4'hF : behind;
+    else
+      decided_pop = rx_not_empty & ~marked;
+  end
+
   always_comb begin
     flit_pop = 1'b0;
     rx_pop = '0;
@@ -99,12 +116,20 @@ module link_rx
       flit_pop = all_words;
       rx_pop = {LANE_COUNT{all_words}};
     end else if (link_state == LINK_TRAIN) begin
-      if (all_marked) begin
-        flit_pop = indices_equal;
-        rx_pop = indices_equal ? 4'hF : behind;
-      end else begin
-        rx_pop = rx_not_empty & ~marked;
-      end
+      flit_pop = train_flit && popped == 4'h0 && all_words;
+      rx_pop = train_pop & ~popped & rx_not_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      train_pop <= '0;
+      train_flit <= 1'b0;
+      popped <= '0;
+    end else begin
+      train_pop <= decided_pop;
+      train_flit <= decided_flit;
+      popped <= rx_pop;
     end
   end
 
@@ -180,8 +205,8 @@ module link_rx
 
   // P+2: seed share, check and decode
   logic [7:0]  check_sequence;
-  logic [11:0] sequence_seed;
-  logic        accept_ready;
+  logic [11:0] sequence_part;
+  logic        sequence_off_expected;
   logic [1:0]  kind;
   logic        control_ok;
   logic        sequenced_ok;
@@ -199,7 +224,7 @@ module link_rx
 
   assign kind = check_header[HEADER_KIND_LSB +: HEADER_KIND_WIDTH];
   assign control_ok = check_syndrome == CONTROL_SEED_SHARE;
-  assign sequenced_ok = check_syndrome == sequence_seed;
+  assign sequenced_ok = (check_syndrome ^ SEQUENCED_SEED_SHARE) == sequence_part;
   assign control_type = check_payload[CONTROL_TYPE_LSB +: CONTROL_TYPE_WIDTH];
   assign flit_round = check_payload[CONTROL_ROUND_LSB +: TRAINING_ROUND_WIDTH];
   assign flit_echo = check_payload[CONTROL_ECHO_LSB +: TRAINING_ROUND_WIDTH];
@@ -213,8 +238,8 @@ module link_rx
   assign good_sequenced = sequenced_checked && sequenced_ok;
   assign bad_flit = check_valid && !good_training && !good_control && !good_sequenced && !(sequenced && !sequenced_checked);
 
-  // the response compare stays a few gates after the registered syndrome, for the tracker and data banks
-  assign rx_rsp_valid = check_response && accept_ready && sequenced_ok;
+  // the response valid is the 12-bit compare and registered flags, for the tracker and data banks
+  assign rx_rsp_valid = check_response && sequenced_ok && link_state == LINK_UP && !nak_pending && !start_wait && !sequence_off_expected;
   assign rx_rsp_write = kind == KIND_WRITE_RESPONSE;
   assign rx_rsp_index = check_header[HEADER_INDEX_LSB +: HEADER_INDEX_WIDTH];
   assign rx_rsp_error = check_header[HEADER_STATUS_BIT];
@@ -242,9 +267,11 @@ module link_rx
   logic       go_up;
   logic       stopped;
   logic       restart_session;
+  logic       pop_clear_now;
+  logic       pop_other_now;
 
   assign stopped = tx_stopped || (|rx_stopped);
-  assign leave_up = link_state == LINK_UP && good_training && flit_round != far_round;
+  assign leave_up = link_state == LINK_UP && good_training && (flit_round != far_round || flit_session);
 
   always_comb begin
     state_next = link_state;
@@ -267,17 +294,17 @@ module link_rx
     retrain = 1'b0;
     go_up = 1'b0;
     restart_session = 1'b0;
-    pop_clear = 1'b0;
-    pop_other = 1'b0;
+    pop_clear_now = 1'b0;
+    pop_other_now = 1'b0;
 
     // pop count for the far end's credits
     if (link_state != LINK_DOWN && check_valid && !check_training) begin
       pops_next = pops + 8'd1;
-      pop_other = !(good_control && control_type == CONTROL_REFRESH);
+      pop_other_now = !(good_control && control_type == CONTROL_REFRESH);
     end
     if (link_state != LINK_DOWN && good_training) begin
       pops_next = 8'd0;
-      pop_clear = 1'b1;
+      pop_clear_now = 1'b1;
     end
 
     if (link_state == LINK_UP) begin
@@ -360,6 +387,12 @@ module link_rx
     end
     if (link_state == LINK_TRAIN && training_sent && training_sent_seen)
       sent_seen_next = 1'b1;
+
+    // A seen flit that echoed an older far round proves nothing to the far
+    // end, which would wait in TRAIN for good once this port is UP. This
+    // happens when the far end leaves UP on a new-session flit still in flight.
+    if (link_state == LINK_TRAIN && good_training && flit_round != far_round)
+      sent_seen_next = 1'b0;
     if (link_state == LINK_TRAIN && sent_seen_next && got_seen_next) begin
       go_up = 1'b1;
       state_next = LINK_UP;
@@ -395,9 +428,39 @@ module link_rx
 
   assign rx_new_session = restart_session;
 
+  // The seed share of R (less that of the start value) and R != E for the
+  // next flit are chosen from values formed in parallel with the compare.
+  logic [7:0]  sequence_plus_one;
+  logic [7:0]  start_number;
+  logic        replay_start_good;
+  logic [11:0] sequence_part_next;
+  logic        sequence_off_expected_next;
+
+  assign sequence_plus_one = check_sequence + 8'd1;
+  assign start_number = check_payload[CONTROL_SEQUENCE_LSB +: CONTROL_COUNT_WIDTH];
+  assign replay_start_good = link_state == LINK_UP && good_control && control_type == CONTROL_REPLAY_START;
+
+  always_comb begin
+    sequence_part_next = sequence_part;
+    sequence_off_expected_next = sequence_off_expected;
+    if (replay_start_good) begin
+      sequence_part_next = crc_seed_share({4'h0, start_number});
+      sequence_off_expected_next = start_number != expected;
+    end
+    if (link_state == LINK_UP && good_sequenced) begin
+      sequence_part_next = crc_seed_share({4'h0, sequence_plus_one});
+      sequence_off_expected_next = sequence_off_expected && sequence_plus_one != expected;
+    end
+    if (restart_session) begin
+      sequence_part_next = '0;
+      sequence_off_expected_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       link_state <= LINK_DOWN;
+      round <= 2'd0;
       far_round <= 2'd0;
       seen <= 1'b0;
       sent_seen <= 1'b0;
@@ -406,8 +469,8 @@ module link_rx
       new_session_out <= 1'b1;
       expected <= 8'd0;
       check_sequence <= 8'd0;
-      sequence_seed <= crc_seed_share(CRC_SEQUENCED_START);
-      accept_ready <= 1'b0;
+      sequence_part <= '0;
+      sequence_off_expected <= 1'b0;
       pops <= 8'd0;
       nak_pending <= 1'b0;
       nak_due <= 1'b0;
@@ -419,6 +482,7 @@ module link_rx
       link_start <= 1'b0;
     end else begin
       link_state <= state_next;
+      round <= round_next;
       far_round <= far_round_next;
       seen <= seen_next;
       sent_seen <= sent_seen_next;
@@ -427,8 +491,8 @@ module link_rx
       new_session_out <= new_session_out_next;
       expected <= expected_next;
       check_sequence <= check_sequence_next;
-      sequence_seed <= crc_seed_share(crc_start(1'b1, check_sequence_next));
-      accept_ready <= state_next == LINK_UP && !nak_pending_next && !start_wait_next && check_sequence_next == expected_next;
+      sequence_part <= sequence_part_next;
+      sequence_off_expected <= sequence_off_expected_next;
       pops <= pops_next;
       nak_pending <= nak_pending_next;
       nak_due <= nak_due_next;
@@ -441,30 +505,43 @@ module link_rx
     end
   end
 
-  // The round is kept through a core reset, so that the far end sees a new
-  // round after it and leaves UP. A round repeated after the reset would be
-  // taken for the one that its UP began with.
+  // Counts for the transmitter, registered at P+3 to keep the compare out of
+  // its credit and budget logic. They then reach it one cycle later, which
+  // can only under-count.
   always_ff @(posedge clk) begin
-    round <= round_next;
+    if (rst) begin
+      count_valid <= 1'b0;
+      count_full <= 1'b0;
+      nak_valid <= 1'b0;
+      pop_clear <= 1'b0;
+      pop_other <= 1'b0;
+      count_ack <= '0;
+      count_credit <= '0;
+      full_ack <= 8'd0;
+      full_credit <= 8'd0;
+    end else begin
+      count_valid <= link_state == LINK_UP && good_sequenced;
+      count_full <= link_state == LINK_UP && good_control
+                 && (control_type == CONTROL_NAK || control_type == CONTROL_REPLAY_START || control_type == CONTROL_REFRESH);
+      nak_valid <= link_state == LINK_UP && good_control && control_type == CONTROL_NAK;
+      pop_clear <= pop_clear_now;
+      pop_other <= pop_other_now;
+      count_ack <= check_header[HEADER_ACK_LSB +: HEADER_ACK_WIDTH];
+      count_credit <= check_header[HEADER_CREDIT_LSB +: HEADER_CREDIT_WIDTH];
+      full_ack <= check_payload[CONTROL_ACK_LSB +: CONTROL_COUNT_WIDTH];
+      full_credit <= check_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
+    end
   end
-
-  // counts for the transmitter, in the cycle of the check to keep the credit loop short
-  assign count_valid = link_state == LINK_UP && good_sequenced;
-  assign count_full = link_state == LINK_UP && good_control
-                   && (control_type == CONTROL_NAK || control_type == CONTROL_REPLAY_START || control_type == CONTROL_REFRESH);
-  assign nak_valid = link_state == LINK_UP && good_control && control_type == CONTROL_NAK;
-  assign count_ack = check_header[HEADER_ACK_LSB +: HEADER_ACK_WIDTH];
-  assign count_credit = check_header[HEADER_CREDIT_LSB +: HEADER_CREDIT_WIDTH];
-  assign full_ack = check_payload[CONTROL_ACK_LSB +: CONTROL_COUNT_WIDTH];
-  assign full_credit = check_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
 
   assign training_round = round;
   assign training_echo = far_round;
   assign training_seen = seen;
   assign training_new_session = new_session_out;
 
-  // checks
-  response_alone: assert property (@(posedge clk) disable iff (rst) rx_new_session |-> !rx_rsp_valid);
-  response_accepted: assert property (@(posedge clk) disable iff (rst) rx_rsp_valid |-> good_sequenced && check_sequence == expected);
+  // checks, off while the reset is asserted or still unknown
+  response_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) rx_new_session |-> !rx_rsp_valid);
+  response_accepted: assert property (@(posedge clk) disable iff (rst !== 1'b0) rx_rsp_valid |-> good_sequenced && check_sequence == expected);
+  seed_of_sequence: assert property (@(posedge clk) disable iff (rst !== 1'b0) sequence_part == crc_seed_share({4'h0, check_sequence}));
+  sequence_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0) sequence_off_expected == (check_sequence != expected));
 
 endmodule

@@ -55,6 +55,7 @@ module link_tx
   localparam logic [CREDIT_WIDTH-1:0] CREDITS_AT_UP = CREDIT_WIDTH'(LANE_FIFO_DEPTH - 1);
   localparam int RESERVE_WIDTH = 5;
   localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
+  localparam logic [11:0] SEQUENCED_SEED_SHARE = crc_seed_share(CRC_SEQUENCED_START);
 
   logic up;
 
@@ -71,6 +72,7 @@ module link_tx
   logic [8:0]   s5_index;
   logic [95:0]  s5_fields;
   logic [11:0]  s5_share;
+  logic [11:0]  s5_field_share;
   logic         s6_valid;
   logic [255:0] data_payload;
   logic [11:0]  data_share;
@@ -99,6 +101,7 @@ module link_tx
     s5_index <= alloc_index;
     s5_fields <= s4_payload[95:0];
     s5_share <= crc_payload_share(s4_payload);
+    s5_field_share <= crc_header_share({5'd0, alloc_index, s3_write ? KIND_WRITE_HEADER : KIND_READ_REQUEST});
   end
 
   // a write's data is held through S6, since no request reaches S4 in the cycle after a write
@@ -112,6 +115,13 @@ module link_tx
   always_ff @(posedge data_clk) begin
     data_payload <= s3_wdata;
     data_share <= crc_payload_share(s3_wdata);
+  end
+
+  // the data flit's header fields take the index that S5 holds through S6
+  logic [11:0] data_field_share;
+
+  always_ff @(posedge clk) begin
+    data_field_share <= crc_header_share({5'd0, s5_index, KIND_WRITE_DATA});
   end
 
   always_ff @(posedge clk) begin
@@ -139,6 +149,8 @@ module link_tx
   logic [7:0]              replay_next;
   logic                    replay_data_valid;
   logic [7:0]              replay_data_sequence;
+  logic [11:0]             next_part;
+  logic [11:0]             replay_part;
   logic [4:0]              training_timer;
   logic [3:0]              training_index;
   logic [4:0]              idle_cycles;
@@ -146,17 +158,21 @@ module link_tx
   logic [9:0]              credit_timer;
 
   // what the pipeline writes this cycle
+  logic         pipe_slot;
   logic         pipe_write;
   logic         pipe_push;
   logic [1:0]   pipe_kind;
   logic [255:0] pipe_payload;
   logic [11:0]  pipe_share;
 
+  // A new session drops the flit of this cycle at the write alone, so that it
+  // stays off the flit choice.
+  assign pipe_slot = (s5_valid || s6_valid) && up;
   assign pipe_write = (s5_valid || s6_valid) && !new_session;
   assign pipe_push = pipe_write && up;
   assign pipe_kind = s6_valid ? KIND_WRITE_DATA : (s5_write ? KIND_WRITE_HEADER : KIND_READ_REQUEST);
   assign pipe_payload = s6_valid ? data_payload : {160'd0, s5_fields};
-  assign pipe_share = s6_valid ? data_share : s5_share;
+  assign pipe_share = s6_valid ? data_share ^ data_field_share : s5_share ^ s5_field_share;
 
   // reservations, counted from admission until the flit is written or the request turns local
   logic [RESERVE_WIDTH-1:0] admitted;
@@ -172,6 +188,34 @@ module link_tx
   // this cycle, which keeps the admission decision off their path.
   assign reserved_bound = reserved + (link_budget_ok ? RESERVE_WIDTH'(2) : '0);
 
+  // Counts as the FIFO write fills them, registered with their CRC shares so
+  // that the receive check stays off the FIFO words. They are one cycle old,
+  // so they never run ahead of the truth.
+  logic [7:0]  fill_expected;
+  logic [7:0]  fill_pops;
+  logic [11:0] fill_count_share;
+  logic [11:0] fill_nak_share;
+  logic [11:0] fill_start_share;
+  logic [11:0] fill_refresh_share;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_expected <= 8'd0;
+      fill_pops <= 8'd0;
+      fill_count_share <= '0;
+      fill_nak_share <= crc_payload_share(control_payload(CONTROL_NAK, 8'd0, 8'd0, 8'd0));
+      fill_start_share <= crc_payload_share(control_payload(CONTROL_REPLAY_START, 8'd0, 8'd0, 8'd0));
+      fill_refresh_share <= crc_payload_share(control_payload(CONTROL_REFRESH, 8'd0, 8'd0, 8'd0));
+    end else begin
+      fill_expected <= expected;
+      fill_pops <= pops;
+      fill_count_share <= crc_header_share({pops[1:0], expected[1:0], 12'd0});
+      fill_nak_share <= crc_payload_share(control_payload(CONTROL_NAK, expected, pops, expected));
+      fill_start_share <= crc_payload_share(control_payload(CONTROL_REPLAY_START, expected, pops, 8'd0));
+      fill_refresh_share <= crc_payload_share(control_payload(CONTROL_REFRESH, expected, pops, 8'd0));
+    end
+  end
+
   // room and credits for a flit outside the pipeline
   logic [CREDIT_WIDTH:0] credit_need;
   logic                  room;
@@ -180,7 +224,7 @@ module link_tx
 
   assign room = ({1'b0, tx_level} + 7'(reserved_bound) + 7'd1) <= 7'(TX_QUEUE_LIMIT);
   assign credit_need = (CREDIT_WIDTH + 1)'(reserved_bound) + (CREDIT_WIDTH + 1)'(2);
-  assign pops_unreported = pops != pop_view;
+  assign pops_unreported = fill_pops != pop_view;
 
   // The last credit goes only on a flit that reports pops, or both ends can
   // spend their last credits on flits that return none and wait for good.
@@ -192,14 +236,17 @@ module link_tx
   logic       refresh_now;
   logic       refresh_idle;
 
-  assign ack_ahead = expected - ack_view;
-  assign pop_ahead = pops - pop_view;
-  assign refresh_now = ack_ahead >= 8'(REFRESH_AHEAD) || pop_ahead >= 8'(REFRESH_AHEAD);
-  assign refresh_idle = idle_cycles >= 5'(REFRESH_IDLE_CYCLES) && (ack_ahead != 8'd0 || (pop_ahead != 8'd0 && other_pop_pending));
+  assign ack_ahead = fill_expected - ack_view;
+  assign pop_ahead = fill_pops - pop_view;
 
-  // flit choice for a cycle that the pipeline leaves free
-  logic port_free;
+  // Flit choice for a cycle that the pipeline leaves free. The choice
+  // steers the flit words, and the room only gates the write.
   logic training_want;
+  logic training_pick;
+  logic nak_pick;
+  logic start_pick;
+  logic replay_pick;
+  logic refresh_pick;
   logic training_go;
   logic nak_go;
   logic start_go;
@@ -209,13 +256,17 @@ module link_tx
   logic control_go;
   logic sequenced_go;
 
-  assign port_free = !pipe_push && room;
   assign training_want = (link_state == LINK_TRAIN || (up && echo_due)) && training_timer == 5'd0;
-  assign training_go = port_free && training_want;
-  assign nak_go = port_free && !training_want && up && nak_due && control_credit;
-  assign start_go = port_free && !training_want && !nak_go && up && start_due && reserved_bound == '0 && control_credit;
-  assign replay_go = port_free && !training_want && !nak_go && !start_due && up && replaying && replay_data_valid && !refresh_now && credits >= CREDIT_WIDTH'(2);
-  assign refresh_go = port_free && !training_want && !nak_go && !start_go && !replay_go && up && (refresh_now || refresh_idle) && control_credit;
+  assign training_pick = !pipe_slot && training_want;
+  assign nak_pick = !pipe_slot && !training_want && up && nak_due && control_credit;
+  assign start_pick = !pipe_slot && !training_want && !nak_pick && up && start_due && reserved_bound == '0 && control_credit;
+  assign replay_pick = !pipe_slot && !training_want && !nak_pick && !start_due && up && replaying && replay_data_valid && !refresh_now && credits >= CREDIT_WIDTH'(2);
+  assign refresh_pick = !pipe_slot && !training_want && !nak_pick && !start_pick && !replay_pick && up && (refresh_now || refresh_idle) && control_credit;
+  assign training_go = training_pick && room;
+  assign nak_go = nak_pick && room;
+  assign start_go = start_pick && room;
+  assign replay_go = replay_pick && room;
+  assign refresh_go = refresh_pick && room;
   assign control_go = nak_go || start_go || refresh_go;
   assign sequenced_go = pipe_push || replay_go;
 
@@ -228,8 +279,10 @@ module link_tx
   logic [31:0]  replay_side_wdata;
 
   assign replay_read = up && replaying && !start_due && replay_next != next_sequence && (!replay_data_valid || replay_go);
-  assign replay_enable = pipe_write || replay_read;
-  assign replay_address = pipe_write ? next_sequence : replay_next;
+  // The slot, not the write, steers the address, to keep the new-session
+  // check off the macro pins. A read in the cycle of a new session is dropped.
+  assign replay_enable = (s5_valid || s6_valid) || replay_read;
+  assign replay_address = (s5_valid || s6_valid) ? next_sequence : replay_next;
   assign replay_side_wdata = {8'd0, pipe_share, 1'b0, s5_index, pipe_kind};
 
   sram_256x128 u_replay_low (
@@ -262,48 +315,52 @@ module link_tx
   // flit to the transmit FIFO
   logic [3:0]   control_type;
   logic [7:0]   control_sequence;
-  logic [255:0] control_words;
+  logic [11:0]  control_share;
+  logic [255:0] training_words;
   logic [255:0] send_payload;
   logic [15:0]  flit_header;
-  logic [11:0]  flit_share;
-  logic [11:0]  flit_seed;
-  logic [7:0]   flit_sequence;
   logic [11:0]  flit_crc;
   logic [11:0]  sequenced_fields;
+  logic [11:0]  sequenced_share;
+  logic [11:0]  sequenced_seed;
+  logic         sequenced_slot;
 
   always_comb begin
     control_type = CONTROL_REFRESH;
     control_sequence = 8'd0;
-    if (nak_go) begin
+    control_share = fill_refresh_share;
+    if (nak_pick) begin
       control_type = CONTROL_NAK;
-      control_sequence = expected;
-    end else if (start_go) begin
+      control_sequence = fill_expected;
+      control_share = fill_nak_share;
+    end else if (start_pick) begin
       control_type = CONTROL_REPLAY_START;
       control_sequence = start_sequence;
+      control_share = fill_start_share ^ crc_payload_share(control_payload(4'd0, 8'd0, 8'd0, start_sequence));
     end
   end
 
-  assign control_words = training_go ? training_payload(training_index, training_round, training_echo, training_seen, training_new_session)
-                                     : control_payload(control_type, expected, pops, control_sequence);
-  assign sequenced_fields = replay_go ? replay_side_rdata[11:0] : {1'b0, s5_index, pipe_kind};
-  assign flit_sequence = replay_go ? replay_data_sequence : next_sequence;
+  assign training_words = training_payload(training_index, training_round, training_echo, training_seen, training_new_session);
+  assign sequenced_slot = pipe_slot || replay_pick;
+  assign sequenced_fields = !pipe_slot ? replay_side_rdata[11:0] : {1'b0, s5_index, pipe_kind};
+  assign sequenced_share = !pipe_slot ? replay_side_rdata[23:12] : pipe_share;
+  assign sequenced_seed = SEQUENCED_SEED_SHARE ^ (!pipe_slot ? replay_part : next_part);
 
   always_comb begin
-    send_payload = control_words;
-    flit_header = {pops[1:0], expected[1:0], 12'd0};
-    flit_share = crc_payload_share(control_words);
-    flit_seed = CONTROL_SEED_SHARE;
-    if (sequenced_go) begin
-      send_payload = replay_go ? {replay_high_rdata, replay_low_rdata} : pipe_payload;
-      flit_header = {pops[1:0], expected[1:0], sequenced_fields};
-      flit_share = replay_go ? replay_side_rdata[23:12] : pipe_share;
-      flit_seed = crc_seed_share(crc_start(1'b1, flit_sequence));
-    end else if (training_go) begin
+    send_payload = control_payload(control_type, fill_expected, fill_pops, control_sequence);
+    flit_header = {fill_pops[1:0], fill_expected[1:0], 12'd0};
+    flit_crc = control_share ^ fill_count_share ^ CONTROL_SEED_SHARE;
+    if (sequenced_slot) begin
+      send_payload = !pipe_slot ? {replay_high_rdata, replay_low_rdata} : pipe_payload;
+      flit_header = {fill_pops[1:0], fill_expected[1:0], sequenced_fields};
+      flit_crc = sequenced_share ^ fill_count_share ^ sequenced_seed;
+    end else if (training_pick) begin
+      send_payload = training_words;
       flit_header = 16'd0;
+      flit_crc = crc_payload_share(training_words) ^ CONTROL_SEED_SHARE;
     end
   end
 
-  assign flit_crc = flit_share ^ crc_header_share(flit_header) ^ flit_seed;
   assign tx_push = sequenced_go || control_go || training_go;
   assign tx_flit = flit_words(send_payload, flit_crc, flit_header);
   assign training_sent = training_go;
@@ -374,8 +431,8 @@ module link_tx
   logic [1:0] ack_view_step;
   logic [1:0] pop_view_step;
 
-  assign ack_view_step = expected[1:0] - ack_view[1:0];
-  assign pop_view_step = pops[1:0] - pop_view[1:0];
+  assign ack_view_step = fill_expected[1:0] - ack_view[1:0];
+  assign pop_view_step = fill_pops[1:0] - pop_view[1:0];
 
   always_comb begin
     ack_view_next = ack_view;
@@ -385,14 +442,81 @@ module link_tx
       pop_view_next = pop_view + {6'd0, pop_view_step};
     end
     if (control_go) begin
-      ack_view_next = expected;
-      pop_view_next = pops;
+      ack_view_next = fill_expected;
+      pop_view_next = fill_pops;
     end
     if (pop_clear)
       pop_view_next = 8'd0;
     if (link_restart) begin
       ack_view_next = 8'd0;
       pop_view_next = 8'd0;
+    end
+  end
+
+  // The refresh rule is registered from the next cycle's counts and views,
+  // formed for each way the views can move and chosen by this cycle's sends,
+  // so that it stays off the flit choice.
+  function automatic logic [1:0] ahead_of(input logic [7:0] count, input logic [7:0] view);
+    logic [7:0] ahead;
+    ahead = count - view;
+    return {ahead >= 8'(REFRESH_AHEAD), ahead != 8'd0};
+  endfunction
+
+  logic [1:0] ack_ahead_kept;
+  logic [1:0] ack_ahead_sent;
+  logic [1:0] ack_ahead_full;
+  logic [1:0] ack_ahead_cleared;
+  logic [1:0] pop_ahead_kept;
+  logic [1:0] pop_ahead_sent;
+  logic [1:0] pop_ahead_full;
+  logic [1:0] pop_ahead_cleared;
+  logic [1:0] ack_ahead_next;
+  logic [1:0] pop_ahead_next;
+  logic       other_pop_pending_next;
+  logic       idle_next;
+
+  assign ack_ahead_kept = ahead_of(expected, ack_view);
+  assign ack_ahead_sent = ahead_of(expected, ack_view + {6'd0, ack_view_step});
+  assign ack_ahead_full = ahead_of(expected, fill_expected);
+  assign ack_ahead_cleared = ahead_of(expected, 8'd0);
+  assign pop_ahead_kept = ahead_of(pops, pop_view);
+  assign pop_ahead_sent = ahead_of(pops, pop_view + {6'd0, pop_view_step});
+  assign pop_ahead_full = ahead_of(pops, fill_pops);
+  assign pop_ahead_cleared = ahead_of(pops, 8'd0);
+
+  always_comb begin
+    ack_ahead_next = ack_ahead_kept;
+    pop_ahead_next = pop_ahead_kept;
+    if (sequenced_go) begin
+      ack_ahead_next = ack_ahead_sent;
+      pop_ahead_next = pop_ahead_sent;
+    end
+    if (control_go) begin
+      ack_ahead_next = ack_ahead_full;
+      pop_ahead_next = pop_ahead_full;
+    end
+    if (pop_clear)
+      pop_ahead_next = pop_ahead_cleared;
+    if (link_restart) begin
+      ack_ahead_next = ack_ahead_cleared;
+      pop_ahead_next = pop_ahead_cleared;
+    end
+    if (pop_other)
+      other_pop_pending_next = 1'b1;
+    else if (pop_view_next == fill_pops || link_restart)
+      other_pop_pending_next = 1'b0;
+    else
+      other_pop_pending_next = other_pop_pending;
+    idle_next = !tx_push && idle_cycles >= 5'(REFRESH_IDLE_CYCLES - 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refresh_now <= 1'b0;
+      refresh_idle <= 1'b0;
+    end else begin
+      refresh_now <= ack_ahead_next[1] || pop_ahead_next[1];
+      refresh_idle <= idle_next && (ack_ahead_next[0] || (pop_ahead_next[0] && other_pop_pending_next));
     end
   end
 
@@ -441,6 +565,8 @@ module link_tx
       replay_next <= 8'd0;
       replay_data_valid <= 1'b0;
       replay_data_sequence <= 8'd0;
+      next_part <= '0;
+      replay_part <= '0;
     end else begin
       next_sequence <= next_sequence_next;
       oldest <= oldest_next;
@@ -448,10 +574,7 @@ module link_tx
       credit_view <= credit_view_next;
       ack_view <= ack_view_next;
       pop_view <= pop_view_next;
-      if (pop_other)
-        other_pop_pending <= 1'b1;
-      else if (pop_view_next == pops || link_restart)
-        other_pop_pending <= 1'b0;
+      other_pop_pending <= other_pop_pending_next;
       reserved <= reserved_next;
       start_due <= start_due_next;
       start_sequence <= start_sequence_next;
@@ -460,8 +583,11 @@ module link_tx
         replay_next <= start_sequence;
       else if (replay_read)
         replay_next <= replay_next + 8'd1;
-      if (replay_read)
+      next_part <= crc_seed_share({4'h0, next_sequence_next});
+      if (replay_read) begin
         replay_data_sequence <= replay_next;
+        replay_part <= crc_seed_share({4'h0, replay_next});
+      end
       if (!replaying_next || start_due_next)
         replay_data_valid <= 1'b0;
       else if (replay_read)
@@ -511,17 +637,54 @@ module link_tx
     end
   end
 
-  // budget for two more flits at the next edge, held low while a control flit or replay waits
-  logic [7:0] window_next;
-  logic       level_fits;
-  logic       window_fits;
-  logic       credits_fit;
-  logic       control_waits;
+  // Budget for two more flits at the next edge, held low while a control flit
+  // or replay waits. Each test is a margin formed from registers, against
+  // the admissions and sends of this cycle, which come late. A link start or
+  // new session holds the budget low, so their overrides are left out.
+  function automatic logic covers(input logic signed [10:0] margin, input logic [2:0] need);
+    logic [7:0] enough;
+    for (int k = 0; k < 8; k++)
+      enough[k] = margin >= $signed(11'(k));
+    return enough[need];
+  endfunction
 
-  assign window_next = next_sequence_next - oldest_next;
-  assign level_fits = ({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd2) <= 7'(TX_QUEUE_LIMIT);
-  assign window_fits = (9'(window_next) + 9'(reserved_next) + 9'd2) <= 9'd255;
-  assign credits_fit = {1'b0, credits_next} >= (CREDIT_WIDTH + 1)'(reserved_next) + (CREDIT_WIDTH + 1)'(3);
+  logic [8:0]         credit_gain;
+  logic [7:0]         oldest_counted;
+  logic [7:0]         window_counted;
+  logic signed [10:0] credit_margin;
+  logic signed [10:0] depth_margin;
+  logic signed [10:0] level_margin;
+  logic signed [10:0] window_margin;
+  logic [2:0]         spent;
+  logic               level_fits;
+  logic               window_fits;
+  logic               credits_fit;
+  logic               control_waits;
+
+  always_comb begin
+    credit_gain = '0;
+    oldest_counted = oldest;
+    if (counts_apply && count_valid) begin
+      credit_gain = 9'(credit_step);
+      oldest_counted = oldest + ack_advance;
+    end
+    if (counts_apply && count_full) begin
+      credit_gain = 9'(full_step);
+      if ((full_ack - oldest) <= unacknowledged)
+        oldest_counted = full_ack;
+    end
+  end
+
+  assign window_counted = next_sequence + 8'(s5_valid || s6_valid) - oldest_counted;
+  assign credit_margin = 11'(credits) + 11'(credit_gain) + 11'(released) - 11'(reserved) - 11'sd3;
+  assign depth_margin = 11'(CREDITS_AT_UP) + 11'(released) - 11'(reserved) - 11'sd3;
+  assign level_margin = 11'(TX_QUEUE_LIMIT) - 11'sd2 - 11'(tx_level) - 11'(reserved) + 11'(released);
+  assign window_margin = 11'sd253 - 11'(window_counted) - 11'(reserved) + 11'(released);
+  assign spent = 3'(admitted) + 3'(sequenced_go || control_go);
+
+  assign credits_fit = covers(credit_margin, spent) && covers(depth_margin, 3'(admitted));
+  assign level_fits = covers(level_margin, 3'(admitted) + 3'(tx_advance));
+  assign window_fits = covers(window_margin, 3'(admitted));
   assign control_waits = start_due_next || replaying_next || nak_due || (echo_due && training_timer <= 5'd1) || refresh_now || refresh_idle;
 
   always_ff @(posedge clk) begin
@@ -531,11 +694,24 @@ module link_tx
       link_budget_ok <= up && !link_restart && !new_session && !control_waits && level_fits && window_fits && credits_fit;
   end
 
-  // checks
-  pipe_stages_apart: assert property (@(posedge clk) disable iff (rst) !(s5_valid && s6_valid));
-  pipe_has_credit: assert property (@(posedge clk) disable iff (rst) pipe_push |-> credits >= CREDIT_WIDTH'(2));
-  pipe_has_room: assert property (@(posedge clk) disable iff (rst) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));
-  reservations_cover: assert property (@(posedge clk) disable iff (rst) reserved + admitted >= released);
-  credits_within_depth: assert property (@(posedge clk) disable iff (rst) credit_sum <= (CREDIT_WIDTH + 9)'(CREDITS_AT_UP) || !counts_apply);
+  // the margins agree with the plain sums whenever the budget can be granted
+  budget_credits: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (up && !link_start && !link_restart && !new_session) |-> credits_fit == ({1'b0, credits_next} >= (CREDIT_WIDTH + 1)'(reserved_next) + (CREDIT_WIDTH + 1)'(3)));
+  budget_level: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    level_fits == (({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd2) <= 7'(TX_QUEUE_LIMIT)));
+  budget_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !new_session |-> window_fits == ((9'(8'(next_sequence_next - oldest_next)) + 9'(reserved_next) + 9'd2) <= 9'd255));
+
+  // checks, off while the reset is asserted or still unknown
+  refresh_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    refresh_now == (ack_ahead >= 8'(REFRESH_AHEAD) || pop_ahead >= 8'(REFRESH_AHEAD))
+    && refresh_idle == (idle_cycles >= 5'(REFRESH_IDLE_CYCLES) && (ack_ahead != 8'd0 || (pop_ahead != 8'd0 && other_pop_pending))));
+  seeds_of_sequences: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    next_part == crc_seed_share({4'h0, next_sequence}) && replay_part == crc_seed_share({4'h0, replay_data_sequence}));
+  pipe_stages_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s5_valid && s6_valid));
+  pipe_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0) pipe_push |-> credits >= CREDIT_WIDTH'(2));
+  pipe_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));
+  reservations_cover: assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved + admitted >= released);
+  credits_within_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_sum <= (CREDIT_WIDTH + 9)'(CREDITS_AT_UP) || !counts_apply);
 
 endmodule

@@ -58,12 +58,18 @@ module bank_map
   logic [33:0]  macro_rdata [2];
 
   logic         lookup_valid;
-  logic         lookup_read;
   logic         lookup_write;
   logic         lookup_config_write;
-  logic         lookup_config_read;
   logic         lookup_swap;
-  logic         lookup_macro;
+  logic [33:0]  lookup_macro;
+  logic         lookup_rw;
+  logic [1:0]   lookup_fixed_kind;
+  logic [1:0]   lookup_fixed_status;
+  logic [1:0]   s2_fixed_kind;
+  logic [1:0]   s2_fixed_status;
+  logic         s2_register_ok;
+  logic         s2_config_read_ok;
+  logic         s2_config_write_ok;
   logic [9:0]   lookup_tag;
   logic [47:0]  lookup_addr;
   logic [31:0]  lookup_mask;
@@ -72,8 +78,6 @@ module bank_map
   logic         lookup_data_clk;
   logic [1:0]   lookup_target;
   logic         lookup_register_ok;
-  logic         config_read_ok;
-  logic         config_write_ok;
   logic [33:0]  remap_entry;
   logic [15:0]  primary_target;
   logic [15:0]  spare_target;
@@ -180,6 +184,28 @@ module bank_map
       active_select <= !active_select;
   end
 
+  // Everything but the map's own outcome is decided in S2, so that S3 holds
+  // only the compares and the steer behind the macro read.
+  assign s2_register_ok = s2_target == TARGET_FAILED_BANK && s2_addr[7:4] == 4'd0;
+  assign s2_config_read_ok = s2_target == TARGET_SHADOW || s2_target == TARGET_ACTIVE || s2_register_ok;
+  assign s2_config_write_ok = s2_target == TARGET_SHADOW || s2_register_ok;
+
+  always_comb begin
+    s2_fixed_kind = KIND_LOCAL;
+    s2_fixed_status = STATUS_OK;
+    if (s2_config_read) begin
+      if (s2_config_read_ok)
+        s2_fixed_kind = KIND_LOCAL_DATA;
+      else
+        s2_fixed_status = STATUS_CONFIG_ERROR;
+    end else if (s2_config_write) begin
+      if (!s2_config_write_ok)
+        s2_fixed_status = STATUS_CONFIG_ERROR;
+    end else if (!s2_swap) begin
+      s2_fixed_status = STATUS_CONFIG_ERROR;
+    end
+  end
+
   // S3 lookup register
   always_ff @(posedge clk) begin
     if (rst)
@@ -203,12 +229,14 @@ module bank_map
   );
 
   always_ff @(posedge lookup_clk) begin
-    lookup_read <= s2_read;
     lookup_write <= s2_write;
     lookup_config_write <= s2_config_write;
-    lookup_config_read <= s2_config_read;
     lookup_swap <= s2_swap;
-    lookup_macro <= s2_active ^ (s2_config_read && s2_target == TARGET_SHADOW);
+    lookup_macro <= {34{s2_active ^ (s2_config_read && s2_target == TARGET_SHADOW)}};
+    lookup_rw <= s2_read || s2_write;
+    lookup_fixed_kind <= s2_fixed_kind;
+    lookup_fixed_status <= s2_fixed_status;
+    lookup_register_ok <= s2_register_ok;
     lookup_tag <= s2_tag;
     lookup_addr <= s2_addr;
   end
@@ -218,8 +246,9 @@ module bank_map
     lookup_wdata <= s2_wdata;
   end
 
-  // bank compare and spare steer
-  assign remap_entry = lookup_macro ? macro_rdata[1] : macro_rdata[0];
+  // bank compare and spare steer, with one copy of the macro select per bit
+  // because the select would otherwise need a buffer tree on the remap path
+  assign remap_entry = (macro_rdata[1] & lookup_macro) | (macro_rdata[0] & ~lookup_macro);
   assign primary_target = remap_entry[MAP_PRIMARY_MSB:MAP_PRIMARY_LSB];
   assign spare_target = remap_entry[MAP_SPARE_MSB:MAP_SPARE_LSB];
 
@@ -234,33 +263,16 @@ module bank_map
   assign spare_failed = |spare_match;
   assign map_usable = remap_entry[MAP_VALID] && !(primary_failed && spare_failed);
 
-  // configuration checks
+  // outcome
   assign lookup_target = lookup_addr[9:8];
-  assign lookup_register_ok = lookup_target == TARGET_FAILED_BANK && lookup_addr[7:4] == 4'd0;
-  assign config_read_ok = lookup_target == TARGET_SHADOW || lookup_target == TARGET_ACTIVE || lookup_register_ok;
-  assign config_write_ok = lookup_target == TARGET_SHADOW || lookup_register_ok;
   assign lookup_answer = (lookup_target == TARGET_FAILED_BANK) ? {17'd0, failed_bank[lookup_addr[3:0]]} : remap_entry;
 
   always_comb begin
-    lookup_kind = KIND_LOCAL;
-    lookup_status = STATUS_OK;
-    if (lookup_read || lookup_write) begin
-      if (!map_usable)
-        lookup_status = STATUS_NO_MAP;
-      else if (lookup_write)
-        lookup_kind = KIND_FAR_WRITE;
-      else
-        lookup_kind = KIND_FAR_READ;
-    end else if (lookup_config_read) begin
-      if (config_read_ok)
-        lookup_kind = KIND_LOCAL_DATA;
-      else
-        lookup_status = STATUS_CONFIG_ERROR;
-    end else if (lookup_config_write) begin
-      if (!config_write_ok)
-        lookup_status = STATUS_CONFIG_ERROR;
-    end else if (!lookup_swap) begin
-      lookup_status = STATUS_CONFIG_ERROR;
+    lookup_kind = lookup_fixed_kind;
+    lookup_status = lookup_fixed_status;
+    if (lookup_rw) begin
+      lookup_kind = !map_usable ? KIND_LOCAL : (lookup_write ? KIND_FAR_WRITE : KIND_FAR_READ);
+      lookup_status = map_usable ? STATUS_OK : STATUS_NO_MAP;
     end
   end
 
@@ -313,7 +325,7 @@ module bank_map
 
   always_ff @(posedge s3_clk) begin
     s3_kind <= lookup_kind;
-    s3_rw <= lookup_read || lookup_write;
+    s3_rw <= lookup_rw;
     s3_write <= lookup_write;
     s3_status <= lookup_status;
     s3_tag <= lookup_tag;

@@ -41,6 +41,16 @@ module lane_fifo_pointer #(
     return binary - POINTER_WIDTH'(OFFSET);
   endfunction
 
+  function automatic logic [POINTER_WIDTH-1:0] index_of(input logic [ADDRESS_WIDTH-1:0] position, input logic second_lap);
+    return second_lap ? POINTER_WIDTH'(position) + POINTER_WIDTH'(DEPTH) : POINTER_WIDTH'(position);
+  endfunction
+
+  function automatic logic [POINTER_WIDTH:0] fill(input logic [POINTER_WIDTH-1:0] ahead, input logic [POINTER_WIDTH-1:0] behind);
+    logic [POINTER_WIDTH:0] difference;
+    difference = {1'b0, ahead} - {1'b0, behind};
+    return difference[POINTER_WIDTH] ? difference + (POINTER_WIDTH + 1)'(2 * DEPTH) : difference;
+  endfunction
+
   // partner flags and pointer
   logic                     partner_rst_seen;
   logic                     partner_stop_seen;
@@ -74,55 +84,66 @@ module lane_fifo_pointer #(
   assign stopped = rst | partner_rst_seen | stop | partner_stop_seen;
   assign clear = stop & partner_stop_seen;
 
-  // fill level as this side sees it
-  logic [POINTER_WIDTH-1:0] index;
-  logic [POINTER_WIDTH-1:0] partner_index;
-  logic [POINTER_WIDTH:0]   difference;
-  logic [POINTER_WIDTH:0]   entries;
+  // pointer, with the position after it held ready so that an advance only selects
   logic                     lap;
+  logic [ADDRESS_WIDTH-1:0] after_address;
+  logic                     after_lap;
+  logic [POINTER_WIDTH-1:0] after_gray;
+  logic                     after_wrap;
+  logic [ADDRESS_WIDTH-1:0] beyond_address;
+  logic                     beyond_lap;
 
-  assign index = lap ? POINTER_WIDTH'(address) + POINTER_WIDTH'(DEPTH) : POINTER_WIDTH'(address);
-  assign partner_index = gray_index(partner_gray_seen);
-
-  if (WRITE_SIDE) begin : g_write
-    assign difference = {1'b0, index} - {1'b0, partner_index};
-  end else begin : g_read
-    assign difference = {1'b0, partner_index} - {1'b0, index};
-  end
-
-  assign entries = difference[POINTER_WIDTH] ? difference + (POINTER_WIDTH + 1)'(2 * DEPTH) : difference;
-  assign level = LEVEL_WIDTH'(entries);
-
-  // the read side compares Gray codes, which is shorter than the level
-  if (WRITE_SIDE) begin : g_room
-    assign ready = ~stopped & (level != LEVEL_WIDTH'(DEPTH));
-  end else begin : g_word
-    assign ready = ~stopped & (gray != partner_gray_seen);
-  end
-
-  assign advance = request & ready;
-
-  // pointer
-  logic                     wrap;
-  logic [ADDRESS_WIDTH-1:0] next_address;
-  logic                     next_lap;
-  logic [POINTER_WIDTH-1:0] next_index;
-
-  assign wrap = address == ADDRESS_WIDTH'(DEPTH - 1);
-  assign next_address = wrap ? '0 : address + 1'b1;
-  assign next_lap = lap ^ wrap;
-  assign next_index = next_lap ? POINTER_WIDTH'(next_address) + POINTER_WIDTH'(DEPTH) : POINTER_WIDTH'(next_address);
+  assign after_wrap = after_address == ADDRESS_WIDTH'(DEPTH - 1);
+  assign beyond_address = after_wrap ? '0 : after_address + 1'b1;
+  assign beyond_lap = after_lap ^ after_wrap;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       address <= '0;
       lap <= 1'b0;
       gray <= gray_code('0);
+      after_address <= ADDRESS_WIDTH'(1);
+      after_lap <= 1'b0;
+      after_gray <= gray_code(POINTER_WIDTH'(1));
     end else if (advance) begin
-      address <= next_address;
-      lap <= next_lap;
-      gray <= gray_code(next_index);
+      address <= after_address;
+      lap <= after_lap;
+      gray <= after_gray;
+      after_address <= beyond_address;
+      after_lap <= beyond_lap;
+      after_gray <= gray_code(index_of(beyond_address, beyond_lap));
     end
   end
+
+  // fill level as this side sees it
+  logic [POINTER_WIDTH-1:0] index;
+  logic [POINTER_WIDTH-1:0] partner_index;
+
+  assign index = index_of(address, lap);
+  assign partner_index = gray_index(partner_gray_seen);
+
+  if (WRITE_SIDE) begin : g_write
+    // The room flag is registered from this cycle's level and push, so a push
+    // selects only. It sees the partner one cycle late, which can only hide
+    // room. The level stays current, because the queue limit upstream needs
+    // every entry of it to hold the read rate.
+    logic [POINTER_WIDTH:0] entries;
+    logic                   room;
+
+    assign entries = fill(index, partner_index);
+    assign level = LEVEL_WIDTH'(entries);
+
+    always_ff @(posedge clk) begin
+      room <= !clear && (advance ? entries < (POINTER_WIDTH + 1)'(DEPTH - 1) : entries < (POINTER_WIDTH + 1)'(DEPTH));
+    end
+
+    assign ready = ~stopped & room;
+  end else begin : g_read
+    // the read side compares Gray codes, which is shorter than the level
+    assign level = LEVEL_WIDTH'(fill(partner_index, index));
+    assign ready = ~stopped & (gray != partner_gray_seen);
+  end
+
+  assign advance = request & ready;
 
 endmodule

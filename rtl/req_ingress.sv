@@ -46,10 +46,12 @@ module req_ingress
   logic [3:0]   next_opcode;
   logic [2:0]   request_stages;
   logic [2:0]   config_read_stages;
-  logic [1:0]   pending_requests;
+  logic [2:0]   pending_requests;
   logic [1:0]   pending_config_reads;
   logic         write_admitted;
   logic         entry_free;
+  logic         entries_after_hold;
+  logic         entries_after_advance;
   logic         results_free;
   logic         link_ok;
   logic         config_read_ok;
@@ -127,18 +129,25 @@ module req_ingress
       request_stages <= '0;
       config_read_stages <= '0;
       write_admitted <= 1'b0;
+      entry_free <= 1'b1;
     end else begin
+      entry_free <= s1_advance ? entries_after_advance : entries_after_hold;
       request_stages <= {request_stages[1:0], s1_advance};
       config_read_stages <= {config_read_stages[1:0], s1_advance && s1_config_read};
       write_admitted <= s1_advance && s1_write;
     end
   end
 
-  assign pending_requests = 2'(request_stages[0]) + 2'(request_stages[1]) + 2'(request_stages[2]);
+  assign pending_requests = 3'(request_stages[0]) + 3'(request_stages[1]) + 3'(request_stages[2]);
+
+  // The entry check is registered: it takes the tracker count of this cycle
+  // against S2 to S4 and the request admitted now, which leaves out only an
+  // entry that frees at the next edge.
+  assign entries_after_hold = free_entries > {7'd0, pending_requests};
+  assign entries_after_advance = free_entries > {7'd0, pending_requests} + 10'd1;
   assign pending_config_reads = 2'(config_read_stages[0]) + 2'(config_read_stages[1]) + 2'(config_read_stages[2]);
 
   // admission
-  assign entry_free = free_entries > {8'd0, pending_requests};
   assign results_free = {1'b0, results_count} + {2'd0, pending_config_reads} < 4'(LOCAL_RESULTS_DEPTH);
   assign link_ok = !(s1_read || s1_write) || link_budget_ok;
   assign config_read_ok = !s1_config_read || results_free;
@@ -147,6 +156,7 @@ module req_ingress
   assign admit_flits = {s1_advance && s1_write, s1_advance && s1_read};
 
   // checks
+  entry_check_safe: assert property (@(posedge clk) disable iff (rst) s1_advance |-> free_entries > {7'd0, pending_requests});
   skid_free_on_accept: assert property (@(posedge clk) disable iff (rst) accept |-> !skid_valid);
   no_request_in_sweep: assert property (@(posedge clk) disable iff (rst) sweep_busy |-> !accept);
 

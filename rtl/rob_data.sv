@@ -54,21 +54,71 @@ module rob_data
   logic         pop;
   logic [267:0] slot_entry [2];
   logic [2:0]   retire_count;
+  logic         response_valid;
+  logic         response_write;
+  logic         response_error;
+  logic         response_clk;
+  logic [255:0] response_data;
+
+  // response register, loaded at P+2 and used from P+3
+  always_ff @(posedge clk) begin
+    if (rst)
+      response_valid <= 1'b0;
+    else
+      response_valid <= rx_rsp_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    response_write <= rx_rsp_write;
+    response_error <= rx_rsp_error;
+  end
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (rx_rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= rx_rsp_data;
+  end
 
   // bank choice for the response write
   assign read_now = retire_valid && retire_has_row;
   assign read_bank = retire_location[8];
   assign read_row = retire_location[7:0];
-  assign emptier_bank = free_count[1] > free_count[0];
   assign target_bank = read_now ? (has_free[!read_bank] ? !read_bank : read_bank) : emptier_bank;
   assign conflict = read_now && target_bank == read_bank;
 
   // the read waits on any data response in a conflict, to keep the awaiting check off the path
-  assign write_request = rx_rsp_valid && !rx_rsp_write && !rx_rsp_error;
+  assign write_request = response_valid && !response_write && !response_error;
   assign retire_blocked = conflict && write_request;
-  assign data_write = rsp_accept && !rx_rsp_write && !rx_rsp_error;
+  assign data_write = rsp_accept && !response_write && !response_error;
   assign read_go = read_now && !retire_blocked;
   assign write_location = {target_bank, lowest_free[target_bank]};
+
+  // The bank with more free rows is registered from this cycle's counts and
+  // accesses, to keep the count compare off the write address.
+  logic signed [9:0] count_difference;
+  logic [2:0]        change_select;
+  logic [4:0]        difference_above;
+  logic [1:0]        bank_reads;
+  logic [1:0]        bank_writes;
+
+  assign count_difference = $signed({1'b0, free_count[1]}) - $signed({1'b0, free_count[0]});
+  assign change_select = 3'd2 + 3'(bank_reads[1]) + 3'(bank_writes[0]) - 3'(bank_reads[0]) - 3'(bank_writes[1]);
+
+  for (genvar k = 0; k < 5; k++) begin : g_above
+    assign difference_above[k] = count_difference > 10'(signed'(2 - k));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      emptier_bank <= 1'b0;
+    else
+      emptier_bank <= difference_above[change_select];
+  end
 
   // data banks and their free rows
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -83,6 +133,8 @@ module rob_data
 
     assign bank_write = data_write && target_bank == b;
     assign bank_read = read_go && read_bank == b;
+    assign bank_writes[b] = bank_write;
+    assign bank_reads[b] = bank_read;
     assign bank_row = bank_read ? read_row : lowest_free[b];
 
     for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -91,31 +143,85 @@ module rob_data
         .ce    (bank_write || bank_read),
         .we    (bank_write),
         .addr  (bank_row),
-        .wdata (rx_rsp_data[64 * s +: 64]),
+        .wdata (response_data[64 * s +: 64]),
         .rdata (bank_rdata[b][64 * s +: 64])
       );
     end
 
-    // rows freed at this edge join the candidates one cycle later, to keep the decode off the search
-    row_finder u_finder (
-      .rows         (free_rows[b]),
-      .first        (first),
-      .first_valid  (first_valid),
-      .second       (second),
-      .second_valid (second_valid)
+    // The search runs in two steps. Each group of 16 rows registers its two
+    // lowest free rows from the next row state, and the bank's pair is then
+    // chosen among the groups. A row freed at an edge is therefore a
+    // candidate from the cycle after, as before.
+    logic [255:0]     rows_next;
+    logic [15:0]      group_first_valid;
+    logic [15:0][3:0] group_first;
+    logic [15:0]      group_second_valid;
+    logic [15:0][3:0] group_second;
+
+    assign rows_next = rst ? '1 : (free_rows[b] & ~({255'd0, bank_write} << lowest_free[b])) | ({255'd0, bank_read} << read_row);
+
+    for (genvar g = 0; g < 16; g++) begin : g_group
+      logic [7:0]      pair_first_valid;
+      logic [7:0][0:0] pair_first;
+      logic [7:0]      pair_second_valid;
+      logic [3:0]      next_first;
+      logic            next_first_valid;
+      logic [3:0]      next_second;
+      logic            next_second_valid;
+
+      // rows in pairs, the lower one first
+      for (genvar p = 0; p < 8; p++) begin : g_pair
+        assign pair_first_valid[p] = rows_next[16 * g + 2 * p] || rows_next[16 * g + 2 * p + 1];
+        assign pair_first[p] = !rows_next[16 * g + 2 * p];
+        assign pair_second_valid[p] = rows_next[16 * g + 2 * p] && rows_next[16 * g + 2 * p + 1];
+      end
+
+      row_finder #(
+        .LEAVES    (8),
+        .LEAF_BITS (1)
+      ) u_finder (
+        .leaf_first_valid  (pair_first_valid),
+        .leaf_first        (pair_first),
+        .leaf_second_valid (pair_second_valid),
+        .leaf_second       ({8{1'b1}}),
+        .first             (next_first),
+        .first_valid       (next_first_valid),
+        .second            (next_second),
+        .second_valid      (next_second_valid)
+      );
+
+      always_ff @(posedge clk) begin
+        group_first[g] <= next_first;
+        group_first_valid[g] <= next_first_valid;
+        group_second[g] <= next_second;
+        group_second_valid[g] <= next_second_valid;
+      end
+    end
+
+    row_finder #(
+      .LEAVES    (16),
+      .LEAF_BITS (4)
+    ) u_finder (
+      .leaf_first_valid  (group_first_valid),
+      .leaf_first        (group_first),
+      .leaf_second_valid (group_second_valid),
+      .leaf_second       (group_second),
+      .first             (first),
+      .first_valid       (first_valid),
+      .second            (second),
+      .second_valid      (second_valid)
     );
 
     assign first_taken = first == lowest_free[b];
 
     always_ff @(posedge clk) begin
+      free_rows[b] <= rows_next;
       if (rst) begin
-        free_rows[b] <= '1;
         free_count[b] <= 9'd256;
         lowest_free[b] <= 8'd0;
         has_free[b] <= 1'b1;
       end else begin
         free_count[b] <= free_count[b] + 9'(bank_read) - 9'(bank_write);
-        free_rows[b] <= (free_rows[b] & ~({255'd0, bank_write} << lowest_free[b])) | ({255'd0, bank_read} << read_row);
         if (bank_write) begin
           lowest_free[b] <= first_taken ? second : first;
           has_free[b] <= first_taken ? second_valid : first_valid;
@@ -126,6 +232,8 @@ module rob_data
       end
     end
 
+    lowest_row_found: assert property (@(posedge clk) disable iff (rst) free_count[b] != 9'd0 |-> first_valid && free_rows[b][first] && (free_rows[b] & ((256'd1 << first) - 256'd1)) == '0);
+    no_row_found: assert property (@(posedge clk) disable iff (rst) free_count[b] == 9'd0 |-> !first_valid);
     write_to_free_row: assert property (@(posedge clk) disable iff (rst) bank_write |-> has_free[b] && free_rows[b][lowest_free[b]]);
     read_of_used_row: assert property (@(posedge clk) disable iff (rst) bank_read |-> !free_rows[b][read_row]);
   end
@@ -207,8 +315,9 @@ module rob_data
   assign retire_room = !retire_count[2] || rsp_sent;
 
   // checks
-  retire_count_bound: assert property (@(posedge clk) disable iff (rst) retire_count <= 3'd4);
+  retire_count_bound: assert property (@(posedge clk) disable iff (rst) retire_count != 3'd0 |-> retire_count <= 3'd4);
   retire_buffer_room: assert property (@(posedge clk) disable iff (rst) landed_valid |-> !slot_valid[write_slot] || (pop && read_slot == write_slot));
+  emptier_bank_kept: assert property (@(posedge clk) disable iff (rst) data_write && !read_now |-> emptier_bank == (free_count[1] > free_count[0]));
   write_finds_row: assert property (@(posedge clk) disable iff (rst) data_write |-> has_free[target_bank]);
 
 endmodule

@@ -1,25 +1,35 @@
-module row_finder (
-  input  logic [255:0] rows,
-  output logic [7:0]   first,
-  output logic         first_valid,
-  output logic [7:0]   second,
-  output logic         second_valid
+module row_finder #(
+  parameter int LEAVES = 16,
+  parameter int LEAF_BITS = 4
+) (
+  input  logic [LEAVES-1:0]                  leaf_first_valid,
+  input  logic [LEAVES-1:0][LEAF_BITS-1:0]   leaf_first,
+  input  logic [LEAVES-1:0]                  leaf_second_valid,
+  input  logic [LEAVES-1:0][LEAF_BITS-1:0]   leaf_second,
+  output logic [$clog2(LEAVES)+LEAF_BITS-1:0] first,
+  output logic                                first_valid,
+  output logic [$clog2(LEAVES)+LEAF_BITS-1:0] second,
+  output logic                                second_valid
 );
 
-  // heap of 511 nodes, leaf i at node 256 + i, lower rows on the left
-  logic [511:1] node_first_valid;
-  logic [511:1] node_second_valid;
-  logic [7:0]   node_first [1:511];
-  logic [7:0]   node_second [1:511];
+  localparam int LEAF_INDEX_BITS = $clog2(LEAVES);
+  localparam int WIDTH = LEAF_INDEX_BITS + LEAF_BITS;
 
-  for (genvar i = 0; i < 256; i++) begin : g_leaf
-    assign node_first_valid[256 + i] = rows[i];
-    assign node_second_valid[256 + i] = 1'b0;
-    assign node_first[256 + i] = 8'(i);
-    assign node_second[256 + i] = 8'(i);
+  // Heap of 2 x LEAVES - 1 nodes, leaf i at node LEAVES + i, lower rows on
+  // the left. Each leaf brings its own lowest two rows.
+  logic [2*LEAVES-1:1] node_first_valid;
+  logic [2*LEAVES-1:1] node_second_valid;
+  logic [WIDTH-1:0]    node_first [1:2*LEAVES-1];
+  logic [WIDTH-1:0]    node_second [1:2*LEAVES-1];
+
+  for (genvar i = 0; i < LEAVES; i++) begin : g_leaf
+    assign node_first_valid[LEAVES + i] = leaf_first_valid[i];
+    assign node_second_valid[LEAVES + i] = leaf_second_valid[i];
+    assign node_first[LEAVES + i] = {LEAF_INDEX_BITS'(i), leaf_first[i]};
+    assign node_second[LEAVES + i] = {LEAF_INDEX_BITS'(i), leaf_second[i]};
   end
 
-  for (genvar n = 1; n < 256; n++) begin : g_node
+  for (genvar n = 1; n < LEAVES; n++) begin : g_node
     assign node_first_valid[n] = node_first_valid[2 * n] || node_first_valid[2 * n + 1];
     assign node_first[n] = node_first_valid[2 * n] ? node_first[2 * n] : node_first[2 * n + 1];
     assign node_second_valid[n] = node_second_valid[2 * n] || (node_first_valid[2 * n] ? node_first_valid[2 * n + 1] : node_second_valid[2 * n + 1]);

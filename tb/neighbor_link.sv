@@ -80,6 +80,16 @@ module neighbor_link
   int unsigned peer_echo_owed = 0;
   realtime driven_round_time [4];
   realtime driven_echo_time [4];
+  realtime echo_latest_time [4];
+  int unsigned echo_latest_training [4];
+  realtime echo_prior_time [4];
+  realtime peer_echo_time [4];
+  bit peer_echo_checked = 0;
+  bit round_driven = 0;
+  realtime round_first_time = 0;
+  int unsigned in_injected_at_round = 0;
+  int unsigned discards_at_round = 0;
+  int unsigned training_discards = 0;
   int unsigned peer_written = 0;
   int unsigned credit_epoch = 0;
   int unsigned credit_base = 0;
@@ -208,6 +218,7 @@ module neighbor_link
     state = TRAIN;
     trainings++;
     round = round + 1;
+    round_driven = 0;
     seen = 0;
     sent_seen = 0;
     got_seen = 0;
@@ -317,6 +328,10 @@ module neighbor_link
     for (int r = 0; r < 4; r++) begin
       driven_round_time[r] = -1.0e9;
       driven_echo_time[r] = -1.0e9;
+      echo_latest_time[r] = -1.0e9;
+      echo_latest_training[r] = 0;
+      echo_prior_time[r] = -1.0e9;
+      peer_echo_time[r] = -1.0e9;
     end
     reset_all();
     sessions = 0;
@@ -684,6 +699,8 @@ module neighbor_link
       peer_round_seen = 0;
       peer_training = 1;
       peer_echo_owed = 0;
+      peer_echo_checked = 0;
+      for (int r = 0; r < 4; r++) driven_echo_time[r] = -1.0e9;
     end else if (!peer_training) begin
       if (peer_echo_owed == 0)
         fail($sformatf("%s: training flit of round %0d after the far end came up in that round, answering no training flit of ours",
@@ -692,6 +709,7 @@ module neighbor_link
         peer_echo_owed--;
     end
     if (seen_bit) begin
+      peer_echo_time[echo] = captured;
       if (driven_round_time[echo] < peer_round_start - 60.0 * core_period)
         fail($sformatf("%s: training flit with seen set echoes round %0d, which was not sent in this training",
                        who(), echo));
@@ -714,6 +732,7 @@ module neighbor_link
   // the first other flit after a round shows that the far end came up in it
   function automatic void check_peer_up(input realtime captured);
     if (!peer_training) return;
+    check_peer_echo();
     peer_training = 0;
     if (!peer_round_seen)
       fail($sformatf("%s: far end came up in round %0d without sending seen", who(), peer_round));
@@ -721,6 +740,21 @@ module neighbor_link
              driven_echo_time[peer_round] > captured - 2.0 * link_period)
       fail($sformatf("%s: far end came up in round %0d before a training flit of ours with seen set echoed that round",
                      who(), peer_round));
+  endfunction
+
+  // Where every seen flit of ours that echoed the far round came from our
+  // current training, the far end came up on one of them, so it must first
+  // have echoed our current round. Skipped where a flit can have been lost.
+  function automatic void check_peer_echo();
+    if (peer_echo_checked) return;
+    peer_echo_checked = 1;
+    if (echo_latest_training[peer_round] != trainings) return;
+    if (echo_prior_time[peer_round] > peer_round_start - 100.0) return;
+    if (!round_driven || in_injected != in_injected_at_round || last_in_inject >= round_first_time) return;
+    if (training_discards != discards_at_round) return;
+    if (peer_echo_time[round] < round_first_time)
+      fail($sformatf("%s: far end came up in round %0d without a training flit with seen set that echoes our round %0d",
+                     who(), peer_round, round));
   endfunction
 
   // the far end's credits since our pop count was last cleared; true when
@@ -765,6 +799,9 @@ module neighbor_link
     end
     if (session) clear_session();
     seen = 1;
+
+    // a new far round needs a seen flit that echoes it before we go UP
+    if (flit_round != far_round) sent_seen = 0;
     far_round = flit_round;
     if (seen_bit && echo == round) got_seen = 1;
     if (sent_seen && got_seen) go_up();
@@ -899,7 +936,11 @@ module neighbor_link
 
   // in TRAIN a head word without the marker is dropped lane by lane
   function automatic void discard_head(input int lane);
-    if (lane == 0 && !rx_info[0][0].training) void'(check_peer_credit(rx_info[0][0]));
+    if (lane == 0 && !rx_info[0][0].training) begin
+      void'(check_peer_credit(rx_info[0][0]));
+      if (peer_training) check_peer_echo();
+    end
+    if (rx_info[lane][0].training) training_discards++;
     drop_head(lane);
   endfunction
 
@@ -1181,12 +1222,28 @@ module neighbor_link
     if (drive.lanes_done < 4) return;
     if (drive.flit == null) return;
     note_limit();
+    if (drive.flit.training && drive.flit.round == round && !round_driven) begin
+      round_driven = 1;
+      round_first_time = $realtime;
+      in_injected_at_round = in_injected;
+      discards_at_round = training_discards;
+    end
     if (!drive.good) return;
     if (drive.flit.training) good_training_driven = $realtime;
+    if (drive.flit.training && drive.flit.seen) begin
+      int unsigned flit_training;
+      flit_training = (drive.flit.round == round) ? trainings : trainings - 1;
+      if (flit_training != echo_latest_training[drive.flit.echo]) begin
+        echo_prior_time[drive.flit.echo] = echo_latest_time[drive.flit.echo];
+        echo_latest_training[drive.flit.echo] = flit_training;
+      end
+      echo_latest_time[drive.flit.echo] = $realtime;
+    end
     if (drive.flit.training && drive.clean) begin
       driven_round_time[drive.flit.round] = $realtime;
       if (drive.flit.seen) begin
-        driven_echo_time[drive.flit.echo] = $realtime;
+        // keep the first, because a later flit can reach the far end after it came up
+        if (driven_echo_time[drive.flit.echo] < 0) driven_echo_time[drive.flit.echo] = $realtime;
         if (int'(drive.flit.echo) != peer_round) peer_echo_owed++;
       end
     end

@@ -599,7 +599,11 @@ addressed by the pointer less that offset, modulo the depth.
 
 The four transmit lane FIFOs share one write pointer in ``core_clk`` and one
 read control (``lane_tx_control``) in ``link_clk``, so all four lanes go from
-idle to a flit on the same link cycle. Each receive lane FIFO is written in
+idle to a flit on the same link cycle. The entry at the write address is
+clocked in every core cycle, so that each entry's clock gate is enabled
+straight from a flop, and the pointer alone marks the write. This is safe only
+while ``TX_QUEUE_LIMIT`` is below ``LANE_FIFO_DEPTH``, because the entry at the
+write address is then never unread. Each receive lane FIFO is written in
 its own lane clock when the word-valid bit is set, and read in ``core_clk``.
 
 Budgets
@@ -624,10 +628,11 @@ In steady reads both directions carry one useful flit per link cycle. A
 neighbor credit returns over: the lane capture and FIFO write (2 lane cycles),
 the write pointer synchronizer and pop (about 3 core cycles, 2.4 link cycles),
 the transmit queue of at most 10 flits, the transmit pointer synchronizer and
-output register (about 3 link cycles) and the far capture (1). That is about
-18 link cycles, which ``LANE_FIFO_DEPTH - 1`` credits less the control reserve
-must cover. A depth below 20 lowers the read rate to about
-0.8 x (depth - 2) / 18 per core cycle.
+output register (about 3 link cycles), the far capture (1) and the far
+transmitter's register of the returned count (1 core cycle, 0.8 link cycles).
+That is about 19 link cycles, which ``LANE_FIFO_DEPTH - 1`` credits less the
+control reserve must cover. A depth below 21 lowers the read rate to about
+0.8 x (depth - 2) / 19 per core cycle.
 
 Lane strip
 ~~~~~~~~~~

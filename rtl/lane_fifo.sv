@@ -79,6 +79,34 @@ module lane_fifo #(
     );
   end
 
+  // Entry enables. In shared mode the entry at the write address is clocked
+  // in every cycle, so that the clock gates' enables come straight from
+  // flops. Its word is free until the write pointer moves past it, because
+  // the transmit queue limit keeps the FIFO well short of full.
+  logic [DEPTH-1:0] entry_enable;
+
+  if (SHARED_POINTERS) begin : g_position
+    logic [DEPTH-1:0] write_position;
+
+    always_ff @(posedge write_clk) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (write)
+          write_position[e] <= write_address == ADDRESS_WIDTH'((e + DEPTH - 1) % DEPTH);
+        else
+          write_position[e] <= write_address == ADDRESS_WIDTH'(e);
+      end
+    end
+
+    assign entry_enable = write_position;
+
+    write_into_position: assert property (@(posedge write_clk) disable iff (write_rst !== 1'b0)
+      write |-> write_position == DEPTH'(1) << write_address);
+  end else begin : g_decode
+    for (genvar e = 0; e < DEPTH; e++) begin : g_enable
+      assign entry_enable[e] = write & (write_address == ADDRESS_WIDTH'(e));
+    end
+  end
+
   // storage, one clock gate per entry
   logic [71:0] selected [DEPTH];
 
@@ -88,7 +116,7 @@ module lane_fifo #(
 
     clock_gate u_gate (
       .clk         (write_clk),
-      .enable      (write & (write_address == ADDRESS_WIDTH'(e))),
+      .enable      (entry_enable[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

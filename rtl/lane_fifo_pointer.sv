@@ -32,13 +32,13 @@ module lane_fifo_pointer #(
     return code ^ (code >> 1);
   endfunction
 
-  function automatic logic [POINTER_WIDTH-1:0] gray_index(input logic [POINTER_WIDTH-1:0] code);
+  function automatic logic [POINTER_WIDTH-1:0] gray_binary(input logic [POINTER_WIDTH-1:0] code);
     logic [POINTER_WIDTH-1:0] binary;
     binary[POINTER_WIDTH-1] = code[POINTER_WIDTH-1];
     for (int i = POINTER_WIDTH - 2; i >= 0; i--) begin
       binary[i] = binary[i+1] ^ code[i];
     end
-    return binary - POINTER_WIDTH'(OFFSET);
+    return binary;
   endfunction
 
   function automatic logic [POINTER_WIDTH-1:0] index_of(input logic [ADDRESS_WIDTH-1:0] position, input logic second_lap);
@@ -84,11 +84,14 @@ module lane_fifo_pointer #(
   assign stopped = rst | partner_rst_seen | stop | partner_stop_seen;
   assign clear = stop & partner_stop_seen;
 
-  // pointer, with the position after it held ready so that an advance only selects
-  logic                     lap;
+  // Pointer, with the position after it held ready so that an advance only
+  // selects. The binary form of the Gray code is kept too, so that the fill
+  // is one subtraction from flops.
+  logic [POINTER_WIDTH-1:0] binary;
   logic [ADDRESS_WIDTH-1:0] after_address;
   logic                     after_lap;
   logic [POINTER_WIDTH-1:0] after_gray;
+  logic [POINTER_WIDTH-1:0] after_binary;
   logic                     after_wrap;
   logic [ADDRESS_WIDTH-1:0] beyond_address;
   logic                     beyond_lap;
@@ -100,27 +103,27 @@ module lane_fifo_pointer #(
   always_ff @(posedge clk) begin
     if (clear) begin
       address <= '0;
-      lap <= 1'b0;
       gray <= gray_code('0);
+      binary <= POINTER_WIDTH'(OFFSET);
       after_address <= ADDRESS_WIDTH'(1);
       after_lap <= 1'b0;
       after_gray <= gray_code(POINTER_WIDTH'(1));
+      after_binary <= POINTER_WIDTH'(OFFSET + 1);
     end else if (advance) begin
       address <= after_address;
-      lap <= after_lap;
       gray <= after_gray;
+      binary <= after_binary;
       after_address <= beyond_address;
       after_lap <= beyond_lap;
       after_gray <= gray_code(index_of(beyond_address, beyond_lap));
+      after_binary <= index_of(beyond_address, beyond_lap) + POINTER_WIDTH'(OFFSET);
     end
   end
 
-  // fill level as this side sees it
-  logic [POINTER_WIDTH-1:0] index;
-  logic [POINTER_WIDTH-1:0] partner_index;
+  // fill level as this side sees it, from the codes' binary forms
+  logic [POINTER_WIDTH-1:0] partner_binary;
 
-  assign index = index_of(address, lap);
-  assign partner_index = gray_index(partner_gray_seen);
+  assign partner_binary = gray_binary(partner_gray_seen);
 
   if (WRITE_SIDE) begin : g_write
     // The room flag is registered from this cycle's level and push, so a push
@@ -130,7 +133,7 @@ module lane_fifo_pointer #(
     logic [POINTER_WIDTH:0] entries;
     logic                   room;
 
-    assign entries = fill(index, partner_index);
+    assign entries = fill(binary, partner_binary);
     assign level = LEVEL_WIDTH'(entries);
 
     always_ff @(posedge clk) begin
@@ -140,10 +143,12 @@ module lane_fifo_pointer #(
     assign ready = ~stopped & room;
   end else begin : g_read
     // the read side compares Gray codes, which is shorter than the level
-    assign level = LEVEL_WIDTH'(fill(partner_index, index));
+    assign level = LEVEL_WIDTH'(fill(partner_binary, binary));
     assign ready = ~stopped & (gray != partner_gray_seen);
   end
 
   assign advance = request & ready;
+
+  binary_of_gray: assert property (@(posedge clk) gray == (binary ^ (binary >> 1)) && after_gray == (after_binary ^ (after_binary >> 1)));
 
 endmodule

@@ -14,6 +14,7 @@ module link_rx
 
   output logic         rx_rsp_valid,
   output logic         rx_rsp_write,
+  output logic [8:0]   rx_next_index,
   output logic [8:0]   rx_rsp_index,
   output logic         rx_rsp_error,
   output logic [255:0] rx_rsp_data,
@@ -66,13 +67,36 @@ module link_rx
   logic [3:0] head_index [4];
   logic [3:0] behind;
   logic       all_words;
-  logic       all_marked;
-  logic       indices_equal;
   logic       flit_pop;
 
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_head
     assign marked[lane] = rx_head[lane][TRAINING_MARKER_LSB +: TRAINING_MARKER_WIDTH] == TRAINING_MARKER;
     assign head_index[lane] = rx_head[lane][TRAINING_INDEX_LSB +: TRAINING_INDEX_WIDTH];
+  end
+
+  assign all_words = &rx_not_empty;
+
+  // Training decides from the heads of two cycles before: the marker compares
+  // are registered, and the decision is registered again. A lane that popped
+  // in either of those cycles has a new head, so its decision waits.
+  logic [3:0] held_marked;
+  logic [3:0] held_present;
+  logic [3:0] held_index [4];
+  logic       held_all_marked;
+  logic       held_indices_equal;
+  logic [3:0] decided_pop;
+  logic       decided_flit;
+  logic [3:0] train_pop;
+  logic       train_flit;
+  logic [3:0] popped;
+  logic [3:0] popped_before;
+  logic [3:0] recently_popped;
+
+  always_ff @(posedge clk) begin
+    held_marked <= marked;
+    held_present <= rx_not_empty;
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      held_index[lane] <= head_index[lane];
   end
 
   // a lane is behind when another lane's index leads it by 1 to 7
@@ -81,33 +105,25 @@ module link_rx
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       for (int other = 0; other < LANE_COUNT; other++) begin
         logic [3:0] lead;
-        lead = head_index[other] - head_index[lane];
+        lead = held_index[other] - held_index[lane];
         if (lead >= 4'd1 && lead <= 4'd7)
           behind[lane] = 1'b1;
       end
     end
   end
 
-  assign all_words = &rx_not_empty;
-  assign all_marked = all_words && &marked;
-  assign indices_equal = head_index[0] == head_index[1] && head_index[0] == head_index[2] && head_index[0] == head_index[3];
-
-  // Training decides from the heads of the cycle before, to keep the marker
-  // compares off the read pointers. A lane that popped in that cycle has a
-  // new head, so its decision waits one more cycle.
-  logic [3:0] decided_pop;
-  logic       decided_flit;
-  logic [3:0] train_pop;
-  logic       train_flit;
-  logic [3:0] popped;
+  assign held_all_marked = &held_present && &held_marked;
+  assign held_indices_equal = held_index[0] == held_index[1] && held_index[0] == held_index[2] && held_index[0] == held_index[3];
 
   always_comb begin
-    decided_flit = all_marked && indices_equal;
-    if (all_marked)
-      decided_pop = indices_equal ? 4'hF : behind;
+    decided_flit = held_all_marked && held_indices_equal;
+    if (held_all_marked)
+      decided_pop = held_indices_equal ? 4'hF : behind;
     else
-      decided_pop = rx_not_empty & ~marked;
+      decided_pop = held_present & ~held_marked;
   end
+
+  assign recently_popped = popped | popped_before;
 
   always_comb begin
     flit_pop = 1'b0;
@@ -116,8 +132,8 @@ module link_rx
       flit_pop = all_words;
       rx_pop = {LANE_COUNT{all_words}};
     end else if (link_state == LINK_TRAIN) begin
-      flit_pop = train_flit && popped == 4'h0 && all_words;
-      rx_pop = train_pop & ~popped & rx_not_empty;
+      flit_pop = train_flit && recently_popped == 4'h0 && all_words;
+      rx_pop = train_pop & ~recently_popped & rx_not_empty;
     end
   end
 
@@ -126,10 +142,12 @@ module link_rx
       train_pop <= '0;
       train_flit <= 1'b0;
       popped <= '0;
+      popped_before <= '0;
     end else begin
       train_pop <= decided_pop;
       train_flit <= decided_flit;
       popped <= rx_pop;
+      popped_before <= popped;
     end
   end
 
@@ -241,6 +259,7 @@ module link_rx
   // the response valid is the 12-bit compare and registered flags, for the tracker and data banks
   assign rx_rsp_valid = check_response && sequenced_ok && link_state == LINK_UP && !nak_pending && !start_wait && !sequence_off_expected;
   assign rx_rsp_write = kind == KIND_WRITE_RESPONSE;
+  assign rx_next_index = receive_field[FIELD_HEADER_LSB + HEADER_INDEX_LSB +: HEADER_INDEX_WIDTH];
   assign rx_rsp_index = check_header[HEADER_INDEX_LSB +: HEADER_INDEX_WIDTH];
   assign rx_rsp_error = check_header[HEADER_STATUS_BIT];
   assign rx_rsp_data = check_payload;
@@ -270,7 +289,15 @@ module link_rx
   logic       pop_clear_now;
   logic       pop_other_now;
 
-  assign stopped = tx_stopped || (|rx_stopped);
+  // The FIFO stop flags come from the lane strip, so they are registered
+  // here, which holds the link down one cycle longer.
+  always_ff @(posedge clk) begin
+    if (rst)
+      stopped <= 1'b1;
+    else
+      stopped <= tx_stopped || (|rx_stopped);
+  end
+
   assign leave_up = link_state == LINK_UP && good_training && (flit_round != far_round || flit_session);
 
   always_comb begin
@@ -541,6 +568,8 @@ module link_rx
   // checks, off while the reset is asserted or still unknown
   response_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) rx_new_session |-> !rx_rsp_valid);
   response_accepted: assert property (@(posedge clk) disable iff (rst !== 1'b0) rx_rsp_valid |-> good_sequenced && check_sequence == expected);
+  heads_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    held_marked == $past(marked) && held_present == $past(rx_not_empty));
   seed_of_sequence: assert property (@(posedge clk) disable iff (rst !== 1'b0) sequence_part == crc_seed_share({4'h0, check_sequence}));
   sequence_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0) sequence_off_expected == (check_sequence != expected));
 

@@ -222,7 +222,11 @@ module link_tx
   logic                  control_credit;
   logic                  pops_unreported;
 
-  assign room = ({1'b0, tx_level} + 7'(reserved_bound) + 7'd1) <= 7'(TX_QUEUE_LIMIT);
+  // the limits are formed from flops, because the level arrives late
+  logic signed [7:0] room_limit;
+
+  assign room_limit = 8'(TX_QUEUE_LIMIT - 1) - 8'(reserved_bound);
+  assign room = $signed({3'd0, tx_level}) <= room_limit;
   assign credit_need = (CREDIT_WIDTH + 1)'(reserved_bound) + (CREDIT_WIDTH + 1)'(2);
   assign pops_unreported = fill_pops != pop_view;
 
@@ -367,25 +371,59 @@ module link_tx
   assign training_sent_seen = training_seen;
   assign nak_sent = nak_go;
 
+  // Acknowledgements and NAKs are registered again here, because the wires
+  // from the receiver are long. They are then one more cycle old, which can
+  // only under-count.
+  logic       counts_apply;
+  logic       far_ack_valid;
+  logic       far_full_valid;
+  logic       far_nak;
+  logic [1:0] far_ack;
+  logic [7:0] far_full_ack;
+
+  assign counts_apply = up && !link_restart && !link_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      far_ack_valid <= 1'b0;
+      far_full_valid <= 1'b0;
+      far_nak <= 1'b0;
+      far_ack <= '0;
+      far_full_ack <= 8'd0;
+    end else begin
+      far_ack_valid <= counts_apply && count_valid;
+      far_full_valid <= counts_apply && count_full;
+      far_nak <= counts_apply && nak_valid;
+      far_ack <= count_ack;
+      far_full_ack <= full_ack;
+    end
+  end
+
   // acknowledgements
   logic [7:0] unacknowledged;
   logic [1:0] ack_step;
   logic [7:0] ack_advance;
+  logic [7:0] full_ack_offset;
+  logic       full_ack_fits;
+  logic       ack_moves;
+  logic       full_ack_moves;
   logic [7:0] oldest_next;
   logic [7:0] next_sequence_next;
-  logic       counts_apply;
 
-  assign counts_apply = up && !link_restart && !link_start;
   assign unacknowledged = next_sequence - oldest;
-  assign ack_step = count_ack - oldest[1:0];
+  assign ack_step = far_ack - oldest[1:0];
   assign ack_advance = ({6'd0, ack_step} > unacknowledged) ? unacknowledged : {6'd0, ack_step};
+  assign full_ack_offset = far_full_ack - oldest;
+  assign full_ack_fits = full_ack_offset <= unacknowledged;
+  assign ack_moves = counts_apply && far_ack_valid && ack_step != 2'd0 && unacknowledged != 8'd0;
+  assign full_ack_moves = counts_apply && far_full_valid && full_ack_fits && full_ack_offset != 8'd0;
 
   always_comb begin
     oldest_next = oldest;
-    if (counts_apply && count_valid)
+    if (counts_apply && far_ack_valid)
       oldest_next = oldest + ack_advance;
-    if (counts_apply && count_full && (full_ack - oldest) <= unacknowledged)
-      oldest_next = full_ack;
+    if (counts_apply && far_full_valid && full_ack_fits)
+      oldest_next = far_full_ack;
     next_sequence_next = next_sequence + 8'(pipe_write);
     if (new_session) begin
       oldest_next = 8'd0;
@@ -393,9 +431,13 @@ module link_tx
     end
   end
 
-  // credits and the view of the far end's pop count
+  // The view of the far end's pop count takes each count as it arrives, and
+  // the credits take the difference one cycle later, so that the count wires
+  // stay out of the credit and budget logic.
   logic [1:0]              credit_step;
   logic [7:0]              full_step;
+  logic [7:0]              credit_gain;
+  logic [7:0]              credit_gain_next;
   logic [CREDIT_WIDTH+8:0] credit_sum;
   logic [CREDIT_WIDTH-1:0] credits_next;
   logic [7:0]              credit_view_next;
@@ -404,25 +446,29 @@ module link_tx
   assign full_step = full_credit - credit_view;
 
   always_comb begin
-    credit_sum = (CREDIT_WIDTH + 9)'(credits) - (CREDIT_WIDTH + 9)'(sequenced_go || control_go);
+    credit_gain_next = 8'd0;
     credit_view_next = credit_view;
     if (counts_apply && count_valid) begin
-      credit_sum = credit_sum + (CREDIT_WIDTH + 9)'(credit_step);
+      credit_gain_next = {6'd0, credit_step};
       credit_view_next = credit_view + {6'd0, credit_step};
     end
     if (counts_apply && count_full) begin
-      credit_sum = credit_sum + (CREDIT_WIDTH + 9)'(full_step);
+      credit_gain_next = full_step;
       credit_view_next = full_credit;
     end
+    if (link_start || link_restart || !up) begin
+      credit_gain_next = 8'd0;
+      credit_view_next = 8'd0;
+    end
+  end
+
+  always_comb begin
+    credit_sum = (CREDIT_WIDTH + 9)'(credits) + (CREDIT_WIDTH + 9)'(credit_gain) - (CREDIT_WIDTH + 9)'(sequenced_go || control_go);
     credits_next = (credit_sum > (CREDIT_WIDTH + 9)'(CREDITS_AT_UP)) ? CREDITS_AT_UP : credit_sum[CREDIT_WIDTH-1:0];
-    if (link_start) begin
+    if (link_start)
       credits_next = CREDITS_AT_UP;
-      credit_view_next = 8'd0;
-    end
-    if (link_restart || !(up || link_start)) begin
+    if (link_restart || !(up || link_start))
       credits_next = '0;
-      credit_view_next = 8'd0;
-    end
   end
 
   // the far end's rebuilt view of E and P
@@ -472,6 +518,9 @@ module link_tx
   logic [1:0] pop_ahead_cleared;
   logic [1:0] ack_ahead_next;
   logic [1:0] pop_ahead_next;
+  logic       pop_view_kept_current;
+  logic       pop_view_sent_current;
+  logic       pop_view_current;
   logic       other_pop_pending_next;
   logic       idle_next;
 
@@ -483,6 +532,8 @@ module link_tx
   assign pop_ahead_sent = ahead_of(pops, pop_view + {6'd0, pop_view_step});
   assign pop_ahead_full = ahead_of(pops, fill_pops);
   assign pop_ahead_cleared = ahead_of(pops, 8'd0);
+  assign pop_view_kept_current = pop_view == fill_pops;
+  assign pop_view_sent_current = pop_view + {6'd0, pop_view_step} == fill_pops;
 
   always_comb begin
     ack_ahead_next = ack_ahead_kept;
@@ -501,9 +552,16 @@ module link_tx
       ack_ahead_next = ack_ahead_cleared;
       pop_ahead_next = pop_ahead_cleared;
     end
+    pop_view_current = pop_view_kept_current;
+    if (sequenced_go)
+      pop_view_current = pop_view_sent_current;
+    if (control_go)
+      pop_view_current = 1'b1;
+    if (pop_clear || link_restart)
+      pop_view_current = fill_pops == 8'd0;
     if (pop_other)
       other_pop_pending_next = 1'b1;
-    else if (pop_view_next == fill_pops || link_restart)
+    else if (pop_view_current || link_restart)
       other_pop_pending_next = 1'b0;
     else
       other_pop_pending_next = other_pop_pending;
@@ -538,7 +596,7 @@ module link_tx
     end
     if (replay_go && replay_data_sequence + 8'd1 == next_sequence)
       replaying_next = 1'b0;
-    if ((counts_apply && nak_valid) || ack_timeout || link_start) begin
+    if ((counts_apply && far_nak) || ack_timeout || link_start) begin
       start_due_next = 1'b1;
       start_sequence_next = oldest_next;
       replaying_next = 1'b0;
@@ -554,6 +612,7 @@ module link_tx
       next_sequence <= 8'd0;
       oldest <= 8'd0;
       credits <= '0;
+      credit_gain <= 8'd0;
       credit_view <= 8'd0;
       ack_view <= 8'd0;
       pop_view <= 8'd0;
@@ -571,6 +630,7 @@ module link_tx
       next_sequence <= next_sequence_next;
       oldest <= oldest_next;
       credits <= credits_next;
+      credit_gain <= credit_gain_next;
       credit_view <= credit_view_next;
       ack_view <= ack_view_next;
       pop_view <= pop_view_next;
@@ -600,7 +660,7 @@ module link_tx
   // timers
   logic oldest_moved;
 
-  assign oldest_moved = oldest_next != oldest;
+  assign oldest_moved = new_session ? oldest != 8'd0 : ack_moves || full_ack_moves;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -648,12 +708,17 @@ module link_tx
     return enough[need];
   endfunction
 
-  logic [8:0]         credit_gain;
-  logic [7:0]         oldest_counted;
+  function automatic logic level_within(input logic [$clog2(LANE_FIFO_DEPTH+1)-1:0] level, input logic signed [10:0] limit, input logic [2:0] need);
+    logic [7:0] enough;
+    for (int k = 0; k < 8; k++)
+      enough[k] = $signed(11'(level)) <= limit - $signed(11'(k));
+    return enough[need];
+  endfunction
+
   logic [7:0]         window_counted;
   logic signed [10:0] credit_margin;
   logic signed [10:0] depth_margin;
-  logic signed [10:0] level_margin;
+  logic signed [10:0] level_limit;
   logic signed [10:0] window_margin;
   logic [2:0]         spent;
   logic               level_fits;
@@ -661,29 +726,17 @@ module link_tx
   logic               credits_fit;
   logic               control_waits;
 
-  always_comb begin
-    credit_gain = '0;
-    oldest_counted = oldest;
-    if (counts_apply && count_valid) begin
-      credit_gain = 9'(credit_step);
-      oldest_counted = oldest + ack_advance;
-    end
-    if (counts_apply && count_full) begin
-      credit_gain = 9'(full_step);
-      if ((full_ack - oldest) <= unacknowledged)
-        oldest_counted = full_ack;
-    end
-  end
-
-  assign window_counted = next_sequence + 8'(s5_valid || s6_valid) - oldest_counted;
+  // The window counts from the oldest number before this cycle's
+  // acknowledgements, which can only under-count the room in it.
+  assign window_counted = unacknowledged + 8'(s5_valid || s6_valid);
   assign credit_margin = 11'(credits) + 11'(credit_gain) + 11'(released) - 11'(reserved) - 11'sd3;
   assign depth_margin = 11'(CREDITS_AT_UP) + 11'(released) - 11'(reserved) - 11'sd3;
-  assign level_margin = 11'(TX_QUEUE_LIMIT) - 11'sd2 - 11'(tx_level) - 11'(reserved) + 11'(released);
+  assign level_limit = 11'(TX_QUEUE_LIMIT) - 11'sd2 - 11'(reserved) + 11'(released);
   assign window_margin = 11'sd253 - 11'(window_counted) - 11'(reserved) + 11'(released);
   assign spent = 3'(admitted) + 3'(sequenced_go || control_go);
 
   assign credits_fit = covers(credit_margin, spent) && covers(depth_margin, 3'(admitted));
-  assign level_fits = covers(level_margin, 3'(admitted) + 3'(tx_advance));
+  assign level_fits = level_within(tx_level, level_limit, 3'(admitted) + 3'(tx_advance));
   assign window_fits = covers(window_margin, 3'(admitted));
   assign control_waits = start_due_next || replaying_next || nak_due || (echo_due && training_timer <= 5'd1) || refresh_now || refresh_idle;
 
@@ -700,7 +753,7 @@ module link_tx
   budget_level: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     level_fits == (({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd2) <= 7'(TX_QUEUE_LIMIT)));
   budget_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !new_session |-> window_fits == ((9'(8'(next_sequence_next - oldest_next)) + 9'(reserved_next) + 9'd2) <= 9'd255));
+    (!new_session && window_fits) |-> ((9'(8'(next_sequence_next - oldest_next)) + 9'(reserved_next) + 9'd2) <= 9'd255));
 
   // checks, off while the reset is asserted or still unknown
   refresh_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0)
@@ -712,6 +765,11 @@ module link_tx
   pipe_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0) pipe_push |-> credits >= CREDIT_WIDTH'(2));
   pipe_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));
   reservations_cover: assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved + admitted >= released);
+  far_counts_copied: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    far_ack == $past(count_ack) && far_full_ack == $past(full_ack) && far_nak == $past(counts_apply && nak_valid));
+  oldest_moved_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0) oldest_moved == (oldest_next != oldest));
+  pop_view_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pop_view_current == (pop_view_next == fill_pops));
   credits_within_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_sum <= (CREDIT_WIDTH + 9)'(CREDITS_AT_UP) || !counts_apply);
 
 endmodule

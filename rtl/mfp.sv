@@ -213,6 +213,7 @@ module mfp
   logic [8:0]   alloc_index;
   logic         rx_rsp_valid;
   logic         rx_rsp_write;
+  logic [8:0]   rx_next_index;
   logic [8:0]   rx_rsp_index;
   logic         rx_rsp_error;
   logic [255:0] rx_rsp_data;
@@ -242,6 +243,7 @@ module mfp
     .tracker_empty   (tracker_empty),
     .rx_rsp_valid    (rx_rsp_valid),
     .rx_rsp_write    (rx_rsp_write),
+    .rx_next_index   (rx_next_index),
     .rx_rsp_index    (rx_rsp_index),
     .rx_rsp_error    (rx_rsp_error),
     .rx_new_session  (rx_new_session),
@@ -532,6 +534,7 @@ module mfp
     .tx_stopped           (tx_stopped),
     .rx_rsp_valid         (rx_rsp_valid),
     .rx_rsp_write         (rx_rsp_write),
+    .rx_next_index        (rx_next_index),
     .rx_rsp_index         (rx_rsp_index),
     .rx_rsp_error         (rx_rsp_error),
     .rx_rsp_data          (rx_rsp_data),

@@ -32,7 +32,6 @@ module req_ingress
   logic         accept;
   logic         s1_valid;
   logic         s1_free;
-  logic         s1_load;
   logic         s1_clk;
   logic         skid_valid;
   logic         skid_load;
@@ -59,14 +58,14 @@ module req_ingress
 
   assign accept = req_valid && req_ready;
   assign s1_free = !s1_valid || s1_advance;
-  assign s1_load = s1_free && (skid_valid || accept);
   assign skid_load = accept && !s1_free;
   assign skid_next = skid_load || (skid_valid && !s1_free);
 
   // skid buffer
+  // the skid register takes every accepted request, and skid_valid says whether it holds one
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -97,9 +96,10 @@ module req_ingress
   // input register with decode
   assign next_opcode = skid_valid ? skid_opcode : req_opcode;
 
+  // S1 loads whenever it is free, so that its clock gate's enable does not wait for the port
   clock_gate u_s1_gate (
     .clk         (clk),
-    .enable      (s1_load),
+    .enable      (s1_free),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );

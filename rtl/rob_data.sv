@@ -48,12 +48,17 @@ module rob_data
   logic         landed_bank;
   logic [1:0]   landed_status;
   logic [255:0] landed_data;
-  logic [1:0]   slot_valid;
-  logic         write_slot;
-  logic         read_slot;
+  logic         landed_zero;
+  logic [2:0]   slot_valid;
+  logic [2:0]   write_slot;
+  logic [2:0]   read_slot;
   logic         pop;
-  logic [267:0] slot_entry [2];
+  logic [267:0] slot_entry [3];
+  logic [267:0] read_entry;
+  logic [2:0]   slot_zero;
+  logic         read_zero;
   logic [2:0]   retire_count;
+  logic [2:0]   retire_count_next;
   logic         response_valid;
   logic         response_write;
   logic         response_error;
@@ -99,14 +104,15 @@ module rob_data
   assign write_location = {target_bank, lowest_free[target_bank]};
 
   // The bank with more free rows is registered from this cycle's counts and
-  // accesses, to keep the count compare off the write address.
+  // accesses, to keep the count compare off the write address. The count
+  // difference has a register of its own, so that no subtraction comes
+  // before the compare.
   logic signed [9:0] count_difference;
   logic [2:0]        change_select;
   logic [4:0]        difference_above;
   logic [1:0]        bank_reads;
   logic [1:0]        bank_writes;
 
-  assign count_difference = $signed({1'b0, free_count[1]}) - $signed({1'b0, free_count[0]});
   assign change_select = 3'd2 + 3'(bank_reads[1]) + 3'(bank_writes[0]) - 3'(bank_reads[0]) - 3'(bank_writes[1]);
 
   for (genvar k = 0; k < 5; k++) begin : g_above
@@ -114,10 +120,13 @@ module rob_data
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       emptier_bank <= 1'b0;
-    else
+      count_difference <= '0;
+    end else begin
       emptier_bank <= difference_above[change_select];
+      count_difference <= count_difference + 10'(signed'({1'b0, change_select})) - 10'sd2;
+    end
   end
 
   // data banks and their free rows
@@ -254,32 +263,42 @@ module rob_data
 
   assign local_pop = landed_valid && retire_kind == KIND_LOCAL_DATA;
 
+  // The data is taken from the bank or the local results without waiting
+  // for the metadata macro's kind, which only sets a flag beside it. The
+  // flag clears the data when the slot is read.
+  assign landed_data = landed_has_row ? bank_rdata[landed_bank] : {222'd0, local_data};
+  assign landed_zero = !landed_has_row && retire_kind != KIND_LOCAL_DATA;
+
+  // retire buffer, three slots in a ring with one-hot pointers
+  assign out_valid = |(slot_valid & read_slot);
+  assign pop = out_valid && out_ready;
+
   always_comb begin
-    landed_data = '0;
-    if (landed_has_row)
-      landed_data = bank_rdata[landed_bank];
-    else if (retire_kind == KIND_LOCAL_DATA)
-      landed_data = {222'd0, local_data};
+    read_entry = '0;
+    read_zero = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      read_entry = read_entry | (slot_entry[s] & {268{read_slot[s]}});
+      read_zero = read_zero | (slot_zero[s] && read_slot[s]);
+    end
   end
 
-  // retire buffer
-  assign out_valid = slot_valid[read_slot];
-  assign pop = out_valid && out_ready;
-  assign {out_status, out_tag, out_data} = slot_entry[read_slot];
+  assign {out_status, out_tag} = read_entry[267:256];
+  assign out_data = read_zero ? '0 : read_entry[255:0];
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot
+  for (genvar s = 0; s < 3; s++) begin : g_slot
     logic         slot_clk;
     logic [267:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (landed_valid && write_slot == s),
+      .enable      (landed_valid && write_slot[s]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
       entry <= {landed_status, retire_tag, landed_data};
+      slot_zero[s] <= landed_zero;
     end
 
     assign slot_entry[s] = entry;
@@ -287,36 +306,46 @@ module rob_data
     always_ff @(posedge clk) begin
       if (rst)
         slot_valid[s] <= 1'b0;
-      else if (landed_valid && write_slot == s)
+      else if (landed_valid && write_slot[s])
         slot_valid[s] <= 1'b1;
-      else if (pop && read_slot == s)
+      else if (pop && read_slot[s])
         slot_valid[s] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      write_slot <= 3'b001;
+      read_slot <= 3'b001;
     end else begin
-      write_slot <= write_slot ^ landed_valid;
-      read_slot <= read_slot ^ pop;
+      if (landed_valid)
+        write_slot <= {write_slot[1:0], write_slot[2]};
+      if (pop)
+        read_slot <= {read_slot[1:0], read_slot[2]};
     end
   end
 
-  // entries from issue to the port: read, macro output, retire buffer and the egress register and skid
+  // Entries from issue to the port: read, macro output, retire buffer and
+  // the egress register and skid. The room flag is registered, so that the
+  // port's ready reaches no further than this counter, and the third retire
+  // slot stands for the entry that leaves in the cycle the flag is stale.
+  assign retire_count_next = retire_count + 3'(retire_issue) - 3'(rsp_sent);
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       retire_count <= 3'd0;
-    else
-      retire_count <= retire_count + 3'(retire_issue) - 3'(rsp_sent);
+      retire_room <= 1'b1;
+    end else begin
+      retire_count <= retire_count_next;
+      retire_room <= retire_count_next < 3'd5;
+    end
   end
 
-  assign retire_room = !retire_count[2] || rsp_sent;
-
   // checks
-  retire_count_bound: assert property (@(posedge clk) disable iff (rst) retire_count != 3'd0 |-> retire_count <= 3'd4);
-  retire_buffer_room: assert property (@(posedge clk) disable iff (rst) landed_valid |-> !slot_valid[write_slot] || (pop && read_slot == write_slot));
+  retire_count_bound: assert property (@(posedge clk) disable iff (rst) retire_count != 3'd0 |-> retire_count <= 3'd5);
+  retire_room_kept: assert property (@(posedge clk) disable iff (rst) retire_count != 3'd0 |-> retire_room == (retire_count < 3'd5));
+  retire_buffer_room: assert property (@(posedge clk) disable iff (rst) landed_valid |-> (slot_valid & write_slot) == 3'd0 || (pop && read_slot == write_slot));
+  count_difference_kept: assert property (@(posedge clk) disable iff (rst) count_difference == $signed({1'b0, free_count[1]}) - $signed({1'b0, free_count[0]}));
   emptier_bank_kept: assert property (@(posedge clk) disable iff (rst) data_write && !read_now |-> emptier_bank == (free_count[1] > free_count[0]));
   write_finds_row: assert property (@(posedge clk) disable iff (rst) data_write |-> has_free[target_bank]);
 

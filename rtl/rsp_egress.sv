@@ -18,7 +18,6 @@ module rsp_egress (
   logic         accept;
   logic         output_free;
   logic         output_load;
-  logic         output_clk;
   logic         skid_valid;
   logic         skid_load;
   logic         skid_clk;
@@ -33,10 +32,11 @@ module rsp_egress (
   assign output_load = output_free && (skid_valid || accept);
   assign skid_load = accept && !output_free;
 
-  // skid buffer
+  // The skid register takes every accepted response, so that its clock
+  // gate's enable does not wait for the port's ready.
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -54,18 +54,14 @@ module rsp_egress (
       skid_valid <= skid_load || (skid_valid && !output_free);
   end
 
-  // response register
-  clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    rsp_status <= skid_valid ? skid_status : in_status;
-    rsp_tag <= skid_valid ? skid_tag : in_tag;
-    rsp_data <= skid_valid ? skid_data : in_data;
+  // The response register has a plain enable, because the port's ready
+  // arrives too late for a clock gate's enable.
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      rsp_status <= skid_valid ? skid_status : in_status;
+      rsp_tag <= skid_valid ? skid_tag : in_tag;
+      rsp_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module tracker
   output logic        tracker_empty,
   input  logic        rx_rsp_valid,
   input  logic        rx_rsp_write,
+  input  logic [8:0]  rx_next_index,
   input  logic [8:0]  rx_rsp_index,
   input  logic        rx_rsp_error,
   input  logic        rx_new_session,
@@ -30,6 +31,11 @@ module tracker
 );
 
   localparam int INDEX_BITS = $clog2(TRACKER_ENTRIES);
+  localparam int BANK_ENTRIES = TRACKER_ENTRIES / 2;
+  localparam int LOOKUP_GROUPS = 16;
+  localparam int GROUP_ENTRIES = BANK_ENTRIES / LOOKUP_GROUPS;
+  localparam int AWAIT_GROUP_ENTRIES = TRACKER_ENTRIES / LOOKUP_GROUPS;
+  localparam int AWAIT_LOW_BITS = $clog2(AWAIT_GROUP_ENTRIES);
 
   typedef struct packed {
     logic       awaiting;
@@ -39,9 +45,31 @@ module tracker
     logic [8:0] location;
   } entry_state_t;
 
+  typedef struct packed {
+    logic       alloc_hit;
+    logic       accept_hit;
+    logic       abort_hit;
+    logic       alloc_local;
+    logic [1:0] alloc_status;
+    logic [1:0] response_status;
+    logic       response_has_row;
+    logic [8:0] location;
+  } entry_change_t;
+
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] head_after;
-  logic [INDEX_BITS-1:0] head_lookup;
+  logic [INDEX_BITS-1:0] head_following;
+  logic [INDEX_BITS-1:0] candidate [2];
+  logic [BANK_ENTRIES-1:0] lookup_select [2];
+  entry_state_t          lookup_part_next [2][LOOKUP_GROUPS];
+  entry_state_t          lookup_part [2][LOOKUP_GROUPS];
+  entry_change_t         candidate_change [2];
+  entry_state_t          half_read [2];
+  entry_state_t          after_read;
+  entry_state_t          after_state;
+  logic [LOOKUP_GROUPS-1:0] await_part_next;
+  logic [LOOKUP_GROUPS-1:0] await_part;
+  logic                  awaiting_now;
   logic [INDEX_BITS-1:0] tail_count;
   logic [INDEX_BITS-1:0] tail;
   logic [INDEX_BITS-1:0] tail_decode;
@@ -104,11 +132,30 @@ module tracker
     fresh_compare <= tail;
   end
 
-  // The awaiting bit is looked up on the index before the register and
-  // corrected for this edge's acceptance and new-session completion. An
-  // entry allocated at the edge before the registered response or new session
-  // (the fresh entry) is never the one it meant.
-  assign accept_next = rx_rsp_valid && awaiting[rx_rsp_index]
+  // The awaiting bit is looked up in two steps. A cycle ahead, the index in
+  // the receive register selects one entry in each of 16 groups, corrected
+  // for the changes at the next edge. With the response in the check
+  // register, its upper bits pick the group.
+  for (genvar g = 0; g < LOOKUP_GROUPS; g++) begin : g_await
+    logic [INDEX_BITS-1:0] index;
+    entry_change_t         change;
+
+    assign index = {4'(g), rx_next_index[AWAIT_LOW_BITS-1:0]};
+    assign change = entry_change(index);
+    assign await_part_next[g] = change.alloc_hit ? !change.alloc_local
+                              : awaiting[index] && !change.accept_hit && !change.abort_hit;
+  end
+
+  always_ff @(posedge clk) begin
+    await_part <= await_part_next;
+  end
+
+  assign awaiting_now = await_part[rx_rsp_index[INDEX_BITS-1:AWAIT_LOW_BITS]];
+
+  // The awaiting bit is corrected for this edge's acceptance and new-session
+  // completion. An entry allocated at the edge before the registered response
+  // or new session (the fresh entry) is never the one it meant.
+  assign accept_next = rx_rsp_valid && awaiting_now
                        && !(rsp_accept && response_index == rx_rsp_index)
                        && !(new_session && !(fresh_valid && fresh_index == rx_rsp_index));
 
@@ -116,26 +163,42 @@ module tracker
   assign response_status = (new_session || response_error) ? STATUS_FAR_ERROR : STATUS_OK;
   assign response_has_row = !new_session && !response_write && !response_error;
 
-  // state of one entry after this edge
-  function automatic entry_state_t entry_update(input entry_state_t state, input logic [INDEX_BITS-1:0] index);
+  // change to one entry at this edge
+  function automatic entry_change_t entry_change(input logic [INDEX_BITS-1:0] index);
+    entry_change_t change;
+    change.alloc_hit = s3_valid && tail_compare == index;
+    change.accept_hit = rsp_accept && response_compare == index;
+    change.abort_hit = new_session && !(fresh_valid && fresh_compare == index);
+    change.alloc_local = alloc_local;
+    change.alloc_status = s3_status;
+    change.response_status = response_status;
+    change.response_has_row = response_has_row;
+    change.location = write_location;
+    return change;
+  endfunction
+
+  function automatic entry_state_t apply_change(input entry_state_t state, input entry_change_t change);
     entry_state_t updated;
-    logic         fresh;
     updated = state;
-    fresh = fresh_valid && fresh_compare == index;
-    if (s3_valid && tail_compare == index) begin
-      updated.awaiting = !alloc_local;
-      updated.complete = alloc_local;
-      updated.status = s3_status;
+    if (change.alloc_hit) begin
+      updated.awaiting = !change.alloc_local;
+      updated.complete = change.alloc_local;
+      updated.status = change.alloc_status;
       updated.has_row = 1'b0;
-      updated.location = write_location;
-    end else if ((rsp_accept && response_compare == index) || (new_session && state.awaiting && !fresh)) begin
+      updated.location = change.location;
+    end else if (change.accept_hit || (change.abort_hit && state.awaiting)) begin
       updated.awaiting = 1'b0;
       updated.complete = 1'b1;
-      updated.status = response_status;
-      updated.has_row = response_has_row;
-      updated.location = write_location;
+      updated.status = change.response_status;
+      updated.has_row = change.response_has_row;
+      updated.location = change.location;
     end
     return updated;
+  endfunction
+
+  // state of one entry after this edge
+  function automatic entry_state_t entry_update(input entry_state_t state, input logic [INDEX_BITS-1:0] index);
+    return apply_change(state, entry_change(index));
   endfunction
 
   // per-entry state
@@ -176,11 +239,55 @@ module tracker
   end
 
   // The head entry's state is kept in its own register, so that the head
-  // check needs no 512-way select. The entry after the head is selected from
-  // the array in parallel and taken when the head retires.
+  // check needs no 512-way select. The entry after the head is read from the
+  // array a cycle ahead, in two steps. The two candidates (the entry after
+  // the head and the one after it) differ in their lowest bit, so each half
+  // of the array has one, selected by a one-hot register that turns with the
+  // head. Each half is read into 16 group registers, together with the
+  // change that the next edge makes to its candidate. The head's lowest bit
+  // then picks the half, and the change is applied.
+  assign candidate[0] = head_after[0] ? head_following : head_after;
+  assign candidate[1] = head_after[0] ? head_after : head_following;
+
+  for (genvar b = 0; b < 2; b++) begin : g_half
+    for (genvar g = 0; g < LOOKUP_GROUPS; g++) begin : g_group
+      always_comb begin
+        lookup_part_next[b][g] = '0;
+        for (int j = 0; j < GROUP_ENTRIES; j++) begin
+          lookup_part_next[b][g] = lookup_part_next[b][g]
+            | (entry_state[2 * (g * GROUP_ENTRIES + j) + b] & {$bits(entry_state_t){lookup_select[b][g * GROUP_ENTRIES + j]}});
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        lookup_select[b] <= BANK_ENTRIES'(b == 0 ? 2 : 1);
+      else if (retire_issue && head_after[0] == b)
+        lookup_select[b] <= {lookup_select[b][BANK_ENTRIES-2:0], lookup_select[b][BANK_ENTRIES-1]};
+    end
+
+    always_ff @(posedge clk) begin
+      lookup_part[b] <= lookup_part_next[b];
+      candidate_change[b] <= entry_change(candidate[b]);
+    end
+  end
+
+  always_comb begin
+    half_read = '{'0, '0};
+    for (int b = 0; b < 2; b++) begin
+      for (int g = 0; g < LOOKUP_GROUPS; g++) begin
+        half_read[b] = half_read[b] | lookup_part[b][g];
+      end
+    end
+  end
+
+  assign after_read = head_after[0] ? half_read[1] : half_read[0];
+  assign after_state = apply_change(after_read, candidate_change[head_after[0]]);
+
   always_comb begin
     head_state_next = entry_update(head_state, head);
-    after_state_next = entry_update(entry_state[head_lookup], head_after);
+    after_state_next = entry_update(after_state, head_after);
   end
 
   always_ff @(posedge clk) begin
@@ -209,7 +316,7 @@ module tracker
     if (rst) begin
       head <= '0;
       head_after <= INDEX_BITS'(1);
-      head_lookup <= INDEX_BITS'(1);
+      head_following <= INDEX_BITS'(2);
       tail_count <= '0;
       tail <= '0;
       tail_decode <= '0;
@@ -221,8 +328,8 @@ module tracker
     end else begin
       if (retire_issue) begin
         head <= head_after;
-        head_after <= head_after + 1'b1;
-        head_lookup <= head_after + 1'b1;
+        head_after <= head_following;
+        head_following <= head_following + 1'b1;
       end
       tail_count <= tail_count + INDEX_BITS'(s3_valid);
       tail <= tail_count + INDEX_BITS'(s3_valid);
@@ -286,7 +393,10 @@ module tracker
   head_sees_write: assert property (@(posedge clk) disable iff (rst) head_written && read_free && retire_room |-> retire_issue);
   no_response_with_session: assert property (@(posedge clk) disable iff (rst) rx_new_session |-> !rx_rsp_valid);
   accept_of_awaiting: assert property (@(posedge clk) disable iff (rst) rsp_accept |-> awaiting[response_index]);
+  lookup_candidates: assert property (@(posedge clk) disable iff (rst) ring_busy |-> head_following == head_after + 1'b1 && lookup_select[0] == BANK_ENTRIES'(1) << candidate[0][INDEX_BITS-1:1] && lookup_select[1] == BANK_ENTRIES'(1) << candidate[1][INDEX_BITS-1:1]);
+  after_state_kept: assert property (@(posedge clk) disable iff (rst) ring_count > (INDEX_BITS + 1)'(1) |-> after_state == entry_state[head_after]);
+  awaiting_lookup: assert property (@(posedge clk) disable iff (rst) rx_rsp_valid |-> awaiting_now == awaiting[rx_rsp_index]);
   head_state_kept: assert property (@(posedge clk) disable iff (rst) ring_count != '0 |-> head_state == entry_state[head]);
-  pointers_in_step: assert property (@(posedge clk) disable iff (rst) s3_valid || retire_issue |-> head_after == head + 1'b1 && head_lookup == head_after && tail_decode == tail && tail_compare == tail && tail_count == tail);
+  pointers_in_step: assert property (@(posedge clk) disable iff (rst) s3_valid || retire_issue |-> head_after == head + 1'b1 && tail_decode == tail && tail_compare == tail && tail_count == tail);
 
 endmodule

@@ -23,7 +23,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/join_regions.tcl flow/scan_stitch.tcl flow/
 CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts check picture ci clean FORCE
+.PHONY: all synth floorplan place cts route gds check picture model ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds
@@ -64,10 +64,33 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/stamp
 	$(call layout,$(@D)/reports,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/log; exit 1; }
 	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
 
+ROUTE_SCRIPTS := flow/route.tcl flow/slow_corner.tcl flow/fast_corner.tcl flow/report.tcl flow/report_clocks.tcl
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(BUILD)/route/stamp: $(BUILD)/cts/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/cts/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(ROUTE_SCRIPTS))
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/stamp
+	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/route.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	mkdir -p $(@D)/reports/slow $(@D)/reports/fast
+	REPORT_STAGE=route $(call layout,$(@D)/reports/slow,flow/slow_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/slow/log; exit 1; }
+	REPORT_STAGE=route $(call layout,$(@D)/reports/fast,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/fast/log; exit 1; }
+	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/route/$(TOP).odb flow/gds.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/route/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
+
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
+
+# the Murphi protocol models, outside CI (about six minutes)
+model:
+	$(MAKE) -C models
 
 flow/pin_order.txt: flow/pin_order.py
 	python3 flow/pin_order.py $@
@@ -87,7 +110,8 @@ picture: $(BUILD)/place/$(TOP).odb
 # every landing: sign-off's source checks, the flow through placement, the
 # early sign-off of the placed layout and the floorplan check, which must also
 # refuse a turned macro, a pin out of order and a tracker cell out of its home
-CI_STEPS := ci-sources ci-place ci-early ci-floorplan ci-turned-macro ci-moved-pin ci-tracker-out
+CI_STEPS := ci-model-tests ci-sources ci-mutants ci-place ci-early ci-floorplan ci-turned-macro ci-moved-pin \
+  ci-tracker-out
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -101,8 +125,14 @@ ci:
 	@echo "$$(grep -c ' passed$$' $(BUILD)/ci.txt) passed, $$(grep -c ' FAILED$$' $(BUILD)/ci.txt) failed"
 	@! grep -q ' FAILED$$' $(BUILD)/ci.txt
 
+ci-model-tests:
+	python3 -m pytest -q tests
+
 ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci
+
+ci-mutants:
+	signoff run signoff/$(TOP).toml --only mutants --out build/signoff_mutants
 
 ci-place: place
 

@@ -157,3 +157,46 @@ proc nearest_leaf {block clock iterm} {
   }
   return $best
 }
+
+# clock arrival at the driver of a net, from the timing loaded
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq ""} {
+    error "cts: no clock arrival at [$net getName]"
+  }
+  return $value
+}
+
+# the lowest net at or above a leaf whose clock arrives no later than a time
+proc early_net {leaf arrival} {
+  set net $leaf
+  while {[net_arrival $net] > $arrival} {
+    set driver [net_driver $net]
+    if {![is_tree_buffer [$driver getInst]]} {
+      break
+    }
+    set up [[[$driver getInst] findITerm A] getNet]
+    if {[net_driver $up] eq "NULL"} {
+      break
+    }
+    set net $up
+  }
+  return $net
+}
+
+# a buffer beside a macro's clock pin, driven from a net of the tree
+proc macro_buffer {block iterm net name master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  set leaf [odb::dbNet_create $block $name]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}

@@ -75,11 +75,17 @@ foreach lane {0 1 2 3} {
   copy_port_buffer $block $lane
 }
 
-# macro clock pins hang on the nearest leaf of the register tree
+# Each macro's clock pin gets a buffer of its own beside it, driven from the
+# tree above its nearest leaf where the clock arrives early enough, because
+# the macros' read paths into registers are longer than the paths into them.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach iterm $macro_clocks {
   set leaf [nearest_leaf $block core_clk $iterm]
-  $iterm connect $leaf
-  puts "cts: [[$iterm getInst] getName] on [$leaf getName]"
+  set trunk [early_net $leaf [dict get $macro_clock_arrival [[[$iterm getInst] getMaster] getName]]]
+  set name "[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]"
+  macro_buffer $block $iterm $trunk $name $macro_clock_buffer
+  puts [format "cts: %s on %s (%.1f ps)" [[$iterm getInst] getName] [$trunk getName] [net_arrival $trunk]]
 }
 set_propagated_clock [all_clocks]
 puts "cts: [join_regions $block] new cells join the regions"
@@ -90,6 +96,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_dont_touch [get_cells {*u_clock_forward.u_* lane_*_clock tx*_clock_port}]
 estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -hold -hold_margin $hold_margin
 puts "cts: [join_regions $block] new cells join the regions"
 detailed_placement

@@ -11,15 +11,22 @@ foreach macro $macro_masters {
 foreach lib $fast_libs {
   read_liberty $lib
 }
-read_db $build/cts/$top.odb
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "cts"}]
+read_db $build/$stage/$top.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "route"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # one corner a session, so that the forwarded clocks see fast cells only
 set corner fast
-set stage_reports $build/cts/reports
+set stage_reports $build/$stage/reports
 set summary [open $stage_reports/summary_fast.txt w]
 foreach clock [all_clocks] {
   set name [get_name $clock]

@@ -36,7 +36,8 @@ estimate_parasitics -placement
 # port buffers, then slew, load and fanout, scan enable's tree included
 buffer_ports
 set_max_fanout $max_fanout [current_design]
-repair_design
+set_opt_config -effort high -area_per_period $area_per_period
+repair_design -max_wire_length $max_wire_length
 puts "place: [join_regions [ord::get_db_block]] new cells join the regions"
 detailed_placement
 

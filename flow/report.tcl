@@ -47,4 +47,6 @@ close $summary
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+if {![info exists routed] || !$routed} {
+  global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+}

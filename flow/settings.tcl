@@ -81,12 +81,28 @@ set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*}
 set max_fanout 24
 
+# Long wires are buffered every 80 um, because an unbuffered 150 um run on the
+# lower layers costs over 200 ps. A percent of the period is worth 10% of
+# area, since the core has room.
+set max_wire_length 80
+set area_per_period 10
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # clock trees
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# low-Vt clock buffers, for an insertion near 380 ps at the slow corner
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set hold_margin 10
 set lane_leaf_buffer BUFx12_ASAP7_75t_R
+# Macros are clocked about as early as the earliest registers (slow
+# corner), and the metadata and remap macros earlier still, because only
+# their read paths are long.
+set macro_clock_arrival {fakeregfile_128x64 170 fakeram7_256x34 210 fakeram_256x128 260 fakeram7_256x32 260
+  fakeram_256x64 260}
+set macro_clock_buffer BUFx4_ASAP7_75t_L

@@ -1,0 +1,59 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+# Both corners are loaded, so that hold is repaired at the fast one too.
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build/cts/$top.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_dont_touch [get_cells {*u_clock_forward.u_* lane_*_clock tx*_clock_port}]
+
+set block [ord::get_db_block]
+set reports $build/route/reports
+file mkdir $reports
+
+# global route
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
+
+# repair on global-route wires, then route the moved and new cells again
+estimate_parasitics -global_routing
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt
+
+# ASAP7's technology LEF has no antenna rules, so this finds and changes nothing
+repair_antennas
+
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+
+# fill, then the supplies of the new cells
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build/route/$top.odb
+write_def $build/route/$top.def
+write_verilog $build/route/$top.v

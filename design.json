@@ -117,9 +117,10 @@
       "+test=far_reset",
       "+test=resets_alone",
       "+test=resets_together",
-      "+test=phases"
+      "+test=phases",
+      "+test=backlog"
     ],
-    "seconds": 34
+    "seconds": 37
   },
   "spec": "doc/specification.rst",
   "model": "model/mfp_model.py",

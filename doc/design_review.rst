@@ -185,6 +185,7 @@ the protocol models by their file in ``models/``.
      - On the neighbor's new session every entry that awaits a far response
        is completed with ``far-side error``.
      - ``models/link.m`` (core reset of the neighbor); bench ``far_reset``
+       (also with all 512 entries awaiting)
    * - 19
      - Banking response data by entry parity: the even entries of a group of
        64 return before the odd ones, and retirement, which could only read the
@@ -193,5 +194,6 @@ the protocol models by their file in ``models/``.
      - serious
      - Each response is written to a free row of the bank that retirement is
        not reading, and the entry keeps its row.
-     - bench ``even_odd`` (``FIGURE even_odd_reads_per_kcycle``);
-       ``models/pipeline.m``
+     - bench ``even_odd`` (``FIGURE even_odd_reads_per_kcycle``); bench
+       ``backlog`` (all 512 rows in use, then new rows taken during the
+       drain); ``models/pipeline.m``

@@ -39,6 +39,7 @@ module neighbor_link
   int in_inject_lane = 0;
   int unsigned in_inject_at = 0;
   longint unsigned inject_seed = 1;
+  int nak_ignore = 0;
   string name = "neighbor";
 
   // observations for the tests
@@ -60,6 +61,8 @@ module neighbor_link
   int unsigned credit_timeouts = 0;
   int unsigned echo_answers_sent = 0;
   int unsigned last_credit_flits = 0;
+  int unsigned nak_repeats_received = 0;
+  realtime ignored_nak_time = -1.0;
   event response_driven;
 
   // peer checks that depend on the bench's resets
@@ -553,6 +556,35 @@ module neighbor_link
     end
   endfunction
 
+  // a read response for an index that awaits none
+  function automatic void send_stray(input logic [8:0] index);
+    Answer answer;
+    answer = new();
+    answer.kind = 2'd1;
+    answer.index = index;
+    answer.data = random256();
+    answers_ready.push_back(answer);
+  endfunction
+
+  // Held answers leave with the two halves of the requests interleaved and
+  // the oldest last. Rows taken in turn from the two banks then put each half
+  // in one bank, so that the drain reads one bank at a time while new rows
+  // fill the other from its lowest row upward.
+  function automatic void interleave_answers();
+    Answer sorted [$];
+    int half;
+    sorted = answers_ready;
+    sorted.sort() with (item.txn == null ? 0 : item.txn.serial);
+    answers_ready.delete();
+    half = sorted.size() / 2;
+    for (int k = 0; k < half; k++) begin
+      answers_ready.push_back(sorted[half + k]);
+      if (k + 1 < half) answers_ready.push_back(sorted[k + 1]);
+    end
+    if (sorted.size() % 2 == 1) answers_ready.push_back(sorted[sorted.size() - 1]);
+    if (sorted.size() > 0) answers_ready.push_back(sorted[0]);
+  endfunction
+
   function automatic logic [255:0] far_read(input logic [3:0] reticle, input logic [11:0] bank,
                                             input logic [47:0] addr);
     logic [63:0] key;
@@ -899,9 +931,23 @@ module neighbor_link
             fail($sformatf("%s: NAK for %0d carries acknowledgement %0d", who(), payload[31:24], payload[15:8]));
           take_counts(header, payload, 1, info.driven);
           if (window(oldest_seq, payload[31:24]) <= window(oldest_seq, next_seq)) oldest_seq = payload[31:24];
-          start_due = 1;
-          start_seq = oldest_seq;
-          replaying = 0;
+
+          // a NAK left unanswered must come again 128 core cycles later
+          if (ignored_nak_time >= 0.0) begin
+            if (captured - ignored_nak_time < 124.0 * core_period || captured - ignored_nak_time > 136.0 * core_period)
+              fail($sformatf("%s: NAK repeated %0.1f core cycles after the one left unanswered, expected 128",
+                             who(), (captured - ignored_nak_time) / core_period));
+            nak_repeats_received++;
+            ignored_nak_time = -1.0;
+          end
+          if (nak_ignore > 0) begin
+            nak_ignore--;
+            ignored_nak_time = captured;
+          end else begin
+            start_due = 1;
+            start_seq = oldest_seq;
+            replaying = 0;
+          end
         end
         4'd3: begin
           replay_starts_received++;

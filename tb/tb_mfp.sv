@@ -207,6 +207,7 @@ module tb_mfp;
   int stream_error_percent = 0;
   int stream_config_percent = 0;
   bit stream_repeat_address = 0;
+  int stream_banks = 256;
   logic [47:0] last_write_address = 0;
 
   // response side
@@ -266,6 +267,7 @@ module tb_mfp;
       return make_request(4'd3, {38'b0, 2'(random_range(0, 2)), 8'(random32())}, '0, '0);
     if (stream_repeat_address && chance(20)) a = last_write_address;
     else a = random_address(stream_error_percent);
+    if (stream_banks < 256) a[12:5] = a[12:5] ^ logical_bank(a) ^ 8'(random_range(0, stream_banks - 1));
     if (roll < stream_config_percent + stream_write_percent) begin
       last_write_address = a;
       return make_request(4'd1, a, random32(), random256());
@@ -477,6 +479,32 @@ module tb_mfp;
       issue(4'd2, {38'b0, 2'd1, 4'd0, i[3:0]}, '0, 256'({1'b1, 16'(random32())}));
     issue(4'd4, '0, '0, '0);
     wait_drained();
+  endtask
+
+  // the lowest logical banks only, quicker than writing the whole shadow copy
+  task automatic map_banks(input int count);
+    for (int i = 0; i < count; i++) issue(4'd2, {40'b0, i[7:0]}, '0, 256'(random_entry(0)));
+    issue(4'd4, '0, '0, '0);
+    wait_drained();
+  endtask
+
+  // with the neighbor holding every answer, the port stops at 512 requests awaiting one
+  task automatic wait_tracker_full();
+    int waited;
+    waited = 0;
+    while (neighbor.answers_ready.size() + neighbor.answers_waiting.size() < 512) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("only %0d requests reached the neighbor with every answer held, expected 512",
+                       neighbor.answers_ready.size() + neighbor.answers_waiting.size()));
+        finish_run();
+      end
+    end
+    wait_cycles(60);
+    if (neighbor.answers_ready.size() + neighbor.answers_waiting.size() != 512)
+      fail($sformatf("%0d requests await an answer, more than the 512 tracker entries",
+                     neighbor.answers_ready.size() + neighbor.answers_waiting.size()));
   endtask
 
   // resets held for exactly the given length
@@ -695,6 +723,30 @@ module tb_mfp;
     end
     wait_drained();
 
+    // failed-bank registers with the valid bit clear, holding the primary or
+    // spare target of a mapped bank, fail neither
+    for (int i = 0; i < 16; i++) begin
+      logic [33:0] entry;
+      logic [15:0] target;
+      target = 16'(random32());
+      issue(4'd2, {38'b0, 2'd1, 4'd0, 4'(i)}, '0, 256'({1'b0, target}));
+      entry = random_entry(0);
+      entry[32] = 1'b1;
+      entry[15:0] = target;
+      issue(4'd2, {40'b0, 8'(2 * i)}, '0, 256'(entry));
+      entry = random_entry(0);
+      entry[31:16] = target;
+      issue(4'd2, {40'b0, 8'(2 * i + 1)}, '0, 256'(entry));
+    end
+    issue(4'd4, '0, '0, '0);
+    for (int i = 0; i < 32; i++) begin
+      a = random_address(0);
+      a[12:5] = a[12:5] ^ logical_bank(a) ^ 8'(i);
+      issue(4'd0, a, '0, '0);
+    end
+    issue(4'd3, {38'b0, 2'd1, 4'd0, 4'd9}, '0, '0);
+    wait_drained();
+
     // configuration reads held while their answers wait
     rsp_ready_percent = 0;
     for (int i = 0; i < 12; i++) issue(4'd3, {38'b0, 2'd0, 8'(i)}, '0, '0);
@@ -722,6 +774,18 @@ module tb_mfp;
     wait_drained();
     if (neighbor.out_injected == 0 || neighbor.in_injected == 0)
       fail("no error was injected in one direction");
+
+    // one NAK that draws no replay start
+    neighbor.nak_ignore = 1;
+    stream_left = 60;
+    wait_cycles(20);
+    neighbor.out_inject_next = 1;
+    wait_drained();
+    // the flit hit may be a control flit that holds up no answer, so the
+    // repeat can come after the drain
+    wait_cycles(150);
+    if (neighbor.nak_repeats_received != 1)
+      fail($sformatf("%0d NAK repeats after a NAK left unanswered, expected 1 (NAKs still to ignore: %0d)", neighbor.nak_repeats_received, neighbor.nak_ignore));
   endtask
 
   task automatic run_credits();
@@ -790,22 +854,33 @@ module tb_mfp;
   endtask
 
   task automatic run_far_reset();
+    int unsigned errors_before;
     configure_maps(0, 0);
     neighbor.answer_mode = 1;
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       int port_round;
       int waited;
-      stream_write_percent = 20;
-      stream_left = 100000;
-      wait_cycles(150);
+      if (round < 2) begin
+        stream_write_percent = 20;
+        stream_left = 100000;
+        wait_cycles(150);
 
-      // nothing is accepted from just before the reset until the port trains,
-      // so every outstanding request has one outcome
-      hold_requests = 1;
-      while (current != null) @(posedge core_clk);
-      wait_cycles(random_range(0, 3));
+        // nothing is accepted from just before the reset until the port trains,
+        // so every outstanding request has one outcome
+        hold_requests = 1;
+        while (current != null) @(posedge core_clk);
+        wait_cycles(random_range(0, 3));
+      end else begin
+        // every tracker entry awaits an answer when the neighbor resets
+        neighbor.answer_hold = 1;
+        stream_write_percent = 10;
+        stream_left = 512;
+        wait_tracker_full();
+        errors_before = board.far_errors_seen;
+      end
       port_round = neighbor.peer_round;
       neighbor_reset(30.0 + 10.0 * round);
+      neighbor.answer_hold = 0;
 
       // the neighbor restarts in the round that the port's UP began with, so
       // only the new-session bit can take the port out of UP
@@ -826,6 +901,9 @@ module tb_mfp;
       wait_drained();
     end
     if (board.far_errors_seen == 0) fail("no request was answered far-side error after the neighbor's reset");
+    if (board.far_errors_seen - errors_before != 512)
+      fail($sformatf("%0d requests answered far-side error after the neighbor's reset with all 512 awaiting",
+                     board.far_errors_seen - errors_before));
   endtask
 
   task automatic run_resets_alone();
@@ -907,6 +985,44 @@ module tb_mfp;
       wait_cycles(300);
       wait_drained();
     end
+  endtask
+
+  task automatic run_backlog();
+    map_banks(16);
+    stream_banks = 16;
+    neighbor.answer_mode = 1;
+
+    // responses for indices that await none are dropped
+    for (int i = 0; i < 32; i++) neighbor.send_stray(9'(random32()));
+    while (neighbor.answers_ready.size() > 0) @(posedge core_clk);
+    wait_cycles(30);
+
+    // error answers, which must leave no data row taken
+    stream_error_percent = 100;
+    stream_left = 64;
+    wait_drained();
+    stream_error_percent = 0;
+
+    // The tracker fills with reads whose answers are held, and the oldest
+    // answer comes back last, so every data row is in use when it arrives.
+    neighbor.answer_hold = 1;
+    stream_left = 512;
+    wait_tracker_full();
+    while (neighbor.answers_waiting.size() > 0) @(posedge core_clk);
+    neighbor.interleave_answers();
+    neighbor.answer_mode = 0;
+    neighbor.answer_hold = 0;
+
+    // While most of the first half retires, new requests are error reads,
+    // which take no row. Reads follow as the second half retires from the
+    // other bank, so their rows fill the first bank upward from a low row in
+    // back-to-back writes, and then the second bank as the error reads retire.
+    stream_error_percent = 100;
+    stream_left = 140;
+    wait_sent();
+    stream_error_percent = 0;
+    stream_left = 450;
+    wait_drained();
   endtask
 
   task automatic run_phases();
@@ -992,6 +1108,7 @@ module tb_mfp;
       "resets_alone": run_resets_alone();
       "resets_together": run_resets_together();
       "phases": run_phases();
+      "backlog": run_backlog();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

@@ -20,7 +20,7 @@ endif
 FLOW_COMMON := flow/settings.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/join_regions.tcl flow/scan_stitch.tcl flow/report.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forward_balance.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
 .PHONY: all synth floorplan place cts route gds check picture model ci clean FORCE
@@ -161,5 +161,7 @@ $(PLACED): $(BUILD)/place/$(TOP).odb
 
 clean:
 	rm -rf $(BUILD)
+
+include tb/checks.mk
 
 FORCE:

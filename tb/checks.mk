@@ -1,0 +1,71 @@
+PYTHON ?= python3
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CHECKS_DIR := build/checks
+MACRO_MODELS := $(wildcard tb/models/*.v)
+CHECKS_RTL = $(if $(RTL_FILES),$(RTL_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: reset-x scan-flush scan-flush-broken
+
+# four-state reset run of the RTL, without the design's own assertions when RESET_X_ASSERTIONS=off
+RESET_X_SEED ?= 1
+RESET_X_ASSERTIONS ?= on
+RESET_X_DIR := $(CHECKS_DIR)/reset_x
+
+reset-x:
+	mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(CHECKS_RTL) $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	  $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/tb_reset_x.sv > $(RESET_X_DIR)/files.f
+	@status=0; $(call simulate,$(RESET_X_DIR)/files.f,tb_reset_x,$(RESET_X_SEED)) > $(RESET_X_DIR)/log 2>&1 || status=$$?; \
+	grep -E 'reset-x:|RESET X' $(RESET_X_DIR)/log; \
+	if [ $$status -ne 0 ]; then \
+	  echo "reset-x: the simulator exited with $$status; errors by kind:"; \
+	  $(call simulator_errors,$(RESET_X_DIR)/log) | sort | uniq -c | sort -rn | head -20; \
+	  exit 1; \
+	fi; \
+	grep -q '^RESET X CHECK PASS' $(RESET_X_DIR)/log
+
+# scan shift through every chain of the stitched netlist
+SCAN_NETLIST ?= build/mfp/route/mfp.v
+SCAN_SEED ?= 1
+SCAN_CUT_CHAIN ?= 5
+SCAN_DIR := $(CHECKS_DIR)/scan
+BROKEN_DIR := $(CHECKS_DIR)/scan_broken
+
+# the platform's models are RVT only, so the LVT and SLVT cells get renamed
+# copies without the shared primitives
+$(SCAN_DIR)/cells_%.v: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
+	mkdir -p $(@D)
+	cat $^ | awk '/^primitive/,/^endprimitive/ {next} {print}' \
+	  | sed -E 's/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1$*/' > $@
+
+SCAN_CELLS := $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+
+# file list of a scan run: $(1) netlist, $(2) folder with chains.svh
+scan_files = printf '%s\n' $(SCAN_CELLS) $(MACRO_MODELS) $(1) +incdir+$(2) tb/tb_scan_flush.sv > $(2)/files.f
+
+scan-flush: $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+	$(PYTHON) tb/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains.svh
+	$(call scan_files,$(SCAN_NETLIST),$(SCAN_DIR))
+	@status=0; $(call simulate_gates,$(SCAN_DIR)/files.f,tb_scan_flush,$(SCAN_SEED)) +pattern_seed=$(SCAN_SEED) \
+	  > $(SCAN_DIR)/log 2>&1 || status=$$?; \
+	grep -E 'scan:|SCAN FLUSH' $(SCAN_DIR)/log; \
+	[ $$status -eq 0 ] && grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/log
+
+# the same run on a copy with one chain cut, which must fail on that chain alone
+scan-flush-broken: $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+	mkdir -p $(BROKEN_DIR)
+	$(PYTHON) tb/scan_chains.py $(SCAN_NETLIST) $(BROKEN_DIR)/chains.svh --cut $(SCAN_CUT_CHAIN) --copy $(BROKEN_DIR)/mfp.v
+	$(call scan_files,$(BROKEN_DIR)/mfp.v,$(BROKEN_DIR))
+	@status=0; $(call simulate_gates,$(BROKEN_DIR)/files.f,tb_scan_flush,$(SCAN_SEED)) +pattern_seed=$(SCAN_SEED) \
+	  > $(BROKEN_DIR)/log 2>&1 || status=$$?; \
+	rm -f $(BROKEN_DIR)/mfp.v; \
+	grep -E 'scan: chain [0-9]+:|FAILED|SCAN FLUSH' $(BROKEN_DIR)/log; \
+	if [ $$status -eq 0 ] || grep -q '^SCAN FLUSH PASS' $(BROKEN_DIR)/log; then \
+	  echo "scan-flush-broken: the flush passed with chain $(SCAN_CUT_CHAIN) cut"; exit 1; \
+	fi; \
+	if [ "$$(grep -c 'FAILED' $(BROKEN_DIR)/log)" -ne 1 ] || ! grep -q '^scan: chain $(SCAN_CUT_CHAIN) FAILED' $(BROKEN_DIR)/log; then \
+	  echo "scan-flush-broken: the flush did not fail on chain $(SCAN_CUT_CHAIN) alone"; exit 1; \
+	fi; \
+	echo "scan-flush-broken: the flush failed on chain $(SCAN_CUT_CHAIN) as expected"

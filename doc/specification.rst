@@ -628,11 +628,13 @@ In steady reads both directions carry one useful flit per link cycle. A
 neighbor credit returns over: the lane capture and FIFO write (2 lane cycles),
 the write pointer synchronizer and pop (about 3 core cycles, 2.4 link cycles),
 the transmit queue of at most 10 flits, the transmit pointer synchronizer and
-output register (about 3 link cycles), the far capture (1) and the far
-transmitter's register of the returned count (1 core cycle, 0.8 link cycles).
-That is about 19 link cycles, which ``LANE_FIFO_DEPTH - 1`` credits less the
-control reserve must cover. A depth below 21 lowers the read rate to about
-0.8 x (depth - 2) / 19 per core cycle.
+output register (about 3 link cycles) and the far capture (1). That is about
+18 link cycles, which ``LANE_FIFO_DEPTH - 1`` credits less the control reserve
+must cover. A depth below 20 lowers the read rate to about
+0.8 x (depth - 2) / 18 per core cycle. The transmitter takes a returned count
+into its credits in the cycle it arrives. Taken one core cycle later, the
+loop was long enough in some phases of link start to hold the read rate at
+760 per 1000 core cycles with the depth of 22.
 
 Lane strip
 ~~~~~~~~~~

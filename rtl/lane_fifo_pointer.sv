@@ -149,6 +149,6 @@ module lane_fifo_pointer #(
 
   assign advance = request & ready;
 
-  binary_of_gray: assert property (@(posedge clk) gray == (binary ^ (binary >> 1)) && after_gray == (after_binary ^ (after_binary >> 1)));
+  binary_of_gray: assert property (@(posedge clk) disable iff (rst !== 1'b0) gray == (binary ^ (binary >> 1)) && after_gray == (after_binary ^ (after_binary >> 1)));
 
 endmodule

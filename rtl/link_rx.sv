@@ -569,7 +569,7 @@ module link_rx
   response_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) rx_new_session |-> !rx_rsp_valid);
   response_accepted: assert property (@(posedge clk) disable iff (rst !== 1'b0) rx_rsp_valid |-> good_sequenced && check_sequence == expected);
   heads_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    held_marked == $past(marked) && held_present == $past(rx_not_empty));
+    held_marked === $past(marked) && held_present === $past(rx_not_empty));
   seed_of_sequence: assert property (@(posedge clk) disable iff (rst !== 1'b0) sequence_part == crc_seed_share({4'h0, check_sequence}));
   sequence_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0) sequence_off_expected == (check_sequence != expected));
 

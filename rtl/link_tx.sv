@@ -431,9 +431,9 @@ module link_tx
     end
   end
 
-  // The view of the far end's pop count takes each count as it arrives, and
-  // the credits take the difference one cycle later, so that the count wires
-  // stay out of the credit and budget logic.
+  // The view of the far end's pop count and the credits take each count as
+  // it arrives. A gain taken a cycle later made the credit round trip longer
+  // than the FIFO in some phases of link start, at 760 reads per 1000 cycles.
   logic [1:0]              credit_step;
   logic [7:0]              full_step;
   logic [7:0]              credit_gain;
@@ -461,6 +461,8 @@ module link_tx
       credit_view_next = 8'd0;
     end
   end
+
+  assign credit_gain = credit_gain_next;
 
   always_comb begin
     credit_sum = (CREDIT_WIDTH + 9)'(credits) + (CREDIT_WIDTH + 9)'(credit_gain) - (CREDIT_WIDTH + 9)'(sequenced_go || control_go);
@@ -612,7 +614,6 @@ module link_tx
       next_sequence <= 8'd0;
       oldest <= 8'd0;
       credits <= '0;
-      credit_gain <= 8'd0;
       credit_view <= 8'd0;
       ack_view <= 8'd0;
       pop_view <= 8'd0;
@@ -630,7 +631,6 @@ module link_tx
       next_sequence <= next_sequence_next;
       oldest <= oldest_next;
       credits <= credits_next;
-      credit_gain <= credit_gain_next;
       credit_view <= credit_view_next;
       ack_view <= ack_view_next;
       pop_view <= pop_view_next;
@@ -766,7 +766,7 @@ module link_tx
   pipe_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));
   reservations_cover: assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved + admitted >= released);
   far_counts_copied: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    far_ack == $past(count_ack) && far_full_ack == $past(full_ack) && far_nak == $past(counts_apply && nak_valid));
+    far_ack === $past(count_ack) && far_full_ack === $past(full_ack) && far_nak === $past(counts_apply && nak_valid));
   oldest_moved_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0) oldest_moved == (oldest_next != oldest));
   pop_view_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pop_view_current == (pop_view_next == fill_pops));

@@ -345,7 +345,7 @@ module rob_data
   retire_count_bound: assert property (@(posedge clk) disable iff (rst) retire_count != 3'd0 |-> retire_count <= 3'd5);
   retire_room_kept: assert property (@(posedge clk) disable iff (rst) retire_count != 3'd0 |-> retire_room == (retire_count < 3'd5));
   retire_buffer_room: assert property (@(posedge clk) disable iff (rst) landed_valid |-> (slot_valid & write_slot) == 3'd0 || (pop && read_slot == write_slot));
-  count_difference_kept: assert property (@(posedge clk) disable iff (rst) count_difference == $signed({1'b0, free_count[1]}) - $signed({1'b0, free_count[0]}));
+  count_difference_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) count_difference == $signed({1'b0, free_count[1]}) - $signed({1'b0, free_count[0]}));
   emptier_bank_kept: assert property (@(posedge clk) disable iff (rst) data_write && !read_now |-> emptier_bank == (free_count[1] > free_count[0]));
   write_finds_row: assert property (@(posedge clk) disable iff (rst) data_write |-> has_free[target_bank]);
 

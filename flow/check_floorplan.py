@@ -138,6 +138,22 @@ def check(design, sizes, settings, order):
     if utilization > 0.80:
         fail(f"placed utilization {100 * utilization:.1f}% is over 80%")
 
+    # share of super-low-Vt cells among the logic cells
+    flavours = {"R": 0, "L": 0, "SL": 0}
+    for name, (master, x, y, orient, status) in design.components.items():
+        if master.startswith(("fake", "FILLER", "DECAP", "TAPCELL")):
+            continue
+        flavour = master.rsplit("_", 1)[-1]
+        if flavour not in flavours:
+            fail(f"{name} has a cell of no known flavour ({master})")
+            continue
+        flavours[flavour] += 1
+    total = sum(flavours.values())
+    slvt = flavours["SL"] / total if total else 1.0
+    print(f"cells {total}: RVT {flavours['R']}, LVT {flavours['L']}, SLVT {flavours['SL']} ({100 * slvt:.1f}%)")
+    if slvt > 0.35:
+        fail(f"SLVT share {100 * slvt:.1f}% is over 35%")
+
     # macros: along the north edge, west to east in the planned order, never rotated
     macros = sorted(((x, name, master, y, orient) for name, (master, x, y, orient, status)
                      in design.components.items() if master.startswith("fake")))

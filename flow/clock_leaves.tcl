@@ -64,7 +64,7 @@ proc one_leaf {block sinks name master_name {root NULL}} {
   }
   set master [[ord::get_db] findMaster $master_name]
   set buffer [odb::dbInst_create $block $master $name]
-  set leaf [odb::dbNet_create $block $name]
+  set leaf [odb::dbNet_create $block ${name}_net]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect [$block findNet $parent]
   [$buffer findITerm Y] connect $leaf
@@ -190,7 +190,7 @@ proc early_net {leaf arrival} {
 proc macro_buffer {block iterm net name master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set buffer [odb::dbInst_create $block $master $name]
-  set leaf [odb::dbNet_create $block $name]
+  set leaf [odb::dbNet_create $block ${name}_net]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $leaf

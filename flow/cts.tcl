@@ -21,6 +21,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the database keeps no dont-use list, so the hold repair would take delay
 # cells at the transmit ports
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 # the kit's clock wire estimate is M2's, and the trees run on M5 and up
 set_wire_rc -clock -layer M5
@@ -70,6 +71,12 @@ foreach lane {0 1 2 3} {
   one_leaf $block $sinks lane_rx${lane}_clock $lane_leaf_buffer [[$block findBTerm rx${lane}_clk] getNet]
 }
 
+# delay chains behind the receive capture registers
+source flow/hold_chains.tcl
+foreach lane {0 1 2 3} {
+  puts "cts: [receive_hold_chains $block $lane $receive_hold_cells] delay cells behind lane $lane's capture registers"
+}
+
 # the forwarded clock leaves through the same port buffer as its data
 foreach lane {0 1 2 3} {
   copy_port_buffer $block $lane
@@ -99,6 +106,14 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -hold -hold_margin $hold_margin
 puts "cts: [join_regions $block] new cells join the regions"
+detailed_placement
+check_placement
+
+# the forwarded clocks' delay cells, lane by lane
+source flow/forward_balance.tcl
+foreach lane {0 1 2 3} {
+  puts "cts: lane $lane forwards its clock through [balance_forwarded_clock $block $lane $forward_delay_cells]"
+}
 detailed_placement
 check_placement
 

@@ -57,6 +57,34 @@ proc macro_width {block name} {
   return [expr {[[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
 }
 
+# Whether an M5 track crosses a column of pins, from x0 to x1 in um. A via
+# dropped from such a track onto a register file's pins reaches the macro's
+# own M4 supply stripes beside them, so those macros keep their pins clear.
+proc track_over_pins {block x0 x1} {
+  global dbu
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+  foreach track [$grid getGridX] {
+    if {$track >= round($x0 * $dbu) && $track <= round($x1 * $dbu)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clear_of_tracks {block name x pin_x0 pin_x1} {
+  global pins_between_tracks
+  if {[lsearch -exact $pins_between_tracks [[[$block findInst $name] getMaster] getName]] < 0} {
+    return $x
+  }
+  for {set step 0} {$step < 8} {incr step} {
+    if {![track_over_pins $block [expr {$x + $pin_x0}] [expr {$x + $pin_x1}]]} {
+      return $x
+    }
+    set x [expr {$x + 0.006}]
+  }
+  error "macros: no place clear of the M5 tracks for $name"
+}
+
 # a pair faces one channel (west macro mirrored), a single macro faces east
 set units [list \
   [list [lindex $replay 0] [lindex $replay 1]] \
@@ -114,6 +142,8 @@ set blockages {}
 foreach unit $units x $unit_x width $unit_width {
   set left [lindex $unit 0]
   set left_height [expr {[[[$block findInst $left] getMaster] getHeight] / double($dbu)}]
+  set left_width [macro_width $block $left]
+  set x [clear_of_tracks $block $left $x [expr {$left_width - 0.024}] $left_width]
   place_macro -macro_name $left -orientation MY -exact \
     -location [list $x [expr {$core_y1 - $left_height}]]
   set bottom [expr {$core_y1 - $left_height}]
@@ -121,7 +151,7 @@ foreach unit $units x $unit_x width $unit_width {
     set right [lindex $unit 1]
     set right_width [macro_width $block $right]
     set right_height [expr {[[[$block findInst $right] getMaster] getHeight] / double($dbu)}]
-    set right_x [expr {$x + $width - $right_width}]
+    set right_x [clear_of_tracks $block $right [expr {$x + $width - $right_width}] 0.0 0.024]
     place_macro -macro_name $right -orientation R0 -exact \
       -location [list $right_x [expr {$core_y1 - $right_height}]]
     set bottom [expr {max($bottom, $core_y1 - $right_height)}]

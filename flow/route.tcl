@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 set_dont_touch [get_cells {*u_clock_forward.u_* lane_*_clock tx*_clock_port}]
 
 set block [ord::get_db_block]
@@ -38,7 +39,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # repair on global-route wires, then route the moved and new cells again
 estimate_parasitics -global_routing
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt
@@ -48,6 +49,8 @@ repair_antennas
 
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+
+write_db $build/route/$top.unfilled.odb
 
 # fill, then the supplies of the new cells
 filler_placement $fill_cells

@@ -42,6 +42,15 @@ proc clock_source {block net} {
   return {}
 }
 
+proc net_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 set units [dict create]
 set second_stage [dict create]
 foreach inst [$block getInsts] {
@@ -76,7 +85,14 @@ foreach inst [$block getInsts] {
     lappend members [$block findInst [string map {.meta\[ .q\[} [$inst getName]]]
   }
   lassign [$inst getLocation] x y
-  dict lappend units $root [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $falling $members]
+  set gate [[$inst findITerm CLK] getNet]
+  set driver [net_driver_of $gate]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set group [[$driver getInst] getName]
+  } else {
+    set group [$inst getName]
+  }
+  dict lappend units $root [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $falling $members $group]
 }
 
 # scan enable on every scan flop; repair_design gives it a buffer tree
@@ -97,8 +113,10 @@ proc output_net {block inst} {
   return $net
 }
 
-# a chain's falling-edge flops come first, so that every stage shifts once
-# a cycle; the rest run in columns, up and down in turn, west to east
+# A chain's falling-edge flops come first, so that every stage shifts once
+# a cycle. The rest run in columns, up and down in turn, west to east, and
+# the flops behind one clock gate follow each other from the gate's centre,
+# so that few scan paths cross between gated branches, whose clocks differ.
 set lengths {}
 dict for {root root_units} $units {
   set chains [dict get $chains_of $root]
@@ -110,13 +128,26 @@ dict for {root root_units} $units {
     set group [lrange $sorted $index [expr {$index + $share - 1}]]
     incr index $share
     set x0 [lindex $group 0 0]
+    set centres [dict create]
+    foreach unit $group {
+      lassign $unit x y falling members gate
+      dict lappend centres $gate [list $x $y]
+    }
     set keyed {}
     foreach unit $group {
-      lassign $unit x y falling
+      lassign $unit x y falling members gate
+      set points [dict get $centres $gate]
+      set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set gate_column [expr {int(($cx - $x0) / $column_width)}]
+      set gate_along [expr {$gate_column % 2 ? -$cy : $cy}]
       set column [expr {int(($x - $x0) / $column_width)}]
       set along [expr {$column % 2 ? -$y : $y}]
-      lappend keyed [list [expr {!$falling}] $column $along $unit]
+      lappend keyed [list [expr {!$falling}] $gate_column $gate_along $gate $column $along $unit]
     }
+    set keyed [lsort -real -index 5 $keyed]
+    set keyed [lsort -integer -index 4 $keyed]
+    set keyed [lsort -index 3 $keyed]
     set keyed [lsort -real -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
@@ -129,7 +160,7 @@ dict for {root root_units} $units {
     }
     set flops 0
     foreach entry $keyed {
-      foreach inst [lindex $entry 3 3] {
+      foreach inst [lindex $entry 6 3] {
         [$inst findITerm SI] connect $previous
         set previous [output_net $block $inst]
         incr flops

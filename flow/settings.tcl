@@ -53,6 +53,7 @@ set pin_length 0.2
 set macro_channel_fill 0.6
 set macro_back_gap 1.08
 set macro_halo 2.16
+set pins_between_tracks {fakeregfile_128x64}
 
 # lane strip along the south edge
 set lane_strip_depth 62.1
@@ -91,15 +92,30 @@ set area_per_period 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # clock trees
 # low-Vt clock buffers, for an insertion near 380 ps at the slow corner
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set hold_margin 10
+set route_hold_margin 5
+
+# Hold repair may take the kit's delay cells, which the dont-use patterns
+# above bar with the other small cells. Two of them follow each receive
+# capture register (about 75 ps at the fast corner).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set receive_hold_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set lane_leaf_buffer BUFx12_ASAP7_75t_R
+
+# delay cells that the forwarded clocks may take, fastest first
+set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 # Macros are clocked about as early as the earliest registers (slow
 # corner), and the metadata and remap macros earlier still, because only
 # their read paths are long.

@@ -23,7 +23,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/join_regions.tcl flow/scan_stitch.tcl flow/
 CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forward_balance.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts route gds check picture model ci clean FORCE
+.PHONY: all synth floorplan place cts route eco gds check picture model ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds
@@ -77,15 +77,30 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/stamp
 	REPORT_STAGE=route $(call layout,$(@D)/reports/fast,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/fast/log; exit 1; }
 	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/route/$(TOP).odb flow/gds.py
+# ECO on the routed layout, in the functional mode and then in shift
+ECO_SCRIPTS := flow/eco.tcl flow/slow_corner.tcl flow/fast_corner.tcl flow/report.tcl flow/report_clocks.tcl
+
+$(BUILD)/eco/stamp: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/route/$(TOP).def $(FUNC_SDC) constraints/shift.sdc $(FLOW_COMMON) $(ECO_SCRIPTS))
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/stamp
+	mkdir -p $(@D)/shift $(@D)/reports/slow $(@D)/reports/fast
+	ECO_MODE=func $(call MEASURE,$(@D)) $(call layout,$(@D),flow/eco.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	ECO_MODE=shift $(call layout,$(@D)/shift,flow/eco.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/shift/log; exit 1; }
+	REPORT_STAGE=eco $(call layout,$(@D)/reports/slow,flow/slow_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/slow/log; exit 1; }
+	REPORT_STAGE=eco $(call layout,$(@D)/reports/fast,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/fast/log; exit 1; }
+	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/eco/$(TOP).odb flow/gds.py
 	mkdir -p $(@D)
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/route/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/eco/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
 # the Murphi protocol models, outside CI (about six minutes)

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/mfp/synth/mfp.v"
-def = "build/mfp/route/mfp.def"
+def = "build/mfp/eco/mfp.def"
 gds = "build/mfp/final/mfp.gds"
 
 # modes

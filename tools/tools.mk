@@ -2,7 +2,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
-THREADS ?= 4
+THREADS ?= 8
 
 # synthesis: gatesyn runs its Tcl script on a file list, the SDC and a folder
 synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3)

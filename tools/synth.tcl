@@ -18,8 +18,9 @@ read_lef $env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops, clock gates and
-# latches only come from the RTL or the scan step
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*}
+# latches only come from the RTL or the scan step. The router's vias on FAx1's
+# close pins broke the deck's V1 corner spacing (V1.S.2) at 72 places.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL* FAx1_*}
 set_thread_count $threads
 
 # registers as written, so that the register check can pair them

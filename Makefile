@@ -19,11 +19,12 @@ endif
 
 FLOW_COMMON := flow/settings.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/join_regions.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/join_regions.tcl flow/scan_stitch.tcl flow/report.tcl flow/clock_leaves.tcl \
+  flow/forward_balance.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forward_balance.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts route eco gds check picture model ci clean FORCE
+.PHONY: all synth floorplan place cts route eco gds signoff $(OWN_CHECKS) check picture model ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds
@@ -116,17 +117,47 @@ check: $(BUILD)/place/$(TOP).odb
 # cells by unit, for each stage that has a layout
 PYTHON_EXE ?= python3
 picture: $(BUILD)/place/$(TOP).odb
-	for stage in place cts; do \
+	for stage in place cts eco; do \
 	  if [ -f $(BUILD)/$$stage/$(TOP).def ]; then \
 	    $(PYTHON_EXE) flow/picture.py $(BUILD)/$$stage/$(TOP).def $(BUILD)/$$stage/layout.png || exit 1; \
 	  fi; \
 	done
 
+# the flow to GDS, the project's own checks beside the sign-off, and the
+# whole sign-off run; each own check's result is listed and a miss fails
+OWN_CHECKS := own-floorplan own-lanes own-clocks reset-x own-scan
+
+own-floorplan: $(BUILD)/eco/$(TOP).odb
+	python3 flow/check_floorplan.py $(BUILD)/eco/$(TOP).def --routed
+
+own-lanes: $(BUILD)/eco/$(TOP).odb
+	python3 flow/lane_table.py $(BUILD)/eco/reports doc/lane_timing.rst "the layout after the ECO stage"
+
+own-clocks: $(BUILD)/eco/$(TOP).odb
+	python3 flow/clock_check.py $(BUILD)/eco/reports
+
+own-scan: $(BUILD)/eco/$(TOP).odb
+	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
+
+# the supply feed points on the routed layout's M9 straps
+signoff/power_sources.toml: $(BUILD)/eco/$(TOP).odb flow/power_sources.py
+	python3 flow/power_sources.py $(BUILD)/eco/$(TOP).def $@
+
+signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
+	@rm -f $(BUILD)/own_checks.txt
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "$$check passed" >> $(BUILD)/own_checks.txt; \
+	  else echo "$$check FAILED" >> $(BUILD)/own_checks.txt; fi; \
+	done
+	signoff run signoff/$(TOP).toml --out build/signoff
+	@cat $(BUILD)/own_checks.txt
+	@! grep -q ' FAILED$$' $(BUILD)/own_checks.txt
+
 # every landing: sign-off's source checks, the flow through placement, the
 # early sign-off of the placed layout and the floorplan check, which must also
 # refuse a turned macro, a pin out of order and a tracker cell out of its home
-CI_STEPS := ci-model-tests ci-sources ci-mutants ci-place ci-early ci-floorplan ci-turned-macro ci-moved-pin \
-  ci-tracker-out
+CI_STEPS := ci-model-tests ci-sources ci-mutants ci-reset-x ci-place ci-early ci-floorplan ci-turned-macro \
+  ci-moved-pin ci-tracker-out ci-route ci-scan
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -150,6 +181,16 @@ ci-mutants:
 	signoff run signoff/$(TOP).toml --only mutants --out build/signoff_mutants
 
 ci-place: place
+
+ci-reset-x: reset-x
+
+# detailed routing must leave no router violation
+ci-route: $(BUILD)/route/$(TOP).odb
+	test -f $(BUILD)/route/reports/drc.rpt
+	! grep -q 'violation type' $(BUILD)/route/reports/drc.rpt
+
+ci-scan: $(BUILD)/route/$(TOP).odb
+	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/route/$(TOP).v
 
 ci-early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out build/signoff_early

@@ -107,7 +107,7 @@ class Design:
         self.special_layers = {layer for pair in self.special_layers for layer in pair if layer}
 
 
-def check(design, sizes, settings, order):
+def check(design, sizes, settings, order, routed=False):
     failures = []
 
     def fail(message):
@@ -163,7 +163,8 @@ def check(design, sizes, settings, order):
         width, height = sizes[master]
         if orient not in ("N", "FN", "FS"):
             fail(f"macro {name} is turned ({orient})")
-        if abs(y + height - core[3]) > 0.01:
+        # a macro sits on the M4 track grid, at most one track pitch below the edge
+        if not -0.001 <= core[3] - (y + height) <= 0.049:
             fail(f"macro {name} does not meet the north edge of the core")
         if x < core[0] - 0.001 or x + width > core[2] + 0.001:
             fail(f"macro {name} leaves the core")
@@ -225,9 +226,11 @@ def check(design, sizes, settings, order):
 
     # the tracker and the response side in their homes, the response side
     # under its data macros
+    # these two guide placement only, and the clock tree stage lifts them
     for region, prefixes in (("tracker", ("u_tracker.",)), ("response_side", ("u_rob_data.", "u_local_results."))):
         if region not in design.regions:
-            fail(f"no {region} region")
+            if not routed:
+                fail(f"no {region} region")
             continue
         homes.append((prefixes, design.regions[region], region))
     if "response_side" in design.regions:
@@ -374,10 +377,10 @@ def check(design, sizes, settings, order):
                 stack.append((design.net_of.get((inst, "Y")), inverted ^ flip))
     if flops - enabled:
         fail(f"{len(flops - enabled)} scan flops have no scan enable")
-    fanout = max((sum(1 for inst, pin in members if inst != "PIN" and pin != "Y")
+    fanout = max((sum(1 for inst, pin in members if inst != "PIN" and pin == "SE")
                   for net, members in design.nets.items() if net == scan_enable), default=0)
     if fanout > int(settings["max_fanout"]):
-        fail(f"scan_en drives {fanout} pins without a buffer tree")
+        fail(f"scan_en drives {fanout} scan enables without a buffer tree")
     return failures
 
 
@@ -386,9 +389,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--order", default="flow/pin_order.txt")
+    parser.add_argument("--routed", action="store_true", help="a layout after the clock tree, without the guide regions")
     args = parser.parse_args()
     order = [line.strip() for line in open(args.order) if line.strip() and not line.startswith("#")]
-    failures = check(Design(args.def_file), read_sizes(), read_settings(args.settings), order)
+    failures = check(Design(args.def_file), read_sizes(), read_settings(args.settings), order, args.routed)
     for failure in failures[:50]:
         print("FAIL", failure)
     if failures:

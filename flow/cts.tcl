@@ -98,6 +98,12 @@ set_propagated_clock [all_clocks]
 puts "cts: [join_regions $block] new cells join the regions"
 detailed_placement
 
+source flow/forward_balance.tcl
+set transmit_flop SDFHx1_ASAP7_75t_R
+set transmit_inverter INVx2_ASAP7_75t_R
+puts "cts: [hold_transmit_paths $block] cells held on the transmit lanes' paths to their ports"
+puts "cts: [uniform_transmit_paths $block $transmit_flop $transmit_inverter] transmit cells given one flavour"
+
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -110,7 +116,6 @@ detailed_placement
 check_placement
 
 # the forwarded clocks' delay cells, lane by lane
-source flow/forward_balance.tcl
 foreach lane {0 1 2 3} {
   puts "cts: lane $lane forwards its clock through [balance_forwarded_clock $block $lane $forward_delay_cells]"
 }

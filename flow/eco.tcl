@@ -7,8 +7,10 @@ set_thread_count $threads
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set source_stage [expr {$mode eq "func" ? "route" : "eco"}]
 set sdc [expr {$mode eq "func" ? $func_sdc : "constraints/shift.sdc"}]
+# The shift session's own hold figures came out 5 ps better than the
+# sign-off's at the scan ports, so it aims higher.
 set eco_setup_margin 2
-set eco_hold_margin 2
+set eco_hold_margin [expr {$mode eq "func" ? 2 : 10}]
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -41,10 +43,12 @@ repair_routed_timing -rounds 4 -setup_margin $eco_setup_margin -hold_margin $eco
   -route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1]]
 
+# the netlist without fill, for simulation and equivalence
+write_verilog $build/eco/$top.v
+
 filler_placement $fill_cells
 global_connect
 check_placement
 
 write_db $build/eco/$top.odb
 write_def $build/eco/$top.def
-write_verilog $build/eco/$top.v

@@ -17,9 +17,9 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if {$stage eq "route"} {
+if {$stage eq "route" || $stage eq "eco"} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

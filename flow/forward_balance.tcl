@@ -37,3 +37,79 @@ proc balance_forwarded_clock {block lane masters} {
   $inst setDoNotTouch 1
   return $best
 }
+
+# Holds the cells and nets from each lane's word flops to its ports, from the
+# clock tree on, so that no repair puts a buffer or a new size on one bit of
+# a lane and moves it within the window.
+proc hold_transmit_paths {block} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^tx[0-3]_(data|ctrl)\[} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      $inst setDoNotTouch 1
+      incr count
+      if {[regexp {u_lane_tx\.word} [$inst getName]]} {
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $count
+}
+
+# Gives every bit of the transmit lanes the same flop and inverter, in the
+# flavour of the forwarded clock's cells, because synthesis and the scan swap
+# left a mix of flavours whose delays spread a lane's bits by up to 90 ps at
+# the slow corner.
+proc uniform_transmit_paths {block flop_master inverter_master} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^tx[0-3]_(data|ctrl)\[} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set name [[$inst getMaster] getName]
+      set target ""
+      if {[string match SDFH* $name]} {
+        set target $flop_master
+      } elseif {[string match INV* $name]} {
+        set target $inverter_master
+      }
+      if {$target ne "" && $target ne $name} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        $inst setDoNotTouch $held
+        incr count
+      }
+      if {[regexp {u_lane_tx\.word} [$inst getName]]} {
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $count
+}

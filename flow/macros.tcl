@@ -71,6 +71,18 @@ proc track_over_pins {block x0 x1} {
   return 0
 }
 
+# The macros' M4 pins sit on the M4 track grid of a macro placed at a
+# multiple of the track pitch, so each macro's bottom edge is kept on one, at
+# or below the given height. Off the grid, their pins have no access point.
+proc on_track_y {block y} {
+  global dbu
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  set tracks [$grid getGridY]
+  set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set units [expr {round($y * $dbu)}]
+  return [expr {($units / $step) * $step / double($dbu)}]
+}
+
 proc clear_of_tracks {block name x pin_x0 pin_x1} {
   global pins_between_tracks
   if {[lsearch -exact $pins_between_tracks [[[$block findInst $name] getMaster] getName]] < 0} {
@@ -145,16 +157,16 @@ foreach unit $units x $unit_x width $unit_width {
   set left_width [macro_width $block $left]
   set x [clear_of_tracks $block $left $x [expr {$left_width - 0.024}] $left_width]
   place_macro -macro_name $left -orientation MY -exact \
-    -location [list $x [expr {$core_y1 - $left_height}]]
-  set bottom [expr {$core_y1 - $left_height}]
+    -location [list $x [on_track_y $block [expr {$core_y1 - $left_height}]]]
+  set bottom [on_track_y $block [expr {$core_y1 - $left_height}]]
   if {[llength $unit] == 2} {
     set right [lindex $unit 1]
     set right_width [macro_width $block $right]
     set right_height [expr {[[[$block findInst $right] getMaster] getHeight] / double($dbu)}]
     set right_x [clear_of_tracks $block $right [expr {$x + $width - $right_width}] 0.0 0.024]
     place_macro -macro_name $right -orientation R0 -exact \
-      -location [list $right_x [expr {$core_y1 - $right_height}]]
-    set bottom [expr {max($bottom, $core_y1 - $right_height)}]
+      -location [list $right_x [on_track_y $block [expr {$core_y1 - $right_height}]]]
+    set bottom [expr {max($bottom, [on_track_y $block [expr {$core_y1 - $right_height}]])}]
   }
   lappend blockages [list [expr {$x + [macro_width $block $left]}] $bottom \
     [expr {$x + $width + $macro_back_gap}] $core_y1]

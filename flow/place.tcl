@@ -35,6 +35,13 @@ estimate_parasitics -placement
 
 # port buffers, then slew, load and fanout, scan enable's tree included
 buffer_ports
+
+# the transmit lanes' paths to their ports are held, because the forwarded
+# clocks make their timing meaningless before the tree, and a repair there
+# moves single bits within the lane's window
+source flow/clock_leaves.tcl
+source flow/forward_balance.tcl
+puts "place: [hold_transmit_paths [ord::get_db_block]] cells held on the transmit lanes' paths"
 set_max_fanout $max_fanout [current_design]
 set_opt_config -effort high -area_per_period $area_per_period
 repair_design -max_wire_length $max_wire_length

@@ -53,10 +53,12 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split
 write_db $build/route/$top.unfilled.odb
 
 # fill, then the supplies of the new cells
+# the netlist without fill, for simulation and equivalence
+write_verilog $build/route/$top.v
+
 filler_placement $fill_cells
 global_connect
 check_placement
 
 write_db $build/route/$top.odb
 write_def $build/route/$top.def
-write_verilog $build/route/$top.v

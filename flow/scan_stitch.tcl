@@ -89,6 +89,10 @@ foreach inst [$block getInsts] {
   set driver [net_driver_of $gate]
   if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
     set group [[$driver getInst] getName]
+  } elseif {[regexp {^(g_tx_lane\[\d\]\.u_lane_tx)\.word} [string map {\\ {}} [$inst getName]] -> lane]} {
+    # a lane's output flops follow each other, so that each drives a short
+    # scan wire beside its port path and all bits load their flops alike
+    set group $lane
   } else {
     set group [$inst getName]
   }

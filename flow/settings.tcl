@@ -79,7 +79,8 @@ set rail_pitch 0.54
 set place_density 0.70
 
 # cells that no repair may use, in every stage after synthesis
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*}
+# FAx1 as in synthesis, for the deck's V1 corner spacing at its pins
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL* FAx1_*}
 set max_fanout 24
 
 # Long wires are buffered every 80 um, because an unbuffered 150 um run on the

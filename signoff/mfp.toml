@@ -1,4 +1,4 @@
-include = "signoff/mfp.limits.toml"
+include = ["signoff/mfp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -51,12 +51,6 @@ modes = ["func"]
 reason = "each raw reset enters the two-flop synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "link_rst_n", "rx*_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizer flops take their scan input, so a raw reset reaches no register"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*_pointer.gray*"]
 reason = "Gray pointers of the lane FIFOs, one bit changes per step"
@@ -68,7 +62,7 @@ reason = "stop flags of the lane FIFO reset handshake, held until the partner an
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*_reset.u_sync.q*"]
+from = ["*_reset.rst"]
 reason = "a domain's synchronized reset, passed to every domain that shares a lane FIFO with it"
 
 [[crossing]]
@@ -77,14 +71,8 @@ from = ["*_fifo.g_entry*.word*"]
 reason = "lane FIFO words, read only at addresses that the synchronized write pointer has passed"
 
 [[crossing]]
-scheme = "other"
-from = ["req_valid", "req_opcode", "req_tag", "req_addr", "req_mask", "req_wdata", "rsp_ready", "rx*_data", "rx*_ctrl"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the functional inputs reach no register"
-
-[[crossing]]
 scheme = "static"
-from = ["scan_en", "scan_in*"]
+from = ["scan_en"]
 modes = ["func"]
 reason = "held still in functional operation and moved only in shift"
 
@@ -94,17 +82,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and the chains are stitched after placement"
-
-# supply bumps
-# The chip's bumps are assumed at about 50 um per rail. Each rail's bumps sit 54 um apart (five M9 strap
-# pitches) in rows 54 um apart, with the VSS bumps between the VDD bumps in x. Each point is the centre
-# of an M9 strap of its own net as the power grid lays them out from the core corner.
-[power]
-sources.VDD = [
-  ["M9", 25.48, 30.0], ["M9", 79.48, 30.0], ["M9", 133.48, 30.0], ["M9", 187.48, 30.0], ["M9", 241.48, 30.0],
-  ["M9", 25.48, 84.0], ["M9", 79.48, 84.0], ["M9", 133.48, 84.0], ["M9", 187.48, 84.0], ["M9", 241.48, 84.0],
-]
-sources.VSS = [
-  ["M9", 49.68, 30.0], ["M9", 103.68, 30.0], ["M9", 157.68, 30.0], ["M9", 211.68, 30.0], ["M9", 265.68, 30.0],
-  ["M9", 49.68, 84.0], ["M9", 103.68, 84.0], ["M9", 157.68, 84.0], ["M9", 211.68, 84.0], ["M9", 265.68, 84.0],
-]

@@ -7,6 +7,7 @@ MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64 fak
 FUNC_SDC := constraints/func.sdc
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 export TOP PLATFORM_DIR SIGNOFF_DIR MACROS THREADS FUNC_SDC
 export BUILD_DIR := $(BUILD)
@@ -125,7 +126,7 @@ picture: $(BUILD)/place/$(TOP).odb
 
 # the flow to GDS, the project's own checks beside the sign-off, and the
 # whole sign-off run; each own check's result is listed and a miss fails
-OWN_CHECKS := own-floorplan own-lanes own-clocks reset-x own-scan
+OWN_CHECKS := own-floorplan own-lanes own-clocks reset-x own-scan equiv
 
 own-floorplan: $(BUILD)/eco/$(TOP).odb
 	python3 flow/check_floorplan.py $(BUILD)/eco/$(TOP).def --routed
@@ -157,7 +158,7 @@ signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 # early sign-off of the placed layout and the floorplan check, which must also
 # refuse a turned macro, a pin out of order and a tracker cell out of its home
 CI_STEPS := ci-model-tests ci-sources ci-mutants ci-reset-x ci-place ci-early ci-floorplan ci-turned-macro \
-  ci-moved-pin ci-tracker-out ci-route ci-scan
+  ci-moved-pin ci-tracker-out ci-route ci-scan ci-equiv
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -188,6 +189,9 @@ ci-reset-x: reset-x
 ci-route: $(BUILD)/route/$(TOP).odb
 	test -f $(BUILD)/route/reports/drc.rpt
 	! grep -q 'violation type' $(BUILD)/route/reports/drc.rpt
+
+ci-equiv: $(BUILD)/route/$(TOP).odb
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(BUILD)/route/$(TOP).v
 
 ci-scan: $(BUILD)/route/$(TOP).odb
 	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/route/$(TOP).v

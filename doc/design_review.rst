@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
-the design's own hazards. A second reading of the plan added rows 17 to 19.
+the design's own hazards. A second reading of the plan added rows 17 to 19,
+and the first whole sign-off run added rows 20 and 21.
 Each row gives the failing case, its severity, the change made, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg, and
 the protocol models by their file in ``models/``.
@@ -197,3 +198,25 @@ the protocol models by their file in ``models/``.
      - bench ``even_odd`` (``FIGURE even_odd_reads_per_kcycle``); bench
        ``backlog`` (all 512 rows in use, then new rows taken during the
        drain); ``models/pipeline.m``
+   * - 20
+     - A returned credit taken one core cycle after it arrives makes the credit
+       loop longer than the lane FIFO in some phases of link start. From a
+       random start state the even-then-odd run gave 760.5 reads per 1000
+       cycles, and with one NAK left unanswered the port spent its last
+       credit on a count refresh and could not repeat the NAK.
+     - serious
+     - Credits take a returned count in the cycle it arrives.
+     - bench ``crc_errors`` (the NAK repeat at 128 cycles, seeds 1 to 4);
+       sign-off gate-level runs of ``even_odd`` from random and all-ones
+       starts
+   * - 21
+     - After a lane word is lost and the link retrains, the port sends a flit
+       whose CRC the neighbor checks under another sequence number, though no
+       error was injected. The sign-off's gate-level runs of ``lane_loss`` show
+       it from the all-ones start and from one random start, and the RTL shows
+       it from the same starts; the bench's own starts pass. A bench run that
+       drops one lane word of a training flit shows the same symptom.
+     - serious
+     - Open: the cause in the training and replay logic is not yet found.
+     - sign-off gate-level runs of ``lane_loss`` (failing); listed in
+       ``signoff/pending``

@@ -1,3 +1,9 @@
+Reset and scan checks
+=====================
+
+Two simulations stand beside the bench: the RTL from an unknown start in four
+states, and the scan chains of the netlist in shift mode.
+
 Reset in four states
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -73,7 +79,8 @@ passes only if the flush fails on that chain alone.
 Results
 ~~~~~~~
 
-On the placed and stitched netlist of 78,385 cells with 28,180 scan flops:
+On the routed netlist of run 04 after the ECO (``build/mfp/eco/mfp.v``,
+28,172 scan flops), and on the RTL of commit ``b035f9d``:
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +88,10 @@ On the placed and stitched netlist of 78,385 cells with 28,180 scan flops:
    * - chains
      - clock
      - flops each
-   * - 0
+   * - 0 to 8
      - ``core_clk``
      - 2,108
-   * - 1 to 9
+   * - 9
      - ``core_clk``
      - 2,109
    * - 10
@@ -104,24 +111,17 @@ On the placed and stitched netlist of 78,385 cells with 28,180 scan flops:
      - result
      - time
    * - ``make reset-x``
-     - no unknown control output (seeds 1 to 5, about 7,800 samples
-       each), but the design's assertions fail, see below
-     - 1 s
-   * - ``make reset-x RESET_X_ASSERTIONS=off``
-     - ``RESET X CHECK PASS``
+     - ``RESET X CHECK PASS``, 7,794 samples, no unknown control output
      - 1 s
    * - ``make scan-flush``
      - ``SCAN FLUSH PASS``, 34,768 bits compared
      - 7 s
    * - ``make scan-flush-broken``
-     - chain 5 fails alone (marker lost, 1,055 wrong bits)
+     - chain 5 fails alone (1,055 wrong bits), so the target passes
      - 7 s
 
-In the four-state run, ``heads_held`` in ``link_rx`` and
-``far_counts_copied`` in ``link_tx`` fail in every core cycle after the first
-release. Both compare registers that copy the heads of the empty receive
-FIFOs, whose storage is never reset, so both sides are unknown. The heads are
-not used while the FIFOs are empty, and no output became unknown. In the
-first 6 ns ``binary_of_gray`` in ``lane_fifo_pointer`` and
-``count_difference_kept`` in ``rob_data`` also fail, because they are not
-disabled while the reset is still unknown.
+The first four-state runs failed four of the design's own assertions, which
+compared unknown copies of the empty receive FIFOs' heads or ran while the
+reset was still unknown. They now compare exactly (``===``) or are disabled
+until the reset is known. A copy of the bench that skipped ``core_rst_n`` in
+the full reset failed with ``req_ready is x at 3.333 ns``.

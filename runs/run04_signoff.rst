@@ -47,11 +47,13 @@ sign-off's verdict lines, the ECO stage's timing and clock summaries at both
 corners, the clock target check and the equivalence verdict. The sign-off's
 figures are in ``runs/signoff.csv`` (written with ``--record``).
 
-The first whole run gave:
+The first whole run gave ``SIGNOFF FAIL`` (24 passed; gatesim, ir, slack and
+clocks failed). With those misses listed in ``signoff/pending``, the run
+again on the same layout gave:
 
 .. code-block:: text
 
-   SIGNOFF FAIL mfp (not signed off): 24 passed; failed: gatesim, ir, slack, clocks
+   SIGNOFF OPEN mfp (not signed off): 25 passed; open: gatesim, ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Open
 ----

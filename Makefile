@@ -7,7 +7,7 @@ MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64 fak
 FUNC_SDC := constraints/func.sdc
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 export TOP PLATFORM_DIR SIGNOFF_DIR MACROS THREADS FUNC_SDC
 export BUILD_DIR := $(BUILD)

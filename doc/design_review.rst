@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second reading of the plan added rows 17 to 19,
-and the first whole sign-off run added rows 20 and 21.
+the first whole sign-off run added rows 20 and 21, and the directed lane-loss
+runs for row 21 added row 22.
 Each row gives the failing case, its severity, the change made, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg, and
 the protocol models by their file in ``models/``.
@@ -203,12 +204,17 @@ the protocol models by their file in ``models/``.
        loop longer than the lane FIFO in some phases of link start. From a
        random start state the even-then-odd run gave 760.5 reads per 1000
        cycles, and with one NAK left unanswered the port spent its last
-       credit on a count refresh and could not repeat the NAK.
+       credit on a count refresh and could not repeat the NAK. With credits
+       taken at once, seed 2 still failed so from the all-ones start and
+       random starts 3, 5 and 6, because the far end sends no refresh for the
+       headers that a port with a NAK pending drops unchecked.
      - serious
-     - Credits take a returned count in the cycle it arrives.
-     - bench ``crc_errors`` (the NAK repeat at 128 cycles, seeds 1 to 4);
-       sign-off gate-level runs of ``even_odd`` from random and all-ones
-       starts
+     - Credits take a returned count in the cycle it arrives. While a NAK is
+       pending, a refresh never takes the last credit, which is kept for the
+       NAK repeat.
+     - bench ``crc_errors`` (the NAK repeat at 128 cycles, seeds 1 to 4 from
+       the zero, all-ones and eight random starts); sign-off gate-level runs
+       of ``even_odd`` from random and all-ones starts
    * - 21
      - After a lane word is lost and the link retrains, the port sends a flit
        whose CRC the neighbor checks under another sequence number, though no
@@ -217,6 +223,32 @@ the protocol models by their file in ``models/``.
        it from the same starts; the bench's own starts pass. A bench run that
        drops one lane word of a training flit shows the same symptom.
      - serious
-     - Open: the cause in the training and replay logic is not yet found.
-     - sign-off gate-level runs of ``lane_loss`` (failing); listed in
-       ``signoff/pending``
+     - The neighbor model ended an injected error at the next replay start.
+       A lost lane word keeps the lanes a word apart until training, and
+       lane 1 carries no CRC bits, so a replay start joined with the read
+       behind it passed when that read's tracker entry was below 32. The next
+       joined flit failed and was counted as the port's error. The start
+       state only moved the traffic by two core cycles, which decided whether
+       such a read followed the replay start. A replay start now ends the
+       error only when its four words come from one link cycle, against the
+       lane offsets of the last good training flit. The RTL was not at fault.
+       A lane word lost from a training flit did not show the symptom in 18
+       runs of either bench.
+     - bench ``lane_loss`` at seeds 1 to 4 from the zero, all-ones and eight
+       random starts, with a lane 1 word lost among reads of entries 0 to 31
+       (fails with the old neighbor model); gate-level runs wait for the next
+       synthesis and stay in ``signoff/pending``
+   * - 22
+     - A lane 1 word lost among flits whose lane 1 words are alike (reads or
+       write responses of tracker entries 0 to 31 with one acknowledgement
+       count) lets the replay start pass joined across the gap while the first
+       replayed flit fails. The receiver NAKs again, and each round of 17 to
+       20 core cycles refills the lanes before the 32-cycle empty-lane rule
+       acts. The port made no progress for 20,000 core cycles.
+     - serious
+     - A flit that fails after three NAKs with no sequenced flit accepted
+       since the first of them retrains the link in place of a fourth NAK.
+     - bench ``lane_loss`` (a lane 1 word lost toward each end among such
+       flits, with the retrain due within 300 core cycles; the old RTL makes
+       no progress), seeds 1 to 4 from the zero, all-ones and eight random
+       starts

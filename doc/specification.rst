@@ -405,9 +405,12 @@ A sequenced flit is written only while ``C`` is at least 2. A control flit is
 written while ``C`` is at least 2, or with the last credit only when it reports
 pops that the far end has not yet counted (``P`` differs from the far end's
 view, below). Otherwise both ends could spend their last credits on flits that
-report nothing and wait on each other for good. A port in UP whose ``C`` stays
-below 2 for 1024 core cycles retrains, which recovers a credit report lost to
-an error.
+report nothing and wait on each other for good. While a NAK is pending, a
+refresh never takes the last credit, which is kept for the NAK repeat. The far
+end advances its rebuilt view on the headers that the port then drops
+unchecked, so it sends no refresh, and a port that had spent its last credit
+could not repeat the NAK. A port in UP whose ``C`` stays below 2 for 1024 core
+cycles retrains, which recovers a credit report lost to an error.
 
 When the link comes up, ``C`` is set to the far FIFO depth less one and ``V``
 to zero. The one entry left out covers a training flit that can still stand in
@@ -449,6 +452,17 @@ A replay from ``A`` also starts when flits are unacknowledged and ``A`` has not
 moved for 1024 core cycles, which covers a lost last flit, and after every
 training, before any new flit.
 
+The link also retrains, in place of a fourth NAK, when a flit fails after three
+NAKs with no sequenced flit accepted since the first of them
+(``NAKS_WITHOUT_PROGRESS``). A lost lane word leaves the lanes one word apart,
+and a flit joined across the gap still passes its CRC when the skewed lane
+carries the same word in both flits. Lane 1 carries no CRC bits, and its word
+is the same in a replay start and in a read request or write response of
+tracker entries 0 to 31 that carry the same acknowledgement count. A replay
+start can then pass while the first replayed flit fails, round after round,
+and every round refills the lanes well within the 32 cycles of the empty-lane
+rule.
+
 Training
 ~~~~~~~~
 
@@ -463,7 +477,8 @@ round, the round last received from the far end (the echo) and the seen bit.
   whose new-session bit is set (a core reset restarts the far end's round, so
   its new round can equal the old one),
   when some receive lanes hold words while another stays empty for 32 core
-  cycles, after three NAK repeats, or when ``C`` stays below 2 for 1024 core
+  cycles, after three NAK repeats, at a failing flit after three NAKs with no
+  flit accepted, or when ``C`` stays below 2 for 1024 core
   cycles.
 
 In TRAIN the port writes a training flit every 24 core cycles, with the
@@ -521,11 +536,13 @@ ahead of the truth, no state meets a flit it does not expect, and every state
 can still reach one where requests are answered with both ends UP.
 
 The model leaves out: more than one lane (a lost lane word is a receiver that
-stays one word behind until training), writes, far-side error status, the
+stays one word behind until training, and every flit fails until then), writes, far-side error status, the
 transmit queue limit and the drain of the request stages, the timers (each
 expires only with the lanes empty), reset lengths and handshakes, and faults
 combined with colliding requests (two requests with one fault did not finish
-in 74 million states). The two-lane variant was not built.
+in 74 million states). The two-lane variant was not built. The last credit
+kept for a NAK repeat and the retrain after three NAKs without progress came
+from bench runs and are not in the model.
 
 The model found the round and echo rule (a port that retrained alone came up
 on stale flits and counted credits twice), the rebuilt-view refresh rule (an

@@ -84,6 +84,7 @@ package link_pkg;
   localparam int TRAINING_INTERVAL = 24;
   localparam int NAK_REPEAT_CYCLES = 128;
   localparam int NAK_REPEATS = 3;
+  localparam int NAKS_WITHOUT_PROGRESS = 3;
   localparam int ACK_TIMEOUT_CYCLES = 1024;
   localparam int CREDIT_TIMEOUT_CYCLES = 1024;
   localparam int LANE_EMPTY_CYCLES = 32;

@@ -31,6 +31,7 @@ module link_rx
   input  logic         training_sent,
   input  logic         training_sent_seen,
   output logic         nak_due,
+  output logic         nak_pending,
   input  logic         nak_sent,
   input  logic         credit_timeout,
   output logic [7:0]   expected,
@@ -56,8 +57,8 @@ module link_rx
   logic       sent_seen;
   logic       got_seen;
   logic       new_session_out;
-  logic       nak_pending;
   logic [1:0] nak_repeats;
+  logic [1:0] stalled_naks;
   logic [6:0] nak_timer;
   logic       start_wait;
   logic [4:0] empty_timer;
@@ -278,6 +279,7 @@ module link_rx
   logic       nak_pending_next;
   logic       nak_due_next;
   logic [1:0] nak_repeats_next;
+  logic [1:0] stalled_naks_next;
   logic [6:0] nak_timer_next;
   logic       start_wait_next;
   logic [4:0] empty_timer_next;
@@ -315,6 +317,7 @@ module link_rx
     nak_pending_next = nak_pending;
     nak_due_next = nak_due;
     nak_repeats_next = nak_repeats;
+    stalled_naks_next = stalled_naks;
     nak_timer_next = nak_timer;
     start_wait_next = start_wait;
     empty_timer_next = empty_timer;
@@ -371,14 +374,24 @@ module link_rx
       end
       if (good_sequenced) begin
         check_sequence_next = check_sequence + 8'd1;
-        if (check_sequence == expected)
+        if (check_sequence == expected) begin
           expected_next = expected + 8'd1;
+          stalled_naks_next = 2'd0;
+        end
       end
+
+      // Retrain at a failure after three NAKs with no flit accepted. After a
+      // lost lane word the replay start can pass joined across the gap while
+      // the flit behind it fails, round after round, and every round refills
+      // the lanes before the empty-lane timer runs out.
       if (bad_flit && !nak_pending) begin
         nak_pending_next = 1'b1;
         nak_due_next = 1'b1;
         nak_repeats_next = 2'd0;
         nak_timer_next = 7'd0;
+        stalled_naks_next = stalled_naks + 2'd1;
+        if (stalled_naks == 2'(NAKS_WITHOUT_PROGRESS))
+          retrain = 1'b1;
       end
       if (good_training && !leave_up && flit_seen && flit_echo != round)
         echo_due_next = 1'b1;
@@ -399,6 +412,7 @@ module link_rx
       nak_pending_next = 1'b0;
       nak_due_next = 1'b0;
       nak_repeats_next = 2'd0;
+      stalled_naks_next = 2'd0;
       nak_timer_next = 7'd0;
       start_wait_next = 1'b1;
       empty_timer_next = 5'd0;
@@ -447,6 +461,7 @@ module link_rx
       nak_pending_next = 1'b0;
       nak_due_next = 1'b0;
       nak_repeats_next = 2'd0;
+      stalled_naks_next = 2'd0;
       nak_timer_next = 7'd0;
       start_wait_next = 1'b1;
       empty_timer_next = 5'd0;
@@ -502,6 +517,7 @@ module link_rx
       nak_pending <= 1'b0;
       nak_due <= 1'b0;
       nak_repeats <= 2'd0;
+      stalled_naks <= 2'd0;
       nak_timer <= 7'd0;
       start_wait <= 1'b1;
       empty_timer <= 5'd0;
@@ -524,6 +540,7 @@ module link_rx
       nak_pending <= nak_pending_next;
       nak_due <= nak_due_next;
       nak_repeats <= nak_repeats_next;
+      stalled_naks <= stalled_naks_next;
       nak_timer <= nak_timer_next;
       start_wait <= start_wait_next;
       empty_timer <= empty_timer_next;

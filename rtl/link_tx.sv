@@ -36,6 +36,7 @@ module link_tx
   output logic                                 training_sent,
   output logic                                 training_sent_seen,
   input  logic                                 nak_due,
+  input  logic                                 nak_pending,
   output logic                                 nak_sent,
   output logic                                 credit_timeout,
   input  logic [7:0]                           expected,
@@ -219,7 +220,10 @@ module link_tx
   // room and credits for a flit outside the pipeline
   logic [CREDIT_WIDTH:0] credit_need;
   logic                  room;
+  logic                  spare_credit;
+  logic                  last_credit;
   logic                  control_credit;
+  logic                  refresh_credit;
   logic                  pops_unreported;
 
   // the limits are formed from flops, because the level arrives late
@@ -232,7 +236,14 @@ module link_tx
 
   // The last credit goes only on a flit that reports pops, or both ends can
   // spend their last credits on flits that return none and wait for good.
-  assign control_credit = {1'b0, credits} >= credit_need || (reserved_bound == '0 && credits == CREDIT_WIDTH'(1) && pops_unreported);
+  assign spare_credit = {1'b0, credits} >= credit_need;
+  assign last_credit = reserved_bound == '0 && credits == CREDIT_WIDTH'(1) && pops_unreported;
+  assign control_credit = spare_credit || last_credit;
+
+  // While a NAK is pending the last credit is kept for its repeat. The far
+  // end counts the headers that this port then drops unchecked, so it sends
+  // no refresh, and a refresh here could leave no credit for the repeat.
+  assign refresh_credit = spare_credit || (last_credit && !nak_pending);
 
   // refresh rule against the far end's rebuilt view
   logic [7:0] ack_ahead;
@@ -265,7 +276,7 @@ module link_tx
   assign nak_pick = !pipe_slot && !training_want && up && nak_due && control_credit;
   assign start_pick = !pipe_slot && !training_want && !nak_pick && up && start_due && reserved_bound == '0 && control_credit;
   assign replay_pick = !pipe_slot && !training_want && !nak_pick && !start_due && up && replaying && replay_data_valid && !refresh_now && credits >= CREDIT_WIDTH'(2);
-  assign refresh_pick = !pipe_slot && !training_want && !nak_pick && !start_pick && !replay_pick && up && (refresh_now || refresh_idle) && control_credit;
+  assign refresh_pick = !pipe_slot && !training_want && !nak_pick && !start_pick && !replay_pick && up && (refresh_now || refresh_idle) && refresh_credit;
   assign training_go = training_pick && room;
   assign nak_go = nak_pick && room;
   assign start_go = start_pick && room;

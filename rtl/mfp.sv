@@ -462,6 +462,7 @@ module mfp
   logic       training_sent;
   logic       training_sent_seen;
   logic       nak_due;
+  logic       nak_pending;
   logic       nak_sent;
   logic       credit_timeout;
   logic [7:0] expected;
@@ -508,6 +509,7 @@ module mfp
     .training_sent        (training_sent),
     .training_sent_seen   (training_sent_seen),
     .nak_due              (nak_due),
+    .nak_pending          (nak_pending),
     .nak_sent             (nak_sent),
     .credit_timeout       (credit_timeout),
     .expected             (expected),
@@ -550,6 +552,7 @@ module mfp
     .training_sent        (training_sent),
     .training_sent_seen   (training_sent_seen),
     .nak_due              (nak_due),
+    .nak_pending          (nak_pending),
     .nak_sent             (nak_sent),
     .credit_timeout       (credit_timeout),
     .expected             (expected),

@@ -62,6 +62,7 @@ module neighbor_link
   int unsigned echo_answers_sent = 0;
   int unsigned last_credit_flits = 0;
   int unsigned nak_repeats_received = 0;
+  int unsigned split_starts = 0;
   realtime ignored_nak_time = -1.0;
   event response_driven;
 
@@ -71,6 +72,7 @@ module neighbor_link
   realtime new_session_unsure_until = 0;
   realtime peer_nontraining_time = 0;
   realtime peer_training_time = -1.0e9;
+  int unsigned peer_training_behind = 0;
   realtime good_training_driven = -1.0e9;
   int peer_training_index = -1;
   int unsigned in_injected_at_training = 0;
@@ -109,8 +111,13 @@ module neighbor_link
   int unsigned rx_sync2 [4];
   int unsigned rx_reads [4];
   int unsigned in_words [4];
+  int unsigned valid_run [4];
   bit last_valid [4];
   realtime last_capture [4];
+
+  // lane word numbers less lane 0's, of the flit popped and of the last good training flit
+  int popped_skew [4];
+  int trained_skew [4] = '{0, 0, 0, 0};
 
   // link state
   logic [7:0] expected_seq;
@@ -142,6 +149,7 @@ module neighbor_link
   int training_timer;
   int nak_timer;
   int nak_repeats;
+  int stalled_naks;
   int oldest_idle;
   int credit_low_cycles;
   int idle_cycles;
@@ -234,6 +242,7 @@ module neighbor_link
     nak_pending = 0;
     nak_due = 0;
     nak_repeats = 0;
+    stalled_naks = 0;
     await_replay_start = 1;
     start_due = 0;
     replaying = 0;
@@ -304,6 +313,7 @@ module neighbor_link
     training_timer = 0;
     nak_timer = 0;
     nak_repeats = 0;
+    stalled_naks = 0;
     oldest_idle = 0;
     credit_low_cycles = 0;
     idle_cycles = 0;
@@ -323,6 +333,7 @@ module neighbor_link
     pending_write_index = 0;
     for (int lane = 0; lane < 4; lane++) begin
       in_words[lane] = 0;
+      valid_run[lane] = 0;
       last_valid[lane] = 0;
       last_capture[lane] = 0;
       driven_words[lane] = 0;
@@ -373,8 +384,11 @@ module neighbor_link
       int target_lane;
       bit write;
       bit raw_marker;
+      int unsigned behind;
       word = {in_ctrl[lane], in_data[lane]};
       raw_marker = has_marker(word);
+      behind = valid_run[lane];
+      valid_run[lane] = word[64] ? valid_run[lane] + 1 : 0;
       last_valid[lane] = word[64];
       last_capture[lane] = $realtime;
       if (lane == 0 && capture_on && word[64] && !raw_marker) peer_written++;
@@ -421,6 +435,7 @@ module neighbor_link
               info.epoch = credit_epoch;
               info.reported = reported_pops;
               info.driven = limit_at($realtime - 2.0 * link_period);
+              info.behind = behind;
               rx_fifo[lane].push_back(word);
               rx_info[lane].push_back(info);
               rx_writes[lane]++;
@@ -696,7 +711,8 @@ module neighbor_link
 
   // training flits from the far end
   function automatic void check_training(input lane_word_t words [4], input logic [15:0] header,
-                                         input logic [255:0] payload, input realtime captured);
+                                         input logic [255:0] payload, input realtime captured,
+                                         input word_info_t info);
     bit session;
     bit seen_bit;
     logic [1:0] flit_round;
@@ -750,13 +766,17 @@ module neighbor_link
 
     if (seen_bit && good_training_driven < peer_nontraining_time - 20.0 * link_period)
       fail($sformatf("%s: training flit with seen set before any of ours arrived in this training", who()));
-    if (captured - peer_training_time < 24.0 * core_period - 1.5 * link_period)
+
+    // A training flit captured right behind other words can have waited one
+    // link cycle for each of them in the far transmit FIFO.
+    if (captured - peer_training_time < 24.0 * core_period - (1.5 + real'(peer_training_behind)) * link_period)
       fail($sformatf("%s: training flits %0.3f ns apart, less than 24 core cycles", who(),
                      captured - peer_training_time));
     if (peer_training_index >= 0 && captured - peer_training_time < 26.0 * core_period &&
         in_injected == in_injected_at_training && words[0][39:36] != 4'(peer_training_index + 1))
       fail($sformatf("%s: training index %0d after %0d", who(), words[0][39:36], peer_training_index));
     peer_training_time = captured;
+    peer_training_behind = info.behind;
     peer_training_index = words[0][39:36];
     in_injected_at_training = in_injected;
   endfunction
@@ -809,7 +829,7 @@ module neighbor_link
     bit seen_bit;
     logic [1:0] flit_round;
     logic [1:0] echo;
-    check_training(words, header, payload, captured);
+    check_training(words, header, payload, captured, info);
     session = payload[32];
     seen_bit = payload[33];
     flit_round = payload[35:34];
@@ -819,6 +839,7 @@ module neighbor_link
     sent_pops = 0;
     pop_report_due = 0;
     new_credit_epoch(info.written);
+    trained_skew = popped_skew;
     // a far core reset restarts its round, so the new-session bit alone also retrains
     if (state == UP && session)
       enter_train($sformatf("training flit of round %0d with the new-session bit", flit_round));
@@ -841,6 +862,11 @@ module neighbor_link
 
   function automatic void start_nak();
     if (state != UP || nak_pending) return;
+    if (stalled_naks >= 3) begin
+      enter_train("a flit failed after three NAKs with none accepted");
+      return;
+    end
+    stalled_naks++;
     nak_pending = 1;
     nak_due = 1;
     nak_timer = 0;
@@ -848,7 +874,8 @@ module neighbor_link
   endfunction
 
   // one flit popped from the four lane heads
-  function automatic void receive(input lane_word_t words [4], input realtime captured, input word_info_t info);
+  function automatic void receive(input lane_word_t words [4], input realtime captured, input word_info_t info,
+                                  input bit split);
     logic [255:0] payload;
     logic [27:0] field;
     logic [15:0] header;
@@ -959,7 +986,12 @@ module neighbor_link
           nak_due = 0;
           nak_repeats = 0;
           await_replay_start = 0;
-          if (info.captured > last_in_inject) last_in_inject = -1.0;
+
+          // A lost lane word leaves the lanes one word apart until training.
+          // A replay start joined across the gap can pass its CRC while the
+          // flits after it fail, so only one from a single link cycle ends the error.
+          if (split) split_starts++;
+          else if (info.captured > last_in_inject) last_in_inject = -1.0;
           peer_up_seen = 1;
           if ($realtime > new_session_unsure_until) expect_new_session = 0;
         end
@@ -973,6 +1005,7 @@ module neighbor_link
     if (check_seq == expected_seq) begin
       accept(header, payload, captured, info.number);
       expected_seq = expected_seq + 1;
+      stalled_naks = 0;
     end else if (!accepted_valid[check_seq] || accepted_kind[check_seq] != kind ||
                  accepted_index[check_seq] != header[10:2] || accepted_payload[check_seq] != payload) begin
       fail($sformatf("%s: replayed flit %0d differs from the one accepted", who(), check_seq));
@@ -1025,14 +1058,18 @@ module neighbor_link
     lane_word_t words [4];
     realtime captured;
     word_info_t info;
+    bit split;
     captured = 0;
+    split = 0;
     info = rx_info[0][0];
     for (int lane = 0; lane < 4; lane++) begin
       words[lane] = rx_fifo[lane][0];
       if (rx_info[lane][0].captured > captured) captured = rx_info[lane][0].captured;
+      popped_skew[lane] = int'(rx_info[lane][0].number) - int'(info.number);
+      if (popped_skew[lane] != trained_skew[lane]) split = 1;
       drop_head(lane);
     end
-    receive(words, captured, info);
+    receive(words, captured, info, split);
   endfunction
 
   function automatic void receive_step();
@@ -1093,6 +1130,11 @@ module neighbor_link
   // the last credit goes only on a flit that reports pops the far end has not counted
   function automatic bit control_credit();
     return credits >= 2 || (credits == 1 && pops != sent_pops);
+  endfunction
+
+  // while a NAK is pending the last credit is kept for its repeat
+  function automatic bit refresh_credit();
+    return credits >= 2 || (credits == 1 && pops != sent_pops && !nak_pending);
   endfunction
 
   function automatic void write_training();
@@ -1226,7 +1268,7 @@ module neighbor_link
       replay_next = start_seq;
       replaying = start_seq != next_seq;
       oldest_idle = 0;
-    end else if (counts_far && control_credit()) begin
+    end else if (counts_far && refresh_credit()) begin
       write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd4, 8'd0), 0, null, 0, 8'd0);
     end else if (replaying) begin
       if (credits >= 2) begin
@@ -1240,7 +1282,7 @@ module neighbor_link
         gap_cycles = gap_length;
         gap_length = (gap_length + 1) % 41;
       end
-    end else if (counts_stale && control_credit()) begin
+    end else if (counts_stale && refresh_credit()) begin
       write_flit(2'd0, 9'd0, 1'b0, control_payload(4'd4, 8'd0), 0, null, 0, 8'd0);
     end
   endfunction

@@ -822,6 +822,8 @@ module tb_mfp;
   endtask
 
   task automatic run_lane_loss();
+    int unsigned trainings;
+    int port_round;
     configure_maps(0, 0);
     neighbor.answer_mode = 0;
 
@@ -851,6 +853,53 @@ module tb_mfp;
     neighbor.arm_in_inject(3, 1);
     wait_drained();
     if (neighbor.trainings < 6) fail($sformatf("only %0d trainings after four lane losses", neighbor.trainings));
+
+    // Lane 1 carries no CRC bits. With the far end quiet, its word is the
+    // same in a replay start and in requests or write responses of tracker
+    // entries 0 to 31, so after a lane 1 word is lost among them the replay
+    // start passes joined across the gap while the flit behind fails.
+    // Toward the neighbor, reads end in a write.
+    wrap_tracker();
+    neighbor.answer_hold = 1;
+    trainings = neighbor.trainings;
+    neighbor.arm_in_inject(3, 1);
+    for (int i = 0; i < 6; i++) issue(4'd0, random_address(0), '0, '0);
+    issue(4'd1, random_address(0), random32(), random256());
+    wait_sent();
+    wait_cycles(400);
+    if (neighbor.split_starts == 0) fail("no replay start passed joined across the lost lane 1 word");
+    if (neighbor.trainings == trainings) fail("the neighbor did not retrain after the lost lane 1 word");
+    neighbor.answer_hold = 0;
+    wait_drained();
+    wait_link_up();
+
+    // Toward the port, write responses end in a read response. The response
+    // bound cannot hold while the lanes are a word apart.
+    wrap_tracker();
+    neighbor.answer_hold = 1;
+    for (int i = 0; i < 5; i++) issue(4'd1, random_address(0), random32(), random256());
+    issue(4'd0, random_address(0), '0, '0);
+    wait_sent();
+    wait_cycles(200);
+    check_response_bound = 0;
+    port_round = neighbor.peer_round;
+    neighbor.out_inject_lane = 1;
+    neighbor.out_inject_next = 3;
+    neighbor.answer_hold = 0;
+    for (int i = 0; i < 300 && neighbor.peer_round == port_round; i++) @(posedge core_clk);
+    if (neighbor.peer_round == port_round) fail("the port did not retrain within 300 core cycles of the lost lane 1 word");
+    wait_drained();
+    wait_link_up();
+    check_response_bound = 1;
+  endtask
+
+  // configuration writes to the shadow copy until the next request takes tracker entry 0
+  task automatic wrap_tracker();
+    wait_drained();
+    wait_cycles(100);
+    repeat ((512 - board.accepted % 512) % 512) issue(4'd2, {40'b0, 8'(random32())}, '0, 256'(random_entry(0)));
+    wait_drained();
+    wait_cycles(100);
   endtask
 
   task automatic run_far_reset();

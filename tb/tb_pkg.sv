@@ -456,6 +456,7 @@ package tb_pkg;
     int unsigned epoch;
     int unsigned reported;
     int unsigned driven;
+    int unsigned behind;
   } word_info_t;
 
   // a far bank's answer, waiting for its turn on the link

@@ -73,11 +73,14 @@ set scan_inputs [get_ports {scan_en scan_in*}]
 
 # The raw resets are asynchronous and reach only the two-flop reset synchronizers of their own domain.
 # They are bounded at one core period, and hold is meaningless for them.
+# The zero input delay only gives the bound a start point.
+set_input_delay 0 -clock core_clk $raw_resets
 set_max_delay 666.67 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 
 # scan_en and scan_in hold still in functional operation and move only in shift, which the shift mode
 # times. They are bounded at one shift period so that scan_en settles between the last shift and capture.
+set_input_delay 0 -clock core_clk $scan_inputs
 set_max_delay 10000 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 

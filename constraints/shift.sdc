@@ -63,6 +63,7 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
 # period, and hold is meaningless for them.
 set functional_inputs [get_ports {req_valid req_opcode* req_tag* req_addr* req_mask* req_wdata* rsp_ready rx*_data* rx*_ctrl*}]
 set functional_outputs [get_ports {req_ready rsp_valid rsp_status* rsp_tag* rsp_data* tx*_data* tx*_ctrl*}]
+set_input_delay 0 -clock core_clk $functional_inputs
 set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
 set_false_path -hold -from $functional_inputs
 set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
@@ -73,6 +74,8 @@ set raw_resets [get_ports {core_rst_n link_rst_n rx*_rst_n}]
 
 # The raw resets are asynchronous and reach only the two-flop reset synchronizers of their own domain.
 # They keep the functional bound of one core period, and hold is meaningless for them.
+# The zero input delay only gives the bounds a start point.
+set_input_delay 0 -clock core_clk $raw_resets
 set_max_delay 666.67 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 

@@ -200,3 +200,68 @@ proc macro_buffer {block iterm net name master_name} {
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
 }
+
+# Puts a buffer in front of every leaf buffer or clock gate of a clock whose
+# registers are clocked more than the given spread before its latest ones,
+# and repeats until none is, because the tree builder left the branches
+# behind the clock gates up to 110 ps after the free ones. Returns the
+# buffers added.
+proc lift_early_leaves {block clock spread master_name {passes 6}} {
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    set leaves [dict create]
+    set high -1e9
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} {
+        continue
+      }
+      set high [expr {max($high, $arrival)}]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $leaves $net] || [dict get $leaves $net] < $arrival} {
+        dict set leaves $net $arrival
+      }
+    }
+    set lifted 0
+    dict for {name arrival} $leaves {
+      if {$arrival >= $high - $spread} {
+        continue
+      }
+      set net [$block findNet $name]
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set leaf_buffer [$driver getInst]
+      if {[is_tree_buffer $leaf_buffer]} {
+        set input [$leaf_buffer findITerm A]
+      } elseif {[string match ICG* [[$leaf_buffer getMaster] getName]]} {
+        set input [$leaf_buffer findITerm CLK]
+      } else {
+        continue
+      }
+      set feed [$input getNet]
+      set cell_name "lift_${added}"
+      set cell [odb::dbInst_create $block $master $cell_name]
+      set lifted_net [odb::dbNet_create $block ${cell_name}_net]
+      $lifted_net setSigType CLOCK
+      [$cell findITerm A] connect $feed
+      [$cell findITerm Y] connect $lifted_net
+      reconnect $input $lifted_net
+      lassign [$leaf_buffer getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr added
+      incr lifted
+    }
+    puts [format "lift: %s pass %d, latest register %.1f ps, %d leaves lifted" $clock $pass $high $lifted]
+    if {$lifted == 0} {
+      break
+    }
+    join_regions $block
+    detailed_placement
+  }
+  return $added
+}

@@ -18,10 +18,8 @@ source flow/join_regions.tcl
 source flow/clock_leaves.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# the database keeps no dont-use list, so the hold repair would take delay
-# cells at the transmit ports
+# the database keeps no dont-use list, so it is set in every stage
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 # the kit's clock wire estimate is M2's, and the trees run on M5 and up
 set_wire_rc -clock -layer M5
@@ -58,8 +56,42 @@ foreach name $guide_regions {
   odb::dbRegion_destroy $region
 }
 
+# Clock gates of a stronger size stand at the centre of their registers,
+# because the placer pulled the transmit FIFO's gates up to 40 um towards
+# their enables, and the branches behind ICGx1 gates came out up to 250 ps
+# after the gate.
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_clock_forward* [$inst getName]]} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found px py
+      incr x $px
+      incr y $py
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    incr moved
+  }
+}
+puts "cts: $moved clock gates made $clock_gate_master and moved to their registers"
+detailed_placement
+
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size
+
+# core registers within the skew target of the latest ones
+set_propagated_clock [all_clocks]
+puts "cts: [lift_early_leaves $block core_clk $lift_spread $lift_buffer] buffers lift early core_clk leaves"
 
 # Each transmit lane hangs on one leaf at its pins. Each receive lane's
 # capture registers get a leaf straight from their clock pin, because the
@@ -99,10 +131,13 @@ puts "cts: [join_regions $block] new cells join the regions"
 detailed_placement
 
 source flow/forward_balance.tcl
-set transmit_flop SDFHx1_ASAP7_75t_R
-set transmit_inverter INVx2_ASAP7_75t_R
+set transmit_flop SDFHx4_ASAP7_75t_L
+set transmit_inverter INVx3_ASAP7_75t_L
+set transmit_scan_buffer BUFx2_ASAP7_75t_R
+puts "cts: [strip_transmit_buffers $block $transmit_scan_buffer] buffers taken off the transmit lanes' flops"
 puts "cts: [hold_transmit_paths $block] cells held on the transmit lanes' paths to their ports"
 puts "cts: [uniform_transmit_paths $block $transmit_flop $transmit_inverter] transmit cells given one flavour"
+puts "cts: [join_regions $block] new cells join the regions"
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -110,7 +145,13 @@ read_sdc $func_sdc
 set_dont_touch [get_cells {*u_clock_forward.u_* lane_*_clock tx*_clock_port}]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
+
+# Only hold repair takes the delay cells. Slew repair that took them put a
+# 150 ps delay cell on a receive lane's reset.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 puts "cts: [join_regions $block] new cells join the regions"
 detailed_placement
 check_placement

@@ -27,21 +27,25 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $build/$source_stage/$top.odb
+
+# The parasitics come first, because the core port delays follow the mean
+# clock arrival at the registers as the SDC is read.
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# no delay cells here, since the repair of slew takes them too
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
+source tools/layout_hooks.tcl
 set_dont_touch [get_cells {*u_clock_forward.u_* lane_*_clock tx*_clock_port}]
-define_process_corner -ext_model_index 0 X
 
 remove_fillers
-repair_routed_timing -rounds 4 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1]]
+repair_routed_layout 4 $eco_setup_margin $eco_hold_margin \
+  [list -ext_model_file $platform/rcx_patterns.rules] \
+  [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
 
 # the netlist without fill, for simulation and equivalence
 write_verilog $build/eco/$top.v

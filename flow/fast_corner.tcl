@@ -13,9 +13,9 @@ foreach lib $fast_libs {
 }
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "cts"}]
 read_db $build/$stage/$top.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+
+# The parasitics come first, because the core port delays follow the mean
+# clock arrival at the registers as the SDC is read.
 source $platform/setRC.tcl
 if {$stage eq "route" || $stage eq "eco"} {
   define_process_corner -ext_model_index 0 X
@@ -23,6 +23,9 @@ if {$stage eq "route" || $stage eq "eco"} {
 } else {
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 # one corner a session, so that the forwarded clocks see fast cells only
 set corner fast

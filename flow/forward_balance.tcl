@@ -70,10 +70,12 @@ proc hold_transmit_paths {block} {
   return $count
 }
 
-# Gives every bit of the transmit lanes the same flop and inverter, in the
-# flavour of the forwarded clock's cells, because synthesis and the scan swap
-# left a mix of flavours whose delays spread a lane's bits by up to 90 ps at
-# the slow corner.
+# Gives every bit of the transmit lanes the same flop and inverter, because
+# synthesis and the scan swap left a mix of flavours whose delays spread a
+# lane's bits by up to 90 ps at the slow corner. Fast low-Vt cells keep the
+# rise and fall delays and their 5% derate small: SDFHx4 and INVx3 in LVT
+# left each lane 16 ps more of its window at the slow corner than SDFHx1 and
+# INVx2 in RVT.
 proc uniform_transmit_paths {block flop_master inverter_master} {
   set count 0
   foreach bterm [$block getBTerms] {
@@ -109,6 +111,79 @@ proc uniform_transmit_paths {block flop_master inverter_master} {
         break
       }
       set net [$input getNet]
+    }
+  }
+  return $count
+}
+
+# Takes out the buffers that repair left between a lane flop and its port
+# buffer, which a third of tx1's bits had, so that every bit of a lane has
+# the same three cells to its port: flop, inverter and port buffer. Each such
+# buffer delays its bit by about 20 ps, a third of the window. The flop's
+# other loads (the next scan flop) then hang on a buffer of their own, so
+# that every flop drives the same load.
+proc strip_transmit_buffers {block scan_buffer_master} {
+  set scan_master [[ord::get_db] findMaster $scan_buffer_master]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^tx[0-3]_(data|ctrl)\[} [$bterm getName]]} {
+      continue
+    }
+    set port_buffer [[net_driver [$bterm getNet]] getInst]
+    set net [[$port_buffer findITerm A] getNet]
+    set inverters 0
+    while {1} {
+      set driver [[net_driver $net] getInst]
+      set master [[$driver getMaster] getName]
+      if {[regexp {u_lane_tx\.word} [$driver getName]]} {
+        break
+      } elseif {[string match INV* $master]} {
+        incr inverters
+        set net [[$driver findITerm A] getNet]
+      } elseif {[string match BUF* $master]} {
+        set source_net [[$driver findITerm A] getNet]
+        $net setDoNotTouch 0
+        $source_net setDoNotTouch 0
+        $driver setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] ne $driver} {
+            reconnect $iterm $source_net
+          }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr count
+        set net $source_net
+      } else {
+        error "strip transmit buffers: $master [$driver getName] on the path of [$bterm getName]"
+      }
+    }
+    if {$inverters != 1} {
+      error "strip transmit buffers: [$bterm getName] has $inverters inverters behind its flop"
+    }
+    set flop $driver
+    set others {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $flop && ![string match INV* [[$inst getMaster] getName]]} {
+        lappend others $iterm
+      }
+    }
+    if {[llength $others]} {
+      set name "[$bterm getName]_scan"
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set buffer [odb::dbInst_create $block $scan_master $name]
+      set scan_net [odb::dbNet_create $block ${name}_net]
+      $net setDoNotTouch 0
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $scan_net
+      foreach iterm $others {
+        reconnect $iterm $scan_net
+      }
+      lassign [$flop getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
     }
   }
   return $count

@@ -15,6 +15,7 @@ read_db $build/floorplan/$top.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 source flow/join_regions.tcl
+source tools/layout_hooks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -43,7 +44,7 @@ source flow/clock_leaves.tcl
 source flow/forward_balance.tcl
 puts "place: [hold_transmit_paths [ord::get_db_block]] cells held on the transmit lanes' paths"
 set_max_fanout $max_fanout [current_design]
-set_opt_config -effort high -area_per_period $area_per_period
+set_repair_effort $area_per_period
 repair_design -max_wire_length $max_wire_length
 puts "place: [join_regions [ord::get_db_block]] new cells join the regions"
 detailed_placement

@@ -31,10 +31,23 @@ proc worst {paths} {
   return $slack
 }
 
+# registers apart from the macros, which are clocked early on purpose
 foreach name {core_clk link_clk rx0_clk rx1_clk rx2_clk rx3_clk} {
-  set pins [all_registers -clock [get_clocks $name] -clock_pins]
-  lassign [spread $pins] low high skew
-  puts $out [format "latency %-8s sinks %6d  min %6.1f  max %6.1f  spread %6.1f ps" $name [llength $pins] $low $high $skew]
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock [get_clocks $name] -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend macros $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  lassign [spread $registers] low high skew
+  puts $out [format "latency %-8s sinks %6d  min %6.1f  max %6.1f  spread %6.1f ps" $name [llength $registers] $low $high $skew]
+  if {[llength $macros]} {
+    lassign [spread $macros] low high skew
+    puts $out [format "macros  %-8s sinks %6d  min %6.1f  max %6.1f  spread %6.1f ps" $name [llength $macros] $low $high $skew]
+  }
 }
 foreach lane {0 1 2 3} {
   lassign [spread [get_pins "g_rx_lane\\\[$lane\\\].u_lane_rx.word*/CLK"]] low high skew

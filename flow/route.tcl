@@ -17,13 +17,16 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $build/cts/$top.odb
+
+# The parasitics come first, because the core port delays follow the mean
+# clock arrival at the registers as the SDC is read.
+source $platform/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_dont_touch [get_cells {*u_clock_forward.u_* lane_*_clock tx*_clock_port}]
 
 set block [ord::get_db_block]
@@ -39,7 +42,10 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # repair on global-route wires, then route the moved and new cells again
 estimate_parasitics -global_routing
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -hold -hold_margin $route_hold_margin
+repair_timing -setup
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt

@@ -13,12 +13,15 @@ foreach lib $slow_libs {
 }
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "route"}]
 read_db $build/$stage/$top.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+
+# The parasitics come first, because the core port delays follow the mean
+# clock arrival at the registers as the SDC is read.
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 set corner slow
 set routed 1

@@ -22,6 +22,13 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The receive capture registers hang on a short leaf from their lane's clock
+# pin, for the source-synchronous input window; the lane's FIFO registers
+# behind them are clocked later on the rest of the lane's tree.
+[[timing.offset]]
+name = ["g_rx_lane*.u_lane_rx.word*"]
+reason = "receive capture registers clocked at the lane's clock pin for the input window at the pins"
+
 # memories
 [[macro]]
 name = "fakeram7_256x34"

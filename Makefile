@@ -20,12 +20,12 @@ endif
 
 FLOW_COMMON := flow/settings.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/join_regions.tcl flow/scan_stitch.tcl flow/report.tcl flow/clock_leaves.tcl \
+PLACE_SCRIPTS := tools/layout_hooks.tcl flow/place.tcl flow/join_regions.tcl flow/scan_stitch.tcl flow/report.tcl flow/clock_leaves.tcl \
   flow/forward_balance.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forward_balance.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts route eco gds signoff $(OWN_CHECKS) check picture model ci clean FORCE
+.PHONY: all synth floorplan place cts route eco gds handoff signoff $(OWN_CHECKS) check picture model ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds
@@ -80,7 +80,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/stamp
 	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
 
 # ECO on the routed layout, in the functional mode and then in shift
-ECO_SCRIPTS := flow/eco.tcl flow/slow_corner.tcl flow/fast_corner.tcl flow/report.tcl flow/report_clocks.tcl
+ECO_SCRIPTS := tools/layout_hooks.tcl flow/eco.tcl flow/slow_corner.tcl flow/fast_corner.tcl flow/report.tcl flow/report_clocks.tcl
 
 $(BUILD)/eco/stamp: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).def $(FUNC_SDC) constraints/shift.sdc $(FLOW_COMMON) $(ECO_SCRIPTS))
@@ -97,6 +97,38 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/eco/$(TOP).odb flow/gds.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/eco/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
 
+# hand-off views of the final layout, each corner's timing in a session of its own
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_SCRIPTS := flow/handoff_view.tcl flow/handoff_abstract.tcl flow/check_handoff.py flow/pin_order.txt
+HANDOFF_SDC := $(HANDOFF)/sessions/model.sdc
+
+$(HANDOFF)/stamp: $(BUILD)/eco/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/eco/$(TOP).def $(FUNC_SDC) constraints/shift.sdc $(FLOW_COMMON) $(HANDOFF_SCRIPTS),$(HANDOFF_CORNERS))
+
+$(HANDOFF)/check.txt: $(HANDOFF)/stamp $(BUILD)/final/$(TOP).gds
+	rm -rf $(HANDOFF)/sessions $(HANDOFF)/$(TOP).* $(HANDOFF)/$(TOP)_*
+	mkdir -p $(HANDOFF)/sessions/abstract
+	sed '/^set_driving_cell /d' $(FUNC_SDC) > $(HANDOFF_SDC)
+	! grep -n set_driving_cell $(HANDOFF_SDC)
+	for corner in $(HANDOFF_CORNERS); do \
+	  mkdir -p $(HANDOFF)/sessions/$$corner; \
+	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_SDC) $(call MEASURE,$(HANDOFF)/sessions/$$corner) \
+	    $(call layout,$(HANDOFF)/sessions/$$corner,flow/handoff_view.tcl) > /dev/null 2>&1 || \
+	    { tail -20 $(HANDOFF)/sessions/$$corner/log; exit 1; }; \
+	done
+	$(call MEASURE,$(HANDOFF)/sessions/abstract) $(call layout,$(HANDOFF)/sessions/abstract,flow/handoff_abstract.tcl) \
+	  > /dev/null 2>&1 || { tail -20 $(HANDOFF)/sessions/abstract/log; exit 1; }
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/eco/$(TOP).v $(HANDOFF)/
+	cp $(FUNC_SDC) $(HANDOFF)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	python3 flow/check_handoff.py $(HANDOFF) $(TOP) flow/pin_order.txt $(HANDOFF_CORNERS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+	@for session in $(HANDOFF_CORNERS) abstract; do \
+	  echo "session $$session $$(sed -n 's/.*Elapsed (wall clock).*: //p' $(HANDOFF)/sessions/$$session/time.txt)"; \
+	done
+
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
@@ -104,6 +136,7 @@ cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
+handoff: $(HANDOFF)/check.txt
 
 # the Murphi protocol models, outside CI (about six minutes)
 model:
@@ -156,9 +189,12 @@ signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 
 # every landing: sign-off's source checks, the flow through placement, the
 # early sign-off of the placed layout and the floorplan check, which must also
-# refuse a turned macro, a pin out of order and a tracker cell out of its home
+# refuse a turned macro, a pin out of order and a tracker cell out of its home,
+# then the flow through the ECO stage and the checks of its layout, which must
+# refuse a misspelt port, a broken layout and slack that is not pending
 CI_STEPS := ci-model-tests ci-sources ci-mutants ci-reset-x ci-place ci-early ci-floorplan ci-turned-macro \
-  ci-moved-pin ci-tracker-out ci-route ci-scan ci-equiv
+  ci-moved-pin ci-tracker-out ci-route ci-route-checks ci-misspelt-port ci-broken-layout ci-unlisted-slack \
+  ci-scan ci-equiv
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -190,11 +226,66 @@ ci-route: $(BUILD)/route/$(TOP).odb
 	test -f $(BUILD)/route/reports/drc.rpt
 	! grep -q 'violation type' $(BUILD)/route/reports/drc.rpt
 
-ci-equiv: $(BUILD)/route/$(TOP).odb
-	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(BUILD)/route/$(TOP).v
+# the layout after the ECO stage in one session, and each mode's constraints
+# and slack in one session for each corner
+CHECK_MODES := func shift
+CHECK_CORNERS := slow fast
+CHECKS := $(BUILD)/eco/checks
+TIMING_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/$(mode)_$(corner)/report.txt))
+VERDICT = python3 flow/ci_verdict.py $(1) --design $(TOP) --pending $(2) --modes $(CHECK_MODES) --corners $(CHECK_CORNERS)
 
-ci-scan: $(BUILD)/route/$(TOP).odb
-	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/route/$(TOP).v
+$(CHECKS)/layout/report.txt: $(BUILD)/eco/$(TOP).odb flow/route_checks.tcl tools/layout_hooks.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	CHECK_REPORT=$@ $(call layout,$(@D),flow/route_checks.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+
+$(CHECKS)/%/report.txt: $(BUILD)/eco/$(TOP).odb flow/route_timing.tcl $(FLOW_COMMON) $(FUNC_SDC) constraints/shift.sdc
+	mkdir -p $(@D)
+	CHECK_MODE=$(firstword $(subst _, ,$*)) CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_REPORT=$@ \
+	  $(call layout,$(@D),flow/route_timing.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+
+ci-route-checks: $(CHECKS)/layout/report.txt $(TIMING_REPORTS)
+	$(call VERDICT,$^,signoff/pending)
+
+# refusals of the route checks, each on a copy with its faults put in
+REFUSED := $(BUILD)/eco/refused
+
+ci-misspelt-port: $(CHECKS)/layout/report.txt $(TIMING_REPORTS)
+	mkdir -p $(REFUSED)/misspelt_port
+	sed 's/{req_valid /{req_vaild /' $(FUNC_SDC) > $(REFUSED)/misspelt_port/func.sdc
+	grep -q req_vaild $(REFUSED)/misspelt_port/func.sdc
+	CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=$(REFUSED)/misspelt_port/func.sdc CHECK_REPORT=$(REFUSED)/misspelt_port/report.txt \
+	  $(call layout,$(REFUSED)/misspelt_port,flow/route_timing.tcl) > /dev/null 2>&1 || { tail -20 $(REFUSED)/misspelt_port/log; exit 1; }
+	grep -qx 'unmatched get_ports req_vaild' $(REFUSED)/misspelt_port/report.txt
+	! $(call VERDICT,$(CHECKS)/layout/report.txt $(REFUSED)/misspelt_port/report.txt \
+	  $(filter-out $(CHECKS)/func_slow/report.txt,$(TIMING_REPORTS)),signoff/pending) > $(REFUSED)/misspelt_port/verdict.txt
+	grep 'req_vaild' $(REFUSED)/misspelt_port/verdict.txt
+
+ci-broken-layout: $(BUILD)/eco/$(TOP).odb $(TIMING_REPORTS)
+	mkdir -p $(REFUSED)/broken_layout/check
+	BROKEN_DB=$(REFUSED)/broken_layout/$(TOP).odb $(call layout,$(REFUSED)/broken_layout,tests/cases/broken_layout.tcl) \
+	  > /dev/null 2>&1 || { tail -20 $(REFUSED)/broken_layout/log; exit 1; }
+	CHECK_DB=$(REFUSED)/broken_layout/$(TOP).odb CHECK_REPORT=$(REFUSED)/broken_layout/report.txt \
+	  $(call layout,$(REFUSED)/broken_layout/check,flow/route_checks.tcl) > /dev/null 2>&1 || { tail -20 $(REFUSED)/broken_layout/check/log; exit 1; }
+	rm -f $(REFUSED)/broken_layout/$(TOP).odb
+	grep -qx 'unrouted_nets 1' $(REFUSED)/broken_layout/report.txt
+	grep -qx 'unconnected_supply_pins 1' $(REFUSED)/broken_layout/report.txt
+	grep -q '^grid VDD [1-9]' $(REFUSED)/broken_layout/report.txt
+	grep -q '^macro .* is turned (R180)$$' $(REFUSED)/broken_layout/report.txt
+	! $(call VERDICT,$(REFUSED)/broken_layout/report.txt $(TIMING_REPORTS),signoff/pending) > $(REFUSED)/broken_layout/verdict.txt
+	grep -E 'unrouted nets|unconnected supply pins|grid faults|macro faults|wiring faults' $(REFUSED)/broken_layout/verdict.txt
+
+ci-unlisted-slack: $(CHECKS)/layout/report.txt $(TIMING_REPORTS)
+	mkdir -p $(REFUSED)/unlisted_slack
+	grep -v '^$(TOP):slack:' signoff/pending > $(REFUSED)/unlisted_slack/pending
+	! $(call VERDICT,$^,$(REFUSED)/unlisted_slack/pending) > $(REFUSED)/unlisted_slack/verdict.txt
+	grep ':slack:.* not in ' $(REFUSED)/unlisted_slack/verdict.txt
+	grep -q '^FAIL $(TOP):slack:setup/func/SS: ' $(REFUSED)/unlisted_slack/verdict.txt
+
+ci-equiv: $(BUILD)/eco/$(TOP).odb
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(BUILD)/eco/$(TOP).v
+
+ci-scan: $(BUILD)/eco/$(TOP).odb
+	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
 
 ci-early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out build/signoff_early

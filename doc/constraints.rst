@@ -4,9 +4,10 @@ Constraints
 The block is timed in two modes, each from its own SDC in ``constraints/``.
 ``func.sdc`` times the functional clocks at the specification's targets and
 ``shift.sdc`` times scan shift with every clock at 10 ns and ``scan_en`` at 1
-by case analysis. The corners are SS at 0.63 V and 100 C with maximum RC, and
-FF with minimum RC, both with 5% derate on cells and nets and 10% on the SRAM
-macros, which have only a typical view.
+by case analysis. The corners are SS at 0.63 V and 100 C and FF, both with
+5% derate on cells and nets and 10% on the SRAM macros, which have only a
+typical view. The kit has one set of extraction rules, so both corners take
+the same wire parasitics.
 
 Clocks
 ------

@@ -9,12 +9,89 @@ what it can rely on.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/mfp/views/``: the GDS,
-the LEF abstract, Liberty for the slow and fast corners (each written in a
-session of its own, from an SDC without driving cells), the final netlist,
-SPEF for each corner and the SDC of both modes. The block's pins are on the
+``make handoff`` writes the views of the final layout (after the ECO stage)
+into ``build/mfp/handoff/`` and checks them. The block's pins are on the
 south edge only, on M5 and M7. Signal routing inside the block uses M1 to M7,
 and the power mesh M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner
+     - written by
+   * - layout
+     - ``mfp.gds``
+     - all
+     - copied from ``make gds``
+   * - abstract
+     - ``mfp.lef``
+     - all
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing
+     - ``mfp_slow.lib``, ``mfp_fast.lib``
+     - SS at 0.63 V and 100 C, FF at 0.77 V and 0 C
+     - ``write_timing_model``, one session for each corner
+   * - parasitics
+     - ``mfp_slow.spef``, ``mfp_fast.spef``
+     - SS, FF
+     - ``extract_parasitics`` in the session of that corner
+   * - netlist
+     - ``mfp.v``
+     - all
+     - the ECO stage's netlist, without power pins or fill cells
+   * - netlist with supplies
+     - ``mfp_power.v``
+     - all
+     - ``write_verilog -include_pwr_gnd``, every placed cell included
+   * - constraints
+     - ``mfp_func.sdc``, ``mfp_shift.sdc``
+     - all
+     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
+
+Each timing view is written in a session of its own, with only the Liberty
+of its corner loaded, because with both corners loaded a model can take the
+slow clock-to-output into the fast view and hide hold misses at the chip
+level. The views are also written from ``constraints/func.sdc`` without its
+``set_driving_cell`` line, since a model can count the driving buffer on the
+clock ports into every arc. With the present layout tool neither effect was
+seen. Views written with both corners loaded differed from these by at most
+0.4 ps, and views written with the driving cell were the same files.
+
+In each session the routed layout is extracted with the kit's extraction
+rules, the parasitics are written as SPEF and read back, and the model is
+timed on that file. The kit gives one set of rules for every corner, so the
+two SPEF files carry the same parasitics. The SRAM macros have a typical view
+only, which is loaded at both corners. No TT view is written, since the flow's
+settings list no TT libraries.
+
+The SDC files handed off are the mode SDCs as they are, and they source the
+sign-off command's SDC procedures (``at_mean_arrival``). The model leaves out
+the path exceptions that are given with ``-to`` or ``-through`` (such as the
+bounds on the synchronizer inputs), so its checks at the inputs can be tighter
+than the block's own timing.
+
+The check after writing fails when a view is missing or empty, when the
+abstract lacks macro ``mfp``, a port bit of ``flow/pin_order.txt`` or a
+supply pin, when a timing view has no cell ``mfp`` with setup or hold checks
+and output arcs of ``core_clk`` and ``link_clk``, or when the FF
+clock-to-output of the first registered output is not shorter than the SS one.
+That output is ``req_ready``, and the figures below are the first entries of
+its rise tables (a clock slew of 0 ps and no load beyond the pin's own).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` to ``req_ready``, late
+     - early
+   * - SS
+     - 493.26 ps
+     - 476.68 ps
+   * - FF
+     - 264.92 ps
+     - 256.87 ps
 
 Clocks
 ------

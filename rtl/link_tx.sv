@@ -198,6 +198,7 @@ module link_tx
   logic [11:0] fill_nak_share;
   logic [11:0] fill_start_share;
   logic [11:0] fill_refresh_share;
+  logic        fill_nak_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,6 +208,7 @@ module link_tx
       fill_nak_share <= crc_payload_share(control_payload(CONTROL_NAK, 8'd0, 8'd0, 8'd0));
       fill_start_share <= crc_payload_share(control_payload(CONTROL_REPLAY_START, 8'd0, 8'd0, 8'd0));
       fill_refresh_share <= crc_payload_share(control_payload(CONTROL_REFRESH, 8'd0, 8'd0, 8'd0));
+      fill_nak_pending <= 1'b0;
     end else begin
       fill_expected <= expected;
       fill_pops <= pops;
@@ -214,6 +216,7 @@ module link_tx
       fill_nak_share <= crc_payload_share(control_payload(CONTROL_NAK, expected, pops, expected));
       fill_start_share <= crc_payload_share(control_payload(CONTROL_REPLAY_START, expected, pops, 8'd0));
       fill_refresh_share <= crc_payload_share(control_payload(CONTROL_REFRESH, expected, pops, 8'd0));
+      fill_nak_pending <= nak_pending;
     end
   end
 
@@ -243,7 +246,10 @@ module link_tx
   // While a NAK is pending the last credit is kept for its repeat. The far
   // end counts the headers that this port then drops unchecked, so it sends
   // no refresh, and a refresh here could leave no credit for the repeat.
-  assign refresh_credit = spare_credit || (last_credit && !nak_pending);
+  // The flag comes from link_rx across the lane strip and is registered
+  // here. In its first cycle the NAK itself is due and is picked ahead of
+  // any refresh that the last credit would allow.
+  assign refresh_credit = spare_credit || (last_credit && !fill_nak_pending);
 
   // refresh rule against the far end's rebuilt view
   logic [7:0] ack_ahead;

@@ -150,12 +150,73 @@ middle of its 72 bits.
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS, at 0.63 V at SS. The mesh on
-M8 and M9 is fed from the chip's bumps directly above it. The static IR
-analysis assumes one feed point per rail at each bump site on a 50 um pitch,
-at the workload's power with 2 mW per ``fakeram_256x64``, 3 mW per
-``fakeram_256x128`` and 1 mW per smaller macro. The block's drop limit is 3%
-of the supply per rail, and the chip's share of the drop comes on top of it.
+The block has one supply, VDD, and ground, VSS, at 0.63 V at SS. Its supply
+pins are the M9 straps, and the chip's bumps join them from directly above.
+The grid assumes bumps at 54 um per rail in x, in two rows 54 um apart (y =
+30 um and 84 um in the block), with each VSS bump halfway between two VDD
+bumps, so that 12 VDD and 10 VSS bumps stand over the block. Each bump's pad
+is taken as 20 um square and must join every M9 strap of its net beneath it
+over the whole overlap, which is three straps a pad. ``flow/power_sources.py``
+writes the sign-off's feed points from the routed DEF in that way, one strap
+width apart along each strap under a pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - VDD and VSS straps in the core
+     - over the macros
+     - share of the signal tracks, core and over the macros
+   * - M1, M2
+     - rails of 0.018 um on the rows
+     - none (the macros' own pins are on M4)
+     -
+   * - M5
+     - 0.12 um, a pair every 4.32 um
+     - 0.12 um, a pair every 2.16 um
+     - 10%, 23%
+   * - M6
+     - 0.288 um, a pair every 10.8 um
+     - 0.288 um, a pair every 4.32 um
+     - 8%, 18%
+   * - M7
+     - 0.544 um, a pair every 21.6 um
+     - 0.288 um, a pair every 4.32 um
+     - 8%, 20%
+   * - M8, M9
+     - 2.0 um, 1.0 um apart, a pair every 6.0 um
+     - as in the core
+     - no signals
+
+Because no signal is routed above M7, M8 and M9 take the widest strap that
+the deck allows (2.0 um, rules M8.W.5 and M9.W.5) at the spacing it requires
+between long straps (1.0 um, M8.S.8 and M9.S.8), so that each net covers a
+third of both layers. The macros draw 98 mW of the 132 mW at the workload,
+and a register file 9 mW on 8.4 by 33.6 um, nine times the block's average
+density. Over the macros the M6 straps are therefore 2.5 times and the M7
+straps five times as dense as in the core.
+
+The static drop is judged at the workload's power, with 2 mW per
+``fakeram_256x64``, 3 mW per ``fakeram_256x128`` and 1 mW per smaller macro
+on top of the Liberty figures. The block's limit is 3% of the supply per rail,
+and the chip's share of the drop comes on top of it. The sign-off's ``ir``
+check gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - VDD
+     - VSS
+     - worst place
+   * - run 04 grid, one feed point a bump
+     - 12.4%
+     - 11.0%
+     - the metadata register file ``u_tracker.g_meta[1]``
+   * - this grid and bump model, routed
+     - 1.50%
+     - 1.64%
+     - a macro clock buffer in the corner between the replay buffer macros
 
 Link neighbor
 -------------

@@ -74,6 +74,9 @@ set guide_regions {tracker response_side}
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
+# The macro grid reaches 1.08 um past each macro, so that the core straps
+# come within the placement halo and feed the rows along the macros.
+set macro_grid_halo 1.08
 
 # placement
 set place_density 0.70

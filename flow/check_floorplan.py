@@ -355,7 +355,7 @@ def check(design, sizes, settings, order, routed=False):
         scan_ends = [pin for pin in ends if pin.startswith("scan_out")]
         if scan_ends != [f"scan_out[{chain}]"]:
             fail(f"chain {chain} ends at {scan_ends or 'no scan port'}, not at scan_out[{chain}]")
-        if re.search(r"\.meta\[\d+\]", members[-1]):
+        if re.search(r"\.meta(\[\d+\])?\$", members[-1]):
             fail(f"chain {chain} ends on the synchronizer stage {members[-1]}")
         roots = {clock_root(design.net_of.get((inst, "CLK"))) for inst in members}
         if roots != {clock}:

@@ -86,8 +86,9 @@ foreach inst [$block getInsts] {
 puts "cts: $moved clock gates made $clock_gate_master and moved to their registers"
 detailed_placement
 
+# No skew on purpose, so that timing repair keeps the balanced tree.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -max_skew 0
 
 # core registers within the skew target of the latest ones
 set_propagated_clock [all_clocks]
@@ -145,12 +146,13 @@ read_sdc $func_sdc
 set_dont_touch [get_cells {*u_clock_forward.u_* lane_*_clock tx*_clock_port}]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup
 
-# Only hold repair takes the delay cells. Slew repair that took them put a
-# 150 ps delay cell on a receive lane's reset.
+# Only timing repair takes the delay cells. Slew repair that took them put a
+# 150 ps delay cell on a receive lane's reset. Setup and hold are repaired
+# together, since a setup repair without the delay cells for its hold was
+# taken back whole.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 puts "cts: [join_regions $block] new cells join the regions"
 detailed_placement

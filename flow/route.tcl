@@ -42,9 +42,8 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # repair on global-route wires, then route the moved and new cells again
 estimate_parasitics -global_routing
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement

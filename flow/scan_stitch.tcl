@@ -54,8 +54,8 @@ proc net_driver_of {net} {
 set units [dict create]
 set second_stage [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {\.meta\[[0-9]+\]} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-    set next [string map {.meta\[ .q\[} [$inst getName]]
+  if {[regexp {\.meta(\\?\[[0-9]+\\?\])?\$} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    regsub {\.meta(\\?\[|\$)} [$inst getName] {.q\1} next
     if {[$block findInst $next] eq "NULL"} {
       error "scan: no second stage $next for [$inst getName]"
     }
@@ -80,9 +80,10 @@ foreach inst [$block getInsts] {
   }
   set falling [expr {[string match SDFL* $master] != $inverted}]
   set members [list $inst]
-  set meta [regexp {\.meta\[[0-9]+\]} [$inst getName]]
+  set meta [regexp {\.meta(\\?\[[0-9]+\\?\])?\$} [$inst getName]]
   if {$meta} {
-    lappend members [$block findInst [string map {.meta\[ .q\[} [$inst getName]]]
+    regsub {\.meta(\\?\[|\$)} [$inst getName] {.q\1} next
+    lappend members [$block findInst $next]
   }
   lassign [$inst getLocation] x y
   set gate [[$inst findITerm CLK] getNet]

@@ -108,9 +108,9 @@ foreach flavour {R L SL} {
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set clock_gate_master ICGx4_ASAP7_75t_L
-# leaves clocked over 45 ps before the latest core register get a buffer
-# in front (the skew target is 60 ps, and routing adds some)
-set lift_spread 45
+# leaves clocked over 35 ps before the latest core register get a buffer
+# in front (the skew target is 60 ps, and repair and routing add some)
+set lift_spread 35
 set lift_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10
 set route_hold_margin 5

@@ -1,8 +1,10 @@
-Reset and scan checks
-=====================
+Reset, scan and route checks
+============================
 
 Two simulations stand beside the bench: the RTL from an unknown start in four
-states, and the scan chains of the netlist in shift mode.
+states, and the scan chains of the netlist in shift mode. The layout after
+the ECO stage is checked in CI for the faults that would otherwise show only
+in the whole sign-off run.
 
 Reset in four states
 ~~~~~~~~~~~~~~~~~~~~
@@ -79,8 +81,8 @@ passes only if the flush fails on that chain alone.
 Results
 ~~~~~~~
 
-On the routed netlist of run 04 after the ECO (``build/mfp/eco/mfp.v``,
-28,172 scan flops), and on the RTL of commit ``b035f9d``:
+On the routed netlist of run 11 after the ECO (``build/mfp/eco/mfp.v``,
+28,175 scan flops), and on the RTL of commit ``e1e9f5f``:
 
 .. list-table::
    :header-rows: 1
@@ -88,18 +90,15 @@ On the routed netlist of run 04 after the ECO (``build/mfp/eco/mfp.v``,
    * - chains
      - clock
      - flops each
-   * - 0 to 8
+   * - 0 to 9
      - ``core_clk``
-     - 2,108
-   * - 9
-     - ``core_clk``
-     - 2,109
+     - 2,104 to 2,128 (each synchronizer's two stages stay together)
    * - 10
      - ``link_clk``
-     - 165
+     - 166
    * - 11
      - ``link_clk``
-     - 166
+     - 165
    * - 12 to 15
      - ``rx0_clk`` to ``rx3_clk``
      - 1,690
@@ -114,10 +113,10 @@ On the routed netlist of run 04 after the ECO (``build/mfp/eco/mfp.v``,
      - ``RESET X CHECK PASS``, 7,794 samples, no unknown control output
      - 1 s
    * - ``make scan-flush``
-     - ``SCAN FLUSH PASS``, 34,768 bits compared
+     - ``SCAN FLUSH PASS``, 35,072 bits compared
      - 7 s
    * - ``make scan-flush-broken``
-     - chain 5 fails alone (1,055 wrong bits), so the target passes
+     - chain 5 fails alone (1,065 wrong bits), so the target passes
      - 7 s
 
 The first four-state runs failed four of the design's own assertions, which
@@ -125,3 +124,145 @@ compared unknown copies of the empty receive FIFOs' heads or ran while the
 reset was still unknown. They now compare exactly (``===``) or are disabled
 until the reset is known. A copy of the bench that skipped ``core_rst_n`` in
 the full reset failed with ``req_ready is x at 3.333 ns``.
+
+Route checks
+~~~~~~~~~~~~
+
+``make ci-route-checks`` judges the last routed database of the flow
+(``build/mfp/eco/mfp.odb``), so CI runs the flow through the ECO stage. One
+session checks the layout (``flow/route_checks.tcl``), and one session for
+each mode and corner (``func`` and ``shift``, slow and fast) extracts the
+parasitics, reads the mode's SDC and times it (``flow/route_timing.tcl``).
+Each writes one line for each check with its count to
+``build/mfp/eco/checks/NAME/report.txt``. ``flow/ci_verdict.py`` reads the
+five reports and fails on any count that is not zero, on a line that it
+cannot read, and on a report or a line that is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - counts
+   * - ``macro_faults``
+     - macros that are not fixed, are turned (other than N, FN and FS), leave
+       the core, stand off the M4 track pitch, have an M5 track over the pin
+       column of a register file, or stand closer than ``macro_back_gap``
+       (1.08 um) to another macro
+   * - ``cells_on_macros``
+     - cells that overlap a macro
+   * - ``unconnected_supply_pins``
+     - power pins not on ``VDD`` and ground pins not on ``VSS``, of every
+       instance
+   * - ``grid_faults``
+     - shapes and pins of ``VDD`` or ``VSS`` that ``check_power_grid`` finds
+       cut off from the grid
+   * - ``unrouted_nets``
+     - signal nets with a driver and a load but no wiring
+   * - ``wiring_faults``
+     - opens and dead ends in the wiring, from the router's own check
+   * - ``router_violations``
+     - design rule violations of the wiring as the router reads the rules
+       (``drt::check_drc``), since the ECO routes again after
+       ``ci-route`` has read the router's report
+   * - ``unmatched_queries``
+     - patterns of ``get_ports``, ``get_pins``, ``get_cells``, ``get_nets``,
+       ``get_clocks`` and ``get_lib_cells`` in the SDC that match nothing,
+       each pattern of a list on its own
+   * - ``unconstrained_endpoints``
+     - endpoints that ``check_setup -unconstrained_endpoints`` lists, less the
+       forwarded clock ports ``tx0_clk`` to ``tx3_clk``
+   * - ``slack``
+     - for each path group and check (``setup``, ``output_setup``, ``hold``,
+       ``output_hold``), the worst slack, its endpoint and the number of
+       failing endpoints
+
+The SDC is read after extraction, because the core port delays take the mean
+clock arrival of the registers as the SDC is read. The flow's slow-corner
+report (``flow/slow_corner.tcl``) reads it before extraction, and there the
+core outputs come out 13 ps worse. A negative slack fails
+unless ``signoff/pending`` lists its sign-off key, which is made of the
+check, the mode and the corner (``mfp:slack:output_setup/func/SS`` for a
+failing output in the functional mode at the slow corner, ``FF`` at the fast
+one). A ``*`` in a pending key matches any mode or corner. The typical corner
+is not timed in CI.
+
+Three targets check the check, each on one copy with its faults put in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - copy
+     - must give
+   * - ``ci-misspelt-port``
+     - ``func.sdc`` with ``req_valid`` spelt ``req_vaild`` in the list of
+       core inputs
+     - ``unmatched get_ports req_vaild``
+   * - ``ci-broken-layout``
+     - the layout from ``tests/cases/broken_layout.tcl``: the output net of
+       ``u_core_reset.u_sync.meta`` without its wires and the flop's ``VDD``
+       pin disconnected, one response data macro turned to R180 in its
+       place, and the ``VDD`` vias over ``u_tracker.g_meta[1]`` removed
+     - one unrouted net, one unconnected supply pin, a turned macro and
+       ``VDD`` grid faults
+   * - ``ci-unlisted-slack``
+     - ``signoff/pending`` without its slack rows
+     - ``mfp:slack:setup/func/SS`` and the other slack misses as failures
+
+On the layout of run 11 after the ECO, the layout checks find no fault in 15
+macros, 286,356 supply pins and 86,456 routed nets, no SDC query matches
+nothing, and no endpoint is unconstrained in either mode. The worst slacks of
+the timing sessions are these, and none is negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup
+     - worst hold
+   * - ``func``, slow
+     - +2.3 ps (``u_link_tx.refresh_now``); transmit outputs +8.9 ps
+     - transmit outputs +7.8 ps
+   * - ``func``, fast
+     - met
+     - +10.0 ps (a scan input in the tracker)
+   * - ``shift``, slow
+     - met
+     - +27.1 ps
+   * - ``shift``, fast
+     - met
+     - +10.0 ps (a scan input in the tracker)
+
+On run 04 the same checks found 28,923 unconstrained endpoints in ``func``
+and 356 in ``shift``: the ports ``scan_en``, ``scan_in``, the raw resets and,
+in ``shift``, the functional inputs had no input delay, so they started no
+path and the ``set_max_delay`` bounds on them timed nothing. Both SDC files
+now give those ports a zero input delay on ``core_clk``. The five sessions
+take about two minutes at four threads, and the three refusals about 15 s.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check passes its bars, and its draw on the RTL of
+commit ``e1e9f5f`` left six survivors. Three got bench cases that fail with
+the mutant and pass on the RTL: a deskew case in ``lane_loss`` that loses
+lane words of two training flits (survivor 9), stray responses after a core
+reset in ``backlog`` (97), and an idle replay start after a late response in
+``credits`` (99). Three are not caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it is not caught
+   * - reset value of ``u_link_tx.idle_cycles`` changed to 2
+     - no port can show it: the counter feeds only the idle refresh, which
+       is sent in UP, and the training flits that come first clear it
+   * - pair 24 and 25 of data bank 0's row finder always taken as not free
+     - it shows only when those rows are bank 0's only free rows, bank 1 is
+       full and two responses land on consecutive cycles, which the bench
+       does not steer the neighbor to reach
+   * - the credit timer also counting outside UP
+     - it retrains the link only when a training lasts at least 1,023 core
+       cycles and UP comes in one of two cycles, which a run would need some
+       30 long trainings to hit

@@ -35,6 +35,7 @@ module neighbor_link
   int inject_kinds = 3'b011;
   int out_inject_next = 0;
   int out_inject_lane = 0;
+  logic [3:0] training_drop_lanes [$];
   int in_inject_next = 0;
   int in_inject_lane = 0;
   int unsigned in_inject_at = 0;
@@ -1378,6 +1379,15 @@ module neighbor_link
       end
       if (kind == 2) for (int lane = 0; lane < 4; lane++) drive.word[lane] = '0;
       if (kind == 3) drive.word[target_lane] = '0;
+
+      // lane words lost from our next training flits, one mask a flit
+      if (flit.training && training_drop_lanes.size() > 0) begin
+        logic [3:0] lanes;
+        lanes = training_drop_lanes.pop_front();
+        for (int lane = 0; lane < 4; lane++) if (lanes[lane]) drive.word[lane] = '0;
+        if (kind == 0) kind = 3;
+      end
+
       // a lost lane word can pass unseen when the next word on that lane is
       // the same, so the flit still counts as delivered for the acknowledgement bound
       drive.clean = kind == 0;

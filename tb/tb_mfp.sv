@@ -819,6 +819,28 @@ module tb_mfp;
     wait_drained();
     gap_sweep = 0;
     neighbor.gap_sweep = 0;
+
+    // A replay start with nothing to replay moves no acknowledgement. When
+    // the port pops one within 16 cycles of its refresh for a response, it
+    // must report the pop in a second refresh once idle, which gives the
+    // neighbor back every credit.
+    neighbor.answer_mode = 0;
+    neighbor.answer_latency = 60;
+    for (int spacing = 3; spacing < 16; spacing += 3) begin
+      wait_cycles(100);
+      issue(4'd0, random_address(0), '0, '0);
+      @(neighbor.response_driven);
+      wait_cycles(spacing);
+      neighbor.start_seq = neighbor.next_seq;
+      neighbor.start_due = 1;
+      wait_drained();
+      wait_cycles(100);
+      if (neighbor.start_due) fail("the neighbor's replay start was not sent");
+      if (neighbor.credits != mfp_pkg::LANE_FIFO_DEPTH - 1)
+        fail($sformatf("neighbor holds %0d credits on an idle link after a replay start %0d cycles behind a response, expected %0d",
+                       neighbor.credits, spacing, mfp_pkg::LANE_FIFO_DEPTH - 1));
+    end
+    neighbor.answer_latency = 4;
   endtask
 
   task automatic run_lane_loss();
@@ -891,6 +913,39 @@ module tb_mfp;
     wait_drained();
     wait_link_up();
     check_response_bound = 1;
+
+    // In training, lane words are lost from the neighbor's first training
+    // flits: one lane's word of one flit, then one lane's words of two flits
+    // with the lane above or below it losing one word. The port sees the
+    // lanes up to two words apart and must close the skew by the training
+    // indices.
+    for (int step = 0; step < 12; step++) begin
+      int lane;
+      logic [3:0] first_lost;
+      lane = step % 4;
+      first_lost = 4'b0001 << lane;
+      if (step >= 8) first_lost = first_lost | (4'b0001 << ((lane + 3) % 4));
+      else if (step >= 4) first_lost = first_lost | (4'b0001 << ((lane + 1) % 4));
+      wait_cycles(100);
+      if (step < 4) neighbor.training_drop_lanes = '{first_lost};
+      else neighbor.training_drop_lanes = '{first_lost, 4'b0001 << lane};
+      pulse_resets(0, 1, 4'h0, 20.0);
+      for (int i = 0; i < 200 && neighbor.state == 2; i++) @(posedge core_clk);
+      if (neighbor.state == 2) fail("the neighbor stayed UP for 200 core cycles after the port's link reset");
+      for (int i = 0; i < 500 && neighbor.state != 2; i++) @(posedge core_clk);
+      if (neighbor.state != 2) begin
+        fail($sformatf("the link did not come up within 500 core cycles of training flits with words lost on lanes %b",
+                       first_lost));
+        finish_run();
+      end
+      wait_link_up();
+      if (neighbor.training_drop_lanes.size() != 0)
+        fail($sformatf("the link came up before the neighbor sent the training flits with words lost on lanes %b", first_lost));
+      neighbor.training_drop_lanes.delete();
+    end
+    issue(4'd0, random_address(0), '0, '0);
+    issue(4'd1, random_address(0), random32(), random256());
+    wait_drained();
   endtask
 
   // configuration writes to the shadow copy until the next request takes tracker entry 0
@@ -1040,6 +1095,21 @@ module tb_mfp;
     map_banks(16);
     stream_banks = 16;
     neighbor.answer_mode = 1;
+
+    // A core reset drops reads that await answers. Responses that then come
+    // for their indices, before the indices are allocated again, await
+    // nothing and must take no data row.
+    neighbor.answer_hold = 1;
+    stream_left = 240;
+    wait_sent();
+    wait_cycles(100);
+    pulse_resets(1, 0, 4'h0, 20.0);
+    neighbor.answer_hold = 0;
+    wait_link_up();
+    map_banks(16);
+    for (int i = 17; i < 257; i++) neighbor.send_stray(9'(i));
+    while (neighbor.answers_ready.size() > 0) @(posedge core_clk);
+    wait_cycles(30);
 
     // responses for indices that await none are dropped
     for (int i = 0; i < 32; i++) neighbor.send_stray(9'(random32()));

@@ -66,7 +66,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/stamp
 	$(call layout,$(@D)/reports,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/log; exit 1; }
 	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
 
-ROUTE_SCRIPTS := flow/route.tcl flow/slow_corner.tcl flow/fast_corner.tcl flow/report.tcl flow/report_clocks.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/join_regions.tcl flow/slow_corner.tcl flow/fast_corner.tcl flow/report.tcl flow/report_clocks.tcl
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 $(BUILD)/route/stamp: $(BUILD)/cts/$(TOP).odb FORCE
@@ -99,7 +99,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/eco/$(TOP).odb flow/gds.py
 
 # hand-off views of the final layout, each corner's timing in a session of its own
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typical fast
 HANDOFF_SCRIPTS := flow/handoff_view.tcl flow/handoff_abstract.tcl flow/check_handoff.py flow/pin_order.txt
 HANDOFF_SDC := $(HANDOFF)/sessions/model.sdc
 
@@ -192,7 +192,7 @@ signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 # refuse a turned macro, a pin out of order and a tracker cell out of its home,
 # then the flow through the ECO stage and the checks of its layout, which must
 # refuse a misspelt port, a broken layout and slack that is not pending
-CI_STEPS := ci-model-tests ci-sources ci-mutants ci-reset-x ci-place ci-early ci-floorplan ci-turned-macro \
+CI_STEPS := ci-model-tests ci-sources ci-mutants ci-coverage ci-reset-x ci-place ci-early ci-floorplan ci-turned-macro \
   ci-moved-pin ci-tracker-out ci-route ci-route-checks ci-misspelt-port ci-broken-layout ci-unlisted-slack \
   ci-scan ci-equiv
 PLACED := $(BUILD)/place/$(TOP).def
@@ -216,6 +216,10 @@ ci-sources:
 
 ci-mutants:
 	signoff run signoff/$(TOP).toml --only mutants --out build/signoff_mutants
+
+# from RTL freeze on
+ci-coverage:
+	signoff run signoff/$(TOP).toml --only coverage --out build/signoff_coverage
 
 ci-place: place
 

@@ -265,3 +265,60 @@ proc lift_early_leaves {block clock spread master_name {passes 6}} {
   }
   return $added
 }
+
+# Moves each clock buffer whose loads sit in a region, but which the tree
+# builder placed outside it, to the centre of its loads. The builder keeps
+# its buffers out of the regions, whose groups they do not belong to, and a
+# leaf of the lane strip stood 60 um north of its registers.
+proc home_clock_buffers {block} {
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_tree_buffer $inst] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        lassign [$iterm getAvgXY] found px py
+        incr x $px
+        incr y $py
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    lassign [$inst getLocation] ix iy
+    set inside_loads 0
+    set inside_buffer 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set inside_loads 1
+      }
+      if {$ix >= $x0 && $ix < $x1 && $iy >= $y0 && $iy < $y1} {
+        set inside_buffer 1
+      }
+    }
+    if {$inside_loads && !$inside_buffer} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}

@@ -90,6 +90,10 @@ detailed_placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -max_skew 0
 
+puts "cts: [home_clock_buffers $block] clock buffers moved to their loads in a region"
+puts "cts: [join_regions $block] new cells join the regions"
+detailed_placement
+
 # core registers within the skew target of the latest ones
 set_propagated_clock [all_clocks]
 puts "cts: [lift_early_leaves $block core_clk $lift_spread $lift_buffer] buffers lift early core_clk leaves"

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/join_regions.tcl
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -45,6 +46,11 @@ repair_design -max_wire_length $max_wire_length
 unset_dont_use $hold_cells
 repair_timing -setup -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
+
+# Without a group, a resized or new cell in a region is legalized outside
+# it: in run 11 two clock leaf buffers of the lane strip landed 60 um north
+# of their registers, over the clock-pin slew limit.
+puts "route: [join_regions $block] new cells join the regions"
 detailed_placement
 check_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt

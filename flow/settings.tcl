@@ -120,7 +120,7 @@ set route_hold_margin 5
 # capture register (about 75 ps at the fast corner).
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set receive_hold_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set lane_leaf_buffer BUFx12_ASAP7_75t_R
+set lane_leaf_buffer BUFx16f_ASAP7_75t_R
 
 # delay cells that the forwarded clocks may take, fastest first
 set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R

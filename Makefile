@@ -278,10 +278,17 @@ ci-broken-layout: $(BUILD)/eco/$(TOP).odb $(TIMING_REPORTS)
 	! $(call VERDICT,$(REFUSED)/broken_layout/report.txt $(TIMING_REPORTS),signoff/pending) > $(REFUSED)/broken_layout/verdict.txt
 	grep -E 'unrouted nets|unconnected supply pins|grid faults|macro faults|wiring faults' $(REFUSED)/broken_layout/verdict.txt
 
+# a copy of the slow functional report with its first setup slack made
+# negative, against the pending list without its slack rows
 ci-unlisted-slack: $(CHECKS)/layout/report.txt $(TIMING_REPORTS)
 	mkdir -p $(REFUSED)/unlisted_slack
-	grep -v '^$(TOP):slack:' signoff/pending > $(REFUSED)/unlisted_slack/pending
-	! $(call VERDICT,$^,$(REFUSED)/unlisted_slack/pending) > $(REFUSED)/unlisted_slack/verdict.txt
+	grep -v '^$(TOP):slack:' signoff/pending > $(REFUSED)/unlisted_slack/pending || true
+	awk '!done && $$1 == "slack" && $$2 == "setup" {$$4 = "-5.0"; $$5 = "1"; done = 1} {print}' \
+	  $(CHECKS)/func_slow/report.txt > $(REFUSED)/unlisted_slack/func_slow.txt
+	grep -q '^slack setup .* -5.0 1 ' $(REFUSED)/unlisted_slack/func_slow.txt
+	! $(call VERDICT,$(CHECKS)/layout/report.txt $(REFUSED)/unlisted_slack/func_slow.txt \
+	  $(filter-out $(CHECKS)/func_slow/report.txt,$(TIMING_REPORTS)),$(REFUSED)/unlisted_slack/pending) \
+	  > $(REFUSED)/unlisted_slack/verdict.txt
 	grep ':slack:.* not in ' $(REFUSED)/unlisted_slack/verdict.txt
 	grep -q '^FAIL $(TOP):slack:setup/func/SS: ' $(REFUSED)/unlisted_slack/verdict.txt
 

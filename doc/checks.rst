@@ -209,8 +209,8 @@ Three targets check the check, each on one copy with its faults put in:
      - ``signoff/pending`` without its slack rows
      - ``mfp:slack:setup/func/SS`` and the other slack misses as failures
 
-On the layout of run 11 after the ECO, the layout checks find no fault in 15
-macros, 286,356 supply pins and 86,456 routed nets, no SDC query matches
+On the layout of run 13 after the ECO, the layout checks find no fault in 15
+macros, 284,080 supply pins and 82,982 routed nets, no SDC query matches
 nothing, and no endpoint is unconstrained in either mode. The worst slacks of
 the timing sessions are these, and none is negative.
 
@@ -221,17 +221,17 @@ the timing sessions are these, and none is negative.
      - worst setup
      - worst hold
    * - ``func``, slow
-     - +2.3 ps (``u_link_tx.refresh_now``); transmit outputs +8.9 ps
-     - transmit outputs +7.8 ps
+     - transmit outputs +7.8 ps; core_clk +22.9 ps
+     - transmit outputs +9.8 ps
    * - ``func``, fast
-     - met
-     - +10.0 ps (a scan input in the tracker)
+     - transmit outputs +12.1 ps
+     - +10.2 ps (a scan input of a synchronizer)
    * - ``shift``, slow
      - met
-     - +27.1 ps
+     - +27.6 ps
    * - ``shift``, fast
      - met
-     - +10.0 ps (a scan input in the tracker)
+     - +10.2 ps (a scan input of a synchronizer)
 
 On run 04 the same checks found 28,923 unconstrained endpoints in ``func``
 and 356 in ``shift``: the ports ``scan_en``, ``scan_in``, the raw resets and,

@@ -30,12 +30,12 @@ and the power mesh M8 and M9.
      - all
      - ``write_abstract_lef -bloat_occupied_layers``
    * - timing
-     - ``mfp_slow.lib``, ``mfp_fast.lib``
-     - SS at 0.63 V and 100 C, FF at 0.77 V and 0 C
+     - ``mfp_slow.lib``, ``mfp_typical.lib``, ``mfp_fast.lib``
+     - SS at 0.63 V and 100 C, TT, FF at 0.77 V and 0 C
      - ``write_timing_model``, one session for each corner
    * - parasitics
-     - ``mfp_slow.spef``, ``mfp_fast.spef``
-     - SS, FF
+     - ``mfp_slow.spef``, ``mfp_typical.spef``, ``mfp_fast.spef``
+     - SS, TT, FF
      - ``extract_parasitics`` in the session of that corner
    * - netlist
      - ``mfp.v``
@@ -62,9 +62,9 @@ seen. Views written with both corners loaded differed from these by at most
 In each session the routed layout is extracted with the kit's extraction
 rules, the parasitics are written as SPEF and read back, and the model is
 timed on that file. The kit gives one set of rules for every corner, so the
-two SPEF files carry the same parasitics. The SRAM macros have a typical view
-only, which is loaded at both corners. No TT view is written, since the flow's
-settings list no TT libraries.
+three SPEF files carry the same parasitics. The SRAM macros have a typical
+view only, which is loaded at every corner. The TT view takes the kit's TT
+Liberty, which only the hand-off loads (``flow/handoff_view.tcl``).
 
 The SDC files handed off are the mode SDCs as they are, and they source the
 sign-off command's SDC procedures (``at_mean_arrival``). The model leaves out
@@ -77,8 +77,9 @@ abstract lacks macro ``mfp``, a port bit of ``flow/pin_order.txt`` or a
 supply pin, when a timing view has no cell ``mfp`` with setup or hold checks
 and output arcs of ``core_clk`` and ``link_clk``, or when the FF
 clock-to-output of the first registered output is not shorter than the SS one.
-That output is ``req_ready``, and the figures below are the first entries of
-its rise tables (a clock slew of 0 ps and no load beyond the pin's own).
+That output is ``req_ready``, and the figures below (run 13) are the first
+entries of its rise tables (a clock slew of 0 ps and no load beyond the pin's
+own).
 
 .. list-table::
    :header-rows: 1
@@ -87,11 +88,14 @@ its rise tables (a clock slew of 0 ps and no load beyond the pin's own).
      - ``core_clk`` to ``req_ready``, late
      - early
    * - SS
-     - 493.26 ps
-     - 476.68 ps
+     - 434.57 ps
+     - 419.95 ps
+   * - TT
+     - 307.32 ps
+     - 297.33 ps
    * - FF
-     - 264.92 ps
-     - 256.87 ps
+     - 235.19 ps
+     - 227.94 ps
 
 Clocks
 ------
@@ -213,10 +217,10 @@ check gives the following.
      - 12.4%
      - 11.0%
      - the metadata register file ``u_tracker.g_meta[1]``
-   * - this grid and bump model, routed
-     - 1.50%
-     - 1.64%
-     - a macro clock buffer in the corner between the replay buffer macros
+   * - this grid and bump model, run 13
+     - 1.65%
+     - 1.89%
+     - a buffer at (50.8, 76.4) um, in the corner between the replay buffer macros
 
 Link neighbor
 -------------

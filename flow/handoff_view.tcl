@@ -2,6 +2,22 @@ source flow/settings.tcl
 set_thread_count $threads
 
 set corner $::env(HANDOFF_CORNER)
+
+# the typical corner serves only the hand-off
+if {$corner eq "typical"} {
+  set typical_libs {}
+  foreach vt {RVT LVT SLVT} {
+    lappend typical_libs \
+      $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib \
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
+  }
+  foreach macro $macro_masters {
+    lappend typical_libs $platform/lib/NLDM/$macro.lib
+  }
+}
 if {![info exists ${corner}_libs]} {
   error "flow/settings.tcl gives no libraries for the corner $corner"
 }

@@ -62,6 +62,71 @@ are estimates.
      - deck passed
      - 35,896
 
+   * - 05
+     - ``b035f9d`` with ``b076f6b``, depth 22
+     - routing, ECO
+     - not counted
+     - -3.9 / -25.3 (transmit)
+     - -0.004
+     - met at FF
+     - 0 router violations
+     - not run
+     - 35,896
+   * - 06
+     - as run 05
+     - routing, ECO
+     - not counted
+     - met / -9.0 (transmit)
+     - 0.0
+     - met at FF
+     - 0 router violations
+     - not run
+     - 35,896
+   * - 07 to 10
+     - ``5d9085c`` to ``e1e9f5f``
+     - routing, ECO, GDS
+     - not counted
+     - 07: -399 (pending-NAK flag); 09: -340 (setup repair taken back);
+       10: met
+     - 10: 0.0
+     - met at FF
+     - 0 router violations
+     - not run
+     - 35,902
+   * - 11
+     - ``e1e9f5f``, depth 22, frozen
+     - routing, ECO, GDS, whole sign-off
+     - not counted
+     - met, +2.3 at worst (all clocks)
+     - 0.0
+     - met at FF in both modes
+     - 0 router violations
+     - deck passed; sign-off clock slew missed
+     - 35,902
+   * - 12
+     - ``e1e9f5f``
+     - routing, ECO, GDS
+     - not counted
+     - met, +7.9 at worst
+     - 0.0
+     - met at FF in both modes
+     - 0 router violations
+     - not run
+     - 35,902
+   * - 13
+     - ``e1e9f5f``, frozen
+     - routing, ECO, GDS, whole sign-off
+     - 81,405 logic cells routed
+     - met, +7.8 at worst (all clocks)
+     - 0.0
+     - met at FF in both modes
+     - 0 router violations
+     - deck passed
+     - 35,902
+
+The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
+301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.
+
 Records
 -------
 
@@ -71,3 +136,4 @@ Records
    run02_clock_tree_timing
    run03_routed_signoff
    run04_signoff
+   run13_signoff

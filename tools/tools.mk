@@ -14,9 +14,11 @@ layout = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit -log $(1)/log $
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1)
 
 # simulator: file list, top, seed and, where given, a two-state start of the
-# design (0, 1 or random:N); gate-level runs without the cells' timing
+# design (0, 1 or random:N); gate-level runs without the cells' timing. It
+# takes every core for its build and run unless SIMULATION_THREADS caps both.
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(if $(filter off,$(RESET_X_ASSERTIONS)),--no-assert) \
-  $(if $(4),--two-state=$(4) --two-state-module $(TOP))
+  $(if $(4),--two-state=$(4) --two-state-module $(TOP)) \
+  $(if $(SIMULATION_THREADS),--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS))
 simulate_gates = $(POPPY) sim -f $(1) --top $(2) --seed $(3) -nospecify
 
 # the simulator's error and fatal lines in a log

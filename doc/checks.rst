@@ -1,10 +1,10 @@
-Reset, scan and route checks
-============================
+Reset, pointer, scan and route checks
+=====================================
 
-Two simulations stand beside the bench: the RTL from an unknown start in four
-states, and the scan chains of the netlist in shift mode. The layout after
-the ECO stage is checked in CI for the faults that would otherwise show only
-in the whole sign-off run.
+Three simulations stand beside the bench: the RTL from an unknown start in
+four states, the lane FIFO pointers alone at many depths, and the scan chains
+of the netlist in shift mode. The layout after the ECO stage is checked in CI
+for the faults that would otherwise show only in the whole sign-off run.
 
 Reset in four states
 ~~~~~~~~~~~~~~~~~~~~
@@ -199,6 +199,113 @@ After commit ``82c048e`` (design review row 24) the twelve runs passed again
 with assertions on from the zero start at seeds 1 to 4, from all ones and
 from random seed 1, and ``make reset-x`` from four states and from
 ``random:2``.
+
+Lane FIFO pointer steps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane FIFO pointer (``lane_fifo_pointer``) counts the 2 x depth codes in
+the middle of the Gray sequence of the next power of two, so that the code
+that the other clock samples changes in one bit at every step, the wrap
+included. ``make gray-step`` checks this on the RTL of the module at every
+depth from 2 to 40 and at ``LANE_FIFO_DEPTH`` (``tb/tb_gray_step.sv``). Each
+depth has two pairs of a write and a read pointer, joined as in
+``lane_fifo`` (``tb/gray_step_fifo.sv``). One pair is written on the core
+period (0.66667 ns) and read on the link period (0.83333 ns), as a transmit
+lane FIFO, and the other the other way round, as a receive lane FIFO. The
+read clock starts at a phase drawn from the seed (``GRAY_STEP_SEED``).
+
+Push and pop requests are drawn on every falling edge of their own clock,
+with odds of one to four in four that change every 48 cycles, so the FIFO
+also runs full and empty. Both resets are held together for 20 ns, the
+minimum length of the reset table. After three laps of the read pointer the
+write reset is held alone for 20 ns in mid-traffic, and after one more lap
+the read reset. The run of a pair ends one lap after that, and it fails if
+either pointer has made fewer than five laps or if 40 us pass first.
+
+The bench checks every rising edge of each pointer's clock from the first
+clear on. A clear loads the first code in one edge, while the other side is
+stopped, so it is the only change of several bits that is allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - step
+     - an advance changes ``gray`` in exactly one bit, the wrap from index
+       2 x depth - 1 to 0 included, and an edge without an advance or a
+       clear leaves it unchanged
+   * - sequence
+     - index N has the Gray code of 2^k/2 - depth + N, where 2^k is the next
+       power of two of 2 x depth, and a clear gives index 0
+   * - lap
+     - each lap from index 0 back to 0 holds 2 x depth distinct codes
+   * - address
+     - ``address`` is the index modulo the depth, and so is the code
+       decoded to binary, less the offset
+   * - synchronized view
+     - the partner's code after the synchronizer (``partner_gray_seen``) is
+       known, and while the side runs it lies in the sequence. Seen by the
+       side with the shorter period, it changes in at most one bit on each
+       edge. Seen by the other side, it moves forward by at most two codes,
+       since the faster partner can step twice in one period. Either side
+       may see a larger change only while its ``stopped`` is asserted.
+
+The first failure of each kind in each pair is reported with its time, and
+the rest are counted. The run prints one line for each depth and ends with
+``GRAY STEP CHECK PASS`` when no check failed. The target fails on a
+failure line, on a missing pass line and on an exit status other than 0.
+
+``make gray-step-broken`` runs the same bench on a copy of the module in
+``build/checks/gray_step_broken/``, made by
+``tests/cases/gray_step_broken.patch``. The copy sets the offset to 0, so the
+pointer counts from code 0 and, at a depth that is not a power of two, its
+wrap changes several bits. The target
+passes only if the check fails and reports multi-bit steps at every such
+depth and none at depths 2, 4, 8, 16 and 32, where the copy is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``make gray-step``
+     - ``GRAY STEP CHECK PASS``: 40 depths, 160,749 edges, 71,538 steps and
+       2,396 wraps, no multi-bit step, 160,339 synchronized views. At
+       ``LANE_FIFO_DEPTH`` (22, codes 10 to 53) 2,107 steps and 45 wraps,
+       at depth 20 (codes 12 to 51) 1,830 steps and 42 wraps.
+     - 1.0 s
+   * - ``make gray-step``, ``GRAY_STEP_SEED`` 2 to 6
+     - passed, 2,267 to 2,656 wraps
+     - 1 s each
+   * - ``make gray-step-broken``
+     - the check fails at 35 of 40 depths with multi-bit steps at each depth
+       that is not a power of two, so the target passes. The wrap of depth
+       22 changes five bits (111110 to 000000) and that of depth 20 three
+       (110100 to 000000). The clear and sequence checks also fail there.
+     - 1.1 s
+   * - the bench built with Verilator 5.046
+     - ``GRAY STEP CHECK PASS``, 2,361 wraps
+     - 3 min to build, under 1 s to run
+
+The check does not cover these:
+
+* The simulation has no metastability, so the synchronizer never captures a
+  code in transition. The check shows that the code being sampled changes in
+  one bit, which is the condition for a safe capture, and no more.
+* Only the ratio of the core and link periods is run, in both directions,
+  at one phase for each pair and seed.
+* The reset handshake is not proved. A copy whose clear did not wait for the
+  partner's stop flag still passed, because the other side is already
+  stopped by the synchronized reset when it sees the clear. The bench runs
+  ``resets_alone`` and ``resets_together`` cover the handshake.
+* The module is checked alone, not in place in ``mfp``. The transmit write
+  pointer and the read pointer in ``lane_tx_control`` are the same module at
+  the design's depth, with their own clocks and resets.
+* The netlist is not simulated. Every output of the pointer that the
+  other side samples comes from a flop, and equivalence of the netlist with
+  the RTL carries the result over.
 
 Scan shift
 ~~~~~~~~~~

@@ -11,9 +11,8 @@ added row 23, and the reading of the interface against the RTL at release
 added row 24.
 Each row gives the failing case, its severity, the change made, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg, and
-the protocol models by their file in ``models/``. Two findings are not fully
-covered: no test checks that every step of a lane FIFO pointer changes one bit
-(row 6), and no check covers the NAK repeat that waits for the credit timeout
+the protocol models by their file in ``models/``. One finding is not fully
+covered: no check covers the NAK repeat that waits for the credit timeout
 (row 23).
 
 .. list-table::
@@ -88,9 +87,11 @@ covered: no test checks that every step of a lane FIFO pointer changes one bit
        Gray sequence (depth 20: 12 to 51). A reset handshake on every FIFO,
        covered by each reset's minimum length.
      - bench ``resets_alone`` and ``resets_together`` (minimum length, each
-       cycle of a transfer); ``binary_of_gray`` in every bench run at depth 22.
-       The one-bit change of every step, the wrap included, is not checked by
-       any test.
+       cycle of a transfer); ``binary_of_gray`` in every bench run at depth 22;
+       ``make gray-step`` (one bit in every step and wrap at depths 2 to 40,
+       2,396 wraps, both resets alone) and ``make gray-step-broken`` (a copy
+       that counts from code 0 fails, the wrap of depth 20 changing three
+       bits). No run makes a synchronizer capture a code in transition.
    * - 7
      - Stopping the forwarded clock in link reset defeats the neighbor's
        receive-lane reset: at a joint power-on reset the clock stops after two

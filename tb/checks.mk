@@ -6,7 +6,7 @@ CHECKS_DIR := build/checks
 MACRO_MODELS := $(wildcard tb/models/*.v)
 CHECKS_RTL = $(if $(RTL_FILES),$(RTL_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: reset-x pointer-fault counts-fault scan-flush scan-flush-broken
+.PHONY: reset-x pointer-fault counts-fault gray-step gray-step-broken scan-flush scan-flush-broken
 
 # four-state reset run of the RTL, without the design's own assertions when
 # RESET_X_ASSERTIONS=off, and from a two-state start of the design when
@@ -57,6 +57,53 @@ pointer-fault:
 # the far acknowledgement count of link_tx, for the checks that wait for a whole reset
 counts-fault:
 	$(call forced_fault,counts_fault,counts-fault,u_link_tx.far_counts_copied)
+
+# Gray steps of a joined pair of lane FIFO pointers at every depth from 2 to
+# 40 and at the design's, each with the write side on the core period and on
+# the link period. The bench is small and gains nothing beyond four threads.
+GRAY_STEP_SEED ?= 1
+GRAY_STEP_DIR := $(CHECKS_DIR)/gray_step
+GRAY_BROKEN_DIR := $(CHECKS_DIR)/gray_step_broken
+
+gray-step gray-step-broken: SIMULATION_THREADS ?= 4
+
+# file list of a Gray step run: $(1) pointer source, $(2) folder
+gray_step_files = printf '%s\n' rtl/mfp_pkg.sv rtl/sync_2ff.sv $(1) tb/gray_step_fifo.sv tb/tb_gray_step.sv > $(2)/files.f
+
+gray-step:
+	mkdir -p $(GRAY_STEP_DIR)
+	$(call gray_step_files,rtl/lane_fifo_pointer.sv,$(GRAY_STEP_DIR))
+	@status=0; $(call simulate,$(GRAY_STEP_DIR)/files.f,tb_gray_step,$(GRAY_STEP_SEED)) > $(GRAY_STEP_DIR)/log 2>&1 || status=$$?; \
+	grep -E '^gray-step: (design depth [0-9]+|depth 20), codes|^GRAY STEP' $(GRAY_STEP_DIR)/log; \
+	if [ $$status -ne 0 ] || grep -q 'FAIL' $(GRAY_STEP_DIR)/log || ! grep -q '^GRAY STEP CHECK PASS' $(GRAY_STEP_DIR)/log; then \
+	  echo "gray-step: the check failed, the simulator exited with $$status; first failures and errors:"; \
+	  grep -E ' at [0-9.]+ ns$$' $(GRAY_STEP_DIR)/log | head -20; \
+	  $(call simulator_errors,$(GRAY_STEP_DIR)/log) | head -20; \
+	  exit 1; \
+	fi
+
+# The same bench on a copy of the pointer that counts from code 0. It passes
+# only if the check fails with multi-bit steps at every depth that is not a
+# power of two and none at the others, where the copy is unchanged.
+gray-step-broken:
+	mkdir -p $(GRAY_BROKEN_DIR)
+	patch -s -o - rtl/lane_fifo_pointer.sv < tests/cases/gray_step_broken.patch > $(GRAY_BROKEN_DIR)/lane_fifo_pointer.sv
+	! cmp -s rtl/lane_fifo_pointer.sv $(GRAY_BROKEN_DIR)/lane_fifo_pointer.sv
+	$(call gray_step_files,$(GRAY_BROKEN_DIR)/lane_fifo_pointer.sv,$(GRAY_BROKEN_DIR))
+	@status=0; $(call simulate,$(GRAY_BROKEN_DIR)/files.f,tb_gray_step,$(GRAY_STEP_SEED)) > $(GRAY_BROKEN_DIR)/log 2>&1 || status=$$?; \
+	grep -E '^gray-step: design depth [0-9]+, .*wrap from' $(GRAY_BROKEN_DIR)/log | head -2; \
+	grep -E '^gray-step: (design depth [0-9]+|depth (16|20)), codes|^GRAY STEP' $(GRAY_BROKEN_DIR)/log; \
+	if [ $$status -eq 0 ] || grep -q '^GRAY STEP CHECK PASS' $(GRAY_BROKEN_DIR)/log || ! grep -q '^GRAY STEP CHECK FAIL' $(GRAY_BROKEN_DIR)/log; then \
+	  echo "gray-step-broken: the check did not fail on the pointer that counts from code 0"; exit 1; \
+	fi; \
+	misses=$$(awk '/^gray-step: (design )?depth [0-9]+, codes/ { \
+	  size = $$0; sub(/.*depth /, "", size); size = size + 0; \
+	  count = $$0; sub(/ multi-bit steps.*/, "", count); sub(/.* /, "", count); count = count + 0; \
+	  rest = size; while (rest > 0 && rest % 2 == 0) rest = rest / 2; \
+	  depths++; if ((rest == 1) != (count == 0)) print "depth " size " has " count " multi-bit steps;"; } \
+	  END { if (depths == 0) print "no depth is reported;" }' $(GRAY_BROKEN_DIR)/log); \
+	if [ -n "$$misses" ]; then echo "gray-step-broken: $$misses"; exit 1; fi; \
+	echo "gray-step-broken: the check reports multi-bit steps at every depth that is not a power of two, as expected"
 
 # scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= build/mfp/route/mfp.v

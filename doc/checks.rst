@@ -1,9 +1,10 @@
-Reset, pointer, scan and route checks
-=====================================
+Reset, pointer, synchronizer, scan and route checks
+===================================================
 
-Three simulations stand beside the bench: the RTL from an unknown start in
-four states, the lane FIFO pointers alone at many depths, and the scan chains
-of the netlist in shift mode. The layout after the ECO stage is checked in CI
+Four simulations stand beside the bench: the RTL from an unknown start in
+four states, the lane FIFO pointers alone at many depths, the bench with
+synchronizers that can resolve an edge late or early, and the scan chains of
+the netlist in shift mode. The layout after the ECO stage is checked in CI
 for the faults that would otherwise show only in the whole sign-off run.
 
 Reset in four states
@@ -306,6 +307,236 @@ The check does not cover these:
 * The netlist is not simulated. Every output of the pointer that the
   other side samples comes from a flop, and equivalence of the netlist with
   the RTL carries the result over.
+
+Late synchronizers
+~~~~~~~~~~~~~~~~~~
+
+In a zero-delay simulation the first stage of every ``sync_2ff`` takes its
+input at the first edge after a change. ``make late-sync`` builds the bench
+with ``tb/models/sync_2ff_late.sv`` in place of ``rtl/sync_2ff.sv``, in which
+a bit that changes close to a sampling edge of the first stage can be taken
+one edge late or one edge early:
+
+* A bit that changed less than ``LATE_SYNC_SETUP_PS`` before the edge keeps
+  its old value in the first stage until the next edge.
+* A bit that changed less than ``LATE_SYNC_HOLD_PS`` after the edge is taken
+  at that edge.
+
+Each such event happens with the chance ``LATE_SYNC_PERCENT`` (50%), drawn
+for every bit on its own, so a change of several bits can be seen half-old
+for one edge. A bit is never more than one edge late, and an unknown bit
+loads at once. Each instance draws from its own stream, seeded from
+``+late_sync_seed`` and its instance name. The model counts the changes that
+fall inside each window, its late and early resolutions, its multi-bit
+changes and those seen half-old, and the run ends with one line of the totals
+(``LATE SYNC: ...``). ``+late_sync_each`` adds each instance's counts and a
+line for every multi-bit change, and ``+late_sync_scope=TEXT`` keeps the
+model to the instances whose name contains ``TEXT``.
+
+A change is timed at the edge of its source flop, because the simulation has
+no delays. The clock-to-output, wire and insertion delays of the layout move
+every change of one crossing by about the same amount, which has the effect
+of another clock phase, and the bench draws the phases of the link, lane and
+neighbor clocks from the seed. Outside ``phases`` the link clock runs at
+exactly 1.25 core periods, so in one run the link edges keep four offsets
+from the core edges, 166.7 ps apart, and the seed decides whether a crossing
+between the two ever changes inside a window. ``phases`` stretches the link
+period by 0.4% and sweeps every offset.
+
+Aperture
+^^^^^^^^
+
+The first stages (``meta``) of the 86 synchronizer bits are
+``DFFHQNx1_ASAP7_75t_R`` in the synthesized netlist and, after scan
+insertion, ``SDFHx1_ASAP7_75t_R`` in the netlist of run 18 after the ECO. The
+windows come from the ``setup_rising`` and ``hold_rising`` tables of
+``SDFHx1_ASAP7_75t_R`` pin ``D`` in the kit's slow sequential library
+(``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib``, 0.63 V, 100 C), in the arcs
+without a ``when`` condition. The slow-corner timing reports of run 18 give
+17 to 19 ps at the clock pins of these flops and 32 to 34 ps on the nets
+between them, so the tables are read at a data slew of 40 ps and a clock
+slew of 20 ps. The largest entry for data slews of 5 to 40 ps and clock
+slews of 10 to 40 ps is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - D rising, ps
+     - D falling, ps
+     - largest, ps
+     - model, ps
+   * - ``setup_rising``
+     - 37.3
+     - 26.7
+     - 44.3 (D rising, data 40 ps, clock 10 ps)
+     - 60 (``LATE_SYNC_SETUP_PS``)
+   * - ``hold_rising``
+     - -17.9
+     - 1.5
+     - 15.1 (D falling, data 5 ps, clock 40 ps)
+     - 30 (``LATE_SYNC_HOLD_PS``)
+
+The model rounds both up, to an aperture of 90 ps (13.5% of a core period),
+and takes the same chance everywhere inside it.
+
+Bench bounds and pass rules
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The late build defines ``LATE_SYNC``, which gives the bench the
+specification's bounds for a first stage that resolves late: the core reset
+acts from the fifth edge, a header reaches the lane pins up to one link cycle
+later, and a response is given up to one core cycle later. Every other check
+of the bench is unchanged.
+
+A run passes when it ends in ``BENCH PASS``, exits with 0, prints its
+``LATE SYNC`` totals, and every ``FIGURE`` line meets its ``bench_`` goal in
+``signoff/mfp.limits.toml`` (``reads_per_kcycle`` at least 799). The bench
+itself fails ``even_odd`` under 790. ``make late-sync`` runs the twelve cases
+at each seed of ``LATE_SYNC_SEEDS`` (1 to 8), and every case must count late
+resolutions at one seed at least. It reports for each case the seeds without
+any late or early resolution and the seeds at which the two transmit pointer
+synchronizers (``u_tx_write_pointer.u_gray_sync`` and
+``u_lane_tx_control.u_read_pointer.u_gray_sync``) had one. It then runs the
+phase scan, which ``make late-sync-phases`` also runs alone: ``workload`` and
+``even_odd`` at each seed of ``LATE_SYNC_SCAN_SEEDS`` (9 to 40), with the
+model and with ``rtl/sync_2ff.sv``, reporting the lowest and highest rate.
+Every scan run must give its figure. The runs go two at a time
+(``LATE_SYNC_JOBS``) with two simulator threads each, and the whole target
+took 207 s.
+
+``make late-sync-stress`` runs the twelve cases at seeds 1 and 2 with
+``LATE_SYNC_APERTURE=any``, in which every bit of the latest change since the
+last edge can resolve late, however long before the edge it changed. It is a
+stress setting beyond the flop's tables and is kept because its finding
+stands (design review row 25). It fails on the read rate and must keep
+failing on it.
+
+``make late-sync-broken`` applies ``tests/cases/tx_sync_per_lane.patch`` to a
+copy of the RTL, which gives each transmit lane its own read control and
+write pointer synchronizer, as before design review row 1. It runs the
+twelve cases at seeds 1 to 4 on that copy with the model and with the copy's
+own ``sync_2ff``. It passes only if ``phases`` ends in ``BENCH FAIL`` at
+every seed with the model and every run passes without it.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, RTL of commit ``82c048e``
+     - result
+     - time
+   * - ``make late-sync``, twelve cases at seeds 1 to 8
+     - 96 of 96 runs pass, with 29,359 late and 7,225 early resolutions.
+       ``config`` (seed 4), ``credits`` (seed 3) and ``backlog`` (seed 5)
+       have one seed without either. The transmit pointer synchronizers
+       resolve late or early in ``workload`` at all 8 seeds and in
+       ``even_odd`` at 7. Reads stay at 800.0 in both.
+     - 82 s
+   * - phase scan with the model, seeds 9 to 40
+     - 64 of 64 pass. ``workload`` gives 799.5 to 800.5 reads per 1000 core
+       cycles (lowest at seed 13) and ``even_odd`` 800.0 to 800.5. The
+       transmit pointer synchronizers resolve late or early at 28 and 22 of
+       the 32 seeds.
+     - 62 s
+   * - phase scan without the model
+     - 64 of 64 pass, 800.0 in both cases at every seed
+     - 61 s
+   * - phase scan, ``LATE_SYNC_PERCENT=100``
+     - 64 of 64 pass, 800.0 in both cases at every seed
+     - 63 s
+   * - ``make late-sync``, ``LATE_SYNC_PERCENT=0``, seed 1 and scan seed 9
+     - every run ends in ``BENCH PASS``, and the target fails on no late
+       resolution in any case
+     - 17 s
+   * - ``make late-sync-broken``, with the model
+     - 16 of 48 runs pass, and ``phases`` fails at all four seeds. From the
+       first training the neighbor sees the lanes a link cycle apart
+       (``lane 1 word-valid 0 while lane 0 has 1 in one link cycle`` at
+       82.1 ns in ``phases``, seed 1), so the target passes.
+     - 29 s
+   * - ``make late-sync-broken``, without the model
+     - 48 of 48 runs pass, so only the late model shows this fault
+     - 32 s
+   * - ``make late-sync-stress``
+     - 20 of 24 runs pass, and the target fails. ``workload`` gives 720.5
+       and 722.5 reads per 1000 core cycles and ``even_odd`` 720.0 and
+       712.5. 118,051 late resolutions, 276 multi-bit changes, 210 of them
+       seen half-old.
+     - 24 s
+   * - phase scan, ``LATE_SYNC_APERTURE=any``
+     - 0 of 64 runs pass: ``workload`` 716.5 to 728.5 and ``even_odd`` 711.5
+       to 721.5
+     - 55 s
+   * - ``make late-sync-stress``, ``LATE_SYNC_RTL`` a copy with
+       ``TX_QUEUE_LIMIT`` at 11
+     - 24 of 24 runs pass, at 800.0 and 799.0 reads per 1000 core cycles in
+       ``workload``
+     - 27 s
+
+With the aperture, a bit that changes inside the setup window and resolves
+late is taken at the same edge as a bit that changes just after that edge
+and resolves on time. A late resolution therefore adds at most the 60 ps
+window to the longest crossing delay that an on-time synchronizer already
+has at an unlucky phase, and an early one shortens the delay. Without the
+model the scan holds 800.0 at every phase, and with it the rate stays within
+one read of that at 50% and at 100%. The one ``workload`` run at 799.5 lost
+a single read in the 2000 measured cycles.
+
+Every multi-bit change in the twelve cases at seeds 1 to 8 (116, 97 of them
+seen half-old) is a clear of a lane FIFO pointer to its first code
+(``001111``) in the reset handshake, in ``lane_loss``, ``resets_alone``,
+``resets_together`` and ``backlog``. No pointer step or wrap changed more
+than one bit.
+
+Whole-period stress
+^^^^^^^^^^^^^^^^^^^
+
+With ``LATE_SYNC_APERTURE=any`` a change that arrived just after an edge can
+wait nearly two periods in the first stage, and the read rate falls with the
+share of late resolutions. The transmit FIFO's two synchronizers cost it
+all. These are ``workload`` runs at seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - late resolutions
+     - reads per 1000 core cycles
+   * - none
+     - 800.0
+   * - 10% of changes
+     - 769.0
+   * - 25%
+     - 741.5
+   * - 50%
+     - 720.5
+   * - every change
+     - 686.0
+   * - 50%, receive FIFOs only (``g_rx_lane``)
+     - 800.0
+   * - 50%, instances named ``reset`` only
+     - 800.0
+   * - 50%, ``u_tx_write_pointer`` only (read pointer into ``core_clk``)
+     - 752.0
+   * - 50%, ``u_lane_tx_control`` only (write pointer into ``link_clk``)
+     - 726.5
+
+Both transmit crossings lie in the loop that ``TX_QUEUE_LIMIT`` bounds:
+admission, the FIFO write, the write pointer synchronizer, the read, the
+read pointer synchronizer and the level that admission reads. With on-time
+synchronizers the loop fits in 10 flits at every phase of the scan, and each
+whole edge of lateness beyond the aperture leaves a link cycle without a
+flit. With the limit at 11, a copy passes all 24 stress runs. With every
+change late, ``workload`` stays at 720.0 even with the limit at 11, and at
+733.0 with 12 or 14, so a second limit acts there that has not been traced.
+The frozen RTL keeps the limit at 10 (design review row 25).
+
+The model does not make a first stage metastable or unknown, and never
+resolves later than one edge. It has no clock jitter, and the clocks run as
+the bench sets them. Its chance of a late or early resolution is the same
+everywhere inside a window and zero outside it.
 
 Scan shift
 ~~~~~~~~~~

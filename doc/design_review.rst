@@ -7,13 +7,14 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second reading of the plan added rows 17 to 19,
 the first whole sign-off run added rows 20 and 21, the directed lane-loss
 runs for row 21 added row 22, and the link model with the two later rules
-added row 23, and the reading of the interface against the RTL at release
-added row 24.
+added row 23, the reading of the interface against the RTL at release
+added row 24, and the bench with late synchronizers added row 25.
 Each row gives the failing case, its severity, the change made, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg, and
 the protocol models by their file in ``models/``. One finding is not fully
 covered: no check covers the NAK repeat that waits for the credit timeout
-(row 23).
+(row 23). Row 25 is a miss of the whole-period stress that the frozen RTL
+keeps.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,13 @@ covered: no check covers the NAK repeat that waits for the credit timeout
        four lanes.
      - bench ``phases`` (lane starts from idle on every core and link phase,
        no CRC error without injection); the sign-off's gate-level runs of the
-       bench on run 18. No run makes a synchronizer resolve late.
+       bench on run 18; ``make late-sync``, the twelve cases at seeds 1 to 8
+       with each synchronizer's first stage resolving one edge late or early
+       at random when its input changes inside the flop's 60 ps setup or
+       30 ps hold window (96 of 96 pass). ``make late-sync-broken`` gives
+       each lane its own read control again: it passes all 48 runs at seeds 1
+       to 4 with on-time synchronizers, and with the model ``phases`` fails
+       at every seed (32 of 48 runs fail).
    * - 2
      - Writing response data at stage 3 and reading at stage 5 put the entry
        written during the head's read at head+2, in the same bank, and writes
@@ -295,3 +302,27 @@ covered: no check covers the NAK repeat that waits for the credit timeout
      - bench reset check at the fourth edge in every run (``resets_alone``,
        ``resets_together`` and ``backlog`` fail with the old RTL at seeds 1
        and 2); the sign-off's gate-level runs on run 18
+   * - 25
+     - The read rate was checked with each synchronizer's first stage
+       resolving one edge late or early at random. When lateness is kept to
+       the flop's sampling aperture (a change within 60 ps before or 30 ps
+       after the edge, from the slow-corner tables of ``SDFHx1_ASAP7_75t_R``,
+       at 50%), every case passes at seeds 1 to 8, and over 32 further
+       clock phases ``workload`` gives 799.5 to 800.5 reads per 1000 core
+       cycles and ``even_odd`` 800.0 to 800.5, against 800.0 at every phase
+       without the model. Under the whole-period stress, in which any change
+       can resolve late, ``workload`` falls to 720.5 and 722.5 (716.5 to 728.5
+       over the 32 phases) and ``even_odd`` to 720.0 and 712.5, under 799
+       and 790. The stress puts up to a whole edge of lateness into the loop
+       of the transmit queue limit (admission, FIFO write, write pointer
+       synchronizer, read, read pointer synchronizer, level), which then no
+       longer fits in ``TX_QUEUE_LIMIT`` (10 flits), and every link cycle
+       without a flit is lost to the read rate.
+     - minor: a miss under the whole-period stress only
+     - None, and the frozen RTL is not changed. A copy with
+       ``TX_QUEUE_LIMIT`` at 11 passes all 24 stress runs (800.0 and 799.0
+       reads per 1000 core cycles in ``workload``). The stress stays a listed
+       miss.
+     - ``make late-sync`` (the twelve cases and the phase scan with the
+       aperture, passes); ``make late-sync-stress`` (fails on ``workload``
+       and ``even_odd`` at seeds 1 and 2)

@@ -6,7 +6,8 @@ CHECKS_DIR := build/checks
 MACRO_MODELS := $(wildcard tb/models/*.v)
 CHECKS_RTL = $(if $(RTL_FILES),$(RTL_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: reset-x pointer-fault counts-fault gray-step gray-step-broken scan-flush scan-flush-broken
+.PHONY: reset-x pointer-fault counts-fault gray-step gray-step-broken scan-flush scan-flush-broken late-sync \
+  late-sync-phases late-sync-stress late-sync-broken
 
 # four-state reset run of the RTL, without the design's own assertions when
 # RESET_X_ASSERTIONS=off, and from a two-state start of the design when
@@ -148,3 +149,115 @@ scan-flush-broken: $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
 	  echo "scan-flush-broken: the flush did not fail on chain $(SCAN_CUT_CHAIN) alone"; exit 1; \
 	fi; \
 	echo "scan-flush-broken: the flush failed on chain $(SCAN_CUT_CHAIN) as expected"
+
+# The bench with tb/models/sync_2ff_late.sv in place of rtl/sync_2ff.sv. A
+# changing bit can be taken one edge late if it changed within the setup
+# window before the edge, or one edge early if it changed within the hold
+# window after it. LATE_SYNC_APERTURE=any makes every change a candidate for
+# lateness, which is the stress setting of late-sync-stress.
+LATE_SYNC_SEEDS ?= 1 2 3 4 5 6 7 8
+LATE_SYNC_SCAN_SEEDS ?= $(shell seq 9 40)
+LATE_SYNC_SCAN_CASES ?= workload even_odd
+LATE_SYNC_STRESS_SEEDS ?= 1 2
+LATE_SYNC_BROKEN_SEEDS ?= 1 2 3 4
+LATE_SYNC_RTL ?= rtl
+LATE_SYNC_PERCENT ?= 50
+LATE_SYNC_APERTURE ?= window
+LATE_SYNC_JOBS ?= 2
+
+# setup and hold of SDFHx1_ASAP7_75t_R at SS, rounded up (doc/checks.rst)
+LATE_SYNC_SETUP_PS ?= 60
+LATE_SYNC_HOLD_PS ?= 30
+
+LATE_SYNC_CASES := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+LATE_SYNC_DIR := $(CHECKS_DIR)/late_sync
+LATE_SYNC_FAULT := tests/cases/tx_sync_per_lane.patch
+
+# report against the bench goals, counting the transmit pointer synchronizers
+LATE_SYNC_REPORT = $(PYTHON) tb/late_sync_report.py --limits signoff/mfp.limits.toml \
+  --watch u_tx_write_pointer.u_gray_sync --watch u_lane_tx_control.u_read_pointer.u_gray_sync
+
+late-sync late-sync-phases late-sync-stress late-sync-broken: SIMULATION_THREADS ?= 2
+
+late_sync_plusargs = +late_sync_seed=$$seed +late_sync_percent=$(LATE_SYNC_PERCENT) +late_sync_aperture=$(1) \
+  +late_sync_setup_ps=$(LATE_SYNC_SETUP_PS) +late_sync_hold_ps=$(LATE_SYNC_HOLD_PS) +late_sync_each
+
+# file list of the bench: $(1) folder of the RTL, $(2) list to write and
+# $(3) set for the late synchronizer model
+define late_sync_files
+mkdir -p $(dir $(2))
+{ $(if $(3),echo +define+LATE_SYNC;) sed -e 's#^rtl/#$(1)/#' $(if $(3),-e 's#^$(1)/sync_2ff.sv$$#tb/models/sync_2ff_late.sv#') tb/bench.f; \
+  echo $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v | tr ' ' '\n'; } > $(2)
+test "$$(grep -c '^$(1)/' $(2))" -eq $(if $(3),25,26)
+$(if $(3),grep -qx tb/models/sync_2ff_late.sv $(2))
+endef
+
+# cases $(3) at seeds $(2) on the list $(1)/files.f with the plusargs $(4),
+# LATE_SYNC_JOBS at a time, one log and exit status each
+define late_sync_runs
+rm -f $(1)/*.log $(1)/*.status $(1)/results
+@for seed in $(2); do for case in $(3); do \
+  echo "$(call simulate,$(1)/files.f,tb_mfp,$$seed) +test=$$case +seed=$$seed $(4) > $(1)/$$case.$$seed.log 2>&1; echo \$$? > $(1)/$$case.$$seed.status"; \
+done; done > $(1)/jobs
+@start=$$(date +%s); tr '\n' '\0' < $(1)/jobs | xargs -0 -P $(LATE_SYNC_JOBS) -n 1 sh -c; \
+echo "$(1): $$(wc -l < $(1)/jobs) runs in $$(( $$(date +%s) - start )) s"
+endef
+
+# the twelve cases with the model, every case with lateness at some seed
+define late_sync_cases
+$(call late_sync_files,$(LATE_SYNC_RTL),$(LATE_SYNC_DIR)/cases/files.f,late)
+$(call late_sync_runs,$(LATE_SYNC_DIR)/cases,$(LATE_SYNC_SEEDS),$(LATE_SYNC_CASES),$(call late_sync_plusargs,$(LATE_SYNC_APERTURE)))
+endef
+
+# the rate cases at many clock phases, with the model and without it
+define late_sync_scan
+$(call late_sync_files,$(LATE_SYNC_RTL),$(LATE_SYNC_DIR)/scan_late/files.f,late)
+$(call late_sync_files,$(LATE_SYNC_RTL),$(LATE_SYNC_DIR)/scan_plain/files.f)
+$(call late_sync_runs,$(LATE_SYNC_DIR)/scan_late,$(LATE_SYNC_SCAN_SEEDS),$(LATE_SYNC_SCAN_CASES),$(call late_sync_plusargs,$(LATE_SYNC_APERTURE)))
+$(call late_sync_runs,$(LATE_SYNC_DIR)/scan_plain,$(LATE_SYNC_SCAN_SEEDS),$(LATE_SYNC_SCAN_CASES))
+endef
+
+late_sync_report_cases = $(LATE_SYNC_REPORT) $(LATE_SYNC_DIR)/cases --label late-sync --model --require-late \
+  --cases "$(LATE_SYNC_CASES)" --seeds "$(LATE_SYNC_SEEDS)"
+late_sync_report_scan = $(LATE_SYNC_REPORT) $(LATE_SYNC_DIR)/scan_late --label "late-sync phases, late" --model --require-late --need-figure \
+  --cases "$(LATE_SYNC_SCAN_CASES)" --seeds "$(LATE_SYNC_SCAN_SEEDS)" || status=1; \
+  $(LATE_SYNC_REPORT) $(LATE_SYNC_DIR)/scan_plain --label "late-sync phases, on time" --need-figure \
+  --cases "$(LATE_SYNC_SCAN_CASES)" --seeds "$(LATE_SYNC_SCAN_SEEDS)" || status=1
+
+late-sync:
+	$(late_sync_cases)
+	$(late_sync_scan)
+	@status=0; $(late_sync_report_cases) || status=1; $(late_sync_report_scan); exit $$status
+
+late-sync-phases:
+	$(late_sync_scan)
+	@status=0; $(late_sync_report_scan); exit $$status
+
+# Every change is a candidate for lateness. The read rate misses its goals in
+# this setting (design review row 25), and the target must keep failing on it.
+late-sync-stress:
+	$(call late_sync_files,$(LATE_SYNC_RTL),$(LATE_SYNC_DIR)/stress/files.f,late)
+	$(call late_sync_runs,$(LATE_SYNC_DIR)/stress,$(LATE_SYNC_STRESS_SEEDS),$(LATE_SYNC_CASES),$(call late_sync_plusargs,any))
+	@$(LATE_SYNC_REPORT) $(LATE_SYNC_DIR)/stress --label late-sync-stress --model --require-late \
+	  --cases "$(LATE_SYNC_CASES)" --seeds "$(LATE_SYNC_STRESS_SEEDS)"
+
+# The cases on a copy of the RTL with $(LATE_SYNC_FAULT), one read control and
+# one write pointer synchronizer for each transmit lane. With the model the
+# copy must fail phases, the case of design review row 1, at every seed, and
+# without it every run must pass.
+late-sync-broken:
+	head -1 $(LATE_SYNC_FAULT) | grep -q 'deliberate test bug'
+	rm -rf $(LATE_SYNC_DIR)/broken
+	mkdir -p $(LATE_SYNC_DIR)/broken
+	cp -r rtl $(LATE_SYNC_DIR)/broken/rtl
+	patch -p1 -s -d $(LATE_SYNC_DIR)/broken < $(LATE_SYNC_FAULT)
+	$(call late_sync_files,$(LATE_SYNC_DIR)/broken/rtl,$(LATE_SYNC_DIR)/broken/late/files.f,late)
+	$(call late_sync_files,$(LATE_SYNC_DIR)/broken/rtl,$(LATE_SYNC_DIR)/broken/plain/files.f)
+	$(call late_sync_runs,$(LATE_SYNC_DIR)/broken/late,$(LATE_SYNC_BROKEN_SEEDS),$(LATE_SYNC_CASES),$(call late_sync_plusargs,$(LATE_SYNC_APERTURE)))
+	$(call late_sync_runs,$(LATE_SYNC_DIR)/broken/plain,$(LATE_SYNC_BROKEN_SEEDS),$(LATE_SYNC_CASES))
+	@status=0; \
+	$(LATE_SYNC_REPORT) $(LATE_SYNC_DIR)/broken/plain --label "late-sync-broken, on time" \
+	  --cases "$(LATE_SYNC_CASES)" --seeds "$(LATE_SYNC_BROKEN_SEEDS)" || status=1; \
+	$(LATE_SYNC_REPORT) $(LATE_SYNC_DIR)/broken/late --label "late-sync-broken, late" --model \
+	  --cases "$(LATE_SYNC_CASES)" --seeds "$(LATE_SYNC_BROKEN_SEEDS)" --expect-fail phases || status=1; \
+	exit $$status

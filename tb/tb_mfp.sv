@@ -321,7 +321,7 @@ module tb_mfp;
     real port_link_period;
     port_link_period = link_period * link_stretch;
     if (check_request_bound && t.far && t.header_time > 0) begin
-      bound = t.accept_time + 5.0 * core_period + 3.5 * port_link_period +
+      bound = t.accept_time + 5.0 * core_period + (3.5 + LATE_EDGES) * port_link_period +
               (t.header_number - t.accept_number) * port_link_period + 0.001;
 
       // the data flit also waits one link cycle behind its own header
@@ -362,9 +362,10 @@ module tb_mfp;
       if ($isunknown(rsp_valid) || $isunknown(req_ready))
         fail($sformatf("req_ready %b or rsp_valid %b unknown", req_ready, rsp_valid));
       // Transfers on the first three edges after core_rst_n falls are real,
-      // and the reset drops the requests taken in them. From the fourth the
-      // synchronized reset acts, and no port may take a transfer.
-      if (core_low_cycles >= 4) begin
+      // and the reset drops the requests taken in them. From the fourth (the
+      // fifth with a late synchronizer) the synchronized reset acts, and no
+      // port may take a transfer.
+      if (core_low_cycles >= 4 + LATE_EDGES) begin
         if (rsp_valid === 1'b1 || req_ready === 1'b1)
           fail($sformatf("rsp_valid %b, req_ready %b on core edge %0d of the reset", rsp_valid, req_ready,
                          core_low_cycles));
@@ -393,9 +394,9 @@ module tb_mfp;
           head_seen_serial = head.serial;
           if (check_response_bound && head.far && head.rsp_driven && !head.far_error_required) begin
             // lane FIFO write one lane cycle after capture, pop by the third core
-            // edge after it (no synchronizer resolves late in simulation), and
-            // rsp_valid seen at P+7
-            bound = head.rsp_capture + link_period + 10.0 * core_period + 0.001;
+            // edge after it (the fourth with a late synchronizer), and rsp_valid
+            // seen at P+7
+            bound = head.rsp_capture + link_period + (10.0 + LATE_EDGES) * core_period + 0.001;
             if (last_transfer + 7.0 * core_period + 0.001 > bound) bound = last_transfer + 7.0 * core_period + 0.001;
             if (data_rows_in_use() >= 256) bound += core_period;
             response_bounds_checked++;

@@ -11,6 +11,14 @@ package tb_pkg;
   real core_period = 0.66667;
   real link_period = 0.8333375;
 
+  // A build with the late synchronizer model gets the specification's bounds
+  // for a first stage that resolves one edge late.
+`ifdef LATE_SYNC
+  localparam int LATE_EDGES = 1;
+`else
+  localparam int LATE_EDGES = 0;
+`endif
+
   function automatic void fail(input string message);
     error_count++;
     if (error_count <= 20) $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``mfp`` is one flat hard block of 315.198 by 127.44 um with 15 SRAM macros,
+``mfp`` is one flat hard block of 315.09 by 127.44 um with 15 SRAM macros,
 and four copies sit on each reticle. Each copy has its core ports and its
 eight link lanes on its south edge, which faces the fabric spine at the
 reticle stitch.

@@ -246,13 +246,14 @@ signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 
 # every landing: sign-off's source checks, the reset check, two forced
 # faults that the assertions must catch, the Gray steps of the lane FIFO
-# pointers, the bench with late synchronizers, the flow through placement, the
+# pointers, the bench with late synchronizers, the launch check's refusal, the
+# flow through placement, the
 # early sign-off of the placed layout and the floorplan check, which must also
 # refuse a wrong outline, a turned macro, a pin out of order and a tracker
 # cell out of its home,
 # then the flow through the ECO stage and the checks of its layout, which must
 # refuse a misspelt port, a broken layout and slack that is not pending
-CI_STEPS := ci-model-tests ci-sources ci-mutants ci-coverage ci-reset-x ci-assertion-faults ci-gray-step ci-late-sync ci-place ci-early ci-floorplan ci-wrong-outline \
+CI_STEPS := ci-model-tests ci-sources ci-mutants ci-coverage ci-reset-x ci-assertion-faults ci-gray-step ci-late-sync ci-launch-edge ci-place ci-early ci-floorplan ci-wrong-outline \
   ci-turned-macro ci-moved-pin ci-tracker-out ci-route ci-route-checks ci-misspelt-port ci-broken-layout ci-unlisted-slack \
   ci-scan ci-equiv
 PLACED := $(BUILD)/place/$(TOP).def
@@ -294,6 +295,9 @@ ci-gray-step: gray-step gray-step-broken
 # the bench with synchronizers that resolve inside their aperture, and a copy
 # with a write pointer synchronizer in each transmit lane that it must refuse
 ci-late-sync: late-sync late-sync-broken
+
+# the bench's launch check on a copy whose forwarded clock is not inverted
+ci-launch-edge: launch-edge-broken
 
 # detailed routing must leave no router violation
 ci-route: $(BUILD)/route/$(TOP).odb

@@ -4,7 +4,8 @@ Reset, pointer, synchronizer, scan and route checks
 Four simulations stand beside the bench: the RTL from an unknown start in
 four states, the lane FIFO pointers alone at many depths, the bench with
 synchronizers that can resolve an edge late or early, and the scan chains of
-the netlist in shift mode. The layout after the ECO stage is checked in CI
+the netlist in shift mode. The bench itself checks the launch edge of the
+transmit lanes. The layout after the ECO stage is checked in CI
 for the faults that would otherwise show only in the whole sign-off run.
 
 Reset in four states
@@ -537,6 +538,34 @@ The model does not make a first stage metastable or unknown, and never
 resolves later than one edge. It has no clock jitter, and the clocks run as
 the bench sets them. Its chance of a late or early resolution is the same
 everywhere inside a window and zero outside it.
+
+Transmit launch edge
+~~~~~~~~~~~~~~~~~~~~
+
+The transmit lane outputs are timed with multicycle paths against the falling
+edge of their forwarded clock (``doc/constraints.rst``, Transmit lanes),
+which is exact only while a lane's data and its ``txN_clk`` leave on the same
+``link_clk`` edge. The bench checks this in every run (``tb/tb_mfp.sv``,
+transmit launch edge). Each change of a lane's data or control must come in
+the time step of a falling edge of its ``txN_clk``, and the bench fails a run
+in which no launch was checked. It is judged at the next rising edge of the
+forwarded clock, so the order of events within the time step does not
+matter. The simulations have no cell delays, so the check covers the launch
+edge and not the skew at the pins, which the lane table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - the twelve cases at seed 1, in the simulator and in the sign-off's
+       bench
+     - passed, 1,348 (``phases``) to 10,363 (``backlog``) launches checked,
+       7,113 in ``workload``
+   * - ``make launch-edge-broken``: ``workload`` on a copy whose forwarded
+       clock is not inverted (``tests/cases/forwarded_clock_not_inverted.patch``)
+     - the launch check is the first to fail, at 50.651 ns: lane 0 changed
+       at 49.818 ns, with the last falling edge of ``tx0_clk`` at 50.234 ns
 
 Scan shift
 ~~~~~~~~~~

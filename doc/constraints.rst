@@ -70,6 +70,13 @@ falling edge of ``txN_clk`` and hold against the previous one, a full period
 apart. With them, both checks use the one falling edge produced by the edge
 that launched the data, which is the pair the neighbor relies on.
 
+The pairing is checked by the bench in every run, at RTL and at gate level:
+each change of a lane's data or control must come in the time step of a
+falling edge of its ``txN_clk``. The workload run checks 7,113 such launches.
+``make launch-edge-broken`` runs the bench on a copy whose forwarded clock is
+not inverted, and this check is the first to fail there
+(``doc/checks.rst``, Transmit launch edge).
+
 Crossings
 ---------
 

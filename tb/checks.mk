@@ -7,7 +7,7 @@ MACRO_MODELS := $(wildcard tb/models/*.v)
 CHECKS_RTL = $(if $(RTL_FILES),$(RTL_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 .PHONY: reset-x pointer-fault counts-fault gray-step gray-step-broken scan-flush scan-flush-broken late-sync \
-  late-sync-phases late-sync-stress late-sync-broken
+  late-sync-phases late-sync-stress late-sync-broken launch-edge-broken
 
 # four-state reset run of the RTL, without the design's own assertions when
 # RESET_X_ASSERTIONS=off, and from a two-state start of the design when
@@ -261,3 +261,27 @@ late-sync-broken:
 	$(LATE_SYNC_REPORT) $(LATE_SYNC_DIR)/broken/late --label "late-sync-broken, late" --model \
 	  --cases "$(LATE_SYNC_CASES)" --seeds "$(LATE_SYNC_BROKEN_SEEDS)" --expect-fail phases || status=1; \
 	exit $$status
+
+# The bench on a copy of the RTL whose forwarded clock is not inverted. The
+# launch check of the bench, which stands for the multicycle paths of the
+# transmit lanes, must be the first to fail.
+LAUNCH_BROKEN_DIR := $(CHECKS_DIR)/launch_edge_broken
+LAUNCH_FAULT := tests/cases/forwarded_clock_not_inverted.patch
+
+launch-edge-broken: SIMULATION_THREADS ?= 4
+
+launch-edge-broken:
+	head -1 $(LAUNCH_FAULT) | grep -q 'deliberate test bug'
+	rm -rf $(LAUNCH_BROKEN_DIR)
+	mkdir -p $(LAUNCH_BROKEN_DIR)
+	cp -r rtl $(LAUNCH_BROKEN_DIR)/rtl
+	patch -p1 -s -d $(LAUNCH_BROKEN_DIR) < $(LAUNCH_FAULT)
+	! cmp -s rtl/clock_forward.sv $(LAUNCH_BROKEN_DIR)/rtl/clock_forward.sv
+	$(call late_sync_files,$(LAUNCH_BROKEN_DIR)/rtl,$(LAUNCH_BROKEN_DIR)/files.f)
+	@status=0; $(call simulate,$(LAUNCH_BROKEN_DIR)/files.f,tb_mfp,1) +test=workload +seed=1 \
+	  > $(LAUNCH_BROKEN_DIR)/log 2>&1 || status=$$?; \
+	first=$$(grep -m1 '^BENCH FAIL at' $(LAUNCH_BROKEN_DIR)/log); echo "$$first"; \
+	if [ $$status -eq 0 ] || ! echo "$$first" | grep -q 'not with the falling edge of tx[0-3]_clk'; then \
+	  echo "launch-edge-broken: the launch check was not the first to fail on the uninverted forwarded clock"; exit 1; \
+	fi; \
+	echo "launch-edge-broken: the launch check failed first, as expected"

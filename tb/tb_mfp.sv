@@ -110,6 +110,41 @@ module tb_mfp;
     .out_ctrl   (rx_ctrl)
   );
 
+  // transmit launch edge
+  // The lane outputs are timed with a multicycle path of 0 against the
+  // falling edge of their forwarded clock, which holds only while data and
+  // clock leave on the same link_clk edge. Every change of a lane's data or
+  // control must therefore come in the time step of a falling edge of txN_clk.
+  realtime tx_fall_time [4];
+  realtime tx_change_time [4];
+  bit tx_changed [4];
+  int unsigned tx_launches_checked = 0;
+
+  // Event loops rather than always blocks, so that no simulator takes the
+  // recording of a change for combinational logic.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_launch
+    initial forever begin
+      @(negedge tx_clk[lane]);
+      tx_fall_time[lane] = $realtime;
+    end
+
+    initial forever begin
+      @(tx_data[lane] or tx_ctrl[lane]);
+      tx_change_time[lane] = $realtime;
+      tx_changed[lane] = 1;
+    end
+
+    always @(posedge tx_clk[lane]) begin
+      if (tx_changed[lane] && capture_on) begin
+        if (tx_change_time[lane] != tx_fall_time[lane])
+          fail($sformatf("lane %0d data changed at %0.3f ns, not with the falling edge of tx%0d_clk at %0.3f ns",
+                         lane, tx_change_time[lane], lane, tx_fall_time[lane]));
+        tx_launches_checked++;
+      end
+      tx_changed[lane] = 0;
+    end
+  end
+
   // every edge is placed from time zero, so the ratio of the link and core
   // periods stays exactly 1.25 however long the run
   function automatic realtime edge_delay(input real phase, input real half, input longint edge_number);
@@ -562,6 +597,8 @@ module tb_mfp;
                    neighbor.last_credit_flits, neighbor.echo_answers_sent, neighbor.credit_timeouts));
     note($sformatf("request bound checked on %0d, worst %0.2f core cycles; response bound checked on %0d, worst %0.2f core cycles",
                    request_bounds_checked, worst_header_cycles, response_bounds_checked, worst_response_cycles));
+    note($sformatf("transmit launches checked against the forwarded clock's falling edge: %0d", tx_launches_checked));
+    if (tx_launches_checked == 0) fail("no transmit launch was checked against the forwarded clock");
     if (error_count > 0) begin
       $display("BENCH FAIL: %0d errors", error_count);
       $fatal(1, "BENCH FAIL");

@@ -174,6 +174,17 @@ are estimates.
      - 0 router violations
      - deck passed
      - 39,204
+   * - release 1.0
+     - ``82c048e``, flow ``e0b5549``, from a clean checkout of ``9aaaffc``
+     - the flow to GDS, whole sign-off, sign-off at the release bars,
+       hand-off views
+     - 81,815 logic cells routed
+     - as run 18: met, +3.2 at worst (all clocks); sign-off +6.6
+     - 0.0
+     - met at FF in both modes; sign-off +8.8
+     - 0 router violations
+     - deck passed
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.
@@ -181,7 +192,9 @@ Run 16 lays out the same RTL at the outline of the specification (Outline):
 a die of 315.20 x 127.44 um (40,169 um2) with a core of 313.04 x 125.28 um.
 Run 18 lays out the RTL of commit ``82c048e``, which mends design review row
 24, at its own outline: a die of 315.09 x 127.44 um (40,155 um2) with a core
-of 312.93 x 125.28 um.
+of 312.93 x 125.28 um. The release run rebuilt run 18 from a clean checkout
+of commit ``9aaaffc``, with the same DEF after the ECO stage, byte for byte,
+and the same sign-off figures (``release_1_0.rst``).
 
 Records
 -------
@@ -194,3 +207,4 @@ Records
    run04_signoff
    run13_signoff
    run14_18_outline
+   release_1_0

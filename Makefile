@@ -269,8 +269,10 @@ ci:
 	@echo "$$(grep -c ' passed$$' $(BUILD)/ci.txt) passed, $$(grep -c ' FAILED$$' $(BUILD)/ci.txt) failed"
 	@! grep -q ' FAILED$$' $(BUILD)/ci.txt
 
+# the reference model's tests; CI names the interpreter that its pytest serves
+PYTEST ?= python3 -m pytest
 ci-model-tests:
-	python3 -m pytest -q tests
+	$(PYTEST) -q tests
 
 ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci

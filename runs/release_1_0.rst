@@ -234,6 +234,47 @@ passed:
    BENCH FAIL at 50.651 ns: lane 0 data changed at 49.818 ns, not with the falling edge of tx0_clk at 50.234 ns
    launch-edge-broken: the launch check failed first, as expected
 
+Further draws of the deck
+-------------------------
+
+The sign-off runs the deck on 84 of the die's 416 windows of 10 um. Four
+more draws ran on the release build after the release run, each with
+``signoff run signoff/mfp.toml --only drc --seed N -j 6`` and its own
+``--out``, one after the other (675, 701, 677 and 710 s). Each such run is
+no sign-off, and each passed its three items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - verdict
+     - markers in the 13 rules that stock blocks break too, not judged
+   * - the sign-off's own (both runs)
+     - 84 of 416
+     - PASS
+     - 77,702
+   * - ``--seed 2``
+     - 84 of 416
+     - PASS
+     - 81,359
+   * - ``--seed 3``
+     - 84 of 416
+     - PASS
+     - 79,033
+   * - ``--seed 4``
+     - 84 of 416
+     - PASS
+     - 78,240
+   * - ``--seed 5``
+     - 84 of 416
+     - PASS
+     - 79,809
+
+The draws can overlap, and which windows each one took was not read, so
+the five together checked from 84 to 416 windows, and some windows may never
+have been checked.
+
 Not run in the release run
 --------------------------
 

@@ -26,7 +26,7 @@ CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forw
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
 .PHONY: all synth floorplan place cts route eco gds handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
-  handoff-missing-instance signoff $(OWN_CHECKS) check picture model pin-table ci clean FORCE
+  handoff-missing-instance signoff port-search-time $(OWN_CHECKS) check picture model pin-table ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds
@@ -215,6 +215,14 @@ picture: $(BUILD)/place/$(TOP).odb
 
 # the flow to GDS, the project's own checks beside the sign-off, and the
 # whole sign-off run; each own check's result is listed and a miss fails
+# What each group of the functional exceptions costs a path search from or to
+# a port of the routed layout, timed in OpenROAD's own timer, which the
+# sign-off runs (runs/audit_time_out.rst). Every eighth port is searched.
+SEARCH_TIMER ?= openroad -threads 1 -no_init -no_splash -exit
+port-search-time: $(BUILD)/eco/$(TOP).odb flow/port_search_time.py flow/port_search_time.tcl
+	python3 flow/port_search_time.py $(BUILD)/port_search_time 8 -- $(SEARCH_TIMER) > $(BUILD)/port_search_time.txt
+	cat $(BUILD)/port_search_time.txt
+
 OWN_CHECKS := own-floorplan own-lanes own-clocks reset-x own-scan equiv
 
 own-floorplan: $(BUILD)/eco/$(TOP).odb

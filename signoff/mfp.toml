@@ -1,6 +1,12 @@
 include = ["signoff/mfp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The functional constraint audit took 39.5 minutes of its 60-minute time-out
+# in the release run of release 1.0 on this machine and ran out on a machine 1.3
+# to 1.5 times slower. Its time goes to a path search from every input port,
+# about 1.1 s each whatever the exceptions (runs/audit_time_out.rst).
+patience = 3
+
 [files]
 synth = "build/mfp/synth/mfp.v"
 def = "build/mfp/eco/mfp.def"

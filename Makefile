@@ -189,7 +189,7 @@ eco: $(BUILD)/eco/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 handoff: $(HANDOFF)/check.txt
 
-# the Murphi protocol models, outside CI (about six minutes)
+# the Murphi protocol models, outside CI (about seven minutes)
 model:
 	$(MAKE) -C models
 

@@ -11,10 +11,11 @@ added row 23, the reading of the interface against the RTL at release
 added row 24, and the bench with late synchronizers added row 25.
 Each row gives the failing case, its severity, the change made, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg, and
-the protocol models by their file in ``models/``. One finding is not fully
-covered: no check covers the NAK repeat that waits for the credit timeout
-(row 23). Row 25 is a miss of the whole-period stress that the frozen RTL
-keeps.
+the protocol models by their file in ``models/``. Row 23 stays open. The NAK
+repeat that waits for the credit timeout has no fix within the read rate and
+the legal lane FIFO depth, and the model run and the bench case that cover it
+fail on release 1.0, as expected. Row 25 is a miss of the whole-period stress
+that the frozen RTL keeps.
 
 .. list-table::
    :header-rows: 1
@@ -280,10 +281,17 @@ keeps.
        20 of the port's flits left unreported, and the last case of
        ``crc_errors`` shows that the port can come that close.
      - minor
-     - None in the frozen RTL. The link recovers through the credit timeout
-       and a training, so only time is lost. The case stays open.
-     - not checked: a check that every NAK repeat finds a credit fails on
-       the model of the RTL's rules, and is not in ``models/link.m``
+     - None within the limits. A port must hold two credits at its first
+       error, for the NAK and its repeat, and two credits held back from
+       every other flit keep 0.8 reads per core cycle only with a lane FIFO
+       depth of 23, above the legal range (specification, Credits). The link
+       recovers through the credit timeout and a training, so only time is
+       lost. The case stays open.
+     - ``models/link.m``, run ``link_nak_credit`` (every NAK repeat must find
+       a credit, fails on the release rule as expected); bench
+       ``nak_credit``, a patch of the bench in
+       ``tests/cases/nak_credit_case.patch`` (fails at seeds 1 to 4 on
+       release 1.0's RTL, ``make nak-credit-case``, a listed miss outside CI)
    * - 24
      - The synchronized core reset acts from the fourth ``core_clk`` edge
        after ``core_rst_n`` falls, but ``req_ready`` and ``rsp_valid`` were

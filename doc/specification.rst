@@ -417,6 +417,55 @@ to zero. The one entry left out covers a training flit that can still stand in
 the far FIFO, because training flits are written at most once in 24 core
 cycles (19.2 link cycles) and are never counted.
 
+These are the rules of release 1.0, and they leave one case open (design
+review, row 23). With a NAK pending, a port can reach its last credit on a NAK
+or a replay start, which it must send. With no pops left to report, its NAK
+repeat then waits for the credit timeout and the link retrains, which costs
+time but no flit.
+
+No rule local to the transmitter closes the case at the read rate of 0.8 per
+core cycle within the legal range of ``LANE_FIFO_DEPTH`` (Lane FIFOs). The
+credits are spent before the first error arrives, so credits held back only
+while a NAK is pending come too late. A port must already hold two credits at
+its first error, one for the NAK and one for its repeat, and every flit but a
+NAK must therefore stop two credits higher than the rules above allow. In the
+protocol model the rules that hold credits back only while a NAK is pending,
+and one credit held back at all times, each leave a NAK repeat without a
+credit, and two credits held back pass the safety checks (Protocol model).
+Every credit held back is one FIFO entry less to cover the credit round trip.
+Copies of the released RTL with every credit threshold of ``link_tx`` and its
+admission budget raised by the credits held back give these read rates, in
+reads per 1000 core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - credits held back
+     - ``LANE_FIFO_DEPTH``
+     - ``workload``
+     - ``even_odd``
+   * - none (release 1.0)
+     - 22
+     - 800.0 (seeds 1 and 2)
+     - 800.0 (seeds 1 and 2)
+   * - 1
+     - 22
+     - 800.0 (seeds 1 to 4)
+     - 800.0 (seeds 1 to 4)
+   * - 2
+     - 22
+     - 760.0 (seeds 1 to 3), 720.0 (seed 4)
+     - 752.0 to 753.5 (seeds 1 to 4), under the bench's 790
+   * - 2
+     - 23
+     - 800.0 (seeds 1 to 4)
+     - 800.0 (seeds 1 to 4)
+
+Two credits held back keep the read rate only at a depth of 23, above the
+legal range, so the credit rule of release 1.0 stands. These copies raise the
+NAK's threshold too, so they measure the read rate only, and each of them
+still fails the bench case ``nak_credit`` (Protocol model) at seeds 1 to 4.
+
 Refresh
 ~~~~~~~
 
@@ -539,6 +588,16 @@ checks that a port sends at most 12 NAKs (three NAKs and three repeats of each)
 before it accepts a sequenced flit or trains, and that no NAK repeat is left
 without a credit because a refresh took the last one while the NAK was pending.
 
+A further check holds that a port can send its NAK repeat when the repeat falls
+due. It is waived in two states in which the RTL retrains before a repeat falls
+due at 128 core cycles. In one the far end is out of UP, and its training flit
+comes within 24 core cycles. In the other the port's own lanes are skewed, and
+the empty-lane rule retrains at 32 cycles. The credit rule of release 1.0
+passes the check in every link run but ``link_nak`` and fails it there
+(Credits). ``link_nak`` therefore runs without it, and ``link_nak_credit``,
+which is ``link_nak`` with the check, is expected to fail. ``make model`` fails
+when that run passes, runs out of time or stops on another error.
+
 A lost lane word is modeled in two ways. Either every flit fails until
 training, or the skewed lane carries the same word in neighboring flits, and
 then every control flit passes joined across the gap while every sequenced and
@@ -569,7 +628,7 @@ The results of ``make model`` (``THREADS=3``) on this model are:
      - one request, one corrupted flit
      - 874,191
      - 1,615,689
-     - 16 s
+     - 15 s
    * - ``link_lost``
      - one request, one lost lane word of either kind
      - 1,134,941
@@ -579,27 +638,33 @@ The results of ``make model`` (``THREADS=3``) on this model are:
      - one request, one link-side reset
      - 816,229
      - 1,533,108
-     - 14 s
+     - 15 s
    * - ``link_session``
      - one request, one core reset of either end
      - 1,054,277
      - 1,970,219
-     - 19 s
+     - 20 s
    * - ``link_nak``
      - one request, one corrupted flit and then a corrupted NAK or replay start
      - 5,274,952
      - 9,309,492
-     - 97 s
+     - 101 s
    * - ``pipeline``
      - the response pipeline, below
      - 3,066,592
      - 21,131,264
-     - 159 s
+     - 154 s
+   * - ``link_nak_credit``
+     - as ``link_nak``, with the NAK repeat credit check, expected to fail
+     - 2,068
+     - 3,055
+     - 0 s
 
-The whole command took 6 minutes 35 seconds. ``make -C models mutants``
-builds a copy of a run with one rule broken and checks it on one thread, so
-that it gives the same shortest trace every time. Every copy must fail, and
-the five took 81 seconds with their builds:
+The whole command took 6 minutes 55 seconds. ``link_nak_credit`` runs on one
+thread, and ``make -C models mutants`` builds a copy of a run with one rule
+broken and checks it on one thread, so that each gives the same shortest trace
+every time. Every copy must fail, and the five took 61 seconds with their
+builds:
 
 .. list-table::
    :header-rows: 1
@@ -668,11 +733,68 @@ on any flit the run passed once in 10,339,307 states and 208 s, too close to
 the 300-second limit of each run to stay in ``make model``. The two-lane
 variant was not built.
 
-The credit check covers a refresh only. With the model's two credits a port
-also reaches its last credit on a NAK and a replay start, which it must send,
-and with no pops left to report its NAK repeat then waits for the credit
-timeout. At the RTL's depth that needs about 20 of the port's flits left
-unreported, and it is not checked.
+The trace of ``link_nak_credit`` needs no request. Both ends come up with two
+credits and send their replay starts. The responder counts the requester's
+replay start and spends its last credit on a refresh that reports it. The
+requester counts the responder's replay start and then the refresh, which
+arrives corrupted. Its NAK is then due, and takes its last credit, which its
+unreported pops allow. The NAK is corrupted too, so the responder has a NAK
+due and no credit, the link goes quiet, and the requester's NAK repeat falls
+due with no credit. The RTL then waits for the credit timeout and retrains. At
+the RTL's depth a port reaches its last credit with a NAK pending and no pops
+to report only with about 20 of its flits left unreported.
+
+The bench case ``nak_credit`` reaches that state at the RTL's depth. The
+neighbor holds its answers to 256 reads and sends them with the first one
+corrupted. The port drops the others unchecked while its NAK is pending, so
+the pops that the neighbor reports in their headers never reach its credits,
+and its refreshes for the dropped answers take it down to one credit. The
+neighbor rebuilds, in the order of its own flits, the pop count that the port
+has taken, and from it the port's credits after each flit of the port. It
+leaves the port's NAKs unanswered until one comes with the port at one credit
+or none, at most three of them, and answers the next. The case fails when a
+NAK left unanswered is not repeated within 136 core cycles (8 after the repeat
+falls due), when the link retrains, or when the port sent no NAK or replay
+start at its last credit with its NAK pending. Every request must still be
+answered. With the release 1.0 RTL the port spends its last credit on the
+first repeat. The neighbor reports that repeat's pop in the headers of answers
+that the port drops, the second repeat finds no credit, and the port retrains
+at the credit timeout. The case fails at seeds 1 to 4 ("NAK repeat not sent
+within 8 core cycles of falling due"). The case is a patch of the bench
+(``tests/cases/nak_credit_case.patch``) that ``make nak-credit-case`` applies
+to a copy, and it stays a listed miss outside CI.
+
+Copies of ``link_nak_credit`` with other credit rules give the results below.
+The far depth grows with the credits held back, so that both ends can still
+send after link up, and the copy with two held back counts pops modulo 8. Each
+copy ran on one thread but the last, which ran on three and stays out of
+``make model`` because its liveness check did not finish within the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit rule
+     - far depth
+     - result
+   * - refreshes and replay starts keep the last credit while a NAK is pending
+     - 3
+     - the same failure on the same trace (2,049 states)
+   * - as above, and a NAK may take the last credit with no pops to report
+     - 3
+     - NAK repeat due without a credit (2,653 states)
+   * - one credit held back at all times from every flit but a NAK
+     - 4
+     - NAK repeat due without a credit (8,094 states)
+   * - as above, and a refresh needs 3 credits
+     - 4
+     - deadlock with no fault just after link up (333 states)
+   * - two credits held back at all times from every flit but a NAK
+     - 5
+     - no error in about 13.26 million states (87 s), and the liveness check
+       unfinished at the 300-second limit
+
+These copies of the model, and the copies of the RTL with credits held back
+(Credits), were made for this study and are not kept in the repository.
 
 The model found the round and echo rule (a port that retrained alone came up
 on stale flits and counted credits twice), the rebuilt-view refresh rule (an

@@ -13,7 +13,12 @@ link_crc_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 0;/'
 link_lost_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 1;/'
 link_reset_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 2;/'
 link_session_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 3;/'
-link_nak_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/'
+link_nak_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/' -e 's/^  CHECK_NAK_CREDIT: 1;/  CHECK_NAK_CREDIT: 0;/'
+
+# expected to fail with its message: the release credit rule leaves a NAK repeat without a credit
+EXPECTED_FAILS = link_nak_credit
+link_nak_credit_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/'
+link_nak_credit_MESSAGE = NAK repeat due without a credit
 
 # each mutant breaks one rule and must be caught
 link_mutant_EDIT = -e 's/credits := DEPTH - 1;/credits := DEPTH;/'
@@ -27,8 +32,11 @@ MUTANTS = link_mutant link_stall_mutant link_refresh_mutant pipeline_mutant head
 
 .PHONY: all mutants clean
 .SECONDARY:
-all: $(addprefix $(BUILD)/,$(addsuffix .log,$(RUNS)))
-	@for r in $(RUNS); do printf '%-14s %s\n' $$r "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
+all: $(addprefix $(BUILD)/,$(addsuffix .log,$(RUNS) $(EXPECTED_FAILS)))
+	@for r in $(RUNS); do printf '%-16s %s\n' $$r "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
+	@for r in $(EXPECTED_FAILS); do printf '%-16s fails as expected (%s):%s\n' $$r \
+	  "$$(grep -m1 -o 'Assertion failed: .*' $(BUILD)/$$r.log | sed 's/.*: //')" \
+	  "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
 
 $(BUILD)/pipeline.m: pipeline.m
 	@mkdir -p $(BUILD)
@@ -60,8 +68,11 @@ $(BUILD)/link_refresh_mutant.m: $(BUILD)/link_nak.m Makefile
 $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --threads $(THREADS) --output $@ $<
 
-# one thread gives each mutant the same shortest trace on every run
+# one thread gives each mutant and expected failure the same shortest trace on every run
 $(BUILD)/%_mutant.c: $(BUILD)/%_mutant.m
+	rumur $(RUMUR_FLAGS) --threads 1 --output $@ $<
+
+$(addprefix $(BUILD)/,$(addsuffix .c,$(EXPECTED_FAILS))): $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --threads 1 --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
@@ -72,6 +83,12 @@ $(BUILD)/%.log: $(BUILD)/%
 	timeout $(TIME_LIMIT) $< > $@.part 2>&1; echo "exit $$?" >> $@.part
 	@grep -q "^exit 0$$" $@.part && grep -q "No error found" $@.part && mv $@.part $@ \
 	  || { grep -A3 "error trace for" $@.part; tail -12 $@.part; echo "FAIL $*"; exit 1; }
+
+# a pass, a time-out or another error fails these
+$(addprefix $(BUILD)/,$(addsuffix .log,$(EXPECTED_FAILS))): $(BUILD)/%.log: $(BUILD)/%
+	timeout $(TIME_LIMIT) $< > $@.part 2>&1; echo "exit $$?" >> $@.part
+	@grep -q "^exit 1$$" $@.part && grep -q "Assertion failed: .*: $($*_MESSAGE)$$" $@.part && mv $@.part $@ \
+	  || { tail -12 $@.part; echo "FAIL $* did not fail with \"$($*_MESSAGE)\""; exit 1; }
 
 mutants: $(addprefix $(BUILD)/,$(MUTANTS))
 	@for m in $(MUTANTS); do \

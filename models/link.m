@@ -12,6 +12,8 @@ const
   NAKS_WITHOUT_PROGRESS: 3;
   NAK_LIMIT: NAKS_WITHOUT_PROGRESS * (NAK_REPEATS + 1);
   REFRESH_AHEAD: 3;
+  -- the release credit rule fails this check with two faults, so link_nak runs without it
+  CHECK_NAK_CREDIT: 1;
 
 type
   port: 0..1;
@@ -612,6 +614,13 @@ ruleset p: port do
     else
       assert control_credit(p) | !link[p].refresh_spent_credit
         "NAK repeat without a credit after a refresh spent the last one";
+      assert CHECK_NAK_CREDIT = 0 | control_credit(p)
+        -- a far end out of UP sends a training flit within 24 core cycles,
+        -- which retrains the port before a repeat falls due at 128
+        | link[other(p)].state != UP
+        -- skewed lanes retrain on the empty-lane rule at 32 cycles, also before a repeat
+        | link[p].skewed
+        "NAK repeat due without a credit";
       link[p].nak_repeats := link[p].nak_repeats + 1;
       link[p].nak_due := true;
     endif;

@@ -7,7 +7,8 @@ MACRO_MODELS := $(wildcard tb/models/*.v)
 CHECKS_RTL = $(if $(RTL_FILES),$(RTL_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 .PHONY: reset-x pointer-fault counts-fault gray-step gray-step-broken scan-flush scan-flush-broken late-sync \
-  late-sync-phases late-sync-stress late-sync-broken launch-edge-broken
+  late-sync-phases late-sync-stress late-sync-broken launch-edge-broken \
+  nak-credit-case
 
 # four-state reset run of the RTL, without the design's own assertions when
 # RESET_X_ASSERTIONS=off, and from a two-state start of the design when
@@ -285,3 +286,31 @@ launch-edge-broken:
 	  echo "launch-edge-broken: the launch check was not the first to fail on the uninverted forwarded clock"; exit 1; \
 	fi; \
 	echo "launch-edge-broken: the launch check failed first, as expected"
+
+# Design review row 23: the bench case nak_credit, a patch of the bench on a
+# copy, in which a NAK repeat must find a credit. No credit rule closes the
+# case within the read rate and the lane FIFO depth (specification, Credits),
+# so it fails on the RTL at every seed: a listed miss, outside CI.
+NAK_CREDIT_DIR := $(CHECKS_DIR)/nak_credit
+NAK_CREDIT_PATCH := tests/cases/nak_credit_case.patch
+NAK_CREDIT_SEEDS ?= 1 2 3 4
+
+nak-credit-case: SIMULATION_THREADS ?= 2
+nak-credit-case: LATE_SYNC_JOBS := 4
+
+nak-credit-case:
+	rm -rf $(NAK_CREDIT_DIR)
+	mkdir -p $(NAK_CREDIT_DIR)
+	cp -r tb $(NAK_CREDIT_DIR)/tb
+	patch -p1 -s -d $(NAK_CREDIT_DIR) < $(NAK_CREDIT_PATCH)
+	{ sed -e 's#^tb/#$(NAK_CREDIT_DIR)/tb/#' tb/bench.f; \
+	  echo $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v | tr ' ' '\n'; } \
+	  > $(NAK_CREDIT_DIR)/files.f
+	test "$$(grep -c '^$(NAK_CREDIT_DIR)/tb/' $(NAK_CREDIT_DIR)/files.f)" -eq 8
+	$(call late_sync_runs,$(NAK_CREDIT_DIR),$(NAK_CREDIT_SEEDS),nak_credit)
+	@status=0; for seed in $(NAK_CREDIT_SEEDS); do \
+	  log=$(NAK_CREDIT_DIR)/nak_credit.$$seed.log; \
+	  first=$$(grep -m1 -E '^BENCH (FAIL at|PASS)' $$log); \
+	  echo "nak_credit seed $$seed: $${first:-no verdict} (exit $$(cat $(NAK_CREDIT_DIR)/nak_credit.$$seed.status))"; \
+	  [ "$$(cat $(NAK_CREDIT_DIR)/nak_credit.$$seed.status)" = 0 ] || status=1; \
+	done; exit $$status

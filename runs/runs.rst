@@ -185,6 +185,17 @@ are estimates.
      - 0 router violations
      - deck passed
      - 39,204
+   * - release 1.0, again
+     - as release 1.0, from a clean checkout of ``a4e6558`` (the sign-off's
+       patience 3)
+     - the flow to GDS, whole sign-off, sign-off at the release bars
+     - 81,815 logic cells routed, the same DEF
+     - as release 1.0
+     - 0.0
+     - as release 1.0
+     - 0 router violations
+     - deck passed
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.
@@ -194,7 +205,10 @@ Run 18 lays out the RTL of commit ``82c048e``, which mends design review row
 24, at its own outline: a die of 315.09 x 127.44 um (40,155 um2) with a core
 of 312.93 x 125.28 um. The release run rebuilt run 18 from a clean checkout
 of commit ``9aaaffc``, with the same DEF after the ECO stage, byte for byte,
-and the same sign-off figures (``release_1_0.rst``).
+and the same sign-off figures (``release_1_0.rst``). After the constraint
+audit had run out of time on a slower machine, the sign-off got three times
+its time-outs, and a clean checkout of ``a4e6558`` rebuilt the same DEF and
+passed both sign-off runs with the same figures (``audit_time_out.rst``).
 
 Records
 -------
@@ -208,3 +222,4 @@ Records
    run13_signoff
    run14_18_outline
    release_1_0
+   audit_time_out

@@ -762,7 +762,16 @@ that the port drops, the second repeat finds no credit, and the port retrains
 at the credit timeout. The case fails at seeds 1 to 4 ("NAK repeat not sent
 within 8 core cycles of falling due"). The case is a patch of the bench
 (``tests/cases/nak_credit_case.patch``) that ``make nak-credit-case`` applies
-to a copy, and it stays a listed miss outside CI.
+to a copy, and it stays a listed miss outside CI. The case has three known
+weaknesses. The neighbor stands in for a lost NAK by taking it and not
+answering, while a NAK that arrives corrupted draws a NAK back with full
+counts, which returns credits. The case requires a NAK or replay start at one
+credit or none, so a rule that keeps the port above that would fail the case
+rather than pass it. The neighbor's rebuilt credit count is not exact after a
+lost lane word or a training flit sent in UP, and it is not counted then. A
+scratch copy in which a refresh needs three credits while a NAK is pending
+passed the case at seeds 1 to 16, while the model shows a similar rule
+deadlocking, so a pass of the case alone does not show a rule sound.
 
 Copies of ``link_nak_credit`` with other credit rules give the results below.
 The far depth grows with the credits held back, so that both ends can still

@@ -431,11 +431,14 @@ its first error, one for the NAK and one for its repeat, and every flit but a
 NAK must therefore stop two credits higher than the rules above allow. In the
 protocol model the rules that hold credits back only while a NAK is pending,
 and one credit held back at all times, each leave a NAK repeat without a
-credit, and two credits held back pass the safety checks (Protocol model).
-Every credit held back is one FIFO entry less to cover the credit round trip.
-Copies of the released RTL with every credit threshold of ``link_tx`` and its
-admission budget raised by the credits held back give these read rates, in
-reads per 1000 core cycles:
+credit. Two credits held back pass the safety checks but fail the liveness
+check while the credit timeout still acts only below two credits, and with the
+timeout raised to match, the liveness check was stopped unfinished (Protocol
+model). Every credit held back is one FIFO entry less to cover the credit
+round trip. Copies of the released RTL with the send thresholds of
+``link_tx`` and its admission budget raised by the credits held back (the
+credit timeout left as it is) give these read rates, in reads per 1000 core
+cycles:
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +466,9 @@ reads per 1000 core cycles:
 
 Two credits held back keep the read rate only at a depth of 23, above the
 legal range, so the credit rule of release 1.0 stands. These copies raise the
-NAK's threshold too, so they measure the read rate only, and each of them
-still fails the bench case ``nak_credit`` (Protocol model) at seeds 1 to 4.
+NAK's threshold too, so they measure the read rate only. In study runs each
+of them still failed the bench case ``nak_credit`` (Protocol model) at seeds
+1 to 4, which no make target repeats.
 
 Refresh
 ~~~~~~~
@@ -776,8 +780,8 @@ deadlocking, so a pass of the case alone does not show a rule sound.
 Copies of ``link_nak_credit`` with other credit rules give the results below.
 The far depth grows with the credits held back, so that both ends can still
 send after link up, and the copy with two held back counts pops modulo 8. Each
-copy ran on one thread but the last, which ran on three and stays out of
-``make model`` because its liveness check did not finish within the limit.
+copy runs on one thread. The last has a limit of 1,200 seconds, because its
+liveness check ends only after about 500.
 
 .. list-table::
    :header-rows: 1
@@ -799,11 +803,18 @@ copy ran on one thread but the last, which ran on three and stays out of
      - deadlock with no fault just after link up (333 states)
    * - two credits held back at all times from every flit but a NAK
      - 5
-     - no error in about 13.26 million states (87 s), and the liveness check
-       unfinished at the 300-second limit
+     - no safety error, and the liveness check fails: a request is never
+       answered on a trained link (13,261,513 states, 462 s)
 
-These copies of the model, and the copies of the RTL with credits held back
-(Credits), were made for this study and are not kept in the repository.
+The liveness trace needs one fault. A port comes up, spends a credit on its
+replay start and is left with three, while its training flit toward the far
+end is corrupted, so the far end stays in training. With nothing to report the
+port can send nothing at three credits, and it never retrains, because the
+credit timeout still acts only below two credits. ``make -C models
+credit-rules`` builds these copies as edits of ``link.m`` and checks that each
+ends as the table gives, and ``make credit-reserve-rates`` applies the copies
+of the RTL with credits held back (Credits), kept as patches in
+``tests/cases/``, and prints their read rates.
 
 The model found the round and echo rule (a port that retrained alone came up
 on stale flits and counted credits twice), the rebuilt-view refresh rule (an

@@ -27,10 +27,35 @@ link_refresh_mutant_EDIT = -e 's/ & !link\[p\].nak_pending;$$/;/'
 pipeline_mutant_EDIT = -e 's/buffer_after + in_flight < BUFFER/buffer_after < BUFFER/'
 head_check_mutant_EDIT = -e 's/ | syndrome_valid & syndrome_entry = issue)/)/'
 
+# Other credit rules, each a copy of link_nak_credit. The far depth grows with
+# the credits held back, so that both ends can still send after link up.
+CREDIT_RULES_FAILING = credit_pending_start credit_pending_nak credit_held_1
+CREDIT_RULES_DEADLOCKED = credit_held_1_refresh
+CREDIT_RULES_SAFE = credit_held_2
+CREDIT_RULES = $(CREDIT_RULES_FAILING) $(CREDIT_RULES_DEADLOCKED) $(CREDIT_RULES_SAFE)
+CREDIT_RULES_MESSAGE = NAK repeat due without a credit
+# the liveness proof of two credits held back ends only after about 500 s on one thread
+CREDIT_SAFE_TIME_LIMIT ?= 1200
+
+credit_pending_start_EDITS = start_keeps_last
+credit_pending_nak_EDITS = start_keeps_last nak_takes_last
+credit_held_1_EDITS = depth_4 held_back_1
+credit_held_1_refresh_EDITS = depth_4 held_back_1 refresh_spare
+credit_held_2_EDITS = depth_5 held_back_2 pop_mod_8
+
+start_keeps_last_EDIT = /^function start_credit/,/^end;/s/ & link\[p\]\.pops != link\[p\]\.sent_pop;$$/ \& link[p].pops != link[p].sent_pop \& !link[p].nak_pending;/
+nak_takes_last_EDIT = /^function nak_credit/,/^end;/s/return control_credit(p);/return link[p].credits >= 1;/
+refresh_spare_EDIT = /^function refresh_credit/,/^end;/{/HELD_BACK + 2$$/{N;s/\n    | .*;$$/;/}}
+depth_4_EDIT = s/^  DEPTH: 3;/  DEPTH: 4;/
+depth_5_EDIT = s/^  DEPTH: 3;/  DEPTH: 5;/
+held_back_1_EDIT = s/^  HELD_BACK: 0;/  HELD_BACK: 1;/
+held_back_2_EDIT = s/^  HELD_BACK: 0;/  HELD_BACK: 2;/
+pop_mod_8_EDIT = s/^  POP_MOD: 4;/  POP_MOD: 8;/
+
 RUNS = $(LINK_RUNS) pipeline
 MUTANTS = link_mutant link_stall_mutant link_refresh_mutant pipeline_mutant head_check_mutant
 
-.PHONY: all mutants clean
+.PHONY: all mutants credit-rules clean
 .SECONDARY:
 all: $(addprefix $(BUILD)/,$(addsuffix .log,$(RUNS) $(EXPECTED_FAILS)))
 	@for r in $(RUNS); do printf '%-16s %s\n' $$r "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
@@ -65,6 +90,13 @@ $(BUILD)/link_refresh_mutant.m: $(BUILD)/link_nak.m Makefile
 	sed $(link_refresh_mutant_EDIT) $< > $@
 	! cmp -s $< $@
 
+# each edit is applied and compared on its own, so one that matches nothing fails
+$(addprefix $(BUILD)/,$(addsuffix .m,$(CREDIT_RULES))): $(BUILD)/%.m: $(BUILD)/link_nak_credit.m Makefile
+	cp $< $@.part
+	$(foreach edit,$($*_EDITS),sed '$($(edit)_EDIT)' $@.part > $@.edit && ! cmp -s $@.part $@.edit && mv $@.edit $@.part \
+	  || { echo "FAIL $* edit $(edit) does not apply"; exit 1; };)
+	mv $@.part $@
+
 $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --threads $(THREADS) --output $@ $<
 
@@ -72,7 +104,7 @@ $(BUILD)/%.c: $(BUILD)/%.m
 $(BUILD)/%_mutant.c: $(BUILD)/%_mutant.m
 	rumur $(RUMUR_FLAGS) --threads 1 --output $@ $<
 
-$(addprefix $(BUILD)/,$(addsuffix .c,$(EXPECTED_FAILS))): $(BUILD)/%.c: $(BUILD)/%.m
+$(addprefix $(BUILD)/,$(addsuffix .c,$(EXPECTED_FAILS) $(CREDIT_RULES))): $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --threads 1 --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
@@ -97,6 +129,44 @@ mutants: $(addprefix $(BUILD)/,$(MUTANTS))
 	  if [ $$rc -eq 1 ] && grep -q "error(s) found" $(BUILD)/$$m.log; then echo "caught $$m"; \
 	  else echo "FAIL $$m not caught (exit $$rc)"; exit 1; fi; \
 	done
+
+# Each rule must end as expected: a NAK repeat without a credit, a deadlock,
+# or no safety error. The liveness outcome of the last is printed as it ends,
+# and a proof cut off at the limit is reported as unfinished, never as a pass.
+credit-rules: $(addprefix $(BUILD)/,$(CREDIT_RULES))
+	@status=0; \
+	for r in $(CREDIT_RULES_FAILING); do \
+	  timeout $(TIME_LIMIT) $(BUILD)/$$r > $(BUILD)/$$r.log 2>&1; rc=$$?; \
+	  summary="$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; \
+	  if [ $$rc -eq 1 ] && grep -q "Assertion failed: .*: $(CREDIT_RULES_MESSAGE)$$" $(BUILD)/$$r.log; then \
+	    printf '%-22s fails as expected (%s):%s\n' $$r "$(CREDIT_RULES_MESSAGE)" "$$summary"; \
+	  else grep -A2 'error trace for' $(BUILD)/$$r.log | tail -1; tail -3 $(BUILD)/$$r.log; echo "FAIL $$r did not fail with \"$(CREDIT_RULES_MESSAGE)\" (exit $$rc)"; status=1; fi; \
+	done; \
+	for r in $(CREDIT_RULES_DEADLOCKED); do \
+	  timeout $(TIME_LIMIT) $(BUILD)/$$r > $(BUILD)/$$r.log 2>&1; rc=$$?; \
+	  summary="$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; \
+	  if [ $$rc -eq 1 ] && grep -A2 'error trace for' $(BUILD)/$$r.log | grep -qx '[[:space:]]*deadlock'; then \
+	    printf '%-22s deadlocks as expected:%s\n' $$r "$$summary"; \
+	  else grep -A2 'error trace for' $(BUILD)/$$r.log | tail -1; tail -3 $(BUILD)/$$r.log; echo "FAIL $$r did not deadlock (exit $$rc)"; status=1; fi; \
+	done; \
+	for r in $(CREDIT_RULES_SAFE); do \
+	  timeout $(CREDIT_SAFE_TIME_LIMIT) $(BUILD)/$$r > $(BUILD)/$$r.log 2>&1; rc=$$?; \
+	  summary="$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; \
+	  explored="$$(grep -E 'states explored in [0-9]+s' $(BUILD)/$$r.log | tail -1 | sed -E 's/.* ([0-9]+) states explored in ([0-9]+)s.*/\1 states (\2 s)/')"; \
+	  violated="$$(grep -m1 -o 'liveness property ".*" violated' $(BUILD)/$$r.log)"; \
+	  if ! grep -q '^trying to prove remaining liveness constraints' $(BUILD)/$$r.log; then \
+	    grep -A2 'error trace for' $(BUILD)/$$r.log | tail -1; tail -3 $(BUILD)/$$r.log; \
+	    echo "FAIL $$r has a safety error or did not finish its safety checks (exit $$rc)"; status=1; \
+	  elif [ $$rc -eq 0 ] && grep -q 'No error found' $(BUILD)/$$r.log; then \
+	    printf '%-22s no error, liveness included:%s\n' $$r "$$summary"; \
+	  elif [ $$rc -eq 1 ] && [ -n "$$violated" ]; then \
+	    printf '%-22s no safety error, %s:%s\n' $$r "$$violated" "$$summary"; \
+	  else \
+	    printf '%-22s no safety error in about %s, liveness UNFINISHED (exit %s at the %s s limit)\n' \
+	      $$r "$$explored" $$rc $(CREDIT_SAFE_TIME_LIMIT); \
+	  fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -14,6 +14,8 @@ const
   REFRESH_AHEAD: 3;
   -- the release credit rule fails this check with two faults, so link_nak runs without it
   CHECK_NAK_CREDIT: 1;
+  -- credits that every flit but a NAK leaves unspent
+  HELD_BACK: 0;
 
 type
   port: 0..1;
@@ -155,13 +157,29 @@ begin
   return link[p].credits >= 2 | link[p].credits = 1 & link[p].pops != link[p].sent_pop;
 end;
 
+function nak_credit(p: port): boolean;
+begin
+  return control_credit(p);
+end;
+
+function start_credit(p: port): boolean;
+begin
+  return link[p].credits >= HELD_BACK + 2
+    | link[p].credits = HELD_BACK + 1 & link[p].pops != link[p].sent_pop;
+end;
+
+function sequenced_credit(p: port): boolean;
+begin
+  return link[p].credits >= HELD_BACK + 2;
+end;
+
 -- While a NAK is pending the last credit is kept for the NAK repeat. The far
 -- end rebuilds its view from the headers that the port then drops unchecked,
 -- so it sends no refresh that would give the credit back.
 function refresh_credit(p: port): boolean;
 begin
-  return link[p].credits >= 2
-    | link[p].credits = 1 & link[p].pops != link[p].sent_pop & !link[p].nak_pending;
+  return link[p].credits >= HELD_BACK + 2
+    | link[p].credits = HELD_BACK + 1 & link[p].pops != link[p].sent_pop & !link[p].nak_pending;
 end;
 
 -- counts three ahead
@@ -184,8 +202,9 @@ begin
     return false;
   endif;
   return link[p].echo_due
-    | (link[p].nak_due | link[p].start_due) & control_credit(p)
-    | link[p].replaying & !link[p].start_due & link[p].credits >= 2
+    | link[p].nak_due & nak_credit(p)
+    | link[p].start_due & start_credit(p)
+    | link[p].replaying & !link[p].start_due & sequenced_credit(p)
     | refresh_wanted(p) & refresh_credit(p);
 end;
 
@@ -590,7 +609,7 @@ ruleset p: port do
 
   -- control flits
   rule "send NAK"
-    link[p].state = UP & link[p].nak_due & control_credit(p)
+    link[p].state = UP & link[p].nak_due & nak_credit(p)
   ==>
   var f: flit;
   begin
@@ -614,7 +633,7 @@ ruleset p: port do
     else
       assert control_credit(p) | !link[p].refresh_spent_credit
         "NAK repeat without a credit after a refresh spent the last one";
-      assert CHECK_NAK_CREDIT = 0 | control_credit(p)
+      assert CHECK_NAK_CREDIT = 0 | nak_credit(p)
         -- a far end out of UP sends a training flit within 24 core cycles,
         -- which retrains the port before a repeat falls due at 128
         | link[other(p)].state != UP
@@ -627,7 +646,7 @@ ruleset p: port do
   end;
 
   rule "send replay start"
-    link[p].state = UP & link[p].start_due & control_credit(p)
+    link[p].state = UP & link[p].start_due & start_credit(p)
   ==>
   var f: flit;
   begin
@@ -646,7 +665,7 @@ ruleset p: port do
   end;
 
   rule "replay flit"
-    link[p].state = UP & link[p].replaying & !link[p].start_due & link[p].credits >= 2
+    link[p].state = UP & link[p].replaying & !link[p].start_due & sequenced_credit(p)
   ==>
   var f: flit;
   begin
@@ -788,7 +807,7 @@ endruleset;
 -- traffic
 ruleset i: ident do
   rule "send request"
-    link[0].state = UP & !pending_flit(0) & link[0].credits >= 2
+    link[0].state = UP & !pending_flit(0) & sequenced_credit(0)
     & request[i] = FREE & window(link[0].oldest, link[0].next) < SEQ_MOD - 1
   ==>
   var f: flit;
@@ -807,7 +826,7 @@ ruleset i: ident do
   end;
 
   rule "send answer"
-    link[1].state = UP & !pending_flit(1) & link[1].credits >= 2
+    link[1].state = UP & !pending_flit(1) & sequenced_credit(1)
     & far_pending[i] & window(link[1].oldest, link[1].next) < SEQ_MOD - 1
   ==>
   var f: flit;
@@ -839,7 +858,7 @@ liveness "every request answered on a trained link"
   & forall i: ident do request[i] = FREE endforall;
 
 liveness "requester can send"
-  link[0].state = UP & !pending_flit(0) & link[0].credits >= 2;
+  link[0].state = UP & !pending_flit(0) & sequenced_credit(0);
 
 liveness "responder can send"
-  link[1].state = UP & !pending_flit(1) & link[1].credits >= 2;
+  link[1].state = UP & !pending_flit(1) & sequenced_credit(1);

@@ -314,3 +314,47 @@ nak-credit-case:
 	  echo "nak_credit seed $$seed: $${first:-no verdict} (exit $$(cat $(NAK_CREDIT_DIR)/nak_credit.$$seed.status))"; \
 	  [ "$$(cat $(NAK_CREDIT_DIR)/nak_credit.$$seed.status)" = 0 ] || status=1; \
 	done; exit $$status
+
+# Read rates of copies of the RTL with credits held back from every flit but
+# a NAK (specification, Credits), beside the release RTL. The copy with two
+# held back at the design's depth misses the even_odd goal of the bench, so
+# the runs need not pass: the target fails only where a run gives no figure.
+CREDIT_RESERVE_DIR := $(CHECKS_DIR)/credit_reserve
+CREDIT_RESERVE_PATCHES := credit_reserve_1 credit_reserve_2 credit_reserve_2_depth_23
+CREDIT_RESERVE_CASES := workload even_odd
+CREDIT_RESERVE_SEEDS ?= 1 2 3 4
+CREDIT_RESERVE_RELEASE_SEEDS ?= 1 2
+
+.PHONY: credit-reserve-rates
+
+credit-reserve-rates: SIMULATION_THREADS ?= 2
+credit-reserve-rates: LATE_SYNC_JOBS := 4
+
+# one patched copy $(1) and its runs
+define credit_reserve_copy
+mkdir -p $(CREDIT_RESERVE_DIR)/$(1)
+cp -r rtl $(CREDIT_RESERVE_DIR)/$(1)/rtl
+patch -p1 -s -d $(CREDIT_RESERVE_DIR)/$(1) < tests/cases/$(1).patch
+! cmp -s rtl/link_tx.sv $(CREDIT_RESERVE_DIR)/$(1)/rtl/link_tx.sv
+$(call late_sync_files,$(CREDIT_RESERVE_DIR)/$(1)/rtl,$(CREDIT_RESERVE_DIR)/$(1)/files.f)
+$(call late_sync_runs,$(CREDIT_RESERVE_DIR)/$(1),$(CREDIT_RESERVE_SEEDS),$(CREDIT_RESERVE_CASES))
+endef
+
+credit_reserve_logs = $(foreach case,$(CREDIT_RESERVE_CASES),$(foreach seed,$(CREDIT_RESERVE_RELEASE_SEEDS),release/$(case).$(seed))) \
+  $(foreach copy,$(CREDIT_RESERVE_PATCHES),$(foreach case,$(CREDIT_RESERVE_CASES),$(foreach seed,$(CREDIT_RESERVE_SEEDS),$(copy)/$(case).$(seed))))
+
+credit-reserve-rates:
+	rm -rf $(CREDIT_RESERVE_DIR)
+	mkdir -p $(CREDIT_RESERVE_DIR)/release
+	$(call late_sync_files,rtl,$(CREDIT_RESERVE_DIR)/release/files.f)
+	$(call late_sync_runs,$(CREDIT_RESERVE_DIR)/release,$(CREDIT_RESERVE_RELEASE_SEEDS),$(CREDIT_RESERVE_CASES))
+	$(call credit_reserve_copy,credit_reserve_1)
+	$(call credit_reserve_copy,credit_reserve_2)
+	$(call credit_reserve_copy,credit_reserve_2_depth_23)
+	@status=0; for run in $(credit_reserve_logs); do \
+	  log=$(CREDIT_RESERVE_DIR)/$$run.log; \
+	  rate=$$(sed -n 's/^FIGURE \(even_odd_\)\{0,1\}reads_per_kcycle //p' $$log | head -1); \
+	  verdict=$$(grep -m1 -E '^BENCH (PASS|FAIL)' $$log | cut -c1-100); \
+	  if [ -z "$$rate" ]; then rate="no figure"; status=1; fi; \
+	  printf '%-26s %-10s seed %s  %-9s %s\n' $${run%%/*} $$(echo $${run#*/} | tr . ' ') "$$rate" "$${verdict:-no verdict}"; \
+	done; exit $$status

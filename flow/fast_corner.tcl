@@ -17,7 +17,7 @@ read_db $build/$stage/$top.odb
 # The parasitics come first, because the core port delays follow the mean
 # clock arrival at the registers as the SDC is read.
 source $platform/setRC.tcl
-if {$stage eq "route" || $stage eq "eco"} {
+if {$stage in {route eco spares}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {

@@ -148,7 +148,7 @@ def check_start(design, sizes, settings):
     return failures
 
 
-def check(design, sizes, settings, order, routed=False):
+def check(design, sizes, settings, order, routed=False, spares=None):
     failures = []
 
     def fail(message):
@@ -317,8 +317,18 @@ def check(design, sizes, settings, order, routed=False):
     if not {"M8", "M9"} <= design.special_layers:
         fail(f"the power grid has no mesh on M8 and M9 ({sorted(design.special_layers)})")
 
-    # scan chains
+    # scan chains, with spare flops off them until a metal fix uses them
     flops = {name for name, (master, *rest) in design.components.items() if master.startswith("SDF")}
+    if spares:
+        spare_flops = {name for name in flops if name.startswith(spares)}
+        for name in sorted(spare_flops):
+            for pin in ("D", "SE", "SI", "CLK"):
+                holders = [inst for inst, other in design.nets.get(design.net_of.get((name, pin)), [])
+                           if design.components.get(inst, ("",))[0].startswith("TIELO")]
+                if not holders:
+                    fail(f"spare flop {name} has {pin} held by no tie cell")
+        flops -= spare_flops
+        print(f"spare flops: {len(spare_flops)}, off the chains")
     unscanned = [name for name, (master, *rest) in design.components.items() if master.startswith("DFF")]
     if unscanned:
         fail(f"{len(unscanned)} flops are no scan flops, such as {unscanned[0]}")
@@ -431,12 +441,14 @@ def main():
     parser.add_argument("--order", default="flow/pin_order.txt")
     parser.add_argument("--routed", action="store_true", help="a layout after the clock tree, without the guide regions")
     parser.add_argument("--start", action="store_true", help="the floorplan's layout, before placement: outline only")
+    parser.add_argument("--spares", metavar="PREFIX", help="scan flops named PREFIX* are spares with tied inputs")
     args = parser.parse_args()
     order = [line.strip() for line in open(args.order) if line.strip() and not line.startswith("#")]
     if args.start:
         failures = check_start(Design(args.def_file), read_sizes(), read_settings(args.settings))
     else:
-        failures = check(Design(args.def_file), read_sizes(), read_settings(args.settings), order, args.routed)
+        failures = check(Design(args.def_file), read_sizes(), read_settings(args.settings), order, args.routed,
+                         args.spares)
     for failure in failures[:50]:
         print("FAIL", failure)
     if failures:

@@ -111,6 +111,7 @@ gray-step-broken:
 SCAN_NETLIST ?= build/mfp/route/mfp.v
 SCAN_SEED ?= 1
 SCAN_CUT_CHAIN ?= 5
+SCAN_SPARES ?=
 SCAN_DIR := $(CHECKS_DIR)/scan
 BROKEN_DIR := $(CHECKS_DIR)/scan_broken
 
@@ -127,7 +128,7 @@ SCAN_CELLS := $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v 
 scan_files = printf '%s\n' $(SCAN_CELLS) $(MACRO_MODELS) $(1) +incdir+$(2) tb/tb_scan_flush.sv > $(2)/files.f
 
 scan-flush: $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
-	$(PYTHON) tb/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains.svh
+	$(PYTHON) tb/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains.svh $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 	$(call scan_files,$(SCAN_NETLIST),$(SCAN_DIR))
 	@status=0; $(call simulate_gates,$(SCAN_DIR)/files.f,tb_scan_flush,$(SCAN_SEED)) +pattern_seed=$(SCAN_SEED) \
 	  > $(SCAN_DIR)/log 2>&1 || status=$$?; \
@@ -137,7 +138,8 @@ scan-flush: $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
 # the same run on a copy with one chain cut, which must fail on that chain alone
 scan-flush-broken: $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
 	mkdir -p $(BROKEN_DIR)
-	$(PYTHON) tb/scan_chains.py $(SCAN_NETLIST) $(BROKEN_DIR)/chains.svh --cut $(SCAN_CUT_CHAIN) --copy $(BROKEN_DIR)/mfp.v
+	$(PYTHON) tb/scan_chains.py $(SCAN_NETLIST) $(BROKEN_DIR)/chains.svh --cut $(SCAN_CUT_CHAIN) --copy $(BROKEN_DIR)/mfp.v \
+	  $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 	$(call scan_files,$(BROKEN_DIR)/mfp.v,$(BROKEN_DIR))
 	@status=0; $(call simulate_gates,$(BROKEN_DIR)/files.f,tb_scan_flush,$(SCAN_SEED)) +pattern_seed=$(SCAN_SEED) \
 	  > $(BROKEN_DIR)/log 2>&1 || status=$$?; \

@@ -120,6 +120,8 @@ def main():
     parser.add_argument("include", help="SV include written with the chains' lengths, latencies and inversions")
     parser.add_argument("--cut", type=int, metavar="CHAIN", help="chain to cut in a copy of the netlist")
     parser.add_argument("--copy", help="path of the cut copy")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="scan flops named PREFIX* with every input on a tie cell are spares, off the chains")
     args = parser.parse_args()
     if (args.cut is None) != (args.copy is None):
         parser.error("--cut and --copy go together")
@@ -140,9 +142,20 @@ def main():
             print(f"chain {chain} should shift on {CHAIN_CLOCKS[chain]} alone", file=sys.stderr)
             sys.exit(1)
 
+    # A spare flop joins a chain only when a metal fix puts it to use.
+    spares = 0
+    for name, (master, pins) in cells.items():
+        if kind(master) != "scan_flop" or not args.spares or not name.startswith(args.spares):
+            continue
+        tied = all(pins.get(pin) in driver and cells[driver[pins[pin]][0]][0].startswith("TIELO")
+                   for pin in ("D", "SE", "SI", "CLK"))
+        if not tied:
+            print(f"spare flop {name} has an input that no tie cell holds", file=sys.stderr)
+            sys.exit(1)
+        spares += 1
     flop_count = sum(1 for master, _ in cells.values() if kind(master) == "scan_flop")
-    print(f"scan flops: {sum(lengths)} on chains, {flop_count} in the netlist")
-    if sum(lengths) != flop_count:
+    print(f"scan flops: {sum(lengths)} on chains, {spares} spares, {flop_count} in the netlist")
+    if sum(lengths) + spares != flop_count:
         print("scan flops that no chain reaches", file=sys.stderr)
         sys.exit(1)
 

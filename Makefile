@@ -25,8 +25,9 @@ PLACE_SCRIPTS := tools/layout_hooks.tcl flow/place.tcl flow/join_regions.tcl flo
 CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forward_balance.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts route eco gds handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
-  handoff-missing-instance signoff port-search-time $(OWN_CHECKS) check picture model pin-table ci clean FORCE
+.PHONY: all synth floorplan place cts route eco gds spares handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
+  handoff-missing-instance signoff port-search-time $(OWN_CHECKS) $(OWN_CHECKS_SPARES) spare-wrong-cell spare-untied-input \
+  spare-driving-output check picture model pin-table ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds
@@ -98,17 +99,45 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/eco/$(TOP).odb flow/gds.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/eco/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
 
-# hand-off views of the final layout, each corner's timing in a session of its own
+# spare clusters in the base layers of the ECO stage's layout (release 1.1):
+# the plan finds their places in the routed DEF, the stage puts them in and
+# routes their tie nets
+SPARES := $(BUILD)/spares
+SPARE_SCRIPTS := flow/spare_plan.py flow/spares.tcl flow/join_regions.tcl flow/slow_corner.tcl flow/fast_corner.tcl \
+  flow/report.tcl flow/report_clocks.tcl
+
+$(SPARES)/stamp: $(BUILD)/eco/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/eco/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(SPARE_SCRIPTS))
+
+$(SPARES)/$(TOP).odb: $(SPARES)/stamp
+	mkdir -p $(@D)/reports/slow $(@D)/reports/fast
+	python3 flow/spare_plan.py $(BUILD)/eco/$(TOP).def $(@D)
+	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/spares.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	grep '^spares:' $(@D)/log
+	REPORT_STAGE=spares $(call layout,$(@D)/reports/slow,flow/slow_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/slow/log; exit 1; }
+	REPORT_STAGE=spares $(call layout,$(@D)/reports/fast,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/fast/log; exit 1; }
+	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
+
+$(SPARES)/$(TOP).gds: $(SPARES)/$(TOP).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(SPARES)/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
+
+# hand-off views of the final layout, each corner's timing in a session of its
+# own: release 1.1, the layout with spare clusters, unless HANDOFF_STAGE=eco
+# asks for release 1.0
+HANDOFF_STAGE ?= spares
+HANDOFF_LAYOUT := $(BUILD)/$(HANDOFF_STAGE)
+HANDOFF_GDS := $(if $(filter eco,$(HANDOFF_STAGE)),$(BUILD)/final/$(TOP).gds,$(HANDOFF_LAYOUT)/$(TOP).gds)
+export HANDOFF_STAGE
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SCRIPTS := flow/handoff_view.tcl flow/handoff_abstract.tcl flow/check_handoff.py flow/pin_order.txt
 HANDOFF_SDC := $(HANDOFF)/sessions/model.sdc
 CHECK_HANDOFF = python3 flow/check_handoff.py $(1) $(TOP) flow/pin_order.txt $(HANDOFF_CORNERS)
 
-$(HANDOFF)/stamp: $(BUILD)/eco/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(TOP).def $(FUNC_SDC) constraints/shift.sdc $(FLOW_COMMON) $(HANDOFF_SCRIPTS),$(HANDOFF_CORNERS))
+$(HANDOFF)/stamp: $(HANDOFF_LAYOUT)/$(TOP).odb FORCE
+	$(call stamp,$(HANDOFF_LAYOUT)/$(TOP).def $(FUNC_SDC) constraints/shift.sdc $(FLOW_COMMON) $(HANDOFF_SCRIPTS),$(HANDOFF_CORNERS))
 
-$(HANDOFF)/check.txt: $(HANDOFF)/stamp $(BUILD)/final/$(TOP).gds
+$(HANDOFF)/check.txt: $(HANDOFF)/stamp $(HANDOFF_GDS)
 	rm -rf $(HANDOFF)/sessions $(HANDOFF)/$(TOP).* $(HANDOFF)/$(TOP)_*
 	mkdir -p $(HANDOFF)/sessions/abstract
 	sed '/^set_driving_cell /d' $(FUNC_SDC) > $(HANDOFF_SDC)
@@ -121,7 +150,7 @@ $(HANDOFF)/check.txt: $(HANDOFF)/stamp $(BUILD)/final/$(TOP).gds
 	done
 	$(call MEASURE,$(HANDOFF)/sessions/abstract) $(call layout,$(HANDOFF)/sessions/abstract,flow/handoff_abstract.tcl) \
 	  > /dev/null 2>&1 || { tail -20 $(HANDOFF)/sessions/abstract/log; exit 1; }
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/eco/$(TOP).v $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).odb $(HANDOFF)/
+	cp $(HANDOFF_GDS) $(HANDOFF_LAYOUT)/$(TOP).v $(HANDOFF_LAYOUT)/$(TOP).def $(HANDOFF_LAYOUT)/$(TOP).odb $(HANDOFF)/
 	cp $(FUNC_SDC) $(HANDOFF)/$(TOP)_func.sdc
 	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
 	$(call CHECK_HANDOFF,$(HANDOFF)) > $@.new || { cat $@.new; exit 1; }
@@ -187,6 +216,7 @@ cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
+spares: $(SPARES)/$(TOP).gds
 handoff: $(HANDOFF)/check.txt
 
 # the Murphi protocol models, outside CI (about seven minutes)
@@ -207,7 +237,7 @@ check: $(BUILD)/place/$(TOP).odb
 # cells by unit, for each stage that has a layout
 PYTHON_EXE ?= python3
 picture: $(BUILD)/place/$(TOP).odb
-	for stage in place cts eco; do \
+	for stage in place cts eco spares; do \
 	  if [ -f $(BUILD)/$$stage/$(TOP).def ]; then \
 	    $(PYTHON_EXE) flow/picture.py $(BUILD)/$$stage/$(TOP).def $(BUILD)/$$stage/layout.png || exit 1; \
 	  fi; \
@@ -241,16 +271,75 @@ own-scan: $(BUILD)/eco/$(TOP).odb
 signoff/power_sources.toml: $(BUILD)/eco/$(TOP).odb flow/power_sources.py
 	python3 flow/power_sources.py $(BUILD)/eco/$(TOP).def $@
 
-# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
-signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
+# the same checks on the layout with spare clusters, and the spare check,
+# which must also refuse a cluster with a wrong cell, a spare input that no
+# tie cell holds and a spare output that drives a net
+OWN_CHECKS_SPARES := own-floorplan-spares own-lanes-spares own-clocks-spares own-scan-spares equiv-spares own-spares
+
+own-floorplan-spares: $(SPARES)/$(TOP).odb
+	python3 flow/check_floorplan.py $(SPARES)/$(TOP).def --routed --spares spare_
+
+own-lanes-spares: $(SPARES)/$(TOP).odb
+	python3 flow/lane_table.py $(SPARES)/reports $(SPARES)/lane_timing.rst "the layout after the spare stage"
+
+own-clocks-spares: $(SPARES)/$(TOP).odb
+	python3 flow/clock_check.py $(SPARES)/reports
+
+own-scan-spares: $(SPARES)/$(TOP).odb
+	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(SPARES)/$(TOP).v SCAN_SPARES=spare_
+
+equiv-spares: $(SPARES)/$(TOP).odb
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(SPARES)/$(TOP).v EQ_DIR=build/equiv_spares
+
+CHECK_SPARES = python3 flow/check_spares.py $(SPARES)/plan.txt $(1)
+REFUSED_SPARES := $(SPARES)/refused
+
+own-spares: $(SPARES)/$(TOP).odb
+	$(call CHECK_SPARES,$(SPARES)/$(TOP).def)
+	$(MAKE) --no-print-directory spare-wrong-cell spare-untied-input spare-driving-output
+
+spare-wrong-cell: $(SPARES)/$(TOP).odb
+	mkdir -p $(REFUSED_SPARES)
+	sed 's/^\( *- spare_03_nor2_1 \)NOR2x1_/\1NAND2x1_/' $(SPARES)/$(TOP).def > $(REFUSED_SPARES)/wrong_cell.def
+	! $(call CHECK_SPARES,$(REFUSED_SPARES)/wrong_cell.def) > $(REFUSED_SPARES)/wrong_cell.txt
+	grep '^FAILED' $(REFUSED_SPARES)/wrong_cell.txt
+	test $$(grep -c '^FAILED' $(REFUSED_SPARES)/wrong_cell.txt) -eq 1
+	grep -q "^FAILED cluster spare_03 lacks {'NOR2x1_ASAP7_75t_SL': 1} and has {'NAND2x1_ASAP7_75t_SL': 1} more" \
+	  $(REFUSED_SPARES)/wrong_cell.txt
+	rm $(REFUSED_SPARES)/wrong_cell.def
+
+spare-untied-input: $(SPARES)/$(TOP).odb
+	mkdir -p $(REFUSED_SPARES)
+	sed 's/ ( spare_05_xor_0 B )//' $(SPARES)/$(TOP).def > $(REFUSED_SPARES)/untied_input.def
+	! cmp -s $(SPARES)/$(TOP).def $(REFUSED_SPARES)/untied_input.def
+	! $(call CHECK_SPARES,$(REFUSED_SPARES)/untied_input.def) > $(REFUSED_SPARES)/untied_input.txt
+	grep '^FAILED' $(REFUSED_SPARES)/untied_input.txt
+	test $$(grep -c '^FAILED' $(REFUSED_SPARES)/untied_input.txt) -eq 1
+	grep -q '^FAILED input B of spare_05_xor_0 is not held by a tie cell of spare_05$$' $(REFUSED_SPARES)/untied_input.txt
+	rm $(REFUSED_SPARES)/untied_input.def
+
+spare-driving-output: $(SPARES)/$(TOP).odb
+	mkdir -p $(REFUSED_SPARES)
+	sed 's/^\( *- spare_07_low_0 \)/\1( spare_07_inv_0 Y ) /' $(SPARES)/$(TOP).def > $(REFUSED_SPARES)/driving_output.def
+	! cmp -s $(SPARES)/$(TOP).def $(REFUSED_SPARES)/driving_output.def
+	! $(call CHECK_SPARES,$(REFUSED_SPARES)/driving_output.def) > $(REFUSED_SPARES)/driving_output.txt
+	grep '^FAILED' $(REFUSED_SPARES)/driving_output.txt
+	grep -q '^FAILED output Y of spare_07_inv_0 drives ' $(REFUSED_SPARES)/driving_output.txt
+	rm $(REFUSED_SPARES)/driving_output.def
+
+# SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv; release 1.0 and
+# the layout with spare clusters (release 1.1) are signed off one after the other
+signoff: $(BUILD)/final/$(TOP).gds $(SPARES)/$(TOP).gds signoff/power_sources.toml
 	@rm -f $(BUILD)/own_checks.txt
-	@for check in $(OWN_CHECKS); do \
+	@for check in $(OWN_CHECKS) $(OWN_CHECKS_SPARES); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "$$check passed" >> $(BUILD)/own_checks.txt; \
 	  else echo "$$check FAILED" >> $(BUILD)/own_checks.txt; fi; \
 	done
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff
-	@cat $(BUILD)/own_checks.txt
-	@! grep -q ' FAILED$$' $(BUILD)/own_checks.txt
+	@status=0; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_FLAGS) --out build/signoff_spares || status=1; \
+	cat $(BUILD)/own_checks.txt; \
+	! grep -q ' FAILED$$' $(BUILD)/own_checks.txt && [ $$status -eq 0 ]
 
 # every landing: sign-off's source checks, the reset check, two forced
 # faults that the assertions must catch, the Gray steps of the lane FIFO
@@ -260,10 +349,11 @@ signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 # refuse a wrong outline, a turned macro, a pin out of order and a tracker
 # cell out of its home,
 # then the flow through the ECO stage and the checks of its layout, which must
-# refuse a misspelt port, a broken layout and slack that is not pending
+# refuse a misspelt port, a broken layout and slack that is not pending, and
+# the spare stage on that layout with its own checks
 CI_STEPS := ci-model-tests ci-sources ci-mutants ci-coverage ci-reset-x ci-assertion-faults ci-gray-step ci-late-sync ci-launch-edge ci-place ci-early ci-floorplan ci-wrong-outline \
   ci-turned-macro ci-moved-pin ci-tracker-out ci-route ci-route-checks ci-misspelt-port ci-broken-layout ci-unlisted-slack \
-  ci-scan ci-equiv
+  ci-scan ci-equiv ci-spares ci-spares-frozen ci-spares-scan ci-spares-equiv
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -381,6 +471,17 @@ ci-equiv: $(BUILD)/eco/$(TOP).odb
 
 ci-scan: $(BUILD)/eco/$(TOP).odb
 	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
+
+# the spare stage on the layout that CI routed, its check and refusals, the
+# frozen comparison with that layout, and scan and equivalence of its netlist
+ci-spares: own-floorplan-spares own-spares
+
+ci-spares-frozen: $(SPARES)/$(TOP).gds
+	signoff run signoff/$(TOP)_spares.toml --only lock,frozen --out build/signoff_spares_ci
+
+ci-spares-scan: own-scan-spares
+
+ci-spares-equiv: equiv-spares
 
 ci-early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out build/signoff_early

@@ -8,7 +8,7 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-read_db $build/eco/$top.odb
+read_db $build/$::env(HANDOFF_STAGE)/$top.odb
 
 set handoff $build/handoff
 write_abstract_lef -bloat_occupied_layers $handoff/$top.lef

@@ -35,7 +35,7 @@ foreach macro $macro_masters {
 foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
-read_db $build/eco/$top.odb
+read_db $build/$::env(HANDOFF_STAGE)/$top.odb
 
 # The functional SDC without set_driving_cell, because the model can count
 # the clock ports' driver into every arc.

@@ -30,6 +30,7 @@ UNITS = [
     ("", "other", 0xc8c8c8),
 ]
 MACRO_COLOR = 0x7f7f7f
+SPARE_COLOR = 0x7fff00
 REGION_COLOR = 0x202020
 
 
@@ -74,6 +75,8 @@ def main():
     macro_layer = layout.layer(100, 0)
     region_layer = layout.layer(101, 0)
     outline_layer = layout.layer(102, 0)
+    spare_layer = layout.layer(103, 0)
+    clusters = {}
 
     def box(x, y, width, height):
         return db.DBox(x, y, x + width, y + height)
@@ -95,6 +98,10 @@ def main():
             top.shapes(macro_layer).insert(box(x, y, width, height))
             continue
         name = name.replace("\\", "")
+        cluster = re.match(r"spare_\d+_", name)
+        if cluster:
+            clusters.setdefault(cluster.group(0), []).append(box(x, y, width, height))
+            continue
         for prefix, unit, color in UNITS:
             if name.startswith(prefix):
                 top.shapes(layer_of[unit]).insert(box(x, y, width, height))
@@ -103,6 +110,11 @@ def main():
         for x0, y0, x1, y1 in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", regions.group(1)):
             top.shapes(region_layer).insert(db.DBox(int(x0) / units, int(y0) / units,
                                                     int(x1) / units, int(y1) / units))
+
+    # spare cells drawn larger than they are, so that a cluster shows
+    for cells in clusters.values():
+        for cell in cells:
+            top.shapes(spare_layer).insert(cell.enlarged(0.8, 0.8))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -126,6 +138,14 @@ def main():
         show(layer, color, True)
     show(region_layer, REGION_COLOR, False)
     show(outline_layer, REGION_COLOR, False)
+    if clusters:
+        node = lay.LayerPropertiesNode()
+        node.source = f"{layout.get_info(spare_layer).layer}/0@1"
+        node.frame_color = SPARE_COLOR
+        node.fill_color = SPARE_COLOR
+        node.dither_pattern = 0
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_box(db.DBox(*die).enlarged(1.0, 1.0))
     height = round(args.width * (die[3] - die[1] + 2) / (die[2] - die[0] + 2))

@@ -25,7 +25,7 @@ PLACE_SCRIPTS := tools/layout_hooks.tcl flow/place.tcl flow/join_regions.tcl flo
 CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forward_balance.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts route eco gds spares handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
+.PHONY: all synth floorplan place cts route eco gds spares spare-runs handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
   handoff-missing-instance signoff port-search-time $(OWN_CHECKS) $(OWN_CHECKS_SPARES) spare-wrong-cell spare-untied-input \
   spare-driving-output check picture model pin-table ci clean FORCE
 all: place
@@ -106,12 +106,16 @@ SPARES := $(BUILD)/spares
 SPARE_SCRIPTS := flow/spare_plan.py flow/spares.tcl flow/join_regions.tcl flow/slow_corner.tcl flow/fast_corner.tcl \
   flow/report.tcl flow/report_clocks.tcl
 
+# SPARE_RULES picks the placement rules of one of the spare runs of
+# runs/release_1_1.rst; S6 is release 1.1's
+SPARE_RULES ?= S6
+
 $(SPARES)/stamp: $(BUILD)/eco/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(SPARE_SCRIPTS))
+	$(call stamp,$(BUILD)/eco/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(SPARE_SCRIPTS),$(SPARE_RULES))
 
 $(SPARES)/$(TOP).odb: $(SPARES)/stamp
 	mkdir -p $(@D)/reports/slow $(@D)/reports/fast
-	python3 flow/spare_plan.py $(BUILD)/eco/$(TOP).def $(@D)
+	python3 flow/spare_plan.py $(BUILD)/eco/$(TOP).def $(@D) --rules $(SPARE_RULES)
 	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/spares.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	grep '^spares:' $(@D)/log
 	REPORT_STAGE=spares $(call layout,$(@D)/reports/slow,flow/slow_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/slow/log; exit 1; }
@@ -120,6 +124,23 @@ $(SPARES)/$(TOP).odb: $(SPARES)/stamp
 
 $(SPARES)/$(TOP).gds: $(SPARES)/$(TOP).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(SPARES)/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
+
+# the spare runs of runs/release_1_1.rst one after the other, each with its
+# plan, flow reports, lane table and the sign-off's lock and frozen checks
+# (into build/mfp/spare_runs/ and build/signoff_spare_runs/); the stage is
+# left at release 1.1's rules
+SPARE_RUNS := S1 S2 S3 S4 S5 S6
+spare-runs: $(BUILD)/eco/$(TOP).odb
+	@for rules in $(SPARE_RUNS); do \
+	  $(MAKE) --no-print-directory spares own-lanes-spares SPARE_RULES=$$rules || exit 1; \
+	  out=$(BUILD)/spare_runs/$$rules; rm -rf $$out; mkdir -p $$out; \
+	  cp $(SPARES)/plan.txt $(SPARES)/lane_timing.rst $(SPARES)/log $$out/; \
+	  cp $(SPARES)/reports/summary.txt $(SPARES)/reports/summary_fast.txt $(SPARES)/reports/clocks_slow.txt \
+	    $(SPARES)/reports/clocks_fast.txt $(SPARES)/reports/setup.rpt $(SPARES)/reports/hold_fast.rpt $$out/; \
+	  if signoff run signoff/$(TOP)_spares.toml --only lock,frozen --out build/signoff_spare_runs/$$rules \
+	    > $$out/frozen.txt 2>&1; then echo "$$rules frozen passed"; else echo "$$rules frozen FAILED"; fi; \
+	done
+	python3 flow/spare_runs.py $(BUILD)/spare_runs build/signoff_spare_runs runs/reports/spare_runs.rst $(SPARE_RUNS)
 
 # hand-off views of the final layout, each corner's timing in a session of its
 # own: release 1.1, the layout with spare clusters, unless HANDOFF_STAGE=eco

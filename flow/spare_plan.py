@@ -54,6 +54,20 @@ BUSY_LAYER = 3
 WIRE_COST = 1.0
 # um from the centre within which a cluster's cells are placed first
 CLUSTER_REACH = 4.0
+CLOCK_KEEPOUT = True
+
+# The rules of the spare runs of runs/release_1_1.rst, each adding to the one
+# before; S6 is the rule of release 1.1. Each gives the rows searched up and
+# down, the macro clearance, the top layer whose wires count against a site,
+# the cost of one such wire, the reach and whether clock wires are kept clear.
+RULES = {
+    "S1": (12, 0.0, 0, 0.0, None, False),
+    "S2": (12, 0.0, 2, 2.0, None, False),
+    "S3": (12, MACRO_CLEARANCE, 2, 2.0, None, False),
+    "S4": (SEARCH_ROWS, MACRO_CLEARANCE, BUSY_LAYER, 2.0, None, False),
+    "S5": (SEARCH_ROWS, MACRO_CLEARANCE, BUSY_LAYER, WIRE_COST, CLUSTER_REACH, False),
+    "S6": (SEARCH_ROWS, MACRO_CLEARANCE, BUSY_LAYER, WIRE_COST, CLUSTER_REACH, CLOCK_KEEPOUT),
+}
 
 
 def read_sizes():
@@ -125,7 +139,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("out_dir")
+    parser.add_argument("--rules", choices=sorted(RULES), default="S6")
     args = parser.parse_args()
+    search_rows, macro_clearance, busy_layer, wire_cost, cluster_reach, clock_keepout = RULES[args.rules]
 
     text = open(args.def_file).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -270,8 +286,8 @@ def main():
 
     # The wires of the macro pins fill the rows in front of the macros, and
     # the router moved dozens of them for a cluster placed there.
-    clearance = round(MACRO_CLEARANCE * dbu)
-    for x0, y0, x1, y1 in macros:
+    clearance = round(macro_clearance * dbu)
+    for x0, y0, x1, y1 in macros if clearance else []:
         mark((x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance), False, free)
     inside = {}
     for name, boxes in fences.items():
@@ -286,7 +302,7 @@ def main():
 
     # Wires over a free place would have to move for the spare's pins, so
     # each shape on the first two metals counts against the sites under it.
-    low = shapes[shapes[:, 5] <= BUSY_LAYER]
+    low = shapes[shapes[:, 5] <= busy_layer]
     busy = numpy.zeros((len(row_y), row_sites + 1))
     rows_of = numpy.clip(((low[:, 2] - row_y[0]) // row_height).astype(int), 0, len(row_y) - 1)
     rows_to = numpy.clip(((low[:, 4] - row_y[0]) // row_height).astype(int), 0, len(row_y) - 1)
@@ -300,7 +316,7 @@ def main():
     # The clock trees' wires down to their pins are kept clear altogether,
     # because a moved clock wire moves its sinks' arrival.
     clock_nets = numpy.array([name.startswith("clknet") for name in net_names])
-    for _, x0, y0, x1, y1, _ in shapes[clock_nets[shapes[:, 0]]]:
+    for _, x0, y0, x1, y1, _ in shapes[clock_nets[shapes[:, 0]]] if clock_keepout else []:
         mark((x0 - site_width, y0, x1 + site_width, y1), False, free)
 
     # each cell of a cluster at the free place nearest its centre
@@ -321,7 +337,7 @@ def main():
             best = None
             center_row = int(numpy.argmin([abs(y + row_height / 2 - cy) for y in row_y]))
             search = [only_row] if only_row is not None else \
-                range(max(0, center_row - SEARCH_ROWS), min(len(row_y), center_row + SEARCH_ROWS + 1))
+                range(max(0, center_row - search_rows), min(len(row_y), center_row + search_rows + 1))
             for k in search:
                 run = numpy.concatenate(([0], numpy.cumsum(allowed[k])))
                 starts = numpy.flatnonzero(run[width:] - run[:-width] == width)
@@ -330,7 +346,7 @@ def main():
                 wires = numpy.concatenate(([0], numpy.cumsum(busy[k])))
                 x = x_min + starts * site_width + width * site_width / 2
                 cost = (numpy.abs(x - cx) + abs(row_y[k] + row_height / 2 - cy)) / dbu + \
-                    WIRE_COST * (wires[starts + width] - wires[starts])
+                    wire_cost * (wires[starts + width] - wires[starts])
                 if reach is not None:
                     cost[numpy.maximum(numpy.abs(x - cx), abs(row_y[k] + row_height / 2 - cy)) > reach] = numpy.inf
                 if not numpy.isfinite(cost).any():
@@ -357,7 +373,7 @@ def main():
         for kind, master, count, pins in CLUSTER:
             for number in range(count):
                 name = "%s_%s_%d" % (cluster, kind, number)
-                found = place(name, master, cx, cy, reach=CLUSTER_REACH * dbu) or place(name, master, cx, cy)
+                found = (cluster_reach and place(name, master, cx, cy, reach=cluster_reach * dbu)) or place(name, master, cx, cy)
                 if found is None:
                     sys.exit("spare_plan: no free place for %s near %.1f %.1f" % (name, cx / dbu, cy / dbu))
                 positions.append(found[0])
@@ -369,7 +385,8 @@ def main():
             name = "%s_tielo_%d" % (cluster, ties)
             tie_x = numpy.mean([load[2] for load in group])
             tie_y = numpy.mean([load[3] for load in group])
-            found = place(name, TIE_LOW, tie_x, tie_y, reach=CLUSTER_REACH * dbu) or place(name, TIE_LOW, tie_x, tie_y)
+            found = (cluster_reach and place(name, TIE_LOW, tie_x, tie_y, reach=cluster_reach * dbu)) or \
+                place(name, TIE_LOW, tie_x, tie_y)
             if found is None:
                 sys.exit("spare_plan: no free place for %s" % name)
             positions.append(found[0])
@@ -403,6 +420,7 @@ def main():
     area = sum(sizes[m][0] * sizes[m][1] for _, m, _, _, _, _ in placed)
     with open(os.path.join(args.out_dir, "plan.txt"), "w") as out:
         out.write("# generated by flow/spare_plan.py from %s\n" % args.def_file)
+        out.write("rules %s\n" % args.rules)
         out.write("logic_cells %d\n" % len(logic))
         out.write("clusters %d\n" % len(plan))
         out.write("spare_cells %d\n" % sum(1 for p in placed if "_tielo_" not in p[0]))

@@ -135,6 +135,7 @@ spare-runs: $(BUILD)/eco/$(TOP).odb
 	  $(MAKE) --no-print-directory spares own-lanes-spares SPARE_RULES=$$rules || exit 1; \
 	  out=$(BUILD)/spare_runs/$$rules; rm -rf $$out; mkdir -p $$out; \
 	  cp $(SPARES)/plan.txt $(SPARES)/lane_timing.rst $(SPARES)/log $$out/; \
+	  python3 flow/moved_nets.py $(BUILD)/eco/$(TOP).def $(SPARES)/$(TOP).def $$out/moved_nets.txt || exit 1; \
 	  cp $(SPARES)/reports/summary.txt $(SPARES)/reports/summary_fast.txt $(SPARES)/reports/clocks_slow.txt \
 	    $(SPARES)/reports/clocks_fast.txt $(SPARES)/reports/setup.rpt $(SPARES)/reports/hold_fast.rpt $$out/; \
 	  if signoff run signoff/$(TOP)_spares.toml --only lock,frozen --out build/signoff_spare_runs/$$rules \

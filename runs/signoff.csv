@@ -15,3 +15,19 @@ mfp,setup_slack_ns,0.006609
 mfp,synth_cells,65000
 mfp,timed_endpoints,146408
 mfp,wire_length_um,839158
+mfp_spares,bench_even_odd_reads_per_kcycle,800
+mfp_spares,bench_reads_per_kcycle,800
+mfp_spares,cell_area_um2,15910
+mfp_spares,core_area_um2,39203.9
+mfp_spares,die_area_um2,40155.1
+mfp_spares,excepted_endpoints,64834
+mfp_spares,exceptions,27
+mfp_spares,hold_slack_ns,0.008847
+mfp_spares,max_delays_ns,10.6667
+mfp_spares,multicycles,-1
+mfp_spares,period_ns,0.66667
+mfp_spares,power_mw,132.785
+mfp_spares,setup_slack_ns,0.006609
+mfp_spares,synth_cells,65000
+mfp_spares,timed_endpoints,146408
+mfp_spares,wire_length_um,840403

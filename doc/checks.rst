@@ -1,5 +1,5 @@
-Reset, pointer, synchronizer, scan and route checks
-===================================================
+Reset, pointer, synchronizer, scan, route and spare checks
+==========================================================
 
 Four simulations stand beside the bench: the RTL from an unknown start in
 four states, the lane FIFO pointers alone at many depths, the bench with
@@ -590,6 +590,11 @@ sixteen chains and compared bit by bit. A lost, extra or wrong bit fails with
 the chain and the bit's position in the pattern, and the run ends with
 ``SCAN FLUSH PASS`` when every bit matches.
 
+On the layout with spare clusters (``SCAN_SPARES=spare_``) a scan flop
+named ``spare_*`` is counted as a spare, off the chains, only while a low tie
+cell holds its D, SE, SI and CLK; any other flop off a chain still fails.
+The floorplan check takes the same rule with ``--spares spare_``.
+
 ``make scan-flush-broken`` checks the check. It ties the scan input of the
 middle flop of chain ``SCAN_CUT_CHAIN`` (5 unless given) to 0 in a copy of
 the netlist, runs the same flush with the lengths of the intact netlist, and
@@ -756,6 +761,33 @@ in ``shift``, the functional inputs had no input delay, so they started no
 path and the ``set_max_delay`` bounds on them timed nothing. Both SDC files
 now give those ports a zero input delay on ``core_clk``. The five sessions
 take about two minutes at four threads, and the three refusals about 15 s.
+
+Spare check
+~~~~~~~~~~~
+
+``make own-spares`` holds the spare clusters of the layout after the spare
+stage to the plan of the specification (Spare cells), with
+``flow/check_spares.py`` on the stage's plan (``build/mfp/spares/plan.txt``)
+and DEF. From the plan it takes the logic cells of each unit, and it works
+out the number of clusters of each unit itself: 1% of the logic cells in
+clusters of 15 spares, in proportion to each unit's logic, at least one each,
+the remainders to the largest fractions. It then fails on
+
+* a unit with another number of clusters, or a cluster in the layout that
+  the plan does not name;
+* a cluster whose cells differ from the 17 of the specification's table;
+* a spare cell outside its cluster's fence, inside a fence that is not its
+  cluster's, or in another placement group;
+* a spare input that no low tie cell of its own cluster holds;
+* a spare output on a net with any other pin, and a tie cell that holds
+  more than 16 pins or a pin outside its cluster.
+
+Three faulty copies of the DEF must each be refused with the expected
+failure: ``spare-wrong-cell`` turns a NOR2 of cluster ``spare_03`` into a
+NAND2, ``spare-untied-input`` takes input B of ``spare_05_xor_0`` off its tie
+net, and ``spare-driving-output`` puts the output of ``spare_07_inv_0`` on a
+tie net. Each copy fails with its own line, and the first two with that line
+alone. The check and the three refusals take about 25 s.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

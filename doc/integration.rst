@@ -9,8 +9,9 @@ reticle stitch.
 Views
 -----
 
-``make handoff`` writes the views of the final layout (after the ECO stage)
-into ``build/mfp/handoff/`` and checks them against that layout. None of them
+``make handoff`` writes the views of the final layout, release 1.1 (after
+the spare stage), into ``build/mfp/handoff/`` and checks them against that
+layout; ``make handoff HANDOFF_STAGE=eco`` writes those of release 1.0. None of them
 is committed. The block's pins are on the south edge only, on M5 and M7.
 Signal routing inside the block uses M1 to M7, and the power mesh M8 and M9.
 
@@ -23,11 +24,11 @@ Signal routing inside the block uses M1 to M7, and the power mesh M8 and M9.
      - checked against
    * - ``mfp.gds``
      - layout, with the cells' layouts merged
-     - a copy of ``make gds``
+     - a copy of ``make spares`` (``make gds`` for release 1.0)
      - present and not empty
    * - ``mfp.def``, ``mfp.odb``
      - routed database, as DEF and in the layout tool's own format
-     - copies of ``build/mfp/eco/``
+     - copies of ``build/mfp/spares/``
      - present and not empty (the DEF is the reference of the checks below)
    * - ``mfp.lef``
      - abstract
@@ -49,7 +50,7 @@ Signal routing inside the block uses M1 to M7, and the power mesh M8 and M9.
      - present and not empty
    * - ``mfp.v``
      - netlist
-     - the ECO stage's netlist, without power pins or fill and decap cells
+     - the spare stage's netlist, without power pins or fill and decap cells
      - the DEF's signal pins as ports, and its components with the same
        masters as instances, apart from the fill, decap and tap cells
    * - ``mfp_power.v``
@@ -465,6 +466,27 @@ link order, drop every response of an old session when it sees the
 new-session bit, and return credits from receive FIFOs of at least
 ``LANE_FIFO_DEPTH`` (22) entries, because the port starts each link-up with
 that depth less one credit.
+
+Spare cells
+-----------
+
+Release 1.1 is the layout of release 1.0 with 55 spare clusters in its base
+layers (935 cells, specification, Spare cells), so that a later fix of the
+block's logic needs new metal and via masks only. Nothing changes at the
+block's boundary: the sign-off's ``[frozen]`` check finds the ports, pin
+shapes, pin order and outline of release 1.0, and the abstract LEF of the
+two releases is the same, byte for byte. The Liberty views give an area
+110.7 um2 larger (25,791.0 um2). Their table entries differ from release
+1.0's by up to 2.7 ps at SS and 1.1 ps at FF, because the router moved the
+wires of some released nets aside for the tie nets, and each view still
+agrees with the block's own timing within the 1 ps of the hand-off check.
+
+The netlist for the chip's LVS (``mfp.v`` and ``mfp_power.v``) now holds the
+spare cells and their 110 tie nets. Each spare output is unconnected, the
+high tie cells have no signal net at all, and the spare flops are on no scan
+chain, so the chains and the tester's patterns are those of release 1.0. A
+later fix that uses a spare flop puts it on a chain (specification, Joining
+the design), and the chain table above then changes.
 
 Estimates
 ---------

@@ -1000,3 +1000,237 @@ block is one level without partitions, so it takes the whole limit, counted
 from the feed points under the chip's bumps to the cells. The chip's own drop
 to the bumps adds to it and is budgeted at the chip level. The grid, the bump
 model and the drop of run 18 are in the integration notes (Power).
+
+Spare cells
+-----------
+
+Release 1.1 adds spare clusters to the base layers of the release 1.0 layout,
+so that a small logic fix after tape-out changes only the metal and via
+masks. A spare is wired into the design by cutting its tie connections and
+routing its pins to the nets of the fix. The stage that adds them is
+``make spares`` (``flow/spare_plan.py`` and ``flow/spares.tcl``), and it
+starts from the routed database of the ECO stage as ``make`` rebuilds it.
+
+Cluster
+~~~~~~~
+
+Every cluster holds the same 17 cells, all SLVT. The setup margins that a fix
+would most likely touch are the thinnest ones (the transmit pins and the remap
+read, under 10 ps at SS), and those paths already use LVT and SLVT cells, so
+a fix there needs the fastest threshold voltage. The SLVT share rises from
+10.0% to 11.0% of the cells, against a limit of 35%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per cluster
+     - inputs held
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_SL``
+     - 2
+     - D, SE, SI, CLK
+   * - exclusive or, for a parity or CRC bit
+     - ``XOR2x1_ASAP7_75t_SL``
+     - 1
+     - A, B
+   * - two-input mux, with one spare inverter for the select
+     - ``AO22x1_ASAP7_75t_SL``
+     - 1
+     - A1, A2, B1, B2
+   * - and-or-invert
+     - ``AOI21x1_ASAP7_75t_SL``
+     - 1
+     - A1, A2, B
+   * - or-and-invert
+     - ``OAI21x1_ASAP7_75t_SL``
+     - 1
+     - A1, A2, B
+   * - NAND
+     - ``NAND2x1_ASAP7_75t_SL``
+     - 2
+     - A, B
+   * - NOR
+     - ``NOR2x1_ASAP7_75t_SL``
+     - 2
+     - A, B
+   * - buffer
+     - ``BUFx2_ASAP7_75t_SL``
+     - 2
+     - A
+   * - inverter
+     - ``INVx2_ASAP7_75t_SL``
+     - 2
+     - A
+   * - constant 1 for a fix
+     - ``TIEHIx1_ASAP7_75t_SL``
+     - 1
+     - none
+   * - tie low, holding 16 inputs each
+     - ``TIELOx1_ASAP7_75t_SL``
+     - 2
+     - none
+
+The kit has no mux cell, so the mux of a fix is an AO22 whose second select
+input comes from one of the cluster's inverters. The 15 cells above the tie
+cells are the spares; the two tie cells hold all 32 spare inputs low, so no
+input floats, and each spare output drives nothing. The high tie cell is
+itself a spare, and its output is left open. Spares and tie nets are marked
+``dont_touch``, so that no later repair sizes or removes them.
+
+Joining the design
+~~~~~~~~~~~~~~~~~~
+
+A spare gate joins a fix by cutting the tie wire at its input pins and
+routing the fix's nets to them on M2 to M4. A spare flop needs three more
+connections, because the design has full scan and every register must stay
+on a chain:
+
+* its CLK is cut from the tie net and taken from the nearest leaf net of its
+  domain's tree (a ``clknet_leaf`` net of ``core_clk``, ``link_clk`` or
+  ``rxN_clk``), on the clock layers M4 to M7. One flop adds about 0.6 fF to
+  a leaf that drives up to 20 sinks, which moves that leaf's arrival by well
+  under the 35 ps of core skew margin, and the sign-off's clock check must
+  still pass on the changed layout;
+* its SE is taken from the ``scan_en`` net of a neighbouring flop of the
+  same chain;
+* it enters the chain of its domain between two neighbouring flops: the SI
+  of the later flop is cut from the earlier flop's QN and connected to the
+  spare's QN, and the spare's SI takes the earlier flop's QN. The chain grows
+  by one flop and one inversion, and the scan flush bench reads the new
+  length and parity from the netlist (``tb/scan_chains.py``).
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+The spares are 1% of the 81,815 logic cells of release 1.0: 818 cells, or
+55 clusters of 15 (825 spares and 110 tie cells, 935 cells in all). The
+clusters go to the units in proportion to their logic, each unit at least
+one, with the remainders given to the largest fractions. A logic cell belongs
+to the unit of its name or fence; the gates that synthesis renamed (about
+62% of them) belong to the unit of the nearest named cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells
+     - share of 55
+     - clusters
+   * - ``req_ingress``
+     - 3,854
+     - 2.59
+     - 3
+   * - ``bank_map``
+     - 5,759
+     - 3.87
+     - 4
+   * - ``tracker``
+     - 24,647
+     - 16.57
+     - 16
+   * - ``rob_data``
+     - 8,330
+     - 5.60
+     - 6
+   * - ``local_results``
+     - 422
+     - 0.28
+     - 1
+   * - ``rsp_egress``
+     - 1,914
+     - 1.29
+     - 1
+   * - ``link_tx``
+     - 4,949
+     - 3.33
+     - 3
+   * - ``link_rx``
+     - 3,102
+     - 2.09
+     - 2
+   * - transmit lanes
+     - 13,978
+     - 9.40
+     - 9
+   * - receive lanes
+     - 14,860
+     - 9.99
+     - 10
+
+Each unit's clusters are centred by k-means on its cells' places. A centre
+inside a fence (lane strip, ``link_tx``, ``link_rx``) keeps its cells inside
+that fence and in its group, and any other keeps them outside every fence.
+Each cell takes the free site nearest its centre, within 4 um first, where a
+site is free if only fill or decap covers it. No site within 5 um of a macro
+is used, because the wires of the macro pins fill those rows: a trial cluster
+placed in front of the response data macros made the router move 92 of their
+wires. Nor is a site under a clock net's wire on M1 to M3, or next to one,
+because a clock wire that the router moves aside moves its sinks' arrival.
+Each site also costs 1 um for every released wire on M1 to M3 above it, so
+the cells stand where the tie wires find free tracks. The two tie cells
+stand amid the 16 inputs that each one holds.
+
+With these rules every logic cell is within 49.3 um of a cluster centre (the
+farthest is a macro clock buffer between the response data macros), 99% are
+within 17.5 um and the mean is 8.1 um. A cluster spans 6.8 x 6.2 um on
+average and 24.2 x 13.8 um at most, where a crowded region left no room
+within 4 um. A 49 um connection is well below the 80 um
+at which the flow buffers a wire, so any spare can serve a fix on any logic
+cell without a new repeater.
+
+The clusters add 110.7 um2 of cells, 0.28% of the core. In the sign-off of
+the layouts, the cell area of release 1.0 is 15,799.4 um2 and that of
+release 1.1 15,910.0 um2, and the routed utilization with the macros rises
+from 66.26% to 66.54% of the core (``runs/release_1_1.rst``); the fill and
+decap cells under the clusters give way.
+
+Left out
+~~~~~~~~
+
+* No spare macro: a memory fix changes every layer anyway, and a macro
+  is 300 to 700 um2.
+* No spare clock gate: a new gate on a tree branch changes its insertion
+  delay, which the trees are balanced against, and an enable can be built
+  from a spare flop and the AO22 mux instead.
+* No spares on the forwarded clocks or the lane trees, whose skew sets the
+  lane windows, and none larger than x2: a fix that needs more drive uses
+  two spares in parallel or a buffer chain.
+
+The stage and its bounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage locks every released cell, takes out the 1,212 fill and decap cells
+that the clusters overlap, places the clusters on the sites that the plan
+gives, routes only the 110 tie nets and fills the gaps again with new fill
+cells (``SPARE_FILL_`` names). No released cell moves or changes size. The
+sign-off's ``[frozen]`` table (``signoff/mfp_spares.toml``) keeps the ports,
+pins, pin order, outline, placement, clock tree and logic of release 1.0,
+and excepts only the 110 spare flops (``spare_*_flop_*``), which it counts
+as new registers and clock sinks. Its figures do not count fill cells. The
+goals follow from the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - ``cells_added``
+     - 880 to 935
+     - the 935 cells of 55 clusters; the sign-off leaves out the 55 high tie
+       cells, whose pins carry no net, so 880 is the least
+   * - ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - every released cell is locked, and fill is not counted
+   * - ``nets_rerouted``
+     - 270 or fewer
+     - the 110 new tie nets, and at most the 160 released nets with wire on
+       M1 or M2 over a spare cell, whose tracks the spare pins and the tie
+       wires may need
+
+The router moves released wire only to make way for the new pins and tie
+wires. In the release 1.1 layout it changed the wire of 109 released nets,
+none of them a clock net, because no spare stands under a clock wire on M1
+to M3 (``runs/release_1_1.rst``).

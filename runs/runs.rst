@@ -196,6 +196,26 @@ are estimates.
      - 0 router violations
      - deck passed
      - 39,204
+   * - spare runs S1 to S6
+     - release 1.0's layout, rebuilt; six placement rules of the spare stage
+     - spare stage, sign-off ``lock`` and ``frozen``
+     - 82,750 placed with 935 spare and tie cells
+     - +3.2 at worst (all clocks), each run within 0.1 ps of release 1.0
+     - 0.0
+     - met at FF, +10.9 ps (flow)
+     - 0 router violations
+     - not run
+     - 39,204
+   * - 1.1 sign-off (S6)
+     - as release 1.0, with the spare stage, commit ``4afa5bc``
+     - spare stage, whole sign-off of ``signoff/mfp_spares.toml``
+     - 82,750 placed with 935 spare and tie cells
+     - met, +3.2 at worst (all clocks); sign-off +6.6
+     - 0.0
+     - met at FF in both modes; sign-off +8.8
+     - 0 router violations
+     - deck passed
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.
@@ -209,6 +229,8 @@ and the same sign-off figures (``release_1_0.rst``). After the constraint
 audit had run out of time on a slower machine, the sign-off got three times
 its time-outs, and a clean checkout of ``a4e6558`` rebuilt the same DEF and
 passed both sign-off runs with the same figures (``audit_time_out.rst``).
+Release 1.1 adds spare clusters to that layout in a stage of its own; its
+six placement rules and its sign-off are in ``release_1_1.rst``.
 
 Records
 -------
@@ -223,3 +245,4 @@ Records
    run14_18_outline
    release_1_0
    audit_time_out
+   release_1_1

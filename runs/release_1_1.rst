@@ -193,7 +193,24 @@ with ``--spares spare_`` (SLVT 9,108 of 82,750 cells, 11.0%), the lane
 table (no miss), the clock check (core registers 319.5 to 354.7 ps, 35.3 ps
 of skew at SS), the spare check and its three refusals, the scan flush
 (``SCAN FLUSH PASS``) and its refusal on chain 5, and ``make equiv-spares``
-(EQUIVALENT in 13 s).
+(EQUIVALENT in 13 s). The four-state reset check (``make reset-x``)
+simulates the RTL, not a netlist, and release 1.1 has release 1.0's RTL, so
+``make signoff`` runs it once for both layouts.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_STAGE=eco`` and ``make handoff`` wrote the views of
+release 1.0 and of the 1.1 layout from this build, and both passed their
+checks (``hand-off views passed``). ``flow/compare_views.py`` compares
+them (``runs/reports/release_1_1_view_comparison.txt``): the abstract LEF is
+the same, byte for byte, and the Liberty area is 25,791.0 um2 against
+25,680.3 (the spares' 110.7 um2). Of the 7,288 timing tables of each corner,
+about 2,800 to 3,200 differ at the index points that both views give, by
+2.71 ps at most at SS, 1.58 at TT and 1.11 at FF, each time in the setup
+constraint of ``req_tag[3]``, whose input path runs on a released net that
+the router moved. The compare script was seen to report a LEF with a wrong
+size as different.
 
 Flow reports
 ------------

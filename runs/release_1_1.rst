@@ -208,8 +208,8 @@ the same, byte for byte, and the Liberty area is 25,791.0 um2 against
 25,680.3 (the spares' 110.7 um2). Of the 7,288 timing tables of each corner,
 about 2,800 to 3,200 differ at the index points that both views give, by
 2.71 ps at most at SS, 1.58 at TT and 1.11 at FF, each time in the setup
-constraint of ``req_tag[3]``, whose input path runs on a released net that
-the router moved. The compare script was seen to report a LEF with a wrong
+constraint of ``req_tag[3]``, whose input buffer drives ``net9307``, one
+of the released nets that the router moved. The compare script was seen to report a LEF with a wrong
 size as different.
 
 Flow reports

@@ -495,10 +495,11 @@ ci-scan: $(BUILD)/eco/$(TOP).odb
 	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
 
 # the spare stage on the layout that CI routed, its check and refusals, the
-# frozen comparison with that layout, and scan and equivalence of its netlist
+# frozen comparison with that layout (which reads the DEF, so CI writes no
+# GDS of it), and scan and equivalence of its netlist
 ci-spares: own-floorplan-spares own-spares
 
-ci-spares-frozen: $(SPARES)/$(TOP).gds
+ci-spares-frozen: $(SPARES)/$(TOP).odb
 	signoff run signoff/$(TOP)_spares.toml --only lock,frozen --out build/signoff_spares_ci
 
 ci-spares-scan: own-scan-spares

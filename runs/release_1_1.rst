@@ -130,7 +130,9 @@ The layout of S6 went through a whole sign-off with
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS mfp_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its figures beside release 1.0's sign-off (``runs/release_1_0.rst``):
+Its figures beside release 1.0's sign-off (``runs/release_1_0.rst``; the
+exact slacks of release 1.0 are those of the sign-off of release 1.0 in the
+release run below, which equal it):
 
 .. list-table::
    :header-rows: 1
@@ -145,16 +147,18 @@ Its figures beside release 1.0's sign-off (``runs/release_1_0.rst``):
      - the 880 spare and low tie cells with a net; the 110 tie nets and 109
        released nets whose wires the router moved
    * - setup, worst
-     - +6.6 ps at SS, ``tx0_data[50]``
-     - +6.609 ps at SS, ``tx0_data[50]``; +7.977 ps between registers (a
+     - +6.609 ps at SS, ``tx0_data[50]``; +7.895 ps between registers (a
        remap read into ``u_bank_map.s3_status[1]``)
-     - unchanged
+     - +6.609 ps at SS, ``tx0_data[50]``; +7.977 ps between registers on
+       the same path
+     - unchanged at the pin; +0.08 ps on the remap read, a neighbouring wire
+       moved
    * - hold, worst
      - +8.78 ps at FF, ``response_data[69]`` to ``wd_in[5]``
      - +8.847 ps at FF on the same path; +10.4 ps at a transmit pin (SS)
      - +0.07 ps, a neighbouring wire moved
    * - shift mode
-     - setup +165.4 ps, hold +8.8 ps
+     - setup +165.41 ps, hold +8.78 ps
      - setup +164.97 ps, hold +8.847 ps
      - -0.4 ps of setup on the same path (a receive FIFO word into
        ``u_link_rx.held_marked[0]``); the flow's reports give that
@@ -223,11 +227,79 @@ path of each group and the transmit lane table of each run are in
 ``runs/reports/spare_runs.rst``, and the lane table of S6 equals
 ``doc/lane_timing.rst`` but for its title line.
 
+The release run
+---------------
+
+Commit ``cdcef71dde4b6a694e82cdd36f3f47829de7d2a8``, from a fresh clone
+with an empty build folder, started at 2026-12-26 00:51:17 UTC; each step at
+eight threads, one after the other. The checks of CI ran beside it in a
+second checkout, from their own empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - outcome
+   * - synthesis, floorplan, placement, clock tree, routing, ECO stage
+     - 13 s, 2 s, 34 s, 62 s, 41 s, 19 s (each stage's ``time.txt``)
+     - the DEF after the ECO stage, MD5
+       ``0ea21e6e56aa6789ab7c7300bf5f74ac``, release 1.0's
+   * - GDS of release 1.0, spare stage with its reports, GDS of 1.1
+     - to 00:58:56 (the files' times); the spare stage itself 5 s
+     - the 1.1 DEF, MD5 ``d0b90060009040aa8f7bcf436da6db0c``, S6's
+   * - own checks of both layouts
+     - about 2 minutes
+     - all passed: floorplan, lane table, clock check, reset-x, scan flush
+       and its refusal, equivalence for release 1.0; the same and the spare
+       check with its three refusals for 1.1
+   * - sign-off of ``signoff/mfp.toml`` in ``make signoff``
+     - 41 min 17 s (2,477 s)
+     - SIGNOFF PASS, 28 checks, the record check 18 of 18
+   * - sign-off of ``signoff/mfp_spares.toml`` in ``make signoff``
+     - 35 min 38 s (2,138 s)
+     - SIGNOFF PASS, 29 checks, ``frozen`` and the goals among them, the
+       record check 18 of 18
+   * - ``make signoff`` in all
+     - 86 min 38 s
+     - 00:51:17 to 02:17:55
+   * - ``signoff run signoff/mfp_spares.toml --release``
+     - 34 min 54 s
+     - SIGNOFF PASS, 30 checks, the record check 18 of 18; 02:17:55 to
+       02:52:49
+   * - ``signoff run signoff/mfp.toml --release``
+     - 36 min 10 s
+     - SIGNOFF PASS, 29 checks, the record check 18 of 18; 02:52:49 to
+       03:28:59
+   * - ``make handoff handoff-refusals`` (views of 1.1)
+     - 68 s
+     - every view written and checked (``hand-off views passed``), and the
+       three faulty copies refused; to 03:30:07
+
+The fresh clone stood outside the project's folder, where the sign-off
+found no locked limits to compare, so its ``lock`` check was not
+applicable in the two runs of ``make signoff`` (28 and 29 checks, against
+release 1.0's 29). The locked limits were then made reachable from the
+clone's folder, and both ``--release`` runs compared them: ``lock`` passed
+there (30 checks for 1.1, 29 for 1.0). Both ``--release`` reports have
+``"release": true`` and an empty list of checks not run. The figures of
+both runs of each configuration are the same but the simulator's run time
+(16.0 and 13.4 s for 1.0, 15.0 and 16.5 s for 1.1), and equal
+``runs/signoff.csv``: release 1.0's as recorded by
+run 18, and 1.1's as recorded by the sign-off of S6 above. The verdict lines
+and check lists are in ``runs/reports/release_1_1_signoff_summary.txt``
+(``make signoff``) and ``runs/reports/release_1_1_release_summary.txt``
+(both ``--release`` runs).
+
 What was not run
 ----------------
 
-* The frozen figures of S2, S3 and S5 were not measured with the sign-off;
-  their moved nets are counted from the DEF.
+* Only S4 (in an earlier session, whose report is not kept) and S6 went
+  through a whole sign-off; S1, S2, S3 and S5 ran the sign-off's ``lock``
+  and ``frozen`` checks alone, with their goals set against the figures in
+  ``runs/reports/spare_runs.rst``.
+* Holding every released net as special wiring while the tie nets are
+  routed, which would keep their wires in place, was not tried.
 * The fast-corner reports of the flow on S1 to S6 were first made from
   placement estimates, because ``flow/fast_corner.tcl`` extracted parasitics
   only in the routing and ECO stages. They showed a hold miss of 11.1 ps into

@@ -207,12 +207,24 @@ are estimates.
      - not run
      - 39,204
    * - 1.1 sign-off (S6)
-     - as release 1.0, with the spare stage, commit ``4afa5bc``
+     - as release 1.0, with the spare stage; recorded in commit ``4afa5bc``
      - spare stage, whole sign-off of ``signoff/mfp_spares.toml``
      - 82,750 placed with 935 spare and tie cells
      - met, +3.2 at worst (all clocks); sign-off +6.6
      - 0.0
      - met at FF in both modes; sign-off +8.8
+     - 0 router violations
+     - deck passed
+     - 39,204
+   * - release 1.1
+     - as release 1.0, with the spare stage, from a clean checkout of
+       ``cdcef71``
+     - the flow to both GDS, both whole sign-offs, both at the release bars,
+       hand-off views of 1.1
+     - 81,815 logic cells routed and 935 spare and tie cells, the same DEFs
+     - as the 1.1 sign-off
+     - 0.0
+     - as the 1.1 sign-off
      - 0 router violations
      - deck passed
      - 39,204
@@ -230,7 +242,9 @@ audit had run out of time on a slower machine, the sign-off got three times
 its time-outs, and a clean checkout of ``a4e6558`` rebuilt the same DEF and
 passed both sign-off runs with the same figures (``audit_time_out.rst``).
 Release 1.1 adds spare clusters to that layout in a stage of its own; its
-six placement rules and its sign-off are in ``release_1_1.rst``.
+six placement rules, its sign-off and its release run from a clean checkout
+of ``cdcef71``, which rebuilt both layouts with the same DEFs, are in
+``release_1_1.rst``.
 
 Records
 -------

@@ -151,12 +151,14 @@ release run below, which equal it):
        remap read into ``u_bank_map.s3_status[1]``)
      - +6.609 ps at SS, ``tx0_data[50]``; +7.977 ps between registers on
        the same path
-     - unchanged at the pin; +0.08 ps on the remap read, a neighbouring wire
-       moved
+     - unchanged at the pin; +0.08 ps on the remap read, not traced to a
+       wire
    * - hold, worst
      - +8.78 ps at FF, ``response_data[69]`` to ``wd_in[5]``
      - +8.847 ps at FF on the same path; +10.4 ps at a transmit pin (SS)
-     - +0.07 ps, a neighbouring wire moved
+     - +0.07 ps; no net of the path changed its wiring (``net11338``,
+       ``net11336``, ``_030778_``, ``_016924_``), so most likely the
+       coupling of new or moved wires beside it
    * - shift mode
      - setup +165.41 ps, hold +8.78 ps
      - setup +164.97 ps, hold +8.847 ps

@@ -9,6 +9,8 @@ synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3)
 
 # layout stages: laypnr takes OpenROAD's Tcl, at a fixed thread count
 layout = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit -log $(1)/log $(2)
+# the same at a thread count of its own, for report sessions side by side
+layout_at = $(LAYPNR) -threads $(3) -no_init -no_splash -exit -log $(1)/log $(2)
 
 # versions that the stamps include, so that a new tool redoes the stages
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1)

@@ -42,6 +42,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("plan")
     parser.add_argument("def_file")
+    parser.add_argument("--used", metavar="MAPPING",
+                        help="gate mapping of a fix: instance, pin and net of every connection it makes")
     args = parser.parse_args()
 
     # the plan: units, their logic and their clusters
@@ -88,6 +90,9 @@ def main():
             net_of[pin] = match.group(1)
 
     failures = []
+    used = {}
+    if args.used:
+        used = check_used(args.used, args.plan, components, nets, failures)
 
     # clusters by unit, in proportion to each unit's logic
     per_cluster = collections.defaultdict(collections.Counter)
@@ -137,6 +142,8 @@ def main():
         if not found:
             continue
         cluster = found.group(1)
+        if name in used:
+            continue
         for pin in INPUTS.get(master, []):
             net = net_of.get((name, pin))
             drivers = [p for p in pins_of.get(net, []) if p[1] in OUTPUTS]
@@ -156,12 +163,120 @@ def main():
                 failures.append("output %s of %s drives %s" % (pin, name, " ".join("%s/%s" % p for p in loads[:3])))
     print("%d clusters, %d spare cells, %d tie nets" % (
         len(per_cluster), sum(sum(m.values()) for m in per_cluster.values()), ties))
+    if args.used:
+        print("%d spares used by %s, %d spares still tied" % (
+            len(used), args.used, sum(sum(m.values()) for m in per_cluster.values()) - len(used) - ties))
 
     for failure in failures:
         print("FAILED " + failure)
     if failures:
         sys.exit(1)
     print("spare check passed")
+
+
+def check_used(mapping_file, plan_file, components, nets, failures):
+    # DEF escapes brackets in names, the mapping does not
+    def plain(name):
+        return name.replace("\\", "")
+
+    mapping = collections.defaultdict(dict)
+    for number, line in enumerate(open(mapping_file), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            sys.exit("check_spares: %s line %d is not 'instance pin net': %s" % (mapping_file, number, line.strip()))
+        if words[1] in mapping[words[0]]:
+            sys.exit("check_spares: %s line %d names pin %s of %s again" % (mapping_file, number, words[1], words[0]))
+        mapping[words[0]][words[1]] = words[2]
+    if not mapping:
+        sys.exit("check_spares: %s holds no connection" % mapping_file)
+
+    planned = {}
+    for line in open(plan_file):
+        words = line.split()
+        if words[:1] == ["cell"]:
+            planned[words[1]] = (words[2], int(words[3]), int(words[4]), words[5])
+    if not planned:
+        sys.exit("check_spares: %s lacks the places of its cells" % plan_file)
+
+    cells = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
+                             components, re.M):
+        cells[plain(match.group(1))] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
+    pins_of = {}
+    net_of = {}
+    for match in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+ \))*)", nets, re.M):
+        net = plain(match.group(1))
+        pins_of[net] = [(plain(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+        for pin in pins_of[net]:
+            net_of[pin] = net
+
+    # every spare cell where the plan put it
+    for name, place in sorted(planned.items()):
+        if cells.get(name) != place:
+            failures.append("%s is %s, not %s at ( %d %d ) %s as planned" % (
+                name, "%s at ( %d %d ) %s" % cells[name] if name in cells else "not in the layout", *place))
+
+    def tie_of(net):
+        for instance, pin in pins_of.get(net, []):
+            if cells.get(instance, ("",))[0].startswith(("TIELO", "TIEHI")) and pin in OUTPUTS:
+                return instance
+        return None
+
+    # each mapped pin on its net, and no pin of a used spare left over
+    used = {}
+    for instance, connections in sorted(mapping.items()):
+        if instance not in cells:
+            failures.append("%s of the mapping is not in the layout" % instance)
+            continue
+        master = cells[instance][0]
+        spare = re.match(r"^spare_\d+_", instance) is not None
+        if spare:
+            used[instance] = master
+            for pin in INPUTS.get(master, []) + sorted(OUTPUTS):
+                if pin in connections:
+                    continue
+                if (instance, pin) in net_of:
+                    failures.append("pin %s of used spare %s is on %s, which the mapping does not give" % (
+                        pin, instance, net_of[(instance, pin)]))
+                elif pin in INPUTS.get(master, []):
+                    failures.append("input %s of used spare %s is on no net" % (pin, instance))
+        for pin, net in sorted(connections.items()):
+            if pin in INPUTS.get(master, []):
+                kind = "input"
+            elif spare and pin in OUTPUTS:
+                kind = "output"
+            elif spare:
+                failures.append("%s is not a pin of %s (%s)" % (pin, instance, master))
+                continue
+            else:
+                kind = "pin"
+            actual = net_of.get((instance, pin))
+            if actual == net:
+                continue
+            if actual is None:
+                failures.append("%s %s of %s is on no net, not on %s" % (kind, pin, instance, net))
+            elif tie_of(actual):
+                failures.append("%s %s of %s is held by tie cell %s, not on %s" % (
+                    kind, pin, instance, tie_of(actual), net))
+            else:
+                failures.append("%s %s of %s is on %s, not on %s" % (kind, pin, instance, actual, net))
+        print("mapped %s %s %s" % (instance, master, " ".join("%s %s" % item for item in sorted(connections.items()))))
+
+    # a net that a used spare drives carries the mapping's pins and no others
+    for instance, master in sorted(used.items()):
+        for pin in sorted(OUTPUTS):
+            net = mapping[instance].get(pin)
+            if net is None or net_of.get((instance, pin)) != net:
+                continue
+            expected = {(name, port) for name, connections in mapping.items()
+                        for port, target in connections.items() if target == net}
+            extra = sorted(set(pins_of[net]) - expected)
+            if extra:
+                failures.append("net %s of %s/%s also reaches %s, which the mapping does not give" % (
+                    net, instance, pin, " ".join("%s/%s" % p for p in extra[:3])))
+    return used
 
 
 if __name__ == "__main__":

@@ -52,10 +52,56 @@ held_back_1_EDIT = s/^  HELD_BACK: 0;/  HELD_BACK: 1;/
 held_back_2_EDIT = s/^  HELD_BACK: 0;/  HELD_BACK: 2;/
 pop_mod_8_EDIT = s/^  POP_MOD: 4;/  POP_MOD: 8;/
 
+# Release 1.2 retrain, added to each link run. The credit timer reads C and the
+# NAK state and the link leaves UP two cycles later, so flits can still arrive
+# and leave in between. The model therefore arms the retrain on the NAK state
+# and C alone, with any flit in flight, and takes it at any later step in UP.
+RULE_1_2_RUNS = $(addsuffix _1_2,$(LINK_RUNS))
+RULE_1_2_FAILS = link_nak_credit_1_2
+link_nak_credit_1_2_MESSAGE = $(link_nak_credit_MESSAGE)
+RULE_1_2_EDITS = retrain_field retrain_clear retrain_rules
+# Only a failed flit sets the NAK state, so the covers go in the runs with a
+# corrupted flit or a lost lane word. In the others the new rules never fire.
+RULE_1_2_COVERS = retrain_cover_wait retrain_cover_retrain
+RULE_1_2_COVERED = link_crc link_lost link_nak
+
+define newline
+
+
+endef
+
+define retrain_rules
+  -- release 1.2 retrain after a NAK credit wait
+  rule "NAK credit wait ends"
+    link[p].state = UP & link[p].nak_pending & link[p].credits < 2 & !link[p].retrain_due
+  ==>
+  begin
+    link[p].retrain_due := true;
+  end;
+
+  rule "retrain after the NAK credit wait"
+    link[p].state = UP & link[p].retrain_due
+  ==>
+  begin
+    enter_train(p);
+  end;
+endef
+
+retrain_field_EDIT = s/^    nak_pending: boolean;$$/&\n    retrain_due: boolean;/
+retrain_clear_EDIT = s/^  link\[p\]\.nak_pending := false;$$/&\n  link[p].retrain_due := false;/
+retrain_rules_EDIT = s/^  -- a lost credit report is recovered by training$$/$(subst &,\&,$(subst $(newline),\n,$(retrain_rules)))\n\n&/
+retrain_cover_wait_EDIT = s/^    link\[p\]\.retrain_due := true;$$/    cover "NAK credit wait ends" true;\n&/
+retrain_cover_retrain_EDIT = /^  rule "retrain after the NAK credit wait"$$/,/^  end;$$/s/^    enter_train(p);$$/    cover "retrain after the NAK credit wait" true;\n&/
+
+# the new retrain leaves UP without advancing the training round
+RULE_1_2_MUTANTS = retrain_round_mutant
+retrain_round_mutant_EDIT = /^  rule "retrain after the NAK credit wait"$$/,/^  end;$$/s/^    enter_train(p);$$/&\n    link[p].round := (link[p].round + ROUNDS - 1) % ROUNDS;/
+retrain_round_mutant_MESSAGE = credits above the far FIFO depth less one
+
 RUNS = $(LINK_RUNS) pipeline
 MUTANTS = link_mutant link_stall_mutant link_refresh_mutant pipeline_mutant head_check_mutant
 
-.PHONY: all mutants credit-rules clean
+.PHONY: all mutants credit-rules rule-1-2 rule-1-2-mutants clean
 .SECONDARY:
 all: $(addprefix $(BUILD)/,$(addsuffix .log,$(RUNS) $(EXPECTED_FAILS)))
 	@for r in $(RUNS); do printf '%-16s %s\n' $$r "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
@@ -97,6 +143,18 @@ $(addprefix $(BUILD)/,$(addsuffix .m,$(CREDIT_RULES))): $(BUILD)/%.m: $(BUILD)/l
 	  || { echo "FAIL $* edit $(edit) does not apply"; exit 1; };)
 	mv $@.part $@
 
+# each edit is applied and compared on its own, so one that matches nothing fails
+$(addprefix $(BUILD)/,$(addsuffix .m,$(RULE_1_2_RUNS) $(RULE_1_2_FAILS))): $(BUILD)/%_1_2.m: $(BUILD)/%.m Makefile
+	cp $< $@.part
+	$(foreach edit,$(RULE_1_2_EDITS) $(if $(filter $(RULE_1_2_COVERED),$*),$(RULE_1_2_COVERS)),\
+	  sed '$($(edit)_EDIT)' $@.part > $@.edit && ! cmp -s $@.part $@.edit && mv $@.edit $@.part \
+	  || { echo "FAIL $* edit $(edit) does not apply"; exit 1; };)
+	mv $@.part $@
+
+$(BUILD)/retrain_round_mutant.m: $(BUILD)/link_crc_1_2.m Makefile
+	sed '$(retrain_round_mutant_EDIT)' $< > $@
+	! cmp -s $< $@
+
 $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --threads $(THREADS) --output $@ $<
 
@@ -104,7 +162,7 @@ $(BUILD)/%.c: $(BUILD)/%.m
 $(BUILD)/%_mutant.c: $(BUILD)/%_mutant.m
 	rumur $(RUMUR_FLAGS) --threads 1 --output $@ $<
 
-$(addprefix $(BUILD)/,$(addsuffix .c,$(EXPECTED_FAILS) $(CREDIT_RULES))): $(BUILD)/%.c: $(BUILD)/%.m
+$(addprefix $(BUILD)/,$(addsuffix .c,$(EXPECTED_FAILS) $(CREDIT_RULES) $(RULE_1_2_FAILS))): $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --threads 1 --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
@@ -117,7 +175,7 @@ $(BUILD)/%.log: $(BUILD)/%
 	  || { grep -A3 "error trace for" $@.part; tail -12 $@.part; echo "FAIL $*"; exit 1; }
 
 # a pass, a time-out or another error fails these
-$(addprefix $(BUILD)/,$(addsuffix .log,$(EXPECTED_FAILS))): $(BUILD)/%.log: $(BUILD)/%
+$(addprefix $(BUILD)/,$(addsuffix .log,$(EXPECTED_FAILS) $(RULE_1_2_FAILS))): $(BUILD)/%.log: $(BUILD)/%
 	timeout $(TIME_LIMIT) $< > $@.part 2>&1; echo "exit $$?" >> $@.part
 	@grep -q "^exit 1$$" $@.part && grep -q "Assertion failed: .*: $($*_MESSAGE)$$" $@.part && mv $@.part $@ \
 	  || { tail -12 $@.part; echo "FAIL $* did not fail with \"$($*_MESSAGE)\""; exit 1; }
@@ -167,6 +225,21 @@ credit-rules: $(addprefix $(BUILD)/,$(CREDIT_RULES))
 	  fi; \
 	done; \
 	exit $$status
+
+rule-1-2: $(addprefix $(BUILD)/,$(addsuffix .log,$(RULE_1_2_RUNS) $(RULE_1_2_FAILS)))
+	@for r in $(RULE_1_2_RUNS); do printf '%-20s %s\n' $$r "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; \
+	  grep -E '^[[:space:]]*cover ' $(BUILD)/$$r.log | sed 's/^[[:space:]]*/                     /'; done
+	@for r in $(RULE_1_2_FAILS); do printf '%-20s fails as expected (%s):%s\n' $$r \
+	  "$$(grep -m1 -o 'Assertion failed: .*' $(BUILD)/$$r.log | sed 's/.*: //')" \
+	  "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
+
+# a cover left unhit also fails a run, so each mutant must stop on its own check
+rule-1-2-mutants: $(addprefix $(BUILD)/,$(RULE_1_2_MUTANTS))
+	@$(foreach m,$(RULE_1_2_MUTANTS),\
+	  timeout $(TIME_LIMIT) $(BUILD)/$(m) > $(BUILD)/$(m).log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 1 ] && grep -q "Assertion failed: .*: $($(m)_MESSAGE)$$" $(BUILD)/$(m).log; then \
+	    echo "caught $(m) ($($(m)_MESSAGE)):$$(grep -E 'states, .* rules fired' $(BUILD)/$(m).log | tr -s ' \t' ' ')"; \
+	  else grep -A2 "error trace for" $(BUILD)/$(m).log | tail -1; echo "FAIL $(m) not caught by \"$($(m)_MESSAGE)\" (exit $$rc)"; exit 1; fi;)
 
 clean:
 	rm -rf $(BUILD)

@@ -25,7 +25,7 @@ PLACE_SCRIPTS := tools/layout_hooks.tcl flow/place.tcl flow/join_regions.tcl flo
 CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forward_balance.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts route eco gds spares spare-runs handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
+.PHONY: all synth floorplan place cts route eco gds spares spare-runs sources-1-2 synth-1-2 metal-eco metal-eco-timing $(OWN_CHECKS_1_2) equiv-1-2 equiv-1-1-against-1-2 handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
   handoff-missing-instance signoff port-search-time $(OWN_CHECKS) $(OWN_CHECKS_SPARES) spare-wrong-cell spare-untied-input \
   spare-driving-output check picture model pin-table ci clean FORCE
 all: place
@@ -125,6 +125,86 @@ $(SPARES)/$(TOP).odb: $(SPARES)/stamp
 $(SPARES)/$(TOP).gds: $(SPARES)/$(TOP).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(SPARES)/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
 
+# release 1.2: a copy of the released RTL and bench with the patches of
+# eco/1_2/ applied, named by designs/mfp_1_2.json, and its synthesis
+R12 := build/mfp_1_2
+R12_PATCHES := $(sort $(wildcard eco/1_2/*.patch))
+R12_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mfp_1_2.json"))["files"]))' 2>/dev/null)
+
+$(R12)/stamp: FORCE
+	$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/*.py tb/*.f tb/*.mk tb/models/*.v) $(R12_PATCHES),$(R12_PATCHES))
+
+$(R12)/sources: $(R12)/stamp
+	rm -rf $(R12)/rtl $(R12)/tb
+	cp -r rtl tb $(R12)/
+	for patch in $(R12_PATCHES); do patch -s -p0 -d $(R12) < $$patch || exit 1; done
+	touch $@
+
+$(R12)/synth/stamp: $(R12)/sources FORCE
+	$(call stamp,$(R12_RTL) $(FUNC_SDC) tools/synth.tcl,$(R12_RTL))
+
+$(R12)/synth/$(TOP).v: $(R12)/synth/stamp
+	printf '%s\n' $(R12_RTL) > $(@D)/files.f
+	$(call MEASURE,$(@D)) $(call synthesize,$(@D)/files.f,$(FUNC_SDC),$(@D)) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	grep -E 'FLOW-040|^cells|^registers|^area' $(@D)/log
+
+sources-1-2: $(R12)/sources
+synth-1-2: $(R12)/synth/$(TOP).v
+
+# the metal-only fix of release 1.2 on the layout of release 1.1: the spares
+# of the mapping are wired in and only the nets they touch are routed again
+METAL_ECO := $(BUILD)/metal_eco
+METAL_ECO_MAPPING := eco/1_2/mapping.txt
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/slow_corner.tcl flow/metal_eco_timing.tcl flow/report.tcl flow/report_clocks.tcl
+export METAL_ECO_MAPPING
+
+$(METAL_ECO)/stamp: $(SPARES)/$(TOP).odb FORCE
+	$(call stamp,$(SPARES)/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(METAL_ECO_SCRIPTS) $(METAL_ECO_MAPPING))
+
+$(METAL_ECO)/$(TOP).odb: $(METAL_ECO)/stamp
+	mkdir -p $(@D)/reports/slow $(@D)/reports/fast
+	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/metal_eco.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	grep '^metal_eco:' $(@D)/log
+	REPORT_STAGE=metal_eco $(call layout,$(@D)/reports/slow,flow/slow_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/slow/log; exit 1; }
+	TIMING_CORNER=fast TIMING_MODE=func TIMING_OUT=$(@D)/timing $(call layout,$(@D)/reports/fast,flow/metal_eco_timing.tcl) \
+	  > /dev/null 2>&1 || { tail -20 $(@D)/reports/fast/log; exit 1; }
+	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
+
+# the worst paths through every net of the fix at SS, TT and FF in both
+# modes, on release 1.2 and on release 1.1, a session each
+TIMING_SESSIONS := $(foreach stage,metal_eco spares,$(foreach corner,slow typical fast,$(foreach mode,func shift,$(stage)/$(corner)/$(mode))))
+
+metal-eco-timing: $(METAL_ECO)/$(TOP).odb flow/metal_eco_timing.tcl flow/timing_table.py
+	rm -rf $(METAL_ECO)/timing_sessions
+	for session in $(TIMING_SESSIONS); do \
+	  set -- $$(echo $$session | tr / ' '); mkdir -p $(METAL_ECO)/timing_sessions/$$1_$$2_$$3; \
+	  ( REPORT_STAGE=$$1 TIMING_CORNER=$$2 TIMING_MODE=$$3 TIMING_OUT=$(METAL_ECO)/timing_sessions/$$1 \
+	    $(call layout_at,$(METAL_ECO)/timing_sessions/$$1_$$2_$$3,flow/metal_eco_timing.tcl,2) \
+	    > /dev/null 2>&1 || echo "FAILED $$session" ) & \
+	done; wait
+	! grep -L '^timing: ' $(METAL_ECO)/timing_sessions/*/log | grep .
+	python3 flow/timing_table.py $(METAL_ECO)/timing_sessions/spares $(METAL_ECO)/timing_sessions/metal_eco runs/reports/metal_eco_timing.txt
+
+$(METAL_ECO)/$(TOP).gds: $(METAL_ECO)/$(TOP).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(METAL_ECO)/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
+
+metal-eco: $(METAL_ECO)/$(TOP).gds
+
+# the spare check with the mapping, its refusal, and the masks changed
+include flow/spares_1_2.mk
+
+# the fix against the 1.2 RTL, and the release 1.1 netlist against the fix,
+# which must differ at the next state of credit_timeout alone
+equiv-1-2: $(METAL_ECO)/$(TOP).odb $(R12)/synth/$(TOP).v
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(METAL_ECO)/$(TOP).v EQ_DIR=build/equiv_1_2 EQ_SYNTH=$(R12)/synth \
+	  EQ_DESIGN=designs/mfp_1_2.json RTL_FILES="$(R12_RTL)"
+
+equiv-1-1-against-1-2: $(METAL_ECO)/$(TOP).odb
+	! $(MAKE) --no-print-directory equiv-netlists EQ_GOLDEN=$(METAL_ECO)/$(TOP).v EQ_CANDIDATE=$(SPARES)/$(TOP).v \
+	  EQ_DIR=build/equiv_1_1_against_1_2
+	grep -q 'exit 1$$' build/equiv_1_1_against_1_2/verdict.txt
+	grep -q 'points that differ.* (1): u_link_tx.credit_timeout$$_DFF_P_:data$$' build/equiv_1_1_against_1_2/differences.txt
+
 # the spare runs of runs/release_1_1.rst one after the other, each with its
 # plan, flow reports, lane table and the sign-off's lock and frozen checks
 # (into build/mfp/spare_runs/ and build/signoff_spare_runs/); the stage is
@@ -144,9 +224,9 @@ spare-runs: $(BUILD)/eco/$(TOP).odb
 	python3 flow/spare_runs.py $(BUILD)/spare_runs build/signoff_spare_runs runs/reports/spare_runs.rst $(SPARE_RUNS)
 
 # hand-off views of the final layout, each corner's timing in a session of its
-# own: release 1.1, the layout with spare clusters, unless HANDOFF_STAGE=eco
-# asks for release 1.0
-HANDOFF_STAGE ?= spares
+# own: release 1.2, the metal fix, unless HANDOFF_STAGE=spares asks for
+# release 1.1 or HANDOFF_STAGE=eco for release 1.0
+HANDOFF_STAGE ?= metal_eco
 HANDOFF_LAYOUT := $(BUILD)/$(HANDOFF_STAGE)
 HANDOFF_GDS := $(if $(filter eco,$(HANDOFF_STAGE)),$(BUILD)/final/$(TOP).gds,$(HANDOFF_LAYOUT)/$(TOP).gds)
 export HANDOFF_STAGE
@@ -349,17 +429,40 @@ spare-driving-output: $(SPARES)/$(TOP).odb
 	grep -q '^FAILED output Y of spare_07_inv_0 drives ' $(REFUSED_SPARES)/driving_output.txt
 	rm $(REFUSED_SPARES)/driving_output.def
 
-# SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv; release 1.0 and
-# the layout with spare clusters (release 1.1) are signed off one after the other
-signoff: $(BUILD)/final/$(TOP).gds $(SPARES)/$(TOP).gds signoff/power_sources.toml
+# the same checks on the layout of release 1.2, with the reset run on its
+# RTL, the spare check with the mapping and its refusal, and the masks changed
+OWN_CHECKS_1_2 := own-floorplan-1-2 own-lanes-1-2 own-clocks-1-2 reset-x-1-2 own-scan-1-2 equiv-1-2 own-spares-1-2 \
+  spare-left-tied masks-1-2
+
+own-floorplan-1-2: $(METAL_ECO)/$(TOP).odb
+	python3 flow/check_floorplan.py $(METAL_ECO)/$(TOP).def --routed --spares spare_
+
+own-lanes-1-2: $(METAL_ECO)/$(TOP).odb
+	python3 flow/lane_table.py $(METAL_ECO)/reports $(METAL_ECO)/lane_timing.rst "the layout of release 1.2"
+
+own-clocks-1-2: $(METAL_ECO)/$(TOP).odb
+	python3 flow/clock_check.py $(METAL_ECO)/reports
+
+reset-x-1-2: $(R12)/sources
+	$(MAKE) --no-print-directory reset-x RTL_FILES="$(R12_RTL)"
+
+own-scan-1-2: $(METAL_ECO)/$(TOP).odb
+	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(METAL_ECO)/$(TOP).v SCAN_SPARES=spare_
+
+# SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv; release 1.0, the
+# layout with spare clusters (release 1.1) and its metal fix (release 1.2)
+# are signed off one after the other
+signoff: $(BUILD)/final/$(TOP).gds $(SPARES)/$(TOP).gds $(METAL_ECO)/$(TOP).gds $(R12)/synth/$(TOP).v \
+  signoff/power_sources.toml
 	@rm -f $(BUILD)/own_checks.txt
-	@for check in $(OWN_CHECKS) $(OWN_CHECKS_SPARES); do \
+	@for check in $(OWN_CHECKS) $(OWN_CHECKS_SPARES) $(OWN_CHECKS_1_2); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "$$check passed" >> $(BUILD)/own_checks.txt; \
 	  else echo "$$check FAILED" >> $(BUILD)/own_checks.txt; fi; \
 	done
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_FLAGS) --out build/signoff_spares || status=1; \
+	signoff run signoff/$(TOP)_eco_1_2.toml $(SIGNOFF_FLAGS) --out build/signoff_eco_1_2 || status=1; \
 	cat $(BUILD)/own_checks.txt; \
 	! grep -q ' FAILED$$' $(BUILD)/own_checks.txt && [ $$status -eq 0 ]
 

@@ -31,6 +31,7 @@ UNITS = [
 ]
 MACRO_COLOR = 0x7f7f7f
 SPARE_COLOR = 0x7fff00
+USED_COLOR = 0x000000
 REGION_COLOR = 0x202020
 
 
@@ -53,7 +54,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--used", help="mapping of a metal fix, whose spares are drawn apart")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        for line in open(args.used):
+            words = line.split()
+            if words and words[0].startswith("spare_"):
+                used.add(words[0])
 
     text = open(args.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -76,6 +84,7 @@ def main():
     region_layer = layout.layer(101, 0)
     outline_layer = layout.layer(102, 0)
     spare_layer = layout.layer(103, 0)
+    used_layer = layout.layer(104, 0)
     clusters = {}
 
     def box(x, y, width, height):
@@ -99,6 +108,13 @@ def main():
             continue
         name = name.replace("\\", "")
         cluster = re.match(r"spare_\d+_", name)
+        if name in used:
+            top.shapes(used_layer).insert(box(x, y, width, height).enlarged(2.0, 2.0))
+            ring = db.Region(db.Box(box(x, y, width, height).enlarged(6.0, 6.0).to_itype(0.001)))
+            ring -= db.Region(db.Box(box(x, y, width, height).enlarged(4.5, 4.5).to_itype(0.001)))
+            for polygon in ring.each():
+                top.shapes(used_layer).insert(polygon)
+            continue
         if cluster:
             clusters.setdefault(cluster.group(0), []).append(box(x, y, width, height))
             continue
@@ -143,6 +159,14 @@ def main():
         node.source = f"{layout.get_info(spare_layer).layer}/0@1"
         node.frame_color = SPARE_COLOR
         node.fill_color = SPARE_COLOR
+        node.dither_pattern = 0
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
+    if used:
+        node = lay.LayerPropertiesNode()
+        node.source = f"{layout.get_info(used_layer).layer}/0@1"
+        node.frame_color = USED_COLOR
+        node.fill_color = USED_COLOR
         node.dither_pattern = 0
         node.width = 1
         view.insert_layer(view.end_layers(), node)

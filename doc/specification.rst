@@ -465,7 +465,111 @@ cycles:
      - 800.0 (seeds 1 to 4)
 
 Two credits held back keep the read rate only at a depth of 23, above the
-legal range, so the credit rule of release 1.0 stands. These copies raise the
+legal range, so the credit rule of release 1.0 stands.
+
+NAK credit wait
+~~~~~~~~~~~~~~~
+
+Release 1.2 keeps the credit rules above and shortens the wait of the case
+that they leave open. In UP, a port whose ``C`` has stayed below 2 for
+``T`` = 256 core cycles while its NAK is pending retrains, as it does at the
+credit timeout. The repeat still finds no credit, so the case still ends in a
+retrain, but after at most ``T`` core cycles from the moment the repeat falls
+due instead of up to 1,024. No register counts the time since a repeat fell
+due (the repeat timer of ``link_rx`` stops while the repeat waits), so the
+rule reads the registers that measure the stretch itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or net
+     - in ``link_tx``
+     - meaning in the rule
+   * - ``credit_timer``
+     - counts core cycles in UP with ``C`` below 2, cleared at 2 or more and
+       at a link restart
+     - bits 9 and 8: the stretch has reached 256
+   * - ``fill_nak_pending``
+     - the NAK-pending state of ``link_rx``, registered in ``link_tx``
+     - the NAK is pending, one cycle late
+   * - the enable of ``credit_timer``
+     - UP, no link restart, no reset, and ``C`` below 2
+     - the rule acts only where the credit timeout acts
+
+The term is ORed into the next state of ``credit_timeout``, which
+``link_rx`` already takes as a retrain in UP. It reads only registers and
+nets local to ``link_tx``: the registered copy of the NAK state rather than
+``nak_due``, which crosses the lane strip from ``link_rx``, and nothing that
+depends on ``nak_go``, ``nak_sent`` or ``room``, whose FIFO level arrives late
+in the cycle. A rule on the low bits of ``credit_timer`` would be wrong: they
+wrap, and in an ordinary lost-NAK recovery the repeat falls due at about 110
+counts and leaves on the kept credit while ``nak_due`` is still set.
+
+While a NAK is pending, the port drops sequenced flits unchecked, so the
+counts in their headers never reach ``C``. Credits then come back only on a
+control flit of the far end: a replay start, a NAK, or a refresh after a pop
+that no header of the far end has reported. ``T`` must therefore cover the
+longest stretch of ``C`` below 2, with the NAK pending, in a recovery that ends
+without a retrain under the release 1.0 rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the stretch
+     - core cycles
+   * - ``C`` below 2 before the first error, at most one credit round trip
+       and the far end's 16 idle cycles before a refresh
+     - 23 + 16 = 39
+   * - the first NAK and the drain of the port's own sequenced flits to the
+       kept credit
+     - 1
+   * - the repeat timer, from the NAK to the repeat
+     - 128
+   * - the repeat's flit choice and write
+     - 2
+   * - the repeat to the far end and its answer back, one credit round trip
+       (18 link cycles, the transmit queue of 10 flits included)
+     - 23
+   * - the far end drains S2 to S6 before its replay start
+     - 5
+   * - a far end at its last credit answers only after its refresh path:
+       16 idle cycles and the flight of the refresh
+     - 16 + 11 = 27
+   * - total
+     - 225
+
+``T`` = 256 leaves 31 core cycles over that stretch and is a quarter of the
+credit timeout. The rule and the timeout share ``credit_timer``, so the rule
+adds no register and is built from five spare gates (Spare cells, The release
+1.2 fix).
+
+The cases in which the rule can act against the intent end as follows:
+
+* Both ends in the row 23 state at once: each port retrains at its own wait
+  or at the far end's training flit, whichever comes first, and both come up
+  in one new round, as after any retrain.
+* The wait ends during a training or a replay start: outside UP
+  ``credit_timer`` is cleared and the rule cannot act. A replay start that
+  arrives in the cycle the wait ends clears the NAK a cycle too late for the
+  registered copy, so the port retrains once. After the training the replay
+  from ``A`` resends every unacknowledged flit, so no flit is lost.
+* A credit report that arrives in the cycle the wait ends: the new credits
+  reach ``C`` at the same edge as the rule, and the port retrains once, at a
+  cost of time only.
+* The rule with the credit timeout, the acknowledgement timeout or the
+  retrain after three NAKs: ``link_rx`` takes every cause as one retrain, and
+  the round advances once. The rule can hold ``credit_timeout`` for a second
+  cycle, which falls in TRAIN, where ``link_rx`` ignores it.
+* A far end whose FIFO stays full: a receive FIFO is popped whenever all four
+  lanes hold a word, so it stays full only while its port is out of UP, and
+  the port then retrains by its own training flits. Without a NAK pending the
+  rule never acts.
+
+The protocol model gets the rule as a variant of its own (Protocol model).
+Its timers have no lengths, so it cannot test the derivation of ``T``. The
+bench does, in the case ``nak_wait`` and by the count of the rule's firings
+in every ordinary run (``runs/reports/bench_1_2.rst``).
+ These copies raise the
 NAK's threshold too, so they measure the read rate only. In study runs each
 of them still failed the bench case ``nak_credit`` (Protocol model) at seeds
 1 to 4, which no make target repeats.
@@ -531,7 +635,8 @@ round, the round last received from the far end (the echo) and the seen bit.
   its new round can equal the old one), when some receive lanes hold words
   while another stays empty for 32 core cycles, when a third NAK repeat goes
   unanswered for 128 core cycles, at a failing flit after three NAKs with no
-  flit accepted, or when ``C`` stays below 2 for 1024 core cycles.
+  flit accepted, or when ``C`` stays below 2 for 1024 core cycles, or, from
+  release 1.2, for 256 core cycles with a NAK pending (NAK credit wait).
 
 In TRAIN the port writes a training flit every 24 core cycles, with the
 training index advanced each time. Seen is set once a good training flit has
@@ -815,6 +920,82 @@ credit-rules`` builds these copies as edits of ``link.m`` and checks that each
 ends as the table gives, and ``make credit-reserve-rates`` applies the copies
 of the RTL with credits held back (Credits), kept as patches in
 ``tests/cases/``, and prints their read rates.
+
+Release 1.2 adds its retrain (NAK credit wait) to every link run as edits of
+``link.m`` (``make -C models rule-1-2``), so the runs above keep their states
+and rules fired. The credit timer reads ``C`` and the registered NAK state,
+and the link leaves UP two cycles later, so flits can still be checked and
+sent in between. The model therefore arms the retrain in UP while a NAK is
+pending and ``C`` is below 2, whatever is in the lanes, and takes it at any
+later step while the port is still UP. Only a failed flit sets the NAK
+state, so in ``link_collide``, ``link_reset`` and ``link_session`` the rule
+never acts and the states equal those above. In the other runs a cover
+statement on each new rule must be reached, or the run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``link_collide_1_2``
+     - 226,386
+     - 326,124
+     - 3 s
+     - no error, the rule never acts
+   * - ``link_crc_1_2``
+     - 1,025,947
+     - 2,044,417
+     - 20 s
+     - no error, both covers reached
+   * - ``link_lost_1_2``
+     - 1,513,167
+     - 3,460,916
+     - 31 s
+     - no error, both covers reached
+   * - ``link_reset_1_2``
+     - 816,229
+     - 1,533,108
+     - 18 s
+     - no error, the rule never acts
+   * - ``link_session_1_2``
+     - 1,054,277
+     - 1,970,219
+     - 23 s
+     - no error, the rule never acts
+   * - ``link_nak_1_2``
+     - 12,112,520
+     - 29,818,911
+     - 277 s
+     - no error, both covers reached
+   * - ``link_nak_credit_1_2``
+     - 4,391
+     - 7,770
+     - 0 s
+     - fails as expected: NAK repeat due without a credit
+
+``link_nak_credit_1_2`` fails on the same 19-step trace as
+``link_nak_credit``, because the rule retrains only after the repeat falls
+due and gives it no credit. ``make -C models rule-1-2-mutants`` builds
+``retrain_round_mutant``, in which the new retrain leaves UP without advancing
+the training round, and its check ``credits above the far FIFO depth less
+one`` catches it in 2,841 states. A mutant in which the retrain keeps the NAK
+state was not caught (8,647,733 states, no error), because after a training
+the sequenced flits are dropped until the far end's replay start, which ends
+the NAK state anyway. One in which the rule acts outside UP is equivalent,
+because the NAK state is cleared on every way out of UP. One in which the
+rule ignores the NAK state ran out of 300 seconds on one thread with no
+error, which is no result. ``link_nak_1_2`` took 260 and 277 s on a loaded
+machine, close to its 300-second limit, and fails rather than passes if it
+runs out.
+
+The model's timers have no lengths, so the variant cannot test the
+derivation of ``T``, that the retrain comes sooner than the credit timeout,
+or that the rule never acts in an ordinary recovery. The gap between the rule
+and the retrain may last any number of steps, not just the two cycles of the
+RTL. The bench tests the rule at the RTL's timing (Credits, NAK credit wait).
 
 The model found the round and echo rule (a port that retrained alone came up
 on stale flits and counted credits twice), the rebuilt-view refresh rule (an
@@ -1234,3 +1415,109 @@ The router moves released wire only to make way for the new pins and tie
 wires. In the release 1.1 layout it changed the wire of 109 released nets,
 none of them a clock net, because no spare stands under a clock wire on M1
 to M3 (``runs/release_1_1.rst``).
+
+The release 1.2 fix
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 wires five spares of cluster ``spare_32`` into the next state of
+``u_link_tx.credit_timeout`` to build the NAK credit wait (Link protocol,
+Credits). The cluster stands in the ``link_tx`` fence at (85.2, 24.6) um,
+within 10 um of every cell that the fix reads or drives. The released
+netlist already has each input of the term as a net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - released net
+     - driver
+     - value
+   * - ``_030149_``
+     - NAND2 ``remap23151``
+     - ``C`` is 2 or more
+   * - ``_028083_``
+     - QN of ``u_link_tx.fill_nak_pending``
+     - no NAK pending
+   * - ``_060237_``
+     - AND2 ``_096309_``
+     - UP, no link restart, no reset
+   * - ``_025867_``, ``_025866_``
+     - QN of ``u_link_tx.credit_timer[9]`` and ``[8]``
+     - the inverted timer bits
+   * - ``_063314_``
+     - AND4 ``_099386_``
+     - the release 1.1 next state of ``credit_timeout``
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output net
+     - function
+   * - ``spare_32_nor2_0``
+     - ``_030149_``, ``_028083_``
+     - ``nak_wait_pending``
+     - ``C`` below 2 and the NAK pending
+   * - ``spare_32_nand2_0``
+     - ``_060237_``, ``nak_wait_pending``
+     - ``nak_wait_held_n``
+     - not (UP, no restart, no reset, ``C`` below 2, NAK pending)
+   * - ``spare_32_aoi21_0``
+     - ``_025867_``, ``_025866_``; ``nak_wait_held_n``
+     - ``nak_wait_fire``
+     - the rule: timer at 256 or more and the term above
+   * - ``spare_32_nor2_1``
+     - ``_063314_``, ``nak_wait_fire``
+     - ``credit_timeout_next_n``
+     - inverted next state
+   * - ``spare_32_inv_0``
+     - ``credit_timeout_next_n``
+     - ``credit_timeout_next``
+     - next state, to the D pin of ``u_link_tx.credit_timeout``
+
+The inputs of the five spares leave the tie nets ``spare_32_low_0`` and
+``spare_32_low_1``, and the flop's D pin leaves ``_063314_``. No constant is
+needed, so no high tie cell is given a net. The other ten spares and both
+tie cells of the cluster stay as release 1.1 left them. The connections are
+listed once, in ``eco/1_2/mapping.txt``, which the stage, the spare check
+and the bound below all read.
+
+The stage ``make metal-eco`` (``flow/metal_eco.tcl``) starts from the routed
+database of the spare stage as ``make`` rebuilds it. It moves only the pins
+of the mapping, destroys the wire of every net whose pins change, guides
+those nets on M2 to M4 with the global router in incremental mode and routes
+them with the detailed router. No cell, fill cell included, is placed,
+removed, moved or resized. The sign-off's ``[frozen]`` table
+(``signoff/mfp_eco_1_2.toml``) keeps the ports, pins, pin order, outline,
+placement, base layers and clock tree of release 1.1, with no exception. It
+does not keep the logic, which changes on purpose and which ``equiv`` proves
+against the resynthesized 1.2 RTL. The goals follow from the mapping
+(``flow/metal_eco_bound.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized``
+     - 0
+     - the fix uses placed spares and no tie cell
+   * - ``nets_rerouted``
+     - 17 or fewer
+     - the 13 nets of the fix (five new nets, six released nets that gain
+       or lose a pin, and the two tie nets cut) and the four released nets
+       with wire on M1 or M2 over a cell whose pins change, which the pin
+       access can push aside (the flop's clock leaf, QN, SI and scan enable)
+
+The boxes around the pins of the 13 nets hold wire of 1,597 other released
+nets on M2 to M4, 20 of them clock nets. The bound leaves them out: a route
+that moves one of them fails the goal and is looked at.
+
+In this kit the base layers end at V0: fins, active, gate, gate cut, the
+local interconnect layers, V0, the implants and the threshold voltage
+layers. M1 and V1 are metal masks like those above them. The masks that the
+fix changes are counted from the GDS of both releases, layer by layer
+(``flow/mask_compare.py``, ``make masks-1-2``); any change on a base layer
+fails the count.

@@ -148,8 +148,16 @@ $(R12)/synth/$(TOP).v: $(R12)/synth/stamp
 	$(call MEASURE,$(@D)) $(call synthesize,$(@D)/files.f,$(FUNC_SDC),$(@D)) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	grep -E 'FLOW-040|^cells|^registers|^area' $(@D)/log
 
+# The sign-off's equivalence left nine CRC syndrome registers undecided
+# between the routed netlist and the whole resynthesis, whose XOR trees came
+# out in another form. Its reference is therefore the released synthesis with
+# the changed registers' cones copied from the resynthesis.
+$(R12)/synth_eco/$(TOP).v: $(BUILD)/synth/$(TOP).v $(R12)/synth/$(TOP).v flow/patch_synth.py eco/1_2/registers.txt
+	mkdir -p $(@D)
+	python3 flow/patch_synth.py $(BUILD)/synth/$(TOP).v $(R12)/synth/$(TOP).v $@ eco/1_2/registers.txt
+
 sources-1-2: $(R12)/sources
-synth-1-2: $(R12)/synth/$(TOP).v
+synth-1-2: $(R12)/synth/$(TOP).v $(R12)/synth_eco/$(TOP).v
 
 # the metal-only fix of release 1.2 on the layout of release 1.1: the spares
 # of the mapping are wired in and only the nets they touch are routed again
@@ -474,11 +482,14 @@ signoff: $(BUILD)/final/$(TOP).gds $(SPARES)/$(TOP).gds $(METAL_ECO)/$(TOP).gds 
 # refuse a wrong outline, a turned macro, a pin out of order and a tracker
 # cell out of its home,
 # then the flow through the ECO stage and the checks of its layout, which must
-# refuse a misspelt port, a broken layout and slack that is not pending, and
-# the spare stage on that layout with its own checks
+# refuse a misspelt port, a broken layout and slack that is not pending, the
+# spare stage on that layout with its own checks, and release 1.2: its wait
+# case and the mutants of the new term, the metal fix on the spare layout with
+# the spare check and its refusal, the masks, the frozen check and equivalence
 CI_STEPS := ci-model-tests ci-sources ci-mutants ci-coverage ci-reset-x ci-assertion-faults ci-gray-step ci-late-sync ci-launch-edge ci-place ci-early ci-floorplan ci-wrong-outline \
   ci-turned-macro ci-moved-pin ci-tracker-out ci-route ci-route-checks ci-misspelt-port ci-broken-layout ci-unlisted-slack \
-  ci-scan ci-equiv ci-spares ci-spares-frozen ci-spares-scan ci-spares-equiv
+  ci-scan ci-equiv ci-spares ci-spares-frozen ci-spares-scan ci-spares-equiv ci-nak-wait ci-nak-wait-mutants ci-metal-eco \
+  ci-metal-eco-frozen ci-metal-eco-equiv
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -609,6 +620,17 @@ ci-spares-scan: own-scan-spares
 
 ci-spares-equiv: equiv-spares
 
+ci-nak-wait: nak-wait-case
+
+ci-nak-wait-mutants: nak-wait-mutants
+
+ci-metal-eco: own-floorplan-1-2 own-spares-1-2 spare-left-tied masks-1-2
+
+ci-metal-eco-frozen: $(METAL_ECO)/$(TOP).odb
+	signoff run signoff/$(TOP)_eco_1_2.toml --only lock,frozen --out build/signoff_eco_1_2_ci
+
+ci-metal-eco-equiv: equiv-1-2 equiv-1-1-against-1-2
+
 ci-early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out build/signoff_early
 
@@ -644,3 +666,7 @@ clean:
 include tb/checks.mk
 
 FORCE:
+
+# the bench of release 1.2: its wait case, the rule's firings, the checks on
+# both RTLs and the mutants of the new term
+include eco/1_2/bench.mk

@@ -5,7 +5,7 @@ design = "designs/mfp_1_2.json"
 patience = 3
 
 [files]
-synth = "build/mfp_1_2/synth/mfp.v"
+synth = "build/mfp_1_2/synth_eco/mfp.v"
 def = "build/mfp/metal_eco/mfp.def"
 gds = "build/mfp/metal_eco/mfp.gds"
 

@@ -789,6 +789,87 @@ net, and ``spare-driving-output`` puts the output of ``spare_07_inv_0`` on a
 tie net. Each copy fails with its own line, and the first two with that line
 alone. The check and the three refusals take about 25 s.
 
+Release 1.2 checks
+~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.2 is the released bench with ``eco/1_2/bench.patch``,
+which ``make sources-1-2`` applies to the copy under ``build/mfp_1_2/``. It
+adds the wait case to the end of ``crc_errors`` and runs it alone as the test
+``nak_wait``. The neighbor holds its answers to 256 reads, sends them with
+the first one corrupted and leaves the port's NAKs unanswered until one
+comes with the port at its last credit or past it. The repeat then falls due
+with no credit, and the case passes when the port retrains within 272 core
+cycles of that NAK (257 for the rule, 16 for the two registers and the
+training flit's flight) and not before the repeat falls due, with every
+request answered once and in order. ``make nak-wait-case`` requires the case
+to pass on the 1.2 RTL and to fail on that bound on the release 1.1 RTL, at
+seeds 1 to 4.
+
+``make nak-wait-firings`` counts the rule's firings in every bench run,
+from the rising edges of ``credit_timeout`` that a copy of the bench reads
+inside the design (``tests/cases/nak_wait_count.patch``, never in the
+sign-off bench). It runs the twelve runs at seeds 1 to 4 with the released
+and the 1.2 bench on both RTLs, and fails unless both RTLs print the same
+lines, outside the wait case, and the rule fires only there, once, with the
+repeat due. ``make nak-wait-checks`` runs the reset check and the late
+synchronizer checks on both RTLs and compares their results.
+``make nak-credit-case-1-2`` runs ``nak_credit`` on the 1.2 copy, where it
+must still fail.
+
+``make nak-wait-mutants`` applies four mutants of the new term from
+``tests/cases/`` to the 1.2 copy, and the 1.2 bench must fail on each with
+its expected message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught in
+     - first failure
+   * - threshold 512
+     - ``crc_errors``
+     - the port did not retrain within 272 core cycles
+   * - threshold 128
+     - ``crc_errors``
+     - the port retrained before the repeat fell due
+   * - ``>=`` turned to ``<``
+     - ``crc_errors``
+     - 0 NAK repeats after a NAK left unanswered
+   * - ``fill_nak_pending`` dropped
+     - ``credits``
+     - the neighbor's receive FIFO overflows
+
+With the released bench both threshold mutants survive, so only the wait
+case catches them. A ``>`` in place of ``>=`` moves the retrain by one cycle,
+inside the case's allowance, and no test here tells it apart.
+
+``make equiv-1-2`` proves the netlist of the metal fix equal to the 1.2 RTL,
+as ``make equiv`` does for release 1.0. ``make equiv-1-1-against-1-2``
+compares the release 1.1 netlist with the 1.2 netlist, registers paired by
+name, and requires the comparison to fail with one point that differs, the
+data input of ``u_link_tx.credit_timeout``. Against the 1.2 RTL itself the
+release 1.1 netlist ended after 1,225 s with a difference found but no
+answer (the checker's exit 2), with 649 points marked, so the netlist
+comparison is the one that names the register.
+
+``make own-spares-1-2`` runs the spare check with the mapping
+(``flow/check_spares.py --used eco/1_2/mapping.txt``). Each pin of a used
+spare must lie on the net that the mapping gives and on no tie net, a net
+that a used spare drives may carry only the mapping's pins, every other
+spare must still be tied with its output open, and all 935 cells of the plan
+must keep their master, place and orientation. ``make spare-left-tied`` puts
+input B of ``spare_32_nor2_0`` back on its tie net in a copy of the DEF, and
+the check must fail with that one line. On the release 1.1 DEF the check with
+the mapping fails with 16 lines, one for each connection of the mapping.
+
+``make masks-1-2`` compares the GDS of releases 1.1 and 1.2 layer by layer
+(``flow/mask_compare.py``) by a tiled XOR of the flat geometry, with the
+layer names read from the kit's layer map. It fails on any change of a base
+layer (every layer below M1) and on any layer that the map lacks. Label
+changes are listed but never counted as a mask change. It refused a copy in
+which one NOR2 was moved by 54 nm (12 base layers and M1 changed), and a copy
+with one M1 box added passed with M1 alone changed.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 

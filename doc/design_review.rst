@@ -14,7 +14,10 @@ or run that covers it. Bench runs are named by their ``+test`` plusarg, and
 the protocol models by their file in ``models/``. Row 23 stays open. The NAK
 repeat that waits for the credit timeout has no fix within the read rate and
 the legal lane FIFO depth, and the model run and the bench case that cover it
-fail on release 1.0, as expected. Row 25 is a miss of the whole-period stress
+fail on release 1.0, as expected. Release 1.2 ends the wait after 256 core
+cycles in place of 1,024, and the plan of that metal fix was read against the
+specification, the link RTL and the sign-off's rules for frozen layouts
+before it was built, which added rows 26 to 30. Row 25 is a miss of the whole-period stress
 that the frozen RTL keeps.
 
 .. list-table::
@@ -286,12 +289,16 @@ that the frozen RTL keeps.
        every other flit keep 0.8 reads per core cycle only with a lane FIFO
        depth of 23, above the legal range (specification, Credits). The link
        recovers through the credit timeout and a training, so only time is
-       lost. The case stays open.
+       lost. The case stays open. Release 1.2 retrains after 256 core cycles
+       of ``C`` below 2 with the NAK pending (specification, NAK credit
+       wait), so the repeat still waits, but for at most 256 cycles.
      - ``models/link.m``, run ``link_nak_credit`` (every NAK repeat must find
        a credit, fails on the release rule as expected); bench
        ``nak_credit``, a patch of the bench in
        ``tests/cases/nak_credit_case.patch`` (fails at seeds 1 to 4 on
-       release 1.0's RTL, ``make nak-credit-case``, a listed miss outside CI)
+       release 1.0's RTL, ``make nak-credit-case``, a listed miss outside CI); on
+       release 1.2, ``models/Makefile`` target ``rule-1-2`` and the bench
+       case ``nak_wait`` (``make nak-wait-case``)
    * - 24
      - The synchronized core reset acts from the fourth ``core_clk`` edge
        after ``core_rst_n`` falls, but ``req_ready`` and ``rsp_valid`` were
@@ -334,3 +341,62 @@ that the frozen RTL keeps.
      - ``make late-sync`` (the twelve cases and the phase scan with the
        aperture, passes); ``make late-sync-stress`` (fails on ``workload``
        and ``even_odd`` at seeds 1 and 2)
+   * - 26
+     - The wait of a NAK repeat cannot be timed from the moment the repeat
+       falls due, because no register counts it: the repeat timer stops while
+       the repeat waits, and ``credit_timer`` counts from ``C`` falling below
+       2. A rule on the timer's low bits would fire in an ordinary lost-NAK
+       recovery, where the repeat falls due at about 110 counts and leaves on
+       the kept credit while ``nak_due`` is still set, and the low bits wrap.
+     - serious
+     - The rule reads what registers measure: in UP, ``C`` below 2 for 256
+       core cycles with the NAK pending (``credit_timer`` bits 9 and 8 and
+       ``fill_nak_pending``). 256 covers the longest stretch of ``C`` below 2
+       in a recovery that ends without a retrain, 225 core cycles
+       (specification, NAK credit wait).
+     - bench ``nak_wait`` and the wait case of the 1.2 ``crc_errors`` (pass on
+       the 1.2 RTL, fail on 1.1's at seeds 1 to 16); ``make
+       nak-wait-firings``: no firing in any other run at seeds 1 to 4;
+       ``make nak-wait-mutants``
+   * - 27
+     - If ``rtl/`` carried the 1.2 change, releases 1.0 and 1.1 could neither
+       rebuild byte for byte nor pass ``rtl``, because the Makefile and both
+       sign-off configurations read ``design.json``.
+     - serious
+     - The RTL and bench changes of 1.2 are patches in ``eco/1_2/``, applied
+       by make to a copy under the build folder, which
+       ``designs/mfp_1_2.json`` names for the 1.2 configuration alone. No git
+       history is needed.
+     - ``make signoff`` from a fresh clone rebuilding the released DEFs with
+       their MD5s and passing three configurations
+   * - 28
+     - The sign-off bench already had twelve runs, the most it takes, in 37
+       of its 40 seconds. A thirteenth run fails the ``design`` check, the
+       RTL may print nothing, and the sign-off draws its mutants at random.
+     - serious
+     - The case runs at the end of the 1.2 copy of ``crc_errors`` and alone as
+       ``nak_wait`` in ``make nak-wait-case``. Firings are counted in a copy of
+       the bench that reads ``credit_timeout`` inside the design. The mutants
+       of the new term are patches of the project's own.
+     - the sign-off's ``design`` and ``bench`` on ``signoff/mfp_eco_1_2.toml``
+       (twelve runs in about 13 s); ``make nak-wait-mutants`` in CI
+   * - 29
+     - A high tie cell used for a constant 1 counts as an added cell: the
+       sign-off leaves the 55 high tie cells of 1.1 out of its count because
+       their pins carry no net, so ``cells_added`` at most 0 fails.
+     - serious
+     - No high tie cell is used. The rule needs no constant, and a 1 would
+       come from a spare inverter whose input stays on the low tie.
+     - the sign-off's ``frozen`` check and goals of
+       ``signoff/mfp_eco_1_2.toml`` (0 cells added)
+   * - 30
+     - M1 is not a base layer in this kit, where the base layers end at V0,
+       and the tie wires of 1.1 lie on M1 and M2. A correct metal fix would
+       have been reported as a base-layer breach, and the list of masks
+       would be wrong.
+     - serious
+     - The masks changed are counted from the GDS layer by layer, with every
+       layer below M1 (fins, active, gate, gate cut, local interconnect, V0,
+       implants and threshold voltage layers) as a base layer, and M1 and V1
+       as metal masks.
+     - ``make masks-1-2`` (``runs/reports/masks_1_1_1_2.txt``)

@@ -438,9 +438,10 @@ spare-driving-output: $(SPARES)/$(TOP).odb
 	rm $(REFUSED_SPARES)/driving_output.def
 
 # the same checks on the layout of release 1.2, with the reset run on its
-# RTL, the spare check with the mapping and its refusal, and the masks changed
-OWN_CHECKS_1_2 := own-floorplan-1-2 own-lanes-1-2 own-clocks-1-2 reset-x-1-2 own-scan-1-2 equiv-1-2 own-spares-1-2 \
-  spare-left-tied masks-1-2
+# RTL, the 1.1 netlist against it, the spare check with the mapping and its
+# refusal, the masks changed and the wait case
+OWN_CHECKS_1_2 := own-floorplan-1-2 own-lanes-1-2 own-clocks-1-2 reset-x-1-2 own-scan-1-2 equiv-1-2 \
+  equiv-1-1-against-1-2 own-spares-1-2 spare-left-tied masks-1-2 nak-wait-case
 
 own-floorplan-1-2: $(METAL_ECO)/$(TOP).odb
 	python3 flow/check_floorplan.py $(METAL_ECO)/$(TOP).def --routed --spares spare_
@@ -460,7 +461,7 @@ own-scan-1-2: $(METAL_ECO)/$(TOP).odb
 # SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv; release 1.0, the
 # layout with spare clusters (release 1.1) and its metal fix (release 1.2)
 # are signed off one after the other
-signoff: $(BUILD)/final/$(TOP).gds $(SPARES)/$(TOP).gds $(METAL_ECO)/$(TOP).gds $(R12)/synth/$(TOP).v \
+signoff: $(BUILD)/final/$(TOP).gds $(SPARES)/$(TOP).gds $(METAL_ECO)/$(TOP).gds $(R12)/synth_eco/$(TOP).v \
   signoff/power_sources.toml
 	@rm -f $(BUILD)/own_checks.txt
 	@for check in $(OWN_CHECKS) $(OWN_CHECKS_SPARES) $(OWN_CHECKS_1_2); do \

@@ -9,10 +9,10 @@ reticle stitch.
 Views
 -----
 
-``make handoff`` writes the views of the final layout, release 1.1 (after
-the spare stage), into ``build/mfp/handoff/`` and checks them against that
-layout; ``make handoff HANDOFF_STAGE=eco`` writes those of release 1.0. None of them
-is committed. The block's pins are on the south edge only, on M5 and M7.
+``make handoff`` writes the views of the final layout, release 1.2 (after
+the metal fix), into ``build/mfp/handoff/`` and checks them against that
+layout; ``make handoff HANDOFF_STAGE=spares`` writes those of release 1.1
+and ``HANDOFF_STAGE=eco`` those of release 1.0. None of them is committed. The block's pins are on the south edge only, on M5 and M7.
 Signal routing inside the block uses M1 to M7, and the power mesh M8 and M9.
 
 .. list-table::
@@ -24,7 +24,8 @@ Signal routing inside the block uses M1 to M7, and the power mesh M8 and M9.
      - checked against
    * - ``mfp.gds``
      - layout, with the cells' layouts merged
-     - a copy of ``make spares`` (``make gds`` for release 1.0)
+     - a copy of ``make metal-eco`` (``make spares`` for release 1.1, ``make
+       gds`` for release 1.0)
      - present and not empty
    * - ``mfp.def``, ``mfp.odb``
      - routed database, as DEF and in the layout tool's own format
@@ -487,6 +488,34 @@ high tie cells have no signal net at all, and the spare flops are on no scan
 chain, so the chains and the tester's patterns are those of release 1.0. A
 later fix that uses a spare flop puts it on a chain (specification, Joining
 the design), and the chain table above then changes.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout of release 1.1 with five spare gates of cluster
+``spare_32`` wired into the link transmitter in metal alone (specification,
+Spare cells, The release 1.2 fix). The link now retrains when its credit
+count stays below 2 for 256 core cycles with a NAK pending, where release
+1.1 waited for the 1,024-cycle credit timeout (specification, NAK credit
+wait). The far end sees an ordinary retrain, so a 1.2 block works beside a
+1.1 or 1.0 block, and nothing else in the link protocol changes.
+
+Nothing changes at the block's boundary either. The sign-off's ``[frozen]``
+check finds the ports, pin shapes, pin order, outline, placement, base
+layers and clock tree of release 1.1, and the abstract LEF is the same, byte
+for byte (``runs/release_1_2.rst``). The GDS differs from release 1.1's on
+M2 to M7 and V1 to V6 only; M1 and every base layer are unchanged
+(``runs/reports/masks_1_1_1_2.txt``). A mask shop therefore needs the metal
+and via masks from V1 to M7 again.
+
+The netlist for the chip's LVS (``mfp.v`` and ``mfp_power.v``) holds the
+five spares on their new nets (``nak_wait_pending``, ``nak_wait_held_n``,
+``nak_wait_fire``, ``credit_timeout_next_n`` and ``credit_timeout_next``),
+and the D pin of ``u_link_tx.credit_timeout`` on ``credit_timeout_next``.
+The other 820 spares, the tie nets and the scan chains are those of release
+1.1, so shift patterns do not change, but the expected capture of
+``u_link_tx.credit_timeout`` follows the new logic, and capture patterns
+must be generated again from the 1.2 netlist.
 
 Estimates
 ---------

@@ -228,6 +228,29 @@ are estimates.
      - 0 router violations
      - deck passed
      - 39,204
+   * - metal fix, runs 1 and 2
+     - the 1.2 copy (``eco/1_2/``), on release 1.1's layout, rebuilt; the
+       stage at commits ``1e0137d`` and ``b1393d3``
+     - metal fix, sign-off ``lock`` and ``frozen``
+     - 82,750 placed, five spares used, 13 nets rerouted
+     - as release 1.1 in every clock group; through the fix +60.4 (SS)
+     - 0.0
+     - met at FF; through the fix +25.2 ps
+     - 0 router violations
+     - not run
+     - 39,204
+   * - 1.2 sign-off
+     - as run 2, with the patched released synthesis as the ``equiv``
+       reference; recorded in ``runs/signoff.csv`` from the build of
+       ``d71a0d1``
+     - metal fix, whole sign-off of ``signoff/mfp_eco_1_2.toml``
+     - 82,750 placed, five spares used
+     - met, +3.2 at worst (all clocks, flow); sign-off +6.6
+     - 0.0
+     - met at FF in both modes; sign-off +8.8
+     - 0 router violations
+     - deck passed
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.

@@ -15,6 +15,22 @@ mfp,setup_slack_ns,0.006609
 mfp,synth_cells,65000
 mfp,timed_endpoints,146408
 mfp,wire_length_um,839158
+mfp_eco_1_2,bench_even_odd_reads_per_kcycle,800
+mfp_eco_1_2,bench_reads_per_kcycle,800
+mfp_eco_1_2,cell_area_um2,15910
+mfp_eco_1_2,core_area_um2,39203.9
+mfp_eco_1_2,die_area_um2,40155.1
+mfp_eco_1_2,excepted_endpoints,64834
+mfp_eco_1_2,exceptions,27
+mfp_eco_1_2,hold_slack_ns,0.008847
+mfp_eco_1_2,max_delays_ns,10.6667
+mfp_eco_1_2,multicycles,-1
+mfp_eco_1_2,period_ns,0.66667
+mfp_eco_1_2,power_mw,132.785
+mfp_eco_1_2,setup_slack_ns,0.006609
+mfp_eco_1_2,synth_cells,65021
+mfp_eco_1_2,timed_endpoints,146408
+mfp_eco_1_2,wire_length_um,840479
 mfp_spares,bench_even_odd_reads_per_kcycle,800
 mfp_spares,bench_reads_per_kcycle,800
 mfp_spares,cell_area_um2,15910

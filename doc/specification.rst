@@ -465,7 +465,10 @@ cycles:
      - 800.0 (seeds 1 to 4)
 
 Two credits held back keep the read rate only at a depth of 23, above the
-legal range, so the credit rule of release 1.0 stands.
+legal range, so the credit rule of release 1.0 stands. These copies raise the
+NAK's threshold too, so they measure the read rate only. In study runs each
+of them still failed the bench case ``nak_credit`` (Protocol model) at seeds
+1 to 4, which no make target repeats.
 
 NAK credit wait
 ~~~~~~~~~~~~~~~
@@ -569,10 +572,6 @@ The protocol model gets the rule as a variant of its own (Protocol model).
 Its timers have no lengths, so it cannot test the derivation of ``T``. The
 bench does, in the case ``nak_wait`` and by the count of the rule's firings
 in every ordinary run (``runs/reports/bench_1_2.rst``).
- These copies raise the
-NAK's threshold too, so they measure the read rate only. In study runs each
-of them still failed the bench case ``nak_credit`` (Protocol model) at seeds
-1 to 4, which no make target repeats.
 
 Refresh
 ~~~~~~~

@@ -257,12 +257,75 @@ Its figures beside those of release 1.1 (``runs/release_1_1.rst``):
      - 65,021
      - the copied cone, 22 cells for one AND4
 
+The release run
+---------------
+
+Commit ``fadf11c3605f4a97e91035f463119726d5dc76e7``, from a fresh clone
+with an empty build folder, started at 2026-12-26 06:27:53 UTC; each step at
+eight threads, one after the other. The clone's folder reaches the locked
+limits, so ``lock`` ran in every sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - outcome
+   * - the flow to the three GDS, and the 1.2 synthesis with its patched
+       reference
+     - 8 minutes, to 06:35:44
+     - the DEFs of release 1.0 (MD5 ``0ea21e6e56aa6789ab7c7300bf5f74ac``),
+       1.1 (``d0b90060009040aa8f7bcf436da6db0c``) and 1.2
+       (``ff8355e417599c52d1a18bb6c90a08e3``), byte for byte
+   * - own checks of the three layouts
+     - 4 minutes, to 06:39:43
+     - all 23 passed: for 1.0 the floorplan, lane table, clock check,
+       reset-x, scan flush and equivalence; for 1.1 the same and the spare
+       check with its refusals; for 1.2 the same with reset-x on its RTL,
+       the 1.1 netlist against it, the spare check with the mapping and its
+       refusal, the mask count and the wait case
+   * - sign-off of ``signoff/mfp.toml`` in ``make signoff``
+     - 37 min 54 s, to 07:17:37
+     - SIGNOFF PASS, 29 checks, the record check 18 of 18
+   * - sign-off of ``signoff/mfp_spares.toml`` in ``make signoff``
+     - 35 min 56 s, to 07:53:33
+     - SIGNOFF PASS, 30 checks, the record check 18 of 18
+   * - sign-off of ``signoff/mfp_eco_1_2.toml`` in ``make signoff``
+     - 36 min 31 s, to 08:30:04
+     - SIGNOFF PASS, 30 checks, ``frozen`` and the goals among them, the
+       record check 18 of 18
+   * - ``make signoff`` in all
+     - 122 min 21 s
+     - 06:27:53 to 08:30:14
+   * - ``signoff run signoff/mfp_eco_1_2.toml --release``
+     - 38 min 2 s
+     - SIGNOFF PASS, 30 checks, the record check 18 of 18; 08:30:14 to
+       09:08:16
+   * - ``make handoff handoff-refusals`` (views of 1.2)
+     - 71 s
+     - every view written and checked (``hand-off views passed``), and the
+       three faulty copies refused; to 09:09:27
+   * - ``signoff run signoff/mfp_spares.toml --release``
+     - 36 min 40 s
+     - SIGNOFF PASS, 30 checks, the record check 18 of 18; 09:09:27 to
+       09:46:07
+   * - ``signoff run signoff/mfp.toml --release``
+     - 35 min 40 s
+     - SIGNOFF PASS, 29 checks, the record check 18 of 18; 09:46:07 to
+       10:21:47
+
+Each of the three ``--release`` reports has ``"release": true`` and an
+empty list of checks not run. The figures of every run of each configuration are the
+same, but the simulator's run time, and equal ``runs/signoff.csv``:
+release 1.0's as recorded by run 18, 1.1's as recorded by its spare run S6,
+and 1.2's as recorded by the sign-off above. For 1.2 that is setup +6.609
+ps, hold +8.847 ps at FF, 15,910.0 um2 of cells, 840,479 um of wire and
+132.785 mW. The verdict lines are in
+``runs/reports/release_1_2_release_summary.txt``.
+
 What was not run
 ----------------
 
-* The release run: ``make signoff`` over the three configurations from a
-  fresh clone, and ``signoff run --release`` for each, were not yet run at
-  the commit of this record.
 * ``pointer-fault``, ``counts-fault``, ``launch-edge-broken``,
   ``late-sync-broken`` and ``credit-reserve-rates`` read ``rtl/`` or
   ``tb/bench.f`` and were not run on the 1.2 copy, and no gate-level run of

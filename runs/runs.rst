@@ -251,6 +251,19 @@ are estimates.
      - 0 router violations
      - deck passed
      - 39,204
+   * - release 1.2
+     - the 1.2 copy on release 1.1's layout, from a clean checkout of
+       ``fadf11c``
+     - the flow to the three GDS, the three whole sign-offs, the release
+       bars, hand-off views of 1.2
+     - 81,815 logic cells routed and 935 spare and tie cells, five spares
+       used; the same DEFs
+     - as the 1.2 sign-off
+     - 0.0
+     - as the 1.2 sign-off
+     - 0 router violations
+     - deck passed
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.

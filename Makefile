@@ -25,9 +25,8 @@ PLACE_SCRIPTS := tools/layout_hooks.tcl flow/place.tcl flow/join_regions.tcl flo
 CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forward_balance.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts route eco gds spares spare-runs sources-1-2 synth-1-2 metal-eco metal-eco-timing $(OWN_CHECKS_1_2) equiv-1-2 equiv-1-1-against-1-2 handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
-  handoff-missing-instance signoff port-search-time $(OWN_CHECKS) $(OWN_CHECKS_SPARES) spare-wrong-cell spare-untied-input \
-  spare-driving-output check picture model pin-table ci clean FORCE
+.PHONY: all synth floorplan place cts route eco gds handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
+  handoff-missing-instance signoff port-search-time $(OWN_CHECKS) check picture model pin-table ci clean FORCE
 all: place
 
 # A stage is redone when the content of its inputs changes: each stamp holds
@@ -99,144 +98,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/eco/$(TOP).odb flow/gds.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/eco/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
 
-# spare clusters in the base layers of the ECO stage's layout (release 1.1):
-# the plan finds their places in the routed DEF, the stage puts them in and
-# routes their tie nets
-SPARES := $(BUILD)/spares
-SPARE_SCRIPTS := flow/spare_plan.py flow/spares.tcl flow/join_regions.tcl flow/slow_corner.tcl flow/fast_corner.tcl \
-  flow/report.tcl flow/report_clocks.tcl
-
-# SPARE_RULES picks the placement rules of one of the spare runs of
-# runs/release_1_1.rst; S6 is release 1.1's
-SPARE_RULES ?= S6
-
-$(SPARES)/stamp: $(BUILD)/eco/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(SPARE_SCRIPTS),$(SPARE_RULES))
-
-$(SPARES)/$(TOP).odb: $(SPARES)/stamp
-	mkdir -p $(@D)/reports/slow $(@D)/reports/fast
-	python3 flow/spare_plan.py $(BUILD)/eco/$(TOP).def $(@D) --rules $(SPARE_RULES)
-	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/spares.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
-	grep '^spares:' $(@D)/log
-	REPORT_STAGE=spares $(call layout,$(@D)/reports/slow,flow/slow_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/slow/log; exit 1; }
-	REPORT_STAGE=spares $(call layout,$(@D)/reports/fast,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/fast/log; exit 1; }
-	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
-
-$(SPARES)/$(TOP).gds: $(SPARES)/$(TOP).odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(SPARES)/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
-
-# release 1.2: a copy of the released RTL and bench with the patches of
-# eco/1_2/ applied, named by designs/mfp_1_2.json, and its synthesis
-R12 := build/mfp_1_2
-R12_PATCHES := $(sort $(wildcard eco/1_2/*.patch))
-R12_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mfp_1_2.json"))["files"]))' 2>/dev/null)
-
-$(R12)/stamp: FORCE
-	$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/*.py tb/*.f tb/*.mk tb/models/*.v) $(R12_PATCHES),$(R12_PATCHES))
-
-$(R12)/sources: $(R12)/stamp
-	rm -rf $(R12)/rtl $(R12)/tb
-	cp -r rtl tb $(R12)/
-	for patch in $(R12_PATCHES); do patch -s -p0 -d $(R12) < $$patch || exit 1; done
-	touch $@
-
-$(R12)/synth/stamp: $(R12)/sources FORCE
-	$(call stamp,$(R12_RTL) $(FUNC_SDC) tools/synth.tcl,$(R12_RTL))
-
-$(R12)/synth/$(TOP).v: $(R12)/synth/stamp
-	printf '%s\n' $(R12_RTL) > $(@D)/files.f
-	$(call MEASURE,$(@D)) $(call synthesize,$(@D)/files.f,$(FUNC_SDC),$(@D)) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
-	grep -E 'FLOW-040|^cells|^registers|^area' $(@D)/log
-
-# The sign-off's equivalence left nine CRC syndrome registers undecided
-# between the routed netlist and the whole resynthesis, whose XOR trees came
-# out in another form. Its reference is therefore the released synthesis with
-# the changed registers' cones copied from the resynthesis.
-$(R12)/synth_eco/$(TOP).v: $(BUILD)/synth/$(TOP).v $(R12)/synth/$(TOP).v flow/patch_synth.py eco/1_2/registers.txt
-	mkdir -p $(@D)
-	python3 flow/patch_synth.py $(BUILD)/synth/$(TOP).v $(R12)/synth/$(TOP).v $@ eco/1_2/registers.txt
-
-sources-1-2: $(R12)/sources
-synth-1-2: $(R12)/synth/$(TOP).v $(R12)/synth_eco/$(TOP).v
-
-# the metal-only fix of release 1.2 on the layout of release 1.1: the spares
-# of the mapping are wired in and only the nets they touch are routed again
-METAL_ECO := $(BUILD)/metal_eco
-METAL_ECO_MAPPING := eco/1_2/mapping.txt
-METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/slow_corner.tcl flow/metal_eco_timing.tcl flow/report.tcl flow/report_clocks.tcl
-export METAL_ECO_MAPPING
-
-$(METAL_ECO)/stamp: $(SPARES)/$(TOP).odb FORCE
-	$(call stamp,$(SPARES)/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(METAL_ECO_SCRIPTS) $(METAL_ECO_MAPPING))
-
-$(METAL_ECO)/$(TOP).odb: $(METAL_ECO)/stamp
-	mkdir -p $(@D)/reports/slow $(@D)/reports/fast
-	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/metal_eco.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
-	grep '^metal_eco:' $(@D)/log
-	REPORT_STAGE=metal_eco $(call layout,$(@D)/reports/slow,flow/slow_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/slow/log; exit 1; }
-	TIMING_CORNER=fast TIMING_MODE=func TIMING_OUT=$(@D)/timing $(call layout,$(@D)/reports/fast,flow/metal_eco_timing.tcl) \
-	  > /dev/null 2>&1 || { tail -20 $(@D)/reports/fast/log; exit 1; }
-	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
-
-# the worst paths through every net of the fix at SS, TT and FF in both
-# modes, on release 1.2 and on release 1.1, a session each
-TIMING_SESSIONS := $(foreach stage,metal_eco spares,$(foreach corner,slow typical fast,$(foreach mode,func shift,$(stage)/$(corner)/$(mode))))
-
-metal-eco-timing: $(METAL_ECO)/$(TOP).odb flow/metal_eco_timing.tcl flow/timing_table.py
-	rm -rf $(METAL_ECO)/timing_sessions
-	for session in $(TIMING_SESSIONS); do \
-	  set -- $$(echo $$session | tr / ' '); mkdir -p $(METAL_ECO)/timing_sessions/$$1_$$2_$$3; \
-	  ( REPORT_STAGE=$$1 TIMING_CORNER=$$2 TIMING_MODE=$$3 TIMING_OUT=$(METAL_ECO)/timing_sessions/$$1 \
-	    $(call layout_at,$(METAL_ECO)/timing_sessions/$$1_$$2_$$3,flow/metal_eco_timing.tcl,2) \
-	    > /dev/null 2>&1 || echo "FAILED $$session" ) & \
-	done; wait
-	! grep -L '^timing: ' $(METAL_ECO)/timing_sessions/*/log | grep .
-	python3 flow/timing_table.py $(METAL_ECO)/timing_sessions/spares $(METAL_ECO)/timing_sessions/metal_eco runs/reports/metal_eco_timing.txt
-
-$(METAL_ECO)/$(TOP).gds: $(METAL_ECO)/$(TOP).odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(METAL_ECO)/$(TOP).def $@ $(PLATFORM_DIR) $(MACRO_LEFS)
-
-metal-eco: $(METAL_ECO)/$(TOP).gds
-
-# the spare check with the mapping, its refusal, and the masks changed
-include flow/spares_1_2.mk
-
-# the fix against the 1.2 RTL, and the release 1.1 netlist against the fix,
-# which must differ at the next state of credit_timeout alone
-equiv-1-2: $(METAL_ECO)/$(TOP).odb $(R12)/synth/$(TOP).v
-	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(METAL_ECO)/$(TOP).v EQ_DIR=build/equiv_1_2 EQ_SYNTH=$(R12)/synth \
-	  EQ_DESIGN=designs/mfp_1_2.json RTL_FILES="$(R12_RTL)"
-
-equiv-1-1-against-1-2: $(METAL_ECO)/$(TOP).odb
-	! $(MAKE) --no-print-directory equiv-netlists EQ_GOLDEN=$(METAL_ECO)/$(TOP).v EQ_CANDIDATE=$(SPARES)/$(TOP).v \
-	  EQ_DIR=build/equiv_1_1_against_1_2
-	grep -q 'exit 1$$' build/equiv_1_1_against_1_2/verdict.txt
-	grep -q 'points that differ.* (1): u_link_tx.credit_timeout$$_DFF_P_:data$$' build/equiv_1_1_against_1_2/differences.txt
-
-# the spare runs of runs/release_1_1.rst one after the other, each with its
-# plan, flow reports, lane table and the sign-off's lock and frozen checks
-# (into build/mfp/spare_runs/ and build/signoff_spare_runs/); the stage is
-# left at release 1.1's rules
-SPARE_RUNS := S1 S2 S3 S4 S5 S6
-spare-runs: $(BUILD)/eco/$(TOP).odb
-	@for rules in $(SPARE_RUNS); do \
-	  $(MAKE) --no-print-directory spares own-lanes-spares SPARE_RULES=$$rules || exit 1; \
-	  out=$(BUILD)/spare_runs/$$rules; rm -rf $$out; mkdir -p $$out; \
-	  cp $(SPARES)/plan.txt $(SPARES)/lane_timing.rst $(SPARES)/log $$out/; \
-	  python3 flow/moved_nets.py $(BUILD)/eco/$(TOP).def $(SPARES)/$(TOP).def $$out/moved_nets.txt || exit 1; \
-	  cp $(SPARES)/reports/summary.txt $(SPARES)/reports/summary_fast.txt $(SPARES)/reports/clocks_slow.txt \
-	    $(SPARES)/reports/clocks_fast.txt $(SPARES)/reports/setup.rpt $(SPARES)/reports/hold_fast.rpt $$out/; \
-	  if signoff run signoff/$(TOP)_spares.toml --only lock,frozen --out build/signoff_spare_runs/$$rules \
-	    > $$out/frozen.txt 2>&1; then echo "$$rules frozen passed"; else echo "$$rules frozen FAILED"; fi; \
-	done
-	python3 flow/spare_runs.py $(BUILD)/spare_runs build/signoff_spare_runs runs/reports/spare_runs.rst $(SPARE_RUNS)
-
-# hand-off views of the final layout, each corner's timing in a session of its
-# own: release 1.2, the metal fix, unless HANDOFF_STAGE=spares asks for
-# release 1.1 or HANDOFF_STAGE=eco for release 1.0
-HANDOFF_STAGE ?= metal_eco
+# hand-off views of the final layout, each corner's timing in a session of its own
+HANDOFF_STAGE := eco
 HANDOFF_LAYOUT := $(BUILD)/$(HANDOFF_STAGE)
-HANDOFF_GDS := $(if $(filter eco,$(HANDOFF_STAGE)),$(BUILD)/final/$(TOP).gds,$(HANDOFF_LAYOUT)/$(TOP).gds)
+HANDOFF_GDS := $(BUILD)/final/$(TOP).gds
 export HANDOFF_STAGE
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -326,7 +191,6 @@ cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
-spares: $(SPARES)/$(TOP).gds
 handoff: $(HANDOFF)/check.txt
 
 # the Murphi protocol models, outside CI (about seven minutes)
@@ -347,7 +211,7 @@ check: $(BUILD)/place/$(TOP).odb
 # cells by unit, for each stage that has a layout
 PYTHON_EXE ?= python3
 picture: $(BUILD)/place/$(TOP).odb
-	for stage in place cts eco spares; do \
+	for stage in place cts eco; do \
 	  if [ -f $(BUILD)/$$stage/$(TOP).def ]; then \
 	    $(PYTHON_EXE) flow/picture.py $(BUILD)/$$stage/$(TOP).def $(BUILD)/$$stage/layout.png || exit 1; \
 	  fi; \
@@ -381,97 +245,15 @@ own-scan: $(BUILD)/eco/$(TOP).odb
 signoff/power_sources.toml: $(BUILD)/eco/$(TOP).odb flow/power_sources.py
 	python3 flow/power_sources.py $(BUILD)/eco/$(TOP).def $@
 
-# the same checks on the layout with spare clusters, and the spare check,
-# which must also refuse a cluster with a wrong cell, a spare input that no
-# tie cell holds and a spare output that drives a net
-OWN_CHECKS_SPARES := own-floorplan-spares own-lanes-spares own-clocks-spares own-scan-spares equiv-spares own-spares
-
-own-floorplan-spares: $(SPARES)/$(TOP).odb
-	python3 flow/check_floorplan.py $(SPARES)/$(TOP).def --routed --spares spare_
-
-own-lanes-spares: $(SPARES)/$(TOP).odb
-	python3 flow/lane_table.py $(SPARES)/reports $(SPARES)/lane_timing.rst "the layout after the spare stage"
-
-own-clocks-spares: $(SPARES)/$(TOP).odb
-	python3 flow/clock_check.py $(SPARES)/reports
-
-own-scan-spares: $(SPARES)/$(TOP).odb
-	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(SPARES)/$(TOP).v SCAN_SPARES=spare_
-
-equiv-spares: $(SPARES)/$(TOP).odb
-	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(SPARES)/$(TOP).v EQ_DIR=build/equiv_spares
-
-CHECK_SPARES = python3 flow/check_spares.py $(SPARES)/plan.txt $(1)
-REFUSED_SPARES := $(SPARES)/refused
-
-own-spares: $(SPARES)/$(TOP).odb
-	$(call CHECK_SPARES,$(SPARES)/$(TOP).def)
-	$(MAKE) --no-print-directory spare-wrong-cell spare-untied-input spare-driving-output
-
-spare-wrong-cell: $(SPARES)/$(TOP).odb
-	mkdir -p $(REFUSED_SPARES)
-	sed 's/^\( *- spare_03_nor2_1 \)NOR2x1_/\1NAND2x1_/' $(SPARES)/$(TOP).def > $(REFUSED_SPARES)/wrong_cell.def
-	! $(call CHECK_SPARES,$(REFUSED_SPARES)/wrong_cell.def) > $(REFUSED_SPARES)/wrong_cell.txt
-	grep '^FAILED' $(REFUSED_SPARES)/wrong_cell.txt
-	test $$(grep -c '^FAILED' $(REFUSED_SPARES)/wrong_cell.txt) -eq 1
-	grep -q "^FAILED cluster spare_03 lacks {'NOR2x1_ASAP7_75t_SL': 1} and has {'NAND2x1_ASAP7_75t_SL': 1} more" \
-	  $(REFUSED_SPARES)/wrong_cell.txt
-	rm $(REFUSED_SPARES)/wrong_cell.def
-
-spare-untied-input: $(SPARES)/$(TOP).odb
-	mkdir -p $(REFUSED_SPARES)
-	sed 's/ ( spare_05_xor_0 B )//' $(SPARES)/$(TOP).def > $(REFUSED_SPARES)/untied_input.def
-	! cmp -s $(SPARES)/$(TOP).def $(REFUSED_SPARES)/untied_input.def
-	! $(call CHECK_SPARES,$(REFUSED_SPARES)/untied_input.def) > $(REFUSED_SPARES)/untied_input.txt
-	grep '^FAILED' $(REFUSED_SPARES)/untied_input.txt
-	test $$(grep -c '^FAILED' $(REFUSED_SPARES)/untied_input.txt) -eq 1
-	grep -q '^FAILED input B of spare_05_xor_0 is not held by a tie cell of spare_05$$' $(REFUSED_SPARES)/untied_input.txt
-	rm $(REFUSED_SPARES)/untied_input.def
-
-spare-driving-output: $(SPARES)/$(TOP).odb
-	mkdir -p $(REFUSED_SPARES)
-	sed 's/^\( *- spare_07_low_0 \)/\1( spare_07_inv_0 Y ) /' $(SPARES)/$(TOP).def > $(REFUSED_SPARES)/driving_output.def
-	! cmp -s $(SPARES)/$(TOP).def $(REFUSED_SPARES)/driving_output.def
-	! $(call CHECK_SPARES,$(REFUSED_SPARES)/driving_output.def) > $(REFUSED_SPARES)/driving_output.txt
-	grep '^FAILED' $(REFUSED_SPARES)/driving_output.txt
-	grep -q '^FAILED output Y of spare_07_inv_0 drives ' $(REFUSED_SPARES)/driving_output.txt
-	rm $(REFUSED_SPARES)/driving_output.def
-
-# the same checks on the layout of release 1.2, with the reset run on its
-# RTL, the 1.1 netlist against it, the spare check with the mapping and its
-# refusal, the masks changed and the wait case
-OWN_CHECKS_1_2 := own-floorplan-1-2 own-lanes-1-2 own-clocks-1-2 reset-x-1-2 own-scan-1-2 equiv-1-2 \
-  equiv-1-1-against-1-2 own-spares-1-2 spare-left-tied masks-1-2 nak-wait-case
-
-own-floorplan-1-2: $(METAL_ECO)/$(TOP).odb
-	python3 flow/check_floorplan.py $(METAL_ECO)/$(TOP).def --routed --spares spare_
-
-own-lanes-1-2: $(METAL_ECO)/$(TOP).odb
-	python3 flow/lane_table.py $(METAL_ECO)/reports $(METAL_ECO)/lane_timing.rst "the layout of release 1.2"
-
-own-clocks-1-2: $(METAL_ECO)/$(TOP).odb
-	python3 flow/clock_check.py $(METAL_ECO)/reports
-
-reset-x-1-2: $(R12)/sources
-	$(MAKE) --no-print-directory reset-x RTL_FILES="$(R12_RTL)"
-
-own-scan-1-2: $(METAL_ECO)/$(TOP).odb
-	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(METAL_ECO)/$(TOP).v SCAN_SPARES=spare_
-
-# SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv; release 1.0, the
-# layout with spare clusters (release 1.1) and its metal fix (release 1.2)
-# are signed off one after the other
-signoff: $(BUILD)/final/$(TOP).gds $(SPARES)/$(TOP).gds $(METAL_ECO)/$(TOP).gds $(R12)/synth_eco/$(TOP).v \
-  signoff/power_sources.toml
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
+signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 	@rm -f $(BUILD)/own_checks.txt
-	@for check in $(OWN_CHECKS) $(OWN_CHECKS_SPARES) $(OWN_CHECKS_1_2); do \
+	@for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "$$check passed" >> $(BUILD)/own_checks.txt; \
 	  else echo "$$check FAILED" >> $(BUILD)/own_checks.txt; fi; \
 	done
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
-	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_FLAGS) --out build/signoff_spares || status=1; \
-	signoff run signoff/$(TOP)_eco_1_2.toml $(SIGNOFF_FLAGS) --out build/signoff_eco_1_2 || status=1; \
 	cat $(BUILD)/own_checks.txt; \
 	! grep -q ' FAILED$$' $(BUILD)/own_checks.txt && [ $$status -eq 0 ]
 
@@ -483,14 +265,12 @@ signoff: $(BUILD)/final/$(TOP).gds $(SPARES)/$(TOP).gds $(METAL_ECO)/$(TOP).gds 
 # refuse a wrong outline, a turned macro, a pin out of order and a tracker
 # cell out of its home,
 # then the flow through the ECO stage and the checks of its layout, which must
-# refuse a misspelt port, a broken layout and slack that is not pending, the
-# spare stage on that layout with its own checks, and release 1.2: its wait
-# case and the mutants of the new term, the metal fix on the spare layout with
-# the spare check and its refusal, the masks, the frozen check and equivalence
+# refuse a misspelt port, a broken layout and slack that is not pending, scan
+# and equivalence of its netlist, and the NAK credit wait with the mutants of
+# its rule
 CI_STEPS := ci-model-tests ci-sources ci-mutants ci-coverage ci-reset-x ci-assertion-faults ci-gray-step ci-late-sync ci-launch-edge ci-place ci-early ci-floorplan ci-wrong-outline \
   ci-turned-macro ci-moved-pin ci-tracker-out ci-route ci-route-checks ci-misspelt-port ci-broken-layout ci-unlisted-slack \
-  ci-scan ci-equiv ci-spares ci-spares-frozen ci-spares-scan ci-spares-equiv ci-nak-wait ci-nak-wait-mutants ci-metal-eco \
-  ci-metal-eco-frozen ci-metal-eco-equiv
+  ci-scan ci-equiv ci-nak-wait ci-nak-wait-mutants
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -609,28 +389,9 @@ ci-equiv: $(BUILD)/eco/$(TOP).odb
 ci-scan: $(BUILD)/eco/$(TOP).odb
 	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
 
-# the spare stage on the layout that CI routed, its check and refusals, the
-# frozen comparison with that layout (which reads the DEF, so CI writes no
-# GDS of it), and scan and equivalence of its netlist
-ci-spares: own-floorplan-spares own-spares
-
-ci-spares-frozen: $(SPARES)/$(TOP).odb
-	signoff run signoff/$(TOP)_spares.toml --only lock,frozen --out build/signoff_spares_ci
-
-ci-spares-scan: own-scan-spares
-
-ci-spares-equiv: equiv-spares
-
 ci-nak-wait: nak-wait-case
 
 ci-nak-wait-mutants: nak-wait-mutants
-
-ci-metal-eco: own-floorplan-1-2 own-spares-1-2 spare-left-tied masks-1-2
-
-ci-metal-eco-frozen: $(METAL_ECO)/$(TOP).odb
-	signoff run signoff/$(TOP)_eco_1_2.toml --only lock,frozen --out build/signoff_eco_1_2_ci
-
-ci-metal-eco-equiv: equiv-1-2 equiv-1-1-against-1-2
 
 ci-early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out build/signoff_early
@@ -667,7 +428,3 @@ clean:
 include tb/checks.mk
 
 FORCE:
-
-# the bench of release 1.2: its wait case, the rule's firings, the checks on
-# both RTLs and the mutants of the new term
-include eco/1_2/bench.mk

@@ -8,7 +8,7 @@ CHECKS_RTL = $(if $(RTL_FILES),$(RTL_FILES),$(shell $(PYTHON) -c 'import json; p
 
 .PHONY: reset-x pointer-fault counts-fault gray-step gray-step-broken scan-flush scan-flush-broken late-sync \
   late-sync-phases late-sync-stress late-sync-broken launch-edge-broken \
-  nak-credit-case
+  nak-credit-case nak-wait-case nak-wait-mutants
 
 # four-state reset run of the RTL, without the design's own assertions when
 # RESET_X_ASSERTIONS=off, and from a two-state start of the design when
@@ -316,6 +316,78 @@ nak-credit-case:
 	  echo "nak_credit seed $$seed: $${first:-no verdict} (exit $$(cat $(NAK_CREDIT_DIR)/nak_credit.$$seed.status))"; \
 	  [ "$$(cat $(NAK_CREDIT_DIR)/nak_credit.$$seed.status)" = 0 ] || status=1; \
 	done; exit $$status
+
+# The NAK credit wait (specification, Credits, NAK credit wait): the case
+# alone at four seeds, in which the port must retrain within the bench's
+# bound after its NAK at the last credit.
+NAK_WAIT_DIR := $(CHECKS_DIR)/nak_wait
+NAK_WAIT_SEEDS ?= 1 2 3 4
+
+nak-wait-case nak-wait-mutants: SIMULATION_THREADS ?= 2
+nak-wait-case nak-wait-mutants: LATE_SYNC_JOBS := 4
+
+nak-wait-case:
+	rm -rf $(NAK_WAIT_DIR)/case
+	$(call late_sync_files,rtl,$(NAK_WAIT_DIR)/case/files.f)
+	$(call late_sync_runs,$(NAK_WAIT_DIR)/case,$(NAK_WAIT_SEEDS),nak_wait)
+	@status=0; for seed in $(NAK_WAIT_SEEDS); do \
+	  log=$(NAK_WAIT_DIR)/case/nak_wait.$$seed.log; \
+	  exit_code=$$(cat $(NAK_WAIT_DIR)/case/nak_wait.$$seed.status); \
+	  first=$$(grep -m1 -E '^BENCH (FAIL at|PASS)' $$log); \
+	  wait=$$(sed -n 's/^\[[0-9.]* ns\] NAK at the last credit.*: the port \(retrained .*\)/\1/p' $$log); \
+	  echo "nak_wait seed $$seed: $${first:-no verdict} (exit $$exit_code)$${wait:+; $$wait}"; \
+	  if [ "$$exit_code" != 0 ] || [ "$$first" != "BENCH PASS" ] || [ -z "$$wait" ]; then status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "nak-wait-case: the port did not retrain within the bound at every seed"; fi; \
+	exit $$status
+
+# Mutants of the wait rule, each a patch on a copy of the RTL. The bench
+# must fail at every seed, in one of the mutant's runs, with its message as
+# the first failure.
+NAK_WAIT_CASES = $(LATE_SYNC_CASES)
+NAK_WAIT_MUTANTS := threshold_512 threshold_128 compare_below without_nak_pending
+
+nak_wait_runs.threshold_512 := crc_errors
+nak_wait_kill.threshold_512 := did not retrain within 272 core cycles of its NAK at its last credit
+nak_wait_runs.threshold_128 := crc_errors
+nak_wait_kill.threshold_128 := after its NAK at its last credit, before the repeat fell due
+nak_wait_runs.compare_below := crc_errors
+nak_wait_kill.compare_below := 0 NAK repeats after a NAK left unanswered
+nak_wait_runs.without_nak_pending = $(NAK_WAIT_CASES)
+nak_wait_kill.without_nak_pending := receive FIFO 0 overflows
+
+define nak_wait_mutant
+rm -rf $(NAK_WAIT_DIR)/mutants/$(1)
+mkdir -p $(NAK_WAIT_DIR)/mutants/$(1)
+head -1 tests/cases/nak_wait_$(1).patch | grep -q 'deliberate test bug'
+cp -r rtl $(NAK_WAIT_DIR)/mutants/$(1)/rtl
+patch -s -p0 -d $(NAK_WAIT_DIR)/mutants/$(1) < tests/cases/nak_wait_$(1).patch
+! cmp -s rtl/link_tx.sv $(NAK_WAIT_DIR)/mutants/$(1)/rtl/link_tx.sv
+$(call late_sync_files,$(NAK_WAIT_DIR)/mutants/$(1)/rtl,$(NAK_WAIT_DIR)/mutants/$(1)/files.f)
+$(call late_sync_runs,$(NAK_WAIT_DIR)/mutants/$(1),$(NAK_WAIT_SEEDS),$(nak_wait_runs.$(1)))
+endef
+
+define nak_wait_newline
+
+
+endef
+
+nak-wait-mutants:
+	$(foreach mutant,$(NAK_WAIT_MUTANTS),$(call nak_wait_mutant,$(mutant))$(nak_wait_newline))
+	@rm -f $(NAK_WAIT_DIR)/mutants/kills
+	@$(foreach mutant,$(NAK_WAIT_MUTANTS),echo '$(mutant)|$(nak_wait_runs.$(mutant))|$(nak_wait_kill.$(mutant))' >> $(NAK_WAIT_DIR)/mutants/kills;)
+	@status=0; while IFS='|' read -r mutant cases message; do \
+	  for seed in $(NAK_WAIT_SEEDS); do \
+	    killed=; for case in $$cases; do \
+	      run=$(NAK_WAIT_DIR)/mutants/$$mutant/$$case.$$seed; \
+	      first=$$(grep -m1 '^BENCH FAIL at' $$run.log); \
+	      if [ "$$(cat $$run.status)" != 0 ] && echo "$$first" | grep -qF "$$message"; then killed="$$case: $$first"; break; fi; \
+	    done; \
+	    if [ -n "$$killed" ]; then echo "$$mutant seed $$seed: killed in $$killed"; \
+	    else echo "$$mutant seed $$seed: survived, no run failed first with '$$message'"; status=1; fi; \
+	  done; \
+	done < $(NAK_WAIT_DIR)/mutants/kills; \
+	exit $$status
 
 # Read rates of copies of the RTL with credits held back from every flit but
 # a NAK (specification, Credits), beside the release RTL. The copy with two

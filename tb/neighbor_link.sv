@@ -64,6 +64,8 @@ module neighbor_link
   int unsigned credit_timeouts = 0;
   int unsigned echo_answers_sent = 0;
   int unsigned last_credit_flits = 0;
+  int unsigned nak_low_credit_flits = 0;
+  int unsigned nak_low_credit_controls = 0;
   int unsigned nak_repeats_received = 0;
   int unsigned split_starts = 0;
   realtime ignored_nak_time = -1.0;
@@ -105,6 +107,14 @@ module neighbor_link
   bit view_exact = 0;
   realtime limit_time [$];
   int unsigned limit_value [$];
+
+  // Our pop count as the far end has taken it, rebuilt in the order that our
+  // flits are driven. From a damaged flit until our next replay start the far
+  // end drops our sequenced flits unchecked and takes no count from them.
+  int unsigned taken_pops = 0;
+  bit taken_exact = 0;
+  bit peer_dropping = 1;
+  bit peer_nak_seen = 0;
 
   // receive FIFOs
   lane_word_t rx_fifo [4][$];
@@ -255,6 +265,9 @@ module neighbor_link
     empty_cycles = 0;
     credit_low_cycles = 0;
     view_exact = 0;
+    taken_exact = 0;
+    peer_dropping = 1;
+    peer_nak_seen = 0;
   endfunction
 
   function automatic void go_up();
@@ -270,6 +283,7 @@ module neighbor_link
     // the far end's pop count stays zero while we train, so flits dropped in
     // TRAIN never leave its rebuilt view apart from ours
     view_exact = 1;
+    taken_exact = 1;
     note($sformatf("%s: link UP in round %0d", who(), round));
   endfunction
 
@@ -278,6 +292,7 @@ module neighbor_link
     credit_epoch++;
     credit_base = base;
     reported_pops = 0;
+    taken_pops = 0;
   endfunction
 
   function automatic void drop_head(input int lane);
@@ -440,6 +455,7 @@ module neighbor_link
               info.written = peer_written;
               info.epoch = credit_epoch;
               info.reported = reported_pops;
+              info.taken = taken_pops;
               info.driven = limit_at($realtime - 2.0 * link_period);
               info.behind = behind;
               rx_fifo[lane].push_back(word);
@@ -839,6 +855,13 @@ module neighbor_link
     return used == allowed;
   endfunction
 
+  // the far end's credits after it wrote this flit, at most
+  function automatic int peer_credits_left(input word_info_t info);
+    int used;
+    used = int'(info.written) - int'(credit_base);
+    return DEPTH - 1 + ((info.epoch == credit_epoch) ? int'(info.taken) : 0) - used;
+  endfunction
+
   function automatic void good_training(input lane_word_t words [4], input logic [15:0] header,
                                         input logic [255:0] payload, input realtime captured,
                                         input word_info_t info);
@@ -846,6 +869,8 @@ module neighbor_link
     bit seen_bit;
     logic [1:0] flit_round;
     logic [1:0] echo;
+    bit echo_answer;
+    echo_answer = state == UP && !peer_training;
     check_training(words, header, payload, captured, info);
     session = payload[32];
     seen_bit = payload[33];
@@ -856,6 +881,7 @@ module neighbor_link
     sent_pops = 0;
     pop_report_due = 0;
     new_credit_epoch(info.written);
+    if (echo_answer) taken_exact = 0;
     trained_skew = popped_skew;
     // a far core reset restarts its round, so the new-session bit alone also retrains
     if (state == UP && session)
@@ -956,6 +982,13 @@ module neighbor_link
     if (kind != 2'd0 || payload[3:0] != 4'd4) pop_report_due = 1;
     peer_nontraining_time = captured;
     check_peer_up(info.captured);
+
+    // the far end at its last credit or past it, with a NAK of its own pending
+    if (kind == 2'd0 && payload[3:0] == 4'd2) peer_nak_seen = 1;
+    if (peer_nak_seen && taken_exact && peer_credits_left(info) <= 1) begin
+      nak_low_credit_flits++;
+      if (kind == 2'd0 && (payload[3:0] == 4'd2 || payload[3:0] == 4'd3)) nak_low_credit_controls++;
+    end
 
     // the last credit goes only on a control flit with pops that we have not counted
     if (last_credit && view_exact) begin
@@ -1332,6 +1365,22 @@ module neighbor_link
     end
   end
 
+  // the counts that the far end takes from one of our flits
+  function automatic void take_driven(input LaneDrive drive);
+    if (!drive.clean) begin
+      peer_dropping = 1;
+      if (drive.good) taken_exact = 0;
+      return;
+    end
+    if (!drive.flit.sequenced && drive.flit.payload[3:0] == 4'd3) begin
+      peer_dropping = 0;
+      peer_nak_seen = 0;
+    end
+    if (drive.flit.pop_epoch != credit_epoch) return;
+    if (!drive.flit.sequenced) taken_pops = drive.flit.pops;
+    else if (!peer_dropping) taken_pops = taken_pops + int'(2'(drive.flit.pops - taken_pops));
+  endfunction
+
   // data changes on the falling edge of each lane clock
   function automatic void lane_done(input LaneDrive drive);
     drive.lanes_done++;
@@ -1344,6 +1393,7 @@ module neighbor_link
       in_injected_at_round = in_injected;
       discards_at_round = training_discards;
     end
+    if (!drive.flit.training) take_driven(drive);
     if (!drive.good) return;
     if (drive.flit.training) good_training_driven = $realtime;
     if (drive.flit.training && drive.flit.seen) begin

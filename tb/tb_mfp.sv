@@ -829,6 +829,7 @@ module tb_mfp;
     if (neighbor.nak_repeats_received != 1)
       fail($sformatf("%0d NAK repeats after a NAK left unanswered, expected 1 (NAKs still to ignore: %0d)", neighbor.nak_repeats_received, neighbor.nak_ignore));
     nak_on_last_credit();
+    nak_wait_without_credit();
   endtask
 
   // The neighbor holds its answers to a batch of reads, then sends them with
@@ -851,6 +852,92 @@ module tb_mfp;
     if (neighbor.nak_repeats_received != repeats + 1)
       fail($sformatf("%0d NAK repeats after a NAK left unanswered on the last credit, expected 1",
                      neighbor.nak_repeats_received - repeats));
+  endtask
+
+  // The neighbor holds its answers to a batch of reads, sends them with the
+  // first one corrupted and leaves the port's NAKs unanswered until one comes
+  // with the port at its last credit or past it, at most three. That NAK
+  // leaves C below two, and no credit can come back without letting its
+  // repeat go, so the repeat falls due 128 core cycles later with no credit
+  // and the wait rule retrains the port 256 cycles after the NAK at most.
+  // The check allows 16 more for the timeout's registers and the training
+  // flit's way to the neighbor: a retrain within 272 core cycles of the NAK,
+  // and not before the repeat falls due.
+  task automatic nak_wait_without_credit();
+    int unsigned trainings;
+    int unsigned repeats;
+    int unsigned low_controls;
+    int unsigned unanswered;
+    int waited;
+    bit ignoring;
+    realtime last_nak;
+    realtime retrained;
+    wait_drained();
+    neighbor.answer_mode = 0;
+    neighbor.answer_hold = 1;
+    repeat (256) request_queue.push_back(make_request(4'd0, random_address(0), '0, '0));
+    wait_sent();
+    waited = 0;
+    while (neighbor.answers_ready.size() < 256) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("only %0d of 256 reads reached the neighbor", neighbor.answers_ready.size()));
+        finish_run();
+      end
+    end
+    wait_cycles(100);
+
+    trainings = neighbor.trainings;
+    low_controls = neighbor.nak_low_credit_controls;
+    unanswered = 0;
+    ignoring = 1;
+    neighbor.nak_ignore = 1;
+    neighbor.out_inject_next = 1;
+    neighbor.answer_hold = 0;
+    while (ignoring && neighbor.trainings == trainings) begin
+      @(posedge core_clk);
+      if (neighbor.nak_ignore == 0) begin
+        unanswered++;
+        ignoring = neighbor.nak_low_credit_controls == low_controls && unanswered < 3;
+        if (ignoring) neighbor.nak_ignore = 1;
+      end
+    end
+    if (neighbor.nak_low_credit_controls == low_controls)
+      fail($sformatf("the port sent no NAK at its last credit with its NAK pending, after %0d NAKs left unanswered",
+                     unanswered));
+
+    // the repeat of the NAK at the last credit
+    last_nak = neighbor.ignored_nak_time;
+    repeats = neighbor.nak_repeats_received;
+    retrained = -1.0;
+    while (retrained < 0.0) begin
+      if (neighbor.trainings != trainings) begin
+        retrained = $realtime;
+      end else if (neighbor.nak_repeats_received != repeats) begin
+        fail("the NAK repeat found a credit, so the port never waited without one");
+        break;
+      end else if ($realtime > last_nak + 272.0 * core_period) begin
+        fail("the port did not retrain within 272 core cycles of its NAK at its last credit, 144 after the repeat fell due with no credit");
+        break;
+      end
+      @(posedge core_clk);
+    end
+    if (retrained >= 0.0 && retrained < last_nak + 128.0 * core_period)
+      fail($sformatf("the port retrained %0.1f core cycles after its NAK at its last credit, before the repeat fell due",
+                     (retrained - last_nak) / core_period));
+    if (retrained >= 0.0) begin
+      note($sformatf("NAK at the last credit after %0d left unanswered: the port retrained %0.1f core cycles later, bound 272",
+                     unanswered, (retrained - last_nak) / core_period));
+      neighbor.ignored_nak_time = -1.0;
+      wait_link_up();
+    end
+    wait_drained();
+  endtask
+
+  task automatic run_nak_wait();
+    configure_maps(0, 0);
+    nak_wait_without_credit();
   endtask
 
   task automatic run_credits();
@@ -1357,6 +1444,7 @@ module tb_mfp;
       "resets_together": run_resets_together();
       "phases": run_phases();
       "backlog": run_backlog();
+      "nak_wait": run_nak_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

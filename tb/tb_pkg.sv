@@ -463,6 +463,7 @@ package tb_pkg;
     int unsigned written;
     int unsigned epoch;
     int unsigned reported;
+    int unsigned taken;
     int unsigned driven;
     int unsigned behind;
   } word_info_t;

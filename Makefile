@@ -25,7 +25,7 @@ PLACE_SCRIPTS := tools/layout_hooks.tcl flow/place.tcl flow/join_regions.tcl flo
 CTS_SCRIPTS := flow/cts.tcl flow/clock_leaves.tcl flow/hold_chains.tcl flow/forward_balance.tcl flow/join_regions.tcl flow/report.tcl flow/report_clocks.tcl flow/fast_corner.tcl
 MEASURE = /usr/bin/time -v -o $(1)/time.txt
 
-.PHONY: all synth floorplan place cts route eco gds handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
+.PHONY: all synth floorplan place spares cts route eco gds spare-wrong-cell spare-untied-input spare-driving-output recovery-clock-buffer handoff handoff-refusals handoff-scaled-arc handoff-moved-pin \
   handoff-missing-instance signoff port-search-time $(OWN_CHECKS) check picture model pin-table ci clean FORCE
 all: place
 
@@ -59,8 +59,22 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/stamp
 	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/place.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	cat $(@D)/reports/summary.txt
 
-$(BUILD)/cts/stamp: $(BUILD)/place/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/place/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(CTS_SCRIPTS))
+# spare clusters on free sites of the placed layout (the specification's
+# spare plan): the plan finds their places, the stage puts them in and ties
+# their inputs
+SPARES := $(BUILD)/spares
+SPARE_SCRIPTS := flow/spare_plan.py flow/spares.tcl flow/join_regions.tcl
+
+$(SPARES)/stamp: $(BUILD)/place/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/place/$(TOP).def $(FLOW_COMMON) $(SPARE_SCRIPTS))
+
+$(SPARES)/$(TOP).odb: $(SPARES)/stamp
+	python3 flow/spare_plan.py $(BUILD)/place/$(TOP).def $(@D) --placed
+	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/spares.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	grep '^spares:' $(@D)/log
+
+$(BUILD)/cts/stamp: $(SPARES)/$(TOP).odb FORCE
+	$(call stamp,$(SPARES)/$(TOP).def $(FUNC_SDC) $(FLOW_COMMON) $(CTS_SCRIPTS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/stamp
 	$(call MEASURE,$(@D)) $(call layout,$(@D),flow/cts.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
@@ -80,8 +94,10 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/stamp
 	REPORT_STAGE=route $(call layout,$(@D)/reports/fast,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/fast/log; exit 1; }
 	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
 
-# ECO on the routed layout, in the functional mode and then in shift
-ECO_SCRIPTS := tools/layout_hooks.tcl flow/eco.tcl flow/slow_corner.tcl flow/fast_corner.tcl flow/report.tcl flow/report_clocks.tcl
+# ECO on the routed layout, in the functional mode and then in shift, and the
+# threshold-voltage recovery
+ECO_SCRIPTS := tools/layout_hooks.tcl flow/eco.tcl flow/power_recovery.tcl flow/slow_corner.tcl flow/fast_corner.tcl flow/report.tcl \
+  flow/report_clocks.tcl
 
 $(BUILD)/eco/stamp: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).def $(FUNC_SDC) constraints/shift.sdc $(FLOW_COMMON) $(ECO_SCRIPTS))
@@ -90,6 +106,9 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/stamp
 	mkdir -p $(@D)/shift $(@D)/reports/slow $(@D)/reports/fast
 	ECO_MODE=func $(call MEASURE,$(@D)) $(call layout,$(@D),flow/eco.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	ECO_MODE=shift $(call layout,$(@D)/shift,flow/eco.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/shift/log; exit 1; }
+	mkdir -p $(@D)/recovery
+	$(call layout,$(@D)/recovery,flow/power_recovery.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/recovery/log; exit 1; }
+	grep '^recovery:' $(@D)/recovery/log
 	REPORT_STAGE=eco $(call layout,$(@D)/reports/slow,flow/slow_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/slow/log; exit 1; }
 	REPORT_STAGE=eco $(call layout,$(@D)/reports/fast,flow/fast_corner.tcl) > /dev/null 2>&1 || { tail -20 $(@D)/reports/fast/log; exit 1; }
 	cat $(@D)/reports/summary.txt $(@D)/reports/clocks_slow.txt $(@D)/reports/summary_fast.txt $(@D)/reports/clocks_fast.txt
@@ -187,6 +206,7 @@ handoff-missing-instance: $(HANDOFF)/check.txt
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
+spares: $(SPARES)/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
@@ -211,7 +231,7 @@ check: $(BUILD)/place/$(TOP).odb
 # cells by unit, for each stage that has a layout
 PYTHON_EXE ?= python3
 picture: $(BUILD)/place/$(TOP).odb
-	for stage in place cts eco; do \
+	for stage in place spares cts eco; do \
 	  if [ -f $(BUILD)/$$stage/$(TOP).def ]; then \
 	    $(PYTHON_EXE) flow/picture.py $(BUILD)/$$stage/$(TOP).def $(BUILD)/$$stage/layout.png || exit 1; \
 	  fi; \
@@ -227,10 +247,10 @@ port-search-time: $(BUILD)/eco/$(TOP).odb flow/port_search_time.py flow/port_sea
 	python3 flow/port_search_time.py $(BUILD)/port_search_time 8 -- $(SEARCH_TIMER) > $(BUILD)/port_search_time.txt
 	cat $(BUILD)/port_search_time.txt
 
-OWN_CHECKS := own-floorplan own-lanes own-clocks reset-x own-scan equiv
+OWN_CHECKS := own-floorplan own-lanes own-clocks reset-x own-scan equiv own-spares own-recovery
 
 own-floorplan: $(BUILD)/eco/$(TOP).odb
-	python3 flow/check_floorplan.py $(BUILD)/eco/$(TOP).def --routed
+	python3 flow/check_floorplan.py $(BUILD)/eco/$(TOP).def --routed --spares spare_
 
 own-lanes: $(BUILD)/eco/$(TOP).odb
 	python3 flow/lane_table.py $(BUILD)/eco/reports doc/lane_timing.rst "the layout after the ECO stage"
@@ -239,13 +259,74 @@ own-clocks: $(BUILD)/eco/$(TOP).odb
 	python3 flow/clock_check.py $(BUILD)/eco/reports
 
 own-scan: $(BUILD)/eco/$(TOP).odb
-	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
+	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/eco/$(TOP).v SCAN_SPARES=spare_
+
+# The recovery check compares the netlists before and after the
+# threshold-voltage recovery, and must refuse a copy in which one clock tree
+# buffer went up a flavour.
+REFUSED_RECOVERY := $(BUILD)/eco/refused_recovery
+
+own-recovery: $(BUILD)/eco/$(TOP).odb
+	python3 flow/check_recovery.py $(BUILD)/eco/recovery/before.v $(BUILD)/eco/$(TOP).v
+	$(MAKE) --no-print-directory recovery-clock-buffer
+
+recovery-clock-buffer: $(BUILD)/eco/$(TOP).odb
+	mkdir -p $(REFUSED_RECOVERY)
+	sed '0,/^ *BUFx\([0-9]*\)_ASAP7_75t_L clkbuf_/s//BUFx\1_ASAP7_75t_R clkbuf_/' $(BUILD)/eco/$(TOP).v > $(REFUSED_RECOVERY)/clock_buffer.v
+	! cmp -s $(BUILD)/eco/$(TOP).v $(REFUSED_RECOVERY)/clock_buffer.v
+	! python3 flow/check_recovery.py $(BUILD)/eco/recovery/before.v $(REFUSED_RECOVERY)/clock_buffer.v > $(REFUSED_RECOVERY)/check.txt
+	grep '^FAILED' $(REFUSED_RECOVERY)/check.txt
+	grep -q '^FAILED clkbuf_\S* (BUFx[0-9]*_ASAP7_75t_L) is held, but went from ' $(REFUSED_RECOVERY)/check.txt
+	rm $(REFUSED_RECOVERY)/clock_buffer.v
+
+# The spare check holds the final layout to the plan of the spare stage, and
+# must also refuse a cluster with a wrong cell, a spare input that no tie
+# cell holds and a spare output that drives a net.
+CHECK_SPARES = python3 flow/check_spares.py $(SPARES)/plan.txt $(1)
+REFUSED_SPARES := $(BUILD)/eco/refused_spares
+ECO_DEF := $(BUILD)/eco/$(TOP).def
+
+own-spares: $(BUILD)/eco/$(TOP).odb
+	$(call CHECK_SPARES,$(ECO_DEF))
+	$(MAKE) --no-print-directory spare-wrong-cell spare-untied-input spare-driving-output
+
+spare-wrong-cell: $(BUILD)/eco/$(TOP).odb
+	mkdir -p $(REFUSED_SPARES)
+	sed 's/^\( *- spare_03_nor2_1 \)NOR2x1_/\1NAND2x1_/' $(ECO_DEF) > $(REFUSED_SPARES)/wrong_cell.def
+	! $(call CHECK_SPARES,$(REFUSED_SPARES)/wrong_cell.def) > $(REFUSED_SPARES)/wrong_cell.txt
+	grep '^FAILED' $(REFUSED_SPARES)/wrong_cell.txt
+	test $$(grep -c '^FAILED' $(REFUSED_SPARES)/wrong_cell.txt) -eq 1
+	grep -q "^FAILED cluster spare_03 lacks {'NOR2x1_ASAP7_75t_SL': 1} and has {'NAND2x1_ASAP7_75t_SL': 1} more" \
+	  $(REFUSED_SPARES)/wrong_cell.txt
+	rm $(REFUSED_SPARES)/wrong_cell.def
+
+spare-untied-input: $(BUILD)/eco/$(TOP).odb
+	mkdir -p $(REFUSED_SPARES)
+	sed 's/ ( spare_05_xor_0 B )//' $(ECO_DEF) > $(REFUSED_SPARES)/untied_input.def
+	! cmp -s $(ECO_DEF) $(REFUSED_SPARES)/untied_input.def
+	! $(call CHECK_SPARES,$(REFUSED_SPARES)/untied_input.def) > $(REFUSED_SPARES)/untied_input.txt
+	grep '^FAILED' $(REFUSED_SPARES)/untied_input.txt
+	test $$(grep -c '^FAILED' $(REFUSED_SPARES)/untied_input.txt) -eq 1
+	grep -q '^FAILED input B of spare_05_xor_0 is not held by a tie cell of spare_05$$' $(REFUSED_SPARES)/untied_input.txt
+	rm $(REFUSED_SPARES)/untied_input.def
+
+spare-driving-output: $(BUILD)/eco/$(TOP).odb
+	mkdir -p $(REFUSED_SPARES)
+	sed 's/^\( *- spare_07_low_0 \)/\1( spare_07_inv_0 Y ) /' $(ECO_DEF) > $(REFUSED_SPARES)/driving_output.def
+	! cmp -s $(ECO_DEF) $(REFUSED_SPARES)/driving_output.def
+	! $(call CHECK_SPARES,$(REFUSED_SPARES)/driving_output.def) > $(REFUSED_SPARES)/driving_output.txt
+	grep '^FAILED' $(REFUSED_SPARES)/driving_output.txt
+	grep -q '^FAILED output Y of spare_07_inv_0 drives ' $(REFUSED_SPARES)/driving_output.txt
+	rm $(REFUSED_SPARES)/driving_output.def
 
 # the supply feed points on the routed layout's M9 straps
 signoff/power_sources.toml: $(BUILD)/eco/$(TOP).odb flow/power_sources.py
 	python3 flow/power_sources.py $(BUILD)/eco/$(TOP).def $@
 
-# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
+# SIGNOFF_FLAGS=--record adds the block's run to runs/signoff.csv. The two
+# power configurations (T1 at TT, T2 at SS) run the checks that give their
+# goals' figures: bench, placement, power and goals.
+POWER_CHECKS := bench,placement,power,goals
 signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 	@rm -f $(BUILD)/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
@@ -254,6 +335,8 @@ signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 	done
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	signoff run signoff/$(TOP)_power_typical.toml --only $(POWER_CHECKS) --out build/signoff_power_typical || status=1; \
+	signoff run signoff/$(TOP)_power_slow.toml --only $(POWER_CHECKS) --out build/signoff_power_slow || status=1; \
 	cat $(BUILD)/own_checks.txt; \
 	! grep -q ' FAILED$$' $(BUILD)/own_checks.txt && [ $$status -eq 0 ]
 
@@ -266,11 +349,11 @@ signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 # cell out of its home,
 # then the flow through the ECO stage and the checks of its layout, which must
 # refuse a misspelt port, a broken layout and slack that is not pending, scan
-# and equivalence of its netlist, and the NAK credit wait with the mutants of
-# its rule
+# and equivalence of its netlist, the spare check, the recovery check, and
+# the NAK credit wait with the mutants of its rule
 CI_STEPS := ci-model-tests ci-sources ci-mutants ci-coverage ci-reset-x ci-assertion-faults ci-gray-step ci-late-sync ci-launch-edge ci-place ci-early ci-floorplan ci-wrong-outline \
   ci-turned-macro ci-moved-pin ci-tracker-out ci-route ci-route-checks ci-misspelt-port ci-broken-layout ci-unlisted-slack \
-  ci-scan ci-equiv ci-nak-wait ci-nak-wait-mutants
+  ci-scan ci-equiv ci-spares ci-recovery ci-nak-wait ci-nak-wait-mutants
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -386,8 +469,13 @@ ci-unlisted-slack: $(CHECKS)/layout/report.txt $(TIMING_REPORTS)
 ci-equiv: $(BUILD)/eco/$(TOP).odb
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(BUILD)/eco/$(TOP).v
 
-ci-scan: $(BUILD)/eco/$(TOP).odb
-	$(MAKE) --no-print-directory scan-flush scan-flush-broken SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
+ci-scan: own-scan
+
+# the spare clusters that the flow placed, their check and its refusals
+ci-spares: own-floorplan own-spares
+
+# what the threshold-voltage recovery changed, and the check's refusal
+ci-recovery: own-recovery
 
 ci-nak-wait: nak-wait-case
 

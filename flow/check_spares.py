@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the spare clusters of a layout to the plan of the specification."""
+# the spare clusters of a layout against the plan of the specification
 import argparse
 import collections
 import math
@@ -34,7 +34,9 @@ INPUTS = {
     "TIELOx1_ASAP7_75t_SL": [],
 }
 OUTPUTS = {"Y", "QN", "H", "L"}
-SHARE = 0.01
+CLUSTERS = 55
+# the farthest logic cell from a cluster centre in release 1.1
+REACH_UM = 49.3
 TIE_FANOUT = 16
 
 
@@ -103,7 +105,7 @@ def main():
     for cluster in per_cluster:
         if cluster not in cluster_unit:
             failures.append("%s is in the layout but not in the plan" % cluster)
-    total = round(SHARE * logic / sum(count for master, count in MIX.items() if not master.startswith("TIELO")))
+    total = CLUSTERS
     shares = {unit: count * total / logic for unit, count in units.items()}
     expected = {unit: max(1, math.floor(share)) for unit, share in shares.items()}
     for unit in sorted(units, key=lambda unit: shares[unit] - math.floor(shares[unit]), reverse=True):
@@ -126,7 +128,8 @@ def main():
             extra = mix - collections.Counter(MIX)
             failures.append("cluster %s lacks %s and has %s more" % (
                 cluster, dict(missing) or "nothing", dict(extra) or "nothing"))
-        fence = cluster_fence[cluster]
+        # the guide regions of the placement are gone from a layout after the tree
+        fence = cluster_fence[cluster] if cluster_fence[cluster] in fences else "-"
         for name, (master, x, y) in cells.items():
             if not name.startswith(cluster + "_"):
                 continue
@@ -161,6 +164,24 @@ def main():
                     failures.append("tie cell %s holds %d pins, some outside %s" % (name, len(loads), cluster))
             elif loads:
                 failures.append("output %s of %s drives %s" % (pin, name, " ".join("%s/%s" % p for p in loads[:3])))
+    # every logic cell within reach of a cluster centre, by the cells' origins
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    centres = []
+    for cluster in sorted(per_cluster):
+        places = [(x, y) for name, (_, x, y) in cells.items() if name.startswith(cluster + "_")]
+        centres.append((sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places)))
+    farthest = (0.0, None)
+    for name, (master, x, y) in cells.items():
+        if name.startswith("spare_") or re.match(r"(FILLER|DECAP|TAPCELL|fake)", master):
+            continue
+        distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres) / dbu if centres else math.inf
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    print("farthest logic cell %.1f um from a cluster centre (%s), bound %.1f um" % (farthest[0], farthest[1], REACH_UM))
+    if farthest[0] > REACH_UM:
+        failures.append("logic cell %s is %.1f um from the nearest cluster centre, over %.1f um" % (
+            farthest[1], farthest[0], REACH_UM))
+
     print("%d clusters, %d spare cells, %d tie nets" % (
         len(per_cluster), sum(sum(m.values()) for m in per_cluster.values()), ties))
     if args.used:

@@ -11,7 +11,7 @@ foreach macro $macro_masters {
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $build/place/$top.odb
+read_db $build/spares/$top.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 source flow/join_regions.tcl
@@ -89,6 +89,16 @@ detailed_placement
 # No skew on purpose, so that timing repair keeps the balanced tree.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -max_skew 0
+
+# the spare flops join the other spares under dont_touch once the tree stands
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops made dont_touch"
 
 puts "cts: [home_clock_buffers $block] clock buffers moved to their loads in a region"
 puts "cts: [join_regions $block] new cells join the regions"

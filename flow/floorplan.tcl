@@ -20,8 +20,8 @@ read_sdc $func_sdc
 # is placed.
 source flow/scan_swap.tcl
 
-# outline from the placed netlist at the starting utilization and aspect,
-# tap cells left out
+# The outline is release 1.0's, which the chip holds, and the netlist's
+# starting utilization at that outline is reported (tap cells left out).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -37,11 +37,9 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

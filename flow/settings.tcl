@@ -39,6 +39,10 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
 # floorplan
+# The core of release 1.0 (run 18), sized from its netlist at the starting
+# utilization of 62% and an aspect of 2.5, is kept for every later release;
+# the floorplan check holds each netlist to those targets at this core.
+set core_size {312.93 125.28}
 set core_utilization 0.62
 set core_aspect 2.5
 set core_margin 1.08
@@ -91,6 +95,12 @@ set max_fanout 24
 # area, since the core has room.
 set max_wire_length 80
 set area_per_period 10
+
+# threshold-voltage recovery after the ECO: each round moves cells whose setup
+# slack at SS is over its threshold, and keeps a move only where the slack
+# stays over the margin, above the ECO's own setup margin of 2 ps
+set recovery_thresholds {200 150 110 80 60 45 35 28 22 18}
+set recovery_margin 12
 
 # routing
 set signal_layers M2-M7

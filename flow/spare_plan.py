@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plans the spare clusters of a routed DEF and gives each spare cell a free site."""
+# spare clusters of a placed DEF, each spare cell on a free site
 import argparse
 import os
 import re
@@ -28,7 +28,8 @@ CLUSTER = [
 ]
 TIE_LOW = "TIELOx1_ASAP7_75t_SL"
 TIE_FANOUT = 16
-SPARE_SHARE = 0.01
+# 1% of release 1.0's 81,815 logic cells in clusters of 15, as release 1.1 has them
+CLUSTERS = 55
 
 # units by instance prefix; the fences hold their own units
 UNITS = [
@@ -140,6 +141,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("out_dir")
     parser.add_argument("--rules", choices=sorted(RULES), default="S6")
+    parser.add_argument("--placed", action="store_true", help="a placed DEF without fill or wires")
     args = parser.parse_args()
     search_rows, macro_clearance, busy_layer, wire_cost, cluster_reach, clock_keepout = RULES[args.rules]
 
@@ -224,8 +226,8 @@ def main():
                 shapes.append((number, x + dx0, y + dy0, x + dx1, y + dy1, layer))
             else:
                 shapes.append((number, x, y, x, y, layer))
-    shapes = numpy.array(shapes)
-    if not logic or not fill or not len(shapes):
+    shapes = numpy.array(shapes, dtype=int).reshape(-1, 6)
+    if not logic or not args.placed and (not fill or not len(shapes)):
         sys.exit("spare_plan: no logic cells, fill cells or routed wires in %s" % args.def_file)
 
     # Each logic cell belongs to the unit of its name, or of its fence, or
@@ -244,8 +246,7 @@ def main():
     unit_names = list(dict.fromkeys(unit_names))
 
     # clusters in proportion to each unit's logic, one at least
-    cluster_cells = sum(count for _, _, count, _ in CLUSTER)
-    total = int(round(SPARE_SHARE * len(logic) / cluster_cells))
+    total = CLUSTERS
     shares = {u: (unit == u).sum() * total / len(logic) for u in unit_names}
     counts = {u: max(1, int(shares[u])) for u in unit_names}
     for u in sorted(unit_names, key=lambda u: shares[u] - int(shares[u]), reverse=True):
@@ -320,7 +321,7 @@ def main():
         mark((x0 - site_width, y0, x1 + site_width, y1), False, free)
 
     # each cell of a cluster at the free place nearest its centre
-    fill_boxes = numpy.array([box for _, box in fill])
+    fill_boxes = numpy.array([box for _, box in fill], dtype=int).reshape(-1, 4)
     placed = []
     removed = set()
     plan = []
@@ -338,7 +339,14 @@ def main():
             center_row = int(numpy.argmin([abs(y + row_height / 2 - cy) for y in row_y]))
             search = [only_row] if only_row is not None else \
                 range(max(0, center_row - search_rows), min(len(row_y), center_row + search_rows + 1))
-            for k in search:
+            # A centre over a macro can leave no free site within the rows
+            # searched, so every row is searched then.
+            wider = range(len(row_y)) if only_row is None and reach is None else []
+            for k in list(search) + [None] + list(wider):
+                if k is None:
+                    if best is not None:
+                        break
+                    continue
                 run = numpy.concatenate(([0], numpy.cumsum(allowed[k])))
                 starts = numpy.flatnonzero(run[width:] - run[:-width] == width)
                 if not len(starts):

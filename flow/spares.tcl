@@ -2,14 +2,10 @@ source flow/settings.tcl
 source flow/join_regions.tcl
 set_thread_count $threads
 
-# The spare clusters go into the routed layout of the ECO stage. Every cell
-# of that layout stays where it is and only the fill under the clusters goes.
-# Only the tie nets are new, but the router may still move a released wire
-# aside to reach a tie pin: setting dont_touch on the released nets did not
-# stop that, so the plan keeps the clusters off busy tracks instead, and the
-# sign-off's [frozen] table bounds the nets rerouted.
+# The spare clusters go onto free sites of the placed layout, ahead of the
+# clock tree and routing, and keep their places to the end: they are locked,
+# so that no later legalisation moves them.
 set spares $build/spares
-file mkdir $spares/reports
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -18,30 +14,10 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-read_db $build/eco/$top.odb
+read_db $build/place/$top.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $spares/places.tcl
-set released [llength [$block getInsts]]
-
-# fill under the clusters
-foreach name $spare_fill_removed {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    error "spares: $name is not a fill cell of the layout"
-  }
-  odb::dbInst_destroy $inst
-}
-
-# released cells locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
 
 # spare and tie cells
 set spare_insts {}
@@ -71,32 +47,24 @@ foreach entry $spare_ties {
   }
   [[$block findInst $name] findITerm $pin] connect $net
 }
-foreach inst $spare_insts {
-  $inst setDoNotTouch 1
-}
-puts "spares: [llength $spare_cells] cells placed, [llength $spare_fill_removed] fill cells taken out, [llength $tie_nets] tie nets"
-puts "spares: [join_regions $block] cells join the regions"
-global_connect
-check_placement -verbose
 
-# the tie nets alone
-global_route -end_incremental -congestion_report_file $spares/reports/congestion.rpt
-set bottom [lindex [split $signal_layers -] 0]
-set top_layer [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $spares/reports/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top_layer -verbose 1
+# Spare flops stay free of dont_touch until the tree is built, because the
+# tree builder stops on a dont_touch register.
+foreach inst $spare_insts {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 foreach net $tie_nets {
   $net setDoNotTouch 1
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+puts "spares: [llength $spare_cells] cells placed, [llength $tie_nets] tie nets"
+puts "spares: [join_regions $block] cells join the regions"
+foreach inst $spare_insts {
+  $inst setPlacementStatus LOCKED
 }
-
-filler_placement -prefix SPARE_FILL_ $fill_cells
 global_connect
-check_placement
-puts "spares: [expr {[llength [$block getInsts]] - $released}] cells more than the released layout"
+check_placement -verbose
 
-# the netlist without fill, for simulation and equivalence
-write_verilog -remove_cells $fill_cells $spares/$top.v
 write_db $spares/$top.odb
 write_def $spares/$top.def

@@ -185,6 +185,9 @@ module rob_data
 
     assign rows_next = rst ? '1 : (free_rows[b] & ~({255'd0, bank_write} << lowest_free[b])) | ({255'd0, bank_read} << read_row);
 
+    // A group's free rows change only with a write to its lowest free row or
+    // a read of one of its rows, so each group of 16 rows has a clock gate.
+    // The read side leaves out the blocked read, to keep the enable short.
     for (genvar g = 0; g < 16; g++) begin : g_group
       logic [7:0]      pair_first_valid;
       logic [7:0][0:0] pair_first;
@@ -193,6 +196,26 @@ module rob_data
       logic            next_first_valid;
       logic [3:0]      next_second;
       logic            next_second_valid;
+      logic            rows_enable;
+      logic            rows_clk;
+      logic [15:0]     rows;
+
+      assign rows_enable = rst
+                           || (bank_write && lowest_free[b][7:4] == 4'(g))
+                           || (read_now && read_bank == b && read_row[7:4] == 4'(g));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rows_enable),
+        .test_enable (scan_en),
+        .gated_clk   (rows_clk)
+      );
+
+      always_ff @(posedge rows_clk) begin
+        rows <= rows_next[16 * g +: 16];
+      end
+
+      assign free_rows[b][16 * g +: 16] = rows;
 
       // rows in pairs, the lower one first
       for (genvar p = 0; p < 8; p++) begin : g_pair
@@ -240,7 +263,6 @@ module rob_data
     assign first_taken = first == lowest_free[b];
 
     always_ff @(posedge clk) begin
-      free_rows[b] <= rows_next;
       if (rst) begin
         free_count[b] <= 9'd256;
         lowest_free[b] <= 8'd0;

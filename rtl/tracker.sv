@@ -249,8 +249,20 @@ module tracker
   assign candidate[0] = head_after[0] ? head_following : head_after;
   assign candidate[1] = head_after[0] ? head_after : head_following;
 
+  // Each group's select and lookup registers have a clock gate of their own.
+  // A group whose select bits, lookup register and the select bit below it
+  // are all zero stays zero at the edge, so the gate opens only for the
+  // group that holds the candidate, the one it left and the one it enters.
   for (genvar b = 0; b < 2; b++) begin : g_half
+    localparam logic [BANK_ENTRIES-1:0] SELECT_START = BANK_ENTRIES'(b == 0 ? 2 : 1);
+
     for (genvar g = 0; g < LOOKUP_GROUPS; g++) begin : g_group
+      logic                     group_enable;
+      logic                     group_clk;
+      logic [GROUP_ENTRIES-1:0] select;
+      logic                     select_below;
+      entry_state_t             part;
+
       always_comb begin
         lookup_part_next[b][g] = '0;
         for (int j = 0; j < GROUP_ENTRIES; j++) begin
@@ -258,17 +270,33 @@ module tracker
             | (entry_state[2 * (g * GROUP_ENTRIES + j) + b] & {$bits(entry_state_t){lookup_select[b][g * GROUP_ENTRIES + j]}});
         end
       end
+
+      assign select_below = lookup_select[b][(g * GROUP_ENTRIES + BANK_ENTRIES - 1) % BANK_ENTRIES];
+      assign group_enable = rst || |select || |part || select_below;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_enable),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        if (rst)
+          select <= SELECT_START[g * GROUP_ENTRIES +: GROUP_ENTRIES];
+        else if (retire_issue && head_after[0] == b)
+          select <= {select[GROUP_ENTRIES-2:0], select_below};
+      end
+
+      always_ff @(posedge group_clk) begin
+        part <= lookup_part_next[b][g];
+      end
+
+      assign lookup_select[b][g * GROUP_ENTRIES +: GROUP_ENTRIES] = select;
+      assign lookup_part[b][g] = part;
     end
 
     always_ff @(posedge clk) begin
-      if (rst)
-        lookup_select[b] <= BANK_ENTRIES'(b == 0 ? 2 : 1);
-      else if (retire_issue && head_after[0] == b)
-        lookup_select[b] <= {lookup_select[b][BANK_ENTRIES-2:0], lookup_select[b][BANK_ENTRIES-1]};
-    end
-
-    always_ff @(posedge clk) begin
-      lookup_part[b] <= lookup_part_next[b];
       candidate_change[b] <= entry_change(candidate[b]);
     end
   end

@@ -199,6 +199,10 @@ module rob_data
       logic            rows_enable;
       logic            rows_clk;
       logic [15:0]     rows;
+      logic [3:0]      rows_first;
+      logic            rows_first_valid;
+      logic [3:0]      rows_second;
+      logic            rows_second_valid;
 
       assign rows_enable = rst
                            || (bank_write && lowest_free[b][7:4] == 4'(g))
@@ -238,12 +242,51 @@ module rob_data
         .second_valid      (next_second_valid)
       );
 
-      always_ff @(posedge clk) begin
-        group_first[g] <= next_first;
-        group_first_valid[g] <= next_first_valid;
-        group_second[g] <= next_second;
-        group_second_valid[g] <= next_second_valid;
+      // The pair is clocked with the group's rows, so from a reset on it
+      // equals the finder's result on the held rows (group_pair_kept).
+      always_ff @(posedge rows_clk) begin
+        rows_first <= next_first;
+        rows_first_valid <= next_first_valid;
+        rows_second <= next_second;
+        rows_second_valid <= next_second_valid;
       end
+
+      assign group_first[g] = rows_first;
+      assign group_first_valid[g] = rows_first_valid;
+      assign group_second[g] = rows_second;
+      assign group_second_valid[g] = rows_second_valid;
+
+`ifndef SYNTHESIS
+      logic [7:0]      held_first_valid;
+      logic [7:0][0:0] held_first;
+      logic [7:0]      held_second_valid;
+      logic [3:0]      held_pair_first;
+      logic            held_pair_first_valid;
+      logic [3:0]      held_pair_second;
+      logic            held_pair_second_valid;
+
+      for (genvar p = 0; p < 8; p++) begin : g_held_pair
+        assign held_first_valid[p] = rows[2 * p] || rows[2 * p + 1];
+        assign held_first[p] = !rows[2 * p];
+        assign held_second_valid[p] = rows[2 * p] && rows[2 * p + 1];
+      end
+
+      row_finder #(
+        .LEAVES    (8),
+        .LEAF_BITS (1)
+      ) u_held_finder (
+        .leaf_first_valid  (held_first_valid),
+        .leaf_first        (held_first),
+        .leaf_second_valid (held_second_valid),
+        .leaf_second       ({8{1'b1}}),
+        .first             (held_pair_first),
+        .first_valid       (held_pair_first_valid),
+        .second            (held_pair_second),
+        .second_valid      (held_pair_second_valid)
+      );
+
+      group_pair_kept: assert property (@(posedge clk) disable iff (rst || !reset_applied) {rows_first_valid, rows_first, rows_second_valid, rows_second} == {held_pair_first_valid, held_pair_first, held_pair_second_valid, held_pair_second});
+`endif
     end
 
     row_finder #(

@@ -1056,6 +1056,66 @@ delays of at most three cycles each of the slowest clock involved (833 ps),
 about 10 ns, and each reset's minimum of 20 ns covers it twice with the clocks
 at their functional periods.
 
+Clock gating
+------------
+
+Clock gates are instances of ``clock_gate``, an integrated clock gate cell
+with ``scan_en`` as its test enable, so every gate is open in ``shift``. A gate
+is placed at the root of its registers' branch of the core tree, where the
+clock arrives early, so its enable is built from registers through a few
+levels of logic.
+
+The tracker lookup and the free rows of the response banks hold their value
+in most cycles and are gated in groups of 16 entries or rows. Each enable is
+asserted in every cycle in which the group's next state can differ from its
+value, so the gated registers follow exactly the values of ungated ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers of one group
+     - flops
+     - gates
+     - enable
+   * - ``tracker``
+     - the group's 16 bits of ``lookup_select`` and its lookup register
+       (``lookup_part``)
+     - 960
+     - 32
+     - reset, a select bit of the group, a bit of the lookup register, or the
+       select bit below the group
+   * - ``rob_data``
+     - the group's 16 bits of ``free_rows`` and its lowest pair
+       (``group_first``, ``group_second`` and their valid bits)
+     - 832
+     - 32
+     - reset, a write to the bank whose lowest free row is in the group, or a
+       retirement read of the bank whose row is in the group
+
+A closed tracker gate leaves a group whose select bits, lookup register and
+select bit below are all zero. The turn of the select then gives zero again
+and the lookup selects no entry, so both stay zero. The gate opens for the
+group that holds the candidate, for one cycle in the group it has just left
+and in the group below whenever the candidate is at that group's top. The
+enable is an OR of 32 register bits.
+
+A closed gate in ``rob_data`` means that no row of the group is written or
+read, so the next row state equals the held rows. The read term leaves out the
+blocked read, to keep the enable to registers through about five levels
+(``rsp_accept``, the bank choice and a compare of ``lowest_free``, or the
+retirement registers and a compare of the row), and a blocked read loads the
+held value.
+
+The lowest pair of a group is clocked with its rows, so it is the finder's
+result on the rows at the last edge with the gate open, and the rows have not
+changed since. Reset opens every gate, so from a reset on each pair equals the
+finder's result on its group's rows. The assertion ``group_pair_kept`` checks
+this in every simulation. Before the first reset a pair can disagree with its
+rows, where an ungated pair would agree after one edge. From the first edge
+with the core reset asserted on, the gated and ungated designs are in the same
+state.
+
 Lane FIFOs
 ----------
 

@@ -185,6 +185,9 @@ module rob_data
 
     assign rows_next = rst ? '1 : (free_rows[b] & ~({255'd0, bank_write} << lowest_free[b])) | ({255'd0, bank_read} << read_row);
 
+    // A group's free rows change only with a write to its lowest free row or
+    // a read of one of its rows, so each group of 16 rows has a clock gate.
+    // The read side leaves out the blocked read, to keep the enable short.
     for (genvar g = 0; g < 16; g++) begin : g_group
       logic [7:0]      pair_first_valid;
       logic [7:0][0:0] pair_first;
@@ -193,6 +196,30 @@ module rob_data
       logic            next_first_valid;
       logic [3:0]      next_second;
       logic            next_second_valid;
+      logic            rows_enable;
+      logic            rows_clk;
+      logic [15:0]     rows;
+      logic [3:0]      rows_first;
+      logic            rows_first_valid;
+      logic [3:0]      rows_second;
+      logic            rows_second_valid;
+
+      assign rows_enable = rst
+                           || (bank_write && lowest_free[b][7:4] == 4'(g))
+                           || (read_now && read_bank == b && read_row[7:4] == 4'(g));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rows_enable),
+        .test_enable (scan_en),
+        .gated_clk   (rows_clk)
+      );
+
+      always_ff @(posedge rows_clk) begin
+        rows <= rows_next[16 * g +: 16];
+      end
+
+      assign free_rows[b][16 * g +: 16] = rows;
 
       // rows in pairs, the lower one first
       for (genvar p = 0; p < 8; p++) begin : g_pair
@@ -215,12 +242,51 @@ module rob_data
         .second_valid      (next_second_valid)
       );
 
-      always_ff @(posedge clk) begin
-        group_first[g] <= next_first;
-        group_first_valid[g] <= next_first_valid;
-        group_second[g] <= next_second;
-        group_second_valid[g] <= next_second_valid;
+      // The pair is clocked with the group's rows, so from a reset on it
+      // equals the finder's result on the held rows (group_pair_kept).
+      always_ff @(posedge rows_clk) begin
+        rows_first <= next_first;
+        rows_first_valid <= next_first_valid;
+        rows_second <= next_second;
+        rows_second_valid <= next_second_valid;
       end
+
+      assign group_first[g] = rows_first;
+      assign group_first_valid[g] = rows_first_valid;
+      assign group_second[g] = rows_second;
+      assign group_second_valid[g] = rows_second_valid;
+
+`ifndef SYNTHESIS
+      logic [7:0]      held_first_valid;
+      logic [7:0][0:0] held_first;
+      logic [7:0]      held_second_valid;
+      logic [3:0]      held_pair_first;
+      logic            held_pair_first_valid;
+      logic [3:0]      held_pair_second;
+      logic            held_pair_second_valid;
+
+      for (genvar p = 0; p < 8; p++) begin : g_held_pair
+        assign held_first_valid[p] = rows[2 * p] || rows[2 * p + 1];
+        assign held_first[p] = !rows[2 * p];
+        assign held_second_valid[p] = rows[2 * p] && rows[2 * p + 1];
+      end
+
+      row_finder #(
+        .LEAVES    (8),
+        .LEAF_BITS (1)
+      ) u_held_finder (
+        .leaf_first_valid  (held_first_valid),
+        .leaf_first        (held_first),
+        .leaf_second_valid (held_second_valid),
+        .leaf_second       ({8{1'b1}}),
+        .first             (held_pair_first),
+        .first_valid       (held_pair_first_valid),
+        .second            (held_pair_second),
+        .second_valid      (held_pair_second_valid)
+      );
+
+      group_pair_kept: assert property (@(posedge clk) disable iff (rst || !reset_applied) {rows_first_valid, rows_first, rows_second_valid, rows_second} == {held_pair_first_valid, held_pair_first, held_pair_second_valid, held_pair_second});
+`endif
     end
 
     row_finder #(
@@ -240,7 +306,6 @@ module rob_data
     assign first_taken = first == lowest_free[b];
 
     always_ff @(posedge clk) begin
-      free_rows[b] <= rows_next;
       if (rst) begin
         free_count[b] <= 9'd256;
         lowest_free[b] <= 8'd0;

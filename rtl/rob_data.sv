@@ -286,6 +286,7 @@ module rob_data
       );
 
       group_pair_kept: assert property (@(posedge clk) disable iff (rst || !reset_applied) {rows_first_valid, rows_first, rows_second_valid, rows_second} == {held_pair_first_valid, held_pair_first, held_pair_second_valid, held_pair_second});
+      free_rows_gate_exact: assert property (@(posedge clk) disable iff (rst || !reset_applied) !rows_enable |-> rows_next[16 * g +: 16] == rows);
 `endif
     end
 

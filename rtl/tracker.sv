@@ -438,6 +438,20 @@ module tracker
   awaiting_lookup: assert property (@(posedge clk) disable iff (rst || !reset_applied) rx_rsp_valid |-> awaiting_now == awaiting[rx_rsp_index]);
   head_state_kept: assert property (@(posedge clk) disable iff (rst || !reset_applied) ring_count != '0 |-> head_state == entry_state[head]);
   pointers_in_step: assert property (@(posedge clk) disable iff (rst || !reset_applied) s3_valid || retire_issue |-> head_after == head + 1'b1 && tail_decode == tail && tail_compare == tail && tail_count == tail);
+
+  // closed lookup gates, against the ungated select and lookup registers
+  for (genvar b = 0; b < 2; b++) begin : g_gate_check
+    logic [BANK_ENTRIES-1:0] select_next;
+
+    assign select_next = retire_issue && head_after[0] == b
+                         ? {lookup_select[b][BANK_ENTRIES-2:0], lookup_select[b][BANK_ENTRIES-1]}
+                         : lookup_select[b];
+
+    for (genvar g = 0; g < LOOKUP_GROUPS; g++) begin : g_group
+      lookup_gate_exact: assert property (@(posedge clk) disable iff (rst || !reset_applied) !g_half[b].g_group[g].group_enable
+        |-> lookup_part_next[b][g] == lookup_part[b][g] && select_next[g * GROUP_ENTRIES +: GROUP_ENTRIES] == lookup_select[b][g * GROUP_ENTRIES +: GROUP_ENTRIES]);
+    end
+  end
 `endif
 
 endmodule

@@ -25,3 +25,7 @@ simulate_gates = $(POPPY) sim -f $(1) --top $(2) --seed $(3) -nospecify
 
 # the simulator's error and fatal lines in a log
 simulator_errors = grep -E '^(ERROR|FATAL)' $(1)
+
+# failed assertions of a log, one a line as the log's line number and the
+# assertion's scope
+simulator_failed_assertions = grep -n ' Scope: ' $(1) | sed 's/^\([0-9]*\):.* Scope: /\1:/'

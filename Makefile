@@ -386,8 +386,9 @@ ci-place: place
 
 ci-reset-x: reset-x
 
-# the design's assertions must still catch a register forced after reset
-ci-assertion-faults: pointer-fault counts-fault
+# the design's assertions must still catch a register forced after reset and
+# a clock gate that misses a case
+ci-assertion-faults: pointer-fault counts-fault free-rows-gate-broken lookup-gate-broken
 
 # every Gray step of the lane FIFO pointers, and a copy that counts from code 0
 ci-gray-step: gray-step gray-step-broken

@@ -7,7 +7,7 @@ MACRO_MODELS := $(wildcard tb/models/*.v)
 CHECKS_RTL = $(if $(RTL_FILES),$(RTL_FILES),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 .PHONY: reset-x pointer-fault counts-fault gray-step gray-step-broken scan-flush scan-flush-broken late-sync \
-  late-sync-phases late-sync-stress late-sync-broken launch-edge-broken \
+  late-sync-phases late-sync-stress late-sync-broken launch-edge-broken free-rows-gate-broken lookup-gate-broken \
   nak-credit-case nak-wait-case nak-wait-mutants
 
 # four-state reset run of the RTL, without the design's own assertions when
@@ -288,6 +288,36 @@ launch-edge-broken:
 	  echo "launch-edge-broken: the launch check was not the first to fail on the uninverted forwarded clock"; exit 1; \
 	fi; \
 	echo "launch-edge-broken: the launch check failed first, as expected"
+
+# The workload on a copy of the RTL whose clock gate $(1) misses a case, with
+# the patch $(2) on $(3). The assertion $(4) must be the first failure.
+GATE_BROKEN_DIR := $(CHECKS_DIR)/gate_broken
+
+free-rows-gate-broken lookup-gate-broken: SIMULATION_THREADS ?= 4
+
+define gate_broken
+head -1 tests/cases/$(2).patch | grep -q 'deliberate test bug'
+rm -rf $(GATE_BROKEN_DIR)/$(1)
+mkdir -p $(GATE_BROKEN_DIR)/$(1)
+cp -r rtl $(GATE_BROKEN_DIR)/$(1)/rtl
+patch -p1 -s -d $(GATE_BROKEN_DIR)/$(1) < tests/cases/$(2).patch
+! cmp -s rtl/$(3) $(GATE_BROKEN_DIR)/$(1)/rtl/$(3)
+$(call late_sync_files,$(GATE_BROKEN_DIR)/$(1)/rtl,$(GATE_BROKEN_DIR)/$(1)/files.f)
+@log=$(GATE_BROKEN_DIR)/$(1)/log; status=0; \
+$(call simulate,$(GATE_BROKEN_DIR)/$(1)/files.f,tb_mfp,1) +test=workload +seed=1 > $$log 2>&1 || status=$$?; \
+first=$$( { grep -n -m1 '^BENCH FAIL at' $$log; $(call simulator_failed_assertions,$$log) | head -1; } | sort -t: -k1,1n | head -1 | cut -d: -f2-); \
+echo "$(1)-gate-broken: first failure: $${first:-none}"; \
+if [ $$status -eq 0 ] || ! echo "$$first" | grep -q '\.$(4)$$'; then \
+  echo "$(1)-gate-broken: $(4) was not the first to fail"; exit 1; \
+fi; \
+echo "$(1)-gate-broken: $(4) failed first, as expected"
+endef
+
+free-rows-gate-broken:
+	$(call gate_broken,free-rows,free_rows_gate_without_read,rob_data.sv,free_rows_gate_exact)
+
+lookup-gate-broken:
+	$(call gate_broken,lookup,lookup_gate_without_below,tracker.sv,lookup_gate_exact)
 
 # Design review row 23: the bench case nak_credit, a patch of the bench on a
 # copy, in which a NAK repeat must find a credit. No credit rule closes the

@@ -1116,6 +1116,17 @@ rows, where an ungated pair would agree after one edge. From the first edge
 with the core reset asserted on, the gated and ungated designs are in the same
 state.
 
+Every closed gate is checked against the ungated registers in simulation, at
+every core clock edge after reset. The assertion ``free_rows_gate_exact``
+compares a group's held rows with ``rows_next``, and ``lookup_gate_exact``
+compares a group's lookup register with ``lookup_part_next`` and its select
+bits with the next value of an ungated select, which turns when the candidate
+of its half retires. Each assertion is the first failure of the workload on a
+copy with a gate that misses a case. The copy of
+``make free-rows-gate-broken`` leaves the read term out of the free-row enable,
+and that of ``make lookup-gate-broken`` leaves the select bit below out of the
+lookup enable.
+
 Lane FIFOs
 ----------
 

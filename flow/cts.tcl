@@ -88,7 +88,7 @@ detailed_placement
 
 # No skew on purpose, so that timing repair keeps the balanced tree.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -max_skew 0
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_leaf_buffer -max_skew 0
 
 # the spare flops join the other spares under dont_touch once the tree stands
 set spare_flops 0

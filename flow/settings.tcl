@@ -117,6 +117,11 @@ foreach flavour {R L SL} {
 # low-Vt clock buffers, for an insertion near 380 ps at the slow corner
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
+# Leaves of a 20-sink cluster take a BUFx6f, against the BUFx8 that the tree
+# builder chose from its list: 0.86 mW less at TT than run 21 and 12 ps less
+# insertion than run 23 (runs/release_2_0.rst). A BUFx4 took 0.7 mW more off
+# but put the latest core register at 386 ps, over the 380 ps target.
+set cts_leaf_buffer BUFx6f_ASAP7_75t_L
 set clock_gate_master ICGx4_ASAP7_75t_L
 # leaves clocked over 35 ps before the latest core register get a buffer
 # in front (the skew target is 60 ps, and repair and routing add some)

@@ -765,22 +765,27 @@ take about two minutes at four threads, and the three refusals about 15 s.
 Spare check
 ~~~~~~~~~~~
 
-``make own-spares`` holds the spare clusters of the layout after the spare
-stage to the plan of the specification (Spare cells), with
-``flow/check_spares.py`` on the stage's plan (``build/mfp/spares/plan.txt``)
-and DEF. From the plan it takes the logic cells of each unit, and it works
-out the number of clusters of each unit itself: 1% of the logic cells in
-clusters of 15 spares, in proportion to each unit's logic, at least one each,
-the remainders to the largest fractions. It then fails on
+``make own-spares`` holds the spare clusters of the final layout (the DEF of
+the ECO stage) to the plan of the specification (Spare cells), with
+``flow/check_spares.py`` on the plan that the spare stage wrote from the
+placed layout (``build/mfp/spares/plan.txt``). From the plan it takes the
+logic cells of each unit, and it works out the number of clusters of each
+unit itself: 55 clusters of 15 spares, as in release 1.1, in proportion to
+each unit's logic, at least one each, the remainders to the largest
+fractions. It then fails on
 
 * a unit with another number of clusters, or a cluster in the layout that
   the plan does not name;
 * a cluster whose cells differ from the 17 of the specification's table;
 * a spare cell outside its cluster's fence, inside a fence that is not its
-  cluster's, or in another placement group;
+  cluster's, or in another placement group, where the fence still stands in
+  the checked layout (the guide regions of placement are gone after the
+  tree);
 * a spare input that no low tie cell of its own cluster holds;
 * a spare output on a net with any other pin, and a tie cell that holds
-  more than 16 pins or a pin outside its cluster.
+  more than 16 pins or a pin outside its cluster;
+* a logic cell more than 49.3 um from the nearest cluster centre, taken
+  between the cells' origins.
 
 Three faulty copies of the DEF must each be refused with the expected
 failure: ``spare-wrong-cell`` turns a NOR2 of cluster ``spare_03`` into a
@@ -789,36 +794,23 @@ net, and ``spare-driving-output`` puts the output of ``spare_07_inv_0`` on a
 tie net. Each copy fails with its own line, and the first two with that line
 alone. The check and the three refusals take about 25 s.
 
-Release 1.2 checks
-~~~~~~~~~~~~~~~~~~
+NAK credit wait
+~~~~~~~~~~~~~~~
 
-The bench of release 1.2 is the released bench with ``eco/1_2/bench.patch``,
-which ``make sources-1-2`` applies to the copy under ``build/mfp_1_2/``. It
-adds the wait case to the end of ``crc_errors`` and runs it alone as the test
-``nak_wait``. The neighbor holds its answers to 256 reads, sends them with
-the first one corrupted and leaves the port's NAKs unanswered until one
-comes with the port at its last credit or past it. The repeat then falls due
-with no credit, and the case passes when the port retrains within 272 core
-cycles of that NAK (257 for the rule, 16 for the two registers and the
-training flit's flight) and not before the repeat falls due, with every
-request answered once and in order. ``make nak-wait-case`` requires the case
-to pass on the 1.2 RTL and to fail on that bound on the release 1.1 RTL, at
-seeds 1 to 4.
+The locked bench carries the wait case at the end of ``crc_errors`` and
+alone as the test ``nak_wait``. The neighbor holds its answers to 256 reads,
+sends them with the first one corrupted and leaves the port's NAKs
+unanswered until one comes with the port at its last credit or past it. The
+repeat then falls due with no credit, and the case passes when the port
+retrains within 272 core cycles of that NAK (257 for the rule, 16 for the two
+registers and the training flit's flight) and not before the repeat falls
+due, with every request answered once and in order. ``make nak-wait-case``
+runs ``nak_wait`` on ``rtl/`` at seeds 1 to 4 and requires each run to pass
+and to print the retrain.
 
-``make nak-wait-firings`` counts the rule's firings in every bench run,
-from the rising edges of ``credit_timeout`` that a copy of the bench reads
-inside the design (``tests/cases/nak_wait_count.patch``, never in the
-sign-off bench). It runs the twelve runs at seeds 1 to 4 with the released
-and the 1.2 bench on both RTLs, and fails unless both RTLs print the same
-lines, outside the wait case, and the rule fires only there, once, with the
-repeat due. ``make nak-wait-checks`` runs the reset check and the late
-synchronizer checks on both RTLs and compares their results.
-``make nak-credit-case-1-2`` runs ``nak_credit`` on the 1.2 copy, where it
-must still fail.
-
-``make nak-wait-mutants`` applies four mutants of the new term from
-``tests/cases/`` to the 1.2 copy, and the 1.2 bench must fail on each with
-its expected message:
+``make nak-wait-mutants`` applies four mutants of the rule from
+``tests/cases/`` to copies of ``rtl/link_tx.sv``, and the bench must fail on
+each at every seed with its expected message:
 
 .. list-table::
    :header-rows: 1
@@ -839,36 +831,42 @@ its expected message:
      - ``credits``
      - the neighbor's receive FIFO overflows
 
-With the released bench both threshold mutants survive, so only the wait
-case catches them. A ``>`` in place of ``>=`` moves the retrain by one cycle,
-inside the case's allowance, and no test here tells it apart.
+A ``>`` in place of ``>=`` moves the retrain by one cycle, inside the case's
+allowance, and no test here tells it apart. The checks of release 1.2's metal
+fix (the netlist comparisons, the spare check with the mapping and the mask
+count) ran at its commit ``fadf11c`` (``runs/release_1_2.rst``) and are
+retired with the fix.
 
-``make equiv-1-2`` proves the netlist of the metal fix equal to the 1.2 RTL,
-as ``make equiv`` does for release 1.0. ``make equiv-1-1-against-1-2``
-compares the release 1.1 netlist with the 1.2 netlist, registers paired by
-name, and requires the comparison to fail with one point that differs, the
-data input of ``u_link_tx.credit_timeout``. Against the 1.2 RTL itself the
-release 1.1 netlist ended after 1,225 s with a difference found but no
-answer (the checker's exit 2), with 649 points marked, so the netlist
-comparison is the one that names the register.
+Clock gate assertions
+~~~~~~~~~~~~~~~~~~~~~
 
-``make own-spares-1-2`` runs the spare check with the mapping
-(``flow/check_spares.py --used eco/1_2/mapping.txt``). Each pin of a used
-spare must lie on the net that the mapping gives and on no tie net, a net
-that a used spare drives may carry only the mapping's pins, every other
-spare must still be tied with its output open, and all 935 cells of the plan
-must keep their master, place and orientation. ``make spare-left-tied`` puts
-input B of ``spare_32_nor2_0`` back on its tie net in a copy of the DEF, and
-the check must fail with that one line. On the release 1.1 DEF the check with
-the mapping fails with 16 lines, one for each connection of the mapping.
+The clock gates of release 2.0 (specification, Clock gating) are carried by
+three design assertions that every bench run checks: ``free_rows_gate_exact``
+and ``lookup_gate_exact`` hold, at every core edge after reset, that a
+closed gate holds what the ungated register of release 1.2 would have
+loaded, and ``group_pair_kept`` holds each free-row group's lowest pair to
+the row finder's result on its rows. ``make free-rows-gate-broken`` runs the
+``workload`` case on a copy whose free-row enable lacks the read term, and
+``make lookup-gate-broken`` on a copy whose lookup enable lacks the select
+bit below the group. Each must fail first on its own assertion. On the
+lookup copy the bench's own checks still pass, so the assertion alone
+catches that fault. Both refusals run in CI with the forced faults.
 
-``make masks-1-2`` compares the GDS of releases 1.1 and 1.2 layer by layer
-(``flow/mask_compare.py``) by a tiled XOR of the flat geometry, with the
-layer names read from the kit's layer map. It fails on any change of a base
-layer (every layer below M1) and on any layer that the map lacks. Label
-changes are listed but never counted as a mask change. It refused a copy in
-which one NOR2 was moved by 54 nm (12 base layers and M1 changed), and a copy
-with one M1 box added passed with M1 alone changed.
+Recovery check
+~~~~~~~~~~~~~~
+
+``make own-recovery`` (``flow/check_recovery.py``) compares the netlist that
+the threshold-voltage recovery read (``build/mfp/eco/recovery/before.v``)
+with the one that it wrote. The instances and their nets must be the same,
+every change must be a move up in flavour of the same cell (SLVT to LVT or
+RVT, LVT to RVT), and no cell that the recovery holds may change: cells of
+the clock networks (traced from the six clock ports through buffers,
+inverters and gates), clock gates and tie cells, the cells that drive the
+transmit and forwarded-clock pins back to their registers, the lane word
+registers, the receive delay cells, the lane leaves, the lift buffers and
+the spares. ``make recovery-clock-buffer`` moves the first LVT clock tree
+buffer of the netlist to RVT in a copy, and the check must refuse it with
+that line.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

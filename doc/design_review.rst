@@ -18,7 +18,12 @@ fail on release 1.0, as expected. Release 1.2 ends the wait after 256 core
 cycles in place of 1,024, and the plan of that metal fix was read against the
 specification, the link RTL and the sign-off's rules for frozen layouts
 before it was built, which added rows 26 to 30. Row 25 is a miss of the whole-period stress
-that the frozen RTL keeps.
+that the frozen RTL keeps. The plan of release 2.0, an all-layer revision
+that recovers power with release 1.2's function and a locked bench, was read
+against the requirements, the sign-off's power, lock, pending and release
+rules, the sign-off configurations, the Makefile and CI, the locked benches
+and the lane timing table, which added rows 31 to 35. Rows 27 to 30 concern
+the metal fix of release 1.2, which release 2.0 folds into ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +405,60 @@ that the frozen RTL keeps.
        implants and threshold voltage layers) as a base layer, and M1 and V1
        as metal masks.
      - ``make masks-1-2`` (``runs/reports/masks_1_1_1_2.txt``)
+   * - 31
+     - The leakage target counted the macros. ``leakage_power_mw`` sums every
+       instance, and the 15 macros have typical views only, so about 1.93 mW
+       (15 x 128.9 uW) is the same at every corner, while the cells' own
+       leakage at SS is about 1 mW: 30% of the total asked for about 60% of
+       the cells' own.
+     - serious
+     - Both power targets are on the cells' own figures: power less
+       ``macro_power_mw`` at TT, and leakage at SS less the macros' fixed
+       1.9335 mW, written beside the goal with its reason.
+     - the power record of release 1.2 at both corners
+       (``runs/power_1_2.rst``), and the goals of
+       ``signoff/mfp_power_typical.toml`` and ``signoff/mfp_power_slow.toml``
+   * - 32
+     - The lock cannot be left open as a pending row, and at the release bars
+       every open item fails, so a missed power goal inside
+       ``signoff/mfp.toml`` would leave the block unsigned. Two locked benches
+       bind to the ports of ``lane_fifo_pointer`` and ``sync_2ff``.
+     - serious
+     - The RTL keeps the ports and parameters of ``mfp``,
+       ``lane_fifo_pointer`` and ``sync_2ff``. T1 and T2 are goals of two
+       configurations of their own; ``signoff/mfp.toml`` keeps the
+       specification's targets and passes at the release bars.
+     - ``lock`` in CI; the release run of ``signoff/mfp.toml --release``;
+       pending rows of the power configurations if a goal is missed
+   * - 33
+     - Folding the 1.2 patches into ``rtl/`` and ``tb/`` breaks the make
+       targets that copy and patch them again, the wait-case targets that
+       expect ``rtl/`` to fail, and the metal-fix CI steps that would wire
+       1.2's mapping into a new layout.
+     - serious
+     - The fold lands with the retirement of those targets, configurations
+       and CI steps. The wait case runs in the locked bench (``nak_wait`` and
+       the end of ``crc_errors``), and its mutant patches apply to
+       ``rtl/link_tx.sv``.
+     - CI on the fold (25 steps passed on a clean clone of ``5cb78a6``);
+       ``make nak-wait-case`` and ``make nak-wait-mutants``
+   * - 34
+     - The new lock holds 1.2's bench, so releases 1.0 to 1.2 no longer pass
+       ``lock`` at their own commits beside it.
+     - serious
+     - Those releases stand on their recorded sign-offs, and the README says
+       so. The release run of 2.0 rebuilds release 1.2's DEF from its commit
+       once and compares the MD5.
+     - the release run of 2.0 (``runs/release_2_0.rst``)
+   * - 35
+     - Slack-driven threshold-voltage swaps and downsizing see no margin on
+       the transmit window (6.0 ps setup on lane 0, 8.2 ps hold on lane 2 at
+       SS) or on clock insertion, and would take clock and forwarded-clock
+       cells as free savings.
+     - serious
+     - The recovery holds clock-network, transmit, forwarded-clock, receive
+       capture and spare cells, and changes only flavours, so no cell moves
+       and no wire changes. The flow has no other power recovery step.
+     - ``make own-recovery`` (no held cell changed, and a copy with one clock
+       buffer changed is refused); the lane table and the clock check of
+       release 2.0

@@ -474,7 +474,9 @@ NAK credit wait
 ~~~~~~~~~~~~~~~
 
 Release 1.2 keeps the credit rules above and shortens the wait of the case
-that they leave open. In UP, a port whose ``C`` has stayed below 2 for
+that they leave open. Release 1.2 built the rule from spare gates in metal
+(Spare cells, The release 1.2 fix); from release 2.0 on it is part of the RTL
+of ``link_tx``, with the same function. In UP, a port whose ``C`` has stayed below 2 for
 ``T`` = 256 core cycles while its NAK is pending retrains, as it does at the
 credit timeout. The repeat still finds no credit, so the case still ends in a
 retrain, but after at most ``T`` core cycles from the moment the repeat falls
@@ -1231,6 +1233,12 @@ The tap cells add 0.22 points, so the core holds 62.22% with them. The
 floorplan check holds the figure without them to 62% within half a point,
 and the aspect to 2.5 within 0.1, on the layout that placement starts from.
 
+The chip holds the block at this outline, so later releases keep the core of
+312.93 x 125.28 um (``core_size`` in ``flow/settings.tcl``) instead of
+deriving it again from their netlists. The floorplan reports the starting
+utilization that each netlist gives at this core, and the floorplan check
+holds it to the same 62% within half a point.
+
 The floorplan follows the data flow at this outline. The macro row fills the
 north edge from the west with the replay pair, the third replay macro and the
 remap pair, each facing a channel sized for its pins, and from the east with
@@ -1252,15 +1260,66 @@ from the feed points under the chip's bumps to the cells. The chip's own drop
 to the bumps adds to it and is budgeted at the chip level. The grid, the bump
 model and the drop of run 18 are in the integration notes (Power).
 
+Power
+-----
+
+Release 2.0 recovers power in every layer and keeps release 1.2's function.
+Its targets rest on the power of release 1.2 (``runs/power_1_2.rst``),
+measured by the sign-off's power check with its workload, period, activity
+and power settings. The 15 macros have typical Liberty only, so their
+leakage is 15 x 128.9 uW = 1.9335 mW at every corner, and both targets count
+the cells alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure
+     - release 1.2
+     - bound
+   * - T1, at TT (the sign-off's power corner)
+     - ``power_mw`` less ``macro_power_mw``
+     - 34.590 mW
+     - 31.131 mW, 10% less
+   * - T2, at SS, 100 C
+     - ``leakage_power_mw`` less 1.9335 mW
+     - 1.0769 mW
+     - 0.7538 mW, 30% less
+
+The goals stand in configurations of their own, ``signoff/mfp_power_typical.toml``
+and ``signoff/mfp_power_slow.toml``, on the files and settings of
+``signoff/mfp.toml``, which keeps the specification's targets alone.
+
+At TT the flops and the clock trees took 69% of the cells' power in release
+1.2, and about 3,700 flops had no clock gate, so T1 rests on clock gating
+(Clock gating). At SS the SLVT cells gave 65% of the cells' leakage, most of
+them on paths with slack to spare, so T2 rests on a threshold-voltage
+recovery after the ECO. Each cell that is not held moves one flavour up
+(SLVT to LVT, LVT to RVT) where its setup slack at SS is over the round's
+threshold, from 200 ps down to 18 ps in ten rounds, and every moved cell
+whose slack then falls under 12 ps moves back, until none does. A path whose
+moved cells all came back is as it was, so the margin holds after every
+round. The flavours of a cell share one footprint and pin shapes, so no cell
+moves and no wire changes, and hold only gains from slower data paths.
+
+The recovery holds the cells whose margins no register slack shows: the
+clock trees (every cell that drives a clock net, the lift buffers and the
+clock gates), the transmit lanes' word registers, their paths to the pins and
+the forwarded clocks, the receive capture registers and their delay cells,
+and the spares. The lane table at SS and FF and the clock check judge those
+paths, and the recovery check (``make own-recovery``) shows that none of
+these cells changed and that every change is a move up in flavour.
+
 Spare cells
 -----------
 
 Release 1.1 adds spare clusters to the base layers of the release 1.0 layout,
 so that a small logic fix after tape-out changes only the metal and via
 masks. A spare is wired into the design by cutting its tie connections and
-routing its pins to the nets of the fix. The stage that adds them is
-``make spares`` (``flow/spare_plan.py`` and ``flow/spares.tcl``), and it
-starts from the routed database of the ECO stage as ``make`` rebuilds it.
+routing its pins to the nets of the fix. In release 1.1 the stage that adds
+them started from the routed database of the ECO stage. Release 2.0 keeps
+the same plan (the cluster, the count and the reach below) and places the
+clusters in the flow itself (In release 2.0, below).
 
 Cluster
 ~~~~~~~
@@ -1485,6 +1544,34 @@ The router moves released wire only to make way for the new pins and tie
 wires. In the release 1.1 layout it changed the wire of 109 released nets,
 none of them a clock net, because no spare stands under a clock wire on M1
 to M3 (``runs/release_1_1.rst``).
+
+In release 2.0
+~~~~~~~~~~~~~~
+
+``make spares`` runs between placement and the clock tree. The plan
+(``flow/spare_plan.py --placed``) reads the placed DEF, which has no fill or
+wire yet, so every site that no cell covers is free. It keeps the rules of
+release 1.1 that still apply: 55 clusters in proportion to each unit's logic,
+centred by k-means, each cell on the free site nearest its centre, within 4
+um first and never within 5 um of a macro, and each tie cell amid the 16
+inputs that it holds. A centre over a macro can leave no free site within 40
+rows, and every row is then searched. The stage places the cells where the
+plan says, ties their inputs, joins them to the region that they stand in and
+locks them, so that no later legalization moves them. The gates and tie
+nets are ``dont_touch`` at once. The spare flops get ``dont_touch`` once the
+clock tree is built, because the tree builder stops on a ``dont_touch``
+register, and their clock pins hang on a tie net, so the tree never sees
+them.
+
+The spare check (``make own-spares``, ``flow/check_spares.py``) reads the
+final DEF against the plan: 55 clusters, the units' shares, every cluster's
+mix, each cell inside its fence where the fence still stands (the guide
+regions of placement are gone after the tree), every spare input on a tie
+net of its own cluster, no spare output on a net, and every logic cell
+within 49.3 um of a cluster centre, the reach of release 1.1. It must refuse
+a cluster with a wrong cell, an untied input and an output that drives a net.
+In the layout of release 2.0 the farthest logic cell is 42.6 um from a
+cluster centre, and the plan put 99% of the placed cells within 18.5 um.
 
 The release 1.2 fix
 ~~~~~~~~~~~~~~~~~~~

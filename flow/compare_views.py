@@ -85,11 +85,14 @@ def main():
         worst = (0.0, None)
         changed = 0
         points = 0
+        apart = 0
         for key, values in old_tables.items():
             other = new_tables[key]
             common = set(values) & set(other)
+            # tables written on templates with no point in common are counted apart
             if not common:
-                raise SystemExit("compare_views: table %s has no index point in both views" % (key,))
+                apart += 1
+                continue
             points += len(common)
             difference = max(abs(values[p] - other[p]) for p in common)
             if difference > 0:
@@ -97,9 +100,9 @@ def main():
             if difference > worst[0]:
                 worst = (difference, key)
         print("%s area %.1f against %.1f; %d of %d tables differ at the %d index points that both give, "
-              "by %.2f at most (%s)" % (
+              "by %.2f at most (%s); %d tables share no index point" % (
             corner, new_area, old_area, changed, len(old_tables), points, worst[0],
-            "pin %s, related %s, %s, %s" % worst[1][:4] if worst[1] else "none"))
+            "pin %s, related %s, %s, %s" % worst[1][:4] if worst[1] else "none", apart))
 
 
 if __name__ == "__main__":

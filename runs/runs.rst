@@ -265,6 +265,71 @@ are estimates.
      - deck passed
      - 39,204
 
+   * - 19
+     - ``5cb78a6``: release 1.2's function in ``rtl/``, the locked bench
+     - ECO, the flow of release 1.0; CI's 25 steps on a clean clone
+     - not counted
+     - flow +3.1 (``tx0``)
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - not run
+     - 39,237 (core 313.200 x 125.280)
+   * - 20
+     - as run 19
+     - ECO and recovery, spares placed after placement; power alone: TT
+       cells 33.866 mW, SS leakage 0.6394 mW
+     - 82,683 cells with 935 spare and tie cells
+     - flow +0.7
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - not run
+     - 39,237
+   * - 21
+     - ``fb51059``: clock gates on 1,792 flops
+     - ECO and recovery; power alone: TT cells 30.436 mW
+     - 83,416 cells
+     - flow +6.8
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - not run
+     - 39,336 (core 313.308 x 125.550)
+   * - 22
+     - as run 21
+     - ECO and recovery with ``BUFx4`` leaves; power alone: TT cells 29.729
+       mW; core insertion 386.0 ps, over the target
+     - 83,625 cells
+     - flow +8.6
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - not run
+     - 39,336
+   * - 23
+     - as run 21
+     - ECO and recovery at release 1.0's core; sign-off stopped after 17
+       checks passed
+     - not counted
+     - flow +8.0
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - not run
+     - 39,204
+   * - 24
+     - as run 21
+     - ECO and recovery with ``BUFx6f`` leaves, release 2.0's layout; power
+       alone: TT cells 29.571 mW
+     - 82,910 cells
+     - flow +7.6
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - see the 2.0 sign-off
+     - 39,204
+
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.
 Run 16 lays out the same RTL at the outline of the specification (Outline):

@@ -903,3 +903,18 @@ With these cases the check catches 29 of the 30 mutants over all modules and
    * - reset value of ``u_link_tx.idle_cycles`` changed to 2
      - no port can show it: the counter feeds only the idle refresh, which
        is sent in UP, and the training flits that come first clear it
+
+Release 2.0's RTL changes the sign-off's draw of mutants, which gives 28 of
+30 over all modules and 20 of 20 in control logic, against 29 of 30 on the
+RTL of release 1.2. The new survivor holds one bit of a lookup group's
+select at 1 inside the AND that reads an entry's row location
+(``g_half[1].g_group[7].select[12]``, bit 6). It changes the lookup only
+when entry 249 holds a response row of 64 or more with bit 6 set, and no
+case of the locked bench ever puts such a row into that entry: a probe in a
+copy of the build saw entry 249's highest row at 167, with bit 6 clear. The
+same mutant written into the RTL of release 1.2 survives the bench too. On
+bit 7, which the bench does reach, the bench catches it on the RTL of
+release 1.2, while on the gated RTL only ``lookup_gate_exact`` does, so the
+gates hide such a fault from the bench's end-to-end checks. The sign-off's
+mutant run leaves the design's assertions out, so no assertion can raise
+its score, and the locked bench cannot take a new case.

@@ -517,6 +517,35 @@ The other 820 spares, the tie nets and the scan chains are those of release
 ``u_link_tx.credit_timeout`` follows the new logic, and capture patterns
 must be generated again from the 1.2 netlist.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout in every layer with the function of release 1.2:
+the NAK credit wait is now part of the RTL, and the link behaves as release
+1.2's towards its neighbor. The boundary is unchanged. The abstract LEF of
+release 2.0 is the same as release 1.2's, byte for byte, so the pins, their
+shapes and order, and the outline (315.09 x 127.44 um) stay as the chip
+placed them (``flow/compare_views.py``). The block's supply straps and bump
+model are unchanged too.
+
+What changes for the chip:
+
+* power: the cells take about 15% less at the workload and about 40% less
+  leakage at SS (the figures stand in ``runs/release_2_0.rst``), from 64
+  new clock gates, smaller clock tree leaves and a threshold-voltage
+  recovery; the macros' share is unchanged;
+* the timing views: every table was made again from the new layout, and the
+  Liberty area is 25,895.4 um2 (release 1.2: 25,791.0 um2); the chip must
+  time the block with the views of 2.0;
+* scan: the chains are stitched anew, with 2,104 to 2,136 flops on chains 0
+  to 9, 170 and 161 on chains 10 and 11, and 1,690 on each receive lane's
+  chain, so shift and capture patterns must be generated again from the 2.0
+  netlist; the 64 new clock gates, like every other, are held open by
+  ``scan_en``;
+* the spare clusters stand at new places, so a metal fix of release 2.0
+  needs a gate mapping of its own; the cluster, its mix and its reach are
+  those of release 1.1.
+
 Estimates
 ---------
 

@@ -3,6 +3,7 @@
 import argparse
 import collections
 import csv
+import json
 import re
 import sys
 
@@ -146,6 +147,7 @@ def main():
     parser.add_argument("--power", action="append", required=True, help="LABEL=instances.tsv, the first is the workload's corner")
     parser.add_argument("--title", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--json", help="the groups' figures, for flow/power_compare.py")
     args = parser.parse_args()
 
     instances = read_netlist(args.netlist)
@@ -262,6 +264,18 @@ def main():
     table("By unit", "unit")
     table("By cell family", "family")
     open(args.output, "w").write("\n".join(lines))
+    if args.json:
+        labels = [label for label, _ in corners]
+        figures = {group: {key: dict(count=entry[0], **{"%s %s" % (label, part): entry[1 + 4 * k + j]
+                                                          for k, label in enumerate(labels)
+                                                          for j, part in enumerate(("internal", "switching", "leakage", "total"))})
+                           for key, entry in groups[group].items()}
+                   for group in groups}
+        figures["all"] = {"all cells": dict(count=sum(e[0] for e in groups["vt"].values()),
+                                            **{"%s %s" % (label, part): totals[4 * k + j]
+                                               for k, label in enumerate(labels)
+                                               for j, part in enumerate(("internal", "switching", "leakage", "total"))})}
+        json.dump(figures, open(args.json, "w"), indent=1)
     print(f"power_breakdown: {len(instances)} instances, cells' own {first_label} total {totals[3]:.3f} mW")
 
 

@@ -1,5 +1,5 @@
 Release 1.2 power, before the power recovery of release 2.0
-==========================================================
+===========================================================
 
 Two runs of the sign-off's power check on the layout of release 1.2, at
 commit 1a0135a, from the database that ``make metal-eco`` rebuilt (DEF MD5

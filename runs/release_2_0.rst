@@ -132,3 +132,170 @@ response register (``rsp_data``, 0.6 mW), whose plain enable is there
 because the port's ready arrives too late for a gate's enable; and gating
 the write data of reads at the ingress, which would change what registers
 hold and so the function that equivalence and the bench compare.
+
+Sign-off of run 24
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the build of run 24 (commit
+``a1feea6`` with the documents of ``069a12b``; the RTL, flow and
+configurations as at ``769f2ab``) passed the eight own checks and gave
+SIGNOFF PASS for ``signoff/mfp.toml`` with 28 checks, which it recorded in
+``signoff.csv``. Lines from its report::
+
+   PASS  slack        36 of 36 items passed
+   setup/func/SS 0.008978 ns (at least 0), u_tracker.g_half[1].g_group[6].part[1]$_DFF_P_/QN to u_tracker.head_state[1]$_DFFE_PP_/D
+   output_setup/func/SS 0.00856 ns (at least 0), g_tx_lane[0].u_lane_tx.word[70]$_DFF_P_/QN to tx0_ctrl[6]
+   hold/func/FF 0.009625 ns (at least 0), u_rob_data.response_data[193]$_DFF_P_/QN to u_rob_data.g_bank[0].g_slice[3].u_data.u_macro/wd_in[1]
+   drop/VDD 1.8409 % (at most 3), 12.9 mV at max_length53314 (50.787, 81.81)
+   drop/VSS 2.0111 % (at most 3), 14.1 mV at u_bank_map_g_remap_0_u_remap_u_macro_clk (85.185, 125.82)
+   slew/func/TT 50.158 ps (at most 60), g_tx_lane[1].u_lane_tx.word[8]$_DFF_P_/CLK; 0 of 28175 pins over
+   mutants all 93.333 % (at least 85), 28 of 30 caught
+   lines 98.948 % (at least 90), 1035 of 1046 covered
+   SIGNOFF PASS mfp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0 (run 24)
+   * - setup slack, SS
+     - +6.609 ps
+     - +8.560 ps
+   * - hold slack, FF
+     - +8.847 ps
+     - +9.625 ps
+   * - cell area
+     - 15,910.0 um2
+     - 16,014.4 um2
+   * - wire
+     - 840,479 um
+     - 824,581 um
+   * - workload power (``power_mw``)
+     - 132.785 mW
+     - 127.771 mW
+   * - the cells' own, TT
+     - 34.590 mW
+     - 29.571 mW (-14.5%)
+   * - static drop, VDD and VSS
+     - 2.014%, 2.118%
+     - 1.841%, 2.011%
+   * - SLVT cells
+     - 9,108 of 82,750
+     - 3,112 of 82,910
+   * - mutants, all and control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - lines and branches covered
+     - 98.94%, 98.51%
+     - 98.95%, 98.51%
+
+The power configurations' runs of that ``make signoff`` were stopped once
+``signoff/mfp.toml`` had passed, so that the release run could start; T1
+and T2 were judged in the release run instead. The cell area rises by 104.4
+um2 with 532 more synthesized cells (65,553 against 65,021), among them the
+64 clock gates and the logic of their enables, and the wire falls by 15,898
+um.
+
+Power, release 1.2 against release 2.0
+--------------------------------------
+
+The sign-off's figures of the two power configurations in the release run
+of ``769f2ab`` (``make signoff``), beside those of ``power_1_2.rst`` (commit
+``1a0135a`` on the release 1.2 DEF). The macros' figures move by under
+0.01 mW with the same workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - 1.2, TT
+     - 2.0, TT
+     - 1.2, SS
+     - 2.0, SS
+   * - ``power_mw``
+     - 132.785
+     - 127.771
+     - 127.014
+     - 122.350
+   * - ``internal_power_mw``
+     - 90.145
+     - 86.024
+     - 86.280
+     - 82.758
+   * - ``switching_power_mw``
+     - 13.559
+     - 12.745
+     - 10.724
+     - 10.090
+   * - ``leakage_power_mw``
+     - 2.082
+     - 2.002
+     - 3.010
+     - 2.502
+   * - ``clock_power_mw``
+     - 10.101
+     - 8.379
+     - 8.181
+     - 6.812
+   * - ``sequential_power_mw``
+     - 15.361
+     - 12.331
+     - 12.373
+     - 9.938
+   * - ``combinational_power_mw``
+     - 9.128
+     - 8.861
+     - 8.267
+     - 7.402
+   * - ``macro_power_mw``
+     - 98.195
+     - 98.200
+     - 98.194
+     - 98.198
+   * - the cells' own power
+     - 34.590
+     - **29.571** (T1, at most 31.131: met, -14.5%)
+     - 28.820
+     - 24.152
+   * - the cells' own leakage (less 1.9335)
+     - 0.148
+     - 0.068
+     - 1.0769
+     - **0.5685** (T2, at most 0.7538: met, -47.2%)
+
+By role, threshold voltage, unit and family, ``reports/power_1_2_2_0.rst``
+(``flow/power_compare.py``) sets the two breakdowns side by side
+(``reports/power_1_2.rst`` and ``reports/power_2_0.rst``, from
+``flow/power_breakdown.py`` on each release's netlist, synthesis and
+``instances.tsv``). At TT the flops give 3.03 mW of the 5.02 mW, the clock
+trees 1.81 mW and the cells that timing repair resized 0.97 mW; the cells
+that repair added take 0.39 mW more and the synthesized logic 0.37 mW more,
+with the gates' enables among them. At SS the SLVT cells leak 0.462 mW
+less, and the cells that repair added or resized, which leaked most in
+release 1.2, 0.480 mW less.
+
+Release run
+-----------
+
+A fresh clone of ``769f2ab`` with an empty build folder, on 2026-12-26:
+
+* ``make signoff`` (13:31 to 14:40 UTC) rebuilt run 24's DEF, byte for byte
+  (MD5 ``2e98eedfc957d28d34e3605a14795815``), passed the eight own checks
+  and gave SIGNOFF PASS for ``signoff/mfp.toml`` with 29 checks, the record
+  check 18 of 18 against ``signoff.csv``; the power configurations passed
+  their bench, placement, power and goals checks (SIGNOFF PARTIAL, as
+  ``--only`` gives), with ``cell_power_mw`` 29.571 (at most 31.131) and
+  ``cell_leakage_mw`` 0.56851 (at most 0.7538);
+* ``signoff run signoff/mfp.toml --release`` (14:40 to 15:19 UTC) gave
+  SIGNOFF PASS at the release bars with 29 checks, ``lock`` among them;
+* ``make handoff handoff-refusals`` (15:19 to 15:20 UTC) wrote and checked
+  the views (``hand-off views passed``, a session of 11 to 12 s for each
+  corner) and refused the three faulty copies;
+* a second fresh clone of ``fadf11c`` (13:31 to 13:38 UTC) ran ``make
+  metal-eco`` and gave the DEF MD5s of releases 1.0, 1.1 and 1.2
+  (``0ea21e6e56aa6789ab7c7300bf5f74ac``, ``d0b90060009040aa8f7bcf436da6db0c``
+  and ``ff8355e417599c52d1a18bb6c90a08e3``), so release 1.2 still rebuilds.
+
+CI's 27 steps passed on a clean clone of ``769f2ab`` at 8 threads, beside
+the release run.

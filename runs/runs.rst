@@ -329,6 +329,27 @@ are estimates.
      - 0 router violations
      - see the 2.0 sign-off
      - 39,204
+   * - 2.0 sign-off
+     - ``769f2ab``, as run 24; recorded in ``runs/signoff.csv``
+     - whole sign-off of ``signoff/mfp.toml``
+     - 82,910 placed, 935 of them spare and tie cells
+     - sign-off SS +8.6 (``tx0_ctrl[6]``), +9.0 between registers
+     - 0.0
+     - sign-off FF +9.6
+     - 0 router violations
+     - deck passed
+     - 39,204
+   * - release 2.0
+     - ``769f2ab`` from a clean checkout
+     - the flow to GDS, the whole sign-off, the power configurations, the
+       release bars, hand-off views; release 1.2 rebuilt from ``fadf11c``
+     - 82,910 placed; the same DEF as run 24
+     - as the 2.0 sign-off
+     - 0.0
+     - as the 2.0 sign-off
+     - 0 router violations
+     - deck passed
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.
@@ -345,7 +366,11 @@ passed both sign-off runs with the same figures (``audit_time_out.rst``).
 Release 1.1 adds spare clusters to that layout in a stage of its own; its
 six placement rules, its sign-off and its release run from a clean checkout
 of ``cdcef71``, which rebuilt both layouts with the same DEFs, are in
-``release_1_1.rst``.
+``release_1_1.rst``. Release 1.2's metal fix and its release run are in
+``release_1_2.rst``. Runs 19 to 24 lead to release 2.0, which recovers power
+with release 1.2's function: ``power_1_2.rst`` holds the measurement before
+them, and ``release_2_0.rst`` the runs, the levers and the release run of
+``769f2ab``.
 
 Records
 -------
@@ -361,3 +386,6 @@ Records
    release_1_0
    audit_time_out
    release_1_1
+   release_1_2
+   power_1_2
+   release_2_0

@@ -367,7 +367,7 @@ Release 1.1 adds spare clusters to that layout in a stage of its own; its
 six placement rules, its sign-off and its release run from a clean checkout
 of ``cdcef71``, which rebuilt both layouts with the same DEFs, are in
 ``release_1_1.rst``. Release 1.2's metal fix and its release run are in
-``release_1_2.rst``. Runs 19 to 24 lead to release 2.0, which recovers power
+``release_1_2.rst``. Runs 19 to 24 made release 2.0, which recovers power
 with release 1.2's function: ``power_1_2.rst`` holds the measurement before
 them, and ``release_2_0.rst`` the runs, the levers and the release run of
 ``769f2ab``.

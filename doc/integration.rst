@@ -245,7 +245,10 @@ reset must be held low for at least 20 ns, with its own clock and every
 partner clock running at its functional period, so that the reset handshake
 of each lane FIFO that it touches completes (specification, Reset behaviour).
 At power-up all six resets are held low together for at least 20 ns with
-every clock running. Each can also be asserted alone at any time.
+every clock running. Each can also be asserted alone at any time. A clock may
+stop only while its domain's reset is held low, and the reset must be held for
+its minimum length with every clock of its row running, both before the clock
+stops and after it starts again.
 
 .. list-table::
    :header-rows: 1

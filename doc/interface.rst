@@ -92,6 +92,8 @@ either channel can still take place on the first three edges (four with a
 late synchronizer) and never at an edge where the reset acts. A request
 accepted in those edges is dropped by the reset like every outstanding
 request, and a response given in them is a true answer to its request.
+After ``core_rst_n`` rises, the first request can be taken at the 261st
+``core_clk`` edge, the 262nd when the synchronizer's first stage resolves late.
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -158,8 +160,9 @@ must be zero, or the request is answered with ``configuration error``. A
 configuration read answers in ``rsp_data[33:0]`` with the other bits zero. A
 configuration write answers with zero data.
 
-A swap waits until every earlier request has been answered, then makes the
-shadow copy active (and the active copy the shadow), and answers ``ok``.
+A swap waits until every earlier request has left the tracker (its answer can
+still wait at the response port), then makes the shadow copy active (and the
+active copy the shadow), and answers ``ok``.
 
 Response channel
 ----------------

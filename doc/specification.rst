@@ -90,6 +90,10 @@ accepts the request.
 A request with no contention is written to the transmit lane FIFO at edge 5
 (a write's data flit at edge 6). The request leaves S1 only when every
 resource that it can need downstream is reserved, so S2 to S6 never stall.
+A transmit reservation is released when its flit is written, when its request
+turns out to be answered locally, or when its flit is dropped. A new session
+drops the flits in S5 and S6, and a write whose header it drops in S5 loses
+its data flit too and releases both of its reservations.
 
 A flit written into an empty transmit FIFO at a core edge is on the lane pins
 after the fourth ``link_clk`` edge that follows, at the latest: two
@@ -187,7 +191,9 @@ at the tail and retired in order at the head. Each entry has in flops a
 completion bit, a 2-bit status, an awaiting bit (a far response is due) and a
 9-bit data location. The metadata macros hold the tag and the entry type
 (far read, far write, local with data, local without data), written through
-the mask, two entries per row.
+the mask, two entries per row. With every response withheld the port takes
+514 requests: 512 in the tracker and one each in the input register and the
+skid buffer.
 
 Response data
 ~~~~~~~~~~~~~
@@ -228,7 +234,7 @@ Edge P is the edge at which the four receive FIFO heads are popped.
    * - P+4
      - data and metadata macro read of the head entry
    * - P+5
-     - retire buffer (two entries) loaded
+     - retire buffer (three entries) loaded
    * - P+6
      - response register loaded; ``rsp_valid`` is high after P+6
 
@@ -243,11 +249,12 @@ takes the other bank and the head read waits one cycle. A retirement reads its
 data one cycle after the data's write. Data is not bypassed around the macro.
 
 Retirement issues at most one entry per cycle. It issues the head entry when
-its completion bit is set (or it is completed in this cycle) and one of the
-four places between the read and the port (the two retire buffer slots and
-the response register with its skid slot) is free, counting every read in
-flight. A place freed by a transfer at the port in a cycle counts as free in
-that cycle. Counting the retire buffer alone would hold retirement to two
+its completion bit is set (or it is completed in this cycle) and fewer than
+five retired entries are still to be transferred (in the read stages, the three
+retire buffer slots and the response register with its skid slot), counting
+every read in flight. An entry's tracker index can therefore be reused while
+four answers wait ahead of it at the port. A place freed by a transfer at the
+port in a cycle counts as free in that cycle. Counting the retire buffer alone would hold retirement to two
 entries in three cycles, below the read rate. Local answers with data take the head of
 ``local_results``. Responses carry zero data unless the status is ``ok`` and
 the request was a read or a configuration read.
@@ -340,13 +347,15 @@ values in the payload.
      - field
    * - 3:0
      - type: 1 training, 2 NAK, 3 replay start, 4 refresh
+   * - 4
+     - up: written in UP (training)
    * - 15:8
      - acknowledgement count (E)
    * - 23:16
      - credit count (the receive FIFO pop count P)
    * - 31:24
      - sequence number (NAK: the expected one, replay start: the first
-       replayed)
+       replayed, refresh: zero, ignored)
    * - 25:24
      - echo: the far end's training round last received (training, in
        place of the sequence number)
@@ -361,13 +370,20 @@ values in the payload.
    * - 64N+63:64N+40
      - training marker ``24'h5AC396``, in every lane word of a training flit
 
-The header of a control flit has kind 0, index and status zero, and the
-current low bits of both counts. Training flits carry zero counts in the
-header and the payload, and their counts are ignored.
+The header of a NAK, replay start or refresh has kind 0, index and status
+zero, and the current low bits of both counts. A training flit has the header
+``16'h0FFC``: kind 0, tracker index 511, status 1 and zero counts. Its payload
+counts are zero too, and the counts of a training flit are ignored.
 
 A popped flit is a training flit when two or more of its lane words carry the
-marker, whether its CRC passes or not, so that one error never changes how a
-flit is counted.
+marker and at least two of its header's kind, status and index fields hold
+their training values (kind 0, status 1, index 511), whether its CRC passes or
+not. Requests carry status 0, and a response with far-side error carries a
+zero payload, so no other flit is classed as a training flit, whatever data it
+carries. One error spoils at most one marker word or one of the three fields,
+so it never makes a training flit count as a pop. A flit whose data holds the
+marker in two words can, with one error in its header, be taken for a training
+flit that fails its CRC and go uncounted, which only under-counts.
 
 Sequence numbers and acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +413,9 @@ Credits
 The transmitter holds one credit per free entry of each far receive FIFO
 (``C``). Every non-training flit takes one credit. The receiver counts every
 non-training flit that it pops, good or bad (``P``, 8 bits), and clears ``P``
-on every good training flit. On a good flit the transmitter adds
+on every good training flit written in TRAIN (up bit clear). A training flit
+written in UP is neither counted nor clears ``P``, so its writer spends no
+credit on it and keeps ``V``. On a good flit the transmitter adds
 ``(credit - V[1:0]) mod 4`` to ``C`` and to its view ``V`` of ``P``. A full
 value adds ``(P - V) mod 256``.
 
@@ -619,7 +637,13 @@ is the same in a replay start and in a read request or write response of
 tracker entries 0 to 31 that carry the same acknowledgement count. A replay
 start can then pass while the first replayed flit fails, round after round,
 and every round refills the lanes well within the 32 cycles of the empty-lane
-rule.
+rule. Any other flit joined across the gap passes the CRC with a chance of 1
+in 4096 and is taken with wrong contents. About ten joined flits can be
+checked before the retrain after three NAKs ends it: the failing flit of each
+NAK, and the replay starts and refreshes that answer each NAK and repeat. The
+empty-lane rule ends it sooner once the far end pauses for 32 core cycles. A
+lost lane word therefore lets a flit through with wrong contents with a chance
+of about 1 in 400.
 
 Training
 ~~~~~~~~
@@ -631,9 +655,10 @@ round, the round last received from the far end (the echo) and the seen bit.
 * DOWN holds while the core domain, the link domain or any receive lane is in
   reset, or any lane FIFO reset handshake is incomplete. Then TRAIN follows.
 * UP moves to TRAIN when a link-side reset is seen, when a good training flit
-  arrives whose round differs from the far round that this UP began with or
-  whose new-session bit is set (a core reset restarts the far end's round, so
-  its new round can equal the old one), when some receive lanes hold words
+  arrives whose round differs from the far round that this UP began with, or
+  whose new-session bit is set while its seen bit is clear or a flit other than
+  a training flit has already arrived in this UP (New session), when some
+  receive lanes hold words
   while another stays empty for 32 core cycles, when a third NAK repeat goes
   unanswered for 128 core cycles, at a failing flit after three NAKs with no
   flit accepted, or when ``C`` stays below 2 for 1024 core cycles, or, from
@@ -643,14 +668,19 @@ In TRAIN the port writes a training flit every 24 core cycles, with the
 training index advanced each time. Seen is set once a good training flit has
 arrived in this TRAIN (the training flit that ended UP counts). The port goes
 UP when it has sent a training flit with seen set and receives a good training
-flit with seen set whose echo equals its own current round. A non-training
-flit never ends TRAIN, because flits of an earlier round can still be in
-flight.
+flit with seen set whose echo equals its own current round, in either order. A
+non-training flit never ends TRAIN, because flits of an earlier round can
+still be in flight.
 
-In UP, a good training flit of the far round that this UP began with is
-ignored, apart from clearing ``P``, unless its echo differs from the port's
-own round. The far end has then missed the port's last training flit, and the
-port answers with one training flit.
+Every training flit carries an up bit, set when it is written in UP. In UP, a
+good training flit of the far round that this UP began with, and that does not
+end UP, is answered with one training flit when its up bit is clear. Its
+writer still trains, so it has not taken a seen flit of this port that echoes
+its round, for example because its own seen flit failed its CRC and this port
+came up on an earlier one. The answer has seen set, echoes the far round and
+has the up bit set. A flit with the up bit set is never answered, so two ports
+in UP never answer each other, and the answers are spaced by the training
+interval. Neither kind of flit changes anything else in UP.
 
 In TRAIN, a good training flit whose round differs from the far round last
 received clears the record that a training flit with seen set has been sent,
@@ -663,9 +693,15 @@ can therefore train twice, and clear its session twice, before both are up.
 
 Lane alignment is the deskew. In TRAIN the receiver discards, lane by lane,
 every head word that lacks the training marker. When all four heads hold the
-marker it pops them together if their indices are equal, and otherwise pops
-only the lanes whose index is behind another lane's by 1 to 7 (mod 16). In UP
-the four heads are popped together whenever all four lanes hold a word.
+marker, each lane that holds two or more words discards its head. When every
+lane holds exactly one word, the four are popped together if their indices are
+equal, and are otherwise kept until more words arrive. The far end writes a
+training flit at most once in 24 core cycles, far longer than the skew between
+lanes, so the newest word of every lane belongs to the same training flit, and
+the lanes align on it whatever their heads held before: an index with an
+error, data that looks like a training word, words that one lane missed, or
+the words that the lanes kept while the port was DOWN, which pops nothing. In
+UP the four heads are popped together whenever all four lanes hold a word.
 
 New session
 ~~~~~~~~~~~
@@ -673,11 +709,31 @@ New session
 From a core reset until the link first comes up, every training flit that the
 port sends has the new-session bit set. A port that receives a good training
 flit with new session set while in TRAIN, or that leaves UP for it, clears
-``E``, ``R``, ``N`` and ``A``, empties its replay buffer, and completes every
-tracker entry that awaits a far response with status ``far-side error``. The
-clear is repeated for every such flit while in TRAIN, which changes nothing
-after the first. The neighbor drops every response of the old session. Every
-accepted request is therefore answered unless this port's own core is reset.
+``E``, ``R``, ``N`` and ``A``, empties its replay buffer, completes every
+tracker entry that awaits a far response with status ``far-side error``, and
+sets the new-session bit in its own training flits until it next comes up, so
+that the far end clears its session too. The clear is repeated for every such
+flit while in TRAIN, which changes nothing after the first.
+
+In UP a new-session flit ends UP only when its seen bit is clear, when its
+round differs from the far round that this UP began with, or when a flit other
+than a training flit has already arrived in this UP. A new-session flit with
+seen set of that round was written before the far end came up in the session
+that this UP has joined: the port came up on a seen flit of that round, which
+follows every seen-clear flit of the round, and the far end writes its other
+flits only once it is up. Such a late flit is handled as any training flit of
+its round, so it never clears one end's session after the other end has taken
+flits. A far end whose core is reset again starts its new TRAIN with seen
+clear, and once it has written any flit in UP, a later new-session flit of its
+own ends UP by the third condition. One sequence is left open: the far end's
+only seen-clear flit fails its CRC, this port's answer to a late flit of the
+old session then sets the far end's seen, and no flit that the far end wrote
+in UP had reached this port. This port then keeps its session while the far
+end starts a new one.
+
+The neighbor drops every response of the old session. Every accepted request
+is therefore answered unless this port's own core is reset, apart from the
+sequence above.
 
 Protocol model
 ~~~~~~~~~~~~~~

@@ -76,6 +76,7 @@ module link_tx
   logic [11:0]  s5_share;
   logic [11:0]  s5_field_share;
   logic         s6_valid;
+  logic         s6_reserved;
   logic [255:0] data_payload;
   logic [11:0]  data_share;
 
@@ -126,13 +127,17 @@ module link_tx
     data_field_share <= crc_header_share({5'd0, s5_index, KIND_WRITE_DATA});
   end
 
+  // A new session in S5 drops the write's data flit, but S6 still releases
+  // its reservation, which keeps the new-session check off the budget sums.
   always_ff @(posedge clk) begin
     if (rst) begin
       s5_valid <= 1'b0;
       s6_valid <= 1'b0;
+      s6_reserved <= 1'b0;
     end else begin
       s5_valid <= s4_send;
       s6_valid <= s5_valid && s5_write && !new_session;
+      s6_reserved <= s5_valid && s5_write;
     end
   end
 
@@ -176,14 +181,14 @@ module link_tx
   assign pipe_payload = s6_valid ? data_payload : {160'd0, s5_fields};
   assign pipe_share = s6_valid ? data_share ^ data_field_share : s5_share ^ s5_field_share;
 
-  // reservations, counted from admission until the flit is written or the request turns local
+  // reservations, counted from admission until the flit is written or dropped or the request turns local
   logic [RESERVE_WIDTH-1:0] admitted;
   logic [RESERVE_WIDTH-1:0] released;
   logic [RESERVE_WIDTH-1:0] reserved_next;
   logic [RESERVE_WIDTH-1:0] reserved_bound;
 
   assign admitted = RESERVE_WIDTH'(admit_flits[0]) + (admit_flits[1] ? RESERVE_WIDTH'(2) : '0);
-  assign released = RESERVE_WIDTH'(s5_valid || s6_valid) + (s4_local ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0);
+  assign released = RESERVE_WIDTH'(s5_valid || s6_reserved) + (s4_local ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0);
   assign reserved_next = reserved + admitted - released;
 
   // Flits outside the pipeline count the two that the budget may admit in
@@ -807,6 +812,24 @@ module link_tx
   pop_view_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     pop_view_current == (pop_view_next == fill_pops));
   credits_within_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) credit_sum <= (CREDIT_WIDTH + 9)'(CREDITS_AT_UP) || !counts_apply);
+
+  // flits of the link requests in S2 to S6, from the admissions one and two
+  // edges back and the stage registers
+  bit [RESERVE_WIDTH-1:0] admitted_s2 = '0;
+  bit [RESERVE_WIDTH-1:0] admitted_s3 = '0;
+  logic [RESERVE_WIDTH-1:0] staged;
+
+  always @(posedge clk) begin
+    admitted_s2 <= rst === 1'b0 ? admitted : '0;
+    admitted_s3 <= rst === 1'b0 ? admitted_s2 : '0;
+  end
+
+  assign staged = admitted_s2 + admitted_s3
+                + ((s3_valid && s3_rw) ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0)
+                + (s5_valid ? (s5_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0)
+                + RESERVE_WIDTH'(s6_reserved);
+
+  reservations_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) reserved == staged);
 `endif
 
 endmodule

@@ -57,6 +57,7 @@ module link_rx
   logic       sent_seen;
   logic       got_seen;
   logic       new_session_out;
+  logic       flit_in_up;
   logic [1:0] nak_repeats;
   logic [1:0] stalled_naks;
   logic [6:0] nak_timer;
@@ -273,6 +274,7 @@ module link_rx
   logic       got_seen_next;
   logic       echo_due_next;
   logic       new_session_out_next;
+  logic       flit_in_up_next;
   logic [7:0] expected_next;
   logic [7:0] check_sequence_next;
   logic [7:0] pops_next;
@@ -300,7 +302,11 @@ module link_rx
       stopped <= tx_stopped || (|rx_stopped);
   end
 
-  assign leave_up = link_state == LINK_UP && good_training && (flit_round != far_round || flit_session);
+  // A new-session flit with seen set, of the far round of this UP, left the
+  // far end before it came up in the session that this UP joined, unless a
+  // flit that it wrote in UP has arrived since.
+  assign leave_up = link_state == LINK_UP && good_training
+                 && (flit_round != far_round || (flit_session && (!flit_seen || flit_in_up)));
 
   always_comb begin
     state_next = link_state;
@@ -311,6 +317,7 @@ module link_rx
     got_seen_next = got_seen;
     echo_due_next = echo_due;
     new_session_out_next = new_session_out;
+    flit_in_up_next = flit_in_up;
     expected_next = expected;
     check_sequence_next = check_sequence;
     pops_next = pops;
@@ -365,6 +372,8 @@ module link_rx
         retrain = 1'b1;
 
       // flits
+      if (good_control || good_sequenced)
+        flit_in_up_next = 1'b1;
       if (good_control && control_type == CONTROL_REPLAY_START) begin
         check_sequence_next = check_payload[CONTROL_SEQUENCE_LSB +: CONTROL_COUNT_WIDTH];
         nak_pending_next = 1'b0;
@@ -409,6 +418,7 @@ module link_rx
       sent_seen_next = 1'b0;
       got_seen_next = 1'b0;
       echo_due_next = 1'b0;
+      flit_in_up_next = 1'b0;
       nak_pending_next = 1'b0;
       nak_due_next = 1'b0;
       nak_repeats_next = 2'd0;
@@ -418,9 +428,13 @@ module link_rx
       empty_timer_next = 5'd0;
     end
 
-    // training flits, including the one that ended UP
+    // Training flits, including the one that ended UP. A new session is
+    // passed on in the training flits until the next UP, so that the far end
+    // clears its own too.
     if (good_training && (link_state == LINK_TRAIN || leave_up)) begin
       restart_session = flit_session;
+      if (flit_session)
+        new_session_out_next = 1'b1;
       seen_next = 1'b1;
       far_round_next = flit_round;
       if (flit_seen && flit_echo == round_next)
@@ -509,6 +523,7 @@ module link_rx
       got_seen <= 1'b0;
       echo_due <= 1'b0;
       new_session_out <= 1'b1;
+      flit_in_up <= 1'b0;
       expected <= 8'd0;
       check_sequence <= 8'd0;
       sequence_part <= '0;
@@ -532,6 +547,7 @@ module link_rx
       got_seen <= got_seen_next;
       echo_due <= echo_due_next;
       new_session_out <= new_session_out_next;
+      flit_in_up <= flit_in_up_next;
       expected <= expected_next;
       check_sequence <= check_sequence_next;
       sequence_part <= sequence_part_next;
@@ -601,6 +617,12 @@ module link_rx
     held_marked === $past(marked) && held_present === $past(rx_not_empty));
   seed_of_sequence: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) sequence_part == crc_seed_share({4'h0, check_sequence}));
   sequence_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) sequence_off_expected == (check_sequence != expected));
+
+  // sessions
+  session_passed_on: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) restart_session && !go_up |=> new_session_out);
+  session_clear_in_up: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) link_state == LINK_UP |-> !new_session_out);
+  stale_session_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    link_state == LINK_UP && flit_seen && flit_round == far_round && !flit_in_up |-> !restart_session);
 `endif
 
 endmodule

@@ -52,6 +52,7 @@ package link_pkg;
   // control flit payload
   localparam int CONTROL_TYPE_LSB = 0;
   localparam int CONTROL_TYPE_WIDTH = 4;
+  localparam int CONTROL_UP_BIT = 4;
   localparam int CONTROL_ACK_LSB = 8;
   localparam int CONTROL_CREDIT_LSB = 16;
   localparam int CONTROL_SEQUENCE_LSB = 24;
@@ -185,11 +186,13 @@ package link_pkg;
     input logic [1:0] round,
     input logic [1:0] echo,
     input logic       seen,
-    input logic       new_session
+    input logic       new_session,
+    input logic       up
   );
     logic [PAYLOAD_WIDTH-1:0] payload;
     payload = '0;
     payload[CONTROL_TYPE_LSB +: CONTROL_TYPE_WIDTH] = CONTROL_TRAINING;
+    payload[CONTROL_UP_BIT] = up;
     payload[CONTROL_ECHO_LSB +: TRAINING_ROUND_WIDTH] = echo;
     payload[CONTROL_NEW_SESSION_BIT] = new_session;
     payload[CONTROL_SEEN_BIT] = seen;

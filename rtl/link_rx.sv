@@ -235,6 +235,7 @@ module link_rx
   logic [1:0]  flit_echo;
   logic        flit_seen;
   logic        flit_session;
+  logic        flit_up;
   logic        good_training;
   logic        good_control;
   logic        sequenced;
@@ -250,6 +251,7 @@ module link_rx
   assign flit_echo = check_payload[CONTROL_ECHO_LSB +: TRAINING_ROUND_WIDTH];
   assign flit_seen = check_payload[CONTROL_SEEN_BIT];
   assign flit_session = check_payload[CONTROL_NEW_SESSION_BIT];
+  assign flit_up = check_payload[CONTROL_UP_BIT];
 
   assign good_training = check_valid && check_training && kind == KIND_CONTROL && control_type == CONTROL_TRAINING && control_ok;
   assign good_control = check_valid && !check_training && kind == KIND_CONTROL && control_ok;
@@ -339,7 +341,7 @@ module link_rx
       pops_next = pops + 8'd1;
       pop_other_now = !(good_control && control_type == CONTROL_REFRESH);
     end
-    if (link_state != LINK_DOWN && good_training) begin
+    if (link_state != LINK_DOWN && good_training && !flit_up) begin
       pops_next = 8'd0;
       pop_clear_now = 1'b1;
     end
@@ -402,7 +404,8 @@ module link_rx
         if (stalled_naks == 2'(NAKS_WITHOUT_PROGRESS))
           retrain = 1'b1;
       end
-      if (good_training && !leave_up && flit_seen && flit_echo != round)
+      // answer a far end that still trains in the round of this UP
+      if (good_training && !leave_up && !flit_up)
         echo_due_next = 1'b1;
       if (training_sent)
         echo_due_next = 1'b0;
@@ -618,11 +621,14 @@ module link_rx
   seed_of_sequence: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) sequence_part == crc_seed_share({4'h0, check_sequence}));
   sequence_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) sequence_off_expected == (check_sequence != expected));
 
-  // sessions
+  // training rules of sessions, answers and pop counts
   session_passed_on: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) restart_session && !go_up |=> new_session_out);
   session_clear_in_up: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) link_state == LINK_UP |-> !new_session_out);
   stale_session_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     link_state == LINK_UP && flit_seen && flit_round == far_round && !flit_in_up |-> !restart_session);
+  answer_to_training: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    echo_due_next && !echo_due |-> link_state == LINK_UP && good_training && !flit_up);
+  pops_kept_for_up_flit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) pop_clear_now |-> good_training && !flit_up);
 `endif
 
 endmodule

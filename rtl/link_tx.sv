@@ -367,7 +367,7 @@ module link_tx
     end
   end
 
-  assign training_words = training_payload(training_index, training_round, training_echo, training_seen, training_new_session);
+  assign training_words = training_payload(training_index, training_round, training_echo, training_seen, training_new_session, up);
   assign sequenced_slot = pipe_slot || replay_pick;
   assign sequenced_fields = !pipe_slot ? replay_side_rdata[11:0] : {1'b0, s5_index, pipe_kind};
   assign sequenced_share = !pipe_slot ? replay_side_rdata[23:12] : pipe_share;
@@ -802,6 +802,8 @@ module link_tx
     && refresh_idle == (idle_cycles >= 5'(REFRESH_IDLE_CYCLES) && (ack_ahead != 8'd0 || (pop_ahead != 8'd0 && other_pop_pending))));
   seeds_of_sequences: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     next_part == crc_seed_share({4'h0, next_sequence}) && replay_part == crc_seed_share({4'h0, replay_data_sequence}));
+  training_up_bit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    training_go |-> training_words[CONTROL_UP_BIT] == up && !(up && training_new_session));
   pipe_stages_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) !(s5_valid && s6_valid));
   pipe_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) pipe_push |-> credits >= CREDIT_WIDTH'(2));
   pipe_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));

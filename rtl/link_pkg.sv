@@ -76,6 +76,9 @@ package link_pkg;
   localparam int TRAINING_MARKER_WIDTH = 24;
   localparam logic [23:0] TRAINING_MARKER = 24'h5AC396;
 
+  // training header: kind 0, index 511, status 1 and zero counts
+  localparam logic [15:0] TRAINING_HEADER = 16'h0FFC;
+
   // link states in the core domain
   localparam logic [1:0] LINK_DOWN = 2'd0;
   localparam logic [1:0] LINK_TRAIN = 2'd1;

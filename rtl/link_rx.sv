@@ -173,6 +173,9 @@ module link_rx
   logic [255:0] receive_payload;
   logic [27:0]  receive_field;
   logic [3:0]   receive_marked;
+  logic         receive_marked_twice;
+  logic [15:0]  receive_header;
+  logic [2:0]   receive_votes;
   logic         receive_training;
   logic [11:0]  receive_syndrome;
   logic         check_valid;
@@ -190,10 +193,18 @@ module link_rx
     assign receive_marked[lane] = receive_payload[LANE_DATA_WIDTH*lane + TRAINING_MARKER_LSB +: TRAINING_MARKER_WIDTH] == TRAINING_MARKER;
   end
 
-  // two marked words make a training flit, so that one error never changes the class
-  assign receive_training = (receive_marked[0] && (receive_marked[1] || receive_marked[2] || receive_marked[3]))
-                         || (receive_marked[1] && (receive_marked[2] || receive_marked[3]))
-                         || (receive_marked[2] && receive_marked[3]);
+  // Two marked words and two of the three training header fields make a
+  // training flit. One error never changes the class, and no legal flit is
+  // taken for one, whatever data it carries.
+  assign receive_header = receive_field[FIELD_HEADER_LSB +: HEADER_WIDTH];
+  assign receive_marked_twice = (receive_marked[0] && (receive_marked[1] || receive_marked[2] || receive_marked[3]))
+                             || (receive_marked[1] && (receive_marked[2] || receive_marked[3]))
+                             || (receive_marked[2] && receive_marked[3]);
+  assign receive_votes[0] = receive_header[HEADER_KIND_LSB +: HEADER_KIND_WIDTH] == KIND_CONTROL;
+  assign receive_votes[1] = receive_header[HEADER_STATUS_BIT];
+  assign receive_votes[2] = &receive_header[HEADER_INDEX_LSB +: HEADER_INDEX_WIDTH];
+  assign receive_training = receive_marked_twice
+                         && ((receive_votes[0] && receive_votes[1]) || (receive_votes[0] && receive_votes[2]) || (receive_votes[1] && receive_votes[2]));
   assign receive_syndrome = crc_payload_share(receive_payload) ^ crc_header_share(receive_field[FIELD_HEADER_LSB +: HEADER_WIDTH]) ^ receive_field[FIELD_CRC_LSB +: CRC_WIDTH];
 
   clock_gate u_check_gate (

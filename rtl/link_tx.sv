@@ -58,6 +58,7 @@ module link_tx
   localparam int NAK_CREDIT_WAIT_CYCLES = 256;
   localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
   localparam logic [11:0] SEQUENCED_SEED_SHARE = crc_seed_share(CRC_SEQUENCED_START);
+  localparam logic [11:0] TRAINING_HEADER_SHARE = crc_header_share(TRAINING_HEADER);
 
   logic up;
 
@@ -383,8 +384,8 @@ module link_tx
       flit_crc = sequenced_share ^ fill_count_share ^ sequenced_seed;
     end else if (training_pick) begin
       send_payload = training_words;
-      flit_header = 16'd0;
-      flit_crc = crc_payload_share(training_words) ^ CONTROL_SEED_SHARE;
+      flit_header = TRAINING_HEADER;
+      flit_crc = crc_payload_share(training_words) ^ TRAINING_HEADER_SHARE ^ CONTROL_SEED_SHARE;
     end
   end
 
@@ -803,7 +804,7 @@ module link_tx
   seeds_of_sequences: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     next_part == crc_seed_share({4'h0, next_sequence}) && replay_part == crc_seed_share({4'h0, replay_data_sequence}));
   training_up_bit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    training_go |-> training_words[CONTROL_UP_BIT] == up && !(up && training_new_session));
+    training_go |-> training_words[CONTROL_UP_BIT] == up && !(up && training_new_session) && flit_header == TRAINING_HEADER);
   pipe_stages_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) !(s5_valid && s6_valid));
   pipe_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) pipe_push |-> credits >= CREDIT_WIDTH'(2));
   pipe_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));

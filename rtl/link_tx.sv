@@ -77,7 +77,7 @@ module link_tx
   logic [11:0]  s5_share;
   logic [11:0]  s5_field_share;
   logic         s6_valid;
-  logic         s6_reserved;
+  logic         s6_dropped;
   logic [255:0] data_payload;
   logic [11:0]  data_share;
 
@@ -128,17 +128,18 @@ module link_tx
     data_field_share <= crc_header_share({5'd0, s5_index, KIND_WRITE_DATA});
   end
 
-  // A new session in S5 drops the write's data flit, but S6 still releases
-  // its reservation, which keeps the new-session check off the budget sums.
+  // A new session in S5 drops the write's data flit. Its reservation is
+  // released in the cycle that S6 would have written it, from a register,
+  // which keeps the new-session check off the budget sums.
   always_ff @(posedge clk) begin
     if (rst) begin
       s5_valid <= 1'b0;
       s6_valid <= 1'b0;
-      s6_reserved <= 1'b0;
+      s6_dropped <= 1'b0;
     end else begin
       s5_valid <= s4_send;
       s6_valid <= s5_valid && s5_write && !new_session;
-      s6_reserved <= s5_valid && s5_write;
+      s6_dropped <= s5_valid && s5_write && new_session;
     end
   end
 
@@ -189,7 +190,7 @@ module link_tx
   logic [RESERVE_WIDTH-1:0] reserved_bound;
 
   assign admitted = RESERVE_WIDTH'(admit_flits[0]) + (admit_flits[1] ? RESERVE_WIDTH'(2) : '0);
-  assign released = RESERVE_WIDTH'(s5_valid || s6_reserved) + (s4_local ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0);
+  assign released = RESERVE_WIDTH'(s5_valid || s6_valid || s6_dropped) + (s4_local ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0);
   assign reserved_next = reserved + admitted - released;
 
   // Flits outside the pipeline count the two that the budget may admit in
@@ -830,7 +831,7 @@ module link_tx
   assign staged = admitted_s2 + admitted_s3
                 + ((s3_valid && s3_rw) ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0)
                 + (s5_valid ? (s5_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0)
-                + RESERVE_WIDTH'(s6_reserved);
+                + RESERVE_WIDTH'(s6_valid || s6_dropped);
 
   reservations_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) reserved == staged);
 `endif

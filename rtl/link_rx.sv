@@ -317,9 +317,16 @@ module link_rx
 
   // A new-session flit with seen set, of the far round of this UP, left the
   // far end before it came up in the session that this UP joined, unless a
-  // flit that it wrote in UP has arrived since.
-  assign leave_up = link_state == LINK_UP && good_training
-                 && (flit_round != far_round || (flit_session && (!flit_seen || flit_in_up)));
+  // flit that it wrote in UP has arrived since. The test is registered with
+  // the flit from the next value of flit_in_up, which keeps it off the path
+  // from the CRC check to the transmitter's new-session inputs.
+  logic check_session_live;
+
+  always_ff @(posedge check_clk) begin
+    check_session_live <= receive_payload[CONTROL_NEW_SESSION_BIT] && (!receive_payload[CONTROL_SEEN_BIT] || flit_in_up_next);
+  end
+
+  assign leave_up = link_state == LINK_UP && good_training && (flit_round != far_round || check_session_live);
 
   always_comb begin
     state_next = link_state;
@@ -637,6 +644,8 @@ module link_rx
   session_clear_in_up: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) link_state == LINK_UP |-> !new_session_out);
   stale_session_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     link_state == LINK_UP && flit_seen && flit_round == far_round && !flit_in_up |-> !restart_session);
+  session_test_registered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    check_valid |-> check_session_live == (flit_session && (!flit_seen || flit_in_up)));
   answer_to_training: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     echo_due_next && !echo_due |-> link_state == LINK_UP && good_training && !flit_up);
   pops_kept_for_up_flit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) pop_clear_now |-> good_training && !flit_up);

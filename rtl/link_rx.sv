@@ -57,6 +57,7 @@ module link_rx
   logic       sent_seen;
   logic       got_seen;
   logic       new_session_out;
+  logic       flit_in_up;
   logic [1:0] nak_repeats;
   logic [1:0] stalled_naks;
   logic [6:0] nak_timer;
@@ -172,6 +173,9 @@ module link_rx
   logic [255:0] receive_payload;
   logic [27:0]  receive_field;
   logic [3:0]   receive_marked;
+  logic         receive_marked_twice;
+  logic [15:0]  receive_header;
+  logic [2:0]   receive_votes;
   logic         receive_training;
   logic [11:0]  receive_syndrome;
   logic         check_valid;
@@ -189,10 +193,18 @@ module link_rx
     assign receive_marked[lane] = receive_payload[LANE_DATA_WIDTH*lane + TRAINING_MARKER_LSB +: TRAINING_MARKER_WIDTH] == TRAINING_MARKER;
   end
 
-  // two marked words make a training flit, so that one error never changes the class
-  assign receive_training = (receive_marked[0] && (receive_marked[1] || receive_marked[2] || receive_marked[3]))
-                         || (receive_marked[1] && (receive_marked[2] || receive_marked[3]))
-                         || (receive_marked[2] && receive_marked[3]);
+  // Two marked words and two of the three training header fields make a
+  // training flit. One error never changes the class, and no legal flit is
+  // taken for one, whatever data it carries.
+  assign receive_header = receive_field[FIELD_HEADER_LSB +: HEADER_WIDTH];
+  assign receive_marked_twice = (receive_marked[0] && (receive_marked[1] || receive_marked[2] || receive_marked[3]))
+                             || (receive_marked[1] && (receive_marked[2] || receive_marked[3]))
+                             || (receive_marked[2] && receive_marked[3]);
+  assign receive_votes[0] = receive_header[HEADER_KIND_LSB +: HEADER_KIND_WIDTH] == KIND_CONTROL;
+  assign receive_votes[1] = receive_header[HEADER_STATUS_BIT];
+  assign receive_votes[2] = &receive_header[HEADER_INDEX_LSB +: HEADER_INDEX_WIDTH];
+  assign receive_training = receive_marked_twice
+                         && ((receive_votes[0] && receive_votes[1]) || (receive_votes[0] && receive_votes[2]) || (receive_votes[1] && receive_votes[2]));
   assign receive_syndrome = crc_payload_share(receive_payload) ^ crc_header_share(receive_field[FIELD_HEADER_LSB +: HEADER_WIDTH]) ^ receive_field[FIELD_CRC_LSB +: CRC_WIDTH];
 
   clock_gate u_check_gate (
@@ -234,6 +246,7 @@ module link_rx
   logic [1:0]  flit_echo;
   logic        flit_seen;
   logic        flit_session;
+  logic        flit_up;
   logic        good_training;
   logic        good_control;
   logic        sequenced;
@@ -249,6 +262,7 @@ module link_rx
   assign flit_echo = check_payload[CONTROL_ECHO_LSB +: TRAINING_ROUND_WIDTH];
   assign flit_seen = check_payload[CONTROL_SEEN_BIT];
   assign flit_session = check_payload[CONTROL_NEW_SESSION_BIT];
+  assign flit_up = check_payload[CONTROL_UP_BIT];
 
   assign good_training = check_valid && check_training && kind == KIND_CONTROL && control_type == CONTROL_TRAINING && control_ok;
   assign good_control = check_valid && !check_training && kind == KIND_CONTROL && control_ok;
@@ -273,6 +287,7 @@ module link_rx
   logic       got_seen_next;
   logic       echo_due_next;
   logic       new_session_out_next;
+  logic       flit_in_up_next;
   logic [7:0] expected_next;
   logic [7:0] check_sequence_next;
   logic [7:0] pops_next;
@@ -300,7 +315,18 @@ module link_rx
       stopped <= tx_stopped || (|rx_stopped);
   end
 
-  assign leave_up = link_state == LINK_UP && good_training && (flit_round != far_round || flit_session);
+  // A new-session flit with seen set, of the far round of this UP, left the
+  // far end before it came up in the session that this UP joined, unless a
+  // flit that it wrote in UP has arrived since. The test is registered with
+  // the flit from the next value of flit_in_up, which keeps it off the path
+  // from the CRC check to the transmitter's new-session inputs.
+  logic check_session_live;
+
+  always_ff @(posedge check_clk) begin
+    check_session_live <= receive_payload[CONTROL_NEW_SESSION_BIT] && (!receive_payload[CONTROL_SEEN_BIT] || flit_in_up_next);
+  end
+
+  assign leave_up = link_state == LINK_UP && good_training && (flit_round != far_round || check_session_live);
 
   always_comb begin
     state_next = link_state;
@@ -311,6 +337,7 @@ module link_rx
     got_seen_next = got_seen;
     echo_due_next = echo_due;
     new_session_out_next = new_session_out;
+    flit_in_up_next = flit_in_up;
     expected_next = expected;
     check_sequence_next = check_sequence;
     pops_next = pops;
@@ -332,7 +359,7 @@ module link_rx
       pops_next = pops + 8'd1;
       pop_other_now = !(good_control && control_type == CONTROL_REFRESH);
     end
-    if (link_state != LINK_DOWN && good_training) begin
+    if (link_state != LINK_DOWN && good_training && !flit_up) begin
       pops_next = 8'd0;
       pop_clear_now = 1'b1;
     end
@@ -365,6 +392,8 @@ module link_rx
         retrain = 1'b1;
 
       // flits
+      if (good_control || good_sequenced)
+        flit_in_up_next = 1'b1;
       if (good_control && control_type == CONTROL_REPLAY_START) begin
         check_sequence_next = check_payload[CONTROL_SEQUENCE_LSB +: CONTROL_COUNT_WIDTH];
         nak_pending_next = 1'b0;
@@ -393,7 +422,8 @@ module link_rx
         if (stalled_naks == 2'(NAKS_WITHOUT_PROGRESS))
           retrain = 1'b1;
       end
-      if (good_training && !leave_up && flit_seen && flit_echo != round)
+      // answer a far end that still trains in the round of this UP
+      if (good_training && !leave_up && !flit_up)
         echo_due_next = 1'b1;
       if (training_sent)
         echo_due_next = 1'b0;
@@ -409,6 +439,7 @@ module link_rx
       sent_seen_next = 1'b0;
       got_seen_next = 1'b0;
       echo_due_next = 1'b0;
+      flit_in_up_next = 1'b0;
       nak_pending_next = 1'b0;
       nak_due_next = 1'b0;
       nak_repeats_next = 2'd0;
@@ -418,9 +449,13 @@ module link_rx
       empty_timer_next = 5'd0;
     end
 
-    // training flits, including the one that ended UP
+    // Training flits, including the one that ended UP. A new session is
+    // passed on in the training flits until the next UP, so that the far end
+    // clears its own too.
     if (good_training && (link_state == LINK_TRAIN || leave_up)) begin
       restart_session = flit_session;
+      if (flit_session)
+        new_session_out_next = 1'b1;
       seen_next = 1'b1;
       far_round_next = flit_round;
       if (flit_seen && flit_echo == round_next)
@@ -509,6 +544,7 @@ module link_rx
       got_seen <= 1'b0;
       echo_due <= 1'b0;
       new_session_out <= 1'b1;
+      flit_in_up <= 1'b0;
       expected <= 8'd0;
       check_sequence <= 8'd0;
       sequence_part <= '0;
@@ -532,6 +568,7 @@ module link_rx
       got_seen <= got_seen_next;
       echo_due <= echo_due_next;
       new_session_out <= new_session_out_next;
+      flit_in_up <= flit_in_up_next;
       expected <= expected_next;
       check_sequence <= check_sequence_next;
       sequence_part <= sequence_part_next;
@@ -601,6 +638,17 @@ module link_rx
     held_marked === $past(marked) && held_present === $past(rx_not_empty));
   seed_of_sequence: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) sequence_part == crc_seed_share({4'h0, check_sequence}));
   sequence_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) sequence_off_expected == (check_sequence != expected));
+
+  // training rules of sessions, answers and pop counts
+  session_passed_on: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) restart_session && !go_up |=> new_session_out);
+  session_clear_in_up: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) link_state == LINK_UP |-> !new_session_out);
+  stale_session_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    link_state == LINK_UP && flit_seen && flit_round == far_round && !flit_in_up |-> !restart_session);
+  session_test_registered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    check_valid |-> check_session_live == (flit_session && (!flit_seen || flit_in_up)));
+  answer_to_training: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    echo_due_next && !echo_due |-> link_state == LINK_UP && good_training && !flit_up);
+  pops_kept_for_up_flit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) pop_clear_now |-> good_training && !flit_up);
 `endif
 
 endmodule

@@ -58,6 +58,7 @@ module link_tx
   localparam int NAK_CREDIT_WAIT_CYCLES = 256;
   localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
   localparam logic [11:0] SEQUENCED_SEED_SHARE = crc_seed_share(CRC_SEQUENCED_START);
+  localparam logic [11:0] TRAINING_HEADER_SHARE = crc_header_share(TRAINING_HEADER);
 
   logic up;
 
@@ -76,6 +77,7 @@ module link_tx
   logic [11:0]  s5_share;
   logic [11:0]  s5_field_share;
   logic         s6_valid;
+  logic         s6_dropped;
   logic [255:0] data_payload;
   logic [11:0]  data_share;
 
@@ -126,13 +128,18 @@ module link_tx
     data_field_share <= crc_header_share({5'd0, s5_index, KIND_WRITE_DATA});
   end
 
+  // A new session in S5 drops the write's data flit. Its reservation is
+  // released in the cycle that S6 would have written it, from a register,
+  // which keeps the new-session check off the budget sums.
   always_ff @(posedge clk) begin
     if (rst) begin
       s5_valid <= 1'b0;
       s6_valid <= 1'b0;
+      s6_dropped <= 1'b0;
     end else begin
       s5_valid <= s4_send;
       s6_valid <= s5_valid && s5_write && !new_session;
+      s6_dropped <= s5_valid && s5_write && new_session;
     end
   end
 
@@ -176,14 +183,14 @@ module link_tx
   assign pipe_payload = s6_valid ? data_payload : {160'd0, s5_fields};
   assign pipe_share = s6_valid ? data_share ^ data_field_share : s5_share ^ s5_field_share;
 
-  // reservations, counted from admission until the flit is written or the request turns local
+  // reservations, counted from admission until the flit is written or dropped or the request turns local
   logic [RESERVE_WIDTH-1:0] admitted;
   logic [RESERVE_WIDTH-1:0] released;
   logic [RESERVE_WIDTH-1:0] reserved_next;
   logic [RESERVE_WIDTH-1:0] reserved_bound;
 
   assign admitted = RESERVE_WIDTH'(admit_flits[0]) + (admit_flits[1] ? RESERVE_WIDTH'(2) : '0);
-  assign released = RESERVE_WIDTH'(s5_valid || s6_valid) + (s4_local ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0);
+  assign released = RESERVE_WIDTH'(s5_valid || s6_valid || s6_dropped) + (s4_local ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0);
   assign reserved_next = reserved + admitted - released;
 
   // Flits outside the pipeline count the two that the budget may admit in
@@ -362,7 +369,7 @@ module link_tx
     end
   end
 
-  assign training_words = training_payload(training_index, training_round, training_echo, training_seen, training_new_session);
+  assign training_words = training_payload(training_index, training_round, training_echo, training_seen, training_new_session, up);
   assign sequenced_slot = pipe_slot || replay_pick;
   assign sequenced_fields = !pipe_slot ? replay_side_rdata[11:0] : {1'b0, s5_index, pipe_kind};
   assign sequenced_share = !pipe_slot ? replay_side_rdata[23:12] : pipe_share;
@@ -378,8 +385,8 @@ module link_tx
       flit_crc = sequenced_share ^ fill_count_share ^ sequenced_seed;
     end else if (training_pick) begin
       send_payload = training_words;
-      flit_header = 16'd0;
-      flit_crc = crc_payload_share(training_words) ^ CONTROL_SEED_SHARE;
+      flit_header = TRAINING_HEADER;
+      flit_crc = crc_payload_share(training_words) ^ TRAINING_HEADER_SHARE ^ CONTROL_SEED_SHARE;
     end
   end
 
@@ -797,6 +804,8 @@ module link_tx
     && refresh_idle == (idle_cycles >= 5'(REFRESH_IDLE_CYCLES) && (ack_ahead != 8'd0 || (pop_ahead != 8'd0 && other_pop_pending))));
   seeds_of_sequences: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     next_part == crc_seed_share({4'h0, next_sequence}) && replay_part == crc_seed_share({4'h0, replay_data_sequence}));
+  training_up_bit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    training_go |-> training_words[CONTROL_UP_BIT] == up && !(up && training_new_session) && flit_header == TRAINING_HEADER);
   pipe_stages_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) !(s5_valid && s6_valid));
   pipe_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) pipe_push |-> credits >= CREDIT_WIDTH'(2));
   pipe_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));
@@ -807,6 +816,24 @@ module link_tx
   pop_view_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     pop_view_current == (pop_view_next == fill_pops));
   credits_within_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) credit_sum <= (CREDIT_WIDTH + 9)'(CREDITS_AT_UP) || !counts_apply);
+
+  // flits of the link requests in S2 to S6, from the admissions one and two
+  // edges back and the stage registers
+  bit [RESERVE_WIDTH-1:0] admitted_s2 = '0;
+  bit [RESERVE_WIDTH-1:0] admitted_s3 = '0;
+  logic [RESERVE_WIDTH-1:0] staged;
+
+  always @(posedge clk) begin
+    admitted_s2 <= rst === 1'b0 ? admitted : '0;
+    admitted_s3 <= rst === 1'b0 ? admitted_s2 : '0;
+  end
+
+  assign staged = admitted_s2 + admitted_s3
+                + ((s3_valid && s3_rw) ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0)
+                + (s5_valid ? (s5_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0)
+                + RESERVE_WIDTH'(s6_valid || s6_dropped);
+
+  reservations_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) reserved == staged);
 `endif
 
 endmodule

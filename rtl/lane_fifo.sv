@@ -15,11 +15,13 @@ module lane_fifo #(
   input  logic [$clog2(DEPTH)-1:0] shared_read_address,
   output logic                     not_empty,
   output logic [71:0]              head,
+  output logic                     second_word,
   output logic                     read_stopped
 );
 
   localparam int POINTER_WIDTH = $clog2(2 * DEPTH);
   localparam int ADDRESS_WIDTH = $clog2(DEPTH);
+  localparam int LEVEL_WIDTH = $clog2(DEPTH + 1);
 
   logic                     write;
   logic [ADDRESS_WIDTH-1:0] write_address;
@@ -33,50 +35,71 @@ module lane_fifo #(
     assign read_address = shared_read_address;
     assign write_stopped = 1'b0;
     assign not_empty = 1'b0;
+    assign second_word = 1'b0;
     assign read_stopped = 1'b0;
   end else begin : g_own
     logic [POINTER_WIDTH-1:0] write_gray;
     logic [POINTER_WIDTH-1:0] read_gray;
     logic                     write_stop;
     logic                     read_stop;
+    logic [POINTER_WIDTH-1:0] read_after_gray;
+    logic [POINTER_WIDTH-1:0] write_gray_seen;
+    logic [LEVEL_WIDTH-1:0]   read_level;
 
     lane_fifo_pointer #(
       .DEPTH      (DEPTH),
       .WRITE_SIDE (1'b1)
     ) u_write_pointer (
-      .clk          (write_clk),
-      .rst          (write_rst),
-      .partner_rst  (read_rst),
-      .partner_stop (read_stop),
-      .partner_gray (read_gray),
-      .request      (push),
-      .advance      (write),
-      .ready        (),
-      .address      (write_address),
-      .gray         (write_gray),
-      .level        (),
-      .stop         (write_stop),
-      .stopped      (write_stopped)
+      .clk               (write_clk),
+      .rst               (write_rst),
+      .partner_rst       (read_rst),
+      .partner_stop      (read_stop),
+      .partner_gray      (read_gray),
+      .request           (push),
+      .advance           (write),
+      .ready             (),
+      .address           (write_address),
+      .gray              (write_gray),
+      .after_gray        (),
+      .partner_gray_seen (),
+      .level             (),
+      .stop              (write_stop),
+      .stopped           (write_stopped)
     );
 
     lane_fifo_pointer #(
       .DEPTH      (DEPTH),
       .WRITE_SIDE (1'b0)
     ) u_read_pointer (
-      .clk          (read_clk),
-      .rst          (read_rst),
-      .partner_rst  (write_rst),
-      .partner_stop (write_stop),
-      .partner_gray (write_gray),
-      .request      (pop),
-      .advance      (),
-      .ready        (not_empty),
-      .address      (read_address),
-      .gray         (read_gray),
-      .level        (),
-      .stop         (read_stop),
-      .stopped      (read_stopped)
+      .clk               (read_clk),
+      .rst               (read_rst),
+      .partner_rst       (write_rst),
+      .partner_stop      (write_stop),
+      .partner_gray      (write_gray),
+      .request           (pop),
+      .advance           (),
+      .ready             (not_empty),
+      .address           (read_address),
+      .gray              (read_gray),
+      .after_gray        (read_after_gray),
+      .partner_gray_seen (write_gray_seen),
+      .level             (read_level),
+      .stop              (read_stop),
+      .stopped           (read_stopped)
     );
+
+    // A word stands behind the head when the synchronized write pointer is
+    // neither at the head nor one past it. Two Gray compares from flops are much
+    // shorter than the level. The flag is registered and describes the head of
+    // the cycle before.
+    always_ff @(posedge read_clk) begin
+      second_word <= not_empty && write_gray_seen != read_after_gray;
+    end
+
+`ifndef SYNTHESIS
+    second_word_level: assert property (@(posedge read_clk) disable iff (read_rst !== 1'b0)
+      $past(read_stopped) === 1'b0 |-> second_word == ($past(read_level) >= LEVEL_WIDTH'(2)));
+`endif
   end
 
   // Entry enables. In shared mode the entry at the write address is clocked

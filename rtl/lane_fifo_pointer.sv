@@ -12,6 +12,8 @@ module lane_fifo_pointer #(
   output logic                         ready,
   output logic [$clog2(DEPTH)-1:0]     address,
   output logic [$clog2(2*DEPTH)-1:0]   gray,
+  output logic [$clog2(2*DEPTH)-1:0]   after_gray,
+  output logic [$clog2(2*DEPTH)-1:0]   partner_gray_seen,
   output logic [$clog2(DEPTH+1)-1:0]   level,
   output logic                         stop,
   output logic                         stopped
@@ -54,7 +56,6 @@ module lane_fifo_pointer #(
   // partner flags and pointer
   logic                     partner_rst_seen;
   logic                     partner_stop_seen;
-  logic [POINTER_WIDTH-1:0] partner_gray_seen;
 
   sync_2ff #(.WIDTH(1)) u_reset_sync (
     .clk (clk),
@@ -90,7 +91,6 @@ module lane_fifo_pointer #(
   logic [POINTER_WIDTH-1:0] binary;
   logic [ADDRESS_WIDTH-1:0] after_address;
   logic                     after_lap;
-  logic [POINTER_WIDTH-1:0] after_gray;
   logic [POINTER_WIDTH-1:0] after_binary;
   logic                     after_wrap;
   logic [ADDRESS_WIDTH-1:0] beyond_address;

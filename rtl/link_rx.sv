@@ -8,6 +8,7 @@ module link_rx
 
   input  logic [3:0]   rx_not_empty,
   input  logic [71:0]  rx_head [4],
+  input  logic [3:0]   rx_second_word,
   output logic [3:0]   rx_pop,
   input  logic [3:0]   rx_stopped,
   input  logic         tx_stopped,

@@ -402,6 +402,7 @@ module mfp
       .shared_read_address  (tx_read_address),
       .not_empty            (),
       .head                 (head),
+      .second_word          (),
       .read_stopped         ()
     );
 
@@ -421,6 +422,7 @@ module mfp
   logic [3:0]  rx_pop;
   logic [3:0]  rx_not_empty;
   logic [71:0] rx_head [4];
+  logic [3:0]  rx_second_word;
   logic [3:0]  rx_stopped;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_rx_lane
@@ -453,6 +455,7 @@ module mfp
       .shared_read_address  ('0),
       .not_empty            (rx_not_empty[lane]),
       .head                 (rx_head[lane]),
+      .second_word          (rx_second_word[lane]),
       .read_stopped         (rx_stopped[lane])
     );
   end
@@ -538,6 +541,7 @@ module mfp
     .scan_en              (scan_en),
     .rx_not_empty         (rx_not_empty),
     .rx_head              (rx_head),
+    .rx_second_word       (rx_second_word),
     .rx_pop               (rx_pop),
     .rx_stopped           (rx_stopped),
     .tx_stopped           (tx_stopped),

@@ -67,7 +67,6 @@ module link_rx
   // lane heads
   logic [3:0] marked;
   logic [3:0] head_index [4];
-  logic [3:0] behind;
   logic       all_words;
   logic       flit_pop;
 
@@ -80,7 +79,9 @@ module link_rx
 
   // Training decides from the heads of two cycles before: the marker compares
   // are registered, and the decision is registered again. A lane that popped
-  // in either of those cycles has a new head, so its decision waits.
+  // in either of those cycles has a new head, so its decision waits. The FIFO
+  // registers rx_second_word from the same cycle's level as the held heads,
+  // and a lane that has not popped since still holds at least that many words.
   logic [3:0] held_marked;
   logic [3:0] held_present;
   logic [3:0] held_index [4];
@@ -101,28 +102,21 @@ module link_rx
       held_index[lane] <= head_index[lane];
   end
 
-  // a lane is behind when another lane's index leads it by 1 to 7
-  always_comb begin
-    behind = '0;
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      for (int other = 0; other < LANE_COUNT; other++) begin
-        logic [3:0] lead;
-        lead = held_index[other] - held_index[lane];
-        if (lead >= 4'd1 && lead <= 4'd7)
-          behind[lane] = 1'b1;
-      end
-    end
-  end
-
   assign held_all_marked = &held_present && &held_marked;
   assign held_indices_equal = held_index[0] == held_index[1] && held_index[0] == held_index[2] && held_index[0] == held_index[3];
 
+  // discard down to the newest word of each lane, then join equal indices
   always_comb begin
-    decided_flit = held_all_marked && held_indices_equal;
-    if (held_all_marked)
-      decided_pop = held_indices_equal ? 4'hF : behind;
-    else
-      decided_pop = held_present & ~held_marked;
+    decided_flit = 1'b0;
+    decided_pop = held_present & ~held_marked;
+    if (held_all_marked) begin
+      if (|rx_second_word) begin
+        decided_pop = rx_second_word;
+      end else begin
+        decided_flit = held_indices_equal;
+        decided_pop = {LANE_COUNT{held_indices_equal}};
+      end
+    end
   end
 
   assign recently_popped = popped | popped_before;

@@ -36,6 +36,7 @@ module neighbor_link
   int out_inject_next = 0;
   int out_inject_lane = 0;
   logic [3:0] training_drop_lanes [$];
+  int training_flip_bits [$];
   int in_inject_next = 0;
   int in_inject_lane = 0;
   int unsigned in_inject_at = 0;
@@ -404,15 +405,18 @@ module neighbor_link
       int kind;
       int target_lane;
       bit write;
-      bit raw_marker;
+      bit training_word;
       int unsigned behind;
       word = {in_ctrl[lane], in_data[lane]};
-      raw_marker = has_marker(word);
+
+      // Data can carry the marker, and only the port's training flits carry it
+      // with kind 0, which lane 0's control bits hold.
+      training_word = has_marker(word) && (lane != 0 || word[66:65] == 2'd0);
       behind = valid_run[lane];
       valid_run[lane] = word[64] ? valid_run[lane] + 1 : 0;
       last_valid[lane] = word[64];
       last_capture[lane] = $realtime;
-      if (lane == 0 && capture_on && word[64] && !raw_marker) peer_written++;
+      if (lane == 0 && capture_on && word[64] && !training_word) peer_written++;
       if (capture_on && rst_n && $isunknown(word)) begin
         fail($sformatf("%s: lane %0d word unknown: ctrl %b data %h", who(), lane, word[71:64], word[63:0]));
       end else if (capture_on && rst_n) begin
@@ -451,7 +455,7 @@ module neighbor_link
               word_info_t info;
               info.captured = $realtime;
               info.number = in_words[lane] - 1;
-              info.training = raw_marker;
+              info.training = training_word;
               info.written = peer_written;
               info.epoch = credit_epoch;
               info.reported = reported_pops;
@@ -755,7 +759,8 @@ module neighbor_link
       if (words[lane][39:36] != words[0][39:36])
         fail($sformatf("%s: training flit with unequal lane indices", who()));
     end
-    if (header != 16'h0000) fail($sformatf("%s: training flit header %h, expected zero counts", who(), header));
+    if (header != TRAINING_HEADER)
+      fail($sformatf("%s: training flit header %h, expected %h", who(), header, TRAINING_HEADER));
     if (payload[23:8] != 0 || payload[31:26] != 0)
       fail($sformatf("%s: training flit with nonzero counts %h", who(), payload[31:8]));
     session = payload[32];
@@ -924,7 +929,6 @@ module neighbor_link
     logic [15:0] header;
     logic [11:0] crc;
     logic [1:0] kind;
-    int markers;
     bit last_credit;
     for (int lane = 0; lane < 4; lane++) begin
       payload[64*lane +: 64] = words[lane][63:0];
@@ -933,12 +937,10 @@ module neighbor_link
     header = field[15:0];
     crc = field[27:16];
     kind = header[1:0];
-    markers = 0;
-    for (int lane = 0; lane < 4; lane++) markers += has_marker(words[lane]);
     flits_received++;
 
-    // two marked lane words make a training flit, whatever its CRC
-    if (markers >= 2) begin
+    // the class holds whatever the CRC
+    if (training_flit(payload, header)) begin
       if (crc != crc12(payload, header, crc_start(0, 8'd0))) begin
         crc_errors++;
         if (last_in_inject < 0)
@@ -947,7 +949,7 @@ module neighbor_link
         return;
       end
       if (kind != 2'd0 || payload[3:0] != 4'd1)
-        fail($sformatf("%s: flit with training markers has kind %0d type %0d", who(), kind, payload[3:0]));
+        fail($sformatf("%s: training flit of kind %0d type %0d", who(), kind, payload[3:0]));
       else
         good_training(words, header, payload, captured, info);
       return;
@@ -1073,10 +1075,12 @@ module neighbor_link
     drop_head(lane);
   endfunction
 
-  // deskew drops words without the marker, then lines up the training indices
+  // Deskew: words without the marker go lane by lane, then every lane that
+  // holds more than one word drops its head, so that all four come down to
+  // the newest training flit.
   function automatic void deskew();
     bit all_marked;
-    lane_word_t heads [4];
+    bit all_single;
     for (int lane = 0; lane < 4; lane++) begin
       if (visible(lane) > 0 && !has_marker(rx_fifo[lane][0])) begin
         discard_head(lane);
@@ -1084,24 +1088,19 @@ module neighbor_link
       end
     end
     all_marked = 1;
-    for (int lane = 0; lane < 4; lane++) if (visible(lane) == 0) all_marked = 0;
+    all_single = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (visible(lane) == 0) all_marked = 0;
+      if (visible(lane) > 1) all_single = 0;
+    end
     if (!all_marked) return;
-    for (int lane = 0; lane < 4; lane++) heads[lane] = rx_fifo[lane][0];
-    if (heads[0][39:36] == heads[1][39:36] && heads[0][39:36] == heads[2][39:36] &&
-        heads[0][39:36] == heads[3][39:36]) begin
-      pop_flit();
+    if (!all_single) begin
+      for (int lane = 0; lane < 4; lane++) if (visible(lane) > 1) discard_head(lane);
       return;
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      bit behind;
-      behind = 0;
-      for (int other = 0; other < 4; other++) begin
-        logic [3:0] lead;
-        lead = heads[other][39:36] - heads[lane][39:36];
-        if (lead >= 1 && lead <= 7) behind = 1;
-      end
-      if (behind) discard_head(lane);
-    end
+    if (rx_fifo[0][0][39:36] == rx_fifo[1][0][39:36] && rx_fifo[0][0][39:36] == rx_fifo[2][0][39:36] &&
+        rx_fifo[0][0][39:36] == rx_fifo[3][0][39:36])
+      pop_flit();
   endfunction
 
   function automatic void pop_flit();
@@ -1146,7 +1145,7 @@ module neighbor_link
                                      input bit sequenced, input logic [7:0] sequence_number);
     OutFlit flit;
     flit = new();
-    flit.header = training ? 16'h0000 : {pops[1:0], expected_seq[1:0], status, index, kind};
+    flit.header = training ? TRAINING_HEADER : {pops[1:0], expected_seq[1:0], status, index, kind};
     flit.payload = payload;
     flit.crc = crc12(payload, flit.header, crc_start(sequenced, sequence_number));
     flit.written = $realtime;
@@ -1463,6 +1462,16 @@ module neighbor_link
         lanes = training_drop_lanes.pop_front();
         for (int lane = 0; lane < 4; lane++) if (lanes[lane]) drive.word[lane] = '0;
         if (kind == 0) kind = 3;
+      end
+
+      // payload bits flipped in our next training flits, one a flit, none where negative
+      if (flit.training && training_flip_bits.size() > 0) begin
+        int flip;
+        flip = training_flip_bits.pop_front();
+        if (flip >= 0) begin
+          drive.word[flip / 64][flip % 64] = ~drive.word[flip / 64][flip % 64];
+          if (kind == 0) kind = 1;
+        end
       end
 
       // a lost lane word can pass unseen when the next word on that lane is

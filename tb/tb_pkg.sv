@@ -3,6 +3,7 @@
 package tb_pkg;
 
   localparam logic [23:0] MARKER = 24'h5AC396;
+  localparam logic [15:0] TRAINING_HEADER = 16'h0FFC;
   localparam logic [11:0] CRC_POLY = 12'h80F;
 
   // run-wide state
@@ -116,6 +117,16 @@ package tb_pkg;
 
   function automatic bit has_marker(input lane_word_t word);
     return word[63:40] == MARKER;
+  endfunction
+
+  // two marked lane words and two of the header's three training values
+  function automatic bit training_flit(input logic [255:0] payload, input logic [15:0] header);
+    int markers;
+    int votes;
+    markers = 0;
+    for (int lane = 0; lane < 4; lane++) markers += int'(payload[64*lane + 40 +: 24] == MARKER);
+    votes = int'(header[1:0] == 2'd0) + int'(header[11]) + int'(header[10:2] == 9'h1FF);
+    return markers >= 2 && votes >= 2;
   endfunction
 
   // far memory convention of the test environment

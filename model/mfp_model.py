@@ -276,12 +276,16 @@ CONTROL_NAK = 2
 CONTROL_REPLAY_START = 3
 CONTROL_REFRESH = 4
 TRAINING_MARKER = 0x5AC396
+TRAINING_INDEX = 0x1FF
 LANES = 4
 
 
 def header_word(kind, index=0, status=0, ack=0, credit=0):
     return ((kind & 3) | ((index & 0x1FF) << 2) | ((status & 1) << 11)
             | ((ack & 3) << 12) | ((credit & 3) << 14))
+
+
+TRAINING_HEADER = header_word(KIND_CONTROL, TRAINING_INDEX, 1)
 
 
 @dataclass(frozen=True)
@@ -361,7 +365,7 @@ def write_response_flit(index, far_error, seq, ack=0, credit=0):
 
 def control_flit(control_type, ack=0, credit=0, seq=0, new_session=False,
                  seen=False, training_index=0):
-    # training flits carry zero counts in the payload and the header
+    # training flits carry zero counts, and kind 0, index 511 and status 1 in the header
     if control_type == CONTROL_TRAINING:
         ack = 0
         credit = 0
@@ -371,7 +375,17 @@ def control_flit(control_type, ack=0, credit=0, seq=0, new_session=False,
         for lane in range(LANES):
             payload |= (training_index & 0xF) << (64 * lane + 36)
             payload |= TRAINING_MARKER << (64 * lane + 40)
+        return Flit(payload, TRAINING_HEADER, None)
     return Flit(payload, header_word(KIND_CONTROL, 0, 0, ack, credit), None)
+
+
+def is_training(payload, header):
+    """Two marked lane words and two of kind 0, status 1 and index 511."""
+    markers = sum(field(payload, 64 * lane + 63, 64 * lane + 40) == TRAINING_MARKER
+                  for lane in range(LANES))
+    votes = ((field(header, 1, 0) == KIND_CONTROL) + field(header, 11, 11)
+             + (field(header, 10, 2) == TRAINING_INDEX))
+    return markers >= 2 and votes >= 2
 
 
 def request_flits(req, route, index, seq, ack=0, credit=0):

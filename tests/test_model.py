@@ -13,8 +13,9 @@ from mfp_model import (CONTROL_NAK, CONTROL_TRAINING, OP_CONFIG_READ,  # noqa: E
                        STATUS_FAR_ERROR, STATUS_NO_MAP, STATUS_OK, FarMemory, Flit,
                        PortModel, RemapEntry, Request, Response, Route, control_bytes,
                        control_flit, crc12, crc_shares, crc_start, failed_bank_word,
-                       flit_is_good, header_word, logical_bank, read_request_flit,
-                       request_flits, unpack_lanes)
+                       flit_is_good, header_word, is_training, logical_bank,
+                       read_request_flit, read_response_flit, request_flits, unpack_lanes,
+                       write_data_flit)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -264,10 +265,36 @@ def test_request_flits():
 def test_training_flit():
     flit = control_flit(CONTROL_TRAINING, ack=9, credit=9, new_session=True, seen=True,
                         training_index=0x13)
-    assert flit.header == 0
+    assert flit.header == 0x0FFC
     for lane, (data, _) in enumerate(flit.lanes()):
         expected = 0x5AC3_9630_0000_0000 | (0x3_0000_0001 if lane == 0 else 0)
         assert data == expected
+    assert is_training(flit.payload, flit.header)
+
+
+def marked(data, words):
+    for word in words:
+        data = (data & ~(0xFFFFFF << (64 * word + 40))) | (0x5AC396 << (64 * word + 40))
+    return data
+
+
+def test_training_class_takes_one_error():
+    flit = control_flit(CONTROL_TRAINING, training_index=5)
+    one_word_lost = flit.payload & ~(0xFFFF_FFFF_FFFF_FFFF << 128)
+    assert is_training(one_word_lost, flit.header)
+    for header_bit in (0, 1, 2, 10, 11):
+        assert is_training(flit.payload, flit.header ^ (1 << header_bit))
+    assert not is_training(flit.payload & ((1 << 64) - 1), flit.header)
+
+
+@pytest.mark.parametrize("words", [(1, 2), (0, 2), (0, 1, 2, 3)])
+@pytest.mark.parametrize("index", [0, 0x155, 0x1FF])
+def test_marked_data_is_not_training(words, index):
+    data = marked(random.Random(index).getrandbits(256), words)
+    for flit in (read_response_flit(data, index, False, 7), write_data_flit(data, index, 8),
+                 read_response_flit(data, index, True, 9)):
+        assert not is_training(flit.payload, flit.header)
+    assert not is_training(control_flit(CONTROL_NAK).payload | marked(0, words), 0)
 
 
 # directed streams

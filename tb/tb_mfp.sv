@@ -1374,6 +1374,244 @@ module tb_mfp;
     if (neighbor.crc_errors != 0) fail($sformatf("%0d CRC errors at the neighbor without injection", neighbor.crc_errors));
   endtask
 
+  // Deskew and flit class. A disturbed training must end with the link up
+  // and every request answered within a bound given in training intervals
+  // of 24 core cycles.
+  localparam int TRAINING_INTERVAL = 24;
+
+  // wait until every request is answered, failing past the bound
+  task automatic answered_within(input int bound, input string what, output int waited);
+    waited = 0;
+    while (request_queue.size() > 0 || current != null || board.expected.size() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > bound) begin
+        fail($sformatf("%s: %0d requests not answered within %0d core cycles", what,
+                       board.expected.size() + request_queue.size() + (current != null), bound));
+        finish_run();
+      end
+    end
+  endtask
+
+  // a far line set in the neighbor's bank and in the bench's model of it
+  function automatic void place_far_line(input logic [47:0] addr, input logic [255:0] line);
+    Txn probe;
+    logic [63:0] key;
+    probe = new();
+    probe.addr = addr;
+    board.model.predict(probe);
+    if (!probe.far) begin
+      fail($sformatf("address %h is not mapped to a far bank", addr));
+      return;
+    end
+    key = line_key(probe.reticle, probe.bank, addr);
+    board.model.memory[key] = line;
+    neighbor.far_memory[key] = line;
+  endfunction
+
+  // configuration writes until the next request takes the given tracker entry
+  task automatic advance_tracker(input int entry);
+    wait_drained();
+    repeat ((entry - int'(board.accepted % 512) + 512) % 512) issue(4'd2, {40'b0, 8'(random32())}, '0, 256'(random_entry(0)));
+    wait_drained();
+  endtask
+
+  // The port's link reset or one receive lane reset retrains both ends, and
+  // bit 3 of lane 1's training index (payload bit 103) is flipped in the
+  // neighbor's first training flit.
+  task automatic run_deskew_index_error();
+    int bound;
+    int waited;
+    int longest;
+    bound = 12 * TRAINING_INTERVAL;
+    longest = 0;
+    configure_maps(0, 0);
+    neighbor.answer_mode = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      wait_cycles(100);
+      neighbor.training_flip_bits = '{64 + 39};
+      if (trial % 2 == 0) pulse_resets(0, 1, 4'h0, 20.0);
+      else pulse_resets(0, 0, 4'(1 << (trial % 4)), 20.0);
+      issue(4'd0, random_address(0), '0, '0);
+      answered_within(bound, "a training flit with a flipped lane 1 index", waited);
+      if (neighbor.training_flip_bits.size() != 0)
+        fail("the link came up before the neighbor sent its training flit with the flipped index");
+      if (waited > longest) longest = waited;
+    end
+    $display("CASE deskew_index_error: 6 trainings with a flipped lane 1 index, read answered %0d core cycles after the reset at most, bound %0d",
+             longest, bound);
+  endtask
+
+  // The neighbor answers 16 reads while a 20 ns pulse of one receive lane
+  // reset, never lane 1's, sends the port to TRAIN. Word 1 of every line holds
+  // the marker, so lane 1 keeps those words while the other lanes drop theirs.
+  // In the first trial their index field stands 8 from the neighbor's next
+  // training index, the farthest that an index can lead, and in the others
+  // it is random.
+  task automatic run_deskew_marked_reads();
+    int bound;
+    int waited;
+    int longest;
+    bound = 16 * TRAINING_INTERVAL;
+    longest = 0;
+    configure_maps(0, 0);
+    neighbor.answer_mode = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      int lane;
+      real release_delay;
+      lane = (trial % 3 == 0) ? 0 : trial % 3 + 1;
+      wait_cycles(100);
+      neighbor.answer_hold = 1;
+      for (int i = 0; i < 16; i++) begin
+        logic [47:0] a;
+        logic [255:0] line;
+        a = random_address(0);
+        line = random256();
+        line[127:104] = MARKER;
+        line[103:100] = (trial == 0) ? 4'(neighbor.training_index + 8) : 4'(random32());
+        place_far_line(a, line);
+        issue(4'd0, a, '0, '0);
+      end
+      wait_sent();
+      while (neighbor.answers_ready.size() < 16) @(posedge core_clk);
+      release_delay = random_range(0, 100) / 10.0;
+      fork
+        pulse_resets(0, 0, 4'(1 << lane), 20.0);
+        begin
+          #(release_delay);
+          neighbor.answer_hold = 0;
+        end
+      join
+      answered_within(bound, $sformatf("reads with the marker in word 1 across a reset of lane %0d", lane), waited);
+      if (waited > longest) longest = waited;
+    end
+    $display("CASE deskew_marked_reads: 6 lane resets among 16 marked responses, all answered %0d core cycles after the reset at most, bound %0d",
+             longest, bound);
+  endtask
+
+  // The port's link reset retrains both ends, and one lane loses its word of
+  // the neighbor's first 8 training flits, then of its first 12.
+  task automatic run_deskew_lost_words();
+    int waited;
+    int longest [2];
+    int bound [2];
+    configure_maps(0, 0);
+    neighbor.answer_mode = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      int lane;
+      int lost;
+      lane = trial % 4;
+      lost = (trial < 4) ? 8 : 12;
+      bound[trial / 4] = (lost + 12) * TRAINING_INTERVAL;
+      if (trial % 4 == 0) longest[trial / 4] = 0;
+      wait_cycles(100);
+      neighbor.training_drop_lanes.delete();
+      repeat (lost) neighbor.training_drop_lanes.push_back(4'b0001 << lane);
+      pulse_resets(0, 1, 4'h0, 20.0);
+      issue(4'd0, random_address(0), '0, '0);
+      answered_within(bound[trial / 4], $sformatf("lane %0d lost its word of %0d training flits", lane, lost), waited);
+      if (neighbor.training_drop_lanes.size() != 0)
+        fail($sformatf("the link came up before lane %0d lost its word of %0d training flits", lane, lost));
+      neighbor.training_drop_lanes.delete();
+      if (waited > longest[trial / 4]) longest[trial / 4] = waited;
+    end
+    $display("CASE deskew_lost_words: one lane lost 8 training words, read answered after %0d core cycles at most, bound %0d; lost 12, after %0d, bound %0d",
+             longest[0], bound[0], longest[1], bound[1]);
+  endtask
+
+  // One receive lane reset is held for 4 to 30 training intervals, and the
+  // neighbor retrains once the port is DOWN. It takes no training flit of
+  // the port until the reset ends, so it trains throughout, and the other
+  // three lanes fill with its training words.
+  task automatic run_long_lane_reset();
+    int periods [5] = '{4, 8, 12, 20, 30};
+    int bound;
+    int waited;
+    int longest;
+    bound = 16 * TRAINING_INTERVAL;
+    longest = 0;
+    configure_maps(0, 0);
+    neighbor.answer_mode = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      int lane;
+      real length;
+      lane = random_range(0, 3);
+      length = (periods[trial % 5] * TRAINING_INTERVAL + random_range(0, 23)) * core_period;
+      wait_cycles(100);
+      fork
+        pulse_resets(0, 0, 4'(1 << lane), length);
+        begin
+          wait_cycles(random_range(8, 8 + TRAINING_INTERVAL - 1));
+          neighbor.retrain_due = 1;
+        end
+      join
+      issue(4'd0, random_address(0), '0, '0);
+      answered_within(bound, $sformatf("lane %0d reset held %0.1f ns while the neighbor trained", lane, length), waited);
+      note($sformatf("lane %0d reset held %0.1f ns: read answered %0d core cycles after it", lane, length, waited));
+      if (waited > longest) longest = waited;
+    end
+    $display("CASE long_lane_reset: 10 lane resets of 4 to 30 training intervals, read answered %0d core cycles after the reset at most, bound %0d",
+             longest, bound);
+  endtask
+
+  // Data with the marker in two or more lane words crosses both ways without
+  // a retrain, at tracker entry 511, whose header holds one training value,
+  // and at entry 0.
+  task automatic run_marked_data();
+    int bound;
+    int waited;
+    int longest;
+    int unsigned trainings;
+    int port_round;
+    bound = 600;
+    longest = 0;
+    configure_maps(0, 0);
+    neighbor.answer_mode = 0;
+    wait_cycles(100);
+    trainings = neighbor.trainings;
+    port_round = neighbor.peer_round;
+    for (int trial = 0; trial < 4; trial++) begin
+      int entry;
+      logic [3:0] read_words;
+      logic [3:0] write_words;
+      logic [255:0] data;
+      Txn read;
+      Txn write;
+      Txn read_back;
+      entry = (trial % 2 == 0) ? 511 : 0;
+      read_words = (trial < 2) ? 4'b0110 : 4'b1111;
+      write_words = (trial < 2) ? 4'b0101 : 4'b1111;
+
+      // a far line read
+      data = random256();
+      for (int word = 0; word < 4; word++) if (read_words[word]) data[64*word + 40 +: 24] = MARKER;
+      read = make_request(4'd0, random_address(0), '0, '0);
+      place_far_line(read.addr, data);
+      advance_tracker(entry);
+      request_queue.push_back(read);
+      answered_within(bound, $sformatf("read of a line with the marker in words %b", read_words), waited);
+      if (waited > longest) longest = waited;
+
+      // a write read back
+      data = random256();
+      for (int word = 0; word < 4; word++) if (write_words[word]) data[64*word + 40 +: 24] = MARKER;
+      write = make_request(4'd1, random_address(0), '1, data);
+      read_back = make_request(4'd0, write.addr, '0, '0);
+      advance_tracker(entry);
+      request_queue.push_back(write);
+      request_queue.push_back(read_back);
+      answered_within(bound, $sformatf("write with the marker in words %b, read back", write_words), waited);
+      if (waited > longest) longest = waited;
+      if (read.index != entry || write.index != entry)
+        fail($sformatf("marked read and write took tracker entries %0d and %0d, expected %0d", read.index, write.index, entry));
+    end
+    if (neighbor.trainings != trainings || neighbor.peer_round != port_round || neighbor.peer_training)
+      fail($sformatf("the link retrained while marked data crossed: neighbor trainings %0d to %0d, port round %0d to %0d",
+                     trainings, neighbor.trainings, port_round, neighbor.peer_round));
+    $display("CASE marked_data: 4 marked reads and 4 marked writes read back at entries 511 and 0, answered %0d core cycles after issue at most, bound %0d, %0d retrains",
+             longest, bound, neighbor.trainings - trainings);
+  endtask
+
   // start-up
   initial begin
     real period;
@@ -1445,6 +1683,11 @@ module tb_mfp;
       "phases": run_phases();
       "backlog": run_backlog();
       "nak_wait": run_nak_wait();
+      "deskew_index_error": run_deskew_index_error();
+      "deskew_marked_reads": run_deskew_marked_reads();
+      "deskew_lost_words": run_deskew_lost_words();
+      "long_lane_reset": run_long_lane_reset();
+      "marked_data": run_marked_data();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

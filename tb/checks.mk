@@ -462,3 +462,30 @@ credit-reserve-rates:
 	  if [ -z "$$rate" ]; then rate="no figure"; status=1; fi; \
 	  printf '%-26s %-10s seed %s  %-9s %s\n' $${run%%/*} $$(echo $${run#*/} | tr . ' ') "$$rate" "$${verdict:-no verdict}"; \
 	done; exit $$status
+
+# Cases of the deskew and the flit class (specification, Training and Control
+# flits), each at four seeds. Every run must pass and print its case line.
+DESKEW_CLASS_DIR := $(CHECKS_DIR)/deskew_class
+DESKEW_CLASS_RTL ?= rtl
+DESKEW_CLASS_CASES := deskew_index_error deskew_marked_reads deskew_lost_words long_lane_reset marked_data
+DESKEW_CLASS_SEEDS ?= 1 2 3 4
+
+.PHONY: deskew-class-cases
+
+deskew-class-cases: SIMULATION_THREADS ?= 2
+deskew-class-cases: LATE_SYNC_JOBS := 3
+
+deskew-class-cases:
+	rm -rf $(DESKEW_CLASS_DIR)
+	$(call late_sync_files,$(DESKEW_CLASS_RTL),$(DESKEW_CLASS_DIR)/files.f)
+	$(call late_sync_runs,$(DESKEW_CLASS_DIR),$(DESKEW_CLASS_SEEDS),$(DESKEW_CLASS_CASES))
+	@status=0; for case in $(DESKEW_CLASS_CASES); do for seed in $(DESKEW_CLASS_SEEDS); do \
+	  log=$(DESKEW_CLASS_DIR)/$$case.$$seed.log; \
+	  exit_code=$$(cat $(DESKEW_CLASS_DIR)/$$case.$$seed.status); \
+	  first=$$(grep -m1 -E '^BENCH (FAIL at|PASS)' $$log); \
+	  result=$$(sed -n "s/^CASE $$case: //p" $$log); \
+	  echo "$$case seed $$seed: $${first:-no verdict} (exit $$exit_code)$${result:+; $$result}"; \
+	  if [ "$$exit_code" != 0 ] || [ "$$first" != "BENCH PASS" ] || [ -z "$$result" ]; then status=1; fi; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "deskew-class-cases: not every run passed"; fi; \
+	exit $$status

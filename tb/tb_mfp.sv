@@ -1563,7 +1563,7 @@ module tb_mfp;
     int longest;
     int unsigned trainings;
     int port_round;
-    bound = 600;
+    bound = 200;
     longest = 0;
     configure_maps(0, 0);
     neighbor.answer_mode = 0;

@@ -467,7 +467,8 @@ credit-reserve-rates:
 # flits), each at four seeds. Every run must pass and print its case line.
 DESKEW_CLASS_DIR := $(CHECKS_DIR)/deskew_class
 DESKEW_CLASS_RTL ?= rtl
-DESKEW_CLASS_CASES := deskew_index_error deskew_marked_reads deskew_lost_words long_lane_reset marked_data
+DESKEW_CLASS_CASES := deskew_index_error deskew_marked_reads deskew_lost_words long_lane_reset marked_data \
+  far_end_up_first
 DESKEW_CLASS_SEEDS ?= 1 2 3 4
 
 .PHONY: deskew-class-cases

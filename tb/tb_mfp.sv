@@ -1554,6 +1554,28 @@ module tb_mfp;
              longest, bound);
   endtask
 
+  // The neighbor retrains, so it comes up first and writes its replay start
+  // right behind its last training flit, which the port still needs in TRAIN.
+  // A read issued with the retrain must be answered within the bound.
+  task automatic run_far_end_up_first();
+    int bound;
+    int waited;
+    int longest;
+    bound = 12 * TRAINING_INTERVAL;
+    longest = 0;
+    configure_maps(0, 0);
+    neighbor.answer_mode = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      wait_cycles(random_range(100, 100 + TRAINING_INTERVAL));
+      neighbor.retrain_due = 1;
+      issue(4'd0, random_address(0), '0, '0);
+      answered_within(bound, "a read across a retrain of the neighbor", waited);
+      if (waited > longest) longest = waited;
+    end
+    $display("CASE far_end_up_first: 6 retrains of the neighbor, read answered %0d core cycles after the retrain at most, bound %0d",
+             longest, bound);
+  endtask
+
   // Data with the marker in two or more lane words crosses both ways without
   // a retrain, at tracker entry 511, whose header holds one training value,
   // and at entry 0.
@@ -1688,6 +1710,7 @@ module tb_mfp;
       "deskew_lost_words": run_deskew_lost_words();
       "long_lane_reset": run_long_lane_reset();
       "marked_data": run_marked_data();
+      "far_end_up_first": run_far_end_up_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

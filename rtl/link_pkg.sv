@@ -86,6 +86,7 @@ package link_pkg;
 
   // timers, in core cycles
   localparam int TRAINING_INTERVAL = 24;
+  localparam int QUIET_CYCLES = 16;
   localparam int NAK_REPEAT_CYCLES = 128;
   localparam int NAK_REPEATS = 3;
   localparam int NAKS_WITHOUT_PROGRESS = 3;

@@ -162,6 +162,9 @@ module link_tx
   logic [11:0]             replay_part;
   logic [4:0]              training_timer;
   logic [3:0]              training_index;
+  logic [4:0]              quiet_timer;
+  logic                    quiet;
+  logic                    tx_drained;
   logic [4:0]              idle_cycles;
   logic [9:0]              ack_timer;
   logic [9:0]              credit_timer;
@@ -285,13 +288,16 @@ module link_tx
   logic control_go;
   logic sequenced_go;
 
+  // A far end in TRAIN discards each lane down to its newest word, so a
+  // training flit must reach the lanes alone: in UP it waits for an empty
+  // pipeline and transmit FIFO, and no flit follows it for QUIET_CYCLES.
   assign training_want = (link_state == LINK_TRAIN || (up && echo_due)) && training_timer == 5'd0;
   assign training_pick = !pipe_slot && training_want;
-  assign nak_pick = !pipe_slot && !training_want && up && nak_due && control_credit;
-  assign start_pick = !pipe_slot && !training_want && !nak_pick && up && start_due && reserved_bound == '0 && control_credit;
-  assign replay_pick = !pipe_slot && !training_want && !nak_pick && !start_due && up && replaying && replay_data_valid && !refresh_now && credits >= CREDIT_WIDTH'(2);
-  assign refresh_pick = !pipe_slot && !training_want && !nak_pick && !start_pick && !replay_pick && up && (refresh_now || refresh_idle) && refresh_credit;
-  assign training_go = training_pick && room;
+  assign nak_pick = !pipe_slot && !training_want && !quiet && up && nak_due && control_credit;
+  assign start_pick = !pipe_slot && !training_want && !quiet && !nak_pick && up && start_due && reserved_bound == '0 && control_credit;
+  assign replay_pick = !pipe_slot && !training_want && !quiet && !nak_pick && !start_due && up && replaying && replay_data_valid && !refresh_now && credits >= CREDIT_WIDTH'(2);
+  assign refresh_pick = !pipe_slot && !training_want && !quiet && !nak_pick && !start_pick && !replay_pick && up && (refresh_now || refresh_idle) && refresh_credit;
+  assign training_go = training_pick && room && (!up || (tx_drained && reserved_bound == '0));
   assign nak_go = nak_pick && room;
   assign start_go = start_pick && room;
   assign replay_go = replay_pick && room;
@@ -623,7 +629,10 @@ module link_tx
     end
     if (replay_go && replay_data_sequence + 8'd1 == next_sequence)
       replaying_next = 1'b0;
-    if ((counts_apply && far_nak) || ack_timeout || link_start) begin
+    // An answer in UP goes to a far end that still trains and has discarded
+    // every flit since this end came up, so the replay follows it as after
+    // training.
+    if ((counts_apply && far_nak) || ack_timeout || link_start || (training_go && up)) begin
       start_due_next = 1'b1;
       start_sequence_next = oldest_next;
       replaying_next = 1'b0;
@@ -691,6 +700,9 @@ module link_tx
     if (rst) begin
       training_timer <= 5'd0;
       training_index <= 4'd0;
+      quiet_timer <= 5'd0;
+      quiet <= 1'b0;
+      tx_drained <= 1'b0;
       idle_cycles <= 5'd0;
       ack_timer <= 10'd0;
       credit_timer <= 10'd0;
@@ -702,6 +714,14 @@ module link_tx
       end else if (training_timer != 5'd0) begin
         training_timer <= training_timer - 5'd1;
       end
+      if (training_go) begin
+        quiet_timer <= 5'(QUIET_CYCLES - 1);
+        quiet <= 1'b1;
+      end else if (quiet_timer != 5'd0) begin
+        quiet_timer <= quiet_timer - 5'd1;
+        quiet <= quiet_timer != 5'd1;
+      end
+      tx_drained <= tx_level == '0 && !tx_push;
       if (tx_push)
         idle_cycles <= 5'd0;
       else if (idle_cycles < 5'(REFRESH_IDLE_CYCLES))
@@ -769,7 +789,7 @@ module link_tx
   assign credits_fit = covers(credit_margin, spent) && covers(depth_margin, 3'(admitted));
   assign level_fits = level_within(tx_level, level_limit, 3'(admitted) + 3'(tx_advance));
   assign window_fits = covers(window_margin, 3'(admitted));
-  assign control_waits = start_due_next || replaying_next || nak_due || (echo_due && training_timer <= 5'd1) || refresh_now || refresh_idle;
+  assign control_waits = start_due_next || replaying_next || nak_due || echo_due || quiet || refresh_now || refresh_idle;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -806,6 +826,8 @@ module link_tx
     next_part == crc_seed_share({4'h0, next_sequence}) && replay_part == crc_seed_share({4'h0, replay_data_sequence}));
   training_up_bit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     training_go |-> training_words[CONTROL_UP_BIT] == up && !(up && training_new_session) && flit_header == TRAINING_HEADER);
+  training_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    (quiet |-> !tx_push || training_go) && (training_go && up |-> tx_level == '0 && !(s5_valid || s6_valid)));
   pipe_stages_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) !(s5_valid && s6_valid));
   pipe_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) pipe_push |-> credits >= CREDIT_WIDTH'(2));
   pipe_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));

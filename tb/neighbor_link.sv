@@ -43,6 +43,10 @@ module neighbor_link
   int nak_ignore = 0;
   bit retrain_due = 0;
   int seen_hold = 0;
+  int seen_out_faults = 0;
+  int seen_in_faults = 0;
+  bit late_session_flit = 0;
+  int late_flit_accepts = 6;
   string name = "neighbor";
 
   // observations for the tests
@@ -69,12 +73,23 @@ module neighbor_link
   int unsigned nak_repeats_received = 0;
   int unsigned split_starts = 0;
   realtime ignored_nak_time = -1.0;
+  int unsigned answers_received = 0;
+
+  // one new-session flit held back: 0 armed, 1 holding the far end's seen
+  // flit, 2 written and held, 3 sent
+  int late_flit_step = 0;
+  OutFlit late_flit = null;
+  longint unsigned late_flit_cycle = 0;
+  logic [7:0] late_flit_expected = 0;
   event response_driven;
 
   // peer checks that depend on the bench's resets
   bit expect_new_session = 1;
+  bit session_flit_due = 0;
+  realtime reset_time = 0;
   bit peer_seen_in_session = 0;
   realtime new_session_unsure_until = 0;
+  realtime cleared_unsure_until = 0;
   realtime peer_nontraining_time = 0;
   realtime peer_training_time = -1.0e9;
   int unsigned peer_training_behind = 0;
@@ -149,6 +164,7 @@ module neighbor_link
   bit sent_seen;
   bit got_seen;
   bit echo_due;
+  bit good_flit_in_up;
   bit pop_report_due;
   bit new_session_out;
   bit nak_pending;
@@ -250,6 +266,7 @@ module neighbor_link
     sent_seen = 0;
     got_seen = 0;
     echo_due = 0;
+    good_flit_in_up = 0;
     credits = 0;
     pop_view = 0;
     sent_ack = 0;
@@ -323,6 +340,7 @@ module neighbor_link
     sent_seen = 0;
     got_seen = 0;
     echo_due = 0;
+    good_flit_in_up = 0;
     pop_report_due = 0;
     new_session_out = 1;
     nak_pending = 0;
@@ -346,6 +364,15 @@ module neighbor_link
     view_exact = 0;
     if (credit_base != peer_written) new_credit_epoch(peer_written);
     clear_session();
+    late_flit_step = 0;
+    late_flit = null;
+
+    // the far end must set new session once it has taken one of ours
+    expect_new_session = 1;
+    peer_seen_in_session = 0;
+    cleared_unsure_until = 1.0e12;
+    session_flit_due = 1;
+    reset_time = $realtime;
   endfunction
 
   initial begin
@@ -426,6 +453,10 @@ module neighbor_link
           if (in_inject_next != 0 && in_words[lane] == in_inject_at) begin
             kind = in_inject_next;
             target_lane = in_inject_lane;
+          end else if (lane == 0 && seen_in_faults > 0 && has_marker(word) && word[33]) begin
+            kind = 1;
+            target_lane = 0;
+            seen_in_faults--;
           end else if (in_inject_permille > 0 && (hash % 1000) < in_inject_permille) begin
             kind = pick_kind(hash >> 10);
             target_lane = (hash >> 16) % 4;
@@ -748,6 +779,7 @@ module neighbor_link
                                          input word_info_t info);
     bit session;
     bit seen_bit;
+    bit up_bit;
     logic [1:0] flit_round;
     logic [1:0] echo;
     for (int lane = 0; lane < 4; lane++) begin
@@ -755,26 +787,47 @@ module neighbor_link
       if (words[lane][39:36] != words[0][39:36])
         fail($sformatf("%s: training flit with unequal lane indices", who()));
     end
-    if (header != 16'h0000) fail($sformatf("%s: training flit header %h, expected zero counts", who(), header));
+    if (header != TRAINING_HEADER)
+      fail($sformatf("%s: training flit header %h, expected %h", who(), header, TRAINING_HEADER));
     if (payload[23:8] != 0 || payload[31:26] != 0)
       fail($sformatf("%s: training flit with nonzero counts %h", who(), payload[31:8]));
+    if (payload[7:5] != 0) fail($sformatf("%s: training flit type byte %h", who(), payload[7:0]));
     session = payload[32];
     seen_bit = payload[33];
+    up_bit = payload[4];
     flit_round = payload[35:34];
     echo = payload[25:24];
+    if (up_bit && (session || !seen_bit))
+      fail($sformatf("%s: training flit written in UP with new session %0d and seen %0d", who(), session, seen_bit));
+
     // the far end clears its new-session bit once it has come up, which can
     // happen while a stale new-session flit keeps this end in TRAIN
-    if ($realtime > new_session_unsure_until && session && !expect_new_session)
+    if ($realtime > new_session_unsure_until && $realtime > cleared_unsure_until && session && !expect_new_session)
       fail($sformatf("%s: training flit with the new-session bit outside a new session", who()));
-    if ($realtime > new_session_unsure_until && !session && expect_new_session) begin
+    if ($realtime > new_session_unsure_until && $realtime > cleared_unsure_until && !session && expect_new_session) begin
       if (!peer_seen_in_session)
-        fail($sformatf("%s: new-session bit cleared before the far end could have come up", who()));
+        fail($sformatf("%s: training flit without the new-session bit before the far end could have come up in a new session",
+                       who()));
       expect_new_session = 0;
     end
     if (session && payload[33]) peer_seen_in_session = 1;
 
+    // An answer comes from a far end in UP, in the round whose training
+    // flits we took, for a training flit that we wrote in TRAIN.
+    if (up_bit) begin
+      answers_received++;
+      if (peer_round != int'(flit_round))
+        fail($sformatf("%s: training flit written in UP in round %0d, which the far end did not train in", who(),
+                       flit_round));
+      else if (peer_echo_owed == 0)
+        fail($sformatf("%s: training flit written in UP in round %0d, answering no training flit of ours written in TRAIN",
+                       who(), flit_round));
+      else
+        peer_echo_owed--;
+    end
+
     // rounds of the far end, which restart at its core reset
-    if (peer_round != int'(flit_round) || (session && !peer_training)) begin
+    if (!up_bit && (peer_round != int'(flit_round) || (session && !peer_training))) begin
       peer_round = flit_round;
       peer_round_start = captured;
       peer_round_seen = 0;
@@ -782,12 +835,9 @@ module neighbor_link
       peer_echo_owed = 0;
       peer_echo_checked = 0;
       for (int r = 0; r < 4; r++) driven_echo_time[r] = -1.0e9;
-    end else if (!peer_training) begin
-      if (peer_echo_owed == 0)
-        fail($sformatf("%s: training flit of round %0d after the far end came up in that round, answering no training flit of ours",
-                       who(), flit_round));
-      else
-        peer_echo_owed--;
+    end else if (!up_bit && !peer_training) begin
+      fail($sformatf("%s: training flit written in TRAIN in round %0d after the far end came up in that round",
+                     who(), flit_round));
     end
     if (seen_bit) begin
       peer_echo_time[echo] = captured;
@@ -797,8 +847,9 @@ module neighbor_link
       peer_round_seen = 1;
     end
 
-    if (seen_bit && good_training_driven < peer_nontraining_time - 20.0 * link_period)
+    if (seen_bit && !up_bit && good_training_driven < peer_nontraining_time - 20.0 * link_period)
       fail($sformatf("%s: training flit with seen set before any of ours arrived in this training", who()));
+    if (up_bit && peer_training) check_peer_up(captured);
 
     // A training flit captured right behind other words can have waited one
     // link cycle for each of them in the far transmit FIFO.
@@ -867,33 +918,42 @@ module neighbor_link
                                         input word_info_t info);
     bit session;
     bit seen_bit;
+    bit up_bit;
     logic [1:0] flit_round;
     logic [1:0] echo;
-    bit echo_answer;
-    echo_answer = state == UP && !peer_training;
     check_training(words, header, payload, captured, info);
     session = payload[32];
     seen_bit = payload[33];
+    up_bit = payload[4];
     flit_round = payload[35:34];
     echo = payload[25:24];
-    pops = 0;
-    pops_total = 0;
-    sent_pops = 0;
-    pop_report_due = 0;
-    new_credit_epoch(info.written);
-    if (echo_answer) taken_exact = 0;
+
+    // an answer written in UP takes no part in the credit counts
+    if (!up_bit) begin
+      pops = 0;
+      pops_total = 0;
+      sent_pops = 0;
+      pop_report_due = 0;
+      new_credit_epoch(info.written);
+    end
     trained_skew = popped_skew;
-    // a far core reset restarts its round, so the new-session bit alone also retrains
-    if (state == UP && session)
-      enter_train($sformatf("training flit of round %0d with the new-session bit", flit_round));
-    else if (state == UP && flit_round != far_round)
+
+    // A far core reset restarts its round, so the new-session bit alone also
+    // retrains. A new-session flit with seen set of our far round was written
+    // before the far end came up in the session that this UP joined, unless a
+    // flit that the far end wrote in UP has already arrived.
+    if (state == UP && flit_round != far_round)
       enter_train($sformatf("training flit of round %0d, UP began with %0d", flit_round, far_round));
+    else if (state == UP && session && (!seen_bit || good_flit_in_up))
+      enter_train($sformatf("training flit of round %0d with the new-session bit", flit_round));
     if (state == UP) begin
-      view_exact = 0;
-      if (seen_bit && echo != round) echo_due = 1;
+      if (!up_bit) echo_due = 1;
       return;
     end
-    if (session) clear_session();
+    if (session) begin
+      clear_session();
+      new_session_out = 1;
+    end
     seen = 1;
 
     // a new far round needs a seen flit that echoes it before we go UP
@@ -981,6 +1041,7 @@ module neighbor_link
     end
     if (kind != 2'd0 || payload[3:0] != 4'd4) pop_report_due = 1;
     peer_nontraining_time = captured;
+    good_flit_in_up = 1;
     check_peer_up(info.captured);
 
     // the far end at its last credit or past it, with a NAK of its own pending
@@ -1136,8 +1197,35 @@ module neighbor_link
       empty_cycles = 0;
     end
     if (pop_hold || state == DOWN) return;
+
+    // The far end's seen flit waits until we have written a seen flit and
+    // one more training flit after it, so that the far end is UP.
+    if (state == TRAIN && late_session_flit && late_flit_step <= 1 && seen && new_session_out && seen_flit_ahead()) begin
+      late_flit_step = 1;
+      return;
+    end
     if (state == TRAIN) deskew();
     else if (holding == 4) pop_flit();
+  endfunction
+
+  // the four heads hold one training flit with seen set that echoes our round
+  function automatic bit seen_flit_ahead();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (visible(lane) == 0 || !has_marker(rx_fifo[lane][0])) return 0;
+      if (rx_fifo[lane][0][39:36] != rx_fifo[0][0][39:36]) return 0;
+    end
+    return rx_fifo[0][0][33] && rx_fifo[0][0][25:24] == round;
+  endfunction
+
+  // the held flit goes once we have accepted enough of the far end's flits in UP
+  function automatic void release_late_flit();
+    if (late_flit_step != 2) return;
+    if (!(state == UP && expected_seq >= 8'(late_flit_accepts)) && cycle < late_flit_cycle + 400) return;
+    late_flit_step = 3;
+    late_flit_expected = expected_seq;
+    late_session_flit = 0;
+    note($sformatf("%s: new-session flit sent %0d core cycles late, after %0d flits accepted in UP", who(),
+                   cycle - late_flit_cycle, expected_seq));
   endfunction
 
   // transmit side
@@ -1146,7 +1234,7 @@ module neighbor_link
                                      input bit sequenced, input logic [7:0] sequence_number);
     OutFlit flit;
     flit = new();
-    flit.header = training ? 16'h0000 : {pops[1:0], expected_seq[1:0], status, index, kind};
+    flit.header = training ? TRAINING_HEADER : {pops[1:0], expected_seq[1:0], status, index, kind};
     flit.payload = payload;
     flit.crc = crc12(payload, flit.header, crc_start(sequenced, sequence_number));
     flit.written = $realtime;
@@ -1191,6 +1279,7 @@ module neighbor_link
     logic [255:0] payload;
     payload = '0;
     payload[3:0] = 4'd1;
+    payload[4] = state == UP;
     payload[25:24] = seen_out ? far_round : 2'd0;
     payload[32] = new_session_out;
     payload[33] = seen_out;
@@ -1291,7 +1380,12 @@ module neighbor_link
         if (!round_written) round_cycle = cycle;
         round_written = 1;
         held = cycle < round_cycle + seen_hold;
+        if (late_flit_step == 1 && sent_seen && seen && !held) late_flit_step = 2;
         write_training(seen && !held);
+        if (late_flit_step == 2 && late_flit == null) begin
+          late_flit = transmit_queue[$];
+          late_flit_cycle = cycle;
+        end
 
         // a held seen bit goes out exactly seen_hold cycles after the round's first training flit
         if (held && round_cycle + seen_hold - cycle < 48) training_timer = int'(round_cycle + seen_hold - cycle);
@@ -1304,12 +1398,11 @@ module neighbor_link
     end
     if (state != UP) return;
 
-    // one training flit in answer to a far end that missed our round
+    // one training flit in answer to a far end that still trains
     if (echo_due && training_timer == 0) begin
       write_training(seen);
       echo_due = 0;
       echo_answers_sent++;
-      view_exact = 0;
       return;
     end
 
@@ -1362,6 +1455,7 @@ module neighbor_link
       release_answers();
       receive_step();
       transmit_step();
+      release_late_flit();
     end
   end
 
@@ -1410,7 +1504,16 @@ module neighbor_link
       if (drive.flit.seen) begin
         // keep the first, because a later flit can reach the far end after it came up
         if (driven_echo_time[drive.flit.echo] < 0) driven_echo_time[drive.flit.echo] = $realtime;
-        if (int'(drive.flit.echo) != peer_round) peer_echo_owed++;
+      end
+
+      // a far end in UP answers each flit written in TRAIN at most once
+      if (!drive.flit.payload[4]) peer_echo_owed++;
+
+      // after our core reset the far end clears its session on our first
+      // new-session flit, and its flits already on the way lack the bit
+      if (session_flit_due && drive.flit.payload[32] && drive.flit.written > reset_time) begin
+        session_flit_due = 0;
+        cleared_unsure_until = $realtime + 60.0 * core_period;
       end
     end
     if (!drive.flit.training && drive.flit.pop_epoch == credit_epoch && drive.flit.pops > reported_pops)
@@ -1431,7 +1534,8 @@ module neighbor_link
     int unsigned hash;
     drive = new();
     flit = null;
-    if (transmit_queue.size() > 0 && $realtime - transmit_queue[0].written >= 1.5 * link_period)
+    if (transmit_queue.size() > 0 && $realtime - transmit_queue[0].written >= 1.5 * link_period &&
+        !(late_flit_step == 2 && transmit_queue[0] == late_flit))
       flit = transmit_queue.pop_front();
     if (flit != null) begin
       drive.flit = flit;
@@ -1457,6 +1561,13 @@ module neighbor_link
       if (kind == 2) for (int lane = 0; lane < 4; lane++) drive.word[lane] = '0;
       if (kind == 3) drive.word[target_lane] = '0;
 
+      // crc[0] is F[16], which lane 2 carries in control bit 3
+      if (flit.training && flit.seen && seen_out_faults > 0 && kind == 0) begin
+        drive.word[2][67] = ~drive.word[2][67];
+        kind = 1;
+        seen_out_faults--;
+      end
+
       // lane words lost from our next training flits, one mask a flit
       if (flit.training && training_drop_lanes.size() > 0) begin
         logic [3:0] lanes;
@@ -1473,10 +1584,10 @@ module neighbor_link
         out_injected++;
         last_out_inject = $realtime;
       end
-      if (flit.training) begin
+      if (flit.training && !flit.payload[4]) begin
         for (int lane = 0; lane < 4; lane++) driven_words[lane] = 0;
         note_limit();
-      end else begin
+      end else if (!flit.training) begin
         for (int lane = 0; lane < 4; lane++) if (drive.word[lane][64]) driven_words[lane]++;
       end
     end

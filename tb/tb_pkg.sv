@@ -3,6 +3,7 @@
 package tb_pkg;
 
   localparam logic [23:0] MARKER = 24'h5AC396;
+  localparam logic [15:0] TRAINING_HEADER = 16'h0FFC;
   localparam logic [11:0] CRC_POLY = 12'h80F;
 
   // run-wide state

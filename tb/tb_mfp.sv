@@ -238,6 +238,7 @@ module tb_mfp;
   int gap_length = 0;
   int unsigned stream_left = 0;
   bit hold_requests = 0;
+  bit far_outcome_open = 0;
   int stream_write_percent = 0;
   int stream_error_percent = 0;
   int stream_config_percent = 0;
@@ -318,6 +319,11 @@ module tb_mfp;
     if (taken) begin
       current.accept_number = neighbor.in_words[0];
       board.accept(current, $realtime);
+      if (far_outcome_open && current.far) begin
+        current.far_error_allowed = 1;
+        current.may_vanish = 1;
+        board.model.mark_unknown(current);
+      end
       current = null;
       last_progress = cycle;
     end
@@ -1360,6 +1366,261 @@ module tb_mfp;
     wait_drained();
   endtask
 
+  // bounded waits, each giving the core cycles waited
+  task automatic wait_replay_start(input int unsigned starts, input int bound, output int waited);
+    waited = 0;
+    while (!(neighbor.state == 2 && neighbor.replay_starts_received > starts) && waited < bound) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_drained_within(input int bound, input string name);
+    int waited;
+    waited = 0;
+    while ((request_queue.size() > 0 || current != null || board.expected.size() > 0) && waited < bound) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= bound) begin
+      $display("%s: FAIL, %0d requests not answered within %0d core cycles of the last", name, board.expected.size(), bound);
+      fail($sformatf("%0d requests not answered within %0d core cycles of the last", board.expected.size(), bound));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_answered(input int unsigned count, input int bound, output int waited);
+    waited = 0;
+    while (board.answered < count && waited < bound) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // The neighbor's core resets alone under writes, once at each of 28 core
+  // cycles of a period that is common to the writes (7 cycles) and the link
+  // clock pattern (4 cycles), so that its first new-session flit meets a
+  // write header in every stage of the port's pipeline.
+  int unsigned paced = 0;
+  bit pacing = 0;
+
+  task automatic run_far_core_resets();
+    int worst_up = 0;
+    int worst_admit = 0;
+    configure_maps(0, 0);
+    neighbor.answer_mode = 1;
+    pacing = 1;
+    fork
+      while (pacing) begin
+        @(posedge core_clk);
+        paced++;
+        if (paced % 7 == 0 && request_queue.size() == 0) issue(4'd1, random_address(0), random32(), random256());
+      end
+    join_none
+    for (int trial = 0; trial < 28; trial++) begin
+      int port_round;
+      int unsigned starts;
+      int unsigned accepted;
+      int waited;
+      wait_cycles(random_range(80, 120));
+      port_round = neighbor.peer_round;
+      starts = neighbor.replay_starts_received;
+      // A request taken from here until the port is seen to train can be
+      // answered far-side error before the bench sees the clear.
+      neighbor_rst_n = 0;
+      #(2.0 * link_period);
+      board.far_reset();
+      far_outcome_open = 1;
+      #(20.0 - 2.0 * link_period);
+      while (paced % 28 != trial) @(posedge core_clk);
+      #(random_range(0, 999) * core_period / 1000.0);
+      neighbor_rst_n = 1;
+
+      // Once the port trains it admits nothing until it is up again. The
+      // requests in S1 to S4 at its session clear (two in S1, one in each of
+      // the others) can go to the new session.
+      waited = 0;
+      while (!(neighbor.peer_training && neighbor.peer_round != port_round) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 400) begin
+        $display("far_core_resets: FAIL, the port stayed UP for 400 core cycles after neighbor core reset %0d", trial + 1);
+        fail($sformatf("the port stayed UP for 400 core cycles after neighbor core reset %0d", trial + 1));
+        finish_run();
+      end
+      board.far_reset_unsure(5);
+      far_outcome_open = 0;
+
+      wait_replay_start(starts, 1000, waited);
+      if (waited >= 1000) begin
+        $display("far_core_resets: FAIL, no replay start from the port within 1000 core cycles of neighbor core reset %0d",
+                 trial + 1);
+        fail($sformatf("no replay start from the port within 1000 core cycles of neighbor core reset %0d", trial + 1));
+        finish_run();
+      end
+      if (waited > worst_up) worst_up = waited;
+
+      accepted = board.accepted;
+      waited = 0;
+      while (board.accepted == accepted && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 100) begin
+        $display("far_core_resets: FAIL, no write admitted within 100 core cycles of the link coming up after neighbor core reset %0d",
+                 trial + 1);
+        fail($sformatf("no write admitted within 100 core cycles of the link coming up after neighbor core reset %0d", trial + 1));
+        finish_run();
+      end
+      if (waited > worst_admit) worst_admit = waited;
+    end
+    pacing = 0;
+    wait_cycles(10);
+    wait_drained_within(3000, "far_core_resets");
+    $display("far_core_resets: 28 neighbor core resets, replay start within %0d core cycles and a write admitted within %0d after each, %0d requests answered, %0d far-side error",
+             worst_up, worst_admit, board.answered, board.far_errors_seen);
+  endtask
+
+  // The neighbor's core, link side and forwarded lane resets go together in
+  // traffic, and it trains 60 to 120 core cycles after the lanes. It holds
+  // the port's seen flit until it has written one more new-session flit, and
+  // sends that flit only after it has come up and accepted six of the port's
+  // sequenced flits, so the flit reaches a port that is UP.
+  task automatic run_late_session();
+    int made = 0;
+    configure_maps(0, 0);
+    neighbor.answer_mode = 1;
+    stream_write_percent = 40;
+    gap_percent = 10;
+    gap_longest = 1;
+    stream_left = 100000;
+    for (int trial = 0; trial < 3; trial++) begin
+      int waited;
+      int unsigned starts;
+      int unsigned answers;
+      wait_cycles(random_range(150, 250));
+
+      // every answer on the lanes reaches the port before its lanes reset
+      neighbor.answer_hold = 1;
+      wait_cycles(30);
+      starts = neighbor.replay_starts_received;
+      neighbor.late_session_flit = 1;
+      neighbor.late_flit_accepts = 6;
+      neighbor_rst_n = 0;
+      rx_rst_n = 4'h0;
+      #(random_range(20000, 31000) / 1000.0);
+      rx_rst_n = 4'hF;
+      wait_cycles(random_range(60, 96));
+
+      // the two newest requests can wait in S1 for the new session
+      board.far_reset_unsure(2);
+
+      // The neighbor comes out of reset as a training flit of the port is on
+      // the lanes, so that it takes one with seen clear before the port's first
+      // seen flit.
+      waited = 0;
+      while (!(tx_ctrl[0][0] && tx_data[0][63:40] == MARKER) && waited < 200) begin
+        #(link_period / 4.0);
+        waited++;
+      end
+      neighbor_rst_n = 1;
+      neighbor.answer_hold = 0;
+      answers = neighbor.answers_received;
+
+      waited = 0;
+      while (neighbor.late_flit_step != 3 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (neighbor.late_flit_step != 3) begin
+        $display("late_session: FAIL, the neighbor's last new-session flit was not sent within 2000 core cycles (trial %0d)",
+                 trial + 1);
+        fail("the neighbor's last new-session flit was not sent within 2000 core cycles");
+        finish_run();
+      end
+      if (neighbor.late_flit_expected >= 6) made++;
+      else
+        fail($sformatf("the neighbor sent its last new-session flit after accepting %0d flits in UP, not 6",
+                       neighbor.late_flit_expected));
+      wait_replay_start(starts, 2000, waited);
+      wait_cycles(300);
+      if (neighbor.answers_received == answers)
+        fail("the port did not answer the neighbor's late new-session flit with a training flit");
+    end
+    stream_left = 0;
+    wait_drained_within(3000, "late_session");
+    gap_percent = 0;
+    $display("late_session: %0d of 3 late new-session flits reached the port UP after the neighbor took six of its flits, %0d requests answered, %0d far-side error",
+             made, board.answered, board.far_errors_seen);
+  endtask
+
+  // three reads on a link that one end brought up while the other still trains
+  task automatic reads_after_lost_seen(input string side);
+    int unsigned answered;
+    int waited;
+    answered = board.answered;
+    for (int i = 0; i < 3; i++) issue(4'd0, random_address(0), '0, '0);
+    wait_answered(answered + 3, 2000, waited);
+    if (waited >= 2000) begin
+      $display("lost_seen: FAIL, %0d of 3 reads answered within 2000 core cycles after the %s seen flit failed",
+               board.answered - answered, side);
+      fail($sformatf("%0d of 3 reads answered within 2000 core cycles after the %s seen flit failed",
+                     board.answered - answered, side));
+      finish_run();
+    end
+    $display("lost_seen: the three reads after the %s seen flit failed were answered within %0d core cycles", side, waited);
+  endtask
+
+  // One seen flit fails its CRC on the idle link: first the neighbor's only
+  // one, as it retrains and comes up, then the port's only one after a reset
+  // of the port's link side. The end that is UP must answer the other's
+  // training flits.
+  task automatic run_lost_seen();
+    int waited;
+    int unsigned answers;
+    configure_maps(0, 0);
+    neighbor.answer_mode = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      wait_cycles(100);
+      answers = neighbor.echo_answers_sent;
+      neighbor.seen_out_faults = 1;
+      neighbor.retrain_due = 1;
+      waited = 0;
+      while (!(neighbor.seen_out_faults == 0 && neighbor.state == 2) && waited < 1000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 1000) begin
+        fail("the neighbor did not come up on its damaged seen flit within 1000 core cycles");
+        finish_run();
+      end
+      reads_after_lost_seen("neighbor's");
+      wait_link_up();
+      if (neighbor.echo_answers_sent == answers)
+        fail("the port came up after the neighbor's seen flit failed without a training flit of the neighbor in UP");
+
+      wait_cycles(100);
+      answers = neighbor.answers_received;
+      neighbor.seen_in_faults = 1;
+      pulse_resets(0, 1, 4'h0, 20.0);
+      waited = 0;
+      while (neighbor.seen_in_faults != 0 && waited < 1000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 1000) begin
+        fail("the port wrote no seen flit within 1000 core cycles of its link reset");
+        finish_run();
+      end
+      wait_cycles(30);
+      reads_after_lost_seen("port's");
+      wait_link_up();
+      if (neighbor.answers_received == answers)
+        fail("the neighbor came up after the port's seen flit failed without a training flit of the port in UP");
+    end
+  endtask
+
   task automatic run_phases();
     configure_maps(0, 0);
     neighbor.answer_mode = 0;
@@ -1442,6 +1703,9 @@ module tb_mfp;
       "far_reset": run_far_reset();
       "resets_alone": run_resets_alone();
       "resets_together": run_resets_together();
+      "far_core_resets": run_far_core_resets();
+      "late_session": run_late_session();
+      "lost_seen": run_lost_seen();
       "phases": run_phases();
       "backlog": run_backlog();
       "nak_wait": run_nak_wait();

@@ -163,6 +163,7 @@ package tb_pkg;
     bit may_vanish;
     bit dropped;
     bit far_error_required;
+    bit far_error_allowed;
     bit at_far;
     bit rsp_driven;
     realtime accept_time;
@@ -189,6 +190,7 @@ package tb_pkg;
       may_vanish = 0;
       dropped = 0;
       far_error_required = 0;
+      far_error_allowed = 0;
       at_far = 0;
       rsp_driven = 0;
       accept_time = 0;
@@ -350,6 +352,30 @@ package tb_pkg;
       end
     endfunction
 
+    // As far_reset, but the newest requests can still stand in S1 to S4 when
+    // the port's session is cleared and go to the new session, so they may
+    // have either outcome.
+    function void far_reset_unsure(input int unsigned newest);
+      int unsigned left;
+      left = newest;
+      for (int i = expected.size() - 1; i >= 0; i--) begin
+        Txn t;
+        t = expected[i];
+        if (!t.far || t.rsp_driven) continue;
+        if (left > 0) begin
+          left--;
+          if (!t.far_error_required) t.far_error_allowed = 1;
+          t.may_vanish = 1;
+        end else begin
+          t.far_error_required = 1;
+          t.far_error_allowed = 0;
+          t.may_vanish = 1;
+          t.dropped = 1;
+        end
+        model.mark_unknown(t);
+      end
+    endfunction
+
     // at a new session nothing that the port dropped can still arrive
     function void purge_dropped();
       Txn kept [$];
@@ -385,7 +411,7 @@ package tb_pkg;
                        tag, t.tag, t.serial, t.opcode, t.addr));
         return;
       end
-      if (t.far_error_required) begin
+      if (t.far_error_required || (t.far_error_allowed && status == 2'd1)) begin
         if (status != 2'd1)
           fail($sformatf("tag %0d: status %0d, expected far-side error after the neighbor's reset", tag, status));
         else if (data != 0)

@@ -8,7 +8,7 @@ CHECKS_RTL = $(if $(RTL_FILES),$(RTL_FILES),$(shell $(PYTHON) -c 'import json; p
 
 .PHONY: reset-x pointer-fault counts-fault gray-step gray-step-broken scan-flush scan-flush-broken late-sync \
   late-sync-phases late-sync-stress late-sync-broken launch-edge-broken free-rows-gate-broken lookup-gate-broken \
-  nak-credit-case nak-wait-case nak-wait-mutants link-session-cases
+  nak-credit-case nak-wait-case nak-wait-mutants
 
 # four-state reset run of the RTL, without the design's own assertions when
 # RESET_X_ASSERTIONS=off, and from a two-state start of the design when
@@ -371,6 +371,35 @@ nak-wait-case:
 	if [ $$status -ne 0 ]; then echo "nak-wait-case: the port did not retrain within the bound at every seed"; fi; \
 	exit $$status
 
+# Sessions and training answers: the neighbor's core reset under writes,
+# its late new-session flit after the port came up, and a lost seen flit on
+# either side. Every case at every seed must pass and print its result line.
+LINK_SESSION_DIR := $(CHECKS_DIR)/link_session
+LINK_SESSION_CASES := far_core_resets late_session lost_seen
+LINK_SESSION_SEEDS ?= 1 2 3 4
+LINK_SESSION_RTL ?= rtl
+
+.PHONY: link-session-cases
+
+link-session-cases: SIMULATION_THREADS ?= 2
+link-session-cases: LATE_SYNC_JOBS := 3
+
+link-session-cases:
+	rm -rf $(LINK_SESSION_DIR)
+	$(call late_sync_files,$(LINK_SESSION_RTL),$(LINK_SESSION_DIR)/files.f)
+	$(call late_sync_runs,$(LINK_SESSION_DIR),$(LINK_SESSION_SEEDS),$(LINK_SESSION_CASES))
+	@status=0; for case in $(LINK_SESSION_CASES); do for seed in $(LINK_SESSION_SEEDS); do \
+	  log=$(LINK_SESSION_DIR)/$$case.$$seed.log; \
+	  exit_code=$$(cat $(LINK_SESSION_DIR)/$$case.$$seed.status); \
+	  verdict=$$(grep -m1 -E '^BENCH (FAIL at|PASS)' $$log | cut -c1-160); \
+	  result=$$(grep -E "^$$case: " $$log | tail -1 | cut -c1-200); \
+	  echo "$$case seed $$seed: $${verdict:-no verdict} (exit $$exit_code)"; \
+	  echo "  $${result:-no result line}"; \
+	  if [ "$$exit_code" != 0 ] || [ "$$verdict" != "BENCH PASS" ] || [ -z "$$result" ] || echo "$$result" | grep -q ': FAIL'; then status=1; fi; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "link-session-cases: not every run passed"; fi; \
+	exit $$status
+
 # Mutants of the wait rule, each a patch on a copy of the RTL. The bench
 # must fail at every seed, in one of the mutant's runs, with its message as
 # the first failure.
@@ -462,30 +491,3 @@ credit-reserve-rates:
 	  if [ -z "$$rate" ]; then rate="no figure"; status=1; fi; \
 	  printf '%-26s %-10s seed %s  %-9s %s\n' $${run%%/*} $$(echo $${run#*/} | tr . ' ') "$$rate" "$${verdict:-no verdict}"; \
 	done; exit $$status
-
-# Sessions and training answers: the neighbor's core reset under writes,
-# its late new-session flit after the port came up, and a lost seen flit on
-# either side. Every case at every seed must pass and print its result line.
-LINK_SESSION_DIR := $(CHECKS_DIR)/link_session
-LINK_SESSION_CASES := far_core_resets late_session lost_seen
-LINK_SESSION_SEEDS ?= 1 2 3 4
-LINK_SESSION_RTL ?= rtl
-
-link-session-cases: SIMULATION_THREADS ?= 2
-link-session-cases: LATE_SYNC_JOBS := 3
-
-link-session-cases:
-	rm -rf $(LINK_SESSION_DIR)
-	$(call late_sync_files,$(LINK_SESSION_RTL),$(LINK_SESSION_DIR)/files.f)
-	$(call late_sync_runs,$(LINK_SESSION_DIR),$(LINK_SESSION_SEEDS),$(LINK_SESSION_CASES))
-	@status=0; for case in $(LINK_SESSION_CASES); do for seed in $(LINK_SESSION_SEEDS); do \
-	  log=$(LINK_SESSION_DIR)/$$case.$$seed.log; \
-	  exit_code=$$(cat $(LINK_SESSION_DIR)/$$case.$$seed.status); \
-	  verdict=$$(grep -m1 -E '^BENCH (FAIL at|PASS)' $$log | cut -c1-160); \
-	  result=$$(grep -E "^$$case: " $$log | tail -1 | cut -c1-200); \
-	  echo "$$case seed $$seed: $${verdict:-no verdict} (exit $$exit_code)"; \
-	  echo "  $${result:-no result line}"; \
-	  if [ "$$exit_code" != 0 ] || [ "$$verdict" != "BENCH PASS" ] || [ -z "$$result" ] || echo "$$result" | grep -q ': FAIL'; then status=1; fi; \
-	done; done; \
-	if [ $$status -ne 0 ]; then echo "link-session-cases: not every run passed"; fi; \
-	exit $$status

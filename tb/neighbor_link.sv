@@ -1222,6 +1222,7 @@ module neighbor_link
     if (late_flit_step != 2) return;
     if (!(state == UP && expected_seq >= 8'(late_flit_accepts)) && cycle < late_flit_cycle + 400) return;
     late_flit_step = 3;
+    late_flit.written = $realtime;
     late_flit_expected = expected_seq;
     late_session_flit = 0;
     note($sformatf("%s: new-session flit sent %0d core cycles late, after %0d flits accepted in UP", who(),
@@ -1382,8 +1383,11 @@ module neighbor_link
         held = cycle < round_cycle + seen_hold;
         if (late_flit_step == 1 && sent_seen && seen && !held) late_flit_step = 2;
         write_training(seen && !held);
+
+        // the held flit, and every flit behind it, leaves only once it is released
         if (late_flit_step == 2 && late_flit == null) begin
           late_flit = transmit_queue[$];
+          late_flit.written = 1.0e12;
           late_flit_cycle = cycle;
         end
 
@@ -1534,8 +1538,7 @@ module neighbor_link
     int unsigned hash;
     drive = new();
     flit = null;
-    if (transmit_queue.size() > 0 && $realtime - transmit_queue[0].written >= 1.5 * link_period &&
-        !(late_flit_step == 2 && transmit_queue[0] == late_flit))
+    if (transmit_queue.size() > 0 && $realtime - transmit_queue[0].written >= 1.5 * link_period)
       flit = transmit_queue.pop_front();
     if (flit != null) begin
       drive.flit = flit;

@@ -1204,6 +1204,13 @@ module neighbor_link
       late_flit_step = 1;
       return;
     end
+
+    // The held flit is taken whole, although the far end's flits in UP now
+    // stand behind it in every lane.
+    if (state == TRAIN && late_flit_step == 2 && seen_flit_ahead()) begin
+      pop_flit();
+      return;
+    end
     if (state == TRAIN) deskew();
     else if (holding == 4) pop_flit();
   endfunction

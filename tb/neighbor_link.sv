@@ -19,6 +19,7 @@ module neighbor_link
   localparam int DOWN = 0;
   localparam int TRAIN = 1;
   localparam int UP = 2;
+  localparam int QUIET_CYCLES = 16;
 
   // test knobs
   int answer_mode = 0;
@@ -81,6 +82,8 @@ module neighbor_link
   int late_flit_step = 0;
   OutFlit late_flit = null;
   longint unsigned late_flit_cycle = 0;
+  realtime late_seen_captured = 0;
+  realtime receive_delay = 0;
   logic [7:0] late_flit_expected = 0;
   event response_driven;
 
@@ -177,6 +180,7 @@ module neighbor_link
   logic [7:0] replay_next;
   logic [3:0] training_index;
   int training_timer;
+  int quiet_timer;
   bit round_written;
   longint unsigned round_cycle;
   int nak_timer;
@@ -226,7 +230,11 @@ module neighbor_link
   endfunction
 
   function automatic int unsigned visible(input int lane);
-    return (rx_sync2[lane] > rx_reads[lane]) ? rx_sync2[lane] - rx_reads[lane] : 0;
+    int unsigned count;
+    count = (rx_sync2[lane] > rx_reads[lane]) ? rx_sync2[lane] - rx_reads[lane] : 0;
+    if (receive_delay > 0)
+      while (count > 0 && rx_info[lane][count - 1].captured > $realtime - receive_delay) count--;
+    return count;
   endfunction
 
   function automatic int unsigned window(input logic [7:0] from, input logic [7:0] to);
@@ -351,6 +359,7 @@ module neighbor_link
     start_seq = 0;
     training_index = 0;
     training_timer = 0;
+    quiet_timer = 0;
     nak_timer = 0;
     nak_repeats = 0;
     stalled_naks = 0;
@@ -367,6 +376,7 @@ module neighbor_link
     clear_session();
     late_flit_step = 0;
     late_flit = null;
+    receive_delay = 0;
 
     // the far end must set new session once it has taken one of ours
     expect_new_session = 1;
@@ -1197,16 +1207,18 @@ module neighbor_link
     if (pop_hold || state == DOWN) return;
 
     // The far end's seen flit waits until we have written a seen flit and
-    // one more training flit after it, so that the far end is UP.
-    if (state == TRAIN && late_session_flit && late_flit_step <= 1 && seen && new_session_out && seen_flit_ahead()) begin
-      late_flit_step = 1;
-      return;
-    end
-
-    // The held flit is taken whole, although the far end's flits in UP now
-    // stand behind it in every lane.
-    if (state == TRAIN && late_flit_step == 2 && seen_flit_ahead()) begin
-      pop_flit();
+    // one more training flit after it, so that the far end is UP. Our lanes
+    // run late by the wait from that flit on, every word by the same time,
+    // so that the flit still reaches the deskew alone.
+    if (state == TRAIN && late_session_flit && late_flit_step <= 1 && seen && new_session_out &&
+        (late_flit_step == 1 || seen_flit_ahead())) begin
+      if (late_flit_step == 0) begin
+        late_flit_step = 1;
+        late_seen_captured = 0;
+        for (int lane = 0; lane < 4; lane++)
+          if (rx_info[lane][0].captured > late_seen_captured) late_seen_captured = rx_info[lane][0].captured;
+      end
+      receive_delay = $realtime - late_seen_captured + core_period / 2.0;
       return;
     end
     if (state == TRAIN) deskew();
@@ -1228,6 +1240,12 @@ module neighbor_link
     if (!(state == UP && expected_seq >= 8'(late_flit_accepts)) && cycle < late_flit_cycle + 400) return;
     late_flit_step = 3;
     late_flit.written = $realtime;
+    if (state == UP) receive_delay = 0;
+
+    // the flits behind it keep the quiet time of a training flit
+    foreach (transmit_queue[i])
+      if (transmit_queue[i] != late_flit && transmit_queue[i].written < $realtime + QUIET_CYCLES * core_period)
+        transmit_queue[i].written = $realtime + QUIET_CYCLES * core_period;
     late_flit_expected = expected_seq;
     late_session_flit = 0;
     note($sformatf("%s: new-session flit sent %0d core cycles late, after %0d flits accepted in UP", who(),
@@ -1297,6 +1315,7 @@ module neighbor_link
     write_flit(2'd0, 9'd0, 1'b0, payload, 1, null, 0, 8'd0);
     training_index = training_index + 1;
     training_timer = 24;
+    quiet_timer = QUIET_CYCLES;
   endfunction
 
   function automatic logic [255:0] control_payload(input logic [3:0] kind, input logic [7:0] sequence_number);
@@ -1377,6 +1396,7 @@ module neighbor_link
       credit_low_cycles = 0;
     end
     if (training_timer > 0) training_timer--;
+    if (quiet_timer > 0) quiet_timer--;
     if (gap_cycles > 0) gap_cycles--;
     if (transmit_queue.size() >= transmit_queue_limit) return;
 
@@ -1407,13 +1427,21 @@ module neighbor_link
     end
     if (state != UP) return;
 
-    // one training flit in answer to a far end that still trains
+    // One training flit in answer to a far end that still trains. It waits
+    // for an empty transmit queue to reach the lanes alone. The far end has
+    // dropped every flit since we came up, and a replay from the oldest
+    // follows.
     if (echo_due && training_timer == 0) begin
+      if (transmit_queue.size() != 0) return;
       write_training(seen);
       echo_due = 0;
       echo_answers_sent++;
+      start_due = 1;
+      start_seq = oldest_seq;
+      replaying = 0;
       return;
     end
+    if (quiet_timer > 0) return;
 
     counts_far = window(sent_ack, expected_seq) >= 3 || window(sent_pops, pops) >= 3;
     counts_stale = idle_cycles >= 16 && (sent_ack != expected_seq || (sent_pops != pops && pop_report_due));
@@ -1435,7 +1463,7 @@ module neighbor_link
         replay_next = replay_next + 1;
         if (replay_next == next_seq) replaying = 0;
       end
-    end else if (new_flit_ready() && gap_cycles == 0 && credits >= 2 && window(oldest_seq, next_seq) < 255) begin
+    end else if (new_flit_ready() && !echo_due && gap_cycles == 0 && credits >= 2 && window(oldest_seq, next_seq) < 255) begin
       send_new();
       if (gap_sweep) begin
         gap_cycles = gap_length;

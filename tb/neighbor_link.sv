@@ -147,6 +147,21 @@ module neighbor_link
   bit last_valid [4];
   realtime last_capture [4];
 
+  // The far end's training flits at our lanes, where each must arrive alone:
+  // the capture of its word on each lane and the words right ahead of it,
+  // which can have held it back in the far transmit FIFO. Lane 0's kind
+  // names a training flit, and its words on the other lanes come within a
+  // link cycle of lane 0's.
+  realtime peer_training_lane0 = -1.0e9;
+  realtime alone_from [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+  int unsigned alone_ahead [4];
+  bit alone_pending [4];
+  realtime marked_time [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+  int unsigned marked_ahead [4];
+
+  // an answer of the far end owes a replay start before its next sequenced flit
+  bit peer_start_owed = 0;
+
   // lane word numbers less lane 0's, of the flit popped and of the last good training flit
   int popped_skew [4];
   int trained_skew [4] = '{0, 0, 0, 0};
@@ -372,6 +387,7 @@ module neighbor_link
     transmit_queue.delete();
     near_requests.delete();
     view_exact = 0;
+    peer_start_owed = 0;
     if (credit_base != peer_written) new_credit_epoch(peer_written);
     clear_session();
     late_flit_step = 0;
@@ -460,6 +476,7 @@ module neighbor_link
         if (!word[64]) begin
           if (word != '0) fail($sformatf("%s: idle word on lane %0d is not all zero: %h", who(), lane, word));
         end else begin
+          lane_arrival(lane, word, behind);
           write = 1;
           kind = 0;
           target_lane = 0;
@@ -513,6 +530,53 @@ module neighbor_link
       end
     end
   end
+
+  // words of the far end as they reach our lanes, before any injected error
+  function automatic void lane_arrival(input int lane, input lane_word_t word, input int unsigned ahead);
+    bit lane0_training;
+    lane0_training = lane == 0 && has_marker(word) && word[66:65] == 2'd0;
+
+    // no other word within 12 link cycles of a training flit's word
+    if (lane0_training) begin
+      peer_training_lane0 = $realtime;
+      alone_from[0] = $realtime;
+      alone_ahead[0] = ahead;
+      for (int other = 1; other < 4; other++) begin
+        alone_pending[other] = marked_time[other] <= $realtime - 0.75 * link_period;
+        if (!alone_pending[other]) begin
+          alone_from[other] = marked_time[other];
+          alone_ahead[other] = marked_ahead[other];
+        end
+      end
+    end else if (lane != 0 && alone_pending[lane] && has_marker(word) &&
+                 $realtime - peer_training_lane0 < 0.75 * link_period) begin
+      alone_pending[lane] = 0;
+      alone_from[lane] = $realtime;
+      alone_ahead[lane] = ahead;
+    end else begin
+      alone_pending[lane] = 0;
+      if ($realtime - alone_from[lane] < (11.5 - real'(alone_ahead[lane])) * link_period)
+        fail($sformatf("%s: lane %0d word %0.1f link cycles after the far end's training flit, less than 12%s", who(),
+                       lane, ($realtime - alone_from[lane]) / link_period,
+                       alone_ahead[lane] > 0 ? $sformatf(" less the %0d words ahead of it", alone_ahead[lane]) : ""));
+      if (lane != 0 && has_marker(word)) begin
+        marked_time[lane] = $realtime;
+        marked_ahead[lane] = ahead;
+      end
+    end
+
+    // after an answer, a replay start comes before the next sequenced flit
+    if (lane != 0) return;
+    if (lane0_training) begin
+      if (word[4]) peer_start_owed = 1;
+    end else if (word[66:65] == 2'd0) begin
+      if (word[3:0] == 4'd3) peer_start_owed = 0;
+    end else if (peer_start_owed) begin
+      fail($sformatf("%s: sequenced flit (kind %0d) from the far end after its training flit written in UP, without a replay start between",
+                     who(), word[66:65]));
+      peer_start_owed = 0;
+    end
+  endfunction
 
   // all four lanes must go from idle to a flit on the same link cycle
   always @(posedge in_clk[0]) begin

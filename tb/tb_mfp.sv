@@ -1516,10 +1516,14 @@ module tb_mfp;
       // the two newest requests can wait in S1 for the new session
       board.far_reset_unsure(2);
 
-      // The neighbor comes out of reset as a training flit of the port is on
-      // the lanes, so that it takes one with seen clear before the port's first
-      // seen flit.
+      // The neighbor comes out of reset as a training flit of the port is
+      // launched, so that it takes one with seen clear before the port's first
+      // seen flit. A word already on the lanes may have passed its capture edge.
       waited = 0;
+      while (tx_ctrl[0][0] && tx_data[0][63:40] == MARKER && waited < 200) begin
+        #(link_period / 4.0);
+        waited++;
+      end
       while (!(tx_ctrl[0][0] && tx_data[0][63:40] == MARKER) && waited < 200) begin
         #(link_period / 4.0);
         waited++;
@@ -1556,17 +1560,19 @@ module tb_mfp;
   endtask
 
   // three reads on a link that one end brought up while the other still trains
+  localparam int LOST_SEEN_BOUND = 400;
+
   task automatic reads_after_lost_seen(input string side);
     int unsigned answered;
     int waited;
     answered = board.answered;
     for (int i = 0; i < 3; i++) issue(4'd0, random_address(0), '0, '0);
-    wait_answered(answered + 3, 2000, waited);
-    if (waited >= 2000) begin
-      $display("lost_seen: FAIL, %0d of 3 reads answered within 2000 core cycles after the %s seen flit failed",
-               board.answered - answered, side);
-      fail($sformatf("%0d of 3 reads answered within 2000 core cycles after the %s seen flit failed",
-                     board.answered - answered, side));
+    wait_answered(answered + 3, LOST_SEEN_BOUND, waited);
+    if (waited >= LOST_SEEN_BOUND) begin
+      $display("lost_seen: FAIL, %0d of 3 reads answered within %0d core cycles after the %s seen flit failed",
+               board.answered - answered, LOST_SEEN_BOUND, side);
+      fail($sformatf("%0d of 3 reads answered within %0d core cycles after the %s seen flit failed",
+                     board.answered - answered, LOST_SEEN_BOUND, side));
       finish_run();
     end
     $display("lost_seen: the three reads after the %s seen flit failed were answered within %0d core cycles", side, waited);
@@ -1816,8 +1822,9 @@ module tb_mfp;
   endtask
 
   // The neighbor retrains, so it comes up first and writes its replay start
-  // right behind its last training flit, which the port still needs in TRAIN.
-  // A read issued with the retrain must be answered within the bound.
+  // as soon as the quiet time after its last training flit allows, while the
+  // port still needs that training flit in TRAIN. A read issued with the
+  // retrain must be answered within the bound.
   task automatic run_far_end_up_first();
     int bound;
     int waited;

@@ -827,7 +827,9 @@ module link_tx
   training_up_bit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     training_go |-> training_words[CONTROL_UP_BIT] == up && !(up && training_new_session) && flit_header == TRAINING_HEADER);
   training_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    (quiet |-> !tx_push || training_go) && (training_go && up |-> tx_level == '0 && !(s5_valid || s6_valid)));
+    quiet |-> !tx_push || training_go);
+  training_alone_drained: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    training_go && up |-> tx_level == '0 && !(s5_valid || s6_valid));
   pipe_stages_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) !(s5_valid && s6_valid));
   pipe_has_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) pipe_push |-> credits >= CREDIT_WIDTH'(2));
   pipe_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) tx_push |-> tx_level < ($clog2(LANE_FIFO_DEPTH+1))'(LANE_FIFO_DEPTH));

@@ -71,6 +71,16 @@ module neighbor_link
   realtime ignored_nak_time = -1.0;
   event response_driven;
 
+  // each count's way back, from the far end's launch of the flit popped to
+  // the count on our lane pins, in link cycles
+  realtime count_launch [$];
+  int unsigned counts_returned = 0;
+  int unsigned share_counts = 0;
+  real share_least = 0.0;
+  real share_most = 0.0;
+  real share_total = 0.0;
+  real share_written_total = 0.0;
+
   // peer checks that depend on the bench's resets
   bit expect_new_session = 1;
   bit peer_seen_in_session = 0;
@@ -127,6 +137,7 @@ module neighbor_link
   int unsigned valid_run [4];
   bit last_valid [4];
   realtime last_capture [4];
+  realtime last_launch [4];
 
   // lane word numbers less lane 0's, of the flit popped and of the last good training flit
   int popped_skew [4];
@@ -293,6 +304,43 @@ module neighbor_link
     credit_base = base;
     reported_pops = 0;
     taken_pops = 0;
+    forget_counts();
+  endfunction
+
+  function automatic void forget_counts();
+    count_launch.delete();
+    counts_returned = 0;
+  endfunction
+
+  function automatic void share_clear();
+    share_counts = 0;
+    share_least = 0.0;
+    share_most = 0.0;
+    share_total = 0.0;
+    share_written_total = 0.0;
+  endfunction
+
+  function automatic string share_summary();
+    if (share_counts == 0) return "no count returned";
+    return $sformatf("%0d counts returned %0.2f to %0.2f link cycles after their flits' launch, mean %0.2f, written into a flit after %0.2f",
+                     share_counts, share_least, share_most, share_total / share_counts,
+                     share_written_total / share_counts);
+  endfunction
+
+  // the newest count that a flit carries, as it leaves on lane 0
+  function automatic void return_count(input OutFlit flit);
+    real share;
+    if (flit.training || flit.pop_epoch != credit_epoch || flit.pops <= counts_returned) return;
+    if (flit.pops > count_launch.size()) return;
+    for (int number = counts_returned; number < flit.pops; number++) begin
+      share = ($realtime - count_launch[number]) / link_period;
+      if (share_counts == 0 || share < share_least) share_least = share;
+      if (share > share_most) share_most = share;
+      share_total += share;
+      share_written_total += (flit.written - count_launch[number]) / link_period;
+      share_counts++;
+    end
+    counts_returned = flit.pops;
   endfunction
 
   function automatic void drop_head(input int lane);
@@ -315,6 +363,7 @@ module neighbor_link
     end
     pops = 0;
     pops_total = 0;
+    forget_counts();
     sent_ack = 0;
     sent_pops = 0;
     credits = 0;
@@ -357,6 +406,7 @@ module neighbor_link
       valid_run[lane] = 0;
       last_valid[lane] = 0;
       last_capture[lane] = 0;
+      last_launch[lane] = 0;
       driven_words[lane] = 0;
     end
     lane0_out = '0;
@@ -398,6 +448,8 @@ module neighbor_link
 
   // lane capture, on the rising edge of the forwarded clock
   for (genvar lane = 0; lane < 4; lane++) begin : g_capture
+    always @(negedge in_clk[lane]) last_launch[lane] = $realtime;
+
     always @(posedge in_clk[lane]) begin
       lane_word_t word;
       int unsigned hash;
@@ -450,6 +502,7 @@ module neighbor_link
             else begin
               word_info_t info;
               info.captured = $realtime;
+              info.launched = last_launch[lane];
               info.number = in_words[lane] - 1;
               info.training = raw_marker;
               info.written = peer_written;
@@ -955,6 +1008,7 @@ module neighbor_link
 
     pops = pops + 1;
     pops_total++;
+    count_launch.push_back(info.launched);
     last_credit = check_peer_credit(info);
     if (state != UP) return;
 
@@ -1115,6 +1169,7 @@ module neighbor_link
     for (int lane = 0; lane < 4; lane++) begin
       words[lane] = rx_fifo[lane][0];
       if (rx_info[lane][0].captured > captured) captured = rx_info[lane][0].captured;
+      if (rx_info[lane][0].launched > info.launched) info.launched = rx_info[lane][0].launched;
       popped_skew[lane] = int'(rx_info[lane][0].number) - int'(info.number);
       if (popped_skew[lane] != trained_skew[lane]) split = 1;
       drop_head(lane);
@@ -1434,6 +1489,7 @@ module neighbor_link
     if (transmit_queue.size() > 0 && $realtime - transmit_queue[0].written >= 1.5 * link_period)
       flit = transmit_queue.pop_front();
     if (flit != null) begin
+      return_count(flit);
       drive.flit = flit;
       drive.good = 1;
       for (int lane = 0; lane < 4; lane++) drive.word[lane] = lane_word(flit.payload, flit.header, flit.crc, lane);

@@ -617,8 +617,10 @@ module tb_mfp;
     rsp_ready_percent = 100;
     wait_cycles(warm);
     start = board.answered;
+    neighbor.share_clear();
     wait_cycles(span);
     rate = 1000.0 * real'(board.answered - start) / real'(span);
+    note($sformatf("neighbor: %s", neighbor.share_summary()));
     stream_left = 0;
     wait_drained();
   endtask

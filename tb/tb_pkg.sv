@@ -458,6 +458,7 @@ package tb_pkg;
   // a lane word in a receive FIFO, with what the credit check needs
   typedef struct {
     realtime captured;
+    realtime launched;
     int unsigned number;
     bit training;
     int unsigned written;

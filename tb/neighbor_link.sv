@@ -21,6 +21,7 @@ module neighbor_link
   localparam int UP = 2;
 
   // test knobs
+  real share_link_cycles = NEIGHBOR_SHARE_LINK_CYCLES;
   int answer_mode = 0;
   int answer_latency = 4;
   int latency_low = 2;
@@ -130,6 +131,11 @@ module neighbor_link
   lane_word_t rx_fifo [4][$];
   word_info_t rx_info [4][$];
   int unsigned rx_writes [4];
+  realtime rx_write_due [4][$];
+  realtime last_write_due [4];
+  bit share_too_short = 0;
+  realtime core_edge = 0;
+  realtime output_fall = 0;
   int unsigned rx_sync1 [4];
   int unsigned rx_sync2 [4];
   int unsigned rx_reads [4];
@@ -332,6 +338,10 @@ module neighbor_link
     real share;
     if (flit.training || flit.pop_epoch != credit_epoch || flit.pops <= counts_returned) return;
     if (flit.pops > count_launch.size()) return;
+    share = ($realtime - count_launch[flit.pops - 1]) / link_period;
+    if (share < share_link_cycles - 1.0e-6)
+      fail($sformatf("%s: pop count %0d returned %0.3f link cycles after its flit's launch, under the share of %0.2f",
+                     who(), flit.pops, share, share_link_cycles));
     for (int number = counts_returned; number < flit.pops; number++) begin
       share = ($realtime - count_launch[number]) / link_period;
       if (share_counts == 0 || share < share_least) share_least = share;
@@ -357,6 +367,8 @@ module neighbor_link
       rx_fifo[lane].delete();
       rx_info[lane].delete();
       rx_writes[lane] = 0;
+      rx_write_due[lane].delete();
+      last_write_due[lane] = 0;
       rx_sync1[lane] = 0;
       rx_sync2[lane] = 0;
       rx_reads[lane] = 0;
@@ -398,6 +410,8 @@ module neighbor_link
   endfunction
 
   initial begin
+    real share;
+    if ($value$plusargs("neighbor_share_link_cycles=%f", share)) share_link_cycles = share;
     cycle = 0;
     group_last_cycle = 0;
     pending_write_index = 0;
@@ -446,6 +460,31 @@ module neighbor_link
     return kinds[hash % kinds.size()];
   endfunction
 
+  // The share of the credit round trip is a pipeline: lane capture and FIFO
+  // write, the write pointer synchronizer and pop, the count written into the
+  // next flit, the transmit pointer synchronizer and output register, and a
+  // wire of zero length. Each FIFO write is placed so that a count popped and
+  // sent without a wait reaches lane 0 on the first output edge at or after
+  // the share: just before the pop's first synchronizer edge, and at least
+  // one lane cycle after the capture.
+  function automatic realtime write_time(input realtime captured, input realtime launched);
+    realtime count_due;
+    realtime output_edge;
+    realtime pop_edge;
+    realtime written;
+    count_due = launched + share_link_cycles * link_period;
+    if (count_due < captured + 2.5 * link_period + core_period - 1.0e-6 && !share_too_short) begin
+      fail($sformatf("%s: share of %0.2f link cycles is below the pipeline's shortest, %0.2f", who(),
+                     share_link_cycles, (captured - launched + core_period) / link_period + 2.5));
+      share_too_short = 1;
+    end
+    output_edge = output_fall + $ceil((count_due - output_fall) / link_period) * link_period;
+    pop_edge = core_edge + ($floor((output_edge - 2.5 * link_period - core_edge) / core_period) + 1.0) * core_period;
+    written = pop_edge - core_period - 0.001;
+    while (written < captured + link_period) written += core_period;
+    return written;
+  endfunction
+
   // lane capture, on the rising edge of the forwarded clock
   for (genvar lane = 0; lane < 4; lane++) begin : g_capture
     always @(negedge in_clk[lane]) last_launch[lane] = $realtime;
@@ -458,6 +497,7 @@ module neighbor_link
       bit write;
       bit raw_marker;
       int unsigned behind;
+      realtime due;
       word = {in_ctrl[lane], in_data[lane]};
       raw_marker = has_marker(word);
       behind = valid_run[lane];
@@ -513,7 +553,10 @@ module neighbor_link
               info.behind = behind;
               rx_fifo[lane].push_back(word);
               rx_info[lane].push_back(info);
-              rx_writes[lane]++;
+              due = write_time(info.captured, info.launched);
+              if (due < last_write_due[lane]) due = last_write_due[lane];
+              last_write_due[lane] = due;
+              rx_write_due[lane].push_back(due);
               if (rx_fifo[lane].size() > max_fifo_level) max_fifo_level = rx_fifo[lane].size();
             end
           end
@@ -1401,11 +1444,16 @@ module neighbor_link
 
   // core clock of the far end
   always @(posedge core_clk) begin
+    core_edge = $realtime;
     if (!rst_n) begin
       reset_all();
     end else begin
       cycle++;
       for (int lane = 0; lane < 4; lane++) begin
+        while (rx_write_due[lane].size() > 0 && rx_write_due[lane][0] < $realtime) begin
+          void'(rx_write_due[lane].pop_front());
+          rx_writes[lane]++;
+        end
         rx_sync2[lane] = rx_sync1[lane];
         rx_sync1[lane] = rx_writes[lane];
       end
@@ -1486,6 +1534,7 @@ module neighbor_link
     int unsigned hash;
     drive = new();
     flit = null;
+    output_fall = $realtime;
     if (transmit_queue.size() > 0 && $realtime - transmit_queue[0].written >= 1.5 * link_period)
       flit = transmit_queue.pop_front();
     if (flit != null) begin

@@ -11,6 +11,9 @@ package tb_pkg;
   real core_period = 0.66667;
   real link_period = 0.8333375;
 
+  // the neighbor's share of the credit round trip, in link cycles
+  localparam real NEIGHBOR_SHARE_LINK_CYCLES = 8.4;
+
   // A build with the late synchronizer model gets the specification's bounds
   // for a first stage that resolves one edge late.
 `ifdef LATE_SYNC

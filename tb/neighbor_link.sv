@@ -75,6 +75,7 @@ module neighbor_link
   // each count's way back, from the far end's launch of the flit popped to
   // the count on our lane pins, in link cycles
   realtime count_launch [$];
+  realtime count_due [$];
   int unsigned counts_returned = 0;
   int unsigned share_counts = 0;
   real share_least = 0.0;
@@ -315,6 +316,7 @@ module neighbor_link
 
   function automatic void forget_counts();
     count_launch.delete();
+    count_due.delete();
     counts_returned = 0;
   endfunction
 
@@ -338,10 +340,10 @@ module neighbor_link
     real share;
     if (flit.training || flit.pop_epoch != credit_epoch || flit.pops <= counts_returned) return;
     if (flit.pops > count_launch.size()) return;
-    share = ($realtime - count_launch[flit.pops - 1]) / link_period;
-    if (share < share_link_cycles - 1.0e-6)
+    if ($realtime < count_due[flit.pops - 1] - 1.0e-6)
       fail($sformatf("%s: pop count %0d returned %0.3f link cycles after its flit's launch, under the share of %0.2f",
-                     who(), flit.pops, share, share_link_cycles));
+                     who(), flit.pops, ($realtime - count_launch[flit.pops - 1]) / link_period,
+                     (count_due[flit.pops - 1] - count_launch[flit.pops - 1]) / link_period));
     for (int number = counts_returned; number < flit.pops; number++) begin
       share = ($realtime - count_launch[number]) / link_period;
       if (share_counts == 0 || share < share_least) share_least = share;
@@ -467,18 +469,16 @@ module neighbor_link
   // sent without a wait reaches lane 0 on the first output edge at or after
   // the share: just before the pop's first synchronizer edge, and at least
   // one lane cycle after the capture.
-  function automatic realtime write_time(input realtime captured, input realtime launched);
-    realtime count_due;
+  function automatic realtime write_time(input realtime captured, input realtime launched, input realtime due);
     realtime output_edge;
     realtime pop_edge;
     realtime written;
-    count_due = launched + share_link_cycles * link_period;
-    if (count_due < captured + 2.5 * link_period + core_period - 1.0e-6 && !share_too_short) begin
+    if (due < captured + 2.5 * link_period + core_period - 1.0e-6 && !share_too_short) begin
       fail($sformatf("%s: share of %0.2f link cycles is below the pipeline's shortest, %0.2f", who(),
                      share_link_cycles, (captured - launched + core_period) / link_period + 2.5));
       share_too_short = 1;
     end
-    output_edge = output_fall + $ceil((count_due - output_fall) / link_period) * link_period;
+    output_edge = output_fall + $ceil((due - output_fall) / link_period) * link_period;
     pop_edge = core_edge + ($floor((output_edge - 2.5 * link_period - core_edge) / core_period) + 1.0) * core_period;
     written = pop_edge - core_period - 0.001;
     while (written < captured + link_period) written += core_period;
@@ -543,6 +543,7 @@ module neighbor_link
               word_info_t info;
               info.captured = $realtime;
               info.launched = last_launch[lane];
+              info.count_due = info.launched + share_link_cycles * link_period;
               info.number = in_words[lane] - 1;
               info.training = raw_marker;
               info.written = peer_written;
@@ -553,7 +554,7 @@ module neighbor_link
               info.behind = behind;
               rx_fifo[lane].push_back(word);
               rx_info[lane].push_back(info);
-              due = write_time(info.captured, info.launched);
+              due = write_time(info.captured, info.launched, info.count_due);
               if (due < last_write_due[lane]) due = last_write_due[lane];
               last_write_due[lane] = due;
               rx_write_due[lane].push_back(due);
@@ -1052,6 +1053,7 @@ module neighbor_link
     pops = pops + 1;
     pops_total++;
     count_launch.push_back(info.launched);
+    count_due.push_back(info.count_due);
     last_credit = check_peer_credit(info);
     if (state != UP) return;
 
@@ -1213,6 +1215,7 @@ module neighbor_link
       words[lane] = rx_fifo[lane][0];
       if (rx_info[lane][0].captured > captured) captured = rx_info[lane][0].captured;
       if (rx_info[lane][0].launched > info.launched) info.launched = rx_info[lane][0].launched;
+      if (rx_info[lane][0].count_due > info.count_due) info.count_due = rx_info[lane][0].count_due;
       popped_skew[lane] = int'(rx_info[lane][0].number) - int'(info.number);
       if (popped_skew[lane] != trained_skew[lane]) split = 1;
       drop_head(lane);

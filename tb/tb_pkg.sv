@@ -462,6 +462,7 @@ package tb_pkg;
   typedef struct {
     realtime captured;
     realtime launched;
+    realtime count_due;
     int unsigned number;
     bit training;
     int unsigned written;

@@ -655,6 +655,85 @@ module tb_mfp;
     if (rate < 790.0) fail($sformatf("even/odd answers give %0.1f reads per 1000 cycles, under 790", rate));
   endtask
 
+  // reads taken and answered per 1000 core cycles of one window
+  task automatic measure_read_rate(input int warm, input int span, output real answered_rate,
+                                   output real taken_rate);
+    int unsigned answered_start;
+    int unsigned taken_start;
+    stream_write_percent = 0;
+    stream_error_percent = 0;
+    stream_config_percent = 0;
+    stream_left = warm + span + 400;
+    rsp_ready_percent = 100;
+    wait_cycles(warm);
+    answered_start = board.answered;
+    taken_start = board.accepted;
+    neighbor.share_clear();
+    wait_cycles(span);
+    answered_rate = 1000.0 * real'(board.answered - answered_start) / real'(span);
+    taken_rate = 1000.0 * real'(board.accepted - taken_start) / real'(span);
+    stream_left = 0;
+    wait_drained();
+  endtask
+
+  // The read rate at each neighbor share of the list, with answers in order
+  // and in even/odd groups. The goals hold at the default share.
+  task automatic run_read_rate();
+    real shares [$];
+    string list;
+    string orders [2] = '{"in_order", "even_odd"};
+    int modes [2] = '{0, 2};
+    int warm [2] = '{300, 400};
+    real goals [2] = '{799.0, 790.0};
+    real at_default [2];
+    bit listed;
+    if ($value$plusargs("rate_shares=%s", list)) begin
+      string item;
+      item = "";
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          if (item.len() > 0) shares.push_back(item.atoreal());
+          item = "";
+        end else begin
+          item = {item, list.substr(i, i)};
+        end
+      end
+    end else begin
+      shares = '{4.6, 5.5, 6.5, 7.5, 8.4, 9.5};
+    end
+    listed = 0;
+    foreach (shares[i]) if (shares[i] == NEIGHBOR_SHARE_LINK_CYCLES) listed = 1;
+    if (!listed) shares.push_back(NEIGHBOR_SHARE_LINK_CYCLES);
+    shares.sort();
+
+    configure_maps(0, 0);
+    for (int order = 0; order < 2; order++) begin
+      neighbor.answer_mode = modes[order];
+      foreach (shares[i]) begin
+        real answered;
+        real taken;
+        real rate;
+        neighbor.share_link_cycles = shares[i];
+        measure_read_rate(warm[order], 2000, answered, taken);
+        rate = (taken < answered) ? taken : answered;
+        if (shares[i] == NEIGHBOR_SHARE_LINK_CYCLES) at_default[order] = rate;
+        $display("READ RATE %s share %0.2f reads_per_kcycle %0.1f answered %0.1f taken %0.1f count_return %0.2f %0.2f %0.2f",
+                 orders[order], shares[i], rate, answered, taken, neighbor.share_least,
+                 neighbor.share_counts > 0 ? neighbor.share_total / neighbor.share_counts : 0.0,
+                 neighbor.share_most);
+      end
+    end
+    neighbor.share_link_cycles = NEIGHBOR_SHARE_LINK_CYCLES;
+    neighbor.answer_mode = 0;
+
+    $display("READ RATE AT SHARE %0.2f in_order %0.1f even_odd %0.1f", NEIGHBOR_SHARE_LINK_CYCLES,
+             at_default[0], at_default[1]);
+    for (int order = 0; order < 2; order++)
+      if (at_default[order] < goals[order])
+        fail($sformatf("%s answers give %0.1f reads per 1000 core cycles with a neighbor share of %0.2f link cycles, under %0.1f",
+                       orders[order], at_default[order], NEIGHBOR_SHARE_LINK_CYCLES, goals[order]));
+  endtask
+
   task automatic run_mixed();
     configure_maps(10, 4);
     neighbor.answer_mode = 1;
@@ -1447,6 +1526,7 @@ module tb_mfp;
       "phases": run_phases();
       "backlog": run_backlog();
       "nak_wait": run_nak_wait();
+      "read_rate": run_read_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

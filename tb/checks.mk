@@ -462,3 +462,48 @@ credit-reserve-rates:
 	  if [ -z "$$rate" ]; then rate="no figure"; status=1; fi; \
 	  printf '%-26s %-10s seed %s  %-9s %s\n' $${run%%/*} $$(echo $${run#*/} | tr . ' ') "$$rate" "$${verdict:-no verdict}"; \
 	done; exit $$status
+
+# The read rate against the neighbor's share of the credit round trip: the
+# case read_rate at four seeds on READ_RATE_RTL, with answers in order and in
+# even/odd groups, at the shares of READ_RATE_SHARES (a comma list, the case's
+# own list when empty). The case holds both orders to their goals at the
+# bench's default share, so the target fails unless every run passes.
+READ_RATE_DIR := $(CHECKS_DIR)/read_rate
+READ_RATE_RTL ?= rtl
+READ_RATE_SEEDS ?= 1 2 3 4
+READ_RATE_SHARES ?=
+
+.PHONY: read-rate
+
+read-rate: SIMULATION_THREADS ?= 2
+read-rate: LATE_SYNC_JOBS := 2
+
+read-rate:
+	rm -rf $(READ_RATE_DIR)
+	$(call late_sync_files,$(READ_RATE_RTL),$(READ_RATE_DIR)/files.f)
+	$(call late_sync_runs,$(READ_RATE_DIR),$(READ_RATE_SEEDS),read_rate,$(if $(READ_RATE_SHARES),+rate_shares=$(READ_RATE_SHARES)))
+	@echo "read-rate: reads per 1000 core cycles on $(READ_RATE_RTL), by answer order, neighbor share in link cycles and seed"
+	@for seed in $(READ_RATE_SEEDS); do \
+	  sed -n "s/^READ RATE \([a-z_]*\) share \([0-9.]*\) reads_per_kcycle \([0-9.]*\) .*/\1 \2 $$seed \3/p" \
+	    $(READ_RATE_DIR)/read_rate.$$seed.log; \
+	done | awk -v seeds="$(READ_RATE_SEEDS)" ' \
+	  BEGIN { columns = split(seeds, seed, " ") } \
+	  { row = $$1 " " $$2; if (!(row in listed)) { listed[row] = 1; rows[++count] = row }; rate[row, $$3] = $$4 } \
+	  END { \
+	    printf "%-9s %6s", "order", "share"; for (i = 1; i <= columns; i++) printf "  seed %-3s", seed[i]; printf "\n"; \
+	    for (r = 1; r <= count; r++) { \
+	      split(rows[r], part, " "); printf "%-9s %6s", part[1], part[2]; \
+	      for (i = 1; i <= columns; i++) printf "  %8s", ((rows[r], seed[i]) in rate) ? rate[rows[r], seed[i]] : "none"; \
+	      printf "\n"; \
+	    } \
+	  }'
+	@status=0; for seed in $(READ_RATE_SEEDS); do \
+	  log=$(READ_RATE_DIR)/read_rate.$$seed.log; \
+	  exit_code=$$(cat $(READ_RATE_DIR)/read_rate.$$seed.status); \
+	  first=$$(grep -m1 -E '^BENCH (FAIL at|PASS)' $$log); \
+	  goals=$$(sed -n 's/^READ RATE AT SHARE //p' $$log); \
+	  echo "read_rate seed $$seed: $${first:-no verdict} (exit $$exit_code)$${goals:+; at share $$goals}"; \
+	  if [ "$$exit_code" != 0 ] || [ "$$first" != "BENCH PASS" ] || [ -z "$$goals" ]; then status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "read-rate: a run failed or missed a goal at the default share"; fi; \
+	exit $$status

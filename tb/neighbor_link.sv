@@ -542,7 +542,7 @@ module neighbor_link
             else begin
               word_info_t info;
               info.captured = $realtime;
-              info.launched = last_launch[lane];
+              info.launched = (last_launch[lane] > $realtime - link_period) ? last_launch[lane] : $realtime - 0.5 * link_period;
               info.count_due = info.launched + share_link_cycles * link_period;
               info.number = in_words[lane] - 1;
               info.training = raw_marker;

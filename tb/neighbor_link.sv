@@ -22,6 +22,7 @@ module neighbor_link
   localparam int QUIET_CYCLES = 16;
 
   // test knobs
+  real share_link_cycles = NEIGHBOR_SHARE_LINK_CYCLES;
   int answer_mode = 0;
   int answer_latency = 4;
   int latency_low = 2;
@@ -87,6 +88,17 @@ module neighbor_link
   logic [7:0] late_flit_expected = 0;
   event response_driven;
 
+  // each count's way back, from the far end's launch of the flit popped to
+  // the count on our lane pins, in link cycles
+  realtime count_launch [$];
+  realtime count_due [$];
+  int unsigned counts_returned = 0;
+  int unsigned share_counts = 0;
+  real share_least = 0.0;
+  real share_most = 0.0;
+  real share_total = 0.0;
+  real share_written_total = 0.0;
+
   // peer checks that depend on the bench's resets
   bit expect_new_session = 1;
   bit session_flit_due = 0;
@@ -139,6 +151,11 @@ module neighbor_link
   lane_word_t rx_fifo [4][$];
   word_info_t rx_info [4][$];
   int unsigned rx_writes [4];
+  realtime rx_write_due [4][$];
+  realtime last_write_due [4];
+  bit share_too_short = 0;
+  realtime core_edge = 0;
+  realtime output_fall = 0;
   int unsigned rx_sync1 [4];
   int unsigned rx_sync2 [4];
   int unsigned rx_reads [4];
@@ -146,6 +163,7 @@ module neighbor_link
   int unsigned valid_run [4];
   bit last_valid [4];
   realtime last_capture [4];
+  realtime last_launch [4];
 
   // The far end's training flits at our lanes, where each must arrive alone:
   // the capture of its word on each lane and the words right ahead of it,
@@ -334,6 +352,48 @@ module neighbor_link
     credit_base = base;
     reported_pops = 0;
     taken_pops = 0;
+    forget_counts();
+  endfunction
+
+  function automatic void forget_counts();
+    count_launch.delete();
+    count_due.delete();
+    counts_returned = 0;
+  endfunction
+
+  function automatic void share_clear();
+    share_counts = 0;
+    share_least = 0.0;
+    share_most = 0.0;
+    share_total = 0.0;
+    share_written_total = 0.0;
+  endfunction
+
+  function automatic string share_summary();
+    if (share_counts == 0) return "no count returned";
+    return $sformatf("%0d counts returned %0.2f to %0.2f link cycles after their flits' launch, mean %0.2f, written into a flit after %0.2f",
+                     share_counts, share_least, share_most, share_total / share_counts,
+                     share_written_total / share_counts);
+  endfunction
+
+  // the newest count that a flit carries, as it leaves on lane 0
+  function automatic void return_count(input OutFlit flit);
+    real share;
+    if (flit.training || flit.pop_epoch != credit_epoch || flit.pops <= counts_returned) return;
+    if (flit.pops > count_launch.size()) return;
+    if ($realtime < count_due[flit.pops - 1] - 1.0e-6)
+      fail($sformatf("%s: pop count %0d returned %0.3f link cycles after its flit's launch, under the share of %0.2f",
+                     who(), flit.pops, ($realtime - count_launch[flit.pops - 1]) / link_period,
+                     (count_due[flit.pops - 1] - count_launch[flit.pops - 1]) / link_period));
+    for (int number = counts_returned; number < flit.pops; number++) begin
+      share = ($realtime - count_launch[number]) / link_period;
+      if (share_counts == 0 || share < share_least) share_least = share;
+      if (share > share_most) share_most = share;
+      share_total += share;
+      share_written_total += (flit.written - count_launch[number]) / link_period;
+      share_counts++;
+    end
+    counts_returned = flit.pops;
   endfunction
 
   function automatic void drop_head(input int lane);
@@ -350,12 +410,15 @@ module neighbor_link
       rx_fifo[lane].delete();
       rx_info[lane].delete();
       rx_writes[lane] = 0;
+      rx_write_due[lane].delete();
+      last_write_due[lane] = 0;
       rx_sync1[lane] = 0;
       rx_sync2[lane] = 0;
       rx_reads[lane] = 0;
     end
     pops = 0;
     pops_total = 0;
+    forget_counts();
     sent_ack = 0;
     sent_pops = 0;
     credits = 0;
@@ -403,6 +466,8 @@ module neighbor_link
   endfunction
 
   initial begin
+    real share;
+    if ($value$plusargs("neighbor_share_link_cycles=%f", share)) share_link_cycles = share;
     cycle = 0;
     group_last_cycle = 0;
     pending_write_index = 0;
@@ -411,6 +476,7 @@ module neighbor_link
       valid_run[lane] = 0;
       last_valid[lane] = 0;
       last_capture[lane] = 0;
+      last_launch[lane] = 0;
       driven_words[lane] = 0;
     end
     lane0_out = '0;
@@ -450,8 +516,33 @@ module neighbor_link
     return kinds[hash % kinds.size()];
   endfunction
 
+  // The share of the credit round trip is a pipeline: lane capture and FIFO
+  // write, the write pointer synchronizer and pop, the count written into the
+  // next flit, the transmit pointer synchronizer and output register, and a
+  // wire of zero length. Each FIFO write is placed so that a count popped and
+  // sent without a wait reaches lane 0 on the first output edge at or after
+  // the share: just before the pop's first synchronizer edge, and at least
+  // one lane cycle after the capture.
+  function automatic realtime write_time(input realtime captured, input realtime launched, input realtime due);
+    realtime output_edge;
+    realtime pop_edge;
+    realtime written;
+    if (due < captured + 2.5 * link_period + core_period - 1.0e-6 && !share_too_short) begin
+      fail($sformatf("%s: share of %0.2f link cycles is below the pipeline's shortest, %0.2f", who(),
+                     share_link_cycles, (captured - launched + core_period) / link_period + 2.5));
+      share_too_short = 1;
+    end
+    output_edge = output_fall + $ceil((due - output_fall) / link_period) * link_period;
+    pop_edge = core_edge + ($floor((output_edge - 2.5 * link_period - core_edge) / core_period) + 1.0) * core_period;
+    written = pop_edge - core_period - 0.001;
+    while (written < captured + link_period) written += core_period;
+    return written;
+  endfunction
+
   // lane capture, on the rising edge of the forwarded clock
   for (genvar lane = 0; lane < 4; lane++) begin : g_capture
+    always @(negedge in_clk[lane]) last_launch[lane] = $realtime;
+
     always @(posedge in_clk[lane]) begin
       lane_word_t word;
       int unsigned hash;
@@ -460,6 +551,7 @@ module neighbor_link
       bit write;
       bit training_word;
       int unsigned behind;
+      realtime due;
       word = {in_ctrl[lane], in_data[lane]};
 
       // Data can carry the marker, and only the port's training flits carry it
@@ -512,6 +604,8 @@ module neighbor_link
             else begin
               word_info_t info;
               info.captured = $realtime;
+              info.launched = (last_launch[lane] > $realtime - link_period) ? last_launch[lane] : $realtime - 0.5 * link_period;
+              info.count_due = info.launched + share_link_cycles * link_period;
               info.number = in_words[lane] - 1;
               info.training = training_word;
               info.written = peer_written;
@@ -522,7 +616,10 @@ module neighbor_link
               info.behind = behind;
               rx_fifo[lane].push_back(word);
               rx_info[lane].push_back(info);
-              rx_writes[lane]++;
+              due = write_time(info.captured, info.launched, info.count_due);
+              if (due < last_write_due[lane]) due = last_write_due[lane];
+              last_write_due[lane] = due;
+              rx_write_due[lane].push_back(due);
               if (rx_fifo[lane].size() > max_fifo_level) max_fifo_level = rx_fifo[lane].size();
             end
           end
@@ -1090,6 +1187,8 @@ module neighbor_link
 
     pops = pops + 1;
     pops_total++;
+    count_launch.push_back(info.launched);
+    count_due.push_back(info.count_due);
     last_credit = check_peer_credit(info);
     if (state != UP) return;
 
@@ -1248,6 +1347,8 @@ module neighbor_link
     for (int lane = 0; lane < 4; lane++) begin
       words[lane] = rx_fifo[lane][0];
       if (rx_info[lane][0].captured > captured) captured = rx_info[lane][0].captured;
+      if (rx_info[lane][0].launched > info.launched) info.launched = rx_info[lane][0].launched;
+      if (rx_info[lane][0].count_due > info.count_due) info.count_due = rx_info[lane][0].count_due;
       popped_skew[lane] = int'(rx_info[lane][0].number) - int'(info.number);
       if (popped_skew[lane] != trained_skew[lane]) split = 1;
       drop_head(lane);
@@ -1540,11 +1641,16 @@ module neighbor_link
 
   // core clock of the far end
   always @(posedge core_clk) begin
+    core_edge = $realtime;
     if (!rst_n) begin
       reset_all();
     end else begin
       cycle++;
       for (int lane = 0; lane < 4; lane++) begin
+        while (rx_write_due[lane].size() > 0 && rx_write_due[lane][0] < $realtime) begin
+          void'(rx_write_due[lane].pop_front());
+          rx_writes[lane]++;
+        end
         rx_sync2[lane] = rx_sync1[lane];
         rx_sync1[lane] = rx_writes[lane];
       end
@@ -1635,9 +1741,11 @@ module neighbor_link
     int unsigned hash;
     drive = new();
     flit = null;
+    output_fall = $realtime;
     if (transmit_queue.size() > 0 && $realtime - transmit_queue[0].written >= 1.5 * link_period)
       flit = transmit_queue.pop_front();
     if (flit != null) begin
+      return_count(flit);
       drive.flit = flit;
       drive.good = 1;
       for (int lane = 0; lane < 4; lane++) drive.word[lane] = lane_word(flit.payload, flit.header, flit.crc, lane);

@@ -7,7 +7,8 @@ module link_tx
   input  logic                                 scan_en,
 
   input  logic [1:0]                           admit_flits,
-  output logic                                 link_budget_ok,
+  output logic                                 read_budget_ok,
+  output logic                                 write_budget_ok,
   input  logic                                 s3_valid,
   input  logic [1:0]                           s3_kind,
   input  logic                                 s3_rw,
@@ -186,9 +187,9 @@ module link_tx
   assign released = RESERVE_WIDTH'(s5_valid || s6_valid) + (s4_local ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0);
   assign reserved_next = reserved + admitted - released;
 
-  // Flits outside the pipeline count the two that the budget may admit in
+  // Flits outside the pipeline count the flits that the budgets may admit in
   // this cycle, which keeps the admission decision off their path.
-  assign reserved_bound = reserved + (link_budget_ok ? RESERVE_WIDTH'(2) : '0);
+  assign reserved_bound = reserved + RESERVE_WIDTH'(read_budget_ok) + RESERVE_WIDTH'(write_budget_ok);
 
   // Counts as the FIFO write fills them, registered with their CRC shares so
   // that the receive check stays off the FIFO words. They are one cycle old,
@@ -721,10 +722,11 @@ module link_tx
     end
   end
 
-  // Budget for two more flits at the next edge, held low while a control flit
-  // or replay waits. Each test is a margin formed from registers, against
-  // the admissions and sends of this cycle, which come late. A link start or
-  // new session holds the budget low, so their overrides are left out.
+  // Budgets for one more flit (a read) and two (a write) at the next edge,
+  // held low while a control flit or replay waits. Each test is a margin for
+  // one flit formed from registers, against the admissions and sends of this
+  // cycle, which come late, and a write needs one more. A link start or new
+  // session holds the budgets low, so their overrides are left out.
   function automatic logic covers(input logic signed [10:0] margin, input logic [2:0] need);
     logic [7:0] enough;
     for (int k = 0; k < 8; k++)
@@ -745,30 +747,43 @@ module link_tx
   logic signed [10:0] level_limit;
   logic signed [10:0] window_margin;
   logic [2:0]         spent;
-  logic               level_fits;
-  logic               window_fits;
-  logic               credits_fit;
+  logic [2:0]         queued;
+  logic               level_fits_read;
+  logic               level_fits_write;
+  logic               window_fits_read;
+  logic               window_fits_write;
+  logic               credits_fit_read;
+  logic               credits_fit_write;
+  logic               budget_open;
   logic               control_waits;
 
   // The window counts from the oldest number before this cycle's
   // acknowledgements, which can only under-count the room in it.
   assign window_counted = unacknowledged + 8'(s5_valid || s6_valid);
-  assign credit_margin = 11'(credits) + 11'(credit_gain) + 11'(released) - 11'(reserved) - 11'sd3;
-  assign depth_margin = 11'(CREDITS_AT_UP) + 11'(released) - 11'(reserved) - 11'sd3;
-  assign level_limit = 11'(TX_QUEUE_LIMIT) - 11'sd2 - 11'(reserved) + 11'(released);
-  assign window_margin = 11'sd253 - 11'(window_counted) - 11'(reserved) + 11'(released);
+  assign credit_margin = 11'(credits) + 11'(credit_gain) + 11'(released) - 11'(reserved) - 11'sd2;
+  assign depth_margin = 11'(CREDITS_AT_UP) + 11'(released) - 11'(reserved) - 11'sd2;
+  assign level_limit = 11'(TX_QUEUE_LIMIT) - 11'sd1 - 11'(reserved) + 11'(released);
+  assign window_margin = 11'sd254 - 11'(window_counted) - 11'(reserved) + 11'(released);
   assign spent = 3'(admitted) + 3'(sequenced_go || control_go);
+  assign queued = 3'(admitted) + 3'(tx_advance);
 
-  assign credits_fit = covers(credit_margin, spent) && covers(depth_margin, 3'(admitted));
-  assign level_fits = level_within(tx_level, level_limit, 3'(admitted) + 3'(tx_advance));
-  assign window_fits = covers(window_margin, 3'(admitted));
+  assign credits_fit_read = covers(credit_margin, spent) && covers(depth_margin, 3'(admitted));
+  assign credits_fit_write = covers(credit_margin, spent + 3'd1) && covers(depth_margin, 3'(admitted) + 3'd1);
+  assign level_fits_read = level_within(tx_level, level_limit, queued);
+  assign level_fits_write = level_within(tx_level, level_limit, queued + 3'd1);
+  assign window_fits_read = covers(window_margin, 3'(admitted));
+  assign window_fits_write = covers(window_margin, 3'(admitted) + 3'd1);
   assign control_waits = start_due_next || replaying_next || nak_due || (echo_due && training_timer <= 5'd1) || refresh_now || refresh_idle;
+  assign budget_open = up && !link_restart && !new_session && !control_waits;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      link_budget_ok <= 1'b0;
-    else
-      link_budget_ok <= up && !link_restart && !new_session && !control_waits && level_fits && window_fits && credits_fit;
+    if (rst) begin
+      read_budget_ok <= 1'b0;
+      write_budget_ok <= 1'b0;
+    end else begin
+      read_budget_ok <= budget_open && level_fits_read && window_fits_read && credits_fit_read;
+      write_budget_ok <= budget_open && level_fits_write && window_fits_write && credits_fit_write;
+    end
   end
 
 `ifndef SYNTHESIS
@@ -783,13 +798,18 @@ module link_tx
       reset_applied <= 1'b1;
   end
 
-  // the margins agree with the plain sums whenever the budget can be granted
+  // the margins agree with the plain sums whenever the budgets can be granted
   budget_credits: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    (up && !link_start && !link_restart && !new_session) |-> credits_fit == ({1'b0, credits_next} >= (CREDIT_WIDTH + 1)'(reserved_next) + (CREDIT_WIDTH + 1)'(3)));
+    (up && !link_start && !link_restart && !new_session) |->
+      credits_fit_read == ({1'b0, credits_next} >= (CREDIT_WIDTH + 1)'(reserved_next) + (CREDIT_WIDTH + 1)'(2))
+      && credits_fit_write == ({1'b0, credits_next} >= (CREDIT_WIDTH + 1)'(reserved_next) + (CREDIT_WIDTH + 1)'(3)));
   budget_level: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    level_fits == (({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd2) <= 7'(TX_QUEUE_LIMIT)));
+    level_fits_read == (({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd1) <= 7'(TX_QUEUE_LIMIT))
+    && level_fits_write == (({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd2) <= 7'(TX_QUEUE_LIMIT)));
   budget_window: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    (!new_session && window_fits) |-> ((9'(8'(next_sequence_next - oldest_next)) + 9'(reserved_next) + 9'd2) <= 9'd255));
+    !new_session |-> (!window_fits_read || (9'(8'(next_sequence_next - oldest_next)) + 9'(reserved_next) + 9'd1) <= 9'd255)
+      && (!window_fits_write || (9'(8'(next_sequence_next - oldest_next)) + 9'(reserved_next) + 9'd2) <= 9'd255));
+  budget_nested: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) write_budget_ok |-> read_budget_ok);
 
   // checks, off while the reset is asserted or still unknown
   refresh_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)

@@ -130,7 +130,8 @@ module mfp
   logic [9:0]   free_entries;
   logic         tracker_empty;
   logic [2:0]   results_count;
-  logic         link_budget_ok;
+  logic         read_budget_ok;
+  logic         write_budget_ok;
   logic [1:0]   admit_flits;
   logic         s1_advance;
   logic         s1_read;
@@ -159,7 +160,8 @@ module mfp
     .free_entries    (free_entries),
     .tracker_empty   (tracker_empty),
     .results_count   (results_count),
-    .link_budget_ok  (link_budget_ok),
+    .read_budget_ok  (read_budget_ok),
+    .write_budget_ok (write_budget_ok),
     .admit_flits     (admit_flits),
     .s1_advance      (s1_advance),
     .s1_read         (s1_read),
@@ -489,7 +491,8 @@ module mfp
     .rst                  (core_rst),
     .scan_en              (scan_en),
     .admit_flits          (admit_flits),
-    .link_budget_ok       (link_budget_ok),
+    .read_budget_ok       (read_budget_ok),
+    .write_budget_ok      (write_budget_ok),
     .s3_valid             (s3_valid),
     .s3_kind              (s3_kind),
     .s3_rw                (s3_rw),

@@ -16,7 +16,8 @@ module req_ingress
   input  logic [9:0]   free_entries,
   input  logic         tracker_empty,
   input  logic [2:0]   results_count,
-  input  logic         link_budget_ok,
+  input  logic         read_budget_ok,
+  input  logic         write_budget_ok,
   output logic [1:0]   admit_flits,
   output logic         s1_advance,
   output logic         s1_read,
@@ -152,7 +153,7 @@ module req_ingress
 
   // admission
   assign results_free = {1'b0, results_count} + {2'd0, pending_config_reads} < 4'(LOCAL_RESULTS_DEPTH);
-  assign link_ok = !(s1_read || s1_write) || link_budget_ok;
+  assign link_ok = (!s1_read || read_budget_ok) && (!s1_write || write_budget_ok);
   assign config_read_ok = !s1_config_read || results_free;
   assign swap_ok = !s1_swap || (tracker_empty && request_stages == 3'd0);
   assign s1_advance = s1_valid && entry_free && link_ok && config_read_ok && swap_ok && !write_admitted;

@@ -40,11 +40,13 @@ module link_rx
   output logic         pop_other,
   output logic         count_valid,
   output logic [1:0]   count_ack,
-  output logic [1:0]   count_credit,
   output logic         count_full,
   output logic [7:0]   full_ack,
-  output logic [7:0]   full_credit,
-  output logic         nak_valid
+  output logic         nak_valid,
+  output logic         credit_valid,
+  output logic         credit_full_valid,
+  output logic [1:0]   credit_count,
+  output logic [7:0]   credit_full
 );
 
   localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
@@ -549,9 +551,20 @@ module link_rx
     end
   end
 
-  // Counts for the transmitter, registered at P+3 to keep the compare out of
-  // its credit and budget logic. They then reach it one cycle later, which
-  // can only under-count.
+  // Credit counts go to the transmitter at P+2, straight from the check
+  // registers, with flags that wait only for the CRC compare. The transmitter
+  // forms every sum ahead of the flags and lets them choose last.
+  logic full_counts;
+
+  assign full_counts = control_type == CONTROL_NAK || control_type == CONTROL_REPLAY_START || control_type == CONTROL_REFRESH;
+  assign credit_valid = link_state == LINK_UP && good_sequenced;
+  assign credit_full_valid = link_state == LINK_UP && good_control && full_counts;
+  assign credit_count = check_header[HEADER_CREDIT_LSB +: HEADER_CREDIT_WIDTH];
+  assign credit_full = check_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
+
+  // Acknowledgements are registered at P+3 to keep the compare out of the
+  // replay logic. They then reach it one cycle later, which can only
+  // under-count.
   always_ff @(posedge clk) begin
     if (rst) begin
       count_valid <= 1'b0;
@@ -560,20 +573,15 @@ module link_rx
       pop_clear <= 1'b0;
       pop_other <= 1'b0;
       count_ack <= '0;
-      count_credit <= '0;
       full_ack <= 8'd0;
-      full_credit <= 8'd0;
     end else begin
-      count_valid <= link_state == LINK_UP && good_sequenced;
-      count_full <= link_state == LINK_UP && good_control
-                 && (control_type == CONTROL_NAK || control_type == CONTROL_REPLAY_START || control_type == CONTROL_REFRESH);
+      count_valid <= credit_valid;
+      count_full <= credit_full_valid;
       nak_valid <= link_state == LINK_UP && good_control && control_type == CONTROL_NAK;
       pop_clear <= pop_clear_now;
       pop_other <= pop_other_now;
       count_ack <= check_header[HEADER_ACK_LSB +: HEADER_ACK_WIDTH];
-      count_credit <= check_header[HEADER_CREDIT_LSB +: HEADER_CREDIT_WIDTH];
       full_ack <= check_payload[CONTROL_ACK_LSB +: CONTROL_COUNT_WIDTH];
-      full_credit <= check_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
     end
   end
 

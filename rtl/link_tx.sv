@@ -46,11 +46,13 @@ module link_tx
   input  logic                                 pop_other,
   input  logic                                 count_valid,
   input  logic [1:0]                           count_ack,
-  input  logic [1:0]                           count_credit,
   input  logic                                 count_full,
   input  logic [7:0]                           full_ack,
-  input  logic [7:0]                           full_credit,
-  input  logic                                 nak_valid
+  input  logic                                 nak_valid,
+  input  logic                                 credit_valid,
+  input  logic                                 credit_full_valid,
+  input  logic [1:0]                           credit_count,
+  input  logic [7:0]                           credit_full
 );
 
   localparam int CREDIT_WIDTH = 6;
@@ -450,42 +452,50 @@ module link_tx
     end
   end
 
-  // The view of the far end's pop count and the credits take each count as
-  // it arrives. A gain taken a cycle later made the credit round trip longer
-  // than the FIFO in some phases of link start, at 760 reads per 1000 cycles.
+  // The view of the far end's pop count and the credits take each count in
+  // the cycle of its check at P+2. The count arrives early and its flags
+  // late, so every sum is formed for no gain, a header step and a full value,
+  // and the flags choose last.
   logic [1:0]              credit_step;
   logic [7:0]              full_step;
-  logic [7:0]              credit_gain;
-  logic [7:0]              credit_gain_next;
-  logic [CREDIT_WIDTH+8:0] credit_sum;
+  logic                    take_step;
+  logic                    take_full;
+  logic                    send_credit;
+  logic [CREDIT_WIDTH-1:0] credits_kept;
+  logic [CREDIT_WIDTH-1:0] credits_stepped;
+  logic [CREDIT_WIDTH-1:0] credits_filled;
   logic [CREDIT_WIDTH-1:0] credits_next;
   logic [7:0]              credit_view_next;
 
-  assign credit_step = count_credit - credit_view[1:0];
-  assign full_step = full_credit - credit_view;
+  assign credit_step = credit_count - credit_view[1:0];
+  assign full_step = credit_full - credit_view;
+  assign take_step = counts_apply && credit_valid;
+  assign take_full = counts_apply && credit_full_valid;
+  assign send_credit = sequenced_go || control_go;
+
+  function automatic logic [CREDIT_WIDTH-1:0] credits_after(input logic [CREDIT_WIDTH-1:0] held, input logic [7:0] gain, input logic send);
+    logic [CREDIT_WIDTH+8:0] sum;
+    sum = (CREDIT_WIDTH + 9)'(held) + (CREDIT_WIDTH + 9)'(gain) - (CREDIT_WIDTH + 9)'(send);
+    return (sum > (CREDIT_WIDTH + 9)'(CREDITS_AT_UP)) ? CREDITS_AT_UP : sum[CREDIT_WIDTH-1:0];
+  endfunction
+
+  assign credits_kept = credits_after(credits, 8'd0, send_credit);
+  assign credits_stepped = credits_after(credits, {6'd0, credit_step}, send_credit);
+  assign credits_filled = credits_after(credits, full_step, send_credit);
 
   always_comb begin
-    credit_gain_next = 8'd0;
     credit_view_next = credit_view;
-    if (counts_apply && count_valid) begin
-      credit_gain_next = {6'd0, credit_step};
+    credits_next = credits_kept;
+    if (take_step) begin
       credit_view_next = credit_view + {6'd0, credit_step};
+      credits_next = credits_stepped;
     end
-    if (counts_apply && count_full) begin
-      credit_gain_next = full_step;
-      credit_view_next = full_credit;
+    if (take_full) begin
+      credit_view_next = credit_full;
+      credits_next = credits_filled;
     end
-    if (link_start || link_restart || !up) begin
-      credit_gain_next = 8'd0;
+    if (link_start || link_restart || !up)
       credit_view_next = 8'd0;
-    end
-  end
-
-  assign credit_gain = credit_gain_next;
-
-  always_comb begin
-    credit_sum = (CREDIT_WIDTH + 9)'(credits) + (CREDIT_WIDTH + 9)'(credit_gain) - (CREDIT_WIDTH + 9)'(sequenced_go || control_go);
-    credits_next = (credit_sum > (CREDIT_WIDTH + 9)'(CREDITS_AT_UP)) ? CREDITS_AT_UP : credit_sum[CREDIT_WIDTH-1:0];
     if (link_start)
       credits_next = CREDITS_AT_UP;
     if (link_restart || !(up || link_start))
@@ -742,7 +752,9 @@ module link_tx
   endfunction
 
   logic [7:0]         window_counted;
-  logic signed [10:0] credit_margin;
+  logic signed [10:0] margin_kept;
+  logic signed [10:0] margin_stepped;
+  logic signed [10:0] margin_filled;
   logic signed [10:0] depth_margin;
   logic signed [10:0] level_limit;
   logic signed [10:0] window_margin;
@@ -760,15 +772,19 @@ module link_tx
   // The window counts from the oldest number before this cycle's
   // acknowledgements, which can only under-count the room in it.
   assign window_counted = unacknowledged + 8'(s5_valid || s6_valid);
-  assign credit_margin = 11'(credits) + 11'(credit_gain) + 11'(released) - 11'(reserved) - 11'sd2;
+  assign margin_kept = 11'(credits) + 11'(released) - 11'(reserved) - 11'sd2;
+  assign margin_stepped = margin_kept + 11'(credit_step);
+  assign margin_filled = margin_kept + 11'(full_step);
   assign depth_margin = 11'(CREDITS_AT_UP) + 11'(released) - 11'(reserved) - 11'sd2;
   assign level_limit = 11'(TX_QUEUE_LIMIT) - 11'sd1 - 11'(reserved) + 11'(released);
   assign window_margin = 11'sd254 - 11'(window_counted) - 11'(reserved) + 11'(released);
   assign spent = 3'(admitted) + 3'(sequenced_go || control_go);
   assign queued = 3'(admitted) + 3'(tx_advance);
 
-  assign credits_fit_read = covers(credit_margin, spent) && covers(depth_margin, 3'(admitted));
-  assign credits_fit_write = covers(credit_margin, spent + 3'd1) && covers(depth_margin, 3'(admitted) + 3'd1);
+  assign credits_fit_read = (take_full ? covers(margin_filled, spent) : (take_step ? covers(margin_stepped, spent) : covers(margin_kept, spent)))
+                         && covers(depth_margin, 3'(admitted));
+  assign credits_fit_write = (take_full ? covers(margin_filled, spent + 3'd1) : (take_step ? covers(margin_stepped, spent + 3'd1) : covers(margin_kept, spent + 3'd1)))
+                          && covers(depth_margin, 3'(admitted) + 3'd1);
   assign level_fits_read = level_within(tx_level, level_limit, queued);
   assign level_fits_write = level_within(tx_level, level_limit, queued + 3'd1);
   assign window_fits_read = covers(window_margin, 3'(admitted));
@@ -826,7 +842,17 @@ module link_tx
   oldest_moved_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) oldest_moved == (oldest_next != oldest));
   pop_view_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     pop_view_current == (pop_view_next == fill_pops));
+
+  // the gain chosen last agrees with the plain sum
+  logic [7:0]              credit_gain;
+  logic [CREDIT_WIDTH+8:0] credit_sum;
+
+  assign credit_gain = take_full ? full_step : (take_step ? {6'd0, credit_step} : 8'd0);
+  assign credit_sum = (CREDIT_WIDTH + 9)'(credits) + (CREDIT_WIDTH + 9)'(credit_gain) - (CREDIT_WIDTH + 9)'(send_credit);
+
   credits_within_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) credit_sum <= (CREDIT_WIDTH + 9)'(CREDITS_AT_UP) || !counts_apply);
+  credits_chosen: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    (up && !link_start && !link_restart) |-> credits_next == CREDIT_WIDTH'(credit_sum));
 `endif
 
 endmodule

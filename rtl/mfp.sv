@@ -480,11 +480,13 @@ module mfp
   logic       pop_other;
   logic       count_valid;
   logic [1:0] count_ack;
-  logic [1:0] count_credit;
   logic       count_full;
   logic [7:0] full_ack;
-  logic [7:0] full_credit;
   logic       nak_valid;
+  logic       credit_valid;
+  logic       credit_full_valid;
+  logic [1:0] credit_count;
+  logic [7:0] credit_full;
 
   link_tx u_link_tx (
     .clk                  (core_clk),
@@ -528,11 +530,13 @@ module mfp
     .pop_other            (pop_other),
     .count_valid          (count_valid),
     .count_ack            (count_ack),
-    .count_credit         (count_credit),
     .count_full           (count_full),
     .full_ack             (full_ack),
-    .full_credit          (full_credit),
-    .nak_valid            (nak_valid)
+    .nak_valid            (nak_valid),
+    .credit_valid         (credit_valid),
+    .credit_full_valid    (credit_full_valid),
+    .credit_count         (credit_count),
+    .credit_full          (credit_full)
   );
 
   link_rx u_link_rx (
@@ -571,11 +575,13 @@ module mfp
     .pop_other            (pop_other),
     .count_valid          (count_valid),
     .count_ack            (count_ack),
-    .count_credit         (count_credit),
     .count_full           (count_full),
     .full_ack             (full_ack),
-    .full_credit          (full_credit),
-    .nak_valid            (nak_valid)
+    .nak_valid            (nak_valid),
+    .credit_valid         (credit_valid),
+    .credit_full_valid    (credit_full_valid),
+    .credit_count         (credit_count),
+    .credit_full          (credit_full)
   );
 
 endmodule

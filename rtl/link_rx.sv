@@ -32,6 +32,7 @@ module link_rx
   input  logic         training_sent_seen,
   output logic         nak_due,
   output logic         nak_pending,
+  output logic         nak_repeat_near,
   input  logic         nak_sent,
   input  logic         credit_timeout,
   output logic [7:0]   expected,
@@ -51,6 +52,7 @@ module link_rx
 
   localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
   localparam logic [11:0] SEQUENCED_SEED_SHARE = crc_seed_share(CRC_SEQUENCED_START);
+  localparam int NAK_REPEAT_LEAD = 8;
 
   // link state
   logic [1:0] round;
@@ -471,6 +473,11 @@ module link_rx
   end
 
   assign rx_new_session = restart_session;
+
+  // The transmitter admits no request in the last cycles before a NAK
+  // repeat, so that the repeat finds the pipeline and most of the transmit
+  // queue empty and keeps its interval.
+  assign nak_repeat_near = nak_pending && !nak_due && nak_timer >= 7'(NAK_REPEAT_CYCLES - NAK_REPEAT_LEAD);
 
   // The seed share of R (less that of the start value) and R != E for the
   // next flit are chosen from values formed in parallel with the compare.

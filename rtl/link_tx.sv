@@ -38,6 +38,7 @@ module link_tx
   output logic                                 training_sent_seen,
   input  logic                                 nak_due,
   input  logic                                 nak_pending,
+  input  logic                                 nak_repeat_near,
   output logic                                 nak_sent,
   output logic                                 credit_timeout,
   input  logic [7:0]                           expected,
@@ -789,7 +790,8 @@ module link_tx
   assign level_fits_write = level_within(tx_level, level_limit, queued + 3'd1);
   assign window_fits_read = covers(window_margin, 3'(admitted));
   assign window_fits_write = covers(window_margin, 3'(admitted) + 3'd1);
-  assign control_waits = start_due_next || replaying_next || nak_due || (echo_due && training_timer <= 5'd1) || refresh_now || refresh_idle;
+  assign control_waits = start_due_next || replaying_next || nak_due || nak_repeat_near || (echo_due && training_timer <= 5'd1)
+                      || refresh_now || refresh_idle;
   assign budget_open = up && !link_restart && !new_session && !control_waits;
 
   always_ff @(posedge clk) begin

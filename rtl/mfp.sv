@@ -472,6 +472,7 @@ module mfp
   logic       training_sent_seen;
   logic       nak_due;
   logic       nak_pending;
+  logic       nak_repeat_near;
   logic       nak_sent;
   logic       credit_timeout;
   logic [7:0] expected;
@@ -522,6 +523,7 @@ module mfp
     .training_sent_seen   (training_sent_seen),
     .nak_due              (nak_due),
     .nak_pending          (nak_pending),
+    .nak_repeat_near      (nak_repeat_near),
     .nak_sent             (nak_sent),
     .credit_timeout       (credit_timeout),
     .expected             (expected),
@@ -567,6 +569,7 @@ module mfp
     .training_sent_seen   (training_sent_seen),
     .nak_due              (nak_due),
     .nak_pending          (nak_pending),
+    .nak_repeat_near      (nak_repeat_near),
     .nak_sent             (nak_sent),
     .credit_timeout       (credit_timeout),
     .expected             (expected),

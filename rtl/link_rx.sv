@@ -46,8 +46,8 @@ module link_rx
   output logic         nak_valid,
   output logic         credit_valid,
   output logic         credit_full_valid,
-  output logic [1:0]   credit_count,
-  output logic [7:0]   credit_full
+  output logic [1:0]   receive_credit,
+  output logic [7:0]   receive_credit_full
 );
 
   localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
@@ -212,6 +212,10 @@ module link_rx
     check_payload <= receive_payload;
     check_syndrome <= receive_syndrome;
   end
+
+  // the transmitter registers its own copies of the credit counts at P+1
+  assign receive_credit = receive_field[FIELD_HEADER_LSB + HEADER_CREDIT_LSB +: HEADER_CREDIT_WIDTH];
+  assign receive_credit_full = receive_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -558,20 +562,17 @@ module link_rx
     end
   end
 
-  // Credit counts go to the transmitter at P+2, straight from the check
-  // registers, with flags that wait only for the CRC compare. The transmitter
-  // forms every sum ahead of the flags and lets them choose last.
+  // Credit counts reach the transmitter at P+2, with flags that wait only
+  // for the CRC compare, and the transmitter forms its sums ahead of the
+  // flags. Acknowledgements are registered at P+3 to keep the compare out of
+  // the replay logic. They then reach it one cycle later, which can only
+  // under-count.
   logic full_counts;
 
   assign full_counts = control_type == CONTROL_NAK || control_type == CONTROL_REPLAY_START || control_type == CONTROL_REFRESH;
   assign credit_valid = link_state == LINK_UP && good_sequenced;
   assign credit_full_valid = link_state == LINK_UP && good_control && full_counts;
-  assign credit_count = check_header[HEADER_CREDIT_LSB +: HEADER_CREDIT_WIDTH];
-  assign credit_full = check_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
 
-  // Acknowledgements are registered at P+3 to keep the compare out of the
-  // replay logic. They then reach it one cycle later, which can only
-  // under-count.
   always_ff @(posedge clk) begin
     if (rst) begin
       count_valid <= 1'b0;

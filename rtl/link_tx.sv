@@ -52,8 +52,8 @@ module link_tx
   input  logic                                 nak_valid,
   input  logic                                 credit_valid,
   input  logic                                 credit_full_valid,
-  input  logic [1:0]                           credit_count,
-  input  logic [7:0]                           credit_full
+  input  logic [1:0]                           receive_credit,
+  input  logic [7:0]                           receive_credit_full
 );
 
   localparam int CREDIT_WIDTH = 6;
@@ -454,13 +454,17 @@ module link_tx
   end
 
   // The view of the far end's pop count and the credits take each count in
-  // the cycle of its check at P+2. The count arrives early and its flags
-  // late, so every sum is formed for no gain, a header step and a full value,
-  // and the flags choose last.
+  // the cycle of its check at P+2. The counts are copied here at P+1, so that
+  // the sums start from registers beside them. The flags come late, so every
+  // sum is formed ahead of them and they choose last. The counts need no link
+  // state here, because outside UP, at a link start and at a restart the
+  // credits and view are overridden and the budgets are low.
+  logic [1:0]              credit_count;
+  logic [7:0]              full_value;
+  logic [7:0]              full_gain;
   logic [1:0]              credit_step;
-  logic [7:0]              full_step;
-  logic                    take_step;
-  logic                    take_full;
+  logic [7:0]              view_stepped;
+  logic                    view_cleared;
   logic                    send_credit;
   logic [CREDIT_WIDTH-1:0] credits_kept;
   logic [CREDIT_WIDTH-1:0] credits_stepped;
@@ -469,10 +473,15 @@ module link_tx
   logic [7:0]              credit_view_next;
 
   assign credit_step = credit_count - credit_view[1:0];
-  assign full_step = credit_full - credit_view;
-  assign take_step = counts_apply && credit_valid;
-  assign take_full = counts_apply && credit_full_valid;
+  assign full_gain = full_value - credit_view;
+  assign view_stepped = credit_view + {6'd0, credit_step};
+  assign view_cleared = link_start || link_restart || !up;
   assign send_credit = sequenced_go || control_go;
+
+  always_ff @(posedge clk) begin
+    credit_count <= receive_credit;
+    full_value <= receive_credit_full;
+  end
 
   function automatic logic [CREDIT_WIDTH-1:0] credits_after(input logic [CREDIT_WIDTH-1:0] held, input logic [7:0] gain, input logic send);
     logic [CREDIT_WIDTH+8:0] sum;
@@ -482,20 +491,20 @@ module link_tx
 
   assign credits_kept = credits_after(credits, 8'd0, send_credit);
   assign credits_stepped = credits_after(credits, {6'd0, credit_step}, send_credit);
-  assign credits_filled = credits_after(credits, full_step, send_credit);
+  assign credits_filled = credits_after(credits, full_gain, send_credit);
 
   always_comb begin
     credit_view_next = credit_view;
     credits_next = credits_kept;
-    if (take_step) begin
-      credit_view_next = credit_view + {6'd0, credit_step};
+    if (credit_valid) begin
+      credit_view_next = view_stepped;
       credits_next = credits_stepped;
     end
-    if (take_full) begin
-      credit_view_next = credit_full;
+    if (credit_full_valid) begin
+      credit_view_next = full_value;
       credits_next = credits_filled;
     end
-    if (link_start || link_restart || !up)
+    if (view_cleared)
       credit_view_next = 8'd0;
     if (link_start)
       credits_next = CREDITS_AT_UP;
@@ -775,16 +784,17 @@ module link_tx
   assign window_counted = unacknowledged + 8'(s5_valid || s6_valid);
   assign margin_kept = 11'(credits) + 11'(released) - 11'(reserved) - 11'sd2;
   assign margin_stepped = margin_kept + 11'(credit_step);
-  assign margin_filled = margin_kept + 11'(full_step);
+  assign margin_filled = margin_kept + 11'(full_gain);
   assign depth_margin = 11'(CREDITS_AT_UP) + 11'(released) - 11'(reserved) - 11'sd2;
   assign level_limit = 11'(TX_QUEUE_LIMIT) - 11'sd1 - 11'(reserved) + 11'(released);
   assign window_margin = 11'sd254 - 11'(window_counted) - 11'(reserved) + 11'(released);
   assign spent = 3'(admitted) + 3'(sequenced_go || control_go);
   assign queued = 3'(admitted) + 3'(tx_advance);
 
-  assign credits_fit_read = (take_full ? covers(margin_filled, spent) : (take_step ? covers(margin_stepped, spent) : covers(margin_kept, spent)))
+  assign credits_fit_read = (credit_full_valid ? covers(margin_filled, spent) : (credit_valid ? covers(margin_stepped, spent) : covers(margin_kept, spent)))
                          && covers(depth_margin, 3'(admitted));
-  assign credits_fit_write = (take_full ? covers(margin_filled, spent + 3'd1) : (take_step ? covers(margin_stepped, spent + 3'd1) : covers(margin_kept, spent + 3'd1)))
+  assign credits_fit_write = (credit_full_valid ? covers(margin_filled, spent + 3'd1)
+                                                : (credit_valid ? covers(margin_stepped, spent + 3'd1) : covers(margin_kept, spent + 3'd1)))
                           && covers(depth_margin, 3'(admitted) + 3'd1);
   assign level_fits_read = level_within(tx_level, level_limit, queued);
   assign level_fits_write = level_within(tx_level, level_limit, queued + 3'd1);
@@ -849,12 +859,13 @@ module link_tx
   logic [7:0]              credit_gain;
   logic [CREDIT_WIDTH+8:0] credit_sum;
 
-  assign credit_gain = take_full ? full_step : (take_step ? {6'd0, credit_step} : 8'd0);
+  assign credit_gain = credit_full_valid ? full_gain : (credit_valid ? {6'd0, credit_step} : 8'd0);
   assign credit_sum = (CREDIT_WIDTH + 9)'(credits) + (CREDIT_WIDTH + 9)'(credit_gain) - (CREDIT_WIDTH + 9)'(send_credit);
 
   credits_within_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) credit_sum <= (CREDIT_WIDTH + 9)'(CREDITS_AT_UP) || !counts_apply);
   credits_chosen: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     (up && !link_start && !link_restart) |-> credits_next == CREDIT_WIDTH'(credit_sum));
+  counts_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) !(credit_valid && credit_full_valid));
 `endif
 
 endmodule

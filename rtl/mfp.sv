@@ -486,8 +486,8 @@ module mfp
   logic       nak_valid;
   logic       credit_valid;
   logic       credit_full_valid;
-  logic [1:0] credit_count;
-  logic [7:0] credit_full;
+  logic [1:0] receive_credit;
+  logic [7:0] receive_credit_full;
 
   link_tx u_link_tx (
     .clk                  (core_clk),
@@ -537,8 +537,8 @@ module mfp
     .nak_valid            (nak_valid),
     .credit_valid         (credit_valid),
     .credit_full_valid    (credit_full_valid),
-    .credit_count         (credit_count),
-    .credit_full          (credit_full)
+    .receive_credit       (receive_credit),
+    .receive_credit_full  (receive_credit_full)
   );
 
   link_rx u_link_rx (
@@ -583,8 +583,8 @@ module mfp
     .nak_valid            (nak_valid),
     .credit_valid         (credit_valid),
     .credit_full_valid    (credit_full_valid),
-    .credit_count         (credit_count),
-    .credit_full          (credit_full)
+    .receive_credit       (receive_credit),
+    .receive_credit_full  (receive_credit_full)
   );
 
 endmodule

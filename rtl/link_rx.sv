@@ -185,6 +185,7 @@ module link_rx
   logic [15:0]  check_header;
   logic [255:0] check_payload;
   logic [11:0]  check_syndrome;
+  logic         receive_counted;
 
   assign receive_payload = flit_payload(receive_words);
   assign receive_field = flit_field(receive_words);
@@ -335,13 +336,16 @@ module link_rx
     pop_clear_now = 1'b0;
     pop_other_now = 1'b0;
 
-    // pop count for the far end's credits
-    if (link_state != LINK_DOWN && check_valid && !check_training) begin
+    // Pop count for the far end's credits. A flit is counted at P+1 on its
+    // class alone, and a good training flit at P+2 clears the count to the
+    // flit behind it. The flag for the refresh rule waits for the check, so
+    // it comes a cycle after the count.
+    if (receive_counted)
       pops_next = pops + 8'd1;
+    if (link_state != LINK_DOWN && check_valid && !check_training)
       pop_other_now = !(good_control && control_type == CONTROL_REFRESH);
-    end
     if (link_state != LINK_DOWN && good_training) begin
-      pops_next = 8'd0;
+      pops_next = 8'(receive_counted);
       pop_clear_now = 1'b1;
     end
 
@@ -477,6 +481,7 @@ module link_rx
   end
 
   assign rx_new_session = restart_session;
+  assign receive_counted = link_state != LINK_DOWN && receive_valid && !receive_training;
 
   // The transmitter admits no request in the last cycles before a NAK
   // repeat, so that the repeat finds the pipeline and most of the transmit

@@ -600,12 +600,12 @@ module link_tx
       pop_view_current = 1'b1;
     if (pop_clear || link_restart)
       pop_view_current = fill_pops == 8'd0;
-    if (pop_other)
-      other_pop_pending_next = 1'b1;
-    else if (pop_view_current || link_restart)
+    // pop_other comes after its pop has reached fill_pops, so a view that is
+    // current already holds that pop
+    if (pop_view_current || link_restart)
       other_pop_pending_next = 1'b0;
     else
-      other_pop_pending_next = other_pop_pending;
+      other_pop_pending_next = other_pop_pending || pop_other;
     idle_next = !tx_push && idle_cycles >= 5'(REFRESH_IDLE_CYCLES - 1);
   end
 

@@ -36,7 +36,7 @@ module link_rx
   input  logic         nak_sent,
   input  logic         credit_timeout,
   output logic [7:0]   expected,
-  output logic [7:0]   pops,
+  output logic         pop_count,
   output logic         pop_clear,
   output logic         pop_other,
   output logic         count_valid,
@@ -284,7 +284,6 @@ module link_rx
   logic       new_session_out_next;
   logic [7:0] expected_next;
   logic [7:0] check_sequence_next;
-  logic [7:0] pops_next;
   logic       nak_pending_next;
   logic       nak_due_next;
   logic [1:0] nak_repeats_next;
@@ -322,7 +321,6 @@ module link_rx
     new_session_out_next = new_session_out;
     expected_next = expected;
     check_sequence_next = check_sequence;
-    pops_next = pops;
     nak_pending_next = nak_pending;
     nak_due_next = nak_due;
     nak_repeats_next = nak_repeats;
@@ -336,18 +334,15 @@ module link_rx
     pop_clear_now = 1'b0;
     pop_other_now = 1'b0;
 
-    // Pop count for the far end's credits. A flit is counted at P+1 on its
-    // class alone, and a good training flit at P+2 clears the count to the
-    // flit behind it. The flag for the refresh rule waits for the check, so
-    // it comes a cycle after the count.
-    if (receive_counted)
-      pops_next = pops + 8'd1;
+    // Pop count for the far end's credits. The transmitter keeps P, so that
+    // it fills each count into its flits a cycle sooner. A flit is counted at
+    // P+1 on its class alone, and a good training flit at P+2 clears P to the
+    // flit behind it. The flag for the refresh rule waits for the check and
+    // comes two cycles after the count.
     if (link_state != LINK_DOWN && check_valid && !check_training)
       pop_other_now = !(good_control && control_type == CONTROL_REFRESH);
-    if (link_state != LINK_DOWN && good_training) begin
-      pops_next = 8'(receive_counted);
+    if (link_state != LINK_DOWN && good_training)
       pop_clear_now = 1'b1;
-    end
 
     if (link_state == LINK_UP) begin
       // NAK repeats
@@ -482,6 +477,8 @@ module link_rx
 
   assign rx_new_session = restart_session;
   assign receive_counted = link_state != LINK_DOWN && receive_valid && !receive_training;
+  assign pop_count = receive_counted;
+  assign pop_clear = pop_clear_now;
 
   // The transmitter admits no request in the last cycles before a NAK
   // repeat, so that the repeat finds the pipeline and most of the transmit
@@ -531,7 +528,6 @@ module link_rx
       check_sequence <= 8'd0;
       sequence_part <= '0;
       sequence_off_expected <= 1'b0;
-      pops <= 8'd0;
       nak_pending <= 1'b0;
       nak_due <= 1'b0;
       nak_repeats <= 2'd0;
@@ -554,7 +550,6 @@ module link_rx
       check_sequence <= check_sequence_next;
       sequence_part <= sequence_part_next;
       sequence_off_expected <= sequence_off_expected_next;
-      pops <= pops_next;
       nak_pending <= nak_pending_next;
       nak_due <= nak_due_next;
       nak_repeats <= nak_repeats_next;
@@ -583,7 +578,6 @@ module link_rx
       count_valid <= 1'b0;
       count_full <= 1'b0;
       nak_valid <= 1'b0;
-      pop_clear <= 1'b0;
       pop_other <= 1'b0;
       count_ack <= '0;
       full_ack <= 8'd0;
@@ -591,7 +585,6 @@ module link_rx
       count_valid <= credit_valid;
       count_full <= credit_full_valid;
       nak_valid <= link_state == LINK_UP && good_control && control_type == CONTROL_NAK;
-      pop_clear <= pop_clear_now;
       pop_other <= pop_other_now;
       count_ack <= check_header[HEADER_ACK_LSB +: HEADER_ACK_WIDTH];
       full_ack <= check_payload[CONTROL_ACK_LSB +: CONTROL_COUNT_WIDTH];

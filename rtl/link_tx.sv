@@ -42,7 +42,7 @@ module link_tx
   output logic                                 nak_sent,
   output logic                                 credit_timeout,
   input  logic [7:0]                           expected,
-  input  logic [7:0]                           pops,
+  input  logic                                 pop_count,
   input  logic                                 pop_clear,
   input  logic                                 pop_other,
   input  logic                                 count_valid,
@@ -195,15 +195,23 @@ module link_tx
   assign reserved_bound = reserved + RESERVE_WIDTH'(read_budget_ok) + RESERVE_WIDTH'(write_budget_ok);
 
   // Counts as the FIFO write fills them, registered with their CRC shares so
-  // that the receive check stays off the FIFO words. They are one cycle old,
-  // so they never run ahead of the truth.
+  // that the receive check stays off the FIFO words. E is one cycle old, which
+  // never runs ahead of the truth. P is kept here (fill_pops): a flit is
+  // counted at P+1 and a good training flit at P+2 clears P to the flit
+  // behind it. The clear comes late, so the refresh rule is formed without
+  // it and the clear chooses last.
   logic [7:0]  fill_expected;
   logic [7:0]  fill_pops;
+  logic [7:0]  pops_counted;
+  logic [7:0]  pops;
   logic [11:0] fill_count_share;
   logic [11:0] fill_nak_share;
   logic [11:0] fill_start_share;
   logic [11:0] fill_refresh_share;
   logic        fill_nak_pending;
+
+  assign pops_counted = fill_pops + 8'(pop_count);
+  assign pops = pop_clear ? 8'(pop_count) : pops_counted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -569,10 +577,10 @@ module link_tx
   assign ack_ahead_sent = ahead_of(expected, ack_view + {6'd0, ack_view_step});
   assign ack_ahead_full = ahead_of(expected, fill_expected);
   assign ack_ahead_cleared = ahead_of(expected, 8'd0);
-  assign pop_ahead_kept = ahead_of(pops, pop_view);
-  assign pop_ahead_sent = ahead_of(pops, pop_view + {6'd0, pop_view_step});
-  assign pop_ahead_full = ahead_of(pops, fill_pops);
-  assign pop_ahead_cleared = ahead_of(pops, 8'd0);
+  assign pop_ahead_kept = ahead_of(pops_counted, pop_view);
+  assign pop_ahead_sent = ahead_of(pops_counted, pop_view + {6'd0, pop_view_step});
+  assign pop_ahead_full = ahead_of(pops_counted, fill_pops);
+  assign pop_ahead_cleared = ahead_of(pops_counted, 8'd0);
   assign pop_view_kept_current = pop_view == fill_pops;
   assign pop_view_sent_current = pop_view + {6'd0, pop_view_step} == fill_pops;
 
@@ -587,12 +595,12 @@ module link_tx
       ack_ahead_next = ack_ahead_full;
       pop_ahead_next = pop_ahead_full;
     end
-    if (pop_clear)
-      pop_ahead_next = pop_ahead_cleared;
     if (link_restart) begin
       ack_ahead_next = ack_ahead_cleared;
       pop_ahead_next = pop_ahead_cleared;
     end
+    if (pop_clear)
+      pop_ahead_next = {1'b0, pop_count};
     pop_view_current = pop_view_kept_current;
     if (sequenced_go)
       pop_view_current = pop_view_sent_current;

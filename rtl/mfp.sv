@@ -476,7 +476,7 @@ module mfp
   logic       nak_sent;
   logic       credit_timeout;
   logic [7:0] expected;
-  logic [7:0] pops;
+  logic       pop_count;
   logic       pop_clear;
   logic       pop_other;
   logic       count_valid;
@@ -527,7 +527,7 @@ module mfp
     .nak_sent             (nak_sent),
     .credit_timeout       (credit_timeout),
     .expected             (expected),
-    .pops                 (pops),
+    .pop_count            (pop_count),
     .pop_clear            (pop_clear),
     .pop_other            (pop_other),
     .count_valid          (count_valid),
@@ -573,7 +573,7 @@ module mfp
     .nak_sent             (nak_sent),
     .credit_timeout       (credit_timeout),
     .expected             (expected),
-    .pops                 (pops),
+    .pop_count            (pop_count),
     .pop_clear            (pop_clear),
     .pop_other            (pop_other),
     .count_valid          (count_valid),

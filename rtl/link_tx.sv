@@ -198,20 +198,44 @@ module link_tx
   // that the receive check stays off the FIFO words. E is one cycle old, which
   // never runs ahead of the truth. P is kept here (fill_pops): a flit is
   // counted at P+1 and a good training flit at P+2 clears P to the flit
-  // behind it. The clear comes late, so the refresh rule is formed without
-  // it and the clear chooses last.
+  // behind it. The count and the clear come late, so P and the shares of
+  // P are formed for each case, and they choose last. The shares are linear,
+  // so those of E and of P are formed apart.
   logic [7:0]  fill_expected;
   logic [7:0]  fill_pops;
-  logic [7:0]  pops_counted;
+  logic [7:0]  pops_up;
   logic [7:0]  pops;
+  logic [47:0] pop_shares;
+  logic [47:0] expected_shares;
   logic [11:0] fill_count_share;
   logic [11:0] fill_nak_share;
   logic [11:0] fill_start_share;
   logic [11:0] fill_refresh_share;
   logic        fill_nak_pending;
 
-  assign pops_counted = fill_pops + 8'(pop_count);
-  assign pops = pop_clear ? 8'(pop_count) : pops_counted;
+  function automatic logic [47:0] count_shares(input logic [7:0] acks, input logic [7:0] count);
+    return {crc_header_share({count[1:0], acks[1:0], 12'd0}),
+            crc_payload_share(control_payload(CONTROL_NAK, acks, count, acks)),
+            crc_payload_share(control_payload(CONTROL_REPLAY_START, acks, count, 8'd0)),
+            crc_payload_share(control_payload(CONTROL_REFRESH, acks, count, 8'd0))};
+  endfunction
+
+  function automatic logic [47:0] pops_share(input logic [7:0] count);
+    return count_shares(8'd0, count) ^ count_shares(8'd0, 8'd0);
+  endfunction
+
+  assign pops_up = fill_pops + 8'd1;
+
+  always_comb begin
+    pops = pop_count ? pops_up : fill_pops;
+    pop_shares = pop_count ? pops_share(pops_up) : pops_share(fill_pops);
+    if (pop_clear) begin
+      pops = 8'(pop_count);
+      pop_shares = pop_count ? pops_share(8'd1) : 48'd0;
+    end
+  end
+
+  assign expected_shares = count_shares(expected, 8'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,10 +249,7 @@ module link_tx
     end else begin
       fill_expected <= expected;
       fill_pops <= pops;
-      fill_count_share <= crc_header_share({pops[1:0], expected[1:0], 12'd0});
-      fill_nak_share <= crc_payload_share(control_payload(CONTROL_NAK, expected, pops, expected));
-      fill_start_share <= crc_payload_share(control_payload(CONTROL_REPLAY_START, expected, pops, 8'd0));
-      fill_refresh_share <= crc_payload_share(control_payload(CONTROL_REFRESH, expected, pops, 8'd0));
+      {fill_count_share, fill_nak_share, fill_start_share, fill_refresh_share} <= expected_shares ^ pop_shares;
       fill_nak_pending <= nak_pending;
     end
   end
@@ -557,6 +578,15 @@ module link_tx
     return {ahead >= 8'(REFRESH_AHEAD), ahead != 8'd0};
   endfunction
 
+  // the same for P, with the pop counted in this cycle applied last
+  function automatic logic [1:0] ahead_counted(input logic [7:0] count, input logic [7:0] view, input logic counted);
+    logic [7:0] ahead;
+    ahead = count - view;
+    if (counted)
+      return {ahead >= 8'(REFRESH_AHEAD - 1) && ahead != 8'hFF, ahead != 8'hFF};
+    return {ahead >= 8'(REFRESH_AHEAD), ahead != 8'd0};
+  endfunction
+
   logic [1:0] ack_ahead_kept;
   logic [1:0] ack_ahead_sent;
   logic [1:0] ack_ahead_full;
@@ -577,10 +607,10 @@ module link_tx
   assign ack_ahead_sent = ahead_of(expected, ack_view + {6'd0, ack_view_step});
   assign ack_ahead_full = ahead_of(expected, fill_expected);
   assign ack_ahead_cleared = ahead_of(expected, 8'd0);
-  assign pop_ahead_kept = ahead_of(pops_counted, pop_view);
-  assign pop_ahead_sent = ahead_of(pops_counted, pop_view + {6'd0, pop_view_step});
-  assign pop_ahead_full = ahead_of(pops_counted, fill_pops);
-  assign pop_ahead_cleared = ahead_of(pops_counted, 8'd0);
+  assign pop_ahead_kept = ahead_counted(fill_pops, pop_view, pop_count);
+  assign pop_ahead_sent = ahead_counted(fill_pops, pop_view + {6'd0, pop_view_step}, pop_count);
+  assign pop_ahead_full = {1'b0, pop_count};
+  assign pop_ahead_cleared = ahead_counted(fill_pops, 8'd0, pop_count);
   assign pop_view_kept_current = pop_view == fill_pops;
   assign pop_view_sent_current = pop_view + {6'd0, pop_view_step} == fill_pops;
 
@@ -851,6 +881,8 @@ module link_tx
   refresh_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     refresh_now == (ack_ahead >= 8'(REFRESH_AHEAD) || pop_ahead >= 8'(REFRESH_AHEAD))
     && refresh_idle == (idle_cycles >= 5'(REFRESH_IDLE_CYCLES) && (ack_ahead != 8'd0 || (pop_ahead != 8'd0 && other_pop_pending))));
+  fill_shares_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    {fill_count_share, fill_nak_share, fill_start_share, fill_refresh_share} == count_shares(fill_expected, fill_pops));
   seeds_of_sequences: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     next_part == crc_seed_share({4'h0, next_sequence}) && replay_part == crc_seed_share({4'h0, replay_data_sequence}));
   pipe_stages_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) !(s5_valid && s6_valid));

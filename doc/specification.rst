@@ -106,9 +106,12 @@ The request in S1 advances at the next edge only if all of these hold:
 * the core domain is out of reset and the remap sweep has finished;
 * the tracker has a free entry beyond those reserved by S2 and S3;
 * for a read or write, the link is up, no replay or control flit is waiting,
-  and the link transmitter has room for two more flits beyond its
+  no NAK repeat falls due within 8 core cycles, and the link transmitter has
+  room for the request's flits (one for a read, two for a write) beyond its
   reservations: replay buffer slots, transmit FIFO entries under the queue
-  limit, and far-end credits above the control reserve (see Link transmit);
+  limit, and far-end credits above the control reserve. The transmitter
+  registers one budget for each kind at every edge, so a read is never held
+  back by the room that a write would need;
 * for a configuration read, the local results queue has a free slot beyond
   those reserved;
 * for a swap, the tracker is empty and S2 to S4 hold nothing;
@@ -1177,17 +1180,99 @@ registers at 320 to 355 ps.
 Credit round trip and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In steady reads both directions carry one useful flit per link cycle. A
-neighbor credit returns over: the lane capture and FIFO write (2 lane cycles),
-the write pointer synchronizer and pop (about 3 core cycles, 2.4 link cycles),
-the transmit queue of at most 10 flits, the transmit pointer synchronizer and
-output register (about 3 link cycles) and the far capture (1). That is about
-18 link cycles, which ``LANE_FIFO_DEPTH - 1`` credits less the control reserve
-must cover. A depth below 20 lowers the read rate to about
-0.8 x (depth - 2) / 18 per core cycle. The transmitter takes a returned count
-into its credits in the cycle it arrives. Taken one core cycle later, the
-loop was long enough in some phases of link start to hold the read rate at
-760 per 1000 core cycles with the depth of 22.
+In steady reads both directions carry one flit per link cycle, so reads at
+0.8 per core cycle hold as many credits in flight as the credit round trip is
+long in link cycles. The round trip runs from the admission that reserves a
+credit to the admission that can use it again, and is split at the lane pins
+into two shares. The neighbor's share runs from the launch of a flit on this
+port's lanes to the launch on all four of the neighbor's lanes of the first
+flit whose credit count covers it. The port's share is the rest.
+
+The figures are averages over the phases of the three clocks, with the range
+in parentheses.
+
+.. list-table:: The port's share
+   :header-rows: 1
+
+   * - part
+     - core cycles
+     - link cycles
+   * - admission at S1 to the transmit FIFO write at S5
+     - 4
+     - 3.2
+   * - transmit write pointer synchronizer and output register, to the launch
+     -
+     - 2.5 (2 to 3)
+   * - capture, half a link cycle after the neighbor's launch, and receive
+       FIFO write
+     -
+     - 1.5
+   * - receive write pointer synchronizer and pop at P
+     - 2.5 (2 to 3)
+     - 2.0
+   * - P+1, and the check at P+2, at which the count reaches ``C`` and both
+       admission budgets
+     - 2
+     - 1.6
+   * - admission budget register to the next admission
+     - 1
+     - 0.8
+   * - total
+     -
+     - 11.6
+
+.. list-table:: A minimal neighbor's share
+   :header-rows: 1
+
+   * - part
+     - link cycles
+   * - capture, half a link cycle after this port's launch, and receive FIFO
+       write
+     - 1.5
+   * - receive write pointer synchronizer and pop
+     - 2.0
+   * - the pop counted into the next flit and its transmit FIFO write
+     - 0.8
+   * - transmit write pointer synchronizer and output register, to the launch
+     - 2.5
+   * - total
+     - 6.8
+
+``C`` is ``LANE_FIFO_DEPTH - 1`` (21) after link-up. A read is admitted while
+``C`` covers the reservations, the read and the control reserve of one
+credit, so reads hold at most 20 credits in flight from their admission. The
+rate holds while the two shares add up to no more than that, which leaves the
+neighbor 8.4 link cycles on the averages above. With the neighbor's pops
+delayed in the testbench, 800 reads per 1000 core cycles hold in every run up
+to a neighbor share of 8.0 link cycles, and the first run below 800 comes at
+8.3 (``even_odd``, 721). The neighbor's share must therefore be at most 8.0
+link cycles.
+
+.. list-table:: Read rate against the neighbor's share (testbench, seeds 1 and 2)
+   :header-rows: 1
+
+   * - neighbor's share, link cycles
+     - ``workload``, reads per 1000 core cycles
+     - ``even_odd``, reads per 1000 core cycles
+   * - 6.7 to 8.0
+     - 800.0 in 8 runs
+     - 800.0 in 8 runs
+   * - 8.2 to 8.5
+     - 765.5 to 800.0
+     - 721.0 and 800.0
+   * - 8.7 to 9.0
+     - 699.5 and 726.5
+     - 746.0 and 749.0
+   * - 9.2 to 9.5
+     - 733.5
+     - 692.5 and 719.0
+
+A port of this design as the neighbor counts a pop at P+1 and fills it into
+the flit written at the next edge, one core cycle more than the minimal
+neighbor, for a share of 7.6 link cycles. Each entry of ``LANE_FIFO_DEPTH``
+below 22 takes one credit from the 20. With the minimal neighbor the round
+trip is 18.4 link cycles, so the rate holds down to a depth of 21 and falls to
+about 0.8 x (depth - 2) / 18.4 per core cycle below it.
 
 Lane strip
 ~~~~~~~~~~

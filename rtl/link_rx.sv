@@ -33,23 +33,27 @@ module link_rx
   input  logic         training_sent_seen,
   output logic         nak_due,
   output logic         nak_pending,
+  output logic         nak_repeat_near,
   input  logic         nak_sent,
   input  logic         credit_timeout,
   output logic [7:0]   expected,
-  output logic [7:0]   pops,
+  output logic         pop_count,
   output logic         pop_clear,
   output logic         pop_other,
   output logic         count_valid,
   output logic [1:0]   count_ack,
-  output logic [1:0]   count_credit,
   output logic         count_full,
   output logic [7:0]   full_ack,
-  output logic [7:0]   full_credit,
-  output logic         nak_valid
+  output logic         nak_valid,
+  output logic         credit_valid,
+  output logic         credit_full_valid,
+  output logic [1:0]   receive_credit,
+  output logic [7:0]   receive_credit_full
 );
 
   localparam logic [11:0] CONTROL_SEED_SHARE = crc_seed_share(CRC_CONTROL_START);
   localparam logic [11:0] SEQUENCED_SEED_SHARE = crc_seed_share(CRC_SEQUENCED_START);
+  localparam int NAK_REPEAT_LEAD = 8;
 
   // link state
   logic [1:0] round;
@@ -180,6 +184,7 @@ module link_rx
   logic [15:0]  check_header;
   logic [255:0] check_payload;
   logic [11:0]  check_syndrome;
+  logic         receive_counted;
 
   assign receive_payload = flit_payload(receive_words);
   assign receive_field = flit_field(receive_words);
@@ -215,6 +220,10 @@ module link_rx
     check_payload <= receive_payload;
     check_syndrome <= receive_syndrome;
   end
+
+  // the transmitter registers its own copies of the credit counts at P+1
+  assign receive_credit = receive_field[FIELD_HEADER_LSB + HEADER_CREDIT_LSB +: HEADER_CREDIT_WIDTH];
+  assign receive_credit_full = receive_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -285,7 +294,6 @@ module link_rx
   logic       flit_in_up_next;
   logic [7:0] expected_next;
   logic [7:0] check_sequence_next;
-  logic [7:0] pops_next;
   logic       nak_pending_next;
   logic       nak_due_next;
   logic [1:0] nak_repeats_next;
@@ -335,7 +343,6 @@ module link_rx
     flit_in_up_next = flit_in_up;
     expected_next = expected;
     check_sequence_next = check_sequence;
-    pops_next = pops;
     nak_pending_next = nak_pending;
     nak_due_next = nak_due;
     nak_repeats_next = nak_repeats;
@@ -349,15 +356,15 @@ module link_rx
     pop_clear_now = 1'b0;
     pop_other_now = 1'b0;
 
-    // pop count for the far end's credits
-    if (link_state != LINK_DOWN && check_valid && !check_training) begin
-      pops_next = pops + 8'd1;
+    // Pop count for the far end's credits. The transmitter keeps P, so that
+    // it fills each count into its flits a cycle sooner. A flit is counted at
+    // P+1 on its class alone, and a good training flit at P+2 clears P to the
+    // flit behind it. The flag for the refresh rule waits for the check and
+    // comes two cycles after the count.
+    if (link_state != LINK_DOWN && check_valid && !check_training)
       pop_other_now = !(good_control && control_type == CONTROL_REFRESH);
-    end
-    if (link_state != LINK_DOWN && good_training && !flit_up) begin
-      pops_next = 8'd0;
+    if (link_state != LINK_DOWN && good_training && !flit_up)
       pop_clear_now = 1'b1;
-    end
 
     if (link_state == LINK_UP) begin
       // NAK repeats
@@ -499,6 +506,14 @@ module link_rx
   end
 
   assign rx_new_session = restart_session;
+  assign receive_counted = link_state != LINK_DOWN && receive_valid && !receive_training;
+  assign pop_count = receive_counted;
+  assign pop_clear = pop_clear_now;
+
+  // The transmitter admits no request in the last cycles before a NAK
+  // repeat, so that the repeat finds the pipeline and most of the transmit
+  // queue empty and keeps its interval.
+  assign nak_repeat_near = nak_pending && !nak_due && nak_timer >= 7'(NAK_REPEAT_CYCLES - NAK_REPEAT_LEAD);
 
   // The seed share of R (less that of the start value) and R != E for the
   // next flit are chosen from values formed in parallel with the compare.
@@ -544,7 +559,6 @@ module link_rx
       check_sequence <= 8'd0;
       sequence_part <= '0;
       sequence_off_expected <= 1'b0;
-      pops <= 8'd0;
       nak_pending <= 1'b0;
       nak_due <= 1'b0;
       nak_repeats <= 2'd0;
@@ -568,7 +582,6 @@ module link_rx
       check_sequence <= check_sequence_next;
       sequence_part <= sequence_part_next;
       sequence_off_expected <= sequence_off_expected_next;
-      pops <= pops_next;
       nak_pending <= nak_pending_next;
       nak_due <= nak_due_next;
       nak_repeats <= nak_repeats_next;
@@ -581,31 +594,32 @@ module link_rx
     end
   end
 
-  // Counts for the transmitter, registered at P+3 to keep the compare out of
-  // its credit and budget logic. They then reach it one cycle later, which
-  // can only under-count.
+  // Credit counts reach the transmitter at P+2, with flags that wait only
+  // for the CRC compare, and the transmitter forms its sums ahead of the
+  // flags. Acknowledgements are registered at P+3 to keep the compare out of
+  // the replay logic. They then reach it one cycle later, which can only
+  // under-count.
+  logic full_counts;
+
+  assign full_counts = control_type == CONTROL_NAK || control_type == CONTROL_REPLAY_START || control_type == CONTROL_REFRESH;
+  assign credit_valid = link_state == LINK_UP && good_sequenced;
+  assign credit_full_valid = link_state == LINK_UP && good_control && full_counts;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count_valid <= 1'b0;
       count_full <= 1'b0;
       nak_valid <= 1'b0;
-      pop_clear <= 1'b0;
       pop_other <= 1'b0;
       count_ack <= '0;
-      count_credit <= '0;
       full_ack <= 8'd0;
-      full_credit <= 8'd0;
     end else begin
-      count_valid <= link_state == LINK_UP && good_sequenced;
-      count_full <= link_state == LINK_UP && good_control
-                 && (control_type == CONTROL_NAK || control_type == CONTROL_REPLAY_START || control_type == CONTROL_REFRESH);
+      count_valid <= credit_valid;
+      count_full <= credit_full_valid;
       nak_valid <= link_state == LINK_UP && good_control && control_type == CONTROL_NAK;
-      pop_clear <= pop_clear_now;
       pop_other <= pop_other_now;
       count_ack <= check_header[HEADER_ACK_LSB +: HEADER_ACK_WIDTH];
-      count_credit <= check_header[HEADER_CREDIT_LSB +: HEADER_CREDIT_WIDTH];
       full_ack <= check_payload[CONTROL_ACK_LSB +: CONTROL_COUNT_WIDTH];
-      full_credit <= check_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
     end
   end
 

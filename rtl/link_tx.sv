@@ -7,7 +7,8 @@ module link_tx
   input  logic                                 scan_en,
 
   input  logic [1:0]                           admit_flits,
-  output logic                                 link_budget_ok,
+  output logic                                 read_budget_ok,
+  output logic                                 write_budget_ok,
   input  logic                                 s3_valid,
   input  logic [1:0]                           s3_kind,
   input  logic                                 s3_rw,
@@ -37,19 +38,22 @@ module link_tx
   output logic                                 training_sent_seen,
   input  logic                                 nak_due,
   input  logic                                 nak_pending,
+  input  logic                                 nak_repeat_near,
   output logic                                 nak_sent,
   output logic                                 credit_timeout,
   input  logic [7:0]                           expected,
-  input  logic [7:0]                           pops,
+  input  logic                                 pop_count,
   input  logic                                 pop_clear,
   input  logic                                 pop_other,
   input  logic                                 count_valid,
   input  logic [1:0]                           count_ack,
-  input  logic [1:0]                           count_credit,
   input  logic                                 count_full,
   input  logic [7:0]                           full_ack,
-  input  logic [7:0]                           full_credit,
-  input  logic                                 nak_valid
+  input  logic                                 nak_valid,
+  input  logic                                 credit_valid,
+  input  logic                                 credit_full_valid,
+  input  logic [1:0]                           receive_credit,
+  input  logic [7:0]                           receive_credit_full
 );
 
   localparam int CREDIT_WIDTH = 6;
@@ -196,20 +200,52 @@ module link_tx
   assign released = RESERVE_WIDTH'(s5_valid || s6_valid || s6_dropped) + (s4_local ? (s3_write ? RESERVE_WIDTH'(2) : RESERVE_WIDTH'(1)) : '0);
   assign reserved_next = reserved + admitted - released;
 
-  // Flits outside the pipeline count the two that the budget may admit in
+  // Flits outside the pipeline count the flits that the budgets may admit in
   // this cycle, which keeps the admission decision off their path.
-  assign reserved_bound = reserved + (link_budget_ok ? RESERVE_WIDTH'(2) : '0);
+  assign reserved_bound = reserved + RESERVE_WIDTH'(read_budget_ok) + RESERVE_WIDTH'(write_budget_ok);
 
   // Counts as the FIFO write fills them, registered with their CRC shares so
-  // that the receive check stays off the FIFO words. They are one cycle old,
-  // so they never run ahead of the truth.
+  // that the receive check stays off the FIFO words. E is one cycle old, which
+  // never runs ahead of the truth. P is kept here (fill_pops): a flit is
+  // counted at P+1 and a good training flit at P+2 clears P to the flit
+  // behind it. The count and the clear come late, so P and the shares of
+  // P are formed for each case, and they choose last. The shares are linear,
+  // so those of E and of P are formed apart.
   logic [7:0]  fill_expected;
   logic [7:0]  fill_pops;
+  logic [7:0]  pops_up;
+  logic [7:0]  pops;
+  logic [47:0] pop_shares;
+  logic [47:0] expected_shares;
   logic [11:0] fill_count_share;
   logic [11:0] fill_nak_share;
   logic [11:0] fill_start_share;
   logic [11:0] fill_refresh_share;
   logic        fill_nak_pending;
+
+  function automatic logic [47:0] count_shares(input logic [7:0] acks, input logic [7:0] count);
+    return {crc_header_share({count[1:0], acks[1:0], 12'd0}),
+            crc_payload_share(control_payload(CONTROL_NAK, acks, count, acks)),
+            crc_payload_share(control_payload(CONTROL_REPLAY_START, acks, count, 8'd0)),
+            crc_payload_share(control_payload(CONTROL_REFRESH, acks, count, 8'd0))};
+  endfunction
+
+  function automatic logic [47:0] pops_share(input logic [7:0] count);
+    return count_shares(8'd0, count) ^ count_shares(8'd0, 8'd0);
+  endfunction
+
+  assign pops_up = fill_pops + 8'd1;
+
+  always_comb begin
+    pops = pop_count ? pops_up : fill_pops;
+    pop_shares = pop_count ? pops_share(pops_up) : pops_share(fill_pops);
+    if (pop_clear) begin
+      pops = 8'(pop_count);
+      pop_shares = pop_count ? pops_share(8'd1) : 48'd0;
+    end
+  end
+
+  assign expected_shares = count_shares(expected, 8'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,10 +259,7 @@ module link_tx
     end else begin
       fill_expected <= expected;
       fill_pops <= pops;
-      fill_count_share <= crc_header_share({pops[1:0], expected[1:0], 12'd0});
-      fill_nak_share <= crc_payload_share(control_payload(CONTROL_NAK, expected, pops, expected));
-      fill_start_share <= crc_payload_share(control_payload(CONTROL_REPLAY_START, expected, pops, 8'd0));
-      fill_refresh_share <= crc_payload_share(control_payload(CONTROL_REFRESH, expected, pops, 8'd0));
+      {fill_count_share, fill_nak_share, fill_start_share, fill_refresh_share} <= expected_shares ^ pop_shares;
       fill_nak_pending <= nak_pending;
     end
   end
@@ -462,42 +495,59 @@ module link_tx
     end
   end
 
-  // The view of the far end's pop count and the credits take each count as
-  // it arrives. A gain taken a cycle later made the credit round trip longer
-  // than the FIFO in some phases of link start, at 760 reads per 1000 cycles.
+  // The view of the far end's pop count and the credits take each count in
+  // the cycle of its check at P+2. The counts are copied here at P+1, so that
+  // the sums start from registers beside them. The flags come late, so every
+  // sum is formed ahead of them and they choose last. The counts need no link
+  // state here, because outside UP, at a link start and at a restart the
+  // credits and view are overridden and the budgets are low.
+  logic [1:0]              credit_count;
+  logic [7:0]              full_value;
+  logic [7:0]              full_gain;
   logic [1:0]              credit_step;
-  logic [7:0]              full_step;
-  logic [7:0]              credit_gain;
-  logic [7:0]              credit_gain_next;
-  logic [CREDIT_WIDTH+8:0] credit_sum;
+  logic [7:0]              view_stepped;
+  logic                    view_cleared;
+  logic                    send_credit;
+  logic [CREDIT_WIDTH-1:0] credits_kept;
+  logic [CREDIT_WIDTH-1:0] credits_stepped;
+  logic [CREDIT_WIDTH-1:0] credits_filled;
   logic [CREDIT_WIDTH-1:0] credits_next;
   logic [7:0]              credit_view_next;
 
-  assign credit_step = count_credit - credit_view[1:0];
-  assign full_step = full_credit - credit_view;
+  assign credit_step = credit_count - credit_view[1:0];
+  assign full_gain = full_value - credit_view;
+  assign view_stepped = credit_view + {6'd0, credit_step};
+  assign view_cleared = link_start || link_restart || !up;
+  assign send_credit = sequenced_go || control_go;
 
-  always_comb begin
-    credit_gain_next = 8'd0;
-    credit_view_next = credit_view;
-    if (counts_apply && count_valid) begin
-      credit_gain_next = {6'd0, credit_step};
-      credit_view_next = credit_view + {6'd0, credit_step};
-    end
-    if (counts_apply && count_full) begin
-      credit_gain_next = full_step;
-      credit_view_next = full_credit;
-    end
-    if (link_start || link_restart || !up) begin
-      credit_gain_next = 8'd0;
-      credit_view_next = 8'd0;
-    end
+  always_ff @(posedge clk) begin
+    credit_count <= receive_credit;
+    full_value <= receive_credit_full;
   end
 
-  assign credit_gain = credit_gain_next;
+  function automatic logic [CREDIT_WIDTH-1:0] credits_after(input logic [CREDIT_WIDTH-1:0] held, input logic [7:0] gain, input logic send);
+    logic [CREDIT_WIDTH+8:0] sum;
+    sum = (CREDIT_WIDTH + 9)'(held) + (CREDIT_WIDTH + 9)'(gain) - (CREDIT_WIDTH + 9)'(send);
+    return (sum > (CREDIT_WIDTH + 9)'(CREDITS_AT_UP)) ? CREDITS_AT_UP : sum[CREDIT_WIDTH-1:0];
+  endfunction
+
+  assign credits_kept = credits_after(credits, 8'd0, send_credit);
+  assign credits_stepped = credits_after(credits, {6'd0, credit_step}, send_credit);
+  assign credits_filled = credits_after(credits, full_gain, send_credit);
 
   always_comb begin
-    credit_sum = (CREDIT_WIDTH + 9)'(credits) + (CREDIT_WIDTH + 9)'(credit_gain) - (CREDIT_WIDTH + 9)'(sequenced_go || control_go);
-    credits_next = (credit_sum > (CREDIT_WIDTH + 9)'(CREDITS_AT_UP)) ? CREDITS_AT_UP : credit_sum[CREDIT_WIDTH-1:0];
+    credit_view_next = credit_view;
+    credits_next = credits_kept;
+    if (credit_valid) begin
+      credit_view_next = view_stepped;
+      credits_next = credits_stepped;
+    end
+    if (credit_full_valid) begin
+      credit_view_next = full_value;
+      credits_next = credits_filled;
+    end
+    if (view_cleared)
+      credit_view_next = 8'd0;
     if (link_start)
       credits_next = CREDITS_AT_UP;
     if (link_restart || !(up || link_start))
@@ -541,6 +591,15 @@ module link_tx
     return {ahead >= 8'(REFRESH_AHEAD), ahead != 8'd0};
   endfunction
 
+  // the same for P, with the pop counted in this cycle applied last
+  function automatic logic [1:0] ahead_counted(input logic [7:0] count, input logic [7:0] view, input logic counted);
+    logic [7:0] ahead;
+    ahead = count - view;
+    if (counted)
+      return {ahead >= 8'(REFRESH_AHEAD - 1) && ahead != 8'hFF, ahead != 8'hFF};
+    return {ahead >= 8'(REFRESH_AHEAD), ahead != 8'd0};
+  endfunction
+
   logic [1:0] ack_ahead_kept;
   logic [1:0] ack_ahead_sent;
   logic [1:0] ack_ahead_full;
@@ -561,10 +620,10 @@ module link_tx
   assign ack_ahead_sent = ahead_of(expected, ack_view + {6'd0, ack_view_step});
   assign ack_ahead_full = ahead_of(expected, fill_expected);
   assign ack_ahead_cleared = ahead_of(expected, 8'd0);
-  assign pop_ahead_kept = ahead_of(pops, pop_view);
-  assign pop_ahead_sent = ahead_of(pops, pop_view + {6'd0, pop_view_step});
-  assign pop_ahead_full = ahead_of(pops, fill_pops);
-  assign pop_ahead_cleared = ahead_of(pops, 8'd0);
+  assign pop_ahead_kept = ahead_counted(fill_pops, pop_view, pop_count);
+  assign pop_ahead_sent = ahead_counted(fill_pops, pop_view + {6'd0, pop_view_step}, pop_count);
+  assign pop_ahead_full = {1'b0, pop_count};
+  assign pop_ahead_cleared = ahead_counted(fill_pops, 8'd0, pop_count);
   assign pop_view_kept_current = pop_view == fill_pops;
   assign pop_view_sent_current = pop_view + {6'd0, pop_view_step} == fill_pops;
 
@@ -579,12 +638,12 @@ module link_tx
       ack_ahead_next = ack_ahead_full;
       pop_ahead_next = pop_ahead_full;
     end
-    if (pop_clear)
-      pop_ahead_next = pop_ahead_cleared;
     if (link_restart) begin
       ack_ahead_next = ack_ahead_cleared;
       pop_ahead_next = pop_ahead_cleared;
     end
+    if (pop_clear)
+      pop_ahead_next = {1'b0, pop_count};
     pop_view_current = pop_view_kept_current;
     if (sequenced_go)
       pop_view_current = pop_view_sent_current;
@@ -592,12 +651,12 @@ module link_tx
       pop_view_current = 1'b1;
     if (pop_clear || link_restart)
       pop_view_current = fill_pops == 8'd0;
-    if (pop_other)
-      other_pop_pending_next = 1'b1;
-    else if (pop_view_current || link_restart)
+    // pop_other comes after its pop has reached fill_pops, so a view that is
+    // current already holds that pop
+    if (pop_view_current || link_restart)
       other_pop_pending_next = 1'b0;
     else
-      other_pop_pending_next = other_pop_pending;
+      other_pop_pending_next = other_pop_pending || pop_other;
     idle_next = !tx_push && idle_cycles >= 5'(REFRESH_IDLE_CYCLES - 1);
   end
 
@@ -748,10 +807,11 @@ module link_tx
     end
   end
 
-  // Budget for two more flits at the next edge, held low while a control flit
-  // or replay waits. Each test is a margin formed from registers, against
-  // the admissions and sends of this cycle, which come late. A link start or
-  // new session holds the budget low, so their overrides are left out.
+  // Budgets for one more flit (a read) and two (a write) at the next edge,
+  // held low while a control flit or replay waits. Each test is a margin for
+  // one flit formed from registers, against the admissions and sends of this
+  // cycle, which come late, and a write needs one more. A link start or new
+  // session holds the budgets low, so their overrides are left out.
   function automatic logic covers(input logic signed [10:0] margin, input logic [2:0] need);
     logic [7:0] enough;
     for (int k = 0; k < 8; k++)
@@ -767,35 +827,56 @@ module link_tx
   endfunction
 
   logic [7:0]         window_counted;
-  logic signed [10:0] credit_margin;
+  logic signed [10:0] margin_kept;
+  logic signed [10:0] margin_stepped;
+  logic signed [10:0] margin_filled;
   logic signed [10:0] depth_margin;
   logic signed [10:0] level_limit;
   logic signed [10:0] window_margin;
   logic [2:0]         spent;
-  logic               level_fits;
-  logic               window_fits;
-  logic               credits_fit;
+  logic [2:0]         queued;
+  logic               level_fits_read;
+  logic               level_fits_write;
+  logic               window_fits_read;
+  logic               window_fits_write;
+  logic               credits_fit_read;
+  logic               credits_fit_write;
+  logic               budget_open;
   logic               control_waits;
 
   // The window counts from the oldest number before this cycle's
   // acknowledgements, which can only under-count the room in it.
   assign window_counted = unacknowledged + 8'(s5_valid || s6_valid);
-  assign credit_margin = 11'(credits) + 11'(credit_gain) + 11'(released) - 11'(reserved) - 11'sd3;
-  assign depth_margin = 11'(CREDITS_AT_UP) + 11'(released) - 11'(reserved) - 11'sd3;
-  assign level_limit = 11'(TX_QUEUE_LIMIT) - 11'sd2 - 11'(reserved) + 11'(released);
-  assign window_margin = 11'sd253 - 11'(window_counted) - 11'(reserved) + 11'(released);
+  assign margin_kept = 11'(credits) + 11'(released) - 11'(reserved) - 11'sd2;
+  assign margin_stepped = margin_kept + 11'(credit_step);
+  assign margin_filled = margin_kept + 11'(full_gain);
+  assign depth_margin = 11'(CREDITS_AT_UP) + 11'(released) - 11'(reserved) - 11'sd2;
+  assign level_limit = 11'(TX_QUEUE_LIMIT) - 11'sd1 - 11'(reserved) + 11'(released);
+  assign window_margin = 11'sd254 - 11'(window_counted) - 11'(reserved) + 11'(released);
   assign spent = 3'(admitted) + 3'(sequenced_go || control_go);
+  assign queued = 3'(admitted) + 3'(tx_advance);
 
-  assign credits_fit = covers(credit_margin, spent) && covers(depth_margin, 3'(admitted));
-  assign level_fits = level_within(tx_level, level_limit, 3'(admitted) + 3'(tx_advance));
-  assign window_fits = covers(window_margin, 3'(admitted));
-  assign control_waits = start_due_next || replaying_next || nak_due || echo_due || quiet || refresh_now || refresh_idle;
+  assign credits_fit_read = (credit_full_valid ? covers(margin_filled, spent) : (credit_valid ? covers(margin_stepped, spent) : covers(margin_kept, spent)))
+                         && covers(depth_margin, 3'(admitted));
+  assign credits_fit_write = (credit_full_valid ? covers(margin_filled, spent + 3'd1)
+                                                : (credit_valid ? covers(margin_stepped, spent + 3'd1) : covers(margin_kept, spent + 3'd1)))
+                          && covers(depth_margin, 3'(admitted) + 3'd1);
+  assign level_fits_read = level_within(tx_level, level_limit, queued);
+  assign level_fits_write = level_within(tx_level, level_limit, queued + 3'd1);
+  assign window_fits_read = covers(window_margin, 3'(admitted));
+  assign window_fits_write = covers(window_margin, 3'(admitted) + 3'd1);
+  assign control_waits = start_due_next || replaying_next || nak_due || nak_repeat_near || echo_due || quiet
+                      || refresh_now || refresh_idle;
+  assign budget_open = up && !link_restart && !new_session && !control_waits;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      link_budget_ok <= 1'b0;
-    else
-      link_budget_ok <= up && !link_restart && !new_session && !control_waits && level_fits && window_fits && credits_fit;
+    if (rst) begin
+      read_budget_ok <= 1'b0;
+      write_budget_ok <= 1'b0;
+    end else begin
+      read_budget_ok <= budget_open && level_fits_read && window_fits_read && credits_fit_read;
+      write_budget_ok <= budget_open && level_fits_write && window_fits_write && credits_fit_write;
+    end
   end
 
 `ifndef SYNTHESIS
@@ -810,18 +891,25 @@ module link_tx
       reset_applied <= 1'b1;
   end
 
-  // the margins agree with the plain sums whenever the budget can be granted
+  // the margins agree with the plain sums whenever the budgets can be granted
   budget_credits: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    (up && !link_start && !link_restart && !new_session) |-> credits_fit == ({1'b0, credits_next} >= (CREDIT_WIDTH + 1)'(reserved_next) + (CREDIT_WIDTH + 1)'(3)));
+    (up && !link_start && !link_restart && !new_session) |->
+      credits_fit_read == ({1'b0, credits_next} >= (CREDIT_WIDTH + 1)'(reserved_next) + (CREDIT_WIDTH + 1)'(2))
+      && credits_fit_write == ({1'b0, credits_next} >= (CREDIT_WIDTH + 1)'(reserved_next) + (CREDIT_WIDTH + 1)'(3)));
   budget_level: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    level_fits == (({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd2) <= 7'(TX_QUEUE_LIMIT)));
+    level_fits_read == (({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd1) <= 7'(TX_QUEUE_LIMIT))
+    && level_fits_write == (({1'b0, tx_level} + 7'(tx_advance) + 7'(reserved_next) + 7'd2) <= 7'(TX_QUEUE_LIMIT)));
   budget_window: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    (!new_session && window_fits) |-> ((9'(8'(next_sequence_next - oldest_next)) + 9'(reserved_next) + 9'd2) <= 9'd255));
+    !new_session |-> (!window_fits_read || (9'(8'(next_sequence_next - oldest_next)) + 9'(reserved_next) + 9'd1) <= 9'd255)
+      && (!window_fits_write || (9'(8'(next_sequence_next - oldest_next)) + 9'(reserved_next) + 9'd2) <= 9'd255));
+  budget_nested: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) write_budget_ok |-> read_budget_ok);
 
   // checks, off while the reset is asserted or still unknown
   refresh_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     refresh_now == (ack_ahead >= 8'(REFRESH_AHEAD) || pop_ahead >= 8'(REFRESH_AHEAD))
     && refresh_idle == (idle_cycles >= 5'(REFRESH_IDLE_CYCLES) && (ack_ahead != 8'd0 || (pop_ahead != 8'd0 && other_pop_pending))));
+  fill_shares_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    {fill_count_share, fill_nak_share, fill_start_share, fill_refresh_share} == count_shares(fill_expected, fill_pops));
   seeds_of_sequences: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     next_part == crc_seed_share({4'h0, next_sequence}) && replay_part == crc_seed_share({4'h0, replay_data_sequence}));
   training_up_bit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
@@ -839,6 +927,14 @@ module link_tx
   oldest_moved_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) oldest_moved == (oldest_next != oldest));
   pop_view_compare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     pop_view_current == (pop_view_next == fill_pops));
+
+  // the gain chosen last agrees with the plain sum
+  logic [7:0]              credit_gain;
+  logic [CREDIT_WIDTH+8:0] credit_sum;
+
+  assign credit_gain = credit_full_valid ? full_gain : (credit_valid ? {6'd0, credit_step} : 8'd0);
+  assign credit_sum = (CREDIT_WIDTH + 9)'(credits) + (CREDIT_WIDTH + 9)'(credit_gain) - (CREDIT_WIDTH + 9)'(send_credit);
+
   credits_within_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) credit_sum <= (CREDIT_WIDTH + 9)'(CREDITS_AT_UP) || !counts_apply);
 
   // flits of the link requests in S2 to S6, from the admissions one and two
@@ -858,6 +954,9 @@ module link_tx
                 + RESERVE_WIDTH'(s6_valid || s6_dropped);
 
   reservations_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) reserved == staged);
+  credits_chosen: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    (up && !link_start && !link_restart) |-> credits_next == CREDIT_WIDTH'(credit_sum));
+  counts_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) !(credit_valid && credit_full_valid));
 `endif
 
 endmodule

@@ -130,7 +130,8 @@ module mfp
   logic [9:0]   free_entries;
   logic         tracker_empty;
   logic [2:0]   results_count;
-  logic         link_budget_ok;
+  logic         read_budget_ok;
+  logic         write_budget_ok;
   logic [1:0]   admit_flits;
   logic         s1_advance;
   logic         s1_read;
@@ -159,7 +160,8 @@ module mfp
     .free_entries    (free_entries),
     .tracker_empty   (tracker_empty),
     .results_count   (results_count),
-    .link_budget_ok  (link_budget_ok),
+    .read_budget_ok  (read_budget_ok),
+    .write_budget_ok (write_budget_ok),
     .admit_flits     (admit_flits),
     .s1_advance      (s1_advance),
     .s1_read         (s1_read),
@@ -473,26 +475,30 @@ module mfp
   logic       training_sent_seen;
   logic       nak_due;
   logic       nak_pending;
+  logic       nak_repeat_near;
   logic       nak_sent;
   logic       credit_timeout;
   logic [7:0] expected;
-  logic [7:0] pops;
+  logic       pop_count;
   logic       pop_clear;
   logic       pop_other;
   logic       count_valid;
   logic [1:0] count_ack;
-  logic [1:0] count_credit;
   logic       count_full;
   logic [7:0] full_ack;
-  logic [7:0] full_credit;
   logic       nak_valid;
+  logic       credit_valid;
+  logic       credit_full_valid;
+  logic [1:0] receive_credit;
+  logic [7:0] receive_credit_full;
 
   link_tx u_link_tx (
     .clk                  (core_clk),
     .rst                  (core_rst),
     .scan_en              (scan_en),
     .admit_flits          (admit_flits),
-    .link_budget_ok       (link_budget_ok),
+    .read_budget_ok       (read_budget_ok),
+    .write_budget_ok      (write_budget_ok),
     .s3_valid             (s3_valid),
     .s3_kind              (s3_kind),
     .s3_rw                (s3_rw),
@@ -520,19 +526,22 @@ module mfp
     .training_sent_seen   (training_sent_seen),
     .nak_due              (nak_due),
     .nak_pending          (nak_pending),
+    .nak_repeat_near      (nak_repeat_near),
     .nak_sent             (nak_sent),
     .credit_timeout       (credit_timeout),
     .expected             (expected),
-    .pops                 (pops),
+    .pop_count            (pop_count),
     .pop_clear            (pop_clear),
     .pop_other            (pop_other),
     .count_valid          (count_valid),
     .count_ack            (count_ack),
-    .count_credit         (count_credit),
     .count_full           (count_full),
     .full_ack             (full_ack),
-    .full_credit          (full_credit),
-    .nak_valid            (nak_valid)
+    .nak_valid            (nak_valid),
+    .credit_valid         (credit_valid),
+    .credit_full_valid    (credit_full_valid),
+    .receive_credit       (receive_credit),
+    .receive_credit_full  (receive_credit_full)
   );
 
   link_rx u_link_rx (
@@ -564,19 +573,22 @@ module mfp
     .training_sent_seen   (training_sent_seen),
     .nak_due              (nak_due),
     .nak_pending          (nak_pending),
+    .nak_repeat_near      (nak_repeat_near),
     .nak_sent             (nak_sent),
     .credit_timeout       (credit_timeout),
     .expected             (expected),
-    .pops                 (pops),
+    .pop_count            (pop_count),
     .pop_clear            (pop_clear),
     .pop_other            (pop_other),
     .count_valid          (count_valid),
     .count_ack            (count_ack),
-    .count_credit         (count_credit),
     .count_full           (count_full),
     .full_ack             (full_ack),
-    .full_credit          (full_credit),
-    .nak_valid            (nak_valid)
+    .nak_valid            (nak_valid),
+    .credit_valid         (credit_valid),
+    .credit_full_valid    (credit_full_valid),
+    .receive_credit       (receive_credit),
+    .receive_credit_full  (receive_credit_full)
   );
 
 endmodule

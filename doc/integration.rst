@@ -472,14 +472,15 @@ new-session bit, and return credits from receive FIFOs of at least
 that depth less one credit.
 
 For reads to hold 0.8 per core cycle, the neighbor's share of the credit
-round trip must be at most 8.0 link cycles, averaged over the clock phases:
+round trip must be at most 6.8 link cycles, averaged over the clock phases:
 from the launch of a flit on this port's lanes to the launch on all four of
 its own lanes of the first flit whose credit count covers that flit
-(specification, Credit round trip and FIFO depth). The testbench's read rates
-are measured with a neighbor inside that share. A port of this design as the
-neighbor takes about 7.6 link cycles. Beyond 8.0 the rate falls, and a
-neighbor of 8.7 to 9.5 link cycles holds 690 to 750 reads per 1000 core
-cycles.
+(specification, Credit round trip and FIFO depth). A neighbor with the
+minimal pipeline of the specification takes that long. The testbench's read
+rates are measured with a neighbor of 6.8 to 7.4 link cycles. A port of this
+design as the neighbor takes about 7.6 link cycles and holds 765 to 800 reads
+per 1000 core cycles in order and 736 to 765 with answers in even and odd
+groups.
 
 Spare cells
 -----------

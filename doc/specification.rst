@@ -1298,37 +1298,45 @@ in parentheses.
 ``C`` covers the reservations, the read and the control reserve of one
 credit, so reads hold at most 20 credits in flight from their admission. The
 rate holds while the two shares add up to no more than that, which leaves the
-neighbor 8.4 link cycles on the averages above. With the neighbor's pops
-delayed in the testbench, 800 reads per 1000 core cycles hold in every run up
-to a neighbor share of 8.0 link cycles, and the first run below 800 comes at
-8.3 (``even_odd``, 721). The neighbor's share must therefore be at most 8.0
-link cycles.
+neighbor about 8.4 link cycles on the averages above, and less in the clock
+phases where the port's share is longest.
 
-.. list-table:: Read rate against the neighbor's share (testbench, seeds 1 and 2)
+The testbench's neighbor returns each count on its lane 0 no sooner than a
+set time after this port's launch (``NEIGHBOR_SHARE_LINK_CYCLES``, 6.0 link
+cycles). Its output edge adds 0 to 1 link cycle and its last lane about 0.6
+more, so its share as measured here is 6.8 to 7.4 link cycles over the clock
+phases of seeds 1 to 4, never below the minimal neighbor's. ``make
+read-rate`` holds both answer orders to their goals at that setting and
+prints the rate at other settings:
+
+.. list-table:: Read rate against the testbench neighbor's setting (seeds 1 to 4, in order / even and odd groups)
    :header-rows: 1
 
-   * - neighbor's share, link cycles
-     - ``workload``, reads per 1000 core cycles
-     - ``even_odd``, reads per 1000 core cycles
-   * - 6.7 to 8.0
-     - 800.0 in 8 runs
-     - 800.0 in 8 runs
-   * - 8.2 to 8.5
-     - 765.5 to 800.0
-     - 721.0 and 800.0
-   * - 8.7 to 9.0
-     - 699.5 and 726.5
-     - 746.0 and 749.0
-   * - 9.2 to 9.5
-     - 733.5
-     - 692.5 and 719.0
+   * - setting, link cycles
+     - share on the last lane, link cycles
+     - reads per 1000 core cycles
+   * - 5.0 to 6.0
+     - up to 7.4
+     - 800.0 / 800.0 in every run
+   * - 6.2 to 6.6
+     - 6.9 to 8.2
+     - 800.0 / 750.0 to 800.0
+   * - 7.0 to 7.6
+     - 7.8 to 9.2
+     - 699.5 to 800.0 / 694.5 to 764.5
+   * - 7.8 to 8.6
+     - 9.3 to 10.4
+     - 665.5 to 700.5 / 669.5 to 713.5
 
-A port of this design as the neighbor counts a pop at P+1 and fills it into
-the flit written at the next edge, one core cycle more than the minimal
-neighbor, for a share of 7.6 link cycles. Each entry of ``LANE_FIFO_DEPTH``
-below 22 takes one credit from the 20. With the minimal neighbor the round
-trip is 18.4 link cycles, so the rate holds down to a depth of 21 and falls to
-about 0.8 x (depth - 2) / 18.4 per core cycle below it.
+The neighbor's share must therefore be at most the minimal neighbor's 6.8
+link cycles, averaged over the clock phases. A port of this design as the
+neighbor counts a pop at P+1 and fills it into the flit written at the next
+edge, one core cycle more than the minimal neighbor, for a share of about 7.6
+link cycles, which gives 765 to 800 reads per 1000 core cycles in order and
+736 to 765 in even and odd groups. Each entry of ``LANE_FIFO_DEPTH`` below 22
+takes one credit from the 20. With the minimal neighbor the round trip is
+18.4 link cycles, so the rate falls to about 0.8 x (depth - 2) / 18.4 per
+core cycle below a depth of 22.
 
 Lane strip
 ~~~~~~~~~~

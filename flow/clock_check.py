@@ -1,14 +1,9 @@
 #!/usr/bin/env python3
-"""Holds the clock trees to their insertion and skew targets at each corner.
+"""Clock tree insertion and skew targets, at both corners of a stage.
 
 usage: clock_check.py REPORTS_DIR
 
-Reads clocks_slow.txt and clocks_fast.txt of a stage. The targets apply at
-the slow corner: core_clk 380 ps of insertion and 60 ps of skew over all its
-registers, and each receive lane's 72 capture registers 150 ps and 25 ps.
-The macros' clock pins are listed apart, since they are clocked early on
-purpose (flow/settings.tcl, macro_clock_arrival). Exits 1 on a miss and 2 on
-a missing report or line.
+Exits 1 on a miss and 2 on a missing report or line.
 """
 import re
 import sys
@@ -16,8 +11,13 @@ import sys
 LATENCY = re.compile(r"^latency (\S+)\s+sinks\s+(\d+)\s+min\s+(-?[\d.]+)\s+max\s+(-?[\d.]+)\s+spread\s+(-?[\d.]+) ps")
 MACROS = re.compile(r"^macros\s+(\S+)\s+sinks\s+(\d+)\s+min\s+(-?[\d.]+)\s+max\s+(-?[\d.]+)\s+spread\s+(-?[\d.]+) ps")
 CAPTURE = re.compile(r"^capture (rx\d)\s+min\s+(-?[\d.]+)\s+max\s+(-?[\d.]+)\s+skew\s+(-?[\d.]+) ps")
-TARGETS = {"core_clk": (380.0, 60.0), "rx0": (150.0, 25.0), "rx1": (150.0, 25.0), "rx2": (150.0, 25.0),
-           "rx3": (150.0, 25.0)}
+
+# insertion over every register of the clock, and skew over the registers
+# that the skew target covers (a receive lane's capture registers only)
+TARGETS = {"core_clk": (380.0, 60.0)}
+for lane in range(4):
+    TARGETS[f"rx{lane}_clk"] = (150.0, None)
+    TARGETS[f"rx{lane}"] = (None, 25.0)
 
 
 def read(path):
@@ -28,36 +28,52 @@ def read(path):
         print(f"clock check: {error}")
         sys.exit(2)
     for line in lines:
-        macros = MACROS.match(line)
-        if macros:
-            trees[macros.group(1) + " macros"] = (float(macros.group(3)), float(macros.group(4)), float(macros.group(5)))
+        found = MACROS.match(line)
+        if found:
+            trees[found.group(1) + " macros"] = (float(found.group(3)), float(found.group(4)), float(found.group(5)))
             continue
-        found = LATENCY.match(line) or CAPTURE.match(line)
-        if found and found.re is LATENCY:
+        found = LATENCY.match(line)
+        if found:
             trees[found.group(1)] = (float(found.group(3)), float(found.group(4)), float(found.group(5)))
-        elif found:
-            trees[found.group(1)] = tuple(float(v) for v in found.groups()[1:])
+            continue
+        found = CAPTURE.match(line)
+        if found:
+            trees[found.group(1)] = tuple(float(value) for value in found.groups()[1:])
     return trees
+
+
+def verdict(name, high, skew):
+    if name not in TARGETS:
+        return "", True
+    insertion_target, skew_target = TARGETS[name]
+    ok = True
+    parts = []
+    if insertion_target is not None:
+        ok &= high <= insertion_target
+        parts.append(f"insertion {insertion_target:.0f}")
+    if skew_target is not None:
+        ok &= skew <= skew_target
+        parts.append(f"skew {skew_target:.0f}")
+    return f"target {' / '.join(parts)}: {'met' if ok else 'MISS'}", ok
 
 
 def main():
     reports = sys.argv[1]
     misses = 0
+    names = ["core_clk", "link_clk"]
+    for lane in range(4):
+        names += [f"rx{lane}_clk", f"rx{lane}"]
     for corner in ("slow", "fast"):
         trees = read(f"{reports}/clocks_{corner}.txt")
-        for name in ["core_clk", "link_clk"] + [f"rx{lane}_clk" for lane in range(4)] + [f"rx{lane}" for lane in range(4)]:
+        for name in names:
             if name not in trees:
                 print(f"clock check: no line for {name} in clocks_{corner}.txt")
                 sys.exit(2)
             low, high, skew = trees[name]
-            verdict = ""
-            if corner == "slow" and name in TARGETS:
-                insertion_target, skew_target = TARGETS[name]
-                ok = high <= insertion_target and skew <= skew_target
-                verdict = f"target {insertion_target:.0f} / {skew_target:.0f}: {'met' if ok else 'MISS'}"
-                misses += not ok
+            text, ok = verdict(name, high, skew)
+            misses += not ok
             label = name if name.endswith("clk") else f"{name} capture"
-            print(f"{corner:4s} {label:12s} insertion {low:6.1f} to {high:6.1f} ps  skew {skew:6.1f} ps  {verdict}")
+            print(f"{corner:4s} {label:12s} insertion {low:6.1f} to {high:6.1f} ps  skew {skew:6.1f} ps  {text}".rstrip())
             if f"{name} macros" in trees:
                 low, high, skew = trees[f"{name} macros"]
                 print(f"{corner:4s} {name + ' macros':12s} insertion {low:6.1f} to {high:6.1f} ps  (clocked early on purpose)")

@@ -326,3 +326,173 @@ proc home_clock_buffers {block} {
   }
   return $moved
 }
+
+# Removes the tree builder's buffers below a net and hangs their sinks on
+# the net itself. Held buffers, such as the lane leaves, stay.
+proc strip_tree {block net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_tree_buffer $inst] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set below [[$inst findITerm Y] getNet]
+    strip_tree $block $below
+    set sinks {}
+    foreach load [$below getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend sinks $load
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+    foreach load $sinks {
+      $load connect $net
+    }
+  }
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# a held clock buffer that takes over some loads of a net, at their centre
+# unless a place is given
+proc clock_buffer {block name master_name net loads {location {}}} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    reconnect $iterm $output
+  }
+  if {$location eq {}} {
+    set location [centre_of $loads]
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $output
+}
+
+# Lays a receive FIFO out as tiles, two entries a row of tiles, on the
+# places that the placer gave its registers. The placer puts the 22
+# registers of one bit together, so each entry's clock net spanned the
+# whole FIFO. Within a tile the registers keep their order from west to
+# east, so that each bit stays in its column and the scan order holds.
+proc tile_entries {block lane} {
+  set entries [dict create]
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^g_rx_lane\\\[$lane\\\]\\.u_rx_fifo\\.g_entry\\\[(\\d+)\\\]\\.word" [string map {\\ {}} [$inst getName]] -> entry]} {
+      dict lappend entries $entry $inst
+      lappend places [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  set rows [expr {([dict size $entries] + 1) / 2}]
+  set places [lsort -integer -index 1 $places]
+  set per_row [expr {double([llength $places]) / $rows}]
+  set tiles {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set band [lrange $places [expr {round($row * $per_row)}] [expr {round(($row + 1) * $per_row) - 1}]]
+    set band [lsort -integer -index 0 $band]
+    set half [expr {([llength $band] + 1) / 2}]
+    lappend tiles [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]
+  }
+  set tile 0
+  foreach entry [lsort -integer [dict keys $entries]] {
+    set registers [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+      [dict get $entries $entry]]
+    set spots [lindex $tiles $tile]
+    if {[llength $spots] != [llength $registers]} {
+      error "cts: lane $lane entry $entry has [llength $registers] registers for [llength $spots] places"
+    }
+    foreach inst $registers spot $spots {
+      lassign $spot x y orient
+      $inst setLocation $x $y
+      $inst setOrient $orient
+    }
+    incr tile
+  }
+  return [dict size $entries]
+}
+
+# The receive lane's own tree: a root at the clock pin feeds the capture
+# leaf, the write pointer's leaf and a few trunks in the FIFO, each of which
+# drives its share of the entry gates, and every gate clocks its tile
+# directly. The lane's reset synchronizer stands beside its capture
+# registers, because the placer had pulled it up to 180 um away towards
+# the scan input.
+proc receive_tree {block lane} {
+  set port_net [[$block findBTerm rx${lane}_clk] getNet]
+  strip_tree $block $port_net
+  set gates {}
+  set capture {}
+  set pointer {}
+  set resets {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $iterm
+    } elseif {[string match "g_rx_lane\\\[$lane\\\].u_lane_rx.word*" $name]} {
+      lappend capture $iterm
+    } elseif {[string match "g_rx_reset\\\[$lane\\\].*" $name]} {
+      lappend resets $iterm
+    } else {
+      lappend pointer $iterm
+    }
+  }
+
+  # gates at the centre of their tiles
+  set gate_master [[ord::get_db] findMaster $::receive_clock_gate]
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    strip_tree $block $gated
+    $gate swapMaster $gate_master
+    set registers {}
+    foreach load [$gated getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend registers $load
+      }
+    }
+    $gate setLocation {*}[centre_of $registers]
+    $gate setDoNotTouch 1
+  }
+
+  lassign [centre_of $capture] x y
+  foreach iterm $resets {
+    [$iterm getInst] setLocation $x $y
+  }
+  one_leaf $block [concat $capture $resets] lane_rx${lane}_clock $::lane_leaf_buffer $port_net
+  clock_buffer $block lane_rx${lane}_pointer_clock $::receive_pointer_buffer $port_net $pointer
+
+  # trunks by rows of tiles
+  set gates [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $gates]
+  set share [expr {double([llength $gates]) / $::receive_trunks}]
+  for {set trunk 0} {$trunk < $::receive_trunks} {incr trunk} {
+    set loads [lrange $gates [expr {round($trunk * $share)}] [expr {round(($trunk + 1) * $share) - 1}]]
+    clock_buffer $block lane_rx${lane}_fifo${trunk}_clock $::receive_trunk_buffer $port_net $loads
+  }
+
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set pin [[$block findBTerm rx${lane}_clk] getBBox]
+  set root [clock_buffer $block lane_rx${lane}_root_clock $::receive_root_buffer $port_net $loads \
+    [list [$pin xMin] [[$block getCoreArea] yMin]]]
+  return $root
+}

@@ -56,6 +56,11 @@ foreach name $guide_regions {
   odb::dbRegion_destroy $region
 }
 
+# receive FIFOs as tiles, one entry each
+foreach lane {0 1 2 3} {
+  puts "cts: lane $lane's receive FIFO laid out as [tile_entries $block $lane] tiles"
+}
+
 # Clock gates of a stronger size stand at the centre of their registers,
 # because the placer pulled the transmit FIFO's gates up to 40 um towards
 # their enables, and the branches behind ICGx1 gates came out up to 250 ps
@@ -141,15 +146,22 @@ detailed_placement
 set_propagated_clock [all_clocks]
 puts "cts: [lift_early_leaves $block core_clk $lift_spread $lift_buffer] buffers lift early core_clk leaves"
 
-# Each transmit lane hangs on one leaf at its pins. Each receive lane's
-# capture registers get a leaf straight from their clock pin, because the
-# lane's FIFO tree is far longer than the insertion that the pins allow.
+# Each transmit lane hangs on one leaf at its pins.
 foreach lane {0 1 2 3} {
   set sinks [clock_pins $block "^g_tx_lane\\\[$lane\\\]\\.u_lane_tx\\.(word\\\[|u_clock_forward\\.u_gate\\.u_icg$)"]
   one_leaf $block $sinks lane_tx${lane}_clock $lane_leaf_buffer
-  set sinks [clock_pins $block "^g_rx_lane\\\[$lane\\\]\\.u_lane_rx\\.word\\\["]
-  one_leaf $block $sinks lane_rx${lane}_clock $lane_leaf_buffer [[$block findBTerm rx${lane}_clk] getNet]
 }
+
+# Each receive lane gets a tree of its own in place of the tree builder's.
+# The root net runs up to 50 um to the far trunks, so it takes twice the
+# width and spacing.
+create_ndr -name receive_root -width *2 -spacing *2
+foreach lane {0 1 2 3} {
+  set root [receive_tree $block $lane]
+  assign_ndr -ndr receive_root -net [$root getName]
+}
+puts "cts: [join_regions $block] new cells join the regions"
+detailed_placement
 
 # delay chains behind the receive capture registers
 source flow/hold_chains.tcl

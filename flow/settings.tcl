@@ -137,6 +137,16 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set receive_hold_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set lane_leaf_buffer BUFx16f_ASAP7_75t_R
 
+# Receive lane trees are built of SLVT cells, which take about 15% off each
+# stage, since the 150 ps target leaves room for only four stages from the
+# pin. Each entry gate drives its 71 registers itself, and four trunks
+# share its 5.7 fF clock pins.
+set receive_root_buffer BUFx16f_ASAP7_75t_SL
+set receive_trunk_buffer BUFx24_ASAP7_75t_SL
+set receive_trunks 4
+set receive_clock_gate ICGx8DC_ASAP7_75t_SL
+set receive_pointer_buffer BUFx16f_ASAP7_75t_SL
+
 # delay cells that the forwarded clocks may take, fastest first
 set forward_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}

@@ -382,54 +382,69 @@ proc clock_buffer {block name master_name net loads {location {}}} {
   return $output
 }
 
-# Lays a receive FIFO out as tiles, two entries a row of tiles, on the
-# places that the placer gave its registers. The placer puts the 22
-# registers of one bit together, so each entry's clock net spanned the
-# whole FIFO. Within a tile the registers keep their order from west to
-# east, so that each bit stays in its column and the scan order holds.
-proc tile_entries {block lane} {
-  set entries [dict create]
-  set places {}
-  foreach inst [$block getInsts] {
-    if {[regexp "^g_rx_lane\\\[$lane\\\]\\.u_rx_fifo\\.g_entry\\\[(\\d+)\\\]\\.word" [string map {\\ {}} [$inst getName]] -> entry]} {
-      dict lappend entries $entry $inst
-      lappend places [list {*}[$inst getLocation] [$inst getOrient]]
+# Places each receive FIFO as an array in front of its own lane's pins:
+# one tile of registers for each entry, a given number of tiles across and
+# as many rows of tiles as the entries need, with the bits in order within a
+# tile. The placer puts the 22 registers of one bit together, so each
+# entry's clock net spanned the whole FIFO, and the FIFOs of lanes 1 and 3
+# stood behind those of lanes 0 and 2, up to 62 um from their pins.
+# Returns the registers placed.
+proc receive_arrays {block columns density offset} {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_orient [dict create]
+  set row_height 0
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    dict set row_orient $row_y [$row getOrient]
+    set row_height [[$row getSite] getHeight]
+    set site_width [[$row getSite] getWidth]
+  }
+  set placed {}
+  foreach lane {0 1 2 3} {
+    set x0 1e12
+    set x1 0
+    foreach bterm [$block getBTerms] {
+      if {[regexp "^rx${lane}_(data|ctrl|clk)" [$bterm getName]]} {
+        set x0 [expr {min($x0, [[$bterm getBBox] xMin])}]
+        set x1 [expr {max($x1, [[$bterm getBBox] xMax])}]
+      }
+    }
+    set entries [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp "^g_rx_lane\\\[$lane\\\]\\.u_rx_fifo\\.g_entry\\\[(\\d+)\\\]\\.word\\\[(\\d+)\\\]" \
+          [string map {\\ {}} [$inst getName]] -> entry bit]} {
+        dict lappend entries $entry [list $bit $inst]
+      }
+    }
+    set width [[[lindex [dict get $entries 0] 0 1] getMaster] getWidth]
+    set tile_width [expr {($x1 - $x0) / $columns}]
+    set across [expr {int($density * $tile_width / $width)}]
+    set pitch [expr {$site_width * ($tile_width / $across / $site_width)}]
+    set size [llength [dict get $entries 0]]
+    set tile_rows [expr {($size + $across - 1) / $across}]
+    set base [expr {[[$block getCoreArea] yMin] + $row_height * round($offset * $dbu / $row_height)}]
+    foreach entry [lsort -integer [dict keys $entries]] {
+      set tile_x [expr {$x0 + ($entry % $columns) * $tile_width}]
+      set tile_y [expr {$base + ($entry / $columns) * $tile_rows * $row_height}]
+      set slot 0
+      foreach pair [lsort -integer -index 0 [dict get $entries $entry]] {
+        set inst [lindex $pair 1]
+        set x [expr {$tile_x + ($slot % $across) * $pitch}]
+        set y [expr {$tile_y + ($slot / $across) * $row_height}]
+        $inst setLocation [expr {$row_x + $site_width * (($x - $row_x) / $site_width)}] $y
+        $inst setOrient [dict get $row_orient $y]
+        lappend placed $inst
+        incr slot
+      }
     }
   }
-  set rows [expr {([dict size $entries] + 1) / 2}]
-  set places [lsort -integer -index 1 $places]
-  set per_row [expr {double([llength $places]) / $rows}]
-  set tiles {}
-  for {set row 0} {$row < $rows} {incr row} {
-    set band [lrange $places [expr {round($row * $per_row)}] [expr {round(($row + 1) * $per_row) - 1}]]
-    set band [lsort -integer -index 0 $band]
-    set half [expr {([llength $band] + 1) / 2}]
-    lappend tiles [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]
-  }
-  set tile 0
-  foreach entry [lsort -integer [dict keys $entries]] {
-    set registers [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
-      [dict get $entries $entry]]
-    set spots [lindex $tiles $tile]
-    if {[llength $spots] != [llength $registers]} {
-      error "cts: lane $lane entry $entry has [llength $registers] registers for [llength $spots] places"
-    }
-    foreach inst $registers spot $spots {
-      lassign $spot x y orient
-      $inst setLocation $x $y
-      $inst setOrient $orient
-    }
-    incr tile
-  }
-  return [dict size $entries]
+  return $placed
 }
 
-# The receive lane's own tree: a root at the clock pin feeds the capture
-# leaf, the write pointer's leaf and a few trunks in the FIFO, each of which
-# drives its share of the entry gates, and every gate clocks its tile
-# directly. The lane's reset synchronizer stands beside its capture
-# registers, because the placer had pulled it up to 180 um away towards
-# the scan input.
+# The receive lane's own tree. A root at the clock pin feeds the capture
+# leaf, which also clocks the lane's reset synchronizer, and a few trunks in
+# the FIFO, each of which drives its share of the entry gates. Every gate
+# clocks its tile directly.
 proc receive_tree {block lane} {
   set port_net [[$block findBTerm rx${lane}_clk] getNet]
   strip_tree $block $port_net
@@ -470,20 +485,27 @@ proc receive_tree {block lane} {
     $gate setDoNotTouch 1
   }
 
-  lassign [centre_of $capture] x y
-  foreach iterm $resets {
-    [$iterm getInst] setLocation $x $y
-  }
   one_leaf $block [concat $capture $resets] lane_rx${lane}_clock $::lane_leaf_buffer $port_net
-  clock_buffer $block lane_rx${lane}_pointer_clock $::receive_pointer_buffer $port_net $pointer
 
   # trunks by rows of tiles
   set gates [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $gates]
   set share [expr {double([llength $gates]) / $::receive_trunks}]
+  set trunks {}
   for {set trunk 0} {$trunk < $::receive_trunks} {incr trunk} {
     set loads [lrange $gates [expr {round($trunk * $share)}] [expr {round(($trunk + 1) * $share) - 1}]]
-    clock_buffer $block lane_rx${lane}_fifo${trunk}_clock $::receive_trunk_buffer $port_net $loads
+    lappend trunks [clock_buffer $block lane_rx${lane}_fifo${trunk}_clock $::receive_trunk_buffer $port_net $loads]
   }
+
+  # The write pointer's leaf hangs on the nearest trunk, which keeps its
+  # wire of up to 55 um off the root net.
+  lassign [centre_of $pointer] x y
+  set nearest {}
+  foreach trunk $trunks {
+    lassign [[[net_driver $trunk] getInst] getLocation] tx ty
+    lappend nearest [list [expr {abs($tx - $x) + abs($ty - $y)}] $trunk]
+  }
+  set feed [lindex [lsort -integer -index 0 $nearest] 0 1]
+  clock_buffer $block lane_rx${lane}_pointer_clock $::receive_pointer_buffer $feed $pointer
 
   set loads {}
   foreach iterm [$port_net getITerms] {

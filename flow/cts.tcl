@@ -56,11 +56,6 @@ foreach name $guide_regions {
   odb::dbRegion_destroy $region
 }
 
-# receive FIFOs as tiles, one entry each
-foreach lane {0 1 2 3} {
-  puts "cts: lane $lane's receive FIFO laid out as [tile_entries $block $lane] tiles"
-}
-
 # Clock gates of a stronger size stand at the centre of their registers,
 # because the placer pulled the transmit FIFO's gates up to 40 um towards
 # their enables, and the branches behind ICGx1 gates came out up to 250 ps
@@ -138,6 +133,22 @@ foreach trunk [dict values $macro_trunks] {
   }
 }
 puts "cts: $resized drivers of macro trunks made [$trunk_master getName]"
+
+# The core tree's levels above its leaves take SLVT cells. They carry the
+# tree across 60 um wires from the pin to the tracker, and in LVT the
+# latest register came within 1 ps of the 380 ps target on some placements.
+set fast_trunks 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_*_core_clk $name] && ![string match *leaf* $name] && [is_tree_buffer $inst]} {
+    set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+    if {$fast ne "NULL"} {
+      $inst swapMaster $fast
+      incr fast_trunks
+    }
+  }
+}
+puts "cts: $fast_trunks core_clk trunk buffers made SLVT"
 set_propagated_clock [all_clocks]
 puts "cts: [join_regions $block] new cells join the regions"
 detailed_placement

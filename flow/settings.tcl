@@ -84,6 +84,12 @@ set macro_grid_halo 1.08
 
 # placement
 set place_density 0.70
+# receive FIFO arrays: two tiles across each lane's pins, 5.4 um (20 rows)
+# behind the core edge, which leaves the rows in front to the capture
+# registers, their delay cells and the port buffers
+set receive_array_columns 2
+set receive_array_density 0.9
+set receive_array_offset 5.4
 
 # cells that no repair may use, in every stage after synthesis
 # FAx1 as in synthesis, for the deck's V1 corner spacing at its pins
@@ -139,11 +145,11 @@ set lane_leaf_buffer BUFx16f_ASAP7_75t_R
 
 # Receive lane trees are built of SLVT cells, which take about 15% off each
 # stage, since the 150 ps target leaves room for only four stages from the
-# pin. Each entry gate drives its 71 registers itself, and four trunks
+# pin. Each entry gate drives its 71 registers itself, and six trunks
 # share its 5.7 fF clock pins.
 set receive_root_buffer BUFx16f_ASAP7_75t_SL
 set receive_trunk_buffer BUFx24_ASAP7_75t_SL
-set receive_trunks 4
+set receive_trunks 6
 set receive_clock_gate ICGx8DC_ASAP7_75t_SL
 set receive_pointer_buffer BUFx16f_ASAP7_75t_SL
 

@@ -326,3 +326,195 @@ proc home_clock_buffers {block} {
   }
   return $moved
 }
+
+# Removes the tree builder's buffers below a net and hangs their sinks on
+# the net itself. Held buffers, such as the lane leaves, stay.
+proc strip_tree {block net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_tree_buffer $inst] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set below [[$inst findITerm Y] getNet]
+    strip_tree $block $below
+    set sinks {}
+    foreach load [$below getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend sinks $load
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+    foreach load $sinks {
+      $load connect $net
+    }
+  }
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# a held clock buffer that takes over some loads of a net, at their centre
+# unless a place is given
+proc clock_buffer {block name master_name net loads {location {}}} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    reconnect $iterm $output
+  }
+  if {$location eq {}} {
+    set location [centre_of $loads]
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $output
+}
+
+# Places each receive FIFO as an array in front of its own lane's pins:
+# one tile of registers for each entry, a given number of tiles across and
+# as many rows of tiles as the entries need, with the bits in order within a
+# tile. The placer puts the 22 registers of one bit together, so each
+# entry's clock net spanned the whole FIFO, and the FIFOs of lanes 1 and 3
+# stood behind those of lanes 0 and 2, up to 62 um from their pins.
+# Returns the registers placed.
+proc receive_arrays {block columns density offset} {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_orient [dict create]
+  set row_height 0
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    dict set row_orient $row_y [$row getOrient]
+    set row_height [[$row getSite] getHeight]
+    set site_width [[$row getSite] getWidth]
+  }
+  set placed {}
+  foreach lane {0 1 2 3} {
+    set x0 1e12
+    set x1 0
+    foreach bterm [$block getBTerms] {
+      if {[regexp "^rx${lane}_(data|ctrl|clk)" [$bterm getName]]} {
+        set x0 [expr {min($x0, [[$bterm getBBox] xMin])}]
+        set x1 [expr {max($x1, [[$bterm getBBox] xMax])}]
+      }
+    }
+    set entries [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp "^g_rx_lane\\\[$lane\\\]\\.u_rx_fifo\\.g_entry\\\[(\\d+)\\\]\\.word\\\[(\\d+)\\\]" \
+          [string map {\\ {}} [$inst getName]] -> entry bit]} {
+        dict lappend entries $entry [list $bit $inst]
+      }
+    }
+    set width [[[lindex [dict get $entries 0] 0 1] getMaster] getWidth]
+    set tile_width [expr {($x1 - $x0) / $columns}]
+    set across [expr {int($density * $tile_width / $width)}]
+    set pitch [expr {$site_width * ($tile_width / $across / $site_width)}]
+    set size [llength [dict get $entries 0]]
+    set tile_rows [expr {($size + $across - 1) / $across}]
+    set base [expr {[[$block getCoreArea] yMin] + $row_height * round($offset * $dbu / $row_height)}]
+    foreach entry [lsort -integer [dict keys $entries]] {
+      set tile_x [expr {$x0 + ($entry % $columns) * $tile_width}]
+      set tile_y [expr {$base + ($entry / $columns) * $tile_rows * $row_height}]
+      set slot 0
+      foreach pair [lsort -integer -index 0 [dict get $entries $entry]] {
+        set inst [lindex $pair 1]
+        set x [expr {$tile_x + ($slot % $across) * $pitch}]
+        set y [expr {$tile_y + ($slot / $across) * $row_height}]
+        $inst setLocation [expr {$row_x + $site_width * (($x - $row_x) / $site_width)}] $y
+        $inst setOrient [dict get $row_orient $y]
+        lappend placed $inst
+        incr slot
+      }
+    }
+  }
+  return $placed
+}
+
+# The receive lane's own tree. A root at the clock pin feeds the capture
+# leaf, which also clocks the lane's reset synchronizer, and a few trunks in
+# the FIFO, each of which drives its share of the entry gates. Every gate
+# clocks its tile directly.
+proc receive_tree {block lane} {
+  set port_net [[$block findBTerm rx${lane}_clk] getNet]
+  strip_tree $block $port_net
+  set gates {}
+  set capture {}
+  set pointer {}
+  set resets {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $iterm
+    } elseif {[string match "g_rx_lane\\\[$lane\\\].u_lane_rx.word*" $name]} {
+      lappend capture $iterm
+    } elseif {[string match "g_rx_reset\\\[$lane\\\].*" $name]} {
+      lappend resets $iterm
+    } else {
+      lappend pointer $iterm
+    }
+  }
+
+  # gates at the centre of their tiles
+  set gate_master [[ord::get_db] findMaster $::receive_clock_gate]
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    strip_tree $block $gated
+    $gate swapMaster $gate_master
+    set registers {}
+    foreach load [$gated getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend registers $load
+      }
+    }
+    $gate setLocation {*}[centre_of $registers]
+    $gate setDoNotTouch 1
+  }
+
+  one_leaf $block [concat $capture $resets] lane_rx${lane}_clock $::lane_leaf_buffer $port_net
+
+  # trunks by rows of tiles
+  set gates [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $gates]
+  set share [expr {double([llength $gates]) / $::receive_trunks}]
+  set trunks {}
+  for {set trunk 0} {$trunk < $::receive_trunks} {incr trunk} {
+    set loads [lrange $gates [expr {round($trunk * $share)}] [expr {round(($trunk + 1) * $share) - 1}]]
+    lappend trunks [clock_buffer $block lane_rx${lane}_fifo${trunk}_clock $::receive_trunk_buffer $port_net $loads]
+  }
+
+  # The write pointer's leaf hangs on the nearest trunk, which keeps its
+  # wire of up to 55 um off the root net.
+  lassign [centre_of $pointer] x y
+  set nearest {}
+  foreach trunk $trunks {
+    lassign [[[net_driver $trunk] getInst] getLocation] tx ty
+    lappend nearest [list [expr {abs($tx - $x) + abs($ty - $y)}] $trunk]
+  }
+  set feed [lindex [lsort -integer -index 0 $nearest] 0 1]
+  clock_buffer $block lane_rx${lane}_pointer_clock $::receive_pointer_buffer $feed $pointer
+
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set pin [[$block findBTerm rx${lane}_clk] getBBox]
+  set root [clock_buffer $block lane_rx${lane}_root_clock $::receive_root_buffer $port_net $loads \
+    [list [$pin xMin] [[$block getCoreArea] yMin]]]
+  return $root
+}

@@ -133,6 +133,22 @@ foreach trunk [dict values $macro_trunks] {
   }
 }
 puts "cts: $resized drivers of macro trunks made [$trunk_master getName]"
+
+# The core tree's levels above its leaves take SLVT cells. They carry the
+# tree across 60 um wires from the pin to the tracker, and in LVT the
+# latest register came within 1 ps of the 380 ps target on some placements.
+set fast_trunks 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_*_core_clk $name] && ![string match *leaf* $name] && [is_tree_buffer $inst]} {
+    set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+    if {$fast ne "NULL"} {
+      $inst swapMaster $fast
+      incr fast_trunks
+    }
+  }
+}
+puts "cts: $fast_trunks core_clk trunk buffers made SLVT"
 set_propagated_clock [all_clocks]
 puts "cts: [join_regions $block] new cells join the regions"
 detailed_placement
@@ -141,15 +157,22 @@ detailed_placement
 set_propagated_clock [all_clocks]
 puts "cts: [lift_early_leaves $block core_clk $lift_spread $lift_buffer] buffers lift early core_clk leaves"
 
-# Each transmit lane hangs on one leaf at its pins. Each receive lane's
-# capture registers get a leaf straight from their clock pin, because the
-# lane's FIFO tree is far longer than the insertion that the pins allow.
+# Each transmit lane hangs on one leaf at its pins.
 foreach lane {0 1 2 3} {
   set sinks [clock_pins $block "^g_tx_lane\\\[$lane\\\]\\.u_lane_tx\\.(word\\\[|u_clock_forward\\.u_gate\\.u_icg$)"]
   one_leaf $block $sinks lane_tx${lane}_clock $lane_leaf_buffer
-  set sinks [clock_pins $block "^g_rx_lane\\\[$lane\\\]\\.u_lane_rx\\.word\\\["]
-  one_leaf $block $sinks lane_rx${lane}_clock $lane_leaf_buffer [[$block findBTerm rx${lane}_clk] getNet]
 }
+
+# Each receive lane gets a tree of its own in place of the tree builder's.
+# The root net runs up to 50 um to the far trunks, so it takes twice the
+# width and spacing.
+create_ndr -name receive_root -width *2 -spacing *2
+foreach lane {0 1 2 3} {
+  set root [receive_tree $block $lane]
+  assign_ndr -ndr receive_root -net [$root getName]
+}
+puts "cts: [join_regions $block] new cells join the regions"
+detailed_placement
 
 # delay chains behind the receive capture registers
 source flow/hold_chains.tcl

@@ -680,7 +680,17 @@ its round, for example because its own seen flit failed its CRC and this port
 came up on an earlier one. The answer has seen set, echoes the far round and
 has the up bit set. A flit with the up bit set is never answered, so two ports
 in UP never answer each other, and the answers are spaced by the training
-interval. Neither kind of flit changes anything else in UP.
+interval. The far end has discarded every flit that this port wrote since it
+came up, so a replay from ``A`` follows the answer, as after training. Neither
+kind of flit changes anything else in UP.
+
+A training flit must reach the far lanes alone, because a far end in TRAIN
+discards each lane down to its newest word (below). The port writes no other
+flit for 16 core cycles after a training flit (``QUIET_CYCLES``), and in UP
+it writes an answer only once S2 to S6 and the transmit FIFO are empty, so
+that the answer does not wait behind other flits. The 16 cycles cover the
+skew between the lanes, the three core cycles in which a word becomes visible
+and the two-cycle decision of the deskew.
 
 In TRAIN, a good training flit whose round differs from the far round last
 received clears the record that a training flit with seen set has been sent,

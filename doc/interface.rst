@@ -192,6 +192,12 @@ core domain is in reset.
 read with status ``ok``, the answer of a configuration read with status
 ``ok``, and zero otherwise.
 
+A request that has already left the link when the neighbor begins a new
+session is answered with ``far-side error``. A request still in S1 to S4 at
+that moment can go either way: it is answered with ``far-side error``, or it
+is sent in the new session and answered by the neighbor. The order is free;
+a checker accepts either outcome for those requests.
+
 Read and write routing
 ----------------------
 

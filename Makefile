@@ -247,7 +247,8 @@ port-search-time: $(BUILD)/eco/$(TOP).odb flow/port_search_time.py flow/port_sea
 	python3 flow/port_search_time.py $(BUILD)/port_search_time 8 -- $(SEARCH_TIMER) > $(BUILD)/port_search_time.txt
 	cat $(BUILD)/port_search_time.txt
 
-OWN_CHECKS := own-floorplan own-lanes own-clocks reset-x own-scan equiv own-spares own-recovery
+OWN_CHECKS := own-floorplan own-lanes own-clocks reset-x own-scan equiv own-spares own-recovery link-session-cases \
+  deskew-class-cases read-rate
 
 own-floorplan: $(BUILD)/eco/$(TOP).odb
 	python3 flow/check_floorplan.py $(BUILD)/eco/$(TOP).def --routed --spares spare_
@@ -353,7 +354,7 @@ signoff: $(BUILD)/final/$(TOP).gds signoff/power_sources.toml
 # the NAK credit wait with the mutants of its rule
 CI_STEPS := ci-model-tests ci-sources ci-mutants ci-coverage ci-reset-x ci-assertion-faults ci-gray-step ci-late-sync ci-launch-edge ci-place ci-early ci-floorplan ci-wrong-outline \
   ci-turned-macro ci-moved-pin ci-tracker-out ci-route ci-route-checks ci-misspelt-port ci-broken-layout ci-unlisted-slack \
-  ci-scan ci-equiv ci-spares ci-recovery ci-nak-wait ci-nak-wait-mutants
+  ci-scan ci-equiv ci-spares ci-recovery ci-nak-wait ci-nak-wait-mutants ci-link-cases
 PLACED := $(BUILD)/place/$(TOP).def
 
 ci:
@@ -481,6 +482,11 @@ ci-recovery: own-recovery
 ci-nak-wait: nak-wait-case
 
 ci-nak-wait-mutants: nak-wait-mutants
+
+# the link repair cases and the read rate at seed 1; make signoff runs seeds 1 to 4
+ci-link-cases:
+	$(MAKE) --no-print-directory link-session-cases deskew-class-cases read-rate LINK_SESSION_SEEDS=1 DESKEW_CLASS_SEEDS=1 \
+	  READ_RATE_SEEDS=1
 
 ci-early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out build/signoff_early

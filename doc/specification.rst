@@ -486,7 +486,9 @@ cycles:
      - 800.0 (seeds 1 to 4)
 
 Two credits held back keep the read rate only at a depth of 23, above the
-legal range, so the credit rule of release 1.0 stands. These copies raise the
+legal range, so the credit rule of release 1.0 stands. The copies are patches
+of the link RTL of release 2.0 (``make credit-reserve-rates`` at commit
+``769f2ab``), with the neighbor of that release's testbench. These copies raise the
 NAK's threshold too, so they measure the read rate only. In study runs each
 of them still failed the bench case ``nak_credit`` (Protocol model) at seeds
 1 to 4, which no make target repeats.

@@ -452,6 +452,9 @@ nak-wait-mutants:
 # a NAK (specification, Credits), beside the release RTL. The copy with two
 # held back at the design's depth misses the even_odd goal of the bench, so
 # the runs need not pass: the target fails only where a run gives no figure.
+# The patches are made for the link RTL of release 2.0 and apply at its
+# commit 769f2ab, where this target made the specification's table; they no
+# longer apply to rtl/link_tx.sv, and nothing in CI or make signoff runs them.
 CREDIT_RESERVE_DIR := $(CHECKS_DIR)/credit_reserve
 CREDIT_RESERVE_PATCHES := credit_reserve_1 credit_reserve_2 credit_reserve_2_depth_23
 CREDIT_RESERVE_CASES := workload even_odd

@@ -837,6 +837,74 @@ fix (the netlist comparisons, the spare check with the mapping and the mask
 count) ran at its commit ``fadf11c`` (``runs/release_1_2.rst``) and are
 retired with the fix.
 
+Link repair cases
+~~~~~~~~~~~~~~~~~
+
+Each rule of the link repairs (specification, Training, New session, Control
+flits, Credits) has a bench case that fails on the RTL of release 2.0 and
+passes on ``rtl/``. The bench's neighbor follows the same rules, and checks
+that every training flit of the port reaches its lanes alone and that a
+replay start follows each answer of the port in UP. ``make
+link-session-cases`` and ``make deskew-class-cases`` run the cases at seeds 1
+to 4 and require every run to pass and to print its case line. On the RTL of
+release 2.0 the runs used a copy of the bench with the training flit format
+of that release (header zero, class by the marker alone), and with the
+neighbor's lane checks off each case reached its own failure at seeds 1 to 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it drives
+     - failure on release 2.0
+   * - ``far_core_resets``
+     - writes every 7 core cycles and 28 core resets of the neighbor alone,
+       one at each phase of the write and link clock pattern
+     - no replay start within 1000 core cycles of a reset (the leaked
+       reservation)
+   * - ``late_session``
+     - a neighbor core and link reset, with one more new-session flit held
+       until the neighbor has taken six of the port's sequenced flits
+     - requests answered with far-side error, then a replayed flit that
+       differs from the one accepted
+   * - ``lost_seen``
+     - the only seen flit of either end fails its CRC
+     - 0 of 3 reads answered within 400 core cycles
+   * - ``deskew_index_error``
+     - bit 3 of lane 1's training index flipped in a neighbor training flit
+     - a read not answered within 288 core cycles
+   * - ``deskew_marked_reads``
+     - 16 reads whose word 1 carries the marker, across a 20 ns lane reset
+     - 16 reads not answered within 384 core cycles
+   * - ``deskew_lost_words``
+     - one lane loses its word of 8, then 12, training flits in a row
+     - a read not answered within 480 core cycles
+   * - ``long_lane_reset``
+     - one receive lane reset held for 4 to 30 training intervals while the
+       neighbor trains
+     - a read not answered within 384 core cycles
+   * - ``marked_data``
+     - reads and writes whose data carries the marker in two or four words,
+       at tracker entries 511 and 0
+     - a read not answered within 200 core cycles
+
+``far_end_up_first`` brings the neighbor up first six times and passes on
+both RTLs. It guards the quiet cycles after a training flit, whose absence
+the neighbor's lane check reports first.
+
+Read rate
+~~~~~~~~~
+
+``make read-rate`` runs the case ``read_rate`` at seeds 1 to 4: reads every
+cycle with link and lane periods 1.25 times the core period, with answers in
+order and in even and odd groups, at a list of neighbor settings
+(specification, Credit round trip and FIFO depth). It fails unless the rate
+at the bench's own setting is at least 799 in order and 790 in groups, as
+``workload`` and ``even_odd`` require. The neighbor fails a run in which a
+count returns sooner than the setting allows. On the RTL of release 2.0 the
+target fails at every seed (634 and 658 at the setting of 8.4 link cycles, 760
+and 716 at 6.5).
+
 Clock gate assertions
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -23,7 +23,10 @@ that recovers power with release 1.2's function and a locked bench, was read
 against the requirements, the sign-off's power, lock, pending and release
 rules, the sign-off configurations, the Makefile and CI, the locked benches
 and the lane timing table, which added rows 31 to 35. Rows 27 to 30 concern
-the metal fix of release 1.2, which release 2.0 folds into ``rtl/``.
+the metal fix of release 1.2, which release 2.0 folds into ``rtl/``. Rows 36
+to 40 and 42 to 44 are faults of release 2.0 that RTL simulation showed with
+legal input, and the flow's weaker check of one target; the bench runs of
+their repairs added row 41.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +465,88 @@ the metal fix of release 1.2, which release 2.0 folds into ``rtl/``.
      - ``make own-recovery`` (no held cell changed, and a copy with one clock
        buffer changed is refused); the lane table and the clock check of
        release 2.0
+   * - 36
+     - A new session taken in UP while a write header stands in S5 drops the
+       write's data flit but releases one of its two transmit reservations,
+       so the replay start after the next link start never finds
+       ``reserved`` at zero and no request is admitted again.
+     - serious
+     - Both reservations are released when a new session drops the header.
+       The assertion ``reservations_exact`` holds ``reserved`` to the flits
+       staged in S2 to S6.
+     - ``far_core_resets`` (``make link-session-cases``)
+   * - 37
+     - A new-session training flit that the neighbor wrote just before it
+       came up reaches the port in UP after the neighbor has taken sequenced
+       flits. The port clears its session alone, and the neighbor later drops
+       the port's flits as duplicates, so requests are never answered.
+     - serious
+     - In UP a new-session flit ends UP only with seen clear, a new round or
+       after a non-training flit of the far end, and a port that clears its
+       session sets new session in its own training flits until it comes up.
+       One sequence is left open (specification, New session).
+     - ``late_session``; model run ``link_session`` and the expected failure
+       ``link_late_session``
+   * - 38
+     - The far end's only seen flit fails its CRC. The far end comes up on the
+       port's next flit and ignores the port's later training flits, so the
+       port stays in TRAIN for good.
+     - serious
+     - An end in UP answers every good training flit written in TRAIN of the
+       round it came up in (the up bit), and a replay from ``A`` follows the
+       answer. Training flits with the up bit set neither count nor clear
+       ``P``, so the writer keeps ``V``. Credits spent on flits that the far
+       end discarded while it trained come back only at the next retrain.
+     - ``lost_seen``; model run ``link_lost_seen``
+   * - 39
+     - A lane whose head index stands 8 from the others (an index error, data
+       that looks like training, or 8 lost words) is never popped, and the
+       link stays down.
+     - serious
+     - The deskew discards each lane down to its newest word and pops the
+       four only when each holds one word with equal indices.
+     - ``deskew_index_error``, ``deskew_marked_reads``, ``deskew_lost_words``
+   * - 40
+     - A receive lane held in reset for 130 ns or more while the neighbor
+       trains starts empty while the others hold up to 22 training words, and
+       the link stays down.
+     - serious
+     - The deskew of row 39 aligns the lanes on their newest words.
+     - ``long_lane_reset``
+   * - 41
+     - The deskew of row 39 discards the far end's seen flit when the far end
+       comes up as it writes it and its replay start follows within a link
+       cycle, so the port comes up only on a later answer and waits for the
+       acknowledgement timeout.
+     - serious
+     - No flit follows a training flit for 16 core cycles, and an answer in
+       UP waits for an empty pipeline and transmit FIFO.
+     - ``far_end_up_first`` and the neighbor's check that every training
+       flit of the port reaches the lanes alone
+   * - 42
+     - Read data with the training marker in two lane words is classed as a
+       training flit, fails as one and is replayed without end.
+     - serious
+     - A training flit has the header ``16'h0FFC``, and the class needs two
+       marked words and two of the header's kind, status and index fields. A
+       response with far-side error carries a zero payload.
+     - ``marked_data``; the reference model's class tests
+   * - 43
+     - Reads reach 727 per 1000 core cycles with a neighbor inside the
+       specification's own share, because the port's share of the credit
+       loop is about 14 link cycles.
+     - moderate
+     - A budget per request kind, counts into ``C`` at P+2, pops counted at
+       P+1 and counts filled a cycle sooner: the port's share is 11.6 link
+       cycles. The rate holds with a neighbor share of 6.8 link cycles, the
+       minimal neighbor's. A port of this design as the neighbor (7.6) gives
+       736 to 800.
+     - ``make read-rate``; ``workload`` and ``even_odd``
+   * - 44
+     - The receive-lane insertion target is checked on the 72 capture flops
+       of each lane, and the whole lanes reach 247 to 276 ps at SS.
+     - moderate
+     - Each receive FIFO is placed as an array in front of its lane's pins
+       with a tree of its own, and the clock check holds every sink of each
+       lane clock to 150 ps.
+     - ``make own-clocks``

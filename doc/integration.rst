@@ -476,8 +476,9 @@ round trip must be at most 6.8 link cycles, averaged over the clock phases:
 from the launch of a flit on this port's lanes to the launch on all four of
 its own lanes of the first flit whose credit count covers that flit
 (specification, Credit round trip and FIFO depth). A neighbor with the
-minimal pipeline of the specification takes that long. The testbench's read
-rates are measured with a neighbor of 6.8 to 7.4 link cycles. A port of this
+minimal pipeline of the specification takes that long, and the rate has no
+margin beyond it. The testbench's read rates are measured with a neighbor of
+about 6.1 to 7.1 link cycles over the clock phases, 6.8 on average. A port of this
 design as the neighbor takes about 7.6 link cycles and holds 765 to 800 reads
 per 1000 core cycles in order and 736 to 765 with answers in even and odd
 groups.

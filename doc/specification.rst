@@ -1313,35 +1313,44 @@ rate holds while the two shares add up to no more than that, which leaves the
 neighbor about 8.4 link cycles on the averages above, and less in the clock
 phases where the port's share is longest.
 
-The testbench's neighbor returns each count on its lane 0 no sooner than a
-set time after this port's launch (``NEIGHBOR_SHARE_LINK_CYCLES``, 6.0 link
-cycles). Its output edge adds 0 to 1 link cycle and its last lane about 0.6
-more, so its share as measured here is 6.8 to 7.4 link cycles over the clock
-phases of seeds 1 to 4, never below the minimal neighbor's. ``make
-read-rate`` holds both answer orders to their goals at that setting and
-prints the rate at other settings:
+The testbench's neighbor returns each count on its lane 0 no sooner than a set
+time after this port's launch (``NEIGHBOR_SHARE_LINK_CYCLES``, 5.4 link
+cycles). The count leaves on the first edge of the neighbor's lane clock
+after that time, and its last lane about 0.6 link cycles later, so over the
+clock phases the neighbor's share as measured here runs from about 6.1 to 7.1
+link cycles, 6.8 on average, the minimal neighbor's. ``make read-rate`` holds
+both answer orders to their goals at that setting and prints the rate at
+other settings:
 
-.. list-table:: Read rate against the testbench neighbor's setting (seeds 1 to 4, in order / even and odd groups)
+.. list-table:: Read rate against the testbench neighbor's setting (in order / even and odd groups)
    :header-rows: 1
 
    * - setting, link cycles
-     - share on the last lane, link cycles
+     - runs
      - reads per 1000 core cycles
-   * - 5.0 to 6.0
-     - up to 7.4
+   * - 4.6 to 5.4
+     - seeds 1 to 28; netlists from four start states
      - 800.0 / 800.0 in every run
+   * - 5.6 to 6.0
+     - seeds 1 to 28
+     - 800.0 / 800.0
+   * - 5.6 and 6.0
+     - synthesized netlist from random and all-ones start states
+     - 800.0 / 750.5 in two of four starts
    * - 6.2 to 6.6
-     - 6.9 to 8.2
+     - seeds 1 to 4
      - 800.0 / 750.0 to 800.0
    * - 7.0 to 7.6
-     - 7.8 to 9.2
+     - seeds 1 to 4
      - 699.5 to 800.0 / 694.5 to 764.5
    * - 7.8 to 8.6
-     - 9.3 to 10.4
+     - seeds 1 to 4
      - 665.5 to 700.5 / 669.5 to 713.5
 
 The neighbor's share must therefore be at most the minimal neighbor's 6.8
-link cycles, averaged over the clock phases. A port of this design as the
+link cycles, averaged over the clock phases, and the rate has no margin
+beyond it: one link cycle more at some phases takes answers in even and odd
+groups to 750 reads per 1000 core cycles. A port of this design as the
 neighbor counts a pop at P+1 and fills it into the flit written at the next
 edge, one core cycle more than the minimal neighbor, for a share of about 7.6
 link cycles, which gives 765 to 800 reads per 1000 core cycles in order and

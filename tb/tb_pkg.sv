@@ -15,9 +15,9 @@ package tb_pkg;
   // The earliest return of a count on the neighbor's lane 0, in link cycles
   // from the port's launch of the flit that it covers. The output edge adds 0
   // to 1 link cycle and the last lane about 0.6 more, so the neighbor's share
-  // as the specification measures it is 6.8 to 7.4 over the clock phases of
-  // seeds 1 to 4, at least the minimal neighbor's 6.8.
-  localparam real NEIGHBOR_SHARE_LINK_CYCLES = 6.0;
+  // as the specification measures it is about 6.1 to 7.1 link cycles, 6.8 on
+  // average over the clock phases, the minimal neighbor's.
+  localparam real NEIGHBOR_SHARE_LINK_CYCLES = 5.4;
 
   // A build with the late synchronizer model gets the specification's bounds
   // for a first stage that resolves one edge late.

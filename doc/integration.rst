@@ -150,28 +150,34 @@ relation between them.
      - frequency and period
      - source
      - relation
-     - insertion in the block at SS (run 18)
+     - insertion in the block at SS
    * - ``core_clk``
      - 1.5 GHz, 666.67 ps
      - reticle clock tree
      - asynchronous to every other clock
-     - registers 320 to 355 ps, macros 243 to 359 ps
+     - registers 271 to 307 ps, macros 210 to 314 ps
    * - ``link_clk``
      - 1.2 GHz, 833.33 ps
      - link PLL
      - asynchronous to ``core_clk``, at 1.25 times its period
-     - 145 to 184 ps
+     - 119 to 172 ps
    * - ``rx0_clk`` to ``rx3_clk``
      - 1.2 GHz, 833.33 ps
      - forwarded by the neighbor port with its lane
      - the neighbor's link clock at an unknown phase, asynchronous to every
        other clock
-     - capture registers 104 to 123 ps
+     - every register 110 to 144 ps, capture registers 110 to 115 ps
    * - ``tx0_clk`` to ``tx3_clk``
      - 1.2 GHz, 833.33 ps
      - output ports, ``link_clk`` inverted
      - follow ``link_clk``
      -
+
+The insertion figures are those of the layout after the ECO stage. They count
+from the clock's edge at the input of the driver that the block is timed with
+(a BUFx4, below), so about 25 ps of each is spent in that driver and the pin's
+wire. The specification allows each receive lane 150 ps of insertion over all
+its 1,690 registers and 25 ps of skew across its 72 capture registers.
 
 The ratio of 1.25 between the link and core periods sets the read rate. A
 read takes one flit in each direction and the link carries one flit per link
@@ -189,9 +195,9 @@ The request and response ports are timed with 265 ps of input and output
 delay and with zero minimum delays, counted from the mean clock arrival at the
 block's port registers (constraints document, Core ports). The spine router
 therefore has 265 ps of every core cycle on each side, provided that the chip
-clocks it at the time at which the block's registers see ``core_clk``, 320 to
-355 ps after the pin at SS in run 18. The specification allows the block's
-core tree up to 380 ps of insertion and 60 ps of skew.
+clocks it at the time at which the block's registers see ``core_clk``, 271 to
+307 ps after the pin at SS. The specification allows the block's core tree up
+to 380 ps of insertion and 60 ps of skew.
 
 Every input was timed as driven by a BUFx4 (RVT). The core ports, resets,
 clocks and scan ports were timed with a load of 4 fF, and the lane ports,

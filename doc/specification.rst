@@ -1367,6 +1367,68 @@ With their read multiplexers they were estimated at about 5,400 um2 of cells
 at depth 20, under the 148 um of lane pins (94.3 to 242.1 um at the outline
 below). A strip 60 to 65 um deep holds them at about 65% density.
 
+Each receive FIFO stands as an array in front of its own lane's pins, so that
+its clock tree stays short. The array is two tiles across the lane's 18 um of
+pins and eleven tiles deep, one tile to an entry, with six registers to a row
+of a tile (90% of the row) and the bits in order. It starts 5.4 um behind the
+core edge and reaches about 42 um into the strip. The rows in front take the
+capture registers, their delay cells, the port buffers and the lane's reset
+synchronizer, and the read multiplexers and the rest of the lane are placed
+around the array.
+
+Receive lane trees
+~~~~~~~~~~~~~~~~~~
+
+Each receive lane has 150 ps of insertion at SS for every register of its
+clock, 1,690 in all (72 capture registers, 22 entries of 71 registers behind
+their clock gates, the write pointer and the reset synchronizer), and 25 ps of
+skew across its capture registers. The flow builds each lane's tree itself, in
+SLVT cells, in place of the tree builder's. A root buffer at the clock pin
+drives the capture leaf, which also clocks the reset synchronizer, and six
+trunks in the array. Each trunk drives the gates of three or four entries, and
+each gate stands at the centre of its tile and drives its 71 registers
+directly. The write pointer's leaf hangs on the nearest trunk. The root net,
+which runs about 40 um to the far trunks, carries a rule of double width and
+spacing.
+
+The path to the farthest tile takes four cells. After the ECO stage it is
+timed at SS with the 5% late derate as follows (lane 2, the latest).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - delay (ps)
+   * - input driver and pin wire
+     - BUFx4 (RVT), as the constraints time it
+     - 26
+   * - root
+     - BUFx16f
+     - 30
+   * - root wire to the far trunk
+     -
+     - 9
+   * - trunk
+     - BUFx24
+     - 34
+   * - trunk wire
+     -
+     - 4
+   * - entry gate
+     - ICGx8DC
+     - 38
+   * - gate wire, slew 60 ps at the registers
+     -
+     - 3
+   * - total
+     -
+     - 144
+
+The capture registers are clocked at 110 to 115 ps. The core tree's buffers
+above its leaves are SLVT cells too, because in LVT its latest register came
+within 1 ps of the 380 ps target after routing on one placement.
+
 Outline
 ~~~~~~~
 
@@ -1568,11 +1630,12 @@ connections, because the design has full scan and every register must stay
 on a chain:
 
 * its CLK is cut from the tie net and taken from the nearest leaf net of its
-  domain's tree (a ``clknet_leaf`` net of ``core_clk``, ``link_clk`` or
-  ``rxN_clk``), on the clock layers M4 to M7. One flop adds about 0.6 fF to
-  a leaf that drives up to 20 sinks, which moves that leaf's arrival by well
-  under the 35 ps of core skew margin, and the sign-off's clock check must
-  still pass on the changed layout;
+  domain's tree (a ``clknet_leaf`` net of ``core_clk`` or ``link_clk``, or
+  ``lane_rxN_pointer_clock_net`` of a receive lane), on the clock layers M4
+  to M7. One flop adds about 0.6 fF to a leaf that drives 20 sinks or more,
+  which moves that leaf's arrival by well under the 35 ps of core skew
+  margin, and the sign-off's clock check must still pass on the changed
+  layout;
 * its SE is taken from the ``scan_en`` net of a neighbouring flop of the
   same chain;
 * it enters the chain of its domain between two neighbouring flops: the SI

@@ -497,7 +497,7 @@ proc receive_tree {block lane} {
   }
 
   # The write pointer's leaf hangs on the nearest trunk, which keeps its
-  # wire of up to 55 um off the root net.
+  # wire off the root net.
   lassign [centre_of $pointer] x y
   set nearest {}
   foreach trunk $trunks {

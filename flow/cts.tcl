@@ -136,7 +136,7 @@ puts "cts: $resized drivers of macro trunks made [$trunk_master getName]"
 
 # The core tree's levels above its leaves take SLVT cells. They carry the
 # tree across 60 um wires from the pin to the tracker, and in LVT the
-# latest register came within 1 ps of the 380 ps target on some placements.
+# latest register came within 1 ps of the 380 ps target on one placement.
 set fast_trunks 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -164,7 +164,7 @@ foreach lane {0 1 2 3} {
 }
 
 # Each receive lane gets a tree of its own in place of the tree builder's.
-# The root net runs up to 50 um to the far trunks, so it takes twice the
+# The root net runs about 40 um to the far trunks, so it takes twice the
 # width and spacing.
 create_ndr -name receive_root -width *2 -spacing *2
 foreach lane {0 1 2 3} {

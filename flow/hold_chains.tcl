@@ -1,7 +1,7 @@
 # Puts a chain of delay cells behind each receive capture register, ahead of
 # all its loads, so that the 22 FIFO entries that it feeds share one hold
 # repair. The capture registers hang on a short leaf at the pins and the
-# FIFO on the lane's tree, which is up to 200 ps later at the fast corner.
+# FIFO on the lane's own tree, about 30 ps later at the fast corner.
 proc receive_hold_chains {block lane masters} {
   set count 0
   foreach inst [$block getInsts] {

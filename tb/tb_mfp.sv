@@ -1105,6 +1105,31 @@ module tb_mfp;
       issue(4'd0, random_address(0), '0, '0);
       wait_drained();
     end
+
+    // writes alone with nothing popped
+    wait_cycles(100);
+    stream_write_percent = 100;
+    stream_left = 30;
+    neighbor.pop_hold = 1;
+    wait_cycles(300);
+    writes_stop_at_reserve();
+    neighbor.pop_hold = 0;
+    wait_drained();
+  endtask
+
+  // A write needs its two flits and the control reserve of one credit, so a
+  // write held at S1 with no flit reserved leaves the port at most two.
+  task automatic writes_stop_at_reserve();
+    int credits_left;
+    credits_left = mfp_pkg::LANE_FIFO_DEPTH - 1 + int'(neighbor.taken_pops)
+                 - (int'(neighbor.peer_written) - int'(neighbor.credit_base));
+    if (current == null || current.opcode != 4'd1 || req_ready === 1'b1)
+      fail("no write waited at the port after 300 cycles of writes with nothing popped");
+    else if (credits_left > 2)
+      fail($sformatf("the port held a write back with %0d credits and nothing reserved, where three admit it",
+                     credits_left));
+    else
+      note($sformatf("writes with nothing popped: the port stopped with %0d credits", credits_left));
   endtask
 
   task automatic run_lane_loss();

@@ -1432,12 +1432,24 @@ module tb_mfp;
     stream_left = 450;
     wait_drained();
 
-    // Five configuration reads wait at the blocked response port and fill
-    // the retire stages, so that every answered read keeps its row. The
-    // tracker fills with reads, and their answers take rows in turn from the
-    // two banks, bank 0 first. The answers of the two oldest reads go 48th
-    // and 50th, into rows 24 and 25 of bank 0, and the others fill both
-    // banks. Two responses then leave, so the two oldest reads retire.
+    // rows 24 and 25 of bank 0, then rows 115 and 117 of bank 1 beside a used row 114
+    last_free_rows('{48, 50}, 0);
+    last_free_rows('{231, 235}, 2);
+  endtask
+
+  // Five configuration reads wait at the blocked response port and fill the
+  // retire stages, so that every answered read keeps its row. The tracker
+  // fills with reads, and their answers take rows in turn from the two banks,
+  // bank 0 first. The answers of the two oldest reads go to the given places
+  // (place 48 is row 24 of bank 0, place 231 row 115 of bank 1), and the
+  // others fill both banks. Two responses then leave, so the two oldest reads
+  // retire.
+  //
+  // The two new answers land on consecutive cycles only when the neighbor
+  // writes both before the port's next training flit asks it for an echo,
+  // which depends on the lane phases. The retrain therefore starts after a
+  // delay, in core cycles, at which they do for the lane phases of seed 1.
+  task automatic last_free_rows(input int places [$], input int delay);
     wait_cycles(100);
     rsp_ready_percent = 0;
     for (int i = 0; i < 5; i++) issue(4'd3, {38'b0, 2'd0, 8'(i)}, '0, '0);
@@ -1447,7 +1459,7 @@ module tb_mfp;
     stream_left = 512;
     wait_tracker_full();
     while (neighbor.answers_waiting.size() > 0) @(posedge core_clk);
-    neighbor.place_oldest('{48, 50});
+    neighbor.place_oldest(places);
     neighbor.answer_hold = 0;
     while (neighbor.answers_ready.size() > 0) @(posedge core_clk);
     wait_cycles(60);
@@ -1455,13 +1467,14 @@ module tb_mfp;
     while (rsp_ready_left > 0) @(posedge core_clk);
     wait_cycles(30);
 
-    // Rows 24 and 25 are now bank 0's only free rows and bank 1 is full.
-    // Two reads are answered across a retrain, so that their answers wait
-    // in the lane FIFOs behind the seen flit and land on consecutive cycles.
+    // The two rows are now the only free rows. Two reads are answered across
+    // a retrain, so that their answers wait in the lane FIFOs behind the seen
+    // flit and land on consecutive cycles.
     neighbor.answer_hold = 1;
     stream_left = 2;
     wait_sent();
     while (neighbor.answers_ready.size() < 2) @(posedge core_clk);
+    wait_cycles(delay);
     neighbor.retrain_due = 1;
     while (neighbor.state == 2) @(posedge core_clk);
     neighbor.answer_hold = 0;

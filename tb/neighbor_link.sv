@@ -839,6 +839,22 @@ module neighbor_link
     answers_ready = sorted;
   endfunction
 
+  // the held answer for a tracker entry trades places with the answer at a
+  // place, unless either place is kept
+  function automatic bit exchange_answer(input logic [8:0] index, input int place, input int kept [$]);
+    Answer moved;
+    foreach (answers_ready[i]) begin
+      if (answers_ready[i].txn == null || answers_ready[i].index != index) continue;
+      foreach (kept[k])
+        if (kept[k] == i || kept[k] == place) return 0;
+      moved = answers_ready[place];
+      answers_ready[place] = answers_ready[i];
+      answers_ready[i] = moved;
+      return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic logic [255:0] far_read(input logic [3:0] reticle, input logic [11:0] bank,
                                             input logic [47:0] addr);
     logic [63:0] key;

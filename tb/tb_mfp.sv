@@ -1432,9 +1432,10 @@ module tb_mfp;
     stream_left = 450;
     wait_drained();
 
-    // rows 24 and 25 of bank 0, then rows 115 and 117 of bank 1 beside a used row 114
-    last_free_rows('{48, 50}, 0);
-    last_free_rows('{231, 235}, 2);
+    // rows 24 and 25 of bank 0, then rows 115 and 117 of bank 1 beside a used
+    // row 114, with a high row for entry 249 of lookup group 7 in the odd half
+    last_free_rows('{48, 50}, -1, 0);
+    last_free_rows('{231, 235}, 249, 2);
   endtask
 
   // Five configuration reads wait at the blocked response port and fill the
@@ -1443,13 +1444,14 @@ module tb_mfp;
   // bank 0 first. The answers of the two oldest reads go to the given places
   // (place 48 is row 24 of bank 0, place 231 row 115 of bank 1), and the
   // others fill both banks. Two responses then leave, so the two oldest reads
-  // retire.
+  // retire. Where an entry is given, its answer takes row 100 of bank 0, so
+  // that its row location has bit 6 set while the reads around it retire.
   //
   // The two new answers land on consecutive cycles only when the neighbor
   // writes both before the port's next training flit asks it for an echo,
   // which depends on the lane phases. The retrain therefore starts after a
   // delay, in core cycles, at which they do for the lane phases of seed 1.
-  task automatic last_free_rows(input int places [$], input int delay);
+  task automatic last_free_rows(input int places [$], input int entry, input int delay);
     wait_cycles(100);
     rsp_ready_percent = 0;
     for (int i = 0; i < 5; i++) issue(4'd3, {38'b0, 2'd0, 8'(i)}, '0, '0);
@@ -1460,6 +1462,8 @@ module tb_mfp;
     wait_tracker_full();
     while (neighbor.answers_waiting.size() > 0) @(posedge core_clk);
     neighbor.place_oldest(places);
+    if (entry >= 0 && !neighbor.exchange_answer(9'(entry), 200, places))
+      fail($sformatf("no held answer for entry %0d outside the oldest two", entry));
     neighbor.answer_hold = 0;
     while (neighbor.answers_ready.size() > 0) @(posedge core_clk);
     wait_cycles(60);

@@ -97,7 +97,18 @@ module lane_fifo #(
     end
 
 `ifndef SYNTHESIS
-    second_word_level: assert property (@(posedge read_clk) disable iff (read_rst !== 1'b0)
+    // A start state of reset_sync can pulse read_rst for up to two edges, so
+    // the check waits for read_rst to be 1 on three edges in a row.
+    bit [2:0] read_reset_history = 3'b000;
+    bit       read_reset_applied = 1'b0;
+
+    always @(posedge read_clk) begin
+      read_reset_history <= {read_reset_history[1:0], read_rst === 1'b1};
+      if (&read_reset_history)
+        read_reset_applied <= 1'b1;
+    end
+
+    second_word_level: assert property (@(posedge read_clk) disable iff (read_rst !== 1'b0 || !read_reset_applied)
       $past(read_stopped) === 1'b0 |-> second_word == ($past(read_level) >= LEVEL_WIDTH'(2)));
 `endif
   end

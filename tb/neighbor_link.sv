@@ -22,7 +22,8 @@ module neighbor_link
   localparam int QUIET_CYCLES = 16;
 
   // test knobs
-  real share_link_cycles = NEIGHBOR_SHARE_LINK_CYCLES;
+  real share_link_cycles = CASE_SHARE_LINK_CYCLES;
+  real rate_share_link_cycles = NEIGHBOR_SHARE_LINK_CYCLES;
   int answer_mode = 0;
   int answer_latency = 4;
   int latency_low = 2;
@@ -467,7 +468,10 @@ module neighbor_link
 
   initial begin
     real share;
-    if ($value$plusargs("neighbor_share_link_cycles=%f", share)) share_link_cycles = share;
+    if ($value$plusargs("neighbor_share_link_cycles=%f", share)) begin
+      share_link_cycles = share;
+      rate_share_link_cycles = share;
+    end
     cycle = 0;
     group_last_cycle = 0;
     pending_write_index = 0;

@@ -645,6 +645,7 @@ module tb_mfp;
   // runs
   task automatic run_workload();
     real rate;
+    neighbor.share_link_cycles = neighbor.rate_share_link_cycles;
     configure_maps(0, 0);
     isolated_requests(8, 24);
     neighbor.answer_mode = 0;
@@ -654,6 +655,7 @@ module tb_mfp;
 
   task automatic run_even_odd();
     real rate;
+    neighbor.share_link_cycles = neighbor.rate_share_link_cycles;
     configure_maps(0, 0);
     neighbor.answer_mode = 2;
     measure_reads(400, 2000, rate);
@@ -729,7 +731,7 @@ module tb_mfp;
                  neighbor.share_most);
       end
     end
-    neighbor.share_link_cycles = NEIGHBOR_SHARE_LINK_CYCLES;
+    neighbor.share_link_cycles = neighbor.rate_share_link_cycles;
     neighbor.answer_mode = 0;
 
     $display("READ RATE AT SHARE %0.2f in_order %0.1f even_odd %0.1f", NEIGHBOR_SHARE_LINK_CYCLES,

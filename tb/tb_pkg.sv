@@ -19,6 +19,12 @@ package tb_pkg;
   // average over the clock phases, the minimal neighbor's.
   localparam real NEIGHBOR_SHARE_LINK_CYCLES = 5.4;
 
+  // The same for the cases that measure no read rate. The NAK at the last
+  // credit in crc_errors and nak_wait needs the port's credits to run down
+  // while its NAK is pending, which a neighbor at 5.4 did not give at some
+  // clock phases.
+  localparam real CASE_SHARE_LINK_CYCLES = 6.0;
+
   // A build with the late synchronizer model gets the specification's bounds
   // for a first stage that resolves one edge late.
 `ifdef LATE_SYNC

@@ -1313,9 +1313,11 @@ rate holds while the two shares add up to no more than that, which leaves the
 neighbor about 8.4 link cycles on the averages above, and less in the clock
 phases where the port's share is longest.
 
-The testbench's neighbor returns each count on its lane 0 no sooner than a set
-time after this port's launch (``NEIGHBOR_SHARE_LINK_CYCLES``, 5.4 link
-cycles). The count leaves on the first edge of the neighbor's lane clock
+In the cases that measure the read rate (``workload``, ``even_odd`` and
+``read_rate``), the testbench's neighbor returns each count on its lane 0 no
+sooner than a set time after this port's launch (``NEIGHBOR_SHARE_LINK_CYCLES``,
+5.4 link cycles); the other cases set 6.0 (``CASE_SHARE_LINK_CYCLES``). The
+count leaves on the first edge of the neighbor's lane clock
 after that time, and its last lane about 0.6 link cycles later, so over the
 clock phases the neighbor's share as measured here runs from about 6.1 to 7.1
 link cycles, 6.8 on average, the minimal neighbor's. ``make read-rate`` holds

@@ -16,9 +16,14 @@ link_session_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 3;/'
 link_nak_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/' -e 's/^  CHECK_NAK_CREDIT: 1;/  CHECK_NAK_CREDIT: 0;/'
 
 # expected to fail with its message: the release credit rule leaves a NAK repeat without a credit
-EXPECTED_FAILS = link_nak_credit
+EXPECTED_FAILS = link_nak_credit link_late_session
 link_nak_credit_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/'
 link_nak_credit_MESSAGE = NAK repeat due without a credit
+
+# A far depth of 4 leaves a port a credit for a request after its replay start,
+# so the far end can accept it before a late new-session flit arrives.
+link_late_session_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 0;/' -e 's/^  DEPTH: 3;/  DEPTH: 4;/'
+link_late_session_MESSAGE = acknowledgement past the last flit sent
 
 # each mutant breaks one rule and must be caught
 link_mutant_EDIT = -e 's/credits := DEPTH - 1;/credits := DEPTH;/'

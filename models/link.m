@@ -40,6 +40,7 @@ type
     seq: seqnum;
     id: ident;
     gen: boolean;
+    orphan: boolean;
     number: seqnum;
     ack_full: seqnum;
     credit_full: popcount;
@@ -103,7 +104,6 @@ var
   request_gen: array [ident] of boolean;
   far_pending: array [ident] of boolean;
   far_gen: array [ident] of boolean;
-  orphaned: boolean;
   faults_left: 0..FAULTS;
 
 function other(p: port): port;
@@ -271,12 +271,17 @@ begin
     for i: ident do
       request[i] := FREE;
     endfor;
+    -- requests still in flight can reach the far end after the clear
+    for i: slot do
+      if i < wire[0].length & wire[0].entry[i].kind = SEQUENCED then
+        wire[0].entry[i].orphan := true;
+      endif;
+    endfor;
   else
     for i: ident do
       far_pending[i] := false;
       undefine far_gen[i];
     endfor;
-    orphaned := false;
   endif;
 end;
 
@@ -338,8 +343,37 @@ begin
     endif;
   endif;
   f.hurt := INTACT;
+  if p = 0 & f.kind = SEQUENCED then
+    f.orphan := false;
+  endif;
   wire[p].entry[wire[p].length] := f;
   wire[p].length := wire[p].length + 1;
+end;
+
+-- a request counts as accepted once the far end holds it, an answer once its request is free
+function accepted(p: port; s: seqnum): boolean;
+var i: ident;
+begin
+  i := link[p].replay_buffer[s].id;
+  if request_gen[i] != link[p].replay_buffer[s].gen then
+    return true;
+  endif;
+  if p = 0 then
+    return request[i] != SENT;
+  else
+    return request[i] != AT_FAR;
+  endif;
+end;
+
+procedure acknowledge(p: port; step: seqnum);
+begin
+  for k: seqnum do
+    if k < step then
+      assert accepted(p, (link[p].oldest + k) % SEQ_MOD)
+        "acknowledgement of a flit that the far end did not accept";
+    endif;
+  endfor;
+  link[p].oldest := (link[p].oldest + step) % SEQ_MOD;
 end;
 
 procedure take_ack(p: port; value: seqnum; full: boolean);
@@ -348,13 +382,13 @@ begin
   if full then
     assert window(link[p].oldest, value) <= window(link[p].oldest, link[p].next)
       "acknowledgement past the last flit sent";
-    link[p].oldest := value;
+    acknowledge(p, window(link[p].oldest, value));
   else
     step := (value - link[p].oldest % HDR_MOD + HDR_MOD) % HDR_MOD;
     if step > window(link[p].oldest, link[p].next) then
       step := window(link[p].oldest, link[p].next);
     endif;
-    link[p].oldest := (link[p].oldest + step) % SEQ_MOD;
+    acknowledge(p, step);
   endif;
 end;
 
@@ -385,7 +419,7 @@ begin
       far_pending[f.id] := true;
       far_gen[f.id] := f.gen;
     else
-      assert orphaned "request delivered that was not sent";
+      assert f.orphan "request delivered that was not sent";
     endif;
   else
     assert request[f.id] = AT_FAR "answer to a request that is not awaiting";
@@ -409,26 +443,41 @@ begin
   endif;
 end;
 
+-- a core reset restarts the far end's round, so its new round can equal the old one
+function ends_up(p: port; f: flit): boolean;
+begin
+  return f.round != link[p].far_round | f.new_session;
+end;
+
+-- the far end may have missed our last training flit
+function answer_due(p: port; f: flit): boolean;
+begin
+  return f.seen & f.echo != link[p].round;
+end;
+
 procedure good_training(p: port; f: flit);
 begin
   link[p].pops := 0;
   link[p].sent_pop := 0;
   link[p].other_pop := false;
-  if link[p].state = UP & f.round != link[p].far_round then
-    enter_train(p);
-    if f.new_session then
-      restart_session(p);
+  if link[p].state = UP then
+    if ends_up(p, f) then
+      enter_train(p);
+    elsif answer_due(p, f) then
+      link[p].echo_due := true;
     endif;
-  endif;
-  -- the far end may have missed our last training flit, so answer it once
-  if link[p].state = UP & f.seen & f.echo != link[p].round then
-    link[p].echo_due := true;
   endif;
   if link[p].state = TRAIN then
     if f.new_session then
       restart_session(p);
     endif;
     link[p].seen := true;
+    -- a seen flit that echoed an older far round proves nothing to the far end
+    if !isundefined(link[p].far_round) then
+      if f.round != link[p].far_round then
+        link[p].sent_seen := false;
+      endif;
+    endif;
     link[p].far_round := f.round;
     if f.seen & f.echo = link[p].round then
       link[p].got_seen := true;
@@ -532,9 +581,8 @@ procedure core_reset(p: port);
 begin
   link[p].state := DOWN;
   link[p].new_session := true;
-  if isundefined(link[p].round) then
-    link[p].round := 0;
-  endif;
+  link[p].round := 0;
+  undefine link[p].far_round;
   link[p].pops := 0;
   link[p].other_pop := false;
   link[p].skewed := false;
@@ -550,9 +598,6 @@ begin
   link[p].start_wait := true;
   restart_session(p);
   undefine link[p].check_number;
-  if p = 0 then
-    orphaned := true;
-  endif;
   drop_oldest(other(p), wire[other(p)].length);
 end;
 
@@ -563,22 +608,22 @@ begin
   for p: port do
     wire[p].length := 0;
   endfor;
-  for p: port do
-    core_reset(p);
-  endfor;
-  orphaned := false;
-  faults_left := FAULTS;
   for i: ident do
     request[i] := FREE;
     request_gen[i] := false;
   endfor;
+  for p: port do
+    core_reset(p);
+  endfor;
+  faults_left := FAULTS;
 end;
 
 ruleset p: port do
 
   -- training
+  -- a reset lasts longer than the flight of the flits launched before it
   rule "leave down"
-    link[p].state = DOWN & !round_in_flight(p)
+    link[p].state = DOWN & wire[p].length = 0 & !round_in_flight(p)
   ==>
   begin
     enter_train(p);

@@ -15,15 +15,29 @@ link_reset_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 2;/'
 link_session_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 3;/'
 link_nak_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/' -e 's/^  CHECK_NAK_CREDIT: 1;/  CHECK_NAK_CREDIT: 0;/'
 
-# expected to fail with its message: the release credit rule leaves a NAK repeat without a credit
-EXPECTED_FAILS = link_nak_credit link_late_session
+# Expected to fail with its message, a failed assertion or liveness property:
+# the release credit rule leaves a NAK repeat without a credit, and the release
+# training rules let a late new-session flit clear one end alone and leave an
+# end in TRAIN for good after its far end's only seen flit failed.
+EXPECTED_FAILS = link_nak_credit $(RELEASE_TRAINING_FAILS)
 link_nak_credit_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/'
 link_nak_credit_MESSAGE = NAK repeat due without a credit
 
-# A far depth of 4 leaves a port a credit for a request after its replay start,
-# so the far end can accept it before a late new-session flit arrives.
-link_late_session_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 0;/' -e 's/^  DEPTH: 3;/  DEPTH: 4;/'
-link_late_session_MESSAGE = acknowledgement past the last flit sent
+# The release training rules, as edits of link.m. A far depth of 4 leaves a
+# port a credit for a request after its replay start, so the far end can take
+# it before a late new-session flit arrives, and keeps the end in UP above the
+# credit timeout after its replay start. Only training flits are corrupted in
+# lost_seen, which keeps its liveness check short.
+RELEASE_TRAINING_FAILS = late_session lost_seen
+late_session_EDITS = no_faults depth_4 release_ends_up release_session_bit
+late_session_MESSAGE = acknowledgement past the last flit sent
+lost_seen_EDITS = depth_4 training_faults
+lost_seen_MESSAGE = every request answered on a trained link
+
+no_faults_EDIT = s/^  FAULTS: 1;/  FAULTS: 0;/
+training_faults_EDIT = s/^      FAULT_CLASS = 0 & faults_left > 0 & i < wire\[p\]\.length & wire\[p\]\.entry\[i\]\.hurt = INTACT$$/& \& wire[p].entry[i].kind = TRAINING/
+release_ends_up_EDIT = /^function ends_up/,/^end;/{/^    | f\.new_session/d;s/^  return f\.round != link\[p\]\.far_round$$/& | f.new_session;/;}
+release_session_bit_EDIT = /^      link\[p\]\.new_session := true;$$/d
 
 # each mutant breaks one rule and must be caught
 link_mutant_EDIT = -e 's/credits := DEPTH - 1;/credits := DEPTH;/'
@@ -111,7 +125,7 @@ MUTANTS = link_mutant link_stall_mutant link_refresh_mutant pipeline_mutant head
 all: $(addprefix $(BUILD)/,$(addsuffix .log,$(RUNS) $(EXPECTED_FAILS)))
 	@for r in $(RUNS); do printf '%-16s %s\n' $$r "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
 	@for r in $(EXPECTED_FAILS); do printf '%-16s fails as expected (%s):%s\n' $$r \
-	  "$$(grep -m1 -o 'Assertion failed: .*' $(BUILD)/$$r.log | sed 's/.*: //')" \
+	  "$$(grep -m1 -o -E 'Assertion failed: .*|liveness property ".*" violated' $(BUILD)/$$r.log | sed 's/^Assertion failed: .*: //')" \
 	  "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
 
 $(BUILD)/pipeline.m: pipeline.m
@@ -140,6 +154,14 @@ $(BUILD)/link_stall_mutant.m: $(BUILD)/link_lost.m Makefile
 $(BUILD)/link_refresh_mutant.m: $(BUILD)/link_nak.m Makefile
 	sed $(link_refresh_mutant_EDIT) $< > $@
 	! cmp -s $< $@
+
+# each edit is applied and compared on its own, so one that matches nothing fails
+$(addprefix $(BUILD)/,$(addsuffix .m,$(RELEASE_TRAINING_FAILS))): $(BUILD)/%.m: link.m Makefile
+	@mkdir -p $(BUILD)
+	cp $< $@.part
+	$(foreach edit,$($*_EDITS),sed '$($(edit)_EDIT)' $@.part > $@.edit && ! cmp -s $@.part $@.edit && mv $@.edit $@.part \
+	  || { echo "FAIL $* edit $(edit) does not apply"; exit 1; };)
+	mv $@.part $@
 
 # each edit is applied and compared on its own, so one that matches nothing fails
 $(addprefix $(BUILD)/,$(addsuffix .m,$(CREDIT_RULES))): $(BUILD)/%.m: $(BUILD)/link_nak_credit.m Makefile
@@ -182,7 +204,7 @@ $(BUILD)/%.log: $(BUILD)/%
 # a pass, a time-out or another error fails these
 $(addprefix $(BUILD)/,$(addsuffix .log,$(EXPECTED_FAILS) $(RULE_1_2_FAILS))): $(BUILD)/%.log: $(BUILD)/%
 	timeout $(TIME_LIMIT) $< > $@.part 2>&1; echo "exit $$?" >> $@.part
-	@grep -q "^exit 1$$" $@.part && grep -q "Assertion failed: .*: $($*_MESSAGE)$$" $@.part && mv $@.part $@ \
+	@grep -q "^exit 1$$" $@.part && grep -q -e "Assertion failed: .*: $($*_MESSAGE)$$" -e "liveness property \"$($*_MESSAGE)\" violated" $@.part && mv $@.part $@ \
 	  || { tail -12 $@.part; echo "FAIL $* did not fail with \"$($*_MESSAGE)\""; exit 1; }
 
 mutants: $(addprefix $(BUILD)/,$(MUTANTS))

@@ -70,6 +70,7 @@ type
     round: roundnum;
     far_round: roundnum;
     new_session: boolean;
+    took_flit: boolean;
     next: seqnum;
     oldest: seqnum;
     replay_buffer: array [seqnum] of payload;
@@ -246,6 +247,7 @@ begin
   link[p].sent_seen := false;
   link[p].got_seen := false;
   link[p].echo_due := false;
+  link[p].took_flit := false;
   link[p].skewed := false;
   link[p].alike := false;
   link[p].credits := 0;
@@ -443,10 +445,14 @@ begin
   endif;
 end;
 
--- a core reset restarts the far end's round, so its new round can equal the old one
+-- A new-session flit with seen set, of the far round of this UP, that arrives
+-- before any other good flit of the far end, was written before the far end
+-- came up in this session, so it is stale. The far end's core reset restarts
+-- its round, so its new round can equal the old one.
 function ends_up(p: port; f: flit): boolean;
 begin
-  return f.round != link[p].far_round | f.new_session;
+  return f.round != link[p].far_round
+    | f.new_session & (!f.seen | link[p].took_flit);
 end;
 
 -- the far end may have missed our last training flit
@@ -467,9 +473,11 @@ begin
       link[p].echo_due := true;
     endif;
   endif;
+  -- a port that clears its session makes the far end clear its own
   if link[p].state = TRAIN then
     if f.new_session then
       restart_session(p);
+      link[p].new_session := true;
     endif;
     link[p].seen := true;
     -- a seen flit that echoed an older far round proves nothing to the far end
@@ -556,6 +564,7 @@ begin
       return;
     endif;
   endif;
+  link[p].took_flit := true;
 
   take_counts(p, f);
   switch f.kind
@@ -595,6 +604,7 @@ begin
   link[p].sent_seen := false;
   link[p].got_seen := false;
   link[p].echo_due := false;
+  link[p].took_flit := false;
   link[p].start_wait := true;
   restart_session(p);
   undefine link[p].check_number;

@@ -5,46 +5,83 @@ TIME_LIMIT ?= 300
 CFLAGS = -std=c11 -O2 -mcx16
 RUMUR_FLAGS = --value-type int32_t --deadlock-detection stuck --colour off
 
-# link runs: two colliding requests without faults, then one request id under each class of fault,
-# and a NAK or its answer corrupted after a first error
-LINK_RUNS = link_collide link_crc link_lost link_reset link_session link_nak
+# Link runs at a far depth of 3: two colliding requests without faults, then
+# one request id under each class of fault, and a NAK or a replay start
+# corrupted after a first error. The liveness check of link_start does not end
+# within the time limit, so link_start checks safety only.
+LINK_RUNS = link_collide link_crc link_lost link_reset link_session link_nak link_start
 link_collide_EDIT = -e 's/^  IDS: 1;/  IDS: 2;/' -e 's/^  FAULTS: 1;/  FAULTS: 0;/'
 link_crc_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 0;/'
 link_lost_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 1;/'
 link_reset_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 2;/'
 link_session_EDIT = -e 's/^  FAULT_CLASS: 0;/  FAULT_CLASS: 3;/'
-link_nak_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/' -e 's/^  CHECK_NAK_CREDIT: 1;/  CHECK_NAK_CREDIT: 0;/'
+link_nak_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/' -e 's/^  CHECK_NAK_CREDIT: 1;/  CHECK_NAK_CREDIT: 0;/' \
+  -e 's/^\(      & (faults_left = FAULTS | wire\[p\]\.entry\[i\]\.kind = NAK\) | wire\[p\]\.entry\[i\]\.kind = REPLAY_START)$$/\1)/'
+link_start_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/' -e 's/^  CHECK_NAK_CREDIT: 1;/  CHECK_NAK_CREDIT: 0;/' \
+  -e 's/^\(      & (faults_left = FAULTS | \)wire\[p\]\.entry\[i\]\.kind = NAK | \(wire\[p\]\.entry\[i\]\.kind = REPLAY_START)\)$$/\1\2/' \
+  -e '/^liveness/,/;$$/d'
+
+# Runs at a far depth of 4, where a port still holds a credit for a request
+# after its replay start and the end in UP stays above the credit timeout.
+# start_4 and reset_4 carry one request, and reset_4 checks safety only, with
+# a transmit link reset of the requester alone. The training runs carry
+# control flits only, under one fault of each class.
+DEPTH_4_RUNS = start_4 reset_4 training_crc training_lost training_reset training_session
+start_4_EDITS = depth_4 no_faults
+reset_4_EDITS = depth_4 reset_class requester_transmit_reset no_receive_reset no_liveness
+training_crc_EDITS = depth_4 no_requests
+training_lost_EDITS = depth_4 no_requests lost_class
+training_reset_EDITS = depth_4 no_requests reset_class
+training_session_EDITS = depth_4 no_requests session_class
 
 # Expected to fail with its message, a failed assertion or liveness property:
 # the release credit rule leaves a NAK repeat without a credit, and the release
-# training rules let a late new-session flit clear one end alone and leave an
-# end in TRAIN for good after its far end's only seen flit failed.
+# training rules let a late new-session flit clear one end alone (late_session,
+# start_4 with the release session rules) and leave an end in TRAIN for good
+# after its far end's only seen flit failed (lost_seen, training_crc with the
+# release answer and pop count rules).
 EXPECTED_FAILS = link_nak_credit $(RELEASE_TRAINING_FAILS)
 link_nak_credit_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/'
 link_nak_credit_MESSAGE = NAK repeat due without a credit
-
-# The release training rules, as edits of link.m. A far depth of 4 leaves a
-# port a credit for a request after its replay start, so the far end can take
-# it before a late new-session flit arrives, and keeps the end in UP above the
-# credit timeout after its replay start. Only training flits are corrupted in
-# lost_seen, which keeps its liveness check short.
 RELEASE_TRAINING_FAILS = late_session lost_seen
-late_session_EDITS = no_faults depth_4 release_ends_up release_session_bit
+late_session_EDITS = $(start_4_EDITS) release_ends_up release_session_bit no_session_check
 late_session_MESSAGE = acknowledgement past the last flit sent
-lost_seen_EDITS = depth_4 training_faults
+lost_seen_EDITS = $(training_crc_EDITS) release_answer release_pops
 lost_seen_MESSAGE = every request answered on a trained link
 
+depth_4_EDIT = s/^  DEPTH: 3;/  DEPTH: 4;/
 no_faults_EDIT = s/^  FAULTS: 1;/  FAULTS: 0;/
-training_faults_EDIT = s/^      FAULT_CLASS = 0 & faults_left > 0 & i < wire\[p\]\.length & wire\[p\]\.entry\[i\]\.hurt = INTACT$$/& \& wire[p].entry[i].kind = TRAINING/
+lost_class_EDIT = s/^  FAULT_CLASS: 0;/  FAULT_CLASS: 1;/
+reset_class_EDIT = s/^  FAULT_CLASS: 0;/  FAULT_CLASS: 2;/
+session_class_EDIT = s/^  FAULT_CLASS: 0;/  FAULT_CLASS: 3;/
+no_requests_EDIT = /^  rule "send request"$$/,/==>/s/^    link\[0\]\.state = UP & .*/    false/
+requester_transmit_reset_EDIT = /^    rule "transmit link reset"$$/,/==>/s/^      FAULT_CLASS = 2 & .*/& \& p = 0/
+no_receive_reset_EDIT = /^    rule "receive lane reset"$$/,/==>/s/^      FAULT_CLASS = 2 & .*/      false/
+no_liveness_EDIT = /^liveness/,/;$$/d
+no_session_check_EDIT = s/^  CHECK_SESSION_CLEARS: 1;/  CHECK_SESSION_CLEARS: 0;/
 release_ends_up_EDIT = /^function ends_up/,/^end;/{/^    | f\.new_session/d;s/^  return f\.round != link\[p\]\.far_round$$/& | f.new_session;/;}
 release_session_bit_EDIT = /^      link\[p\]\.new_session := true;$$/d
+release_answer_EDIT = /^function answer_due/,/^end;/s/^  return !f\.up;$$/  return f.seen \& f.echo != link[p].round;/
+release_pops_EDIT = /^procedure good_training/,/^end;/s/^  if !f\.up then$$/  if true then/
 
-# each mutant breaks one rule and must be caught
+# Each mutant breaks one rule and must be caught. Those of the training rules
+# are built from their run by one edit.
 link_mutant_EDIT = -e 's/credits := DEPTH - 1;/credits := DEPTH;/'
 link_stall_mutant_EDIT = -e 's/stalled_naks := link\[p\].stalled_naks + 1;/stalled_naks := 0;/'
 link_refresh_mutant_EDIT = -e 's/ & !link\[p\].nak_pending;$$/;/'
 pipeline_mutant_EDIT = -e 's/buffer_after + in_flight < BUFFER/buffer_after < BUFFER/'
 head_check_mutant_EDIT = -e 's/ | syndrome_valid & syndrome_entry = issue)/)/'
+TRAINING_MUTANTS = session_filter_mutant session_bit_mutant up_bit_mutant answer_mutant pop_clear_mutant
+session_filter_mutant_BASE = start_4
+session_filter_mutant_EDIT = /^function ends_up/,/^end;/s/^    | f\.new_session & .*/    | f.new_session;/
+session_bit_mutant_BASE = reset_4
+session_bit_mutant_EDIT = $(release_session_bit_EDIT)
+up_bit_mutant_BASE = link_collide
+up_bit_mutant_EDIT = /^function answer_due/,/^end;/s/^  return !f\.up;$$/  return true;/
+answer_mutant_BASE = training_crc
+answer_mutant_EDIT = /^function answer_due/,/^end;/s/^  return !f\.up;$$/  return false;/
+pop_clear_mutant_BASE = link_crc
+pop_clear_mutant_EDIT = $(release_pops_EDIT)
 
 # Other credit rules, each a copy of link_nak_credit. The far depth grows with
 # the credits held back, so that both ends can still send after link up.
@@ -65,7 +102,6 @@ credit_held_2_EDITS = depth_5 held_back_2 pop_mod_8
 start_keeps_last_EDIT = /^function start_credit/,/^end;/s/ & link\[p\]\.pops != link\[p\]\.sent_pop;$$/ \& link[p].pops != link[p].sent_pop \& !link[p].nak_pending;/
 nak_takes_last_EDIT = /^function nak_credit/,/^end;/s/return control_credit(p);/return link[p].credits >= 1;/
 refresh_spare_EDIT = /^function refresh_credit/,/^end;/{/HELD_BACK + 2$$/{N;s/\n    | .*;$$/;/}}
-depth_4_EDIT = s/^  DEPTH: 3;/  DEPTH: 4;/
 depth_5_EDIT = s/^  DEPTH: 3;/  DEPTH: 5;/
 held_back_1_EDIT = s/^  HELD_BACK: 0;/  HELD_BACK: 1;/
 held_back_2_EDIT = s/^  HELD_BACK: 0;/  HELD_BACK: 2;/
@@ -82,7 +118,7 @@ RULE_1_2_EDITS = retrain_field retrain_clear retrain_rules
 # Only a failed flit sets the NAK state, so the covers go in the runs with a
 # corrupted flit or a lost lane word. In the others the new rules never fire.
 RULE_1_2_COVERS = retrain_cover_wait retrain_cover_retrain
-RULE_1_2_COVERED = link_crc link_lost link_nak
+RULE_1_2_COVERED = link_crc link_lost link_nak link_start
 
 define newline
 
@@ -117,8 +153,8 @@ RULE_1_2_MUTANTS = retrain_round_mutant
 retrain_round_mutant_EDIT = /^  rule "retrain after the NAK credit wait"$$/,/^  end;$$/s/^    enter_train(p);$$/&\n    link[p].round := (link[p].round + ROUNDS - 1) % ROUNDS;/
 retrain_round_mutant_MESSAGE = credits above the far FIFO depth less one
 
-RUNS = $(LINK_RUNS) pipeline
-MUTANTS = link_mutant link_stall_mutant link_refresh_mutant pipeline_mutant head_check_mutant
+RUNS = $(LINK_RUNS) $(DEPTH_4_RUNS) pipeline
+MUTANTS = link_mutant link_stall_mutant link_refresh_mutant pipeline_mutant head_check_mutant $(TRAINING_MUTANTS)
 
 .PHONY: all mutants credit-rules rule-1-2 rule-1-2-mutants clean
 .SECONDARY:
@@ -151,17 +187,24 @@ $(BUILD)/link_stall_mutant.m: $(BUILD)/link_lost.m Makefile
 	sed $(link_stall_mutant_EDIT) $< > $@
 	! cmp -s $< $@
 
-$(BUILD)/link_refresh_mutant.m: $(BUILD)/link_nak.m Makefile
+$(BUILD)/link_refresh_mutant.m: $(BUILD)/link_start.m Makefile
 	sed $(link_refresh_mutant_EDIT) $< > $@
 	! cmp -s $< $@
 
 # each edit is applied and compared on its own, so one that matches nothing fails
-$(addprefix $(BUILD)/,$(addsuffix .m,$(RELEASE_TRAINING_FAILS))): $(BUILD)/%.m: link.m Makefile
+$(addprefix $(BUILD)/,$(addsuffix .m,$(DEPTH_4_RUNS) $(RELEASE_TRAINING_FAILS))): $(BUILD)/%.m: link.m Makefile
 	@mkdir -p $(BUILD)
 	cp $< $@.part
 	$(foreach edit,$($*_EDITS),sed '$($(edit)_EDIT)' $@.part > $@.edit && ! cmp -s $@.part $@.edit && mv $@.edit $@.part \
 	  || { echo "FAIL $* edit $(edit) does not apply"; exit 1; };)
 	mv $@.part $@
+
+define training_mutant
+$(BUILD)/$(1).m: $(BUILD)/$($(1)_BASE).m Makefile
+	sed '$$($(1)_EDIT)' $$< > $$@
+	! cmp -s $$< $$@
+endef
+$(foreach mutant,$(TRAINING_MUTANTS),$(eval $(call training_mutant,$(mutant))))
 
 # each edit is applied and compared on its own, so one that matches nothing fails
 $(addprefix $(BUILD)/,$(addsuffix .m,$(CREDIT_RULES))): $(BUILD)/%.m: $(BUILD)/link_nak_credit.m Makefile
@@ -210,8 +253,10 @@ $(addprefix $(BUILD)/,$(addsuffix .log,$(EXPECTED_FAILS) $(RULE_1_2_FAILS))): $(
 mutants: $(addprefix $(BUILD)/,$(MUTANTS))
 	@for m in $(MUTANTS); do \
 	  timeout $(TIME_LIMIT) $(BUILD)/$$m > $(BUILD)/$$m.log 2>&1; rc=$$?; \
-	  grep -A2 "error trace for" $(BUILD)/$$m.log | tail -1; \
-	  if [ $$rc -eq 1 ] && grep -q "error(s) found" $(BUILD)/$$m.log; then echo "caught $$m"; \
+	  if [ $$rc -eq 1 ] && grep -q "error(s) found" $(BUILD)/$$m.log; then \
+	    printf 'caught %-22s %s:%s\n' $$m \
+	      "$$(grep -A2 'error trace for' $(BUILD)/$$m.log | tail -1 | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: .*: //'; grep -m1 -o 'liveness property ".*" violated' $(BUILD)/$$m.log)" \
+	      "$$(grep -E 'states, .* rules fired' $(BUILD)/$$m.log | tr -s ' \t' ' ')"; \
 	  else echo "FAIL $$m not caught (exit $$rc)"; exit 1; fi; \
 	done
 

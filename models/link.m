@@ -16,6 +16,8 @@ const
   CHECK_NAK_CREDIT: 1;
   -- credits that every flit but a NAK leaves unspent
   HELD_BACK: 0;
+  -- the release session rule fails this check first, so late_session runs without it
+  CHECK_SESSION_CLEARS: 1;
 
 type
   port: 0..1;
@@ -46,6 +48,7 @@ type
     credit_full: popcount;
     new_session: boolean;
     seen: boolean;
+    up: boolean;
     round: roundnum;
     echo: roundnum;
   end;
@@ -96,6 +99,7 @@ type
     -- for the checks only
     naks_sent: 0..NAK_LIMIT;
     refresh_spent_credit: boolean;
+    answer_owed: boolean;
   end;
 
 var
@@ -137,11 +141,16 @@ begin
   return false;
 end;
 
--- a round number is reused only after every flit that echoes it has left the lanes
+-- A round number is reused only after every flit that echoes it has left the
+-- lanes. An answer that the far end owes is written within one training
+-- interval, which is shorter than a reset, so it counts as in flight.
 function round_in_flight(p: port): boolean;
 var q: port;
 begin
   q := other(p);
+  if link[q].echo_due & link[q].far_round = (link[p].round + 1) % ROUNDS then
+    return true;
+  endif;
   for i: slot do
     if i < wire[q].length & wire[q].entry[i].kind = TRAINING & wire[q].entry[i].seen then
       if wire[q].entry[i].echo = (link[p].round + 1) % ROUNDS then
@@ -247,6 +256,7 @@ begin
   link[p].sent_seen := false;
   link[p].got_seen := false;
   link[p].echo_due := false;
+  link[p].answer_owed := false;
   link[p].took_flit := false;
   link[p].skewed := false;
   link[p].alike := false;
@@ -445,6 +455,17 @@ begin
   endif;
 end;
 
+-- requests that a session clear would answer with far-side error or drop
+function outstanding(p: port): boolean;
+begin
+  for i: ident do
+    if p = 0 & request[i] != FREE | p = 1 & far_pending[i] then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- A new-session flit with seen set, of the far round of this UP, that arrives
 -- before any other good flit of the far end, was written before the far end
 -- came up in this session, so it is stale. The far end's core reset restarts
@@ -455,27 +476,37 @@ begin
     | f.new_session & (!f.seen | link[p].took_flit);
 end;
 
--- the far end may have missed our last training flit
+-- the far end still trains, so it may have missed our last training flit
 function answer_due(p: port; f: flit): boolean;
 begin
-  return f.seen & f.echo != link[p].round;
+  return !f.up;
 end;
 
 procedure good_training(p: port; f: flit);
 begin
-  link[p].pops := 0;
-  link[p].sent_pop := 0;
-  link[p].other_pop := false;
+  -- an answer written in UP leaves P, so its writer keeps its view of P
+  if !f.up then
+    link[p].pops := 0;
+    link[p].sent_pop := 0;
+    link[p].other_pop := false;
+  endif;
   if link[p].state = UP then
     if ends_up(p, f) then
       enter_train(p);
-    elsif answer_due(p, f) then
-      link[p].echo_due := true;
+    else
+      if !f.up then
+        link[p].answer_owed := true;
+      endif;
+      if answer_due(p, f) then
+        link[p].echo_due := true;
+      endif;
     endif;
   endif;
   -- a port that clears its session makes the far end clear its own
   if link[p].state = TRAIN then
     if f.new_session then
+      assert CHECK_SESSION_CLEARS = 0 | faults_left < FAULTS | !outstanding(p)
+        "session cleared with a request outstanding and no fault";
       restart_session(p);
       link[p].new_session := true;
     endif;
@@ -604,6 +635,7 @@ begin
   link[p].sent_seen := false;
   link[p].got_seen := false;
   link[p].echo_due := false;
+  link[p].answer_owed := false;
   link[p].took_flit := false;
   link[p].start_wait := true;
   restart_session(p);
@@ -648,12 +680,17 @@ ruleset p: port do
     f.kind := TRAINING;
     f.new_session := link[p].new_session;
     f.seen := link[p].seen;
+    f.up := link[p].state = UP;
     f.round := link[p].round;
     if link[p].seen then
       f.echo := link[p].far_round;
     endif;
     send(p, f);
     link[p].echo_due := false;
+    if link[p].state = UP then
+      assert link[p].answer_owed "training flit in UP with no training flit to answer";
+      link[p].answer_owed := false;
+    endif;
     if link[p].state = TRAIN & link[p].seen then
       link[p].sent_seen := true;
       if link[p].got_seen then

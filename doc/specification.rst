@@ -682,44 +682,115 @@ accepted request is therefore answered unless this port's own core is reset.
 Protocol model
 ~~~~~~~~~~~~~~
 
-The rules above were checked in Murphi (``make model``) before the link RTL
-was written. The retrain after three NAKs without progress and the last credit
-kept for a NAK repeat came later from bench and sign-off runs, and the model
-was extended with both as the RTL implements them. The link model joins two
-ports by two ordered queues at the smallest sizes that still show wrap and
-aliasing: a far FIFO depth of 3, sequence numbers modulo 4, 1-bit header counts
-and 2-bit pop counts.
+The link rules are checked in Murphi (``make model``). The link model joins two
+ports by two ordered queues, each of which stands for the lanes and the far
+receive FIFO of one direction, at the smallest sizes that still show wrap and
+aliasing: sequence numbers modulo 4, 1-bit header counts, 2-bit pop counts and
+2-bit training rounds. Port 0 is the requester and port 1 answers. The runs
+carry one request identifier, or two in ``link_collide``, and a far FIFO depth
+of 3 or 4. Each run allows one fault, or two where its case says so.
 
-It checks that every request is answered once with its own data, credits never
-exceed the far depth, no FIFO overflows, no count runs ahead of the truth, no
-state meets a flit it does not expect, and every state can still reach one
-where requests are answered with both ends UP. For the two later rules it also
-checks that a port sends at most 12 NAKs (three NAKs and three repeats of each)
-before it accepts a sequenced flit or trains, and that no NAK repeat is left
-without a credit because a refresh took the last one while the NAK was pending.
+The model states the training rules of Training and New session as follows.
+
+* A core reset restarts the round at 0, so the round of the next TRAIN is 1
+  whatever it was before.
+* In UP a good training flit ends UP when its round differs from the far round
+  of this UP, or when its new-session bit is set and either its seen bit is
+  clear or a good non-training flit of the far end has arrived in this UP. Such
+  a flit is a replay start, a NAK, a refresh or a sequenced flit whose CRC
+  passes under ``R``.
+* A port that clears its session for a new-session flit sets the new-session
+  bit in its own training flits until it next comes up.
+* A training flit written in UP has the up bit set. An end in UP answers once
+  every good training flit of its far round that does not end UP and has the
+  up bit clear. Only training flits with the up bit clear clear ``P``.
+* In TRAIN a good training flit of a new far round clears the record that a
+  seen flit has been sent.
+
+Besides the model's own rules, these checks apply in every run:
+
+* every request is answered once, with its own data, and a request is
+  delivered only if it was sent or was still in flight when its session was
+  cleared;
+* credits never exceed the far depth less one, and no FIFO overflows;
+* no count runs ahead of the truth: no acknowledgement lies past the last flit
+  sent or covers a flit that the far end did not accept;
+* no state meets a flit it does not expect;
+* a port sends at most 12 NAKs (three NAKs and three repeats of each) before it
+  accepts a sequenced flit or trains;
+* no NAK repeat is left without a credit because a refresh took the last one
+  while the NAK was pending;
+* no session is cleared with a request outstanding before the first fault, so
+  a late new-session flit never answers a request with ``far-side error``;
+* an end in UP writes a training flit only to answer one that the far end
+  wrote in TRAIN;
+* every state can still reach one in which both ends are UP and every request
+  is answered, and one in which each end can send (liveness).
 
 A further check holds that a port can send its NAK repeat when the repeat falls
 due. It is waived in two states in which the RTL retrains before a repeat falls
 due at 128 core cycles. In one the far end is out of UP, and its training flit
 comes within 24 core cycles. In the other the port's own lanes are skewed, and
 the empty-lane rule retrains at 32 cycles. The credit rule of release 1.0
-passes the check in every link run but ``link_nak`` and fails it there
-(Credits). ``link_nak`` therefore runs without it, and ``link_nak_credit``,
-which is ``link_nak`` with the check, is expected to fail. ``make model`` fails
-when that run passes, runs out of time or stops on another error.
+passes the check with one error and fails it with two (Credits). ``link_nak``
+and ``link_start`` therefore run without it, and ``link_nak_credit``, which
+allows two errors with the check, is expected to fail.
+
+Timing
+^^^^^^
+
+The model has no timer lengths, so it holds to the following orders, which the
+lengths ensure.
+
+* Timers expire only with the lanes empty and with no flit that an end in UP
+  has the credit to send (a NAK, a replay start, a replayed flit, an answering
+  training flit or a refresh that the port's refresh rule calls for), because
+  every timer is longer than a round trip and than the 16 idle cycles of a
+  refresh. Without that, the empty-lane timer would end every lost word at
+  once. The refresh itself is sent on the more eager rule, whenever a count is
+  ahead.
+* At most one training flit is in flight in each direction, because training
+  flits are written at most once in 24 core cycles, longer than their flight.
+* An end leaves DOWN only when every flit that it launched before its reset has
+  left the lanes, and only while no training flit that echoes its next round
+  is in flight toward it or owed by the far end as an answer. A reset lasts at
+  least 20 ns and its FIFO handshake about 10 ns more, while a flit's flight
+  is about 7 ns and an owed answer is written within one training interval
+  (16 ns).
+
+Without the third order the model finds two failures, both ending with
+credits above the far depth. In one the requester is reset just after its
+seen flit and replay start leave, and trains again in round 1. The responder
+takes the stale flits, comes up and reports the pop of the stale replay start,
+while its training flit, which echoes the old round 1, brings the requester up.
+The requester then takes credit for its own old replay start. In the other the
+responder is reset during start-up and comes up on the requester's answer to
+one of its stale training flits, written after the reset, and the requester's
+replay start reports a pop of the responder's old life. Training after a core
+reset therefore rests on the minimum reset length (Reset behaviour), because
+the round restarts at 1.
 
 A lost lane word is modeled in two ways. Either every flit fails until
 training, or the skewed lane carries the same word in neighboring flits, and
 then every control flit passes joined across the gap while every sequenced and
-training flit fails. Timers expire only with the lanes empty and with no flit
-that an end in UP has the credit to send (a NAK, a replay start, a replayed
-flit, an echo training flit or a refresh that the port's refresh rule calls
-for), because every timer is longer than a round trip and than the 16 idle
-cycles of a refresh. Without that, the empty-lane timer would end every lost
-word at once. The refresh itself is sent on the more eager rule, whenever a
-count is ahead.
+training flit fails.
 
-The results of ``make model`` (``THREADS=3``) on this model are:
+Runs
+^^^^
+
+At a far depth of 3 a port that comes up holds two credits and spends one on
+its replay start, so no request is taken before the far end's replay start,
+which follows any late training flit of the far end, and an end in UP left
+below two credits retrains at the credit timeout after a fault. Neither
+failure of the release training rules below can happen there, so runs at a
+far depth of 4 cover the training rules. Those with requests grow past the
+time limit under most faults, so ``reset_4`` takes a transmit link reset of
+the requester alone and checks safety only, and the training runs carry
+control flits only. ``link_start`` checks safety only, because with its
+liveness check it ran for 299.6 s of the 300-second limit of a run.
+
+The results of ``make model`` (``THREADS=4``, on a machine busy with other
+jobs) are:
 
 .. list-table::
    :header-rows: 1
@@ -730,51 +801,140 @@ The results of ``make model`` (``THREADS=3``) on this model are:
      - rules fired
      - time
    * - ``link_collide``
-     - two requests, no fault
-     - 226,386
-     - 326,124
-     - 3 s
+     - depth 3, two requests, no fault
+     - 1,272,816
+     - 2,534,012
+     - 25 s
    * - ``link_crc``
-     - one request, one corrupted flit
-     - 874,191
-     - 1,615,689
-     - 15 s
+     - depth 3, one request, one corrupted flit
+     - 2,736,377
+     - 5,823,200
+     - 64 s
    * - ``link_lost``
-     - one request, one lost lane word of either kind
-     - 1,134,941
-     - 2,150,404
-     - 21 s
+     - depth 3, one request, one lost lane word of either kind
+     - 3,200,469
+     - 6,775,730
+     - 78 s
    * - ``link_reset``
-     - one request, one link-side reset
-     - 816,229
-     - 1,533,108
-     - 15 s
+     - depth 3, one request, one link-side reset
+     - 2,756,759
+     - 5,965,126
+     - 67 s
    * - ``link_session``
-     - one request, one core reset of either end
-     - 1,054,277
-     - 1,970,219
-     - 20 s
+     - depth 3, one request, one core reset of either end
+     - 4,320,949
+     - 9,289,306
+     - 106 s
    * - ``link_nak``
-     - one request, one corrupted flit and then a corrupted NAK or replay start
-     - 5,274,952
-     - 9,309,492
-     - 101 s
+     - depth 3, one request, one corrupted flit and then a corrupted NAK
+     - 4,470,161
+     - 9,134,263
+     - 106 s
+   * - ``link_start``
+     - depth 3, one request, one corrupted flit and then a corrupted replay
+       start, safety only
+     - 12,544,476
+     - 25,851,052
+     - 68 s
+   * - ``start_4``
+     - depth 4, one request, no fault
+     - 107,956
+     - 241,294
+     - 2 s
+   * - ``reset_4``
+     - depth 4, one request, one transmit link reset of the requester, safety
+       only
+     - 14,934,061
+     - 37,170,747
+     - 97 s
+   * - ``training_crc``
+     - depth 4, no request, one corrupted flit
+     - 107,042
+     - 245,962
+     - 2 s
+   * - ``training_lost``
+     - depth 4, no request, one lost lane word of either kind
+     - 216,520
+     - 478,546
+     - 4 s
+   * - ``training_reset``
+     - depth 4, no request, one link-side reset
+     - 37,632
+     - 89,914
+     - 0 s
+   * - ``training_session``
+     - depth 4, no request, one core reset of either end
+     - 27,647
+     - 62,944
+     - 1 s
    * - ``pipeline``
      - the response pipeline, below
      - 3,066,592
      - 21,131,264
-     - 154 s
+     - 164 s
    * - ``link_nak_credit``
-     - as ``link_nak``, with the NAK repeat credit check, expected to fail
-     - 2,068
-     - 3,055
+     - as ``link_nak``, with a NAK or a replay start as the second error and
+       the NAK repeat credit check, expected to fail
+     - 5,965
+     - 10,472
      - 0 s
+   * - ``late_session``
+     - ``start_4`` with the release session rules, expected to fail
+     - 2,025
+     - 3,832
+     - 0 s
+   * - ``lost_seen``
+     - ``training_crc`` with the release answer and pop count rules, expected
+       to fail
+     - 112,186
+     - 221,478
+     - 4 s
 
-The whole command took 6 minutes 55 seconds. ``link_nak_credit`` runs on one
-thread, and ``make -C models mutants`` builds a copy of a run with one rule
-broken and checks it on one thread, so that each gives the same shortest trace
-every time. Every copy must fail, and the five took 61 seconds with their
-builds:
+The whole command took 18 minutes 30 seconds. ``make model`` fails when a run
+finds an error or runs out of time, and when an expected failure passes, runs
+out of time or stops on another error than its own.
+
+Release training rules
+^^^^^^^^^^^^^^^^^^^^^^
+
+In release 2.0 a good new-session flit ended UP whatever its seen bit, a
+port that cleared its session did not set its own new-session bit, an end in
+UP answered a training flit only when its echo differed from the end's own
+round, and every good training flit cleared ``P``. The model puts these rules
+back as edits and keeps each failure as an expected failure. Both traces need
+no reset.
+
+``late_session`` fails on ``acknowledgement past the last flit sent``. Both
+ends train in round 1 from start-up. The requester's seen-clear flit reaches
+the responder, which writes a seen flit with the new-session bit. The
+requester takes it, writes its own seen flit and comes up. The responder,
+which does not have that flit yet, writes one more seen flit with the
+new-session bit, then takes the requester's seen flit, comes up, and takes its
+replay start and request (``E`` = 1). The late flit reaches the requester in
+UP, which leaves UP, clears its session and answers the request with
+``far-side error``. Its next training flits have a new round and no
+new-session bit, so the responder retrains without a clear, and when both are
+up the responder's replay start acknowledges a flit that the requester never
+sent. The next request would be dropped as a duplicate. At a far depth of 3
+the request cannot leave before the responder's replay start, which stands
+behind the late flit, so the failure needs depth 4.
+
+``lost_seen`` fails on its liveness check. The responder's seen-clear flit
+gives the requester seen, the requester's seen flit gives the responder seen
+and got-seen, and the responder comes up as it writes its own seen flit, which
+is its only one and fails its CRC. The requester stays in TRAIN and writes
+seen flits that echo the responder's round, and the responder in UP ignores
+each one, because its echo equals the responder's own round. At a far depth of
+3 the responder falls below two credits after its replay start and retrains at
+the credit timeout, so the failure needs depth 4.
+
+Mutants
+^^^^^^^
+
+``make -C models mutants`` builds a copy of a run with one rule broken and
+checks it on one thread, as the expected failures are checked, so that each
+gives the same shortest trace every time. Every copy must fail, and the ten
+took 3 minutes 46 seconds with their builds:
 
 .. list-table::
    :header-rows: 1
@@ -790,12 +950,12 @@ builds:
    * - ``link_stall_mutant``
      - the count of NAKs without progress never advances
      - ``link_lost``
-     - NAKs without an accepted flit and without training (700,483 states)
+     - NAKs without an accepted flit and without training (1,953,010 states)
    * - ``link_refresh_mutant``
      - a refresh may take the last credit while a NAK is pending
-     - ``link_nak``
+     - ``link_start``
      - NAK repeat without a credit after a refresh spent the last one
-       (2,335 states)
+       (5,868 states)
    * - ``pipeline_mutant``
      - a head read is issued without counting the reads in flight against
        the retire buffer
@@ -805,8 +965,49 @@ builds:
      - the head check ignores the entry written in the same cycle
      - ``pipeline``
      - response at the head answered late (809,309 states)
+   * - ``session_filter_mutant``
+     - a new-session flit in UP always ends UP
+     - ``start_4``
+     - session cleared with a request outstanding and no fault (73 states)
+   * - ``session_bit_mutant``
+     - a port that clears its session does not set its new-session bit
+     - ``reset_4``
+     - acknowledgement past the last flit sent (29,792 states)
+   * - ``up_bit_mutant``
+     - a training flit with the up bit set is answered too
+     - ``link_collide``
+     - training flit in UP with no training flit to answer (134 states)
+   * - ``answer_mutant``
+     - an end in UP never answers a training flit
+     - ``training_crc``
+     - liveness: every request answered on a trained link (112,186 states)
+   * - ``pop_clear_mutant``
+     - every good training flit clears ``P``
+     - ``link_crc``
+     - deadlock (1,950 states)
 
-The two new mutants give these traces. In ``link_stall_mutant`` a lane word is
+In ``session_bit_mutant`` the requester comes up with its request taken, and
+a transmit link reset of the requester sends it to TRAIN while the
+responder's late new-session flit of start-up is still in flight. The
+requester clears its session on that flit in TRAIN, the responder keeps its
+own, and the responder's replay start after the retrain acknowledges the
+cleared request. In ``pop_clear_mutant`` the requester's answer to the
+responder's late training flit reaches the responder in UP after the
+responder counted the requester's replay start, and clears that count before
+it is reported. The requester never gets that credit back and holds one with
+nothing to report, the responder has nothing to send, and without a fault no
+timer acts.
+
+A copy without the third condition of the session filter (a good non-training
+flit already taken) runs without error, in ``link_session`` and
+``training_session`` with the same states as the model. With one fault a
+seen new-session flit of the far round of this UP never follows a good
+non-training flit of the same UP. After its core reset the far end writes a
+seen-clear flit before any answer of ours can reach it (Timing), and that flit
+ends UP. The condition acts only with two faults, for example when that
+seen-clear flit fails, which no run allows.
+
+The two NAK mutants give these traces. In ``link_stall_mutant`` a lane word is
 lost toward the responder among alike words just after training. Each replay
 start that answers the responder's NAK passes joined across the gap and each
 replayed request fails, so the responder NAKs again. In between, NAK repeats
@@ -819,7 +1020,7 @@ and spends its last credit on a refresh. The responder takes the refresh,
 which calls for no answer, the link goes quiet, and the NAK timer expires with
 no credit left for the repeat.
 
-Each counterexample is a bench case. The lost word is ``lane_loss``, in which a
+The counterexamples of the NAK rules are bench cases. The lost word is ``lane_loss``, in which a
 lane 1 word is lost toward each end among flits whose lane 1 words are alike.
 It fails at seeds 1 to 4 when the retrain is removed from the RTL ("the port
 did not retrain within 300 core cycles of the lost lane 1 word"). The
@@ -831,17 +1032,8 @@ and spends a credit on each refresh until one is left. It fails at seeds 1 to
 unanswered on the last credit"). Before this case no bench run failed at seeds
 1 to 4 with that rule removed.
 
-The model leaves out more than one lane, writes, far-side error status, the
-transmit queue limit and the drain of the request stages. It leaves out the
-lengths of the timers and their order among themselves, reset lengths and
-handshakes, and the order in which a port picks its control flits, so the
-model can send a refresh ahead of a waiting NAK or replay start, which the RTL
-never does. Faults are not combined with colliding requests, because two
-requests with one fault did not finish in 74 million states. In ``link_nak``
-the second error is placed only on a NAK or a replay start. With both errors
-on any flit the run passed once in 10,339,307 states and 208 s, too close to
-the 300-second limit of each run to stay in ``make model``. The two-lane
-variant was not built.
+NAK repeat credit
+^^^^^^^^^^^^^^^^^
 
 The trace of ``link_nak_credit`` needs no request. Both ends come up with two
 credits and send their replay starts. The responder counts the requester's
@@ -886,8 +1078,7 @@ deadlocking, so a pass of the case alone does not show a rule sound.
 Copies of ``link_nak_credit`` with other credit rules give the results below.
 The far depth grows with the credits held back, so that both ends can still
 send after link up, and the copy with two held back counts pops modulo 8. Each
-copy runs on one thread. The last has a limit of 1,200 seconds, because its
-liveness check ends only after about 500.
+copy runs on one thread. The last has a limit of 1,200 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -897,41 +1088,43 @@ liveness check ends only after about 500.
      - result
    * - refreshes and replay starts keep the last credit while a NAK is pending
      - 3
-     - the same failure on the same trace (2,049 states)
+     - NAK repeat due without a credit (5,913 states)
    * - as above, and a NAK may take the last credit with no pops to report
      - 3
-     - NAK repeat due without a credit (2,653 states)
+     - NAK repeat due without a credit (6,692 states)
    * - one credit held back at all times from every flit but a NAK
      - 4
-     - NAK repeat due without a credit (8,094 states)
+     - NAK repeat due without a credit (28,456 states)
    * - as above, and a refresh needs 3 credits
      - 4
-     - deadlock with no fault just after link up (333 states)
+     - deadlock with no fault just after link up (457 states)
    * - two credits held back at all times from every flit but a NAK
      - 5
-     - no safety error, and the liveness check fails: a request is never
-       answered on a trained link (13,261,513 states, 462 s)
+     - no error, liveness included (17,570,863 states, 809 s)
 
-The liveness trace needs one fault. A port comes up, spends a credit on its
-replay start and is left with three, while its training flit toward the far
-end is corrupted, so the far end stays in training. With nothing to report the
-port can send nothing at three credits, and it never retrains, because the
-credit timeout still acts only below two credits. ``make -C models
-credit-rules`` builds these copies as edits of ``link.m`` and checks that each
-ends as the table gives, and ``make credit-reserve-rates`` applies the copies
-of the RTL with credits held back (Credits), kept as patches in
-``tests/cases/``, and prints their read rates.
+With the release 2.0 training rules the last copy failed its liveness check
+after one fault. A port came up, spent a credit on its replay start and was
+left with three, while the seen flit that it wrote as it came up was
+corrupted, so the far end stayed in training, and the credit timeout does not
+act at three credits. That is the failure of ``lost_seen``, which the answer in
+UP removes. ``make -C models credit-rules`` builds these copies as edits of
+``link.m`` and checks that each ends as the table gives, and ``make
+credit-reserve-rates`` applies the copies of the RTL with credits held back
+(Credits), kept as patches in ``tests/cases/``, and prints their read rates.
+
+Release 1.2 retrain
+^^^^^^^^^^^^^^^^^^^
 
 Release 1.2 adds its retrain (NAK credit wait) to every link run as edits of
-``link.m`` (``make -C models rule-1-2``), so the runs above keep their states
-and rules fired. The credit timer reads ``C`` and the registered NAK state,
-and the link leaves UP two cycles later, so flits can still be checked and
-sent in between. The model therefore arms the retrain in UP while a NAK is
-pending and ``C`` is below 2, whatever is in the lanes, and takes it at any
-later step while the port is still UP. Only a failed flit sets the NAK
-state, so in ``link_collide``, ``link_reset`` and ``link_session`` the rule
-never acts and the states equal those above. In the other runs a cover
-statement on each new rule must be reached, or the run fails.
+``link.m`` (``make -C models rule-1-2``). The credit timer reads ``C`` and the
+registered NAK state, and the link leaves UP two cycles later, so flits can
+still be checked and sent in between. The model therefore arms the retrain in
+UP while a NAK is pending and ``C`` is below 2, whatever is in the lanes, and
+takes it at any later step while the port is still UP. Only a failed flit sets
+the NAK state, so in ``link_collide``, ``link_reset`` and ``link_session`` the
+rule never acts and the states equal those above. In the other runs a cover
+statement on each new rule must be reached, or the run fails. The whole target
+took 15 minutes 13 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -942,38 +1135,43 @@ statement on each new rule must be reached, or the run fails.
      - time
      - result
    * - ``link_collide_1_2``
-     - 226,386
-     - 326,124
-     - 3 s
+     - 1,272,816
+     - 2,534,012
+     - 25 s
      - no error, the rule never acts
    * - ``link_crc_1_2``
-     - 1,025,947
-     - 2,044,417
-     - 20 s
+     - 3,129,276
+     - 6,876,416
+     - 72 s
      - no error, both covers reached
    * - ``link_lost_1_2``
-     - 1,513,167
-     - 3,460,916
-     - 31 s
+     - 3,906,571
+     - 9,101,026
+     - 99 s
      - no error, both covers reached
    * - ``link_reset_1_2``
-     - 816,229
-     - 1,533,108
-     - 18 s
+     - 2,756,759
+     - 5,965,126
+     - 67 s
      - no error, the rule never acts
    * - ``link_session_1_2``
-     - 1,054,277
-     - 1,970,219
-     - 23 s
+     - 4,320,949
+     - 9,289,306
+     - 109 s
      - no error, the rule never acts
    * - ``link_nak_1_2``
-     - 12,112,520
-     - 29,818,911
-     - 277 s
+     - 8,368,626
+     - 21,230,288
+     - 215 s
      - no error, both covers reached
+   * - ``link_start_1_2``
+     - 26,586,081
+     - 65,579,833
+     - 156 s
+     - no safety error, both covers reached
    * - ``link_nak_credit_1_2``
-     - 4,391
-     - 7,770
+     - 10,120
+     - 19,292
      - 0 s
      - fails as expected: NAK repeat due without a credit
 
@@ -982,15 +1180,12 @@ statement on each new rule must be reached, or the run fails.
 due and gives it no credit. ``make -C models rule-1-2-mutants`` builds
 ``retrain_round_mutant``, in which the new retrain leaves UP without advancing
 the training round, and its check ``credits above the far FIFO depth less
-one`` catches it in 2,841 states. A mutant in which the retrain keeps the NAK
-state was not caught (8,647,733 states, no error), because after a training
-the sequenced flits are dropped until the far end's replay start, which ends
-the NAK state anyway. One in which the rule acts outside UP is equivalent,
-because the NAK state is cleared on every way out of UP. One in which the
-rule ignores the NAK state ran out of 300 seconds on one thread with no
-error, which is no result. ``link_nak_1_2`` took 260 and 277 s on a loaded
-machine, close to its 300-second limit, and fails rather than passes if it
-runs out.
+one`` catches it in 7,601 states. A retrain that keeps the NAK state is
+equivalent, because after a training the sequenced flits are dropped until the
+far end's replay start, which ends the NAK state anyway, and so is one that
+acts outside UP, because the NAK state is cleared on every way out of UP.
+``link_nak_1_2`` runs close to its 300-second limit on a loaded machine and
+fails rather than passes if it runs out.
 
 The model's timers have no lengths, so the variant cannot test the
 derivation of ``T``, that the retrain comes sooner than the credit timeout,
@@ -998,12 +1193,58 @@ or that the rule never acts in an ordinary recovery. The gap between the rule
 and the retrain may last any number of steps, not just the two cycles of the
 RTL. The bench tests the rule at the RTL's timing (Credits, NAK credit wait).
 
+Findings
+^^^^^^^^
+
 The model found the round and echo rule (a port that retrained alone came up
 on stale flits and counted credits twice), the rebuilt-view refresh rule (an
 aliased count was never refreshed and the link deadlocked), the last-credit
-rule and the credit timeout (both ends waited on each other), and the rule
-that classes a flit as training by its markers (a damaged training flit was
-counted as a credit).
+rule and the credit timeout (both ends waited on each other), the rule that
+classes a flit as training by its markers (a damaged training flit was counted
+as a credit), the seen filter and the new-session bit of a clearing port
+(``late_session``), and the answer in UP with its up bit (``lost_seen``). The
+two training failures need a far depth of 4, and earlier runs at depth 3
+passed with the release 2.0 rules.
+
+Two core resets, one of each end at different times during one training, give
+credits above the far depth with the release 2.0 rules and with the present
+ones (a copy of ``training_session`` with two faults and without the NAK
+repeat credit check, 5,140 states). The
+responder is reset, takes a seen flit that the requester wrote after the
+reset and that echoes round 1, which is also the responder's new round, and
+takes the requester's replay start. Then the requester is reset. The responder
+comes up on the old seen flit, and its own seen flit echoes the requester's
+old round 1, which is also the requester's new round, so the requester comes
+up on it and takes credit for its own old replay start. Every round restarts
+at 1 after a core reset, so no rule on the round tells these flits apart. Each
+run of ``make model`` allows one reset, so this case stays outside the runs.
+
+The third condition of the session filter covers a case with two faults. The
+far end is reset while a training flit of ours that answers one of its stale
+flits is in flight, so the answer reaches it after the reset, and the only
+seen-clear flit that it writes before the answer fails its CRC. A copy of
+``training_session`` with a core reset and a corrupted flit stops first on the
+case above, so the condition is not checked by a run.
+
+Left out
+^^^^^^^^
+
+The model leaves out more than one lane, the deskew, the flit class by marker
+and header, writes, far-side error status, the transmit queue limit,
+admission and its transmit reservations, and the drain of the request stages.
+It leaves out the lengths of the timers and their order among themselves,
+reset lengths and handshakes apart from the orders under Timing, and the order
+in which a port picks its control flits, so the model can send a refresh ahead
+of a waiting NAK or replay start, which the RTL never does. Faults are not
+combined with colliding requests, because two requests with one fault did not
+finish in 74 million states. The second error of ``link_nak`` and
+``link_start`` is placed only on a NAK or on a replay start. Requests at a far
+depth of 4 meet no fault but a transmit link reset of the requester, and the
+liveness of ``link_start`` and ``reset_4`` is not checked. The two-lane
+variant was not built.
+
+Pipeline model
+^^^^^^^^^^^^^^
 
 The pipeline model runs a 4-entry ring with two banks of two rows, the
 two-entry retire buffer and a two-entry results queue. It checks in-order

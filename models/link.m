@@ -16,6 +16,8 @@ const
   CHECK_NAK_CREDIT: 1;
   -- credits that every flit but a NAK leaves unspent
   HELD_BACK: 0;
+  -- the release session rule fails this check first, so late_session runs without it
+  CHECK_SESSION_CLEARS: 1;
 
 type
   port: 0..1;
@@ -40,11 +42,13 @@ type
     seq: seqnum;
     id: ident;
     gen: boolean;
+    orphan: boolean;
     number: seqnum;
     ack_full: seqnum;
     credit_full: popcount;
     new_session: boolean;
     seen: boolean;
+    up: boolean;
     round: roundnum;
     echo: roundnum;
   end;
@@ -69,6 +73,7 @@ type
     round: roundnum;
     far_round: roundnum;
     new_session: boolean;
+    took_flit: boolean;
     next: seqnum;
     oldest: seqnum;
     replay_buffer: array [seqnum] of payload;
@@ -94,6 +99,7 @@ type
     -- for the checks only
     naks_sent: 0..NAK_LIMIT;
     refresh_spent_credit: boolean;
+    answer_owed: boolean;
   end;
 
 var
@@ -103,7 +109,6 @@ var
   request_gen: array [ident] of boolean;
   far_pending: array [ident] of boolean;
   far_gen: array [ident] of boolean;
-  orphaned: boolean;
   faults_left: 0..FAULTS;
 
 function other(p: port): port;
@@ -136,11 +141,16 @@ begin
   return false;
 end;
 
--- a round number is reused only after every flit that echoes it has left the lanes
+-- A round number is reused only after every flit that echoes it has left the
+-- lanes. An answer that the far end owes is written within one training
+-- interval, which is shorter than a reset, so it counts as in flight.
 function round_in_flight(p: port): boolean;
 var q: port;
 begin
   q := other(p);
+  if link[q].echo_due & link[q].far_round = (link[p].round + 1) % ROUNDS then
+    return true;
+  endif;
   for i: slot do
     if i < wire[q].length & wire[q].entry[i].kind = TRAINING & wire[q].entry[i].seen then
       if wire[q].entry[i].echo = (link[p].round + 1) % ROUNDS then
@@ -246,6 +256,8 @@ begin
   link[p].sent_seen := false;
   link[p].got_seen := false;
   link[p].echo_due := false;
+  link[p].answer_owed := false;
+  link[p].took_flit := false;
   link[p].skewed := false;
   link[p].alike := false;
   link[p].credits := 0;
@@ -271,12 +283,17 @@ begin
     for i: ident do
       request[i] := FREE;
     endfor;
+    -- requests still in flight can reach the far end after the clear
+    for i: slot do
+      if i < wire[0].length & wire[0].entry[i].kind = SEQUENCED then
+        wire[0].entry[i].orphan := true;
+      endif;
+    endfor;
   else
     for i: ident do
       far_pending[i] := false;
       undefine far_gen[i];
     endfor;
-    orphaned := false;
   endif;
 end;
 
@@ -338,8 +355,37 @@ begin
     endif;
   endif;
   f.hurt := INTACT;
+  if p = 0 & f.kind = SEQUENCED then
+    f.orphan := false;
+  endif;
   wire[p].entry[wire[p].length] := f;
   wire[p].length := wire[p].length + 1;
+end;
+
+-- a request counts as accepted once the far end holds it, an answer once its request is free
+function accepted(p: port; s: seqnum): boolean;
+var i: ident;
+begin
+  i := link[p].replay_buffer[s].id;
+  if request_gen[i] != link[p].replay_buffer[s].gen then
+    return true;
+  endif;
+  if p = 0 then
+    return request[i] != SENT;
+  else
+    return request[i] != AT_FAR;
+  endif;
+end;
+
+procedure acknowledge(p: port; step: seqnum);
+begin
+  for k: seqnum do
+    if k < step then
+      assert accepted(p, (link[p].oldest + k) % SEQ_MOD)
+        "acknowledgement of a flit that the far end did not accept";
+    endif;
+  endfor;
+  link[p].oldest := (link[p].oldest + step) % SEQ_MOD;
 end;
 
 procedure take_ack(p: port; value: seqnum; full: boolean);
@@ -348,13 +394,13 @@ begin
   if full then
     assert window(link[p].oldest, value) <= window(link[p].oldest, link[p].next)
       "acknowledgement past the last flit sent";
-    link[p].oldest := value;
+    acknowledge(p, window(link[p].oldest, value));
   else
     step := (value - link[p].oldest % HDR_MOD + HDR_MOD) % HDR_MOD;
     if step > window(link[p].oldest, link[p].next) then
       step := window(link[p].oldest, link[p].next);
     endif;
-    link[p].oldest := (link[p].oldest + step) % SEQ_MOD;
+    acknowledge(p, step);
   endif;
 end;
 
@@ -385,7 +431,7 @@ begin
       far_pending[f.id] := true;
       far_gen[f.id] := f.gen;
     else
-      assert orphaned "request delivered that was not sent";
+      assert f.orphan "request delivered that was not sent";
     endif;
   else
     assert request[f.id] = AT_FAR "answer to a request that is not awaiting";
@@ -409,26 +455,68 @@ begin
   endif;
 end;
 
+-- requests that a session clear would answer with far-side error or drop
+function outstanding(p: port): boolean;
+begin
+  for i: ident do
+    if p = 0 & request[i] != FREE | p = 1 & far_pending[i] then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A new-session flit with seen set, of the far round of this UP, that arrives
+-- before any other good flit of the far end, was written before the far end
+-- came up in this session, so it is stale. The far end's core reset restarts
+-- its round, so its new round can equal the old one.
+function ends_up(p: port; f: flit): boolean;
+begin
+  return f.round != link[p].far_round
+    | f.new_session & (!f.seen | link[p].took_flit);
+end;
+
+-- the far end still trains, so it may have missed our last training flit
+function answer_due(p: port; f: flit): boolean;
+begin
+  return !f.up;
+end;
+
 procedure good_training(p: port; f: flit);
 begin
-  link[p].pops := 0;
-  link[p].sent_pop := 0;
-  link[p].other_pop := false;
-  if link[p].state = UP & f.round != link[p].far_round then
-    enter_train(p);
-    if f.new_session then
-      restart_session(p);
+  -- an answer written in UP leaves P, so its writer keeps its view of P
+  if !f.up then
+    link[p].pops := 0;
+    link[p].sent_pop := 0;
+    link[p].other_pop := false;
+  endif;
+  if link[p].state = UP then
+    if ends_up(p, f) then
+      enter_train(p);
+    else
+      if !f.up then
+        link[p].answer_owed := true;
+      endif;
+      if answer_due(p, f) then
+        link[p].echo_due := true;
+      endif;
     endif;
   endif;
-  -- the far end may have missed our last training flit, so answer it once
-  if link[p].state = UP & f.seen & f.echo != link[p].round then
-    link[p].echo_due := true;
-  endif;
+  -- a port that clears its session makes the far end clear its own
   if link[p].state = TRAIN then
     if f.new_session then
+      assert CHECK_SESSION_CLEARS = 0 | faults_left < FAULTS | !outstanding(p)
+        "session cleared with a request outstanding and no fault";
       restart_session(p);
+      link[p].new_session := true;
     endif;
     link[p].seen := true;
+    -- a seen flit that echoed an older far round proves nothing to the far end
+    if !isundefined(link[p].far_round) then
+      if f.round != link[p].far_round then
+        link[p].sent_seen := false;
+      endif;
+    endif;
     link[p].far_round := f.round;
     if f.seen & f.echo = link[p].round then
       link[p].got_seen := true;
@@ -507,6 +595,7 @@ begin
       return;
     endif;
   endif;
+  link[p].took_flit := true;
 
   take_counts(p, f);
   switch f.kind
@@ -532,9 +621,8 @@ procedure core_reset(p: port);
 begin
   link[p].state := DOWN;
   link[p].new_session := true;
-  if isundefined(link[p].round) then
-    link[p].round := 0;
-  endif;
+  link[p].round := 0;
+  undefine link[p].far_round;
   link[p].pops := 0;
   link[p].other_pop := false;
   link[p].skewed := false;
@@ -547,12 +635,11 @@ begin
   link[p].sent_seen := false;
   link[p].got_seen := false;
   link[p].echo_due := false;
+  link[p].answer_owed := false;
+  link[p].took_flit := false;
   link[p].start_wait := true;
   restart_session(p);
   undefine link[p].check_number;
-  if p = 0 then
-    orphaned := true;
-  endif;
   drop_oldest(other(p), wire[other(p)].length);
 end;
 
@@ -563,22 +650,22 @@ begin
   for p: port do
     wire[p].length := 0;
   endfor;
-  for p: port do
-    core_reset(p);
-  endfor;
-  orphaned := false;
-  faults_left := FAULTS;
   for i: ident do
     request[i] := FREE;
     request_gen[i] := false;
   endfor;
+  for p: port do
+    core_reset(p);
+  endfor;
+  faults_left := FAULTS;
 end;
 
 ruleset p: port do
 
   -- training
+  -- a reset lasts longer than the flight of the flits launched before it
   rule "leave down"
-    link[p].state = DOWN & !round_in_flight(p)
+    link[p].state = DOWN & wire[p].length = 0 & !round_in_flight(p)
   ==>
   begin
     enter_train(p);
@@ -593,12 +680,17 @@ ruleset p: port do
     f.kind := TRAINING;
     f.new_session := link[p].new_session;
     f.seen := link[p].seen;
+    f.up := link[p].state = UP;
     f.round := link[p].round;
     if link[p].seen then
       f.echo := link[p].far_round;
     endif;
     send(p, f);
     link[p].echo_due := false;
+    if link[p].state = UP then
+      assert link[p].answer_owed "training flit in UP with no training flit to answer";
+      link[p].answer_owed := false;
+    endif;
     if link[p].state = TRAIN & link[p].seen then
       link[p].sent_seen := true;
       if link[p].got_seen then

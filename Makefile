@@ -213,7 +213,7 @@ eco: $(BUILD)/eco/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 handoff: $(HANDOFF)/check.txt
 
-# the Murphi protocol models, outside CI (about seven minutes)
+# the Murphi protocol models, outside CI (about 19 minutes)
 model:
 	$(MAKE) -C models
 

@@ -452,10 +452,8 @@ its first error, one for the NAK and one for its repeat, and every flit but a
 NAK must therefore stop two credits higher than the rules above allow. In the
 protocol model the rules that hold credits back only while a NAK is pending,
 and one credit held back at all times, each leave a NAK repeat without a
-credit. Two credits held back pass the safety checks but fail the liveness
-check while the credit timeout still acts only below two credits, and with the
-timeout raised to match, the liveness check was stopped unfinished (Protocol
-model). Every credit held back is one FIFO entry less to cover the credit
+credit. Two credits held back pass the safety checks and, with the training
+answers of the link repairs, the liveness check too (Protocol model). Every credit held back is one FIFO entry less to cover the credit
 round trip. Copies of the released RTL with the send thresholds of
 ``link_tx`` and its admission budget raised by the credits held back (the
 credit timeout left as it is) give these read rates, in reads per 1000 core

@@ -485,8 +485,8 @@ their repairs added row 41.
        after a non-training flit of the far end, and a port that clears its
        session sets new session in its own training flits until it comes up.
        One sequence is left open (specification, New session).
-     - ``late_session``; model run ``link_session`` and the expected failure
-       ``link_late_session``
+     - ``late_session``; model runs ``start_4`` and ``reset_4``, and the
+       expected failure ``late_session`` with the release rules
    * - 38
      - The far end's only seen flit fails its CRC. The far end comes up on the
        port's next flit and ignores the port's later training flits, so the
@@ -497,7 +497,8 @@ their repairs added row 41.
        answer. Training flits with the up bit set neither count nor clear
        ``P``, so the writer keeps ``V``. Credits spent on flits that the far
        end discarded while it trained come back only at the next retrain.
-     - ``lost_seen``; model run ``link_lost_seen``
+     - ``lost_seen``; model run ``training_crc``, and the expected failure
+       ``lost_seen`` with the release rules
    * - 39
      - A lane whose head index stands 8 from the others (an index error, data
        that looks like training, or 8 lost words) is never popped, and the

@@ -972,17 +972,51 @@ With these cases the check catches 29 of the 30 mutants over all modules and
      - no port can show it: the counter feeds only the idle refresh, which
        is sent in UP, and the training flits that come first clear it
 
-Release 2.0's RTL changes the sign-off's draw of mutants, which gives 28 of
-30 over all modules and 20 of 20 in control logic, against 29 of 30 on the
-RTL of release 1.2. The new survivor holds one bit of a lookup group's
-select at 1 inside the AND that reads an entry's row location
-(``g_half[1].g_group[7].select[12]``, bit 6). It changes the lookup only
-when entry 249 holds a response row of 64 or more with bit 6 set, and no
-case of the locked bench ever puts such a row into that entry: a probe in a
-copy of the build saw entry 249's highest row at 167, with bit 6 clear. The
-same mutant written into the RTL of release 1.2 survives the bench too. On
-bit 7, which the bench does reach, the bench catches it on the RTL of
-release 1.2, while on the gated RTL only ``lookup_gate_exact`` does, so the
-gates hide such a fault from the bench's end-to-end checks. The sign-off's
-mutant run leaves the design's assertions out, so no assertion can raise
-its score, and the locked bench cannot take a new case.
+Release 2.0's RTL changes the sign-off's draw of mutants, which gave 28 of
+30 over all modules and 20 of 20 in control logic. The new survivor held one
+bit of a lookup group's select at 1 inside the AND that reads an entry's row
+location (``g_half[1].g_group[7].select[12]``, bit 6), which changes the
+lookup only when entry 249 holds a response row of 64 or more with bit 6 set.
+
+The RTL of release 2.1 draws again. Its first sign-off (``runs/release_2_1.rst``)
+left five survivors; three got bench cases that fail with the mutant (applied
+by hand to a copy of the RTL, in both simulators) and pass on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what shows it
+     - case
+   * - a bit of the write budget's need held at 1 in the arm without a
+       count (``credits_fit_write``): the budget then asks four flits of
+       room for a write
+     - writes alone while the neighbor pops nothing; a waiting write must
+       leave the port at most two credits
+     - the last phase of ``credits``
+   * - ``rows_next[114]`` of response bank 1 held at 1 in the AND that forms
+       a group's lowest pair
+     - bank 1's rows 115 and 117 the only free rows with row 114 in use, and
+       two answers written on consecutive cycles: the second takes row 115
+       again
+     - a second landing at the end of ``backlog``, at places 231 and 235
+       with bank 0 full
+   * - the lookup select bit of release 2.0's survivor
+     - entry 249 holds row 100 of bank 0 while the odd entries retire
+     - the same landing, with the neighbor placing entry 249's answer
+       there
+
+The second landing reaches consecutive cycles only at some lane phases: it
+kills the ``rows_next`` mutant at seeds 1, 3 and 4 and not at seed 2. Two
+survivors stay:
+
+* the core reset held at 0 in the clock gate enable of tracker entry 218:
+  the entry keeps its old state through a core reset, but only its awaiting
+  bit is read before the entry is written again, and after every core reset
+  the neighbor's first new-session flit completes every awaiting entry before
+  a response can be taken, so no port can show it;
+* the reset value of ``u_link_tx.idle_cycles``, as above.
+
+A survivor in the other two arms of the write budget (a count arriving in the
+cycle) only delays a write by that cycle, which no rule at the ports fixes,
+so no case catches it.

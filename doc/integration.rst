@@ -475,7 +475,9 @@ each lane clock with its data inside the receive window above, and drive
 link order, drop every response of an old session when it sees the
 new-session bit, and return credits from receive FIFOs of at least
 ``LANE_FIFO_DEPTH`` (22) entries, because the port starts each link-up with
-that depth less one credit.
+that depth less one credit. A response with far-side error must carry a zero
+payload, so that no response is taken for a training flit (specification,
+Control flits).
 
 For reads to hold 0.8 per core cycle, the neighbor's share of the credit
 round trip must be at most 6.8 link cycles, averaged over the clock phases:
@@ -566,6 +568,35 @@ What changes for the chip:
 * the spare clusters stand at new places, so a metal fix of release 2.0
   needs a gate mapping of its own; the cluster, its mix and its reach are
   those of release 1.1.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout with repaired link rules (specification, Link
+protocol) and receive lane trees of their own. The pins, their order and the
+outline are unchanged.
+
+What changes for the chip:
+
+* the neighbor: the link rules changed, and a neighbor built to the rules of
+  release 2.0 does not train with release 2.1. A training flit has the header
+  ``16'h0FFC`` and an up bit, a flit is classed as training by two marked
+  words and two of three header fields, a response with far-side error
+  carries a zero payload, an end in UP answers a training flit written in
+  TRAIN and replays after the answer, no flit follows a training flit for 16
+  core cycles, a late new-session flit is ignored in UP, a port that clears
+  its session passes the new-session bit on, and the deskew discards each
+  lane down to its newest word; the neighbor's share of the credit round
+  trip must be at most 6.8 link cycles (Link neighbor, above);
+* the core registers are clocked at 306.6 to 345.3 ps at SS, against 318.5 to
+  356.5 ps in release 2.0, so the spine router's clock must follow, and the
+  timing views were made again from the new layout;
+* each receive lane's registers are clocked within 150 ps of the lane's clock
+  pin at SS, the capture registers at 110.5 to 117.2 ps;
+* scan: the chains are stitched anew and the patterns must be generated again
+  from the 2.1 netlist;
+* the spare clusters stand at new places, so a metal fix needs a gate mapping
+  of its own.
 
 Estimates
 ---------

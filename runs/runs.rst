@@ -350,6 +350,37 @@ are estimates.
      - 0 router violations
      - deck passed
      - 39,204
+   * - 25
+     - the link repairs of design review rows 36 to 40 and 42
+     - ECO and recovery
+     - not counted
+     - flow +8.8
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - not run
+     - 39,204
+   * - 26
+     - as run 25, with the quiet cycles (row 41) and the shorter credit loop
+       (row 43)
+     - ECO and recovery
+     - not counted
+     - flow +6.2
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - not run
+     - 39,204
+   * - 27
+     - as run 26, with the receive FIFO arrays and lane trees (row 44)
+     - ECO and recovery; release 2.1's layout
+     - 82,352 cells
+     - flow +5.3
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - see the 2.1 sign-off
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.
@@ -370,7 +401,9 @@ of ``cdcef71``, which rebuilt both layouts with the same DEFs, are in
 ``release_1_2.rst``. Runs 19 to 24 made release 2.0, which recovers power
 with release 1.2's function: ``power_1_2.rst`` holds the measurement before
 them, and ``release_2_0.rst`` the runs, the levers and the release run of
-``769f2ab``.
+``769f2ab``. Runs 25 to 27
+made release 2.1, the link repairs and the receive lane trees, and
+``release_2_1.rst`` holds them, the first sign-off and the release run.
 
 Records
 -------
@@ -389,3 +422,4 @@ Records
    release_1_2
    power_1_2
    release_2_0
+   release_2_1

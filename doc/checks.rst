@@ -979,8 +979,9 @@ location (``g_half[1].g_group[7].select[12]``, bit 6), which changes the
 lookup only when entry 249 holds a response row of 64 or more with bit 6 set.
 
 The RTL of release 2.1 draws again. Its first sign-off (``runs/release_2_1.rst``)
-left five survivors; three got bench cases that fail with the mutant (applied
-by hand to a copy of the RTL, in both simulators) and pass on the RTL:
+left five survivors, and three got bench cases that fail with the mutant as
+written by hand into a copy of the RTL, in both simulators, and pass on the
+RTL:
 
 .. list-table::
    :header-rows: 1
@@ -988,9 +989,8 @@ by hand to a copy of the RTL, in both simulators) and pass on the RTL:
    * - survivor
      - what shows it
      - case
-   * - a bit of the write budget's need held at 1 in the arm without a
-       count (``credits_fit_write``): the budget then asks four flits of
-       room for a write
+   * - a bit of the write budget's need held at 1 (``credits_fit_write``):
+       the budget then asks four flits of room for a write
      - writes alone while the neighbor pops nothing; a waiting write must
        leave the port at most two credits
      - the last phase of ``credits``
@@ -1006,9 +1006,15 @@ by hand to a copy of the RTL, in both simulators) and pass on the RTL:
      - the same landing, with the neighbor placing entry 249's answer
        there
 
-The second landing reaches consecutive cycles only at some lane phases: it
-kills the ``rows_next`` mutant at seeds 1, 3 and 4 and not at seed 2. Two
-survivors stay:
+In the release run's mutant check the lookup select bit is caught, which
+gives 29 of 30 over all modules, but the other two still survive, for 17 of
+20 in control logic (release 2.0: 20 of 20). The sign-off's write budget
+mutant holds the bit in one of the budget's three arms, and the hand copy
+held it in the arm without a count; a mutant in the other two arms only
+delays a write by the cycle in which a count arrives, which no rule at the
+ports fixes, so no case catches it. The second landing reaches consecutive
+cycles only at some lane phases: on the hand copy it fails at seeds 1, 3
+and 4, and it passes in the sign-off's run. Two more survive:
 
 * the core reset held at 0 in the clock gate enable of tracker entry 218:
   the entry keeps its old state through a core reset, but only its awaiting
@@ -1016,7 +1022,3 @@ survivors stay:
   the neighbor's first new-session flit completes every awaiting entry before
   a response can be taken, so no port can show it;
 * the reset value of ``u_link_tx.idle_cycles``, as above.
-
-A survivor in the other two arms of the write budget (a count arriving in the
-cycle) only delays a write by that cycle, which no rule at the ports fixes,
-so no case catches it.

@@ -177,5 +177,5 @@ Commit ``42f951c`` records the run's figures. Its main figures:
 
 The wire grew by 7.4% with the receive FIFO arrays, whose 22 entries of 72
 bits now stand in a block in front of their lane's pins rather than where the
-placer put each bit, and the cells' own power by 1.3 mW at TT, of which the
-receive trees' SLVT cells and their wire take part.
+placer put each bit. The cells' own power rose by 1.3 mW at TT; its parts
+were not broken down.

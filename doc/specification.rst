@@ -113,7 +113,9 @@ The request in S1 advances at the next edge only if all of these hold:
   no NAK repeat falls due within 8 core cycles, and the link transmitter has
   room for the request's flits (one for a read, two for a write) beyond its
   reservations: replay buffer slots, transmit FIFO entries under the queue
-  limit, and far-end credits above the control reserve. The transmitter
+  limit, and far-end credits above a control reserve of one credit
+  (Credits), so ``C`` must cover the reservations, the request's flits and
+  that credit. The transmitter
   registers one budget for each kind at every edge, so a read is never held
   back by the room that a write would need;
 * for a configuration read, the local results queue has a free slot beyond
@@ -715,6 +717,18 @@ the lanes align on it whatever their heads held before: an index with an
 error, data that looks like a training word, words that one lane missed, or
 the words that the lanes kept while the port was DOWN, which pops nothing. In
 UP the four heads are popped together whenever all four lanes hold a word.
+
+The lanes may arrive up to 8 link cycles apart. In TRAIN the quiet cycles
+after a training flit (16 core cycles, about 14.7 on the lanes) must cover the
+skew, the core cycle of the two-word flag and the three core cycles from the
+last lane's word to the pop, which allows 10.7 core cycles, 8.6 link cycles.
+In UP the empty-lane rule of 32 core cycles allows about 23 link cycles, and
+the FIFO depth any skew, because a lane ahead holds only words of flits that
+are not yet popped, which the credits count. The read rate does not hold at
+that skew: each link cycle by which the last lane trails adds a link cycle to
+the credit round trip, and the rate has no margin beyond the minimal
+neighbor's share (Credit round trip and FIFO depth). The testbench's lanes
+arrive within about 0.6 link cycles.
 
 New session
 ~~~~~~~~~~~

@@ -179,3 +179,8 @@ The wire grew by 7.4% with the receive FIFO arrays, whose 22 entries of 72
 bits now stand in a block in front of their lane's pins rather than where the
 placer put each bit. The cells' own power rose by 1.3 mW at TT; its parts
 were not broken down.
+
+``make handoff handoff-refusals`` then wrote the hand-off views of the release
+build and checked them: every view agrees with the block's own timing within
+0.41 ps, the Liberty area is 25,775.5 um2 (release 2.0: 25,895.4 um2), and the
+three refusals failed as they must.

@@ -174,6 +174,12 @@ Commit ``42f951c`` records the run's figures. Its main figures:
    * - mutants, all and control
      - 28 of 30, 20 of 20
      - 29 of 30, 17 of 20
+   * - T1, the cells' own power at TT (at most 31.131 mW)
+     - 29.571 mW
+     - 30.895 mW
+   * - T2, the cells' own leakage at SS (at most 0.7538 mW)
+     - 0.5685 mW
+     - 0.6139 mW
 
 The wire grew by 7.4% with the receive FIFO arrays, whose 22 entries of 72
 bits now stand in a block in front of their lane's pins rather than where the

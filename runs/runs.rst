@@ -381,6 +381,18 @@ are estimates.
      - 0 router violations
      - see the 2.1 sign-off
      - 39,204
+   * - 2.1 sign-off
+     - ``ae41282``, as run 27 from a clean checkout; recorded in
+       ``runs/signoff.csv`` by ``42f951c``
+     - the flow to GDS, the whole sign-off (28 checks passed, ``record``
+       failed on 2.0's figures), the power configurations, hand-off views
+     - 82,352 placed, 935 of them spare and tie cells; the same DEF as run 27
+     - sign-off SS +4.3 (``tx2_data[23]``), +12.0 between registers
+     - 0.0
+     - sign-off FF +11.1
+     - 0 router violations
+     - deck passed
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.

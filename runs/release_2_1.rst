@@ -190,3 +190,15 @@ were not broken down.
 build and checked them: every view agrees with the block's own timing within
 0.41 ps, the Liberty area is 25,775.5 um2 (release 2.0: 25,895.4 um2), and the
 three refusals failed as they must.
+
+``make signoff`` from a fresh clone of ``42f951c``, which differs from
+``ae41282`` in ``runs/signoff.csv`` and the documents alone, rebuilt the same
+DEF, passed the eleven own checks and ended ``signoff/mfp.toml`` in SIGNOFF
+PASS::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures. Its power configurations were still running when this
+record was written and are not reported; those of ``ae41282`` stand for the
+same bench and layout. ``signoff run signoff/mfp.toml --release`` was not run.

@@ -393,6 +393,17 @@ are estimates.
      - 0 router violations
      - deck passed
      - 39,204
+   * - release 2.1
+     - ``42f951c`` from a clean checkout
+     - the flow to GDS and the whole sign-off: SIGNOFF PASS, 29 checks, record
+       18 of 18
+     - 82,352 placed; the same DEF as run 27
+     - as the 2.1 sign-off
+     - 0.0
+     - as the 2.1 sign-off
+     - 0 router violations
+     - deck passed
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.

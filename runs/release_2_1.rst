@@ -199,6 +199,6 @@ PASS::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS mfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with the same figures. Its power configurations were still running when this
-record was written and are not reported; those of ``ae41282`` stand for the
-same bench and layout. ``signoff run signoff/mfp.toml --release`` was not run.
+with the same figures, and its power configurations met T1 (30.895 mW) and T2
+(0.6139 mW) again, so ``make signoff`` passed as a whole. ``signoff run
+signoff/mfp.toml --release`` was not run.

@@ -191,12 +191,14 @@ package link_pkg;
     input logic [1:0] echo,
     input logic       seen,
     input logic       new_session,
-    input logic       up
+    input logic       up,
+    input logic [7:0] spent
   );
     logic [PAYLOAD_WIDTH-1:0] payload;
     payload = '0;
     payload[CONTROL_TYPE_LSB +: CONTROL_TYPE_WIDTH] = CONTROL_TRAINING;
     payload[CONTROL_UP_BIT] = up;
+    payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH] = spent;
     payload[CONTROL_ECHO_LSB +: TRAINING_ROUND_WIDTH] = echo;
     payload[CONTROL_NEW_SESSION_BIT] = new_session;
     payload[CONTROL_SEEN_BIT] = seen;

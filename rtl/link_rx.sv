@@ -38,7 +38,8 @@ module link_rx
   input  logic         credit_timeout,
   output logic [7:0]   expected,
   output logic         pop_count,
-  output logic         pop_clear,
+  output logic         pop_set,
+  output logic [7:0]   pop_set_count,
   output logic         pop_other,
   output logic         count_valid,
   output logic [1:0]   count_ack,
@@ -110,17 +111,15 @@ module link_rx
   assign held_all_marked = &held_present && &held_marked;
   assign held_indices_equal = held_index[0] == held_index[1] && held_index[0] == held_index[2] && held_index[0] == held_index[3];
 
-  // discard down to the newest word of each lane, then join equal indices
+  // Discard down to the newest word of each lane, then join equal indices. A
+  // marked head goes once a word stands behind it, whatever the other lanes
+  // hold, or a lane that lost its word would keep the others' stale words.
   always_comb begin
     decided_flit = 1'b0;
-    decided_pop = held_present & ~held_marked;
-    if (held_all_marked) begin
-      if (|rx_second_word) begin
-        decided_pop = rx_second_word;
-      end else begin
-        decided_flit = held_indices_equal;
-        decided_pop = {LANE_COUNT{held_indices_equal}};
-      end
+    decided_pop = held_present & (~held_marked | rx_second_word);
+    if (held_all_marked && !(|rx_second_word)) begin
+      decided_flit = held_indices_equal;
+      decided_pop = {LANE_COUNT{held_indices_equal}};
     end
   end
 
@@ -306,7 +305,7 @@ module link_rx
   logic       go_up;
   logic       stopped;
   logic       restart_session;
-  logic       pop_clear_now;
+  logic       pop_set_now;
   logic       pop_other_now;
 
   // The FIFO stop flags come from the lane strip, so they are registered
@@ -353,18 +352,19 @@ module link_rx
     retrain = 1'b0;
     go_up = 1'b0;
     restart_session = 1'b0;
-    pop_clear_now = 1'b0;
+    pop_set_now = 1'b0;
     pop_other_now = 1'b0;
 
     // Pop count for the far end's credits. The transmitter keeps P, so that
     // it fills each count into its flits a cycle sooner. A flit is counted at
-    // P+1 on its class alone, and a good training flit at P+2 clears P to the
-    // flit behind it. The flag for the refresh rule waits for the check and
-    // comes two cycles after the count.
+    // P+1 on its class alone, and a good training flit at P+2 sets P to the
+    // count of credits that its writer has spent since it came up, with the
+    // flit behind it on top. The flag for the refresh rule waits for the check
+    // and comes two cycles after the count.
     if (link_state != LINK_DOWN && check_valid && !check_training)
       pop_other_now = !(good_control && control_type == CONTROL_REFRESH);
-    if (link_state != LINK_DOWN && good_training && !flit_up)
-      pop_clear_now = 1'b1;
+    if (link_state != LINK_DOWN && good_training && (!flit_up || link_state == LINK_TRAIN))
+      pop_set_now = 1'b1;
 
     if (link_state == LINK_UP) begin
       // NAK repeats
@@ -508,7 +508,8 @@ module link_rx
   assign rx_new_session = restart_session;
   assign receive_counted = link_state != LINK_DOWN && receive_valid && !receive_training;
   assign pop_count = receive_counted;
-  assign pop_clear = pop_clear_now;
+  assign pop_set = pop_set_now;
+  assign pop_set_count = check_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
 
   // The transmitter admits no request in the last cycles before a NAK
   // repeat, so that the repeat finds the pipeline and most of the transmit
@@ -657,7 +658,8 @@ module link_rx
     check_valid |-> check_session_live == (flit_session && (!flit_seen || flit_in_up)));
   answer_to_training: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     echo_due_next && !echo_due |-> link_state == LINK_UP && good_training && !flit_up);
-  pops_kept_for_up_flit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) pop_clear_now |-> good_training && !flit_up);
+  pops_kept_in_up: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    pop_set_now |-> good_training && (!flit_up || link_state == LINK_TRAIN));
 `endif
 
 endmodule

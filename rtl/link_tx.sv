@@ -43,7 +43,8 @@ module link_tx
   output logic                                 credit_timeout,
   input  logic [7:0]                           expected,
   input  logic                                 pop_count,
-  input  logic                                 pop_clear,
+  input  logic                                 pop_set,
+  input  logic [7:0]                           pop_set_count,
   input  logic                                 pop_other,
   input  logic                                 count_valid,
   input  logic [1:0]                           count_ack,
@@ -207,13 +208,14 @@ module link_tx
   // Counts as the FIFO write fills them, registered with their CRC shares so
   // that the receive check stays off the FIFO words. E is one cycle old, which
   // never runs ahead of the truth. P is kept here (fill_pops): a flit is
-  // counted at P+1 and a good training flit at P+2 clears P to the flit
-  // behind it. The count and the clear come late, so P and the shares of
-  // P are formed for each case, and they choose last. The shares are linear,
-  // so those of E and of P are formed apart.
+  // counted at P+1, and a good training flit at P+2 sets P to the count it
+  // carries, with the flit behind it on top. The count and the set come late,
+  // so P and the shares of P are formed for each case, and they choose last.
+  // The shares are linear, so those of E and of P are formed apart.
   logic [7:0]  fill_expected;
   logic [7:0]  fill_pops;
   logic [7:0]  pops_up;
+  logic [7:0]  pops_set_up;
   logic [7:0]  pops;
   logic [47:0] pop_shares;
   logic [47:0] expected_shares;
@@ -235,13 +237,14 @@ module link_tx
   endfunction
 
   assign pops_up = fill_pops + 8'd1;
+  assign pops_set_up = pop_set_count + 8'd1;
 
   always_comb begin
     pops = pop_count ? pops_up : fill_pops;
     pop_shares = pop_count ? pops_share(pops_up) : pops_share(fill_pops);
-    if (pop_clear) begin
-      pops = 8'(pop_count);
-      pop_shares = pop_count ? pops_share(8'd1) : 48'd0;
+    if (pop_set) begin
+      pops = pop_count ? pops_set_up : pop_set_count;
+      pop_shares = pop_count ? pops_share(pops_set_up) : pops_share(pop_set_count);
     end
   end
 
@@ -408,7 +411,7 @@ module link_tx
     end
   end
 
-  assign training_words = training_payload(training_index, training_round, training_echo, training_seen, training_new_session, up);
+  assign training_words = training_payload(training_index, training_round, training_echo, training_seen, training_new_session, up, spent_since_up);
   assign sequenced_slot = pipe_slot || replay_pick;
   assign sequenced_fields = !pipe_slot ? replay_side_rdata[11:0] : {1'b0, s5_index, pipe_kind};
   assign sequenced_share = !pipe_slot ? replay_side_rdata[23:12] : pipe_share;
@@ -513,6 +516,7 @@ module link_tx
   logic [CREDIT_WIDTH-1:0] credits_filled;
   logic [CREDIT_WIDTH-1:0] credits_next;
   logic [7:0]              credit_view_next;
+  logic [7:0]              spent_since_up;
 
   assign credit_step = credit_count - credit_view[1:0];
   assign full_gain = full_value - credit_view;
@@ -554,6 +558,18 @@ module link_tx
       credits_next = '0;
   end
 
+  // Credits spent since link-up. A training flit carries the count, and a far
+  // end that still trains sets its P to it, which returns the credits of the
+  // flits that it discarded.
+  always_ff @(posedge clk) begin
+    if (rst)
+      spent_since_up <= 8'd0;
+    else if (link_start || link_restart || !up)
+      spent_since_up <= 8'd0;
+    else
+      spent_since_up <= spent_since_up + 8'(send_credit);
+  end
+
   // the far end's rebuilt view of E and P
   logic [7:0] ack_view_next;
   logic [7:0] pop_view_next;
@@ -574,7 +590,7 @@ module link_tx
       ack_view_next = fill_expected;
       pop_view_next = fill_pops;
     end
-    if (pop_clear)
+    if (pop_set)
       pop_view_next = 8'd0;
     if (link_restart) begin
       ack_view_next = 8'd0;
@@ -608,6 +624,8 @@ module link_tx
   logic [1:0] pop_ahead_sent;
   logic [1:0] pop_ahead_full;
   logic [1:0] pop_ahead_cleared;
+  logic [1:0] pop_ahead_set;
+  logic       pops_set_nonzero;
   logic [1:0] ack_ahead_next;
   logic [1:0] pop_ahead_next;
   logic       pop_view_kept_current;
@@ -624,6 +642,8 @@ module link_tx
   assign pop_ahead_sent = ahead_counted(fill_pops, pop_view + {6'd0, pop_view_step}, pop_count);
   assign pop_ahead_full = {1'b0, pop_count};
   assign pop_ahead_cleared = ahead_counted(fill_pops, 8'd0, pop_count);
+  assign pop_ahead_set = ahead_counted(pop_set_count, 8'd0, pop_count);
+  assign pops_set_nonzero = pop_set && pop_set_count != 8'd0;
   assign pop_view_kept_current = pop_view == fill_pops;
   assign pop_view_sent_current = pop_view + {6'd0, pop_view_step} == fill_pops;
 
@@ -642,21 +662,21 @@ module link_tx
       ack_ahead_next = ack_ahead_cleared;
       pop_ahead_next = pop_ahead_cleared;
     end
-    if (pop_clear)
-      pop_ahead_next = {1'b0, pop_count};
+    if (pop_set)
+      pop_ahead_next = pop_ahead_set;
     pop_view_current = pop_view_kept_current;
     if (sequenced_go)
       pop_view_current = pop_view_sent_current;
     if (control_go)
       pop_view_current = 1'b1;
-    if (pop_clear || link_restart)
-      pop_view_current = fill_pops == 8'd0;
+    if (pop_set || link_restart)
+      pop_view_current = fill_pops == 8'd0 && !pops_set_nonzero;
     // pop_other comes after its pop has reached fill_pops, so a view that is
     // current already holds that pop
     if (pop_view_current || link_restart)
       other_pop_pending_next = 1'b0;
     else
-      other_pop_pending_next = other_pop_pending || pop_other;
+      other_pop_pending_next = other_pop_pending || pop_other || pops_set_nonzero;
     idle_next = !tx_push && idle_cycles >= 5'(REFRESH_IDLE_CYCLES - 1);
   end
 
@@ -914,6 +934,8 @@ module link_tx
     next_part == crc_seed_share({4'h0, next_sequence}) && replay_part == crc_seed_share({4'h0, replay_data_sequence}));
   training_up_bit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     training_go |-> training_words[CONTROL_UP_BIT] == up && !(up && training_new_session) && flit_header == TRAINING_HEADER);
+  training_spent_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    training_go |-> !send_credit && training_words[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH] == (up ? spent_since_up : 8'd0));
   training_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     quiet |-> !tx_push || training_go);
   training_alone_drained: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)

@@ -480,7 +480,8 @@ module mfp
   logic       credit_timeout;
   logic [7:0] expected;
   logic       pop_count;
-  logic       pop_clear;
+  logic       pop_set;
+  logic [7:0] pop_set_count;
   logic       pop_other;
   logic       count_valid;
   logic [1:0] count_ack;
@@ -531,7 +532,8 @@ module mfp
     .credit_timeout       (credit_timeout),
     .expected             (expected),
     .pop_count            (pop_count),
-    .pop_clear            (pop_clear),
+    .pop_set              (pop_set),
+    .pop_set_count        (pop_set_count),
     .pop_other            (pop_other),
     .count_valid          (count_valid),
     .count_ack            (count_ack),
@@ -578,7 +580,8 @@ module mfp
     .credit_timeout       (credit_timeout),
     .expected             (expected),
     .pop_count            (pop_count),
-    .pop_clear            (pop_clear),
+    .pop_set              (pop_set),
+    .pop_set_count        (pop_set_count),
     .pop_other            (pop_other),
     .count_valid          (count_valid),
     .count_ack            (count_ack),

@@ -1561,10 +1561,10 @@ in parentheses.
 
 ``C`` is ``LANE_FIFO_DEPTH - 1`` (21) after link-up. A read is admitted while
 ``C`` covers the reservations, the read and the control reserve of one
-credit, so reads hold at most 20 credits in flight from their admission. The
-rate holds while the two shares add up to no more than that, which leaves the
-neighbor about 8.4 link cycles on the averages above, and less in the clock
-phases where the port's share is longest.
+credit, so reads hold at most 20 credits in flight from their admission, and
+the two shares may add up to no more than that on the averages above. The
+port's share is longer at some clock phases, and the rate holds with a
+neighbor share of at most 6.8 link cycles (below).
 
 In the cases that measure the read rate (``workload``, ``even_odd`` and
 ``read_rate``), the testbench's neighbor returns each count on its lane 0 no

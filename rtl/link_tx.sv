@@ -411,7 +411,7 @@ module link_tx
     end
   end
 
-  assign training_words = training_payload(training_index, training_round, training_echo, training_seen, training_new_session, up, spent_since_up);
+  assign training_words = training_payload(training_index, training_round, training_echo, training_seen, training_new_session, up, up ? spent_since_up : 8'd0);
   assign sequenced_slot = pipe_slot || replay_pick;
   assign sequenced_fields = !pipe_slot ? replay_side_rdata[11:0] : {1'b0, s5_index, pipe_kind};
   assign sequenced_share = !pipe_slot ? replay_side_rdata[23:12] : pipe_share;
@@ -670,13 +670,16 @@ module link_tx
     if (control_go)
       pop_view_current = 1'b1;
     if (pop_set || link_restart)
-      pop_view_current = fill_pops == 8'd0 && !pops_set_nonzero;
+      pop_view_current = fill_pops == 8'd0;
     // pop_other comes after its pop has reached fill_pops, so a view that is
-    // current already holds that pop
-    if (pop_view_current || link_restart)
+    // current already holds that pop. A count set from a training flit
+    // stands for flits of the far end, which its view lacks.
+    if (pops_set_nonzero)
+      other_pop_pending_next = 1'b1;
+    else if (pop_view_current || link_restart)
       other_pop_pending_next = 1'b0;
     else
-      other_pop_pending_next = other_pop_pending || pop_other || pops_set_nonzero;
+      other_pop_pending_next = other_pop_pending || pop_other;
     idle_next = !tx_push && idle_cycles >= 5'(REFRESH_IDLE_CYCLES - 1);
   end
 

@@ -49,6 +49,9 @@ module neighbor_link
   int seen_hold = 0;
   int seen_out_faults = 0;
   int seen_in_faults = 0;
+  int seen_crc_faults = 0;
+  logic [3:0] seen_drop_lanes [$];
+  bit answer_behind_flits = 0;
   bit late_session_flit = 0;
   int late_flit_accepts = 6;
   string name = "neighbor";
@@ -78,6 +81,11 @@ module neighbor_link
   int unsigned split_starts = 0;
   realtime ignored_nak_time = -1.0;
   int unsigned answers_received = 0;
+  int unsigned discarded_flits = 0;
+  int unsigned answer_spent = 0;
+  int answer_credits = 0;
+  int unsigned peer_answer_spent = 0;
+  logic [7:0] peer_answer_count = 0;
 
   // one new-session flit held back: 0 armed, 1 holding the far end's seen
   // flit, 2 written and held, 3 sent
@@ -133,9 +141,11 @@ module neighbor_link
   int unsigned discards_at_round = 0;
   int unsigned training_discards = 0;
   int unsigned peer_written = 0;
+  int unsigned peer_start_written = 0;
   int unsigned credit_epoch = 0;
   int unsigned credit_base = 0;
   int unsigned reported_pops = 0;
+  int unsigned count_offset = 0;
   bit view_exact = 0;
   realtime limit_time [$];
   int unsigned limit_value [$];
@@ -195,6 +205,7 @@ module neighbor_link
   logic [7:0] sent_ack;
   logic [7:0] sent_pops;
   int credits;
+  int unsigned spent;
   int unsigned pop_view;
   logic [1:0] round;
   logic [1:0] far_round;
@@ -311,6 +322,7 @@ module neighbor_link
     echo_due = 0;
     good_flit_in_up = 0;
     credits = 0;
+    spent = 0;
     pop_view = 0;
     sent_ack = 0;
     sent_pops = 0;
@@ -334,6 +346,7 @@ module neighbor_link
     state = UP;
     new_session_out = 0;
     credits = DEPTH - 1;
+    spent = 0;
     pop_view = 0;
     start_due = 1;
     start_seq = oldest_seq;
@@ -347,19 +360,21 @@ module neighbor_link
     note($sformatf("%s: link UP in round %0d", who(), round));
   endfunction
 
-  // the far end clears its pop count on every good training flit
-  function automatic void new_credit_epoch(input int unsigned base);
+  // The far end's credits from its link start, where base is the number of
+  // its flits written before it, and our pop count restarts at start.
+  function automatic void new_credit_epoch(input int unsigned base, input int unsigned start);
     credit_epoch++;
     credit_base = base;
     reported_pops = 0;
     taken_pops = 0;
+    count_offset = start;
     forget_counts();
   endfunction
 
   function automatic void forget_counts();
     count_launch.delete();
     count_due.delete();
-    counts_returned = 0;
+    counts_returned = count_offset;
   endfunction
 
   function automatic void share_clear();
@@ -380,13 +395,15 @@ module neighbor_link
   // the newest count that a flit carries, as it leaves on lane 0
   function automatic void return_count(input OutFlit flit);
     real share;
+    int unsigned last;
     if (flit.training || flit.pop_epoch != credit_epoch || flit.pops <= counts_returned) return;
-    if (flit.pops > count_launch.size()) return;
-    if ($realtime < count_due[flit.pops - 1] - 1.0e-6)
+    last = flit.pops - count_offset - 1;
+    if (last >= count_launch.size()) return;
+    if ($realtime < count_due[last] - 1.0e-6)
       fail($sformatf("%s: pop count %0d returned %0.3f link cycles after its flit's launch, under the share of %0.2f",
-                     who(), flit.pops, ($realtime - count_launch[flit.pops - 1]) / link_period,
-                     (count_due[flit.pops - 1] - count_launch[flit.pops - 1]) / link_period));
-    for (int number = counts_returned; number < flit.pops; number++) begin
+                     who(), flit.pops, ($realtime - count_launch[last]) / link_period,
+                     (count_due[last] - count_launch[last]) / link_period));
+    for (int number = counts_returned - count_offset; number <= last; number++) begin
       share = ($realtime - count_launch[number]) / link_period;
       if (share_counts == 0 || share < share_least) share_least = share;
       if (share > share_most) share_most = share;
@@ -419,10 +436,12 @@ module neighbor_link
     end
     pops = 0;
     pops_total = 0;
+    count_offset = 0;
     forget_counts();
     sent_ack = 0;
     sent_pops = 0;
     credits = 0;
+    spent = 0;
     pop_view = 0;
     seen = 0;
     sent_seen = 0;
@@ -452,7 +471,7 @@ module neighbor_link
     near_requests.delete();
     view_exact = 0;
     peer_start_owed = 0;
-    if (credit_base != peer_written) new_credit_epoch(peer_written);
+    if (credit_base != peer_written) new_credit_epoch(peer_written, 0);
     clear_session();
     late_flit_step = 0;
     late_flit = null;
@@ -566,6 +585,9 @@ module neighbor_link
       last_valid[lane] = word[64];
       last_capture[lane] = $realtime;
       if (lane == 0 && capture_on && word[64] && !training_word) peer_written++;
+
+      // the far end's spent count starts after its last training flit written in TRAIN
+      if (lane == 0 && capture_on && word[64] && training_word && !word[4]) peer_start_written = peer_written;
       if (capture_on && rst_n && $isunknown(word)) begin
         fail($sformatf("%s: lane %0d word unknown: ctrl %b data %h", who(), lane, word[71:64], word[63:0]));
       end else if (capture_on && rst_n) begin
@@ -613,6 +635,7 @@ module neighbor_link
               info.number = in_words[lane] - 1;
               info.training = training_word;
               info.written = peer_written;
+              info.start_written = peer_start_written;
               info.epoch = credit_epoch;
               info.reported = reported_pops;
               info.taken = taken_pops;
@@ -984,14 +1007,19 @@ module neighbor_link
     end
     if (header != TRAINING_HEADER)
       fail($sformatf("%s: training flit header %h, expected %h", who(), header, TRAINING_HEADER));
-    if (payload[23:8] != 0 || payload[31:26] != 0)
-      fail($sformatf("%s: training flit with nonzero counts %h", who(), payload[31:8]));
+    if (payload[15:8] != 0 || payload[31:26] != 0)
+      fail($sformatf("%s: training flit with a nonzero acknowledgement or sequence field %h", who(), payload[31:8]));
     if (payload[7:5] != 0) fail($sformatf("%s: training flit type byte %h", who(), payload[7:0]));
     session = payload[32];
     seen_bit = payload[33];
     up_bit = payload[4];
     flit_round = payload[35:34];
     echo = payload[25:24];
+
+    // the credit field holds the writer's flits since its link start, zero in TRAIN
+    if (payload[23:16] != 8'(info.written - info.start_written))
+      fail($sformatf("%s: training flit with the up bit %0d carries a spent count of %0d, but the far end wrote %0d flits since its last training flit written in TRAIN",
+                     who(), up_bit, payload[23:16], info.written - info.start_written));
     if (up_bit && (session || !seen_bit))
       fail($sformatf("%s: training flit written in UP with new session %0d and seen %0d", who(), session, seen_bit));
 
@@ -1123,13 +1151,19 @@ module neighbor_link
     flit_round = payload[35:34];
     echo = payload[25:24];
 
-    // an answer written in UP takes no part in the credit counts
-    if (!up_bit) begin
-      pops = 0;
-      pops_total = 0;
+    // In TRAIN every good training flit sets our pop count to the far end's
+    // spent count, and in UP only one with the up bit clear, which carries
+    // zero. The far end's credits are then counted from its link start.
+    if (state != UP || !up_bit) begin
+      if (up_bit) begin
+        peer_answer_count = payload[23:16];
+        peer_answer_spent = info.written - info.start_written;
+      end
+      pops = payload[23:16];
+      pops_total = payload[23:16];
       sent_pops = 0;
       pop_report_due = 0;
-      new_credit_epoch(info.written);
+      new_credit_epoch(info.start_written, payload[23:16]);
     end
     trained_skew = popped_skew;
 
@@ -1188,6 +1222,15 @@ module neighbor_link
     crc = field[27:16];
     kind = header[1:0];
     flits_received++;
+
+    // crc[11] is F[27], which lane 3 carries in control bit 7
+    if (seen_crc_faults > 0 && training_flit(payload, header) && payload[33]) begin
+      crc[11] = ~crc[11];
+      seen_crc_faults--;
+      in_injected++;
+      last_in_inject = $realtime;
+      view_exact = 0;
+    end
 
     // the class holds whatever the CRC
     if (training_flit(payload, header)) begin
@@ -1318,9 +1361,10 @@ module neighbor_link
     check_seq = check_seq + 1;
   endfunction
 
-  // in TRAIN a head word without the marker is dropped lane by lane
+  // in TRAIN head words are dropped lane by lane
   function automatic void discard_head(input int lane);
     if (lane == 0 && !rx_info[0][0].training) begin
+      discarded_flits++;
       void'(check_peer_credit(rx_info[0][0]));
       if (peer_training) check_peer_echo();
     end
@@ -1328,29 +1372,23 @@ module neighbor_link
     drop_head(lane);
   endfunction
 
-  // Deskew: words without the marker go lane by lane, then every lane that
-  // holds more than one word drops its head, so that all four come down to
-  // the newest training flit.
+  // Deskew: each lane drops a head word without the marker, and one with the
+  // marker that has another word behind it, whatever the other lanes hold, so
+  // that all four come down to the newest training flit.
   function automatic void deskew();
-    bit all_marked;
+    bit dropped;
     bit all_single;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (visible(lane) > 0 && !has_marker(rx_fifo[lane][0])) begin
-        discard_head(lane);
-        return;
-      end
-    end
-    all_marked = 1;
+    dropped = 0;
     all_single = 1;
     for (int lane = 0; lane < 4; lane++) begin
-      if (visible(lane) == 0) all_marked = 0;
-      if (visible(lane) > 1) all_single = 0;
+      if (visible(lane) > 0 && (!has_marker(rx_fifo[lane][0]) || visible(lane) > 1)) begin
+        discard_head(lane);
+        dropped = 1;
+      end else if (visible(lane) != 1) begin
+        all_single = 0;
+      end
     end
-    if (!all_marked) return;
-    if (!all_single) begin
-      for (int lane = 0; lane < 4; lane++) if (visible(lane) > 1) discard_head(lane);
-      return;
-    end
+    if (dropped || !all_single) return;
     if (rx_fifo[0][0][39:36] == rx_fifo[1][0][39:36] && rx_fifo[0][0][39:36] == rx_fifo[2][0][39:36] &&
         rx_fifo[0][0][39:36] == rx_fifo[3][0][39:36])
       pop_flit();
@@ -1463,6 +1501,7 @@ module neighbor_link
     // the counts that the far end can rebuild from what was sent
     if (!training) begin
       credits--;
+      spent++;
       if (sequenced) begin
         sent_ack = sent_ack + 8'(2'(expected_seq[1:0] - sent_ack[1:0]));
         sent_pops = sent_pops + 8'(2'(pops[1:0] - sent_pops[1:0]));
@@ -1489,6 +1528,7 @@ module neighbor_link
     payload = '0;
     payload[3:0] = 4'd1;
     payload[4] = state == UP;
+    payload[23:16] = (state == UP) ? 8'(spent) : 8'd0;
     payload[25:24] = seen_out ? far_round : 2'd0;
     payload[32] = new_session_out;
     payload[33] = seen_out;
@@ -1543,6 +1583,12 @@ module neighbor_link
     good_driven[next_seq] = 0;
     send_sequenced(stored);
     next_seq = next_seq + 1;
+  endfunction
+
+  // a replay start, a replayed flit or a new one that the credits allow
+  function automatic bit flit_can_go();
+    if (credits < 2) return 0;
+    return start_due || replaying || (new_flit_ready() && window(oldest_seq, next_seq) < 255);
   endfunction
 
   function automatic void transmit_step();
@@ -1615,9 +1661,13 @@ module neighbor_link
     // One training flit in answer to a far end that still trains. It waits
     // for an empty transmit queue to reach the lanes alone. The far end has
     // dropped every flit since we came up, and a replay from the oldest
-    // follows.
-    if (echo_due && training_timer == 0) begin
+    // follows. With answer_behind_flits it also waits while a flit can take
+    // a credit, as a port of this design does behind a stream of requests.
+    if (echo_due && training_timer == 0 && !(answer_behind_flits && flit_can_go())) begin
       if (transmit_queue.size() != 0) return;
+      answer_spent = spent;
+      answer_credits = credits;
+      note($sformatf("%s: answer in UP after %0d flits, with %0d credits", who(), spent, credits));
       write_training(seen);
       echo_due = 0;
       echo_answers_sent++;
@@ -1648,7 +1698,8 @@ module neighbor_link
         replay_next = replay_next + 1;
         if (replay_next == next_seq) replaying = 0;
       end
-    end else if (new_flit_ready() && !echo_due && gap_cycles == 0 && credits >= 2 && window(oldest_seq, next_seq) < 255) begin
+    end else if (new_flit_ready() && (!echo_due || answer_behind_flits) && gap_cycles == 0 && credits >= 2 &&
+                 window(oldest_seq, next_seq) < 255) begin
       send_new();
       if (gap_sweep) begin
         gap_cycles = gap_length;
@@ -1794,6 +1845,14 @@ module neighbor_link
         drive.word[2][67] = ~drive.word[2][67];
         kind = 1;
         seen_out_faults--;
+      end
+
+      // lane words lost from our next training flits with seen set, one mask a flit
+      if (flit.training && flit.seen && seen_drop_lanes.size() > 0) begin
+        logic [3:0] lanes;
+        lanes = seen_drop_lanes.pop_front();
+        for (int lane = 0; lane < 4; lane++) if (lanes[lane]) drive.word[lane] = '0;
+        if (kind == 0) kind = 3;
       end
 
       // lane words lost from our next training flits, one mask a flit

@@ -513,6 +513,7 @@ package tb_pkg;
     int unsigned number;
     bit training;
     int unsigned written;
+    int unsigned start_written;
     int unsigned epoch;
     int unsigned reported;
     int unsigned taken;

@@ -25,6 +25,14 @@ package tb_pkg;
   // clock phases.
   localparam real CASE_SHARE_LINK_CYCLES = 6.0;
 
+  // The port's receive FIFO writes and its credits, where a top around the
+  // bench watches them. A refused push is one that the FIFO did not accept or
+  // that found its write level at the depth.
+  bit port_watched = 0;
+  int unsigned port_refused_pushes [4] = '{0, 0, 0, 0};
+  int unsigned port_fifo_deepest = 0;
+  int port_credits = 0;
+
   // A build with the late synchronizer model gets the specification's bounds
   // for a first stage that resolves one edge late.
 `ifdef LATE_SYNC

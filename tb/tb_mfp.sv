@@ -1123,8 +1123,7 @@ module tb_mfp;
   // write held at S1 with no flit reserved leaves the port at most two.
   task automatic writes_stop_at_reserve();
     int credits_left;
-    credits_left = mfp_pkg::LANE_FIFO_DEPTH - 1 + int'(neighbor.taken_pops)
-                 - (int'(neighbor.peer_written) - int'(neighbor.credit_base));
+    credits_left = port_credit_count();
     if (current == null || current.opcode != 4'd1 || req_ready === 1'b1)
       fail("no write waited at the port after 300 cycles of writes with nothing popped");
     else if (credits_left > 2)
@@ -1133,6 +1132,14 @@ module tb_mfp;
     else
       note($sformatf("writes with nothing popped: the port stopped with %0d credits", credits_left));
   endtask
+
+  // The port's credits as the neighbor rebuilds them: the far FIFO depth less
+  // one, less the flits that the port wrote since its link start, plus the
+  // counts that it took from the neighbor's flits.
+  function automatic int port_credit_count();
+    return mfp_pkg::LANE_FIFO_DEPTH - 1 + int'(neighbor.taken_pops)
+           - (int'(neighbor.peer_written) - int'(neighbor.credit_base));
+  endfunction
 
   task automatic run_lane_loss();
     int unsigned trainings;
@@ -2027,6 +2034,248 @@ module tb_mfp;
              longest, bound, neighbor.trainings - trainings);
   endtask
 
+  // a read in every core cycle, answered in order
+  task automatic start_read_stream();
+    stream_write_percent = 0;
+    stream_error_percent = 0;
+    stream_config_percent = 0;
+    gap_percent = 0;
+    rsp_ready_percent = 100;
+    stream_left = 100000;
+  endtask
+
+  // One read on an idle link, after which every count is reported but the
+  // pop of the port's last refresh, which neither end reports.
+  task automatic settle_counts();
+    stream_left = 0;
+    wait_drained();
+    wait_cycles(100);
+    issue(4'd0, random_address(0), '0, '0);
+    wait_drained();
+    wait_cycles(300);
+  endtask
+
+  // the port's credits on an idle link, checked against the port's own
+  // count where a top around the bench reads it
+  task automatic idle_port_credits(input string name, output int credits);
+    settle_counts();
+    credits = port_credit_count();
+    if (port_watched && port_credits != credits)
+      fail($sformatf("%s: the neighbor rebuilds the port's credits as %0d on an idle link, the port holds %0d", name,
+                     credits, port_credits));
+  endtask
+
+  // The port comes up first: link_rst_n pulses low for 20 ns under a read in
+  // every core cycle, and the port's first training flit with seen set fails
+  // its CRC at the neighbor, so the port comes up as it writes that flit and
+  // the neighbor discards its flits until it takes the port's answer.
+  task automatic discarded_by_neighbor(output bit passed);
+    int credits_before;
+    int credits_after;
+    int waited;
+    int unsigned discarded;
+    int unsigned trainings;
+    int unsigned answered_start;
+    int unsigned taken_start;
+    int port_round;
+    real answered;
+    real taken;
+    real rate;
+    bit reached;
+    neighbor.share_link_cycles = neighbor.rate_share_link_cycles;
+    neighbor.answer_mode = 0;
+    idle_port_credits("discarded_credits", credits_before);
+    start_read_stream();
+    wait_cycles(300);
+    discarded = neighbor.discarded_flits;
+    neighbor.peer_answer_spent = 0;
+    neighbor.seen_crc_faults = 1;
+    pulse_resets(0, 1, 4'h0, 20.0);
+    waited = 0;
+    while (neighbor.seen_crc_faults != 0 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 1000) begin
+      $display("discarded_credits: FAIL, the port wrote no training flit with seen set within 1000 core cycles of its link reset");
+      fail("the port wrote no training flit with seen set within 1000 core cycles of its link reset");
+      finish_run();
+    end
+    wait_link_up();
+    discarded = neighbor.discarded_flits - discarded;
+    reached = discarded > 0 && neighbor.peer_answer_spent > 0;
+    if (!reached)
+      fail($sformatf("discarded_credits: the port did not come up first, the neighbor discarded %0d of its flits and took an answer after %0d",
+                     discarded, neighbor.peer_answer_spent));
+
+    // reads after the recovery, then the credits on an idle link
+    trainings = neighbor.trainings;
+    port_round = neighbor.peer_round;
+    wait_cycles(300);
+    answered_start = board.answered;
+    taken_start = board.accepted;
+    wait_cycles(6000);
+    answered = 1000.0 * real'(board.answered - answered_start) / 6000.0;
+    taken = 1000.0 * real'(board.accepted - taken_start) / 6000.0;
+    rate = (taken < answered) ? taken : answered;
+    idle_port_credits("discarded_credits", credits_after);
+    if (neighbor.trainings != trainings || neighbor.peer_round != port_round)
+      fail("discarded_credits: the link retrained after the recovery");
+    if (credits_after != credits_before)
+      fail($sformatf("discarded_credits: the port holds %0d credits on an idle link after the neighbor discarded %0d of its flits, %0d before",
+                     credits_after, discarded, credits_before));
+    if (rate < 799.0)
+      fail($sformatf("discarded_credits: reads ran at %0.1f per 1000 core cycles after the recovery, under 799", rate));
+    passed = reached && credits_after == credits_before && rate >= 799.0;
+    $display("discarded_credits: port up first, %0d of its flits discarded by the neighbor, its answer carries %0d for %0d spent; C on an idle link %0d before and %0d after%s; %0.1f reads per 1000 core cycles over 6000 after the recovery",
+             discarded, neighbor.peer_answer_count, neighbor.peer_answer_spent, credits_before, credits_after,
+             port_watched ? $sformatf(" (the port's own count %0d)", port_credits) : "", rate);
+  endtask
+
+  // The neighbor comes up first: it retrains under a read in every core
+  // cycle, and its only training flit with seen set fails at the port, so the
+  // port discards the neighbor's flits until it takes the neighbor's answer.
+  task automatic discarded_by_port(output bit passed);
+    int credits_before;
+    int credits_after;
+    int waited;
+    int unsigned answers;
+    int unsigned starts;
+    bit reached;
+    neighbor.answer_mode = 0;
+    settle_counts();
+    credits_before = neighbor.credits;
+    start_read_stream();
+    wait_cycles(300);
+    answers = neighbor.echo_answers_sent;
+    starts = neighbor.replay_starts_received;
+    neighbor.answer_spent = 0;
+    neighbor.seen_out_faults = 1;
+    neighbor.retrain_due = 1;
+    waited = 0;
+    while (!(neighbor.seen_out_faults == 0 && neighbor.state == 2) && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited < 1000) wait_replay_start(starts, 1000, waited);
+    if (waited >= 1000) begin
+      $display("discarded_credits: FAIL, the link did not come up within 1000 core cycles after the neighbor's seen flit failed");
+      fail("the link did not come up within 1000 core cycles after the neighbor's seen flit failed");
+      finish_run();
+    end
+    reached = neighbor.echo_answers_sent != answers && neighbor.answer_spent > 0;
+    if (!reached)
+      fail($sformatf("discarded_credits: the neighbor did not come up first, it answered %0d times and spent %0d credits before its answer",
+                     neighbor.echo_answers_sent - answers, neighbor.answer_spent));
+    wait_cycles(300);
+    settle_counts();
+    credits_after = neighbor.credits;
+    if (credits_after != credits_before)
+      fail($sformatf("discarded_credits: the neighbor holds %0d credits on an idle link after the port discarded %0d of its flits, %0d before",
+                     credits_after, neighbor.answer_spent, credits_before));
+    passed = reached && credits_after == credits_before;
+    $display("discarded_credits: neighbor up first, %0d of its flits discarded by the port; the neighbor's credits on an idle link %0d before and %0d after",
+             neighbor.answer_spent, credits_before, credits_after);
+  endtask
+
+  // Credits spent on flits that the far end discards while it trains come
+  // back, in both directions.
+  task automatic run_discarded_credits();
+    bit port_first;
+    bit neighbor_first;
+    configure_maps(0, 0);
+    discarded_by_neighbor(port_first);
+    discarded_by_port(neighbor_first);
+    if (port_first && neighbor_first) $display("discarded_credits: PASS, every credit came back in both directions");
+    else if (neighbor_first) $display("discarded_credits: FAIL, with the port up first");
+    else if (port_first) $display("discarded_credits: FAIL, with the neighbor up first");
+    else $display("discarded_credits: FAIL, with either end up first");
+  endtask
+
+  // The neighbor retrains with answers waiting and holds back its seen bit,
+  // so that it takes a seen flit of the port first and comes up as it writes
+  // its own. One lane of the port loses its word of that flit and of the
+  // neighbor's first answer. The neighbor answers only once it has spent all
+  // but its last credit, so the port's other three lanes receive the seen
+  // flit, 20 counted flits and both answers.
+  task automatic stale_words_to_port(input int lane, output bit passed);
+    int unsigned refused [4];
+    int unsigned refused_now;
+    int unsigned starts;
+    int unsigned answered;
+    int waited;
+    int reads_waited;
+    bit reached;
+    for (int i = 0; i < 4; i++) refused[i] = port_refused_pushes[i];
+    neighbor.answer_mode = 0;
+    neighbor.answer_hold = 1;
+    repeat (24) issue(4'd0, random_address(0), '0, '0);
+    wait_sent();
+    waited = 0;
+    while (neighbor.answers_ready.size() < 24 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 2000) fail($sformatf("stale_training_words: only %0d of 24 reads reached the neighbor",
+                                       neighbor.answers_ready.size()));
+    wait_cycles(50);
+    port_fifo_deepest = 0;
+    starts = neighbor.replay_starts_received;
+    neighbor.answer_credits = mfp_pkg::LANE_FIFO_DEPTH;
+    neighbor.seen_drop_lanes = '{4'b0001 << lane, 4'b0001 << lane};
+    neighbor.answer_behind_flits = 1;
+    neighbor.seen_hold = 3 * TRAINING_INTERVAL;
+    neighbor.retrain_due = 1;
+    neighbor.answer_hold = 0;
+    wait_replay_start(starts, 2000, waited);
+    neighbor.answer_behind_flits = 0;
+    neighbor.seen_hold = 0;
+    if (waited >= 2000) begin
+      $display("stale_training_words: FAIL, the port did not come up within 2000 core cycles of the neighbor's retrain (lane %0d)",
+               lane);
+      fail("the port did not come up within 2000 core cycles of the neighbor's retrain");
+      finish_run();
+    end
+    reached = neighbor.seen_drop_lanes.size() == 0 && neighbor.answer_credits <= 1;
+    if (!reached)
+      fail($sformatf("stale_training_words: the neighbor answered with %0d credits left and %0d lane words still to lose",
+                     neighbor.answer_credits, neighbor.seen_drop_lanes.size()));
+    neighbor.seen_drop_lanes.delete();
+    refused_now = 0;
+    for (int i = 0; i < 4; i++) refused_now += port_refused_pushes[i] - refused[i];
+    if (refused_now != 0)
+      fail($sformatf("stale_training_words: %0d words reached a full receive FIFO of the port", refused_now));
+    $display("stale_training_words: lane %0d lost the neighbor's seen flit and first answer, which it wrote after %0d flits; port receive FIFOs reached %0d of %0d entries, %0d words refused",
+             lane, neighbor.answer_spent, port_fifo_deepest, mfp_pkg::LANE_FIFO_DEPTH, refused_now);
+
+    // every read answered soon after
+    answered = board.answered + board.expected.size() + 8;
+    repeat (8) issue(4'd0, random_address(0), '0, '0);
+    wait_answered(answered, 12 * TRAINING_INTERVAL, reads_waited);
+    if (board.answered < answered)
+      fail($sformatf("stale_training_words: %0d reads not answered within %0d core cycles of the link coming up",
+                     answered - board.answered, 12 * TRAINING_INTERVAL));
+    else
+      $display("stale_training_words: every read answered %0d core cycles after the link came up", reads_waited);
+    passed = reached && refused_now == 0 && board.answered >= answered;
+  endtask
+
+  // No word reaches a full receive FIFO of the port, which a top around the
+  // bench watches, while one of its lanes lacks the words of training flits.
+  task automatic run_stale_training_words();
+    bit passed;
+    if (!port_watched) begin
+      $display("stale_training_words: FAIL, the port's receive FIFOs are not watched, which needs the top tb_link_watch");
+      fail("the port's receive FIFOs are not watched");
+      return;
+    end
+    configure_maps(0, 0);
+    wait_cycles(100);
+    stale_words_to_port(int'(seed % 4), passed);
+    if (passed) $display("stale_training_words: PASS, no word reached a full receive FIFO and the reads were answered");
+    else $display("stale_training_words: FAIL");
+  endtask
+
   // start-up
   initial begin
     real period;
@@ -2108,6 +2357,8 @@ module tb_mfp;
       "marked_data": run_marked_data();
       "far_end_up_first": run_far_end_up_first();
       "read_rate": run_read_rate();
+      "discarded_credits": run_discarded_credits();
+      "stale_training_words": run_stale_training_words();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

@@ -195,12 +195,13 @@ test "$$(grep -c '^$(1)/' $(2))" -eq $(if $(3),25,26)
 $(if $(3),grep -qx tb/models/sync_2ff_late.sv $(2))
 endef
 
-# cases $(3) at seeds $(2) on the list $(1)/files.f with the plusargs $(4),
-# LATE_SYNC_JOBS at a time, one log and exit status each
+# cases $(3) at seeds $(2) on the list $(1)/files.f with the plusargs $(4)
+# and the top $(5) (tb_mfp when empty), LATE_SYNC_JOBS at a time, one log and
+# exit status each
 define late_sync_runs
 rm -f $(1)/*.log $(1)/*.status $(1)/results
 @for seed in $(2); do for case in $(3); do \
-  echo "$(call simulate,$(1)/files.f,tb_mfp,$$seed) +test=$$case +seed=$$seed $(4) > $(1)/$$case.$$seed.log 2>&1; echo \$$? > $(1)/$$case.$$seed.status"; \
+  echo "$(call simulate,$(1)/files.f,$(or $(5),tb_mfp),$$seed) +test=$$case +seed=$$seed $(4) > $(1)/$$case.$$seed.log 2>&1; echo \$$? > $(1)/$$case.$$seed.status"; \
 done; done > $(1)/jobs
 @start=$$(date +%s); tr '\n' '\0' < $(1)/jobs | xargs -0 -P $(LATE_SYNC_JOBS) -n 1 sh -c; \
 echo "$(1): $$(wc -l < $(1)/jobs) runs in $$(( $$(date +%s) - start )) s"
@@ -372,10 +373,13 @@ nak-wait-case:
 	exit $$status
 
 # Sessions and training answers: the neighbor's core reset under writes,
-# its late new-session flit after the port came up, and a lost seen flit on
-# either side. Every case at every seed must pass and print its result line.
+# its late new-session flit after the port came up, a lost seen flit on
+# either side, the credits of the flits that the far end discards while it
+# trains, and training words that one lane lacks. The bench runs under
+# tb/tb_link_watch.sv, which watches the port's receive FIFO writes and
+# credits. Every case at every seed must pass and print its result line.
 LINK_SESSION_DIR := $(CHECKS_DIR)/link_session
-LINK_SESSION_CASES := far_core_resets late_session lost_seen
+LINK_SESSION_CASES := far_core_resets late_session lost_seen discarded_credits stale_training_words
 LINK_SESSION_SEEDS ?= 1 2 3 4
 LINK_SESSION_RTL ?= rtl
 
@@ -387,7 +391,8 @@ link-session-cases: LATE_SYNC_JOBS := 3
 link-session-cases:
 	rm -rf $(LINK_SESSION_DIR)
 	$(call late_sync_files,$(LINK_SESSION_RTL),$(LINK_SESSION_DIR)/files.f)
-	$(call late_sync_runs,$(LINK_SESSION_DIR),$(LINK_SESSION_SEEDS),$(LINK_SESSION_CASES))
+	echo tb/tb_link_watch.sv >> $(LINK_SESSION_DIR)/files.f
+	$(call late_sync_runs,$(LINK_SESSION_DIR),$(LINK_SESSION_SEEDS),$(LINK_SESSION_CASES),,tb_link_watch)
 	@status=0; for case in $(LINK_SESSION_CASES); do for seed in $(LINK_SESSION_SEEDS); do \
 	  log=$(LINK_SESSION_DIR)/$$case.$$seed.log; \
 	  exit_code=$$(cat $(LINK_SESSION_DIR)/$$case.$$seed.status); \

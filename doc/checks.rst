@@ -892,6 +892,49 @@ neighbor's lane checks off each case reached its own failure at seeds 1 to 4:
 both RTLs. It guards the quiet cycles after a training flit, whose absence
 the neighbor's lane check reports first.
 
+The cases ``discarded_credits`` and ``stale_training_words`` hold the link
+rules of release 2.2 (specification, Credits and Training). A training flit
+carries its writer's count of flits since its link start, a port that takes
+one in TRAIN sets ``P`` to that count, and the deskew drops a marked head
+word with another word behind it. The neighbor follows these rules and
+checks the count in every training flit of the port against the flits that
+the port wrote since its last training flit written in TRAIN. ``make
+link-session-cases`` runs every link session case under
+``tb/tb_link_watch.sv``, a top that instantiates the bench, counts the pushes
+that a receive FIFO of the port refuses or takes at a write level of
+``LANE_FIFO_DEPTH``, and copies the port's ``C``. The bench itself reaches
+nothing inside the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it drives
+     - passes when
+     - on release 2.1, seeds 1 to 4
+   * - ``discarded_credits``
+     - reads in every core cycle at the neighbor setting of the rate cases,
+       and a 20 ns pulse of ``link_rst_n`` in which the port's first seen
+       flit fails its CRC at the neighbor, so that the port comes up first;
+       then a retrain of the neighbor whose only seen flit fails at the port
+     - ``C`` on an idle link is as before the retrain, reads run at 799 or
+       more per 1000 core cycles over 6,000 core cycles after the recovery,
+       and the neighbor's credits on an idle link are as before its retrain
+     - ``C`` at 13 against 20, 529 to 540 reads per 1000 core cycles, and
+       the neighbor's credits at 14 against 21
+   * - ``stale_training_words``
+     - the neighbor retrains with 24 answers waiting, comes up as it writes
+       its seen flit and answers only at its last credit, while one lane of
+       the port loses its word of that flit and of the first answer
+     - no push is refused, and every read is answered within 288 core
+       cycles of the link coming up
+     - 3 words refused at a level of 23, and reads unanswered after 288
+       core cycles
+
+Each idle figure is taken after one read on the idle link, which leaves only
+the pop of the port's last refresh unreported, so ``C`` stands at 20 and the
+neighbor's credits at 21.
+
 Read rate
 ~~~~~~~~~
 

@@ -26,7 +26,8 @@ and the lane timing table, which added rows 31 to 35. Rows 27 to 30 concern
 the metal fix of release 1.2, which release 2.0 folds into ``rtl/``. Rows 36
 to 40 and 42 to 44 are faults of release 2.0 that RTL simulation showed with
 legal input, and the flow's weaker check of one target; the bench runs of
-their repairs added row 41.
+their repairs added row 41. Rows 45 and 46 are faults of release 2.1 that
+RTL simulation showed with legal input.
 
 .. list-table::
    :header-rows: 1
@@ -494,9 +495,9 @@ their repairs added row 41.
      - serious
      - An end in UP answers every good training flit written in TRAIN of the
        round it came up in (the up bit), and a replay from ``A`` follows the
-       answer. Training flits with the up bit set neither count nor clear
-       ``P``, so the writer keeps ``V``. Credits spent on flits that the far
-       end discarded while it trained come back only at the next retrain.
+       answer. Training flits with the up bit set are never counted, and a
+       far end still in TRAIN takes the credits of the flits that it
+       discarded from the answer (row 45).
      - ``lost_seen``; model run ``training_crc``, and the expected failure
        ``lost_seen`` with the release rules
    * - 39
@@ -551,3 +552,24 @@ their repairs added row 41.
        with a tree of its own, and the clock check holds every sink of each
        lane clock to 150 ps.
      - ``make own-clocks``
+   * - 45
+     - A port comes up on the far end's seen flit while its own seen flit
+       fails at the far end. The far end discards the port's next flits in
+       TRAIN without counting them, and their credits never return: ``C``
+       stands at 12 at idle and reads run at about 0.5 per core cycle.
+     - moderate
+     - A training flit carries the credits that its writer has spent since
+       it came up, and a port that takes a training flit in TRAIN sets ``P``
+       to that count. An answer that reaches a far end already UP leaves
+       ``P`` alone.
+     - ``discarded_credits``; model run ``training_crc``
+   * - 46
+     - One lane loses its word of a training flit, and the deskew keeps the
+       flit's words on the other three lanes, with every word behind them,
+       while the fourth lane is empty. Later answers reach a full receive
+       FIFO.
+     - moderate
+     - In TRAIN a marked head word with another word behind it is discarded
+       whatever the other lanes hold, so each lane keeps at most one stale
+       training word.
+     - ``stale_training_words``

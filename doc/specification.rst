@@ -357,7 +357,8 @@ values in the payload.
    * - 15:8
      - acknowledgement count (E)
    * - 23:16
-     - credit count (the receive FIFO pop count P)
+     - credit count (the receive FIFO pop count P; training: the credits
+       that the writer has spent since it came up)
    * - 31:24
      - sequence number (NAK: the expected one, replay start: the first
        replayed, refresh: zero, ignored)
@@ -378,7 +379,9 @@ values in the payload.
 The header of a NAK, replay start or refresh has kind 0, index and status
 zero, and the current low bits of both counts. A training flit has the header
 ``16'h0FFC``: kind 0, tracker index 511, status 1 and zero counts. Its payload
-counts are zero too, and the counts of a training flit are ignored.
+carries a zero acknowledgement count and, in the credit count field, the
+number of non-training flits that its writer has written since it came up,
+modulo 256 (Credits). A training flit written in TRAIN carries zero there.
 
 A popped flit is a training flit when two or more of its lane words carry the
 marker and at least two of its header's kind, status and index fields hold
@@ -417,10 +420,12 @@ Credits
 
 The transmitter holds one credit per free entry of each far receive FIFO
 (``C``). Every non-training flit takes one credit. The receiver counts every
-non-training flit that it pops, good or bad (``P``, 8 bits), and clears ``P``
-on every good training flit written in TRAIN (up bit clear). A training flit
-written in UP is neither counted nor clears ``P``, so its writer spends no
-credit on it and keeps ``V``. On a good flit the transmitter adds
+non-training flit that it pops, good or bad (``P``, 8 bits). Training flits
+are never counted, and their writer spends no credit on them. A port sets
+``P`` to the credit count of a good training flit that it takes in TRAIN, or
+in UP when the flit's up bit is clear, which then carries zero. A training
+flit with the up bit set that arrives in UP leaves ``P`` alone. On a good flit
+the transmitter adds
 ``(credit - V[1:0]) mod 4`` to ``C`` and to its view ``V`` of ``P``. A full
 value adds ``(P - V) mod 256``.
 
@@ -437,8 +442,16 @@ cycles retrains, which recovers a credit report lost to an error.
 
 When the link comes up, ``C`` is set to the far FIFO depth less one and ``V``
 to zero. The one entry left out covers a training flit that can still stand in
-the far FIFO, because training flits are written at most once in 24 core
-cycles (19.2 link cycles) and are never counted.
+the far FIFO, because training flits are never counted and the deskew keeps
+at most one of them on each lane (Training).
+
+A port that comes up before the far end spends credits on flits that the far
+end discards uncounted while it trains. Its answer in UP carries the credits
+that it has spent since it came up, and the far end sets ``P`` to that count
+when it takes the answer in TRAIN. The far end's first full count, in its
+replay start, then returns every credit that the discarded flits took. An
+answer that reaches a far end already UP leaves ``P`` alone, because the far
+end has then popped and counted every flit ahead of it.
 
 These are the rules of release 1.0, and they leave one case open (design
 review, row 23). With a NAK pending, a port can reach its last credit on a NAK
@@ -686,8 +699,9 @@ came up on an earlier one. The answer has seen set, echoes the far round and
 has the up bit set. A flit with the up bit set is never answered, so two ports
 in UP never answer each other, and the answers are spaced by the training
 interval. The far end has discarded every flit that this port wrote since it
-came up, so a replay from ``A`` follows the answer, as after training. Neither
-kind of flit changes anything else in UP.
+came up, so a replay from ``A`` follows the answer, as after training, and
+the answer carries the credits spent on them (Credits). Neither kind of flit
+changes anything else in UP.
 
 A training flit must reach the far lanes alone, because a far end in TRAIN
 discards each lane down to its newest word (below). The port writes no other
@@ -707,10 +721,13 @@ the far end in TRAIN for good. After a core reset of one end, the other end
 can therefore train twice, and clear its session twice, before both are up.
 
 Lane alignment is the deskew. In TRAIN the receiver discards, lane by lane,
-every head word that lacks the training marker. When all four heads hold the
-marker, each lane that holds two or more words discards its head. When every
-lane holds exactly one word, the four are popped together if their indices are
-equal, and are otherwise kept until more words arrive. The far end writes a
+every head word that lacks the training marker and every marked head word
+with another word behind it, whatever the other lanes hold. When every lane
+holds exactly one word and all four hold the marker, the four are popped
+together if their indices are equal, and are otherwise kept until more words
+arrive. A lane that missed its word of a training flit therefore never holds
+the other lanes' words of it, or the words behind them, and each lane keeps
+at most one stale training word. The far end writes a
 training flit at most once in 24 core cycles, far longer than the skew between
 lanes, so the newest word of every lane belongs to the same training flit, and
 the lanes align on it whatever their heads held before: an index with an

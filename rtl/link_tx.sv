@@ -216,6 +216,8 @@ module link_tx
   logic [7:0]  fill_pops;
   logic [7:0]  pops_up;
   logic [7:0]  pops_set_up;
+  logic [7:0]  pops_set;
+  logic [47:0] pop_set_shares;
   logic [7:0]  pops;
   logic [47:0] pop_shares;
   logic [47:0] expected_shares;
@@ -238,13 +240,15 @@ module link_tx
 
   assign pops_up = fill_pops + 8'd1;
   assign pops_set_up = pop_set_count + 8'd1;
+  assign pops_set = pop_count ? pops_set_up : pop_set_count;
+  assign pop_set_shares = pop_count ? pops_share(pops_set_up) : pops_share(pop_set_count);
 
   always_comb begin
     pops = pop_count ? pops_up : fill_pops;
     pop_shares = pop_count ? pops_share(pops_up) : pops_share(fill_pops);
     if (pop_set) begin
-      pops = pop_count ? pops_set_up : pop_set_count;
-      pop_shares = pop_count ? pops_share(pops_set_up) : pops_share(pop_set_count);
+      pops = pops_set;
+      pop_shares = pop_set_shares;
     end
   end
 

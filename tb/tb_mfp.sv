@@ -1030,6 +1030,7 @@ module tb_mfp;
   endtask
 
   task automatic run_credits();
+    bit discarded_returned;
     configure_maps(0, 0);
     neighbor.answer_mode = 1;
     stream_write_percent = 20;
@@ -1117,6 +1118,10 @@ module tb_mfp;
     writes_stop_at_reserve();
     neighbor.pop_hold = 0;
     wait_drained();
+
+    // flits that the port discards in TRAIN return their credits through the
+    // count in the answer of a neighbor that came up first
+    discarded_by_port("credits", discarded_returned);
   endtask
 
   // A write needs its two flits and the control reserve of one credit, so a
@@ -2135,7 +2140,7 @@ module tb_mfp;
   // The neighbor comes up first: it retrains under a read in every core
   // cycle, and its only training flit with seen set fails at the port, so the
   // port discards the neighbor's flits until it takes the neighbor's answer.
-  task automatic discarded_by_port(output bit passed);
+  task automatic discarded_by_port(input string name, output bit passed);
     int credits_before;
     int credits_after;
     int waited;
@@ -2159,23 +2164,23 @@ module tb_mfp;
     end
     if (waited < 1000) wait_replay_start(starts, 1000, waited);
     if (waited >= 1000) begin
-      $display("discarded_credits: FAIL, the link did not come up within 1000 core cycles after the neighbor's seen flit failed");
+      $display("%s: FAIL, the link did not come up within 1000 core cycles after the neighbor's seen flit failed", name);
       fail("the link did not come up within 1000 core cycles after the neighbor's seen flit failed");
       finish_run();
     end
     reached = neighbor.echo_answers_sent != answers && neighbor.answer_spent > 0;
     if (!reached)
-      fail($sformatf("discarded_credits: the neighbor did not come up first, it answered %0d times and spent %0d credits before its answer",
-                     neighbor.echo_answers_sent - answers, neighbor.answer_spent));
+      fail($sformatf("%s: the neighbor did not come up first, it answered %0d times and spent %0d credits before its answer",
+                     name, neighbor.echo_answers_sent - answers, neighbor.answer_spent));
     wait_cycles(300);
     settle_counts();
     credits_after = neighbor.credits;
     if (credits_after != credits_before)
-      fail($sformatf("discarded_credits: the neighbor holds %0d credits on an idle link after the port discarded %0d of its flits, %0d before",
-                     credits_after, neighbor.answer_spent, credits_before));
+      fail($sformatf("%s: the neighbor holds %0d credits on an idle link after the port discarded %0d of its flits, %0d before",
+                     name, credits_after, neighbor.answer_spent, credits_before));
     passed = reached && credits_after == credits_before;
-    $display("discarded_credits: neighbor up first, %0d of its flits discarded by the port; the neighbor's credits on an idle link %0d before and %0d after",
-             neighbor.answer_spent, credits_before, credits_after);
+    $display("%s: neighbor up first, %0d of its flits discarded by the port; the neighbor's credits on an idle link %0d before and %0d after",
+             name, neighbor.answer_spent, credits_before, credits_after);
   endtask
 
   // Credits spent on flits that the far end discards while it trains come
@@ -2185,7 +2190,7 @@ module tb_mfp;
     bit neighbor_first;
     configure_maps(0, 0);
     discarded_by_neighbor(port_first);
-    discarded_by_port(neighbor_first);
+    discarded_by_port("discarded_credits", neighbor_first);
     if (port_first && neighbor_first) $display("discarded_credits: PASS, every credit came back in both directions");
     else if (neighbor_first) $display("discarded_credits: FAIL, with the port up first");
     else if (port_first) $display("discarded_credits: FAIL, with the neighbor up first");

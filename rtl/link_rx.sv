@@ -40,6 +40,7 @@ module link_rx
   output logic         pop_count,
   output logic         pop_set,
   output logic [7:0]   pop_set_count,
+  output logic         pop_view_clear,
   output logic         pop_other,
   output logic         count_valid,
   output logic [1:0]   count_ack,
@@ -363,7 +364,7 @@ module link_rx
     // and comes two cycles after the count.
     if (link_state != LINK_DOWN && check_valid && !check_training)
       pop_other_now = !(good_control && control_type == CONTROL_REFRESH);
-    if (link_state != LINK_DOWN && good_training && (!flit_up || link_state == LINK_TRAIN))
+    if (link_state != LINK_DOWN && good_training)
       pop_set_now = 1'b1;
 
     if (link_state == LINK_UP) begin
@@ -510,6 +511,11 @@ module link_rx
   assign pop_count = receive_counted;
   assign pop_set = pop_set_now;
   assign pop_set_count = check_payload[CONTROL_CREDIT_LSB +: CONTROL_COUNT_WIDTH];
+
+  // An answer taken in UP keeps the rebuilt view, which the far end took from
+  // this end's flits in its UP. Any other training flit comes from a writer
+  // that has taken no count since it came up.
+  assign pop_view_clear = !(link_state == LINK_UP && flit_up);
 
   // The transmitter admits no request in the last cycles before a NAK
   // repeat, so that the repeat finds the pipeline and most of the transmit
@@ -658,8 +664,6 @@ module link_rx
     check_valid |-> check_session_live == (flit_session && (!flit_seen || flit_in_up)));
   answer_to_training: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     echo_due_next && !echo_due |-> link_state == LINK_UP && good_training && !flit_up);
-  pops_kept_in_up: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    pop_set_now |-> good_training && (!flit_up || link_state == LINK_TRAIN));
 `endif
 
 endmodule

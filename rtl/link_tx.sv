@@ -45,6 +45,7 @@ module link_tx
   input  logic                                 pop_count,
   input  logic                                 pop_set,
   input  logic [7:0]                           pop_set_count,
+  input  logic                                 pop_view_clear,
   input  logic                                 pop_other,
   input  logic                                 count_valid,
   input  logic [1:0]                           count_ack,
@@ -594,7 +595,7 @@ module link_tx
       ack_view_next = fill_expected;
       pop_view_next = fill_pops;
     end
-    if (pop_set)
+    if (pop_set && pop_view_clear)
       pop_view_next = 8'd0;
     if (link_restart) begin
       ack_view_next = 8'd0;
@@ -629,6 +630,11 @@ module link_tx
   logic [1:0] pop_ahead_full;
   logic [1:0] pop_ahead_cleared;
   logic [1:0] pop_ahead_set;
+  logic [1:0] pop_ahead_set_cleared;
+  logic [1:0] pop_ahead_set_kept;
+  logic [1:0] pop_ahead_set_sent;
+  logic [1:0] pop_ahead_set_full;
+  logic [1:0] pop_ahead_set_moved;
   logic       pops_set_nonzero;
   logic [1:0] ack_ahead_next;
   logic [1:0] pop_ahead_next;
@@ -646,7 +652,12 @@ module link_tx
   assign pop_ahead_sent = ahead_counted(fill_pops, pop_view + {6'd0, pop_view_step}, pop_count);
   assign pop_ahead_full = {1'b0, pop_count};
   assign pop_ahead_cleared = ahead_counted(fill_pops, 8'd0, pop_count);
-  assign pop_ahead_set = ahead_counted(pop_set_count, 8'd0, pop_count);
+  assign pop_ahead_set_cleared = ahead_counted(pop_set_count, 8'd0, pop_count);
+  assign pop_ahead_set_kept = ahead_counted(pop_set_count, pop_view, pop_count);
+  assign pop_ahead_set_sent = ahead_counted(pop_set_count, pop_view + {6'd0, pop_view_step}, pop_count);
+  assign pop_ahead_set_full = ahead_counted(pop_set_count, fill_pops, pop_count);
+  assign pop_ahead_set_moved = control_go ? pop_ahead_set_full : (sequenced_go ? pop_ahead_set_sent : pop_ahead_set_kept);
+  assign pop_ahead_set = (pop_view_clear || link_restart) ? pop_ahead_set_cleared : pop_ahead_set_moved;
   assign pops_set_nonzero = pop_set && pop_set_count != 8'd0;
   assign pop_view_kept_current = pop_view == fill_pops;
   assign pop_view_sent_current = pop_view + {6'd0, pop_view_step} == fill_pops;
@@ -673,7 +684,7 @@ module link_tx
       pop_view_current = pop_view_sent_current;
     if (control_go)
       pop_view_current = 1'b1;
-    if (pop_set || link_restart)
+    if ((pop_set && pop_view_clear) || link_restart)
       pop_view_current = fill_pops == 8'd0;
     // pop_other comes after its pop has reached fill_pops, so a view that is
     // current already holds that pop. A count set from a training flit

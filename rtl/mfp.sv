@@ -482,6 +482,7 @@ module mfp
   logic       pop_count;
   logic       pop_set;
   logic [7:0] pop_set_count;
+  logic       pop_view_clear;
   logic       pop_other;
   logic       count_valid;
   logic [1:0] count_ack;
@@ -534,6 +535,7 @@ module mfp
     .pop_count            (pop_count),
     .pop_set              (pop_set),
     .pop_set_count        (pop_set_count),
+    .pop_view_clear       (pop_view_clear),
     .pop_other            (pop_other),
     .count_valid          (count_valid),
     .count_ack            (count_ack),
@@ -582,6 +584,7 @@ module mfp
     .pop_count            (pop_count),
     .pop_set              (pop_set),
     .pop_set_count        (pop_set_count),
+    .pop_view_clear       (pop_view_clear),
     .pop_other            (pop_other),
     .count_valid          (count_valid),
     .count_ack            (count_ack),

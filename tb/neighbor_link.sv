@@ -85,6 +85,7 @@ module neighbor_link
   int unsigned answer_spent = 0;
   int answer_credits = 0;
   int unsigned peer_answer_spent = 0;
+  int unsigned answer_count_moves = 0;
   logic [7:0] peer_answer_count = 0;
 
   // one new-session flit held back: 0 armed, 1 holding the far end's seen
@@ -1151,9 +1152,11 @@ module neighbor_link
     flit_round = payload[35:34];
     echo = payload[25:24];
 
-    // In TRAIN every good training flit sets our pop count to the far end's
-    // spent count, and in UP only one with the up bit clear, which carries
-    // zero. The far end's credits are then counted from its link start.
+    // Every good training flit sets our pop count to the far end's spent
+    // count. In TRAIN, and in UP for one with the up bit clear, which carries
+    // zero, the far end's credits are then counted from its link start. An
+    // answer taken in UP keeps the far end's view, and moves the count only
+    // where we discarded flits of the far end in TRAIN after its seen flit.
     if (state != UP || !up_bit) begin
       if (up_bit) begin
         peer_answer_count = payload[23:16];
@@ -1164,6 +1167,13 @@ module neighbor_link
       sent_pops = 0;
       pop_report_due = 0;
       new_credit_epoch(info.start_written, payload[23:16]);
+    end else if (pops != payload[23:16]) begin
+      peer_answer_count = payload[23:16];
+      peer_answer_spent = info.written - info.start_written;
+      answer_count_moves++;
+      pops_total += int'(8'(payload[23:16] - pops));
+      pops = payload[23:16];
+      pop_report_due = sent_pops != pops;
     end
     trained_skew = popped_skew;
 

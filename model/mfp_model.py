@@ -365,10 +365,9 @@ def write_response_flit(index, far_error, seq, ack=0, credit=0):
 
 def control_flit(control_type, ack=0, credit=0, seq=0, new_session=False,
                  seen=False, training_index=0):
-    # training flits carry zero counts, and kind 0, index 511 and status 1 in the header
+    # training flits carry the spent count, zero header counts, kind 0, index 511 and status 1
     if control_type == CONTROL_TRAINING:
         ack = 0
-        credit = 0
     payload = ((control_type & 0xF) | ((ack & 0xFF) << 8) | ((credit & 0xFF) << 16)
                | ((seq & 0xFF) << 24) | (int(new_session) << 32) | (int(seen) << 33))
     if control_type == CONTROL_TRAINING:

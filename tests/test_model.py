@@ -263,13 +263,14 @@ def test_request_flits():
 
 
 def test_training_flit():
-    flit = control_flit(CONTROL_TRAINING, ack=9, credit=9, new_session=True, seen=True,
+    flit = control_flit(CONTROL_TRAINING, ack=9, credit=0xA7, new_session=True, seen=True,
                         training_index=0x13)
     assert flit.header == 0x0FFC
     for lane, (data, _) in enumerate(flit.lanes()):
-        expected = 0x5AC3_9630_0000_0000 | (0x3_0000_0001 if lane == 0 else 0)
+        expected = 0x5AC3_9630_0000_0000 | (0x3_00A7_0001 if lane == 0 else 0)
         assert data == expected
     assert is_training(flit.payload, flit.header)
+    assert flit_is_good(flit.lanes())
 
 
 def marked(data, words):

@@ -34,20 +34,29 @@ training_lost_EDITS = depth_4 no_requests lost_class
 training_reset_EDITS = depth_4 no_requests reset_class
 training_session_EDITS = depth_4 no_requests session_class
 
-# Expected to fail with its message, a failed assertion or liveness property:
-# the release credit rule leaves a NAK repeat without a credit, and the release
-# training rules let a late new-session flit clear one end alone (late_session,
-# start_4 with the release session rules) and leave an end in TRAIN for good
-# after its far end's only seen flit failed (lost_seen, training_crc with the
-# release answer and pop count rules).
-EXPECTED_FAILS = link_nak_credit $(RELEASE_TRAINING_FAILS)
+# Expected to fail with its message, a failed assertion, invariant or liveness
+# property: the release credit rule leaves a NAK repeat without a credit, the
+# release 2.0 training rules let a late new-session flit clear one end alone
+# (late_session, start_4 with the release session rules) and leave an end in
+# TRAIN for good after its far end's only seen flit failed (lost_seen,
+# training_crc with the release answer and pop count rules), and those of
+# release 2.1 never return the credits of flits that the far end discards in
+# TRAIN (discarded_credits, training_crc with training flits that carry no
+# count and P set only by those with the up bit clear). An answer taken in UP
+# that leaves P loses them too, where a reset in training lets the far end come
+# up as it writes its seen flit (answer_in_up, training_reset).
+EXPECTED_FAILS = link_nak_credit $(RELEASE_TRAINING_FAILS) answer_in_up
 link_nak_credit_EDIT = -e 's/^  FAULTS: 1;/  FAULTS: 2;/'
 link_nak_credit_MESSAGE = NAK repeat due without a credit
-RELEASE_TRAINING_FAILS = late_session lost_seen
+RELEASE_TRAINING_FAILS = late_session lost_seen discarded_credits
 late_session_EDITS = $(start_4_EDITS) release_ends_up release_session_bit no_session_check
 late_session_MESSAGE = acknowledgement past the last flit sent
-lost_seen_EDITS = $(training_crc_EDITS) release_answer release_pops
+lost_seen_EDITS = $(training_crc_EDITS) release_answer release_pops release_count
 lost_seen_MESSAGE = every request answered on a trained link
+discarded_credits_EDITS = $(training_crc_EDITS) release_pop_set release_count
+discarded_credits_MESSAGE = credits and unreported pops fill the far FIFO less one at idle
+answer_in_up_EDITS = $(training_reset_EDITS) answer_keeps_pops
+answer_in_up_MESSAGE = $(discarded_credits_MESSAGE)
 
 depth_4_EDIT = s/^  DEPTH: 3;/  DEPTH: 4;/
 no_faults_EDIT = s/^  FAULTS: 1;/  FAULTS: 0;/
@@ -62,7 +71,10 @@ no_session_check_EDIT = s/^  CHECK_SESSION_CLEARS: 1;/  CHECK_SESSION_CLEARS: 0;
 release_ends_up_EDIT = /^function ends_up/,/^end;/{/^    | f\.new_session/d;s/^  return f\.round != link\[p\]\.far_round$$/& | f.new_session;/;}
 release_session_bit_EDIT = /^      link\[p\]\.new_session := true;$$/d
 release_answer_EDIT = /^function answer_due/,/^end;/s/^  return !f\.up;$$/  return f.seen \& f.echo != link[p].round;/
-release_pops_EDIT = /^procedure good_training/,/^end;/s/^  if !f\.up then$$/  if true then/
+release_pops_EDIT = /^procedure good_training/,/^end;/s/^  if link\[p\]\.state = TRAIN | !f\.up then$$/  if true then/
+release_pop_set_EDIT = /^procedure good_training/,/^end;/{s/^  if link\[p\]\.state = TRAIN | !f\.up then$$/  if !f.up then/;s/^  elsif link\[p\]\.pops != f\.credit_full then$$/  elsif false then/;}
+answer_keeps_pops_EDIT = /^procedure good_training/,/^end;/s/^  elsif link\[p\]\.pops != f\.credit_full then$$/  elsif false then/
+release_count_EDIT = s/^    f\.credit_full := link\[p\]\.spent;$$/    f.credit_full := 0;/
 
 # Each mutant breaks one rule and must be caught. Those of the training rules
 # are built from their run by one edit.
@@ -71,7 +83,8 @@ link_stall_mutant_EDIT = -e 's/stalled_naks := link\[p\].stalled_naks + 1;/stall
 link_refresh_mutant_EDIT = -e 's/ & !link\[p\].nak_pending;$$/;/'
 pipeline_mutant_EDIT = -e 's/buffer_after + in_flight < BUFFER/buffer_after < BUFFER/'
 head_check_mutant_EDIT = -e 's/ | syndrome_valid & syndrome_entry = issue)/)/'
-TRAINING_MUTANTS = session_filter_mutant session_bit_mutant up_bit_mutant answer_mutant pop_clear_mutant
+TRAINING_MUTANTS = session_filter_mutant session_bit_mutant up_bit_mutant answer_mutant pop_clear_mutant \
+  count_mutant pop_set_mutant
 session_filter_mutant_BASE = start_4
 session_filter_mutant_EDIT = /^function ends_up/,/^end;/s/^    | f\.new_session & .*/    | f.new_session;/
 session_bit_mutant_BASE = reset_4
@@ -82,6 +95,10 @@ answer_mutant_BASE = training_crc
 answer_mutant_EDIT = /^function answer_due/,/^end;/s/^  return !f\.up;$$/  return false;/
 pop_clear_mutant_BASE = link_crc
 pop_clear_mutant_EDIT = $(release_pops_EDIT)
+count_mutant_BASE = link_crc
+count_mutant_EDIT = $(release_count_EDIT)
+pop_set_mutant_BASE = link_crc
+pop_set_mutant_EDIT = /^procedure good_training/,/^end;/{s/^  if link\[p\]\.state = TRAIN | !f\.up then$$/  if !f.up then/;s/^  elsif link\[p\]\.pops/  elsif link[p].state = UP \& link[p].pops/;}
 
 # Other credit rules, each a copy of link_nak_credit. The far depth grows with
 # the credits held back, so that both ends can still send after link up.
@@ -159,9 +176,9 @@ MUTANTS = link_mutant link_stall_mutant link_refresh_mutant pipeline_mutant head
 .PHONY: all mutants credit-rules rule-1-2 rule-1-2-mutants clean
 .SECONDARY:
 all: $(addprefix $(BUILD)/,$(addsuffix .log,$(RUNS) $(EXPECTED_FAILS)))
-	@for r in $(RUNS); do printf '%-16s %s\n' $$r "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
-	@for r in $(EXPECTED_FAILS); do printf '%-16s fails as expected (%s):%s\n' $$r \
-	  "$$(grep -m1 -o -E 'Assertion failed: .*|liveness property ".*" violated' $(BUILD)/$$r.log | sed 's/^Assertion failed: .*: //')" \
+	@for r in $(RUNS); do printf '%-18s %s\n' $$r "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
+	@for r in $(EXPECTED_FAILS); do printf '%-18s fails as expected (%s):%s\n' $$r \
+	  "$$(grep -m1 -o -E 'Assertion failed: .*|invariant ".*" failed|liveness property ".*" violated' $(BUILD)/$$r.log | sed 's/^Assertion failed: .*: //')" \
 	  "$$(grep -E 'states, .* rules fired' $(BUILD)/$$r.log | tr -s ' \t' ' ')"; done
 
 $(BUILD)/pipeline.m: pipeline.m
@@ -192,7 +209,7 @@ $(BUILD)/link_refresh_mutant.m: $(BUILD)/link_start.m Makefile
 	! cmp -s $< $@
 
 # each edit is applied and compared on its own, so one that matches nothing fails
-$(addprefix $(BUILD)/,$(addsuffix .m,$(DEPTH_4_RUNS) $(RELEASE_TRAINING_FAILS))): $(BUILD)/%.m: link.m Makefile
+$(addprefix $(BUILD)/,$(addsuffix .m,$(DEPTH_4_RUNS) $(RELEASE_TRAINING_FAILS) answer_in_up)): $(BUILD)/%.m: link.m Makefile
 	@mkdir -p $(BUILD)
 	cp $< $@.part
 	$(foreach edit,$($*_EDITS),sed '$($(edit)_EDIT)' $@.part > $@.edit && ! cmp -s $@.part $@.edit && mv $@.edit $@.part \
@@ -247,7 +264,8 @@ $(BUILD)/%.log: $(BUILD)/%
 # a pass, a time-out or another error fails these
 $(addprefix $(BUILD)/,$(addsuffix .log,$(EXPECTED_FAILS) $(RULE_1_2_FAILS))): $(BUILD)/%.log: $(BUILD)/%
 	timeout $(TIME_LIMIT) $< > $@.part 2>&1; echo "exit $$?" >> $@.part
-	@grep -q "^exit 1$$" $@.part && grep -q -e "Assertion failed: .*: $($*_MESSAGE)$$" -e "liveness property \"$($*_MESSAGE)\" violated" $@.part && mv $@.part $@ \
+	@grep -q "^exit 1$$" $@.part && grep -q -e "Assertion failed: .*: $($*_MESSAGE)$$" -e "invariant \"$($*_MESSAGE)\" failed" \
+	  -e "liveness property \"$($*_MESSAGE)\" violated" $@.part && mv $@.part $@ \
 	  || { tail -12 $@.part; echo "FAIL $* did not fail with \"$($*_MESSAGE)\""; exit 1; }
 
 mutants: $(addprefix $(BUILD)/,$(MUTANTS))

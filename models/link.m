@@ -78,6 +78,7 @@ type
     oldest: seqnum;
     replay_buffer: array [seqnum] of payload;
     credits: credit;
+    spent: popcount;
     pop_view: popcount;
     sent_ack: seqnum;
     sent_pop: popcount;
@@ -261,6 +262,7 @@ begin
   link[p].skewed := false;
   link[p].alike := false;
   link[p].credits := 0;
+  link[p].spent := 0;
   link[p].pop_view := 0;
   link[p].sent_ack := 0;
   link[p].sent_pop := 0;
@@ -302,6 +304,7 @@ begin
   link[p].state := UP;
   link[p].new_session := false;
   link[p].credits := DEPTH - 1;
+  link[p].spent := 0;
   link[p].pop_view := 0;
   link[p].start_due := true;
   link[p].start_number := link[p].oldest;
@@ -338,6 +341,7 @@ begin
   if f.kind != TRAINING then
     assert link[p].credits >= 1 "flit sent without a credit";
     link[p].credits := link[p].credits - 1;
+    link[p].spent := (link[p].spent + 1) % POP_MOD;
     f.ack_low := link[p].expected % HDR_MOD;
     f.credit_low := link[p].pops % HDR_MOD;
     -- track what the far end can take from the low bits, so an aliased advance is refreshed
@@ -484,11 +488,16 @@ end;
 
 procedure good_training(p: port; f: flit);
 begin
-  -- an answer written in UP leaves P, so its writer keeps its view of P
-  if !f.up then
-    link[p].pops := 0;
+  -- An answer taken in UP keeps the view, which the far end has taken from this
+  -- end's flits. It moves P only where this end came up as it wrote its seen
+  -- flit, after it had discarded flits behind the far end's seen flit.
+  if link[p].state = TRAIN | !f.up then
+    link[p].pops := f.credit_full;
     link[p].sent_pop := 0;
     link[p].other_pop := false;
+  elsif link[p].pops != f.credit_full then
+    link[p].pops := f.credit_full;
+    link[p].other_pop := link[p].other_pop | link[p].pops != link[p].sent_pop;
   endif;
   if link[p].state = UP then
     if ends_up(p, f) then
@@ -562,6 +571,12 @@ begin
   passes := f.hurt = INTACT
     & (!link[p].skewed | link[p].alike & f.kind != TRAINING & f.kind != SEQUENCED);
 
+  -- In TRAIN the deskew drops every word without the marker, uncounted. Only a
+  -- training flit can end TRAIN, since flits of an older round can still be in flight.
+  if link[p].state = TRAIN & f.kind != TRAINING then
+    return;
+  endif;
+
   -- a flit is training when two or more lane words carry the marker, so one error never changes its class
   if f.kind != TRAINING then
     link[p].pops := (link[p].pops + 1) % POP_MOD;
@@ -577,11 +592,6 @@ begin
 
   if f.kind = TRAINING then
     good_training(p, f);
-    return;
-  endif;
-
-  -- only a training flit that echoes this round ends TRAIN, since flits of an older round can still be in flight
-  if link[p].state = TRAIN then
     return;
   endif;
 
@@ -628,6 +638,7 @@ begin
   link[p].skewed := false;
   link[p].alike := false;
   link[p].credits := 0;
+  link[p].spent := 0;
   link[p].pop_view := 0;
   link[p].sent_ack := 0;
   link[p].sent_pop := 0;
@@ -682,6 +693,7 @@ ruleset p: port do
     f.seen := link[p].seen;
     f.up := link[p].state = UP;
     f.round := link[p].round;
+    f.credit_full := link[p].spent;
     if link[p].seen then
       f.echo := link[p].far_round;
     endif;
@@ -940,6 +952,14 @@ endruleset;
 -- safety
 invariant "credits within the far FIFO depth"
   forall p: port do link[p].credits <= DEPTH - 1 endforall;
+
+-- at idle each credit is held or counted by the far end
+invariant "credits and unreported pops fill the far FIFO less one at idle"
+  forall p: port do
+    link[p].state = UP & link[other(p)].state = UP
+    & lanes_quiet() & !link[0].echo_due & !link[1].echo_due
+    -> link[p].credits + (link[other(p)].pops - link[p].pop_view + POP_MOD) % POP_MOD = DEPTH - 1
+  endforall;
 
 invariant "replay window within the sequence space"
   forall p: port do window(link[p].oldest, link[p].next) <= SEQ_MOD - 1 endforall;

@@ -773,7 +773,8 @@ aliasing: sequence numbers modulo 4, 1-bit header counts, 2-bit pop counts and
 carry one request identifier, or two in ``link_collide``, and a far FIFO depth
 of 3 or 4. Each run allows one fault, or two where its case says so.
 
-The model states the training rules of Training and New session as follows.
+The model states the training rules of Training and New session, and the
+training count of Credits, as follows.
 
 * A core reset restarts the round at 0, so the round of the next TRAIN is 1
   whatever it was before.
@@ -786,7 +787,15 @@ The model states the training rules of Training and New session as follows.
   bit in its own training flits until it next comes up.
 * A training flit written in UP has the up bit set. An end in UP answers once
   every good training flit of its far round that does not end UP and has the
-  up bit clear. Only training flits with the up bit clear clear ``P``.
+  up bit clear.
+* An end in TRAIN drops every non-training flit uncounted, as the deskew
+  does.
+* A training flit carries the number of non-training flits that its writer
+  has written since it came up, modulo the pop count, and zero when written in
+  TRAIN. A good training flit taken in TRAIN, or one with the up bit clear,
+  sets ``P`` to that count and the rebuilt view of the far end's view of ``P``
+  to zero. An answer taken in UP sets ``P`` to its count and keeps the
+  rebuilt view.
 * In TRAIN a good training flit of a new far round clears the record that a
   seen flit has been sent.
 
@@ -796,6 +805,9 @@ Besides the model's own rules, these checks apply in every run:
   delivered only if it was sent or was still in flight when its session was
   cleared;
 * credits never exceed the far depth less one, and no FIFO overflows;
+* with both ends UP, the lanes empty and no answer due, the credits of each
+  end and the pops that the far end has counted but not yet reported add up to
+  the far depth less one, so no credit is lost;
 * no count runs ahead of the truth: no acknowledgement lies past the last flit
   sent or covers a flit that the far end did not accept;
 * no state meets a flit it does not expect;
@@ -865,15 +877,14 @@ At a far depth of 3 a port that comes up holds two credits and spends one on
 its replay start, so no request is taken before the far end's replay start,
 which follows any late training flit of the far end, and an end in UP left
 below two credits retrains at the credit timeout after a fault. Neither
-failure of the release training rules below can happen there, so runs at a
-far depth of 4 cover the training rules. Those with requests grow past the
+``late_session`` nor ``lost_seen`` below can happen there, so runs at a far
+depth of 4 cover the training rules. Those with requests grow past the
 time limit under most faults, so ``reset_4`` takes a transmit link reset of
 the requester alone and checks safety only, and the training runs carry
 control flits only. ``link_start`` checks safety only, because with its
 liveness check it ran for 299.6 s of the 300-second limit of a run.
 
-The results of ``make model`` (``THREADS=4``, on a machine busy with other
-jobs) are:
+The results of ``make model`` (``THREADS=4``) are:
 
 .. list-table::
    :header-rows: 1
@@ -890,35 +901,35 @@ jobs) are:
      - 25 s
    * - ``link_crc``
      - depth 3, one request, one corrupted flit
-     - 2,736,377
-     - 5,823,200
-     - 64 s
+     - 2,709,689
+     - 5,770,576
+     - 66 s
    * - ``link_lost``
      - depth 3, one request, one lost lane word of either kind
-     - 3,200,469
-     - 6,775,730
-     - 78 s
+     - 3,150,301
+     - 6,666,670
+     - 80 s
    * - ``link_reset``
      - depth 3, one request, one link-side reset
-     - 2,756,759
-     - 5,965,126
-     - 67 s
+     - 2,749,577
+     - 5,947,908
+     - 70 s
    * - ``link_session``
      - depth 3, one request, one core reset of either end
-     - 4,320,949
-     - 9,289,306
-     - 106 s
+     - 4,304,259
+     - 9,253,754
+     - 104 s
    * - ``link_nak``
      - depth 3, one request, one corrupted flit and then a corrupted NAK
-     - 4,470,161
-     - 9,134,263
-     - 106 s
+     - 4,425,029
+     - 9,045,629
+     - 109 s
    * - ``link_start``
      - depth 3, one request, one corrupted flit and then a corrupted replay
        start, safety only
-     - 12,544,476
-     - 25,851,052
-     - 68 s
+     - 12,387,478
+     - 25,550,484
+     - 71 s
    * - ``start_4``
      - depth 4, one request, no fault
      - 107,956
@@ -927,53 +938,65 @@ jobs) are:
    * - ``reset_4``
      - depth 4, one request, one transmit link reset of the requester, safety
        only
-     - 14,934,061
-     - 37,170,747
-     - 97 s
+     - 14,889,717
+     - 37,073,974
+     - 100 s
    * - ``training_crc``
      - depth 4, no request, one corrupted flit
-     - 107,042
-     - 245,962
-     - 2 s
+     - 106,354
+     - 244,634
+     - 1 s
    * - ``training_lost``
      - depth 4, no request, one lost lane word of either kind
-     - 216,520
-     - 478,546
+     - 216,524
+     - 478,614
      - 4 s
    * - ``training_reset``
      - depth 4, no request, one link-side reset
-     - 37,632
-     - 89,914
-     - 0 s
+     - 36,040
+     - 86,484
+     - 1 s
    * - ``training_session``
      - depth 4, no request, one core reset of either end
-     - 27,647
-     - 62,944
-     - 1 s
+     - 26,445
+     - 60,396
+     - 0 s
    * - ``pipeline``
      - the response pipeline, below
      - 3,066,592
      - 21,131,264
-     - 164 s
+     - 175 s
    * - ``link_nak_credit``
      - as ``link_nak``, with a NAK or a replay start as the second error and
        the NAK repeat credit check, expected to fail
-     - 5,965
-     - 10,472
+     - 5,960
+     - 10,470
      - 0 s
    * - ``late_session``
-     - ``start_4`` with the release session rules, expected to fail
-     - 2,025
-     - 3,832
+     - ``start_4`` with the release 2.0 session rules, expected to fail
+     - 1,885
+     - 3,548
      - 0 s
    * - ``lost_seen``
-     - ``training_crc`` with the release answer and pop count rules, expected
-       to fail
-     - 112,186
-     - 221,478
+     - ``training_crc`` with the release 2.0 answer and pop count rules,
+       expected to fail
+     - 111,050
+     - 219,350
      - 4 s
+   * - ``discarded_credits``
+     - ``training_crc`` with the release 2.1 training count and pop count
+       rules, expected to fail
+     - 951
+     - 1,718
+     - 0 s
+   * - ``answer_in_up``
+     - ``training_reset`` with an answer taken in UP that leaves ``P``,
+       expected to fail
+     - 4,187
+     - 9,933
+     - 0 s
 
-The whole command took 18 minutes 30 seconds. ``make model`` fails when a run
+The whole command took 19 minutes 45 seconds. ``make model`` fails when a run
 finds an error or runs out of time, and when an expected failure passes, runs
 out of time or stops on another error than its own.
 
@@ -983,9 +1006,10 @@ Release training rules
 In release 2.0 a good new-session flit ended UP whatever its seen bit, a
 port that cleared its session did not set its own new-session bit, an end in
 UP answered a training flit only when its echo differed from the end's own
-round, and every good training flit cleared ``P``. The model puts these rules
-back as edits and keeps each failure as an expected failure. Both traces need
-no reset.
+round, and every good training flit cleared ``P``. In release 2.1 a training
+flit carried no count, and only those with the up bit clear cleared ``P``. The
+model puts these rules back as edits and keeps each failure as an expected
+failure. No trace needs a reset.
 
 ``late_session`` fails on ``acknowledgement past the last flit sent``. Both
 ends train in round 1 from start-up. The requester's seen-clear flit reaches
@@ -1011,13 +1035,48 @@ each one, because its echo equals the responder's own round. At a far depth of
 3 the responder falls below two credits after its replay start and retrains at
 the credit timeout, so the failure needs depth 4.
 
+``discarded_credits`` fails on the idle credit check. Both ends train in
+round 1. The requester takes the responder's seen flit, comes up as it writes
+its own seen flit, which fails its CRC, and writes its replay start. The
+responder, still in TRAIN, discards the replay start uncounted and writes
+another seen flit, which the requester answers. The responder comes up on the
+answer, which carries no count, and its ``P`` stays at zero. The requester
+then holds two credits at idle, one short of the far depth less one, and no
+count will return the missing one. The credit timeout does not act at two
+credits, and at a far depth of 3 the same trace leaves one credit, which only
+the credit timeout recovers.
+
+Answers in UP
+^^^^^^^^^^^^^
+
+An answer taken in UP sets ``P`` to its count, because an end can come up as
+it writes its seen flit after it has discarded flits that the far end wrote in
+UP. The answer to that seen flit is then the only flit that carries their
+count. ``answer_in_up`` keeps ``P`` at an answer taken in UP and fails on the
+idle credit check after a transmit link reset. Both ends train in round 1, and
+the requester takes the responder's seen flit. The responder is reset and
+trains again in round 2, while the requester keeps its record of that seen
+flit of round 1. The requester comes up as it writes a seen flit that echoes
+round 2, and writes its replay start. The responder takes that seen flit but
+has written none since its reset, so it stays in TRAIN, discards the replay
+start uncounted, and then comes up as it writes its own seen flit. The requester answers that flit with a count of 1, and with
+the answer left out of ``P`` the requester holds two credits at idle. With the
+same edit, ``training_session``, ``link_reset`` and ``link_session`` fail in
+the same way, after a core reset or a transmit link reset of the responder.
+
+The answer leaves the rebuilt view of the far end's view of ``P`` as it is,
+because the far end has already taken counts from this end's flits written in
+UP. An answer counts every flit that the far end wrote ahead of it, and an end
+already UP has counted each of them unless it discarded them in TRAIN, so the
+answer changes ``P`` only in the case above.
+
 Mutants
 ^^^^^^^
 
 ``make -C models mutants`` builds a copy of a run with one rule broken and
 checks it on one thread, as the expected failures are checked, so that each
-gives the same shortest trace every time. Every copy must fail, and the ten
-took 3 minutes 46 seconds with their builds:
+gives the same shortest trace every time. Every copy must fail, and the
+twelve took 5 minutes 2 seconds with their builds:
 
 .. list-table::
    :header-rows: 1
@@ -1033,12 +1092,12 @@ took 3 minutes 46 seconds with their builds:
    * - ``link_stall_mutant``
      - the count of NAKs without progress never advances
      - ``link_lost``
-     - NAKs without an accepted flit and without training (1,953,010 states)
+     - NAKs without an accepted flit and without training (1,922,185 states)
    * - ``link_refresh_mutant``
      - a refresh may take the last credit while a NAK is pending
      - ``link_start``
      - NAK repeat without a credit after a refresh spent the last one
-       (5,868 states)
+       (5,865 states)
    * - ``pipeline_mutant``
      - a head read is issued without counting the reads in flight against
        the retire buffer
@@ -1055,7 +1114,7 @@ took 3 minutes 46 seconds with their builds:
    * - ``session_bit_mutant``
      - a port that clears its session does not set its new-session bit
      - ``reset_4``
-     - acknowledgement past the last flit sent (29,792 states)
+     - acknowledgement past the last flit sent (28,310 states)
    * - ``up_bit_mutant``
      - a training flit with the up bit set is answered too
      - ``link_collide``
@@ -1063,11 +1122,22 @@ took 3 minutes 46 seconds with their builds:
    * - ``answer_mutant``
      - an end in UP never answers a training flit
      - ``training_crc``
-     - liveness: every request answered on a trained link (112,186 states)
+     - liveness: every request answered on a trained link (111,050 states)
    * - ``pop_clear_mutant``
-     - every good training flit clears ``P``
+     - every good training flit sets ``P`` and clears the rebuilt view of the
+       far end's view of ``P``
      - ``link_crc``
-     - deadlock (1,950 states)
+     - deadlock (35,086 states)
+   * - ``count_mutant``
+     - a training flit carries no count
+     - ``link_crc``
+     - credits and unreported pops fill the far FIFO less one at idle
+       (550 states)
+   * - ``pop_set_mutant``
+     - a training flit with the up bit set leaves ``P`` in TRAIN
+     - ``link_crc``
+     - credits and unreported pops fill the far FIFO less one at idle
+       (866 states)
 
 In ``session_bit_mutant`` the requester comes up with its request taken, and
 a transmit link reset of the requester sends it to TRAIN while the
@@ -1076,10 +1146,15 @@ requester clears its session on that flit in TRAIN, the responder keeps its
 own, and the responder's replay start after the retrain acknowledges the
 cleared request. In ``pop_clear_mutant`` the requester's answer to the
 responder's late training flit reaches the responder in UP after the
-responder counted the requester's replay start, and clears that count before
-it is reported. The requester never gets that credit back and holds one with
-nothing to report, the responder has nothing to send, and without a fault no
-timer acts.
+responder has reported its pops in a refresh, and clears the responder's
+rebuilt view while the requester keeps its own. The requester's next
+refreshes bring ``P`` round to the cleared view modulo 4, so the responder
+sees nothing to report, the requester is left without a credit, and without a
+fault no timer acts. ``count_mutant`` fails with no fault. The responder takes
+in UP the requester's answer to its late training flit, which now carries
+zero, and ``P`` loses the pop of the requester's replay start.
+``pop_set_mutant`` fails on the trace of ``discarded_credits``, here at a far
+depth of 3.
 
 A copy without the third condition of the session filter (a good non-training
 flit already taken) runs without error, in ``link_session`` and
@@ -1171,10 +1246,10 @@ copy runs on one thread. The last has a limit of 1,200 seconds.
      - result
    * - refreshes and replay starts keep the last credit while a NAK is pending
      - 3
-     - NAK repeat due without a credit (5,913 states)
+     - NAK repeat due without a credit (5,910 states)
    * - as above, and a NAK may take the last credit with no pops to report
      - 3
-     - NAK repeat due without a credit (6,692 states)
+     - NAK repeat due without a credit (6,691 states)
    * - one credit held back at all times from every flit but a NAK
      - 4
      - NAK repeat due without a credit (28,456 states)
@@ -1183,7 +1258,7 @@ copy runs on one thread. The last has a limit of 1,200 seconds.
      - deadlock with no fault just after link up (457 states)
    * - two credits held back at all times from every flit but a NAK
      - 5
-     - no error, liveness included (17,570,863 states, 809 s)
+     - no error, liveness included (17,555,039 states, 861 s)
 
 With the release 2.0 training rules the last copy failed its liveness check
 after one fault. A port came up, spent a credit on its replay start and was
@@ -1207,7 +1282,7 @@ takes it at any later step while the port is still UP. Only a failed flit sets
 the NAK state, so in ``link_collide``, ``link_reset`` and ``link_session`` the
 rule never acts and the states equal those above. In the other runs a cover
 statement on each new rule must be reached, or the run fails. The whole target
-took 15 minutes 13 seconds.
+took 17 minutes 5 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -1220,41 +1295,41 @@ took 15 minutes 13 seconds.
    * - ``link_collide_1_2``
      - 1,272,816
      - 2,534,012
-     - 25 s
+     - 28 s
      - no error, the rule never acts
    * - ``link_crc_1_2``
-     - 3,129,276
-     - 6,876,416
-     - 72 s
+     - 3,098,641
+     - 6,805,450
+     - 83 s
      - no error, both covers reached
    * - ``link_lost_1_2``
-     - 3,906,571
-     - 9,101,026
-     - 99 s
+     - 3,828,683
+     - 8,869,528
+     - 107 s
      - no error, both covers reached
    * - ``link_reset_1_2``
-     - 2,756,759
-     - 5,965,126
-     - 67 s
+     - 2,749,577
+     - 5,947,908
+     - 77 s
      - no error, the rule never acts
    * - ``link_session_1_2``
-     - 4,320,949
-     - 9,289,306
-     - 109 s
+     - 4,304,259
+     - 9,253,754
+     - 120 s
      - no error, the rule never acts
    * - ``link_nak_1_2``
-     - 8,368,626
-     - 21,230,288
-     - 215 s
+     - 8,351,597
+     - 21,201,244
+     - 225 s
      - no error, both covers reached
    * - ``link_start_1_2``
-     - 26,586,081
-     - 65,579,833
-     - 156 s
+     - 26,789,683
+     - 65,731,346
+     - 172 s
      - no safety error, both covers reached
    * - ``link_nak_credit_1_2``
-     - 10,120
-     - 19,292
+     - 10,142
+     - 19,313
      - 0 s
      - fails as expected: NAK repeat due without a credit
 
@@ -1263,7 +1338,7 @@ took 15 minutes 13 seconds.
 due and gives it no credit. ``make -C models rule-1-2-mutants`` builds
 ``retrain_round_mutant``, in which the new retrain leaves UP without advancing
 the training round, and its check ``credits above the far FIFO depth less
-one`` catches it in 7,601 states. A retrain that keeps the NAK state is
+one`` catches it in 7,644 states. A retrain that keeps the NAK state is
 equivalent, because after a training the sequenced flits are dropped until the
 far end's replay start, which ends the NAK state anyway, and so is one that
 acts outside UP, because the NAK state is cleared on every way out of UP.
@@ -1285,29 +1360,32 @@ aliased count was never refreshed and the link deadlocked), the last-credit
 rule and the credit timeout (both ends waited on each other), the rule that
 classes a flit as training by its markers (a damaged training flit was counted
 as a credit), the seen filter and the new-session bit of a clearing port
-(``late_session``), and the answer in UP with its up bit (``lost_seen``). The
-two training failures need a far depth of 4, and earlier runs at depth 3
-passed with the release 2.0 rules.
+(``late_session``), the answer in UP with its up bit (``lost_seen``), the
+count that a training flit carries (``discarded_credits``), and the answer
+taken in UP that sets ``P`` (``answer_in_up``). ``late_session`` and
+``lost_seen`` need a far depth of 4, and earlier runs at depth 3 passed with
+the release 2.0 rules.
 
-Two core resets, one of each end at different times during one training, give
-credits above the far depth with the release 2.0 rules and with the present
-ones (a copy of ``training_session`` with two faults and without the NAK
-repeat credit check, 5,140 states). The
-responder is reset, takes a seen flit that the requester wrote after the
-reset and that echoes round 1, which is also the responder's new round, and
-takes the requester's replay start. Then the requester is reset. The responder
-comes up on the old seen flit, and its own seen flit echoes the requester's
-old round 1, which is also the requester's new round, so the requester comes
-up on it and takes credit for its own old replay start. Every round restarts
-at 1 after a core reset, so no rule on the round tells these flits apart. Each
-run of ``make model`` allows one reset, so this case stays outside the runs.
+Two faults in one training can still leave credits short. A copy of
+``training_session`` that allows a core reset and a corrupted flit, each
+anywhere, fails the idle credit check (8,693 states). The requester is reset
+after its seen flit has reached the responder, so the responder comes up as it
+writes its next seen flit and then writes its replay start. The requester
+takes that seen flit, discards the replay start in TRAIN, and comes up as it
+writes its own seen flit, which fails its CRC. No answer follows, so the
+requester never takes the count, and the responder holds one credit less
+until a retrain, which the credit timeout brings only below two credits.
+Without the idle credit check the copy runs without error, liveness included
+(4,117,995 states), and a copy with two core resets passes with the check
+(136,448 states). Each run of ``make model`` allows one fault, so these cases
+stay outside the runs.
 
 The third condition of the session filter covers a case with two faults. The
 far end is reset while a training flit of ours that answers one of its stale
 flits is in flight, so the answer reaches it after the reset, and the only
-seen-clear flit that it writes before the answer fails its CRC. A copy of
-``training_session`` with a core reset and a corrupted flit stops first on the
-case above, so the condition is not checked by a run.
+seen-clear flit that it writes before the answer fails its CRC. The copy
+above, without the idle credit check, gives the same states with and without
+the condition, so no run checks it.
 
 Left out
 ^^^^^^^^
@@ -1324,7 +1402,10 @@ finish in 74 million states. The second error of ``link_nak`` and
 ``link_start`` is placed only on a NAK or on a replay start. Requests at a far
 depth of 4 meet no fault but a transmit link reset of the requester, and the
 liveness of ``link_start`` and ``reset_4`` is not checked. The two-lane
-variant was not built.
+variant was not built. Each direction is one queue in which a training flit
+takes one entry, so the training words that the deskew keeps in a far FIFO
+while one of its lanes is empty, and the entry left out for them at link-up,
+are not checked by the model.
 
 Pipeline model
 ^^^^^^^^^^^^^^

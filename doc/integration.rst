@@ -598,6 +598,28 @@ What changes for the chip:
 * the spare clusters stand at new places, so a metal fix needs a gate mapping
   of its own.
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout with two more link repairs (specification,
+Credits and Training). The pins, their order and the outline are unchanged.
+
+What changes for the chip:
+
+* the neighbor: a training flit carries in its credit count field the flits
+  that its writer has written since it came up (zero in TRAIN), and a port
+  sets ``P`` to the count of every good training flit that it takes. In TRAIN the deskew discards a marked head word
+  with another word behind it, whatever the other lanes hold. A neighbor
+  built to the rules of release 2.1 still trains with release 2.2, and keeps
+  both faults on its own side;
+* the core registers are clocked at CORE_INSERTION at SS, so the spine
+  router's clock must follow, and the timing views were made again from the
+  new layout;
+* scan: the chains are stitched anew and the patterns must be generated again
+  from the 2.2 netlist;
+* the spare clusters stand at new places, so a metal fix needs a gate mapping
+  of its own.
+
 Estimates
 ---------
 

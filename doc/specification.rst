@@ -422,10 +422,9 @@ The transmitter holds one credit per free entry of each far receive FIFO
 (``C``). Every non-training flit takes one credit. The receiver counts every
 non-training flit that it pops, good or bad (``P``, 8 bits). Training flits
 are never counted, and their writer spends no credit on them. A port sets
-``P`` to the credit count of a good training flit that it takes in TRAIN, or
-in UP when the flit's up bit is clear, which then carries zero. A training
-flit with the up bit set that arrives in UP leaves ``P`` alone. On a good flit
-the transmitter adds
+``P`` to the credit count of every good training flit that it takes. A
+training flit written in TRAIN carries zero. On a good flit the transmitter
+adds
 ``(credit - V[1:0]) mod 4`` to ``C`` and to its view ``V`` of ``P``. A full
 value adds ``(P - V) mod 256``.
 
@@ -447,11 +446,19 @@ at most one of them on each lane (Training).
 
 A port that comes up before the far end spends credits on flits that the far
 end discards uncounted while it trains. Its answer in UP carries the credits
-that it has spent since it came up, and the far end sets ``P`` to that count
-when it takes the answer in TRAIN. The far end's first full count, in its
-replay start, then returns every credit that the discarded flits took. An
-answer that reaches a far end already UP leaves ``P`` alone, because the far
-end has then popped and counted every flit ahead of it.
+that it has spent since it came up, and every flit that it wrote before the
+answer has left the far FIFO when the far end takes the answer, popped or
+discarded, so the far end sets ``P`` to that count. The far end's next full
+count, in its replay start or a refresh, then returns every credit that the
+discarded flits took. A far end that takes the answer in UP has usually
+counted every flit ahead of it, and the count then equals ``P``. It differs
+after a reset during training, when the far end came up as it wrote its seen
+flit, on a seen flit of the reset end's earlier training, and the reset end
+discarded its replay start before coming up itself.
+
+The receiver keeps a rebuilt view of the far end's ``V`` for the refresh rule
+(below). A training flit sets it to zero, because its writer has taken no
+count since it came up, except an answer taken in UP, which keeps it.
 
 These are the rules of release 1.0, and they leave one case open (design
 review, row 23). With a NAK pending, a port can reach its last credit on a NAK
@@ -619,7 +626,8 @@ rebuilt: they advance by the low-bit difference of every header sent and take
 the full value of every control flit sent. A refresh flit is written when
 ``E`` or ``P`` is three or more ahead of that view, or, after 16 core cycles
 with no flit written, when ``E`` is ahead at all or ``P`` is ahead by the pop
-of any flit other than a good refresh flit. Comparing with the rebuilt view,
+of any flit other than a good refresh flit, which includes a nonzero count
+set from a training flit. Comparing with the rebuilt view,
 not with the last value sent, catches counts that the two header bits aliased.
 The pop of a refresh reaches the far end on the next flit but never calls for
 a refresh in return, so an idle link goes quiet. The protocol model checks the

@@ -935,6 +935,10 @@ Each idle figure is taken after one read on the idle link, which leaves only
 the pop of the port's last refresh unreported, so ``C`` stands at 20 and the
 neighbor's credits at 21.
 
+The sign-off case ``credits`` ends with the second half of
+``discarded_credits``, the neighbor up first, so that the sign-off's bench,
+coverage and mutants take a count set from a training flit in TRAIN.
+
 Read rate
 ~~~~~~~~~
 
@@ -1036,7 +1040,7 @@ RTL:
        the budget then asks four flits of room for a write
      - writes alone while the neighbor pops nothing; a waiting write must
        leave the port at most two credits
-     - the last phase of ``credits``
+     - the phase of ``credits`` with writes alone
    * - ``rows_next[114]`` of response bank 1 held at 1 in the AND that forms
        a group's lowest pair
      - bank 1's rows 115 and 117 the only free rows with row 114 in use, and

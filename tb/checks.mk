@@ -375,11 +375,12 @@ nak-wait-case:
 # Sessions and training answers: the neighbor's core reset under writes,
 # its late new-session flit after the port came up, a lost seen flit on
 # either side, the credits of the flits that the far end discards while it
-# trains, and training words that one lane lacks. The bench runs under
-# tb/tb_link_watch.sv, which watches the port's receive FIFO writes and
-# credits. Every case at every seed must pass and print its result line.
+# trains, those carried by an answer that the port takes in UP, and training
+# words that one lane lacks. The bench runs under tb/tb_link_watch.sv, which
+# watches the port's receive FIFO writes, credits and answers. Every case at
+# every seed must pass and print its result line.
 LINK_SESSION_DIR := $(CHECKS_DIR)/link_session
-LINK_SESSION_CASES := far_core_resets late_session lost_seen discarded_credits stale_training_words
+LINK_SESSION_CASES := far_core_resets late_session lost_seen discarded_credits answer_in_up stale_training_words
 LINK_SESSION_SEEDS ?= 1 2 3 4
 LINK_SESSION_RTL ?= rtl
 

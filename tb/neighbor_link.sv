@@ -47,11 +47,13 @@ module neighbor_link
   int nak_ignore = 0;
   bit retrain_due = 0;
   int seen_hold = 0;
+  bit training_hold = 0;
   int seen_out_faults = 0;
   int seen_in_faults = 0;
   int seen_crc_faults = 0;
   logic [3:0] seen_drop_lanes [$];
   bit answer_behind_flits = 0;
+  bit echo_hold = 0;
   bit late_session_flit = 0;
   int late_flit_accepts = 6;
   string name = "neighbor";
@@ -1641,8 +1643,10 @@ module neighbor_link
     if (gap_cycles > 0) gap_cycles--;
     if (transmit_queue.size() >= transmit_queue_limit) return;
 
+    // training_hold writes no training flit, which the far end allows
+    // because it takes one at most once in 24 core cycles
     if (state == TRAIN) begin
-      if (training_timer == 0) begin
+      if (training_timer == 0 && !training_hold) begin
         bit held;
         if (!round_written) round_cycle = cycle;
         round_written = 1;
@@ -1672,8 +1676,10 @@ module neighbor_link
     // for an empty transmit queue to reach the lanes alone. The far end has
     // dropped every flit since we came up, and a replay from the oldest
     // follows. With answer_behind_flits it also waits while a flit can take
-    // a credit, as a port of this design does behind a stream of requests.
-    if (echo_due && training_timer == 0 && !(answer_behind_flits && flit_can_go())) begin
+    // a credit, as a port of this design does behind a stream of requests,
+    // and with echo_hold until it is cleared, as behind requests answered
+    // locally.
+    if (echo_due && training_timer == 0 && !echo_hold && !(answer_behind_flits && flit_can_go())) begin
       if (transmit_queue.size() != 0) return;
       answer_spent = spent;
       answer_credits = credits;

@@ -25,4 +25,16 @@ module tb_link_watch;
 
   always @(posedge bench.core_clk) port_credits = int'(bench.dut.u_link_tx.credits);
 
+  // answers taken in UP that carry a count other than P, read from the
+  // payload so that the RTL of releases without the count still builds
+  wire [7:0] answer_count = bench.dut.u_link_rx.check_payload[link_pkg::CONTROL_CREDIT_LSB +: 8];
+
+  always @(posedge bench.core_clk) begin
+    if (bench.dut.u_link_rx.good_training === 1'b1 && bench.dut.u_link_rx.flit_up === 1'b1 &&
+        bench.dut.u_link_rx.link_state === link_pkg::LINK_UP && answer_count !== bench.dut.u_link_tx.fill_pops) begin
+      port_answers_in_up++;
+      port_answer_shortfall = int'(8'(answer_count - bench.dut.u_link_tx.fill_pops));
+    end
+  end
+
 endmodule

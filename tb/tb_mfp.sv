@@ -2197,6 +2197,163 @@ module tb_mfp;
     else $display("discarded_credits: FAIL, with either end up first");
   endtask
 
+  // the start of the port's next training flit on its lane 0 pins, within
+  // bound link cycles
+  task automatic wait_port_training(input int bound, output logic [63:0] word, output bit found);
+    bit was_training;
+    bit training_now;
+    found = 0;
+    was_training = 1;
+    repeat (bound) begin
+      @(posedge tx_clk[0]);
+      training_now = tx_ctrl[0][0] && tx_ctrl[0][2:1] == 2'd0 && tx_data[0][63:40] == MARKER;
+      if (training_now && !was_training) begin
+        word = tx_data[0];
+        found = 1;
+        return;
+      end
+      was_training = training_now;
+    end
+  endtask
+
+  // The neighbor retrains with reads held and writes one training flit. Once
+  // it has taken the port's seen flit it writes no more, and the port's link
+  // side is reset. The port's first two training flits of its new round have
+  // seen clear, and between them the neighbor writes its seen flit and comes
+  // up on the old seen flit. The port takes that flit after its second one,
+  // discards the neighbor's replay start and comes up as it writes its own
+  // seen flit. The neighbor answers that flit once it has taken it.
+  localparam int SEEN_DELAY = 14;
+
+  task automatic answer_in_up_trial(output bit passed);
+    int credits_before;
+    int credits_after;
+    int waited;
+    int unsigned trainings;
+    int unsigned moves;
+    int unsigned answers;
+    int unsigned starts;
+    int old_round;
+    int new_round;
+    logic [63:0] word;
+    bit found;
+    bit reached;
+    string miss;
+    neighbor.answer_mode = 0;
+    settle_counts();
+    credits_before = neighbor.credits;
+
+    // reads held at the neighbor
+    neighbor.answer_hold = 1;
+    repeat (8) issue(4'd0, random_address(0), '0, '0);
+    wait_sent();
+    waited = 0;
+    while (neighbor.answers_ready.size() < 8 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(50);
+    trainings = neighbor.trainings;
+    moves = port_answers_in_up;
+    answers = neighbor.echo_answers_sent;
+    starts = neighbor.replay_starts_received;
+
+    // one training flit of the neighbor, then the port's seen flit
+    neighbor.retrain_due = 1;
+    waited = 0;
+    while (!(neighbor.state == 1 && neighbor.round_written) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    neighbor.training_hold = 1;
+    while (!neighbor.got_seen && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 400) begin
+      $display("answer_in_up: FAIL, the neighbor took no seen flit of the port within 400 core cycles of its retrain");
+      fail("the neighbor took no seen flit of the port within 400 core cycles of its retrain");
+      finish_run();
+    end
+
+    // the port's link reset just behind its next training flit
+    wait_port_training(100, word, found);
+    old_round = int'(word[35:34]);
+    wait_cycles(4);
+    pulse_resets(0, 1, 4'h0, 20.0);
+    wait_port_training(400, word, found);
+    new_round = int'(word[35:34]);
+    if (!found || word[33]) begin
+      $display("answer_in_up: FAIL, the port wrote no training flit with seen clear within 400 link cycles of its link reset");
+      fail("the port wrote no training flit with seen clear within 400 link cycles of its link reset");
+      finish_run();
+    end
+
+    // The neighbor's seen flit leaves SEEN_DELAY core cycles after the
+    // port's first training flit of the round reached the pins, which brings
+    // it in behind the port's second one and the replay start ahead of the
+    // third.
+    neighbor.echo_hold = 1;
+    wait_cycles(SEEN_DELAY);
+    miss = "";
+    if (neighbor.far_round != 2'(new_round) || !neighbor.got_seen || neighbor.sent_seen)
+      miss = "the neighbor had not taken the port's new round before its seen flit";
+    neighbor.training_hold = 0;
+    wait_port_training(100, word, found);
+    if (miss == "" && (!found || word[33])) miss = "the port's second training flit of its new round had seen set";
+    wait_port_training(100, word, found);
+    if (miss == "" && (!found || !word[33])) miss = "the port wrote no third training flit with seen set";
+    waited = 0;
+    while (!neighbor.peer_round_seen && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    neighbor.echo_hold = 0;
+    neighbor.answer_hold = 0;
+
+    wait_replay_start(starts, 2000, waited);
+    if (waited >= 2000) begin
+      $display("answer_in_up: FAIL, the link did not come up within 2000 core cycles of the port's link reset");
+      fail("the link did not come up within 2000 core cycles of the port's link reset");
+      finish_run();
+    end
+    wait_drained_within(3000, "answer_in_up");
+
+    // the sequence, then the neighbor's credits on an idle link
+    if (miss == "" && neighbor.echo_answers_sent == answers) miss = "the neighbor wrote no answer";
+    if (miss == "" && (port_answers_in_up == moves || port_answer_shortfall <= 0))
+      miss = "the port took no answer in UP with a count above its own";
+    if (miss == "" && neighbor.trainings != trainings + 1)
+      miss = $sformatf("the neighbor trained %0d times", neighbor.trainings - trainings);
+    reached = miss == "";
+    if (!reached) fail($sformatf("answer_in_up: the sequence was not reached: %s", miss));
+    wait_cycles(300);
+    settle_counts();
+    credits_after = neighbor.credits;
+    if (credits_after != credits_before)
+      fail($sformatf("answer_in_up: the neighbor holds %0d credits on an idle link after the port discarded %0d of its flits, %0d before",
+                     credits_after, port_answer_shortfall, credits_before));
+    passed = reached && credits_after == credits_before;
+    $display("answer_in_up: neighbor up first on the port's seen flit of round %0d, port reset into round %0d, %0d of the neighbor's flits discarded by the port and carried by an answer taken in UP; the neighbor's credits on an idle link %0d before and %0d after",
+             old_round, new_round, port_answer_shortfall, credits_before, credits_after);
+  endtask
+
+  // An answer that the port takes in UP returns the credits of the flits
+  // that it discarded in TRAIN, which needs the top tb_link_watch.
+  task automatic run_answer_in_up();
+    bit passed;
+    if (!port_watched) begin
+      $display("answer_in_up: FAIL, the port's answers are not watched, which needs the top tb_link_watch");
+      fail("the port's answers are not watched");
+      return;
+    end
+    configure_maps(0, 0);
+    wait_cycles(100);
+    answer_in_up_trial(passed);
+    if (passed) $display("answer_in_up: PASS, the answer taken in UP returned every credit");
+    else $display("answer_in_up: FAIL");
+  endtask
+
   // The neighbor retrains with answers waiting and holds back its seen bit,
   // so that it takes a seen flit of the port first and comes up as it writes
   // its own. One lane of the port loses its word of that flit and of the
@@ -2364,6 +2521,7 @@ module tb_mfp;
       "read_rate": run_read_rate();
       "discarded_credits": run_discarded_credits();
       "stale_training_words": run_stale_training_words();
+      "answer_in_up": run_answer_in_up();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();

@@ -33,6 +33,12 @@ package tb_pkg;
   int unsigned port_fifo_deepest = 0;
   int port_credits = 0;
 
+  // Answers that the port takes in UP with a count other than its P, and
+  // the count less P of the last, which is the number of the far end's
+  // flits that it discarded uncounted.
+  int unsigned port_answers_in_up = 0;
+  int port_answer_shortfall = 0;
+
   // A build with the late synchronizer model gets the specification's bounds
   // for a first stage that resolves one edge late.
 `ifdef LATE_SYNC

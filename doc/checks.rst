@@ -892,18 +892,19 @@ neighbor's lane checks off each case reached its own failure at seeds 1 to 4:
 both RTLs. It guards the quiet cycles after a training flit, whose absence
 the neighbor's lane check reports first.
 
-The cases ``discarded_credits`` and ``stale_training_words`` hold the link
-rules of release 2.2 (specification, Credits and Training). A training flit
-carries its writer's count of flits since its link start, a port that takes
-one in TRAIN sets ``P`` to that count, and the deskew drops a marked head
-word with another word behind it. The neighbor follows these rules and
-checks the count in every training flit of the port against the flits that
-the port wrote since its last training flit written in TRAIN. ``make
-link-session-cases`` runs every link session case under
-``tb/tb_link_watch.sv``, a top that instantiates the bench, counts the pushes
-that a receive FIFO of the port refuses or takes at a write level of
-``LANE_FIFO_DEPTH``, and copies the port's ``C``. The bench itself reaches
-nothing inside the design.
+The cases ``discarded_credits``, ``answer_in_up`` and
+``stale_training_words`` hold the link rules of release 2.2 (specification,
+Credits and Training). A training flit carries its writer's count of flits
+since its link start, a port sets ``P`` to the count of every good training
+flit that it takes, and the deskew drops a marked head word with another word
+behind it. The neighbor follows these rules and checks the count in every
+training flit of the port against the flits that the port wrote since its
+last training flit written in TRAIN. ``make link-session-cases`` runs every
+link session case under ``tb/tb_link_watch.sv``, a top that instantiates the
+bench, counts the pushes that a receive FIFO of the port refuses or takes at
+a write level of ``LANE_FIFO_DEPTH``, copies the port's ``C``, and counts the
+answers that the port takes in UP with a count other than its ``P``. The
+bench itself reaches nothing inside the design.
 
 .. list-table::
    :header-rows: 1
@@ -922,6 +923,20 @@ nothing inside the design.
        and the neighbor's credits on an idle link are as before its retrain
      - ``C`` at 13 against 20, 529 to 540 reads per 1000 core cycles, and
        the neighbor's credits at 14 against 21
+   * - ``answer_in_up``
+     - eight reads held at the neighbor, which retrains and then writes no
+       training flit until its seen flit. Once the port's seen flit has
+       reached it, a 20 ns pulse of ``link_rst_n`` resets the port's link
+       side. The neighbor writes its seen flit 14 core cycles after the port's
+       first training flit of the new round reaches the pins, comes up on
+       the seen flit of the port's earlier training, and answers once it has
+       taken the port's seen flit, so that the port discards the replay
+       start, comes up as it writes its seen flit and takes the answer in UP
+     - the port takes an answer in UP with a count above its ``P``, the
+       neighbor trains once, and its credits on an idle link are as before
+       its retrain
+     - on the RTL of ``95b9ed8``, where an answer taken in UP left ``P``
+       alone, the neighbor's credits at 20 against 21
    * - ``stale_training_words``
      - the neighbor retrains with 24 answers waiting, comes up as it writes
        its seen flit and answers only at its last credit, while one lane of
@@ -934,6 +949,15 @@ nothing inside the design.
 Each idle figure is taken after one read on the idle link, which leaves only
 the pop of the port's last refresh unreported, so ``C`` stands at 20 and the
 neighbor's credits at 21.
+
+The neighbor of ``answer_in_up`` writes its training flits further apart than
+24 core cycles and delays its answer, which a far end may do. The sequence is
+reached at seeds 1 to 6 with the seen flit 9 to 18 core cycles after the
+port's training flit reaches the pins. The neighbor writes nothing behind its
+replay start until the port is up. Where its answers followed the replay
+start at once, the port came up at some lane phases while its deskew had
+discarded a word on some lanes but not yet on the others. Its lanes were then
+one word apart in UP, and it retrained.
 
 Read rate
 ~~~~~~~~~

@@ -556,15 +556,15 @@ RTL simulation showed with legal input.
      - A port comes up on the far end's seen flit while its own seen flit
        fails at the far end. The far end discards the port's next flits in
        TRAIN without counting them, and their credits never return: ``C``
-       stands at 12 at idle and reads run at about 0.5 per core cycle.
+       stands at 13 at idle and reads run at about 0.53 per core cycle.
      - moderate
      - A training flit carries the credits that its writer has spent since
        it came up, and a port sets ``P`` to the count of every good training
        flit that it takes, which also covers an answer taken in UP after a
        reset during training.
-     - ``discarded_credits``, the end of ``credits``; the model's idle
-       credit check, with the expected failures ``discarded_credits`` and
-       ``answer_in_up`` on the earlier rules
+     - ``discarded_credits``, ``answer_in_up``, the end of ``credits``; the
+       model's idle credit check, with the expected failures
+       ``discarded_credits`` and ``answer_in_up`` on the earlier rules
    * - 46
      - One lane loses its word of a training flit, and the deskew keeps the
        flit's words on the other three lanes, with every word behind them,

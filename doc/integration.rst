@@ -612,9 +612,9 @@ What changes for the chip:
   with another word behind it, whatever the other lanes hold. A neighbor
   built to the rules of release 2.1 still trains with release 2.2, and keeps
   both faults on its own side;
-* the core registers are clocked at CORE_INSERTION at SS, so the spine
-  router's clock must follow, and the timing views were made again from the
-  new layout;
+* the core registers are clocked at 267.2 to 313.0 ps at SS, against 306.6
+  to 345.3 ps in release 2.1, so the spine router's clock must follow, and
+  the timing views must be made again from the new layout;
 * scan: the chains are stitched anew and the patterns must be generated again
   from the 2.2 netlist;
 * the spare clusters stand at new places, so a metal fix needs a gate mapping

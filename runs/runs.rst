@@ -404,6 +404,59 @@ are estimates.
      - 0 router violations
      - deck passed
      - 39,204
+   * - 28
+     - the link repairs of design review rows 45 and 46 (``7d81fa7``)
+     - ECO and recovery
+     - not counted
+     - flow +9.0
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - not run
+     - 39,204
+   * - 29
+     - as run 28, with the count held at zero in TRAIN (``a60e89a``)
+     - ECO and recovery
+     - 82,051 cells
+     - flow +7.1
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - see the run 29 sign-off
+     - 39,204
+   * - run 29 sign-off
+     - run 29's layout in the working build (``fb16334``); recorded in
+       ``runs/signoff.csv`` by ``effef84``
+     - ``signoff/mfp.toml``: 28 checks passed, ``record`` failed on 2.1's
+       figures
+     - 82,051 placed, 935 of them spare and tie cells
+     - sign-off SS +7.4 (``tx2_data[63]``), +11.0 between registers
+     - 0.0
+     - sign-off SS +8.7 (``tx0_data[43]``)
+     - 0 router violations
+     - deck passed
+     - 39,204
+   * - 30
+     - as run 29, with every good training flit setting ``P``
+       (``5c51bf9``); release 2.2's layout
+     - ECO and recovery
+     - CELLS_30
+     - flow +8.7
+     - 0.0
+     - flow FF met
+     - 0 router violations
+     - see release 2.2
+     - 39,204
+   * - release 2.2
+     - ``172496c`` from a clean checkout
+     - RELEASE_ROW
+     - the same DEF as run 30
+     - SLACK_ROW
+     - 0.0
+     - HOLD_ROW
+     - 0 router violations
+     - deck passed
+     - 39,204
 
 The RTL is frozen at commit ``e1e9f5f``, with run 13. The die is then
 301.64 x 122.04 um (36,813 um2), with a core of 299.48 x 119.88 um.
@@ -426,7 +479,9 @@ with release 1.2's function: ``power_1_2.rst`` holds the measurement before
 them, and ``release_2_0.rst`` the runs, the levers and the release run of
 ``769f2ab``. Runs 25 to 27
 made release 2.1, the link repairs and the receive lane trees, and
-``release_2_1.rst`` holds them, the first sign-off and the release run.
+``release_2_1.rst`` holds them, the first sign-off and the release run. Runs
+28 to 30 made release 2.2, two more link repairs, and ``release_2_2.rst``
+holds them, the sign-off of run 29 and the release run.
 
 Records
 -------
@@ -446,3 +501,4 @@ Records
    power_1_2
    release_2_0
    release_2_1
+   release_2_2

@@ -1,20 +1,20 @@
 name,figure,value
 mfp,bench_even_odd_reads_per_kcycle,800
 mfp,bench_reads_per_kcycle,800
-mfp,cell_area_um2,15827.8
+mfp,cell_area_um2,15985.9
 mfp,core_area_um2,39203.9
 mfp,die_area_um2,40155.1
 mfp,excepted_endpoints,64986
 mfp,exceptions,27
-mfp,hold_slack_ns,0.008672
+mfp,hold_slack_ns,0.008092
 mfp,max_delays_ns,10.6667
 mfp,multicycles,-1
 mfp,period_ns,0.66667
-mfp,power_mw,128.852
-mfp,setup_slack_ns,0.007425
-mfp,synth_cells,65675
+mfp,power_mw,129.001
+mfp,setup_slack_ns,0.008559
+mfp,synth_cells,65775
 mfp,timed_endpoints,146660
-mfp,wire_length_um,878634
+mfp,wire_length_um,893051
 mfp_eco_1_2,bench_even_odd_reads_per_kcycle,800
 mfp_eco_1_2,bench_reads_per_kcycle,800
 mfp_eco_1_2,cell_area_um2,15910

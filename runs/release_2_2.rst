@@ -98,3 +98,80 @@ above, and the one-line change gave a different netlist and placement. Run
 29 was signed off once (below) before the protocol model found the state of
 the answer taken in UP. The setup margin stays at the transmit lanes' window
 at the pins.
+
+Sign-off
+--------
+
+The sign-off of run 29 ran ``signoff/mfp.toml`` on the working build of
+``fb16334``. It passed 28 checks and failed ``record``, which held release
+2.1's figures::
+
+    fail excepted_endpoints: 64986, recorded as 64970 (within 0.02)
+    SIGNOFF FAIL mfp (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit ``effef84`` recorded its figures. Its coverage was 99.17% of lines,
+under release 2.1's 99.35%, because the sign-off bench never set a nonzero
+count from a training flit. The case ``credits`` now ends with the
+neighbor-first half of ``discarded_credits``, and the set count is formed
+beside the others, which gave the same netlist. A release run of ``95b9ed8``
+was stopped after 23 checks when the protocol model found the state of the
+answer taken in UP.
+
+The release run cloned ``172496c`` into an empty folder. ``make signoff``
+rebuilt run 30's DEF (MD5 ``80ad9809b3ffcdda9e19a8d858001f9a``), passed the
+eleven own checks, and ended ``signoff/mfp.toml`` in SIGNOFF PASS against
+run 29's recorded figures, which run 30's lie within::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.2
+   * - setup, SS
+     - +4.3 ps (``tx2_data[23]``)
+     - +8.6 ps (``tx3_data[33]``)
+   * - hold
+     - +11.1 ps (FF)
+     - +8.1 ps (FF, at a macro's write data)
+   * - cells placed, cell area
+     - 82,352, 15,894.5 um2
+     - 82,480, 15,985.9 um2
+   * - wire
+     - 885,734 um
+     - 893,051 um
+   * - workload power at TT, cells' own
+     - 129.085 mW, 30.895 mW
+     - 129.001 mW, 30.812 mW
+   * - IR drop, VDD and VSS
+     - 1.82%, 2.06%
+     - 1.65%, 2.06%
+   * - coverage, lines and branches
+     - 99.35%, 99.06%
+     - 99.36%, 99.31%
+   * - mutants, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20, the same survivors
+   * - T1, the cells' own power at TT (at most 31.131 mW)
+     - 30.895 mW
+     - 30.812 mW
+   * - T2, the cells' own leakage at SS (at most 0.7538 mW)
+     - 0.6139 mW
+     - 0.6429 mW
+
+The power configurations of the same run gave the cells' own power at TT
+(``cell_power_mw 30.812 (at most 31.131)``) and their own leakage at SS
+(``cell_leakage_mw 0.64285 (at most 0.7538)``), both met, and ``make
+signoff`` exited 0. Commit ``687732f`` records the run's figures in
+``runs/signoff.csv``.
+
+``make handoff handoff-refusals`` on the same DEF, in the working build,
+wrote the hand-off views and checked them: every view agrees with the
+block's own timing within 0.81 ps, the Liberty area is 25,867.0 um2
+(release 2.1: 25,775.5 um2), and the three refusals failed as they must.
+After ``172496c`` the case ``answer_in_up`` joined ``make
+link-session-cases``, which passed all 24 runs at seeds 1 to 4 on the head.
+The layout, the constraints and the sign-off configurations did not change.

@@ -440,7 +440,7 @@ are estimates.
      - as run 29, with every good training flit setting ``P``
        (``5c51bf9``); release 2.2's layout
      - ECO and recovery
-     - CELLS_30
+     - 82,480 cells
      - flow +8.7
      - 0.0
      - flow FF met
@@ -449,11 +449,12 @@ are estimates.
      - 39,204
    * - release 2.2
      - ``172496c`` from a clean checkout
-     - RELEASE_ROW
-     - the same DEF as run 30
-     - SLACK_ROW
+     - the flow to GDS and the whole sign-off: SIGNOFF PASS, 29 checks,
+       record 18 of 18; the power configurations and hand-off views
+     - 82,480 placed, 935 of them spare and tie cells; the same DEF as run 30
+     - sign-off SS +8.6 (``tx3_data[33]``), +10.7 between registers
      - 0.0
-     - HOLD_ROW
+     - sign-off FF +8.1
      - 0 router violations
      - deck passed
      - 39,204

@@ -175,3 +175,7 @@ block's own timing within 0.81 ps, the Liberty area is 25,867.0 um2
 After ``172496c`` the case ``answer_in_up`` joined ``make
 link-session-cases``, which passed all 24 runs at seeds 1 to 4 on the head.
 The layout, the constraints and the sign-off configurations did not change.
+``signoff run signoff/mfp.toml`` on the files of ``5e0f1b2``, in a working
+build with the same DEF, gave SIGNOFF PASS with 29 checks and the record
+check 18 of 18 against the figures of ``687732f``, with 99.36% of lines,
+99.31% of branches and the same mutant figures.
